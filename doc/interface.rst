@@ -1,0 +1,326 @@
+Bankura-RSD interface
+=====================
+
+This page gives what is seen at the ports and registers of both levels, ``rsd_top`` and the
+hardened partition ``rsd_part``. The testbench and the reference model are written from it.
+Behaviour inside the block (ring schedule, extraction passes, budgets) is in the specification.
+
+Conventions
+-----------
+
+* ``clk`` is the core clock (7.8125 ns), ``pclk`` the APB clock (20 ns), asynchronous to each other.
+* Every core-domain input is sampled on the rising edge of ``clk``, every APB input on the rising
+  edge of ``pclk``. A "cycle" is one ``clk`` period unless ``pclk`` is named.
+* Ready/valid pairs transfer a word in every cycle in which both are high. A source never drops
+  valid or changes its data while valid is high and ready is low.
+* Resets are active low. ``rst_n`` resets the core domain (all of ``clk``), ``presetn`` the APB
+  bridge's ``pclk`` half. Either may be asserted asynchronously; each is released synchronously
+  inside the block.
+
+Top level ports
+---------------
+
+=====================  ====  ======  ======================================================
+port                   dir   width   function
+=====================  ====  ======  ======================================================
+``clk``                in    1       core clock, south edge centre
+``rst_n``              in    1       core reset, active low
+``adc0_data`` ..       in    96      channel *n* samples, 8 per cycle, see `ADC input`_
+``adc7_data``
+``trig_strobe``        in    1       one trigger in every cycle in which it is high
+``trig_tag``           in    16      tag of the trigger, sampled with the strobe
+``trig_class``         in    2       class of the trigger, sampled with the strobe
+``evt_valid``          out   1       event stream word valid
+``evt_ready``          in    1       event stream sink ready
+``evt_data``           out   32      event stream word, see `Event format`_
+``evt_last``           out   1       high on the last word (CRC) of an event
+``pclk``               in    1       APB clock
+``presetn``            in    1       APB reset, active low
+``psel``               in    1       APB3 select
+``penable``            in    1       APB3 enable
+``pwrite``             in    1       APB3 write
+``paddr``              in    16      APB3 byte address
+``pwdata``             in    32      APB3 write data
+``prdata``             out   32      APB3 read data
+``pready``             out   1       APB3 ready
+``pslverr``            out   1       APB3 error
+``scan_en``            in    1       scan shift enable (0 in functional mode)
+``test_mode``          in    1       test mode (0 in functional mode)
+``scan_in``            in    19      scan chain inputs
+``scan_out``           out   19      scan chain outputs
+=====================  ====  ======  ======================================================
+
+In functional mode ``scan_en`` and ``test_mode`` are 0 and ``scan_in`` is ignored. The scan chains
+are stitched in the layout, so ``scan_out`` is 0 in the RTL. Chains 0 to 15 belong to the
+partitions (chain ``4p + i`` is chain *i* of partition *p*), chains 16 and 17 to the top's core
+domain and chain 18 to its ``pclk`` domain.
+
+Time base
+---------
+
+Both levels count core cycles from the release of the core reset. Let edge *r* be the first
+rising edge of ``clk`` at which ``rst_n`` is sampled high, and number the following edges
+*r* + 1, *r* + 2 and so on. The cycle that ends with edge *r* + 8 + *n* is cycle *n* of the
+time base, for *n* >= 0.
+
+* The ADC words sampled in cycle *n* are samples 8 *n* to 8 *n* + 7 of each channel.
+* A trigger sampled in cycle *n* has trigger time *n* and sample time 8 *n*.
+* Triggers sampled before cycle 0 are ignored, as are ADC words (they are never written to the
+  ring).
+
+The cycle counter is 48 bits wide and the sample count 51 bits (8 per cycle). The event header
+carries the low 48 bits of a sample count.
+
+ADC input
+---------
+
+Each ``adcN_data`` carries 8 samples of 12 bits in every cycle, with no valid and no
+backpressure. Sample 8 *n* + *j* of cycle *n* is on bits [12 *j* + 11 : 12 *j*], so bit 0 holds the
+oldest sample. Samples are unsigned (0 to 4095).
+
+Trigger input
+-------------
+
+A trigger is sampled in every cycle in which ``trig_strobe`` is high, together with ``trig_tag``
+and ``trig_class``. Two strobes in consecutive cycles are two triggers. A trigger is accepted when
+``CTRL.TRIG_EN`` is 1, the core domain is out of reset, and the trigger queue holds fewer than 16
+entries at the start of the cycle (a trigger leaving the queue in the same cycle does not make
+room). A trigger that finds the queue full is dropped, counted in ``DROP_FULL``, and flagged in the
+next event header.
+
+A queued trigger leaves the queue when the partitions have room for an event and fewer than 16
+events are in flight (dispatched, with their CRC word not yet sent). Its window is computed from
+the class registers as they stand when it leaves the queue:
+
+* length *L* = 8 x (``LEN`` + 1) samples, 8 to 128,
+* lookback *B* = 8 x ``LOOKBACK`` samples, 0 to 3,584,
+* first sample *S* = 8 *n* - *B*, where *n* is the trigger time.
+
+The window holds samples *S* to *S* + *L* - 1 of every channel. When *B* < *L* the window reaches
+past the trigger, and the partitions wait for those samples.
+
+A trigger whose window has aged out of the ring by the time it reaches the head of the queue is
+dropped instead of dispatched, counted in ``DROP_STALE``, and flagged in the next header. The rule
+is exact: with *c* the current cycle, the trigger is stale when 8 *c* - *S* > 3,840.
+
+Event stream
+------------
+
+Each dispatched trigger gives exactly one event, in trigger order. An event is a header of three
+words, the payload, and one CRC word. ``evt_last`` is high on the CRC word only. The stream sends
+one word in every cycle in which ``evt_ready`` is high and data is available. Within an event,
+``evt_valid`` stays high while ``evt_ready`` is high except during the read-ahead refill that
+follows a partition's write burst (see the specification).
+
+Event format
+------------
+
+=======  ========  ==============================================================
+word     bits      field
+=======  ========  ==============================================================
+0        [31:28]   marker, 4'hA
+0        [27:26]   trigger class
+0        [25:24]   0
+0        [23]      sequence error: a fragment status carried the wrong event number
+0        [22]      zero suppression was on for this event
+0        [21]      loss: one or more triggers were dropped since the previous header
+0        [20]      overrun: a partition read a word that was overwritten, or written
+                   before the core reset, or the window starts before sample 0
+0        [19:12]   channel mask, bit *k* for channel *k* (1 = channel present)
+0        [11:0]    payload length in 32-bit words
+1        [31:16]   trigger tag
+1        [15:0]    first sample *S*, bits [47:32]
+2        [31:0]    first sample *S*, bits [31:0]
+3 ..               payload: the kept channels in channel order
+last     [31:0]    CRC-32 of words 0 to the last payload word
+=======  ========  ==============================================================
+
+A negative *S* (a window that starts before sample 0) is sent as its 48-bit two's complement, and
+the event has the overrun flag.
+
+Each kept channel contributes 3 *L* / 8 words. Its samples, after trimming, are packed in time
+order as a little-endian bit stream: sample *i* of the window occupies stream bits
+[12 *i* + 11 : 12 *i*], and word *w* of the channel is stream bits [32 *w* + 31 : 32 *w*]. The
+payload length is the sum over kept channels.
+
+The CRC is CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF, each 32-bit word fed
+most significant bit first, no reflection, and the result inverted. Over the single word
+0x00000000 it gives 0x38FB2284.
+
+With zero suppression off, every channel is kept. With it on, a channel is kept when at least
+one of its trimmed samples in the window is greater than its ``THRESH``. When the overrun flag is
+set, the payload is sent at its stated length, but its sample values and the channel mask are not
+defined.
+
+Sample trim
+-----------
+
+For sample *x* of channel *k* at phase *p* = (sample index mod 8), with the channel's registers:
+
+.. code-block:: text
+
+   d = x - PED[p]                        (signed, -4095 .. 4095)
+   m = d * GAIN[p]                       (GAIN unsigned, 512 = 1.0)
+   r = floor((m + 256) / 512)            (round half up)
+   y = clamp(r + OFFSET, 0, 4095)
+
+Example: ``PED`` = 200, ``GAIN`` = 512, ``OFFSET`` = 100. A sample of 190 gives 90, and a sample
+of 4,095 gives 3,995.
+
+APB bridge
+----------
+
+The bridge is an APB3 slave. Registers of the ``pclk`` domain (``ID``, ``BRIDGE``) answer in the
+access phase with no wait state. Every other register sits in the core domain: the bridge crosses
+the access to ``clk`` with a four-phase handshake and holds ``pready`` low until the answer
+returns (about 6 ``pclk`` cycles).
+
+* An address with ``paddr[1:0]`` not 0, or one that the register map does not name, gives
+  ``pslverr`` = 1 and read data 0, and a write to it has no effect.
+* While the core domain is in reset, an access to a core register gives ``pslverr`` = 1 with no
+  effect. This holds for an access already waiting when the core reset is asserted.
+* While ``presetn`` is low, ``pready`` is low. An APB reset aborts an access in flight. A write
+  that had reached the core domain before the reset may or may not take effect.
+* Writes to read-only registers other than counters are ignored without error.
+
+Register map
+------------
+
+Core-domain registers are reset by ``rst_n``; ``ID`` and ``BRIDGE`` by ``presetn``.
+
+============  ============  ====  =====================================================  ==========
+address       name          acc   fields                                                 reset
+============  ============  ====  =====================================================  ==========
+0x0000        ID            RO    0x52534401                                             0x52534401
+0x0004        BRIDGE        RO    [0] CORE_READY: the core domain is out of reset         0
+0x0100        CTRL          RW    [0] TRIG_EN, [1] ZS_EN                                 0x1
+0x0104        STATUS        RO    [4:0] queued triggers (0 to 16), [12:8] events in      0
+                                  flight (0 to 16)
+0x0108        DROP_FULL     RC    [15:0] triggers dropped at a full queue, saturating    0
+0x010C        DROP_STALE    RC    [15:0] triggers dropped as stale, saturating           0
+0x0110        EVENTS        RC    [31:0] event headers sent, wrapping                    0
+0x0114        OVERRUNS      RC    [15:0] events sent with the overrun flag, saturating   0
+0x0120 + 4c   CLASSc        RW    [3:0] LEN (L = 8 (LEN + 1)), [24:16] LOOKBACK          0x00200007
+                                  (B = 8 LOOKBACK, at most 448)
+============  ============  ====  =====================================================  ==========
+
+RC counters read their value and are cleared by any write. When a clear and an increment meet in
+one cycle, the clear wins. A ``LOOKBACK`` above 448 is stored as written and used as 448.
+
+Trim registers, for partition *p* (0 to 3), channel *q* = 0 or 1 of that partition (channel
+*k* = 2 *p* + *q*), at base 0x1000 + 0x100 *p* + 0x80 *q*:
+
+============  ============  ====  =====================================================  ==========
+offset        name          acc   fields                                                 reset
+============  ============  ====  =====================================================  ==========
+0x00 + 4ph    PED[ph]       RW    [11:0] pedestal of phase ph (0 to 7)                   0
+0x20 + 4ph    GAIN[ph]      RW    [9:0] gain of phase ph, 512 = 1.0                      512
+0x40          OFFSET        RW    [11:0] output offset                                   0
+0x44          THRESH        RW    [11:0] zero-suppression threshold                      0
+============  ============  ====  =====================================================  ==========
+
+Other offsets within a partition's 0x100 bytes give ``pslverr``. A trim register written while
+events are being extracted may apply to part of an event: the order of the write against the
+extraction is free, so software changes trims while the trigger queue is empty and no event is
+in flight.
+
+Where requests meet
+-------------------
+
+============================  =================================================================
+resource                      outcome
+============================  =================================================================
+SRAM bank (ring)              the ring write of the cycle always takes its bank; reads use only
+                              the other bank, so they never meet a write
+event buffer port             a write from the copy pass wins; the top's read waits
+trigger queue                 a trigger at a full queue is dropped, even if an entry leaves in
+                              that cycle; a trigger and a dispatch in one cycle on a non-full
+                              queue both happen
+counter register              a clear by APB and an increment in the same cycle: the clear wins
+APB during core reset         ``pslverr`` with no effect, including a waiting access
+APB during APB reset          ``pready`` low; the access in flight is abandoned
+class register and dispatch   the dispatch uses the value before the write if both fall in one
+                              cycle
+trim register and extraction  order free (see above)
+============================  =================================================================
+
+Resets
+------
+
+================  ==============================  ==============================================
+reset             minimum length                  effect
+================  ==============================  ==============================================
+``rst_n`` alone   16 ``clk`` cycles, with ``clk``  clears the core domain: queue, ring history,
+                  running                         event buffers, counters, registers; the time
+                                                  base restarts at cycle 0 on release;
+                                                  ``evt_valid`` is low from the first cycle of
+                                                  reset; APB core accesses get ``pslverr``;
+                                                  an event in flight on the stream is cut off
+                                                  without its CRC
+``presetn``       4 ``pclk`` cycles, with ``clk``  returns the bridge to idle; aborts an access
+alone             running                         in flight; the core domain keeps running
+both              the longer of the two           as both
+================  ==============================  ==============================================
+
+The first access after a reset ends is served normally: a ``pclk`` register in the first
+``pclk`` cycle after ``presetn`` rises, and a core register once ``BRIDGE.CORE_READY`` reads 1
+(at most 8 ``pclk`` cycles after cycle 0 of the time base). A trigger in cycle 0 is accepted.
+After a core reset, a window that reaches back before sample 0 has the overrun flag.
+
+In ``shift`` mode (``test_mode`` = 1) both resets are held inactive at their points of use.
+
+Partition ports (``rsd_part``)
+------------------------------
+
+All inputs are registered at the partition's edge, and all outputs come from registers.
+
+=================  ====  ======  ==========================================================
+port               dir   width   function
+=================  ====  ======  ==========================================================
+``clk``            in    1       core clock
+``rst_n``          in    1       core reset, active low (see below)
+``adc0_data``      in    96      first channel of the partition
+``adc1_data``      in    96      second channel of the partition
+``desc_valid``     in    1       window descriptor valid (one-cycle pulse, no ready)
+``desc_ready``     out   1       room for one more descriptor and its largest fragment
+``desc_start``     in    24      first sample *S*, bits [23:0]
+``desc_len``       in    4       ``LEN``: *L* = 8 (``desc_len`` + 1)
+``desc_zs``        in    1       zero suppression on
+``desc_event``     in    4       event number, modulo 16
+``stat_valid``     out   1       fragment status valid
+``stat_ready``     in    1       fragment status taken
+``stat_mask``      out   2       kept channels
+``stat_overrun``   out   1       overrun in this fragment
+``stat_len``       out   7       fragment length in 32-bit words (0 to 96)
+``stat_event``     out   4       event number of the descriptor
+``frag_valid``     out   1       fragment data valid
+``frag_ready``     in    1       fragment data taken
+``frag_data``      out   64      two payload words, the earlier in [31:0]
+``frag_last``      out   1       last 64-bit word of the fragment
+``cfg_req``        in    1       register request, held until ``cfg_ack``
+``cfg_write``      in    1       1 = write
+``cfg_addr``       in    6       {channel, register index 0 to 17}
+``cfg_wdata``      in    16      write data
+``cfg_rdata``      out   16      read data, valid with ``cfg_ack``
+``cfg_ack``        out   1       one-cycle acknowledge
+``scan_en``        in    1       scan shift enable
+``test_mode``      in    1       test mode
+``scan_in``        in    4       scan chain inputs
+``scan_out``       out   4       scan chain outputs (0 in the RTL)
+=================  ====  ======  ==========================================================
+
+The top sends a descriptor only when ``desc_ready`` is high at every partition, and drives
+``desc_valid`` for one cycle. A partition takes its status entries and fragments in descriptor
+order. After ``stat_valid`` and ``stat_ready``, the top reads exactly ceil(``stat_len`` / 2)
+fragment words (none for a length of 0), the last with ``frag_last``. When ``stat_len`` is odd,
+bits [63:32] of the last word are 0.
+
+Register index within a channel: 0 to 7 ``PED``, 8 to 15 ``GAIN``, 16 ``OFFSET``, 17 ``THRESH``.
+``cfg_ack`` comes 1 to 4 cycles after ``cfg_req`` rises; the top drops ``cfg_req`` in the cycle
+after ``cfg_ack``.
+
+The partition's time base is the top's. Let edge *q* be the first rising edge at which the
+partition samples its ``rst_n`` input high. The cycle that ends with edge *q* + 2 + *n* is the
+partition's cycle *n*, and the ADC words it samples at its ports in that cycle are samples 8 *n*
+to 8 *n* + 7. The top raises each partition's ``rst_n`` so that *q* = *r* + 6, and the two time
+bases are then one.

@@ -1,0 +1,280 @@
+Bankura-RSD specification
+=========================
+
+Bankura-RSD is the ring sampler of an eight-channel Cherenkov camera digitizer. It keeps the last
+4,096 samples of each channel in SRAM rings and, on a trigger, cuts one window out of every ring,
+trims it and sends it as one CRC-protected event on a 32-bit valid/ready stream. It is built in
+IHP SG13G2 at 128 MHz (7.8125 ns) under the long-life set-up, as four identical hardened
+partitions (``rsd_part``, instances ``u_part0`` to ``u_part3``) and a top (``rsd_top``).
+
+Ports, registers, the event format and the reset rules that are seen from outside are in the
+interface page (Bankura-RSD interface). This page says how the block meets them.
+
+Structure
+---------
+
+Each partition serves two channels and holds four units:
+
+* the ring writer, which puts both channels' 192-bit ring words into two banks of three
+  256x64 SRAMs,
+* the bank arbiter, which gives every write its bank and issues extraction reads from the idle
+  bank,
+* the extraction engine, which aligns a window, trims every sample in ``2 x LANES`` lanes,
+  applies zero suppression and packs the result,
+* the event buffer, one 512x64 SRAM holding the fragments until the top reads them.
+
+The top holds the trigger unit (time stamp and a 16-entry queue), the dispatcher, the event
+builder with its 16 x 64-bit read-ahead FIFO and CRC-32, the APB3 bridge and the registers.
+
+``LANES`` is a parameter of ``rsd_part`` (4 to 8). Its value is set from the first synthesis to
+come nearest 26,000 cells per partition (see `Size`_).
+
+Time base
+---------
+
+Every unit counts the same core cycles from the release of the core reset (interface page,
+"Time base"). Cycle *n* brings samples 8 *n* to 8 *n* + 7 of each channel, and a trigger in cycle
+*n* has sample time 8 *n*. Ring addresses, write cycles and ages are all functions of this count,
+so a trigger's window can be located in the ring with no search.
+
+Ring
+----
+
+Two cycles of one channel make one ring word of 16 samples (192 bits). Word *k* of a channel holds
+samples 16 *k* to 16 *k* + 15. Bits [64 *i* + 63 : 64 *i*] of a word go to SRAM *i* (0 to 2) of
+its bank, so a bank is three SRAMs side by side that share one address.
+
+Word *k* of partition channel *q* (0 or 1) is stored in bank (*k* + *q*) mod 2, at address
+{*q*, *k*[7:1]}. Each channel therefore owns 128 addresses in each bank, 256 words in all, which
+is 4,096 samples or 512 cycles.
+
+Bank 0 is written in even cycles and bank 1 in odd cycles, and every cycle writes exactly one
+word. Word *k* of channel *q* is written in cycle
+
+.. code-block:: text
+
+   W(k, q) = 2k + 4 + ((k + q) mod 2)
+
+which repeats every four cycles:
+
+=========  ===========  ======  ================================
+cycle      word         bank    samples arrived in cycles
+=========  ===========  ======  ================================
+4m + 4     ch 0, 2m     0       4m, 4m + 1
+4m + 5     ch 1, 2m     1       4m, 4m + 1
+4m + 6     ch 1, 2m+1   0       4m + 2, 4m + 3
+4m + 7     ch 0, 2m+1   1       4m + 2, 4m + 3
+=========  ===========  ======  ================================
+
+The write cycle is the cycle in which the SRAM's pin registers hold the write, so the SRAM
+stores the word at the edge that ends it. A sample is in the ring 3 to 5 cycles after it arrives,
+at a latency that depends only on its position, which is within the requirement of 6 cycles.
+
+The write of each SRAM is prepared a cycle ahead: the bank of the next cycle is known from the
+cycle count, so address, enables and data are loaded into registers that stand at the SRAM's
+pins, with no logic between those registers and the macro.
+
+Reads
+-----
+
+In cycle *R* the idle bank is (*R* + 1) mod 2. Word *k* of channel *q* can therefore be read in a
+cycle with *R* mod 2 = (*k* + *q* + 1) mod 2, that is on every other cycle. Reading word *k* of
+both channels, then *k* + 1 of both, in the order ch 0, ch 1, ch 1, ch 0, ch 0, ch 1, ... matches
+the idle bank in every cycle once the first read has the right parity. A one-channel copy reads a
+word every third cycle, which also keeps the parity once aligned. A read that would miss its
+parity waits one cycle.
+
+Each read is checked against the write schedule. Word *k* of channel *q* read in cycle *R* (the
+cycle in which the SRAM's pin registers hold the read) is good when
+
+.. code-block:: text
+
+   W(k, q) < R < W(k, q) + 512      and      k >= 0
+
+The first condition says that the word has been written, the second that it has not been
+overwritten by word *k* + 256, and the third that it was written after the core reset. The
+partition keeps its cycle count with enough width that no comparison wraps (24 bits), and a count
+of words written since reset that saturates at 256. A read that fails the second or third test
+sets the fragment's overrun flag. A read whose word is not yet written is not issued: the engine
+waits for it, so a window that reaches past its trigger is complete.
+
+Extraction
+----------
+
+The dispatcher sends one descriptor (first sample *S*, length *L*, zero suppression on or off,
+event number) to all four partitions at once. *S* and *L* are multiples of 8. The window of a
+channel covers ring words *k0* = floor(*S* / 16) to *k1* = floor((*S* + *L* - 1) / 16). When *S*
+falls in mid-word, the first and last words are read whole and the half words outside the window
+are discarded in the packer, so the event holds exactly the samples that the class asks for.
+
+Each lane trims one sample per cycle as the interface page states (pedestal, gain, rounding,
+offset, clamp) and compares it with the channel's threshold. Lane *i* takes sample *i* of the ring
+word, so its phase is *i* mod 8 and only the channel's register set changes under it. With 16
+lanes a ring word passes in one cycle, with 8 lanes in two.
+
+The engine works in two passes:
+
+* Copy. The channels are copied one after the other, with all lanes serving the channel being
+  copied. The packer turns the 12-bit samples into 64-bit words, and the event buffer's port
+  takes one word per cycle. A ring word is 3 buffer words, so the copy reads one ring word every
+  third cycle, and a 64-sample window of two channels takes 24 cycles at any ``LANES``. The copy
+  also evaluates the threshold. With zero suppression on, a channel with no sample over threshold
+  is rolled back: the write pointer returns to the channel's first word, the packer's carry
+  returns to what it held after the previous channel, and the channel's mask bit is cleared.
+* Scan. With zero suppression on, the engine can first read the window of both channels at one
+  ring word per cycle through the lanes to learn which channels to keep, and then copy only those.
+  A 64-sample window takes 8 reads, plus one cycle of parity and one more word per channel when
+  *S* is in mid-word.
+
+The scan saves event-buffer time only, never ring time, so it runs only where it cannot make a
+later copy late. It runs when the engine is idle with no descriptor waiting at the moment the
+descriptor arrives, and the scan takes at most 10 cycles (2 x words + 1 for parity). Otherwise
+the copy starts at once and the rollback drops quiet channels. The output is the same either way.
+At ``LANES`` = 8 this scans aligned windows of up to 64 samples; at ``LANES`` = 4 a scan reads a
+word every two cycles and never fits. The limit of 10 cycles comes from the burst budget below:
+a scan delays every copy behind it in a burst by its length, and the eighth copy of a burst at
+full lookback has 13 cycles of margin.
+
+When both channels are done, the partition pushes a status entry (mask, overrun, length in
+32-bit words, event number) into its status FIFO (16 entries).
+
+Event buffer
+------------
+
+The 512x64 SRAM is a circular buffer of fragments, one per event. A fragment starts on a 64-bit
+word and holds the kept channels packed at 12 bits, channel 0 first, with no gap between channels.
+A channel is 3 *L* / 8 32-bit words, so a one-channel fragment can end on half a 64-bit word;
+lengths count 32-bit words. A 64-sample two-channel fragment is 24 words and a 128-sample one 48,
+so 10 of the largest fit.
+
+Writes use the SRAM's bit mask, so the half word at a channel boundary is written without a
+read. The port serves one access per cycle. A write from the copy pass always wins, because the
+ring cannot wait, and the top's read waits.
+
+Space is reserved when a descriptor is accepted: 3 *L* / 8 64-bit words, the fragment's largest
+size. The reservation is returned when the top has read the fragment's last word (or its status,
+for an empty fragment). ``desc_ready`` is high when at least 48 words are unreserved and the
+descriptor queue (16 entries) has room.
+
+Top
+---
+
+Trigger unit. A trigger is stamped with the 48-bit cycle counter in the cycle in which it is
+sampled, and its time, tag and class enter a 16-entry queue. A full queue drops the trigger and
+counts it.
+
+Dispatcher. The head of the queue is taken when every partition shows ``desc_ready`` and fewer
+than 16 events are in flight. The class registers give *L* and *B*, and the window starts at
+*S* = 8 *n* - *B*. A trigger that is stale by the rule of the interface page is dropped and
+counted instead. The dispatcher pushes the event's header data (class, tag, *S*, the
+zero-suppression bit and the loss flag) into a 16-entry header FIFO. The limit of 16 events in
+flight bounds every queue on the way: the partitions' descriptor and status FIFOs and the header
+FIFO each hold 16, so none of them can overflow, and status entries can never pair with the
+wrong header. The event number, kept modulo 16, checks this at run time.
+
+Event builder. The builder waits for the status entries of all four partitions, sends the three
+header words, streams the fragments in partition order through the read-ahead FIFO, and ends with
+the CRC word. The FIFO is filled from the partitions ahead of the stream, across fragment and event
+boundaries, so the stream runs without idle cycles when the partitions keep up. It holds 16 words
+(32 stream cycles), which covers the 24 cycles of a copy burst during which a partition cannot be
+read.
+
+APB bridge. The bridge decodes ``paddr``. ``ID`` and ``BRIDGE`` live in the ``pclk`` domain. For
+every other register it raises a request level that a two-stage synchronizer carries to the core
+domain, where the register access runs (for a trim register, over the partition's ``cfg_*``
+port). The core answers with an acknowledge level, synchronized back, and the request and
+acknowledge return to 0 before the next access (a four-phase handshake). Both halves come back
+to idle from a reset of either side alone: a core reset forces the acknowledge low and clears
+``CORE_READY``, which aborts a waiting access with ``pslverr``, and an APB reset drops the
+request.
+
+Resets and clocks
+-----------------
+
+``rst_n`` is synchronized to ``clk`` in the top (two stages) and then pipelined: the top's own
+logic and every partition leave reset through the same number of registers, so all counters
+start in one cycle. The partition registers its ``rst_n`` at its edge once more. ``presetn`` is
+synchronized to ``pclk`` the same way. In ``shift`` mode ``test_mode`` holds each reset inactive at
+its point of use, after the last pipeline register, and the reset pipeline registers stay off the
+scan chains.
+
+The minimum reset lengths of the interface page follow from what each reset must clear. A core
+reset must reach the ``pclk`` side, which sees ``CORE_READY`` fall through its two-stage
+synchronizer within 3 ``pclk`` cycles (60 ns), and the waiting access must be aborted before the
+core side leaves reset and samples the request again; 16 ``clk`` cycles (125 ns) cover this with
+margin. An APB reset drops the request at once, and the core side lowers its acknowledge within
+about 4 ``clk`` cycles (31 ns), before the 4 ``pclk`` cycles (80 ns) of the minimum reset end.
+
+Clock gates are the kit's ``sg13g2_slgcp_1`` behind the wrapper ``rsd_clock_gate``, with the test
+enable on ``test_mode``. They gate the lane pipeline, the aligner and capture registers, the trim
+registers, the queues and the read-ahead FIFO. Synchronizers stand behind ``rsd_sync`` and SRAMs
+behind ``rsd_sram_256x64`` and ``rsd_sram_512x64``.
+
+Throughput and burst budget
+---------------------------
+
+A 64-sample event with zero suppression off carries 8 x 64 x 12 = 6,144 bits, or 192 words. With
+the three header words and the CRC word it is 196 words, so the stream must run without idle
+cycles to stay under 200 cycles an event. The partitions copy a 64-sample window in 24 cycles
+and the four buffers are read in turn, each for 48 stream cycles, so the read-ahead FIFO refills
+well ahead of the stream.
+
+The ring's worst case is a burst of 8 triggers 20 cycles apart at the full lookback of 3,584
+samples. Each copy takes 24 cycles, so the eighth copy starts about 38 cycles after its trigger.
+Its oldest word is overwritten 512 cycles after it was written, about 70 cycles after the trigger
+(the window starts 448 cycles back). Channel 1's words are read 12 to 24 cycles into the copy,
+which leaves about 13 cycles. During the burst all four event buffers are busy writing for about
+190 cycles, so the stream stops inside the first event of the burst, and the 4 spare cycles per
+event repay the delay over the following triggers. The scan rule keeps zero suppression out of
+this budget: a scan starts only at an idle engine, so it delays a burst by at most its own 10
+cycles, and the eighth copy keeps 3 of its 13 cycles.
+
+Floorplan
+---------
+
+The 256x64 SRAM is 784.48 x 118.78 um and the 512x64 is 784.48 x 191.34 um, with their signal pins
+on one long edge. A partition about 3.5 times as tall as wide takes them turned a quarter turn:
+bank 0 stands in a column along the west edge and bank 1 along the east edge, slice *i* of both
+banks at the same height, pins facing the centre. A column is 3 x 784.48 = 2,353.4 um tall. The
+centre channel holds, from south to north, the ADC capture and ring writer, the pin and capture
+registers along both columns, the bank multiplexers and aligner at mid height, the lanes, and at
+the north the packer beside the event buffer, which stands turned in the centre with its pins
+facing east.
+
+The outline is sized from the first synthesis at 62% utilization of SRAM and cell area and an
+aspect of about 3.5. The top places the four partitions in a row 30 um above the south edge, 40 um
+apart, in one orientation, with a strip of about 300 um north of them for the top's logic and the
+300 x 300 um keep-out at the north-east corner. The ADC pins of partition *p* lie on its south edge
+in channel order, the trigger pins on the top's west edge in the north strip, and the event
+stream, APB, reset and test pins on the north edge. ``clk`` enters at the south centre.
+
+Clock trunks on Metal5 and TopMetal1 at double width and spacing run from the root along the
+south margin to the four partition clock pins, and inside each partition up the centre channel
+with branches to each SRAM column. Each partition balances its registers to one insertion
+delay, and the top delivers the clock to the partition pins early by that delay, so every
+register of the design sees about the same latency (target 3 ns, limit 5.1 ns). Every SRAM clock
+pin is scheduled 0.3 to 0.5 ns ahead of the registers around it, which meets the SRAMs' input hold
+(0.85 to 1.05 ns at the slow corner) without delay cells and gives the read paths their margin.
+
+Timing budgets
+--------------
+
+========================================  =================================================
+path                                      budget at the slow corner
+========================================  =================================================
+256x64 read to capture register           access 5.15 to 5.29 ns, 5.8 to 5.9 ns with 12%
+                                          late derate, leaving about 1.4 ns
+512x64 read to capture register           access 6.42 to 6.56 ns, 7.2 to 7.35 ns derated;
+                                          met with the SRAM's early clock
+ADC pin to capture register               2.8 ns after the mean clock arrival
+partition boundary                        30% of the period on each side, 15% for the top's
+                                          wire, 25% for uncertainty, skew and derate
+========================================  =================================================
+
+The 12% is the 5% on-chip variation of sign-off and the 7% aging derate of the long-life
+set-up.
+
+Size
+----
+
+The requirements estimate 26,000 cells per partition and 18,000 at the top.
