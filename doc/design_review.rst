@@ -1,0 +1,139 @@
+Bankura-RSD design review
+=========================
+
+The plan was reviewed against the requirements before design work, by working concrete cases
+through it: ordinary operation, limits, errors and mode changes, and the timing, clock and power
+budgets. A second reading of the plan later added three cases (R1 to R3). Each row gives the
+failing case, its severity, the fix now in the specification (or the reason for none) and the
+testbench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - At ``LANES`` = 4 one channel's 4 lanes give 4 samples per cycle, below the event buffer
+       port's 5.33, so a 64-sample copy takes 32 cycles and a burst of 8 triggers 20 cycles
+       apart at full lookback loses channel 1 of windows 4 to 8.
+     - high
+     - All ``2 x LANES`` lanes serve the channel being copied, so the port sets the pace (24
+       cycles for 64 samples of two channels) at any ``LANES``.
+     - ``workload``, burst phase (``lost_events``)
+   * - 2
+     - Zero suppression on, no channel dropped: scan 9 plus copy 24 cycles a trigger overruns
+       burst windows 4 to 8, and a 128-sample window at full lookback with ``LANES`` = 4 is
+       overrun alone.
+     - high
+     - The copy evaluates the threshold and rolls back a dropped channel. The scan runs only at
+       an idle engine and only when it takes at most 10 cycles (see R3).
+     - ``zero_suppression``: burst at full lookback, single 128-sample window at full lookback
+   * - 3
+     - A 64-sample window starting at sample offset 5 spans 5 words per channel, so the scan
+       needs 10 reads plus parity, not 9.
+     - medium
+     - Windows start on a multiple of 8 samples (trigger times and lookbacks are multiples of
+       8). A mid-word start reads one more word per channel; the scan rule counts it.
+     - ``classes``: every class at both trigger parities
+   * - 4
+     - Pedestal 200, gain 1.0: a baseline sample of 190 becomes 0 if the result is unsigned, and
+       a pulse of 4,000 clips at 2,047 if it is signed.
+     - medium
+     - A per-channel output offset is added after the gain, then the result is clamped to 0 to
+       4,095.
+     - reference model and ``zero_suppression``: baseline below pedestal, full-scale pulses
+   * - 5
+     - A trigger 100 cycles after a core reset with 3,584 samples of lookback starts 348 cycles
+       before the reset, yet its age against the restarted write counter looks valid, so stale
+       data ship under a good CRC.
+     - high
+     - Each partition counts words written since its reset, and a window that starts earlier
+       (or before sample 0) is flagged as overrun.
+     - ``resets``: core reset in mid-traffic, then deep-lookback triggers
+   * - 6
+     - Triggers every 200 cycles with ``evt_ready`` low for 5,000 cycles: 16 stale triggers
+       ship as overrun events and the fresh triggers behind them overrun too.
+     - high
+     - The dispatcher drops and counts a trigger whose window has left the ring (8 *c* - *S* >
+       3,840), and the next header flags the loss.
+     - ``backpressure``: 5,000-cycle stall and recovery
+   * - 7
+     - During a burst all four event buffers write for about 190 cycles, so the stream stops
+       inside the first event, and a figure averaged over the burst reads about 217 cycles per
+       event.
+     - medium
+     - Expected behaviour. ``event_cycles`` is measured in a saturating phase without a burst,
+       and the burst phase is judged by ``lost_events``.
+     - ``workload``, both phases
+   * - 8
+     - With the reset pipeline on a scan chain, the first 0 shifted into its last stage resets a
+       partition for one shift cycle and clears the chains in flight.
+     - medium
+     - ``test_mode`` holds each reset inactive at its point of use, and the reset pipeline
+       registers stay off the chains.
+     - scan shift simulation through every chain at both levels (first full pass, not run yet)
+   * - 9
+     - Hold on the SRAMs' data and address pins is 0.85 to 1.05 ns at the slow corner: 430 to
+       530 pins per partition would need a delay cell each, 58 to 70% of the 2% hold-buffer
+       allowance.
+     - medium
+     - Every SRAM clock pin is scheduled 0.3 to 0.5 ns early on its registers' branch. The same
+       offset gives the event buffer's read path its margin.
+     - flat timing and the hold-buffer area script (first full pass, not run yet)
+   * - 10
+     - Boundary shares of 40%, 20% and 40% fill the period, so uncertainty, skew and clock
+       derate on split branches make a 90%-used path fail by 0.7 ns.
+     - medium
+     - Each side keeps 30%, the top's wire 15%, and 25% is reserved, each side counted from its
+       own clock arrival.
+     - partition constraints; flat timing across the hierarchy (first full pass, not run yet)
+   * - 11
+     - Counted from the clock port, a 5.1 ns latency fails ADC hold by 2.8 ns and ``evt_*``
+       setup by 1.8 ns.
+     - noted
+     - Not a fault under the sign-off convention, which counts port budgets from the mean clock
+       arrival at the registers. The clock target is 3 ns of latency, balanced across the
+       hierarchy, with every port register within 0.3 ns of the mean.
+     - whole sign-off run at the top (clocks, sdc), flat timing (first full pass, not run yet)
+   * - R1
+     - Length 8, lookback 8, trigger at sample time 1,008: the plan rounded the start down to 16,
+       so the event held samples 992 to 999 instead of 1,000 to 1,007. Half of all triggers were
+       shifted by 8 samples, and a model written from the plan agreed with the fault.
+     - high
+     - The window starts exactly at 8 *n* - *B*. A mid-word start reads one more ring word per
+       channel and the packer drops the half words outside the window.
+     - ``classes``: length 8 and lookback 8 at both trigger parities
+   * - R2
+     - Zero suppression on, quiet channels, ``evt_ready`` low: fragments roll back to zero words,
+       so buffer space never runs out and the dispatcher kept sending. Status FIFOs filled,
+       descriptors overflowed the partitions, and later fragments were paired with earlier
+       tags.
+     - high
+     - At most 16 events are in flight (dispatched, CRC not yet sent). Descriptor, status and
+       header FIFOs hold 16 each, and status entries carry the event number, checked by the
+       builder (header flag bit 23).
+     - ``backpressure``: zero suppression on, quiet channels, long stall
+   * - R3
+     - Zero suppression on, 8 lanes, all channels bright, 8 triggers 20 cycles apart at full
+       lookback: the plan's rule let the first two windows scan, which delayed every later copy
+       by 18 cycles against a margin of 13, so the eighth event was overrun.
+     - high
+     - A scan runs only when the engine is idle with no descriptor waiting as the descriptor
+       arrives, and only when it takes at most 10 cycles, so a burst is delayed by at most one
+       scan.
+     - ``zero_suppression``: bright burst at full lookback
+
+Minor points taken into the plan
+--------------------------------
+
+Fragment lengths count 32-bit words. The "last sample written" check uses each word's real write
+cycle. The stale check at the dispatcher uses the full time stamp. Partitions leave reset in the
+same cycle as the trigger unit. The trunks are 3 to 4 mm long. The burst margin counts the delay
+of channel 1's reads within the copy.

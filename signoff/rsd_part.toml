@@ -1,0 +1,33 @@
+include = "signoff/rsd_part.limits.toml"
+design = "designs/rsd_part.json"
+
+[files]
+synth = "build/rsd_part/synth.v"
+def = "build/rsd_part/final.def"
+gds = "build/rsd_part/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsd_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsd_part.shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset enters asynchronously and is released by the reset register at the partition edge"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by location in the layout"
