@@ -1,0 +1,155 @@
+# Shared steps of both levels
+
+proc read_technology {} {
+  foreach lef [concat [list $::tech_lef] $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_timing {} {
+  set ::clock_tree_built 0
+  read_sdc $::sdc_file
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+proc load_stage {stage} {
+  read_technology
+  read_db $::results_dir/$stage.odb
+}
+
+proc save_stage {stage} {
+  write_db $::results_dir/$stage.odb
+  write_def $::results_dir/$stage.def
+}
+
+# Pitches of 0.48 in x and 0.42 in y on the lower five layers put the tracks on the
+# cells' pin grid, which the platform's own tracks miss.
+proc make_level_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value pitch} {
+  return [expr {round(double($value) / $pitch) * $pitch}]
+}
+
+proc std_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" || [string match "CORE_*" [$master getType]]} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+proc block_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Placement blockage with a box in microns
+proc block_placement {x1 y1 x2 y2} {
+  odb::dbBlockage_create [ord::get_db_block] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+}
+
+# Counts the supply pin shapes of each macro that a grid via from the pin layer lands on,
+# and fails on a supply pin that no via reaches.
+proc check_macro_supply_pins {pin_layer} {
+  set block [ord::get_db_block]
+  set vias {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] && [$box getTechVia] ne "NULL" && [[[$box getTechVia] getBottomLayer] getName] eq $pin_layer} {
+          lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } elseif {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq $pin_layer} {
+          lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set failed 0
+  foreach inst [block_instances] {
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set shapes 0
+      set reached 0
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          set rect [odb::Rect]
+          $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+          $transform apply $rect
+          incr shapes
+          foreach via $vias {
+            lassign $via x1 y1 x2 y2
+            if {$x1 < [$rect xMax] && $x2 > [$rect xMin] && $y1 < [$rect yMax] && $y2 > [$rect yMin]} {
+              incr reached
+              break
+            }
+          }
+        }
+      }
+      puts "Grid: [$inst getName] [[$iterm getMTerm] getName] reached on $reached of $shapes shapes"
+      if {$reached == 0} {
+        incr failed
+      }
+    }
+  }
+  if {$failed > 0} {
+    error "Grid: $failed macro supply pins are not reached"
+  }
+}
+
+proc report_placement_summary {file} {
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isFiller]} {
+      incr cells
+    }
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set macro_area 0.0
+  foreach inst [block_instances] {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set cell_area [std_cell_area]
+  set summary [format "cells %d, cell area %.0f um2, macro area %.0f um2, core %.0f um2, utilization %.1f%%" \
+    $cells $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  puts "Placement: $summary"
+  set channel [open $file w]
+  puts $channel $summary
+  close $channel
+  report_wns -digits 3 >> $file
+  report_tns -digits 3 >> $file
+  report_design_area >> $file
+  report_checks -path_delay max -group_path_count $::report_path_count -format end >> $file
+  report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}

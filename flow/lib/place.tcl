@@ -1,0 +1,34 @@
+# Placement of either level: global placement, scan stitching, repair and legalization
+
+source flow/$::env(DESIGN_NAME)/setup.tcl
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+load_stage grid
+read_timing
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global placement
+global_placement -density $place_density {*}[expr {$place_timing_driven ? "-timing_driven" : ""}]
+
+# Scan chains
+set rows {}
+foreach {domain chains} [concat {*}$scan_chains] {
+  lappend rows {*}[stitch_domain $domain $chains]
+}
+write_scan_chains $rows $results_dir/scan_chains.txt
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+file mkdir $results_dir/reports
+report_placement_summary $results_dir/reports/place.rpt
+
+save_stage place

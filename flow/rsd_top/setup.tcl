@@ -1,0 +1,87 @@
+# Layout settings of the top rsd_top
+
+set design rsd_top
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set results_dir [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/rsd_top"}]
+set part_dir [expr {[info exists ::env(PART_RESULTS_DIR)] ? $::env(PART_RESULTS_DIR) : "build/rsd_part"}]
+set netlist $results_dir/synth.v
+
+# Libraries and views
+# The partition comes as the abstract and the slow timing model of its placed database.
+set setup_dir build/setup
+set tech_lef $setup_dir/sg13g2_tech.lef
+set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
+set macro_lefs [list \
+  $platform_dir/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $platform_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $part_dir/rsd_part.lef]
+set slow_libs [list \
+  $setup_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $part_dir/rsd_part_slow.lib]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Constraints
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/rsd_top.func.sdc"}]
+
+# Floorplan
+# The die is four partitions and three channels wide, with 25 um at the west and east edges.
+# The channels are 39.84 um (83 sites) rather than 40, so that every partition stands on the
+# top's Metal2 tracks. It is the partition's height tall, with 30 um below the row for the clock trunk and
+# a 300 um strip above it for the top's logic, plus 30 um at the north edge.
+set partition_master rsd_part
+set partition_pattern {u_part[0-9]*}
+set channel_width 39.84
+set side_margin 24.96
+set south_margin 30.24
+set north_strip 300.0
+set north_margin 30.0
+set core_margin 10.0
+set site_width 0.48
+set row_height 3.78
+set keep_out_size 300.0
+
+# Pins
+set pin_size(Metal2) {0.30 1.00}
+set pin_size(Metal3) {1.00 0.30}
+set north_pin_pitch 1.92
+set north_group_gap 19.2
+set north_pin_groups {
+  {evt_valid evt_ready evt_data evt_last}
+  {pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr}
+  {rst_n}
+  {scan_en test_mode scan_in scan_out}
+}
+set west_pin_pitch 1.92
+set west_pins {trig_strobe trig_tag trig_class}
+
+# Power grid
+set rail_width 0.44
+set top_metal1_width 3.20
+set top_metal1_pitch 40.32
+set top_metal1_offset 20.16
+set top_metal2_width 6.0
+set top_metal2_pitch 60.0
+set top_metal2_offset 15.0
+
+# Scan
+# Two chains in the core domain and one in the pclk domain; the partitions' chains pass
+# through scan_in[15:0] and scan_out[15:0] in the netlist.
+set scan_enable_port scan_en
+set scan_chains {
+  {clk {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]}}}
+  {pclk {{scan_in[18] scan_out[18]}}}
+}
+set scan_strip_height 30.0
+set scan_sync_first_stage {*stage1*}
+
+# Placement
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal2-TopMetal1
+set place_density 0.60
+set place_timing_driven 1
+set repair_slew_margin 10
+set repair_cap_margin 10
+set report_path_count 10
+
+# Routing
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.5}
