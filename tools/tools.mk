@@ -1,0 +1,16 @@
+# Tool names and command lines, included by the top-level Makefile
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+TOOL_THREADS ?= 4
+SETUP_DIR ?= build/setup
+
+# Synthesis of one level: $(call synth,LEVEL[,key=value ..])
+# Writes build/LEVEL/synth.v, synth.counts and synth_stages/ and reports on standard output.
+synth = $(SYNTH) tools/synth.tcl $(1) setup=$(SETUP_DIR) threads=$(TOOL_THREADS) $(2)
+synth_outputs = build/$(1)/synth.v build/$(1)/synth.counts
+
+# Layout script run by the router: $(call pnr,SCRIPT[,LOG])
+pnr = $(PNR) -threads $(TOOL_THREADS) -no_splash $(if $(2),-log $(2)) -exit $(1)
