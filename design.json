@@ -74,7 +74,7 @@
   "flow": {
     "config": "flow/rsd_top/setup.tcl",
     "sdc": [
-      "constraints/rsd_top.sdc"
+      "constraints/rsd_top.func.sdc"
     ]
   },
   "goal": {

@@ -60,7 +60,7 @@
   "flow": {
     "config": "flow/rsd_part/setup.tcl",
     "sdc": [
-      "constraints/rsd_part.sdc"
+      "constraints/rsd_part.func.sdc"
     ]
   },
   "goal": {

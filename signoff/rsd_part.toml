@@ -20,6 +20,29 @@ sdc = ["constraints/rsd_part.func.sdc"]
 name = "shift"
 sdc = ["constraints/rsd_part.shift.sdc"]
 
+# Port budgets from the boundary rule: the partition keeps 30% of the period on each side, so
+# 70% is spent outside; an ADC input has the top's 2.8 ns plus 15% of the period of wire.
+[[timing.port]]
+name = ["adc0_data", "adc1_data"]
+modes = ["func"]
+input_ns = [0.0, 3.971875]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 5.46875]
+output_ns = [0.0, 5.46875]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 28.0]
+output_ns = [0.0, 28.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
