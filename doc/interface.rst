@@ -101,7 +101,11 @@ past the trigger, and the partitions wait for those samples.
 
 A trigger whose window has aged out of the ring by the time it reaches the head of the queue is
 dropped instead of dispatched, counted in ``DROP_STALE``, and flagged in the next header. The rule
-is exact: with *c* the current cycle, the trigger is stale when 8 *c* - *S* > 3,840.
+is exact: with *c* the cycle in which the trigger leaves the queue, the trigger is stale when
+8 *c* - *S* > 3,840.
+
+The loss flag of a header covers every drop up to the cycle in which the header's first word is
+formed. A drop after that is flagged in the following header.
 
 Event stream
 ------------
@@ -310,14 +314,19 @@ port               dir   width   function
 =================  ====  ======  ==========================================================
 
 The top sends a descriptor only when ``desc_ready`` is high at every partition, and drives
-``desc_valid`` for one cycle. A partition takes its status entries and fragments in descriptor
+``desc_valid`` for one cycle. ``desc_ready`` accounts for a descriptor within 4 cycles of its
+``desc_valid``, so the top sends no further descriptor in those 4 cycles. A partition takes its status entries and fragments in descriptor
 order. After ``stat_valid`` and ``stat_ready``, the top reads exactly ceil(``stat_len`` / 2)
 fragment words (none for a length of 0), the last with ``frag_last``. When ``stat_len`` is odd,
 bits [63:32] of the last word are 0.
 
 Register index within a channel: 0 to 7 ``PED``, 8 to 15 ``GAIN``, 16 ``OFFSET``, 17 ``THRESH``.
-``cfg_ack`` comes 1 to 4 cycles after ``cfg_req`` rises; the top drops ``cfg_req`` in the cycle
-after ``cfg_ack``.
+``cfg_ack`` comes 1 to 4 cycles after ``cfg_req`` rises, once for each rising edge of
+``cfg_req``. The top drops ``cfg_req`` within 2 cycles of ``cfg_ack`` and keeps it low for at least
+one cycle before the next request.
+
+``stat_*`` and ``frag_*`` follow the ready/valid rule of the conventions: a word moves in every
+cycle in which valid and ready are both high, so the top can read a fragment word in every cycle.
 
 The partition's time base is the top's. Let edge *q* be the first rising edge at which the
 partition samples its ``rst_n`` input high. The cycle that ends with edge *q* + 2 + *n* is the
