@@ -1,0 +1,618 @@
+// Extraction engine. We turn each descriptor into steps, one ring-word read each
+// (or a replay of the held half word), three cycles apart so that the packer
+// writes one buffer word per cycle, and the steps carry their tags down the
+// aligner, lane and packer stages. A short zero-suppressed window that finds the
+// engine idle is first scanned at one word per cycle, and only its kept channels are copied.
+module rsd_extract #(
+  parameter int LANES = 8
+) (
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  test_mode,
+  input  logic                  desc_valid,
+  // The window starts on a multiple of 8 samples
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [23:0]           desc_start,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0]            desc_len,
+  input  logic                  desc_zs,
+  input  logic [3:0]            desc_event,
+  output logic                  desc_accept,
+  output logic [3:0]            desc_accept_len,
+  output logic                  desc_room,
+  output logic                  read_req,
+  output logic [19:0]           read_word,
+  output logic                  read_channel,
+  input  logic                  read_grant,
+  input  logic                  read_overrun,
+  input  logic [1:0]            capture_enable,
+  input  logic [1:0][2:0][63:0] ring_rdata,
+  input  logic [1:0][7:0][11:0] ped,
+  input  logic [1:0][7:0][9:0]  gain,
+  input  logic [1:0][11:0]      offset,
+  input  logic [1:0][11:0]      thresh,
+  output logic                  buf_write,
+  output logic [8:0]            buf_addr,
+  output logic [63:0]           buf_wdata,
+  output logic                  frag_done,
+  output logic [1:0]            frag_mask,
+  output logic                  frag_overrun,
+  output logic [6:0]            frag_len,
+  output logic [3:0]            frag_event,
+  output logic [3:0]            frag_dlen
+);
+
+  localparam int WIDTH = 2 * LANES;
+  localparam int BEATS = WIDTH >= 16 ? 1 : 2;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    SCAN,
+    SCAN_WAIT,
+    COPY
+  } state_t;
+
+  // Descriptor registers and queue
+  logic        desc_in_valid;
+  logic [23:3] desc_in_start;
+  logic [3:0]  desc_in_len;
+  logic        desc_in_zs;
+  logic [3:0]  desc_in_event;
+  logic        scan_fits;
+  logic        queue_pop;
+  logic [30:0] queue_head;
+  logic        queue_empty;
+  logic [4:0]  queue_count;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      desc_in_valid <= 1'b0;
+    end else begin
+      desc_in_valid <= desc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    desc_in_start <= desc_start[23:3];
+    desc_in_len   <= desc_len;
+    desc_in_zs    <= desc_zs;
+    desc_in_event <= desc_event;
+  end
+
+  // Engine state
+  state_t      state;
+  logic [19:0] first_word;
+  logic        mid_start;
+  logic [3:0]  length_code;
+  logic        suppress;
+  logic [3:0]  event_number;
+  logic [3:0]  word_count;
+  logic [4:0]  position;
+  logic        channel;
+  logic        copy_second;
+  logic [19:0] word;
+  logic [2:0]  since_step;
+  logic [1:0]  gap;
+  logic        overrun;
+  logic [1:0]  scan_hits;
+  logic        scan_done;
+
+  // A scan fits when it can delay no copy: idle engine, empty queue, at most 10 cycles
+  assign scan_fits = BEATS == 1 && desc_in_zs && state == IDLE && queue_empty
+                     && 5'(desc_in_start[3]) + 5'(desc_in_len) <= 5'd7;
+
+  rsd_fifo #(
+    .WIDTH(31),
+    .DEPTH(16)
+  ) u_desc_queue (
+    .clk      (clk),
+    .rst_n    (reset_n),
+    .test_mode(test_mode),
+    .push     (desc_in_valid),
+    .push_data({scan_fits, desc_in_start, desc_in_len, desc_in_zs, desc_in_event}),
+    .pop      (queue_pop),
+    .head     (queue_head),
+    .empty    (queue_empty),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .full     (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .count    (queue_count)
+  );
+
+  assign desc_accept     = desc_in_valid;
+  assign desc_accept_len = desc_in_len;
+  assign desc_room       = 6'(queue_count) + 6'(desc_in_valid) < 6'd16 + 6'(queue_pop);
+
+  // Step decoding
+  logic       trailing;
+  logic       flush_step;
+  logic [4:0] copy_last;
+  logic [4:0] scan_last;
+  logic [3:0] scan_word;
+  logic       in_scan;
+  logic       in_copy;
+  logic       copy_read;
+  logic       gap_ok;
+  logic       take_read;
+  logic       take_flush;
+  logic       take_end;
+  logic       step;
+  logic       last_copy_step;
+  logic       fragment_end;
+  logic       step_emit;
+  logic       step_half;
+  logic       step_low_valid;
+  logic       step_high_valid;
+  logic       overrun_now;
+  logic [1:0] scan_result;
+
+  assign trailing   = !length_code[0];
+  assign flush_step = mid_start && trailing;
+  assign copy_last  = 5'(word_count) + 5'(flush_step) - 5'd1;
+  assign scan_last  = {word_count, 1'b0} - 5'd1;
+  assign scan_word  = position[4:1];
+  assign in_scan    = state == SCAN;
+  assign in_copy    = state == COPY;
+  assign gap_ok     = since_step >= 3'(gap);
+
+  assign copy_read    = in_copy && !(flush_step && position == 5'(word_count));
+  assign read_req     = gap_ok && (in_scan || copy_read);
+  assign read_word    = word;
+  assign read_channel = channel;
+
+  assign scan_result = scan_hits | {2{overrun}};
+  assign take_read   = read_req && read_grant;
+  assign take_flush  = in_copy && gap_ok && !copy_read;
+  assign take_end    = state == SCAN_WAIT && scan_done && scan_result == 2'b00;
+  assign step        = take_read || take_flush || take_end;
+
+  assign last_copy_step = position == copy_last;
+  assign fragment_end   = (in_copy && last_copy_step && (channel || !copy_second)) || take_end;
+  assign step_emit      = in_copy && !(mid_start && position == 5'd0);
+  assign step_half      = in_copy && trailing && last_copy_step;
+  assign overrun_now    = overrun || (take_read && read_overrun);
+
+  // Half words inside the window: a scan reads raw ring words, a copy aligned ones
+  always_comb begin
+    if (in_scan) begin
+      step_low_valid  = !(mid_start && scan_word == 4'd0);
+      step_high_valid = (mid_start ^ length_code[0]) || scan_word != word_count - 4'd1;
+    end else begin
+      step_low_valid  = 1'b1;
+      step_high_valid = !step_half;
+    end
+  end
+
+  // Engine
+  assign queue_pop = state == IDLE && !queue_empty;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      state        <= IDLE;
+      first_word   <= '0;
+      mid_start    <= 1'b0;
+      length_code  <= '0;
+      suppress     <= 1'b0;
+      event_number <= '0;
+      word_count   <= 4'd1;
+      position     <= '0;
+      channel      <= 1'b0;
+      copy_second  <= 1'b1;
+      word         <= '0;
+      since_step   <= 3'd7;
+      gap          <= '0;
+      overrun      <= 1'b0;
+    end else begin
+      if (step) begin
+        since_step <= '0;
+      end else if (since_step != 3'd7) begin
+        since_step <= since_step + 1'b1;
+      end
+
+      if (take_read) begin
+        overrun <= overrun || read_overrun;
+      end
+
+      case (state)
+        IDLE: begin
+          if (!queue_empty) begin
+            first_word   <= queue_head[29:10];
+            mid_start    <= queue_head[9];
+            length_code  <= queue_head[8:5];
+            suppress     <= queue_head[4];
+            event_number <= queue_head[3:0];
+            word_count   <= 4'((5'(queue_head[9]) + 5'(queue_head[8:5])) >> 1) + 4'd1;
+            position     <= '0;
+            channel      <= 1'b0;
+            copy_second  <= 1'b1;
+            word         <= queue_head[29:10];
+            overrun      <= 1'b0;
+            state        <= queue_head[30] ? SCAN : COPY;
+          end
+        end
+
+        SCAN: begin
+          if (take_read) begin
+            position <= position + 1'b1;
+            if (!position[0]) begin
+              channel <= !channel;
+            end else begin
+              word <= word + 1'b1;
+            end
+            if (position == scan_last) begin
+              gap   <= 2'd2;
+              state <= SCAN_WAIT;
+            end else begin
+              gap <= 2'd0;
+            end
+          end
+        end
+
+        SCAN_WAIT: begin
+          if (scan_done) begin
+            if (scan_result == 2'b00) begin
+              state <= IDLE;
+            end else begin
+              copy_second <= scan_result[1];
+              channel     <= !scan_result[0];
+              position    <= '0;
+              word        <= first_word;
+              state       <= COPY;
+            end
+          end
+        end
+
+        COPY: begin
+          if (take_read || take_flush) begin
+            if (!last_copy_step) begin
+              position <= position + 1'b1;
+              word     <= word + 1'b1;
+              gap      <= step_emit ? 2'd2 : 2'd0;
+            end else if (channel || !copy_second) begin
+              // A fragment that may end on half a word needs one more cycle for its last write
+              gap   <= suppress && trailing ? 2'd3 : 2'd2;
+              state <= IDLE;
+            end else begin
+              channel  <= 1'b1;
+              position <= '0;
+              word     <= first_word;
+              gap      <= 2'd2;
+            end
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Step tags, indexed by the cycles since the issue: the read is at the SRAM
+  // in cycle 1 and in the capture registers in cycle ALIGN, the lanes start in
+  // TRIM, and the packer writes in EMIT to EMIT + 2 and closes the fragment in FINISH
+  localparam int ALIGN  = 3;
+  localparam int TRIM   = ALIGN + 1;
+  localparam int EMIT   = TRIM + 4;
+  localparam int FINISH = EMIT + 3;
+
+  logic [EMIT+BEATS-1:1] tag_lanes;
+  logic [ALIGN:1]        tag_bank;
+  logic [ALIGN:1]        tag_shifted;
+  logic [EMIT+2:1]       tag_channel;
+  logic [EMIT:1]         tag_low_valid;
+  logic [EMIT+BEATS-1:1] tag_high_valid;
+  logic [EMIT:1]         tag_scan;
+  logic [EMIT:1]         tag_scan_first;
+  logic [EMIT:1]         tag_scan_last;
+  logic [EMIT:1]         tag_channel_first;
+  logic [EMIT+2:1]       tag_emit;
+  logic [EMIT+2:1]       tag_half;
+  logic [EMIT+2:1]       tag_channel_last;
+  logic [EMIT+2:1]       tag_suppress;
+  logic [EMIT+2:1]       tag_forced;
+  logic [FINISH:1]       tag_fragment_end;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tag_lanes         <= '0;
+      tag_bank          <= '0;
+      tag_shifted       <= '0;
+      tag_channel       <= '0;
+      tag_low_valid     <= '0;
+      tag_high_valid    <= '0;
+      tag_scan          <= '0;
+      tag_scan_first    <= '0;
+      tag_scan_last     <= '0;
+      tag_channel_first <= '0;
+      tag_emit          <= '0;
+      tag_half          <= '0;
+      tag_channel_last  <= '0;
+      tag_suppress      <= '0;
+      tag_forced        <= '0;
+      tag_fragment_end  <= '0;
+    end else begin
+      tag_lanes         <= {tag_lanes[EMIT+BEATS-2:1], step && (in_scan || step_emit)};
+      tag_bank          <= {tag_bank[ALIGN-1:1], word[0] ^ channel};
+      tag_shifted       <= {tag_shifted[ALIGN-1:1], in_copy && mid_start};
+      tag_channel       <= {tag_channel[EMIT+1:1], channel};
+      tag_low_valid     <= {tag_low_valid[EMIT-1:1], step_low_valid};
+      tag_high_valid    <= {tag_high_valid[EMIT+BEATS-2:1], step_high_valid};
+      tag_scan          <= {tag_scan[EMIT-1:1], step && in_scan};
+      tag_scan_first    <= {tag_scan_first[EMIT-1:1], step && in_scan && position == 5'd0};
+      tag_scan_last     <= {tag_scan_last[EMIT-1:1], step && in_scan && position == scan_last};
+      tag_channel_first <= {tag_channel_first[EMIT-1:1], step && in_copy && position == 5'(mid_start)};
+      tag_emit          <= {tag_emit[EMIT+1:1], step && step_emit};
+      tag_half          <= {tag_half[EMIT+1:1], step_half};
+      tag_channel_last  <= {tag_channel_last[EMIT+1:1], step && in_copy && last_copy_step};
+      tag_suppress      <= {tag_suppress[EMIT+1:1], suppress};
+      tag_forced        <= {tag_forced[EMIT+1:1], overrun_now};
+      tag_fragment_end  <= {tag_fragment_end[FINISH-1:1], step && fragment_end};
+    end
+  end
+
+  // Fragment data for the packer's last cycle
+  logic [8:0] info_head;
+
+  rsd_fifo #(
+    .WIDTH(9),
+    .DEPTH(4)
+  ) u_info_queue (
+    .clk      (clk),
+    .rst_n    (reset_n),
+    .test_mode(test_mode),
+    .push     (step && fragment_end),
+    .push_data({event_number, length_code, overrun_now}),
+    .pop      (tag_fragment_end[FINISH]),
+    .head     (info_head),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .empty    (),
+    .full     (),
+    .count    ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  // Aligner
+  logic [191:0] aligned;
+
+  rsd_aligner u_aligner (
+    .clk           (clk),
+    .test_mode     (test_mode),
+    .capture_enable(capture_enable),
+    .ring_rdata    (ring_rdata),
+    .load          (tag_lanes[ALIGN]),
+    .bank          (tag_bank[ALIGN]),
+    .shifted       (tag_shifted[ALIGN]),
+    .word          (aligned)
+  );
+
+  // Lane control: a step with two beats holds the first stage for two cycles
+  logic       lane_go;
+  logic       lane_beat;
+  logic       lane_channel;
+  logic [4:2] stage_go;
+  logic [4:2] stage_beat;
+  logic       level_channel;
+
+  assign lane_channel = lane_beat ? tag_channel[TRIM+1] : tag_channel[TRIM];
+
+  if (BEATS == 2) begin : g_two_beats
+    assign lane_go   = tag_lanes[TRIM] || tag_lanes[TRIM+1];
+    assign lane_beat = !tag_lanes[TRIM];
+
+    logic [3:2] stage_channel;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        stage_go      <= '0;
+        stage_beat    <= '0;
+        stage_channel <= '0;
+      end else begin
+        stage_go      <= {stage_go[3:2], lane_go};
+        stage_beat    <= {stage_beat[3:2], lane_beat};
+        stage_channel <= {stage_channel[2], lane_channel};
+      end
+    end
+
+    assign level_channel = stage_channel[3];
+  end else begin : g_one_beat
+    // With one beat per word the lane stages follow the step tags
+    assign lane_go       = tag_lanes[TRIM];
+    assign lane_beat     = 1'b0;
+    assign stage_go      = tag_lanes[TRIM+3:TRIM+1];
+    assign stage_beat    = '0;
+    assign level_channel = tag_channel[TRIM+2];
+  end
+
+  // Trims of the channel in each stage, selected a stage ahead of their use so
+  // that the channel select and its fan-out to every lane stay out of the arithmetic
+  logic [7:0][11:0] ped_now;
+  logic [7:0][9:0]  gain_now;
+  logic [11:0]      offset_now;
+  logic [11:0]      thresh_now;
+  logic             ped_clk;
+  logic             gain_clk;
+  logic             level_clk;
+
+  rsd_clock_gate u_ped_gate (
+    .clk      (clk),
+    .enable   (tag_lanes[ALIGN]),
+    .test_mode(test_mode),
+    .gclk     (ped_clk)
+  );
+
+  always_ff @(posedge ped_clk) begin
+    ped_now <= ped[tag_channel[ALIGN]];
+  end
+
+  rsd_clock_gate u_gain_gate (
+    .clk      (clk),
+    .enable   (lane_go),
+    .test_mode(test_mode),
+    .gclk     (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
+    gain_now <= gain[lane_channel];
+  end
+
+  rsd_clock_gate u_level_gate (
+    .clk      (clk),
+    .enable   (stage_go[3]),
+    .test_mode(test_mode),
+    .gclk     (level_clk)
+  );
+
+  always_ff @(posedge level_clk) begin
+    offset_now <= offset[level_channel];
+    thresh_now <= thresh[level_channel];
+  end
+
+  // Lanes: lane i takes sample i of the word, and sample i + WIDTH in the second beat
+  logic [191:0]     trimmed;
+  logic [WIDTH-1:0] over;
+  logic [WIDTH-1:0] hit_first;
+
+  for (genvar lane = 0; lane < WIDTH; lane++) begin : g_lane
+    localparam int SLOTS = lane + WIDTH < 16 ? 2 : 1;
+
+    logic [11:0]            sample;
+    logic [11:0]            pedestal;
+    logic [9:0]             lane_gain;
+    logic                   load_difference;
+    logic                   load_products;
+    logic                   load_rounded;
+    logic [SLOTS-1:0]       load_result;
+    logic [SLOTS-1:0][11:0] result;
+
+    if (SLOTS == 2) begin : g_two
+      assign sample          = lane_beat ? aligned[12 * (lane + WIDTH) +: 12] : aligned[12 * lane +: 12];
+      assign pedestal        = lane_beat ? ped_now[(lane + WIDTH) % 8] : ped_now[lane % 8];
+      assign lane_gain       = stage_beat[2] ? gain_now[(lane + WIDTH) % 8] : gain_now[lane % 8];
+      assign load_difference = lane_go;
+      assign load_products   = stage_go[2];
+      assign load_rounded    = stage_go[3];
+      assign load_result     = {stage_go[4] && stage_beat[4], stage_go[4] && !stage_beat[4]};
+      assign trimmed[12 * lane +: 12]           = result[0];
+      assign trimmed[12 * (lane + WIDTH) +: 12] = result[1];
+    end else begin : g_one
+      assign sample          = aligned[12 * lane +: 12];
+      assign pedestal        = ped_now[lane % 8];
+      assign lane_gain       = gain_now[lane % 8];
+      assign load_difference = lane_go && !lane_beat;
+      assign load_products   = stage_go[2] && !stage_beat[2];
+      assign load_rounded    = stage_go[3] && !stage_beat[3];
+      assign load_result     = stage_go[4] && !stage_beat[4];
+      assign trimmed[12 * lane +: 12] = result[0];
+    end
+
+    assign hit_first[lane] = over[lane] && (lane < 8 ? tag_low_valid[EMIT] : tag_high_valid[EMIT]);
+
+    rsd_lane #(
+      .SLOTS(SLOTS)
+    ) u_lane (
+      .clk            (clk),
+      .test_mode      (test_mode),
+      .load_difference(load_difference),
+      .load_products  (load_products),
+      .load_rounded   (load_rounded),
+      .load_result    (load_result),
+      .sample         (sample),
+      .pedestal       (pedestal),
+      .gain           (lane_gain),
+      .offset         (offset_now),
+      .threshold      (thresh_now),
+      .result         (result),
+      .over           (over[lane])
+    );
+  end
+
+  // Threshold hits of the channel being copied and of the scan
+  logic copy_hits;
+  logic first_hit;
+  logic second_hit;
+  logic keep;
+
+  assign first_hit = tag_lanes[EMIT] && |hit_first;
+
+  // Second-beat samples all lie in the high half of the word
+  if (BEATS == 2) begin : g_second_hit
+    logic [WIDTH-1:0] hit_second;
+
+    for (genvar lane = 0; lane < WIDTH; lane++) begin : g_lane
+      if (lane + WIDTH < 16) begin : g_used
+        assign hit_second[lane] = over[lane] && tag_high_valid[EMIT+1];
+      end else begin : g_unused
+        assign hit_second[lane] = 1'b0;
+      end
+    end
+
+    assign second_hit = tag_lanes[EMIT+1] && |hit_second;
+  end else begin : g_no_second_hit
+    assign second_hit = 1'b0;
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      copy_hits <= 1'b0;
+      scan_hits <= '0;
+      scan_done <= 1'b0;
+    end else begin
+      if (tag_lanes[EMIT] && !tag_scan[EMIT]) begin
+        copy_hits <= (copy_hits && !tag_channel_first[EMIT]) || first_hit;
+      end else if (second_hit) begin
+        copy_hits <= 1'b1;
+      end
+
+      if (tag_scan[EMIT]) begin
+        if (tag_scan_first[EMIT]) begin
+          scan_hits                  <= '0;
+          scan_hits[tag_channel[EMIT]] <= first_hit;
+        end else if (first_hit) begin
+          scan_hits[tag_channel[EMIT]] <= 1'b1;
+        end
+      end
+
+      if (tag_scan[EMIT] && tag_scan_last[EMIT]) begin
+        scan_done <= 1'b1;
+      end else if (state == SCAN_WAIT) begin
+        scan_done <= 1'b0;
+      end
+    end
+  end
+
+  // With an overrun the mask is not defined, so the channel is kept rather than
+  // judged on data that may never have been written
+  assign keep = !tag_suppress[EMIT+2] || tag_forced[EMIT+2] || copy_hits;
+
+  // Packer
+  rsd_packer u_packer (
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .test_mode     (test_mode),
+    .trimmed       (trimmed),
+    .emit_first    (tag_emit[EMIT]),
+    .emit_second   (tag_emit[EMIT+1]),
+    .emit_third    (tag_emit[EMIT+2]),
+    .half_second   (tag_half[EMIT+1]),
+    .half_third    (tag_half[EMIT+2]),
+    .channel_first (tag_channel_first[EMIT]),
+    .channel_last  (tag_channel_last[EMIT+2]),
+    .channel       (tag_channel[EMIT+2]),
+    .keep          (keep),
+    .finish        (tag_fragment_end[FINISH]),
+    .finish_event  (info_head[8:5]),
+    .finish_dlen   (info_head[4:1]),
+    .finish_overrun(info_head[0]),
+    .buf_write     (buf_write),
+    .buf_addr      (buf_addr),
+    .buf_wdata     (buf_wdata),
+    .frag_done     (frag_done),
+    .frag_mask     (frag_mask),
+    .frag_overrun  (frag_overrun),
+    .frag_len      (frag_len),
+    .frag_event    (frag_event),
+    .frag_dlen     (frag_dlen)
+  );
+
+endmodule
