@@ -93,8 +93,9 @@ cycle in which the SRAM's pin registers hold the read) is good when
 
 The first condition says that the word has been written, the second that it has not been
 overwritten by word *k* + 256, and the third that it was written after the core reset. The
-partition keeps its cycle count with enough width that no comparison wraps (24 bits), and a count
-of words written since reset that saturates at 256. A read that fails the second or third test
+partition keeps a 21-bit cycle count, which is the 24-bit sample count that ``desc_start``
+carries, so every comparison is modulo 2^21 cycles (16 ms), far beyond any age that a queued
+descriptor can reach. It also keeps a count of words written since reset that saturates at 256. A read that fails the second or third test
 sets the fragment's overrun flag. A read whose word is not yet written is not issued: the engine
 waits for it, so a window that reaches past its trigger is complete.
 
@@ -147,8 +148,9 @@ A channel is 3 *L* / 8 32-bit words, so a one-channel fragment can end on half a
 lengths count 32-bit words. A 64-sample two-channel fragment is 24 words and a 128-sample one 48,
 so 10 of the largest fit.
 
-Writes use the SRAM's bit mask, so the half word at a channel boundary is written without a
-read. The port serves one access per cycle. A write from the copy pass always wins, because the
+The packer holds a half word at a channel boundary in its carry until the next channel fills
+it, so every write is a whole 64-bit word and the SRAM's bit mask stays all ones. An odd-length
+fragment ends with a zero upper half. The port serves one access per cycle. A write from the copy pass always wins, because the
 ring cannot wait, and the top's read waits.
 
 Space is reserved when a descriptor is accepted: 3 *L* / 8 64-bit words, the fragment's largest
