@@ -32,9 +32,13 @@ module rsd_fifo #(
       .gclk     (entry_clk)
     );
 
+    logic [WIDTH-1:0] data;
+
     always_ff @(posedge entry_clk) begin
-      store[entry] <= push_data;
+      data <= push_data;
     end
+
+    assign store[entry] = data;
   end
 
   // Pointers
@@ -55,7 +59,7 @@ module rsd_fifo #(
   end
 
   assign empty = count == 0;
-  assign full  = count == DEPTH;
+  assign full  = count == (PTR+1)'(DEPTH);
   assign head  = store[read_ptr];
 
 endmodule

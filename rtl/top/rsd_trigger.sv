@@ -21,6 +21,7 @@ module rsd_trigger (
   logic        queue_full;
   logic        accept;
   logic [47:0] trigger_time;
+  logic [47:0] previous_count;
 
   // Port registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -45,8 +46,17 @@ module rsd_trigger (
     end
   end
 
-  // The port register holds the trigger of the previous cycle
-  assign trigger_time = cycle_count - 48'd1;
+  // The port register holds the trigger of the previous cycle, so its stamp is the count one
+  // cycle back. A register copy of the count avoids a 48-bit subtraction in front of the queue.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_count <= '1;
+    end else begin
+      previous_count <= cycle_count;
+    end
+  end
+
+  assign trigger_time = previous_count;
 
   // Queue
   assign accept    = strobe_port && trig_enable && !queue_full;
