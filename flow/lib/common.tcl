@@ -1,23 +1,36 @@
 # Shared steps of both levels
 
-proc read_technology {} {
+# Layout views, and the Liberty of the slow corner or of the named corners
+proc read_technology {{corners {}}} {
   foreach lef [concat [list $::tech_lef] $::cell_lefs $::macro_lefs] {
     read_lef $lef
   }
-  foreach lib $::slow_libs {
-    read_liberty $lib
+  if {[llength $corners] == 0} {
+    foreach lib $::slow_libs {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
-proc read_timing {} {
-  set ::clock_tree_built 0
+# The platform's wire values leave out TopMetal1, which carries the clock trunks, so it is taken
+# from the technology LEF at its least width (0.021 ohm a square, 1.64 um).
+proc read_timing {{tree_built 0}} {
+  set ::clock_tree_built $tree_built
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
+  set_layer_rc -layer TopMetal1 -resistance 1.28e-05 -capacitance 1.11e-04
   set_dont_use $::dont_use_cells
 }
 
-proc load_stage {stage} {
-  read_technology
+proc load_stage {stage {corners {}}} {
+  read_technology $corners
   read_db $::results_dir/$stage.odb
 }
 
@@ -152,4 +165,109 @@ proc report_placement_summary {file} {
   report_checks -path_delay max -group_path_count $::report_path_count -format end >> $file
   report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+# Setup and hold at every corner of the session, appended to a report and printed
+proc report_stage_timing {stage file} {
+  set channel [open $file a]
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    set line [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $stage $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+    puts $channel $line
+    puts "Timing: $line"
+  }
+  close $channel
+}
+
+# Hold checks at the SRAM clock pins get more uncertainty than the clock's own, which stands in
+# for the larger hold margin that the SRAMs' inputs need. The other registers keep the repair's
+# own small margin, so that no buffer goes where it is not needed.
+proc add_sram_hold_margin {uncertainty} {
+  set pins {}
+  foreach inst [block_instances] {
+    set iterm [$inst findITerm A_CLK]
+    if {$iterm ne "NULL"} {
+      lappend pins [string map {\\ {}} [$inst getName]]/A_CLK
+    }
+  }
+  if {[llength $pins] > 0} {
+    set_clock_uncertainty -hold $uncertainty [get_pins $pins]
+  }
+}
+
+# Parasitics of the routed wires, extracted by the platform's rules and read back for timing
+proc read_extracted_parasitics {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# Gcells of a congestion report of the global router, and the tracks by which their usage passes
+# the adjusted capacity
+proc congestion_markers {file} {
+  if {![file exists $file]} {
+    return {0 0}
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set gcells 0
+  set tracks 0
+  foreach {match capacity usage} [regexp -all -inline {capacity:([0-9]+) usage:([0-9]+)} $text] {
+    incr gcells
+    incr tracks [expr {max(1, $usage - $capacity)}]
+  }
+  return [list $gcells $tracks]
+}
+
+# Violations in a report of the detailed router
+proc route_violations {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# A diode beside every input pin of the partitions and beside every gate input that a partition
+# output drives, placed next to the pin and legalized later
+proc protect_partition_pins {diode} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $diode]
+  set pin [lindex [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}}] 0]
+  set count 0
+  foreach inst [block_instances] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set targets [list $iterm]
+      } else {
+        set targets {}
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend targets $load
+          }
+        }
+      }
+      foreach target $targets {
+        lassign [$target getAvgXY] found x y
+        if {!$found} {
+          continue
+        }
+        set cell [odb::dbInst_create $block $master "antenna_$count"]
+        $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm $pin] connect $net
+        incr count
+      }
+    }
+  }
+  puts "Route: $count diodes beside the partitions"
 }

@@ -1,24 +1,27 @@
-# Partition views for the top: abstract LEF and a timing model at the slow corner
+# Partition views for the top: abstract LEF and one timing view per session (VIEW_CORNER)
 
 source [file dirname [info script]]/setup.tcl
 source flow/lib/common.tcl
-load_stage place
-write_abstract_lef -bloat_occupied_layers $results_dir/rsd_part.lef
+set corner $::env(VIEW_CORNER)
+load_stage final [list $corner]
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $results_dir/rsd_part.lef
+}
 
 # The model is written from the SDC without its set_driving_cell lines, because the clock
-# port's driver would otherwise count into every arc. One corner is loaded per session.
+# port's driver would otherwise count into every arc. With one corner loaded, the view keeps
+# that corner's own clock-to-output.
 set model_sdc $results_dir/abstract.sdc
 set source [open $sdc_file]
 set target [open $model_sdc w]
-puts $target "source /opt/signoff/sdc.tcl"
 while {[gets $source line] >= 0} {
-  if {![regexp {^\s*set_driving_cell} $line] && ![regexp {^\s*source\s} $line]} {
+  if {![regexp {^\s*set_driving_cell} $line]} {
     puts $target $line
   }
 }
 close $source
 close $target
 set sdc_file $model_sdc
-read_timing
-estimate_parasitics -placement
-write_timing_model -library_name rsd_part_slow $results_dir/rsd_part_slow.lib
+read_timing 1
+read_spef $results_dir/final.spef
+write_timing_model -library_name rsd_part_$corner $results_dir/rsd_part_$corner.lib

@@ -1,5 +1,164 @@
-# Clock tree stage of rsd_part: not written yet
+# Partition clock tree: TopMetal1 trunk up the centre, Metal5 branches to the SRAMs, leaf trees
 
-# The tree (trunks on Metal5 and TopMetal1 and the SRAMs' early clock) has no script so far,
-# so this stage builds nothing and stops.
-error "rsd_part: the clock tree stage is not written yet"
+source [file dirname [info script]]/setup.tcl
+source flow/lib/common.tcl
+source flow/lib/clock.tcl
+load_stage place $corners
+read_timing
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+make_trunk_rule
+set block [ord::get_db_block]
+
+# Sinks
+set clock_net [[$block findBTerm clk] getNet]
+set sram_pins {}
+set register_pins {}
+foreach iterm [net_loads $clock_net] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+puts "Clock: [llength $register_pins] register and gate pins, [llength $sram_pins] SRAM pins on clk"
+
+# Branch heights
+# Each slice of the columns has its clock pins at mid height, and the event buffer's pin lies at
+# the height of slice 2, so one branch serves every SRAM at a height.
+set core [$block getCoreArea]
+set centre_x [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+set branches {}
+foreach iterm $sram_pins {
+  lassign [iterm_location $iterm] x y
+  set joined 0
+  for {set index 0} {$index < [llength $branches]} {incr index} {
+    lassign [lindex $branches $index] branch_y pins
+    if {abs($branch_y - $y) < $branch_reach} {
+      lappend pins $iterm
+      set count [llength $pins]
+      lset branches $index [list [expr {($branch_y * ($count - 1) + $y) / $count}] $pins]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend branches [list $y [list $iterm]]
+  }
+}
+set branches [lsort -real -index 0 $branches]
+
+# Spine buffers stand in the centre channel, or east of the event buffer where it fills the
+# centre at the height of the branch.
+set event_box {}
+foreach inst [block_instances] {
+  if {[[$inst getMaster] getName] eq $sram_512_master} {
+    set event_box [$inst getBBox]
+  }
+}
+proc spine_x {y} {
+  global event_box centre_x sram_halo sram_pin_halo core
+  if {$event_box ne "" && [dbu $y] > [$event_box yMin] - [dbu $sram_halo] && [dbu $y] < [$event_box yMax]} {
+    set west [expr {[microns [$event_box xMax]] + $sram_pin_halo}]
+    set east [expr {[microns [$core xMax]] - $::sram_depth - $sram_pin_halo}]
+    return [expr {($west + $east) / 2}]
+  }
+  return $centre_x
+}
+set sram_depth [microns [[[ord::get_db] findMaster $sram_256_master] getHeight]]
+
+# Trunk
+set pin_box [[$block findBTerm clk] getBBox]
+set root [add_clock_buffer clk_root $clock_root_cell [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
+  [expr {[microns [$core yMin]] + $row_height / 2}]]
+drive_from $root $clock_net
+set trunk_net [find_net clk_root]
+set trunks [list clk_root]
+set leaf_nets {}
+set band_edges {}
+set taps {}
+set index 0
+foreach branch $branches {
+  lassign $branch branch_y pins
+  set x [spine_x $branch_y]
+  set spine [add_clock_buffer clk_branch_$index $clock_spine_cell $x $branch_y]
+  drive_from $spine $trunk_net
+  lappend trunks clk_branch_$index
+  set branch_net [find_net clk_branch_$index]
+
+  # SRAM pins hang on the branch behind a buffer of their own next to the pin
+  foreach iterm $pins {
+    lassign [iterm_location $iterm] sram_x sram_y
+    set side [expr {$sram_x < $x ? 1 : -1}]
+    set name clk_sram_[string map {. _ [ _ ] _ \\ {}} [[$iterm getInst] getName]]
+    set tap [add_clock_buffer $name $sram_tap_cell [expr {$sram_x + $side * $sram_tap_offset}] $sram_y]
+    drive_from $tap $branch_net
+    move_loads [list $iterm] [find_net $name]
+  }
+
+  set tap [add_clock_buffer clk_leaf_$index $clock_tap_cell $x $branch_y]
+  drive_from $tap $branch_net
+  lappend leaf_nets [find_net clk_leaf_$index]
+  lappend taps [list $branch_y [find_net clk_leaf_$index]]
+  incr index
+}
+
+# Registers go to the leaf tap of the nearest branch height
+foreach iterm $register_pins {
+  lassign [iterm_location $iterm] x y
+  set best ""
+  foreach tap $taps {
+    lassign $tap tap_y net
+    if {$best eq "" || abs($tap_y - $y) < $best_distance} {
+      set best $net
+      set best_distance [expr {abs($tap_y - $y)}]
+    }
+  }
+  move_loads [list $iterm] $best
+}
+foreach net $leaf_nets {
+  puts "Clock: [$net getName] drives [llength [net_loads $net]] pins"
+}
+mark_trunks $trunks $results_dir/clock_trunks.txt
+global_connect
+detailed_placement
+
+# Leaf trees
+# The trees behind the clock gates come first, so that the taps' trees are balanced against them.
+clock_tree_synthesis -clk_nets [net_names [gated_nets $leaf_nets]] -sink_clustering_size $cts_cluster_size \
+  -buf_list $cts_buffers -apply_ndr none {*}$cts_args
+clock_tree_synthesis -clk_nets [net_names $leaf_nets] -sink_clustering_size $cts_cluster_size \
+  -buf_list $cts_buffers -apply_ndr none {*}$cts_args
+global_connect
+detailed_placement
+
+# Balance and SRAM schedule
+# The taps' trees differ in depth and the SRAMs sit one buffer below the branches, so delay goes
+# in front of the early taps first and then in front of SRAM pins that lead by too much.
+read_timing 1
+estimate_parasitics -placement
+balance_partition_clock
+detailed_placement
+
+# Timing after the tree
+# The port budgets follow the tree, so the SDC is read again now that the clock is propagated.
+read_timing 1
+add_sram_hold_margin $sram_hold_uncertainty
+estimate_parasitics -placement
+
+file mkdir $results_dir/reports
+set report $results_dir/reports/clock.rpt
+file delete $report
+report_clock_summary clk slow $sram_lead_radius $report
+report_stage_timing tree $report
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+report_clock_summary clk slow $sram_lead_radius $report
+report_clock_summary clk fast $sram_lead_radius $report
+report_stage_timing clock $report
+
+save_stage clock

@@ -1,4 +1,3 @@
-# ECO stage of rsd_part: not written yet
+# ECO stage of rsd_part on its routed database
 
-# No ECO has been needed so far, so this stage changes nothing and stops.
-error "rsd_part: the ECO stage is not written yet"
+source flow/lib/eco.tcl

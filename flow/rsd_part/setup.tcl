@@ -17,6 +17,18 @@ set slow_libs [list \
   $setup_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $setup_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
   $setup_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib]
+set typ_libs [list \
+  $setup_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $setup_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $setup_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib]
+set fast_libs [list \
+  $setup_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $setup_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $setup_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib]
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set macro_gds [list \
+  $platform_dir/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+  $platform_dir/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Constraints
@@ -34,7 +46,7 @@ set row_height 3.78
 set sram_256_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_512_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_bank_regexp {bank[^0-9]*([0-9]+)}
-set sram_slice_regexp {slice[^0-9]*([0-9]+)}
+set sram_slice_regexp {(?:slice|sram)[^0-9]*([0-9]+)}
 set sram_halo 20.0
 set sram_pin_halo 30.0
 set column_south_space 40.0
@@ -85,5 +97,54 @@ set repair_slew_margin 10
 set repair_cap_margin 10
 set report_path_count 10
 
+# Corners
+# Clock tree and routing stages time the slow and fast corners together. The partition's views
+# are written one corner a session.
+set corners {slow fast}
+set view_corners {slow typ fast}
+
+# Clock tree
+# The trunk runs from a root buffer at the clk pin up the centre channel on TopMetal1, with a
+# branch buffer at the height of each row of SRAM clock pins and Metal5 branches out to the
+# columns. Each SRAM has a buffer of its own beside its pin, and the registers hang on leaf
+# trees below a tap at each branch. CTS_ARGS adds the tree builder's own options.
+set clock_root_cell sg13g2_buf_16
+set clock_spine_cell sg13g2_buf_16
+set clock_tap_cell sg13g2_buf_8
+set sram_tap_cell sg13g2_buf_4
+set sram_tap_offset 40.0
+set branch_reach 60.0
+set cts_cluster_size 8
+set clock_fanout_limit 8
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+set trunk_layers Metal5-TopMetal1
+set clock_delay_cell sg13g2_buf_2
+set tap_tolerance 0.05
+set clock_balance balance_partition_clock
+# Each SRAM is clocked 0.45 ns ahead of the registers within 150 um of its clock pin, the middle of
+# the upper part of the 0.3 to 0.5 ns that the schedule allows, since its input hold of 0.85 to
+# 1.05 ns at the slow corner takes all the lead it can get.
+set sram_lead 0.45
+set sram_lead_radius 150.0
+
+# Repair after the tree
+# Hold into the SRAMs needs a margin of 0.1 ns at the slow corner. It is given to the SRAM clock
+# pins alone, as hold uncertainty of 0.05 + 0.1 - 0.03 ns on top of the repair's margin of 0.03 ns.
+set setup_margin 0.0
+set hold_margin 0.03
+set sram_hold_uncertainty 0.12
+
 # Routing
-set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.7}
+# Clock nets above the leaves keep to the trunk layers. The partition holds no hardened block,
+# so it needs no diodes of its own before routing.
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+set congestion_iterations 50
+# Overflow at global route over the adjusted capacity is accepted in at most this share of the
+# gcells (7.2 um, 15 Metal2 tracks), where every such gcell still has free tracks.
+set gcell_size 7.2
+set overflow_limit 3.0
+set partition_diodes 0
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,4 +1,3 @@
-# ECO stage of rsd_top: not written yet
+# ECO stage of rsd_top on its routed database
 
-# No ECO has been needed so far, so this stage changes nothing and stops.
-error "rsd_top: the ECO stage is not written yet"
+source flow/lib/eco.tcl

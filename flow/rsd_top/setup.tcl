@@ -7,7 +7,7 @@ set part_dir [expr {[info exists ::env(PART_RESULTS_DIR)] ? $::env(PART_RESULTS_
 set netlist $results_dir/synth.v
 
 # Libraries and views
-# The partition comes as the abstract and the slow timing model of its placed database.
+# The partition comes as its abstract LEF and the timing views of its final database.
 set setup_dir build/setup
 set tech_lef $setup_dir/sg13g2_tech.lef
 set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
@@ -18,6 +18,15 @@ set macro_lefs [list \
 set slow_libs [list \
   $setup_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $part_dir/rsd_part_slow.lib]
+set typ_libs [list \
+  $setup_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $part_dir/rsd_part_typ.lib]
+set fast_libs [list \
+  $setup_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $part_dir/rsd_part_fast.lib]
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+# The partition's GDS holds its SRAMs and cells already.
+set macro_gds [list $part_dir/final.gds]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Constraints
@@ -83,5 +92,43 @@ set repair_slew_margin 10
 set repair_cap_margin 10
 set report_path_count 10
 
+# Corners
+set corners {slow fast}
+
+# Clock tree
+# The trunk leaves a root buffer at the clk pin along the south margin to the four partition clock
+# pins and up the centre channel to a tap just north of the partitions, above which the top's
+# registers get a leaf tree. CTS_ARGS adds the tree builder's own options.
+set clock_root_cell sg13g2_buf_16
+set clock_tap_cell sg13g2_buf_8
+set tap_north_space 20.0
+set cts_cluster_size 8
+set clock_fanout_limit 8
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+set trunk_layers Metal5-TopMetal1
+set clock_delay_cell sg13g2_buf_2
+set tap_tolerance 0.05
+set clock_balance balance_top_clock
+# Partition pins are compared with the mean of all the top's registers.
+set partition_lead_radius 1e6
+set sram_lead_radius $partition_lead_radius
+
+# Repair after the tree
+set setup_margin 0.0
+set hold_margin 0.03
+set sram_hold_uncertainty 0.12
+
 # Routing
-set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.5}
+# Clock nets above the leaves keep to the trunk layers. Diodes beside the partitions stand in
+# for the antenna values that the partition's abstract lacks.
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+set congestion_iterations 50
+# Overflow at global route over the adjusted capacity is accepted in at most this share of the
+# gcells (7.2 um, 15 Metal2 tracks), where every such gcell still has free tracks.
+set gcell_size 7.2
+set overflow_limit 3.0
+set partition_diodes 1
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,402 @@
+# Clock trunks, taps and the SRAMs' early clock, shared by both levels
+
+# Trunk rule of the long-life set-up, or the same rule made here when the set-up has not written it
+proc make_trunk_rule {} {
+  set rule_file $::setup_dir/trunk_ndr.tcl
+  if {[[ord::get_db_block] findNonDefaultRule rsd_trunk] ne "NULL"} {
+    set ::rsd_trunk_ndr rsd_trunk
+    set ::rsd_trunk_layers {Metal5 TopMetal1}
+  } elseif {[file exists $rule_file]} {
+    uplevel #0 [list source $rule_file]
+  } else {
+    puts "Clock: $rule_file is missing, so the trunk rule is made here"
+    set ::rsd_trunk_ndr rsd_trunk
+    set ::rsd_trunk_layers {Metal5 TopMetal1}
+    create_ndr -name rsd_trunk \
+      -width {Metal1 0.16 Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.4 TopMetal1 3.28 TopMetal2 2} \
+      -spacing {Metal5 0.42 TopMetal1 3.28}
+  }
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "Clock: no net $name"
+  }
+  return $net
+}
+
+# Input pins on a net, other than the ports
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc iterm_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [microns $x] [microns $y]]
+}
+
+# A clock buffer centred on a place in microns, with a new net of the same name on its output.
+# Detailed placement moves it to a legal site later.
+proc add_clock_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $block $cell $name]
+  set x0 [expr {[dbu $x] - [$cell getWidth] / 2}]
+  set y0 [expr {[dbu $y] - [$cell getHeight] / 2}]
+  $inst setLocation $x0 $y0
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+proc drive_from {inst net} {
+  [$inst findITerm A] connect $net
+}
+
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Nets behind the clock gates that the given nets drive, which the tree builder must be told of
+proc gated_nets {nets} {
+  set found {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {lgcp} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+          lappend found $gated
+          lappend found {*}[gated_nets [list $gated]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc net_names {nets} {
+  return [lmap net $nets {$net getName}]
+}
+
+# Trunk nets get the double width and spacing rule, and their names go to a file for the checks
+proc mark_trunks {names file} {
+  set rule [[ord::get_db_block] findNonDefaultRule $::rsd_trunk_ndr]
+  set channel [open $file w]
+  foreach name $names {
+    [find_net $name] setNonDefaultRule $rule
+    puts $channel $name
+  }
+  close $channel
+}
+
+# Early and late arrival of a clock's rising edge at a pin, in ns, at one corner
+proc clock_pin_arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [list $early $late]
+  }
+  return {}
+}
+
+# {name x y early late macro} for each register and SRAM clock pin of a clock at one corner
+proc clock_sink_arrivals {clock corner} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set pin_name [get_full_name $pin]
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    set arrival [clock_pin_arrival $pin $clock $corner]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [iterm_location $iterm] x y
+    lappend rows [list [$inst getName] $x $y {*}$arrival [[$inst getMaster] isBlock]]
+  }
+  return $rows
+}
+
+# Insertion delay and skew of the registers, and each SRAM pin's lead on the registers within
+# the given radius of it. Appends to the file and returns the summary line.
+proc report_clock_summary {clock corner radius file} {
+  set rows [clock_sink_arrivals $clock $corner]
+  set registers {}
+  set macros {}
+  foreach row $rows {
+    if {[lindex $row 5]} {
+      lappend macros $row
+    } else {
+      lappend registers $row
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "Clock: no register of $clock has a clock arrival at $corner"
+  }
+  set lates [lmap row $registers {lindex $row 4}]
+  set earliest [tcl::mathfunc::min {*}[lmap row $registers {lindex $row 3}]]
+  set latest [tcl::mathfunc::max {*}$lates]
+  set mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+  set skew [expr {$latest - [tcl::mathfunc::min {*}$lates]}]
+  set channel [open $file a]
+  set summary [format "%s at %s: %d registers, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns" \
+    $clock $corner [llength $registers] $earliest $latest $mean $skew]
+  puts $channel $summary
+  foreach macro $macros {
+    lassign $macro name x y early late
+    set near {}
+    foreach row $registers {
+      if {hypot([lindex $row 1] - $x, [lindex $row 2] - $y) < $radius} {
+        lappend near [lindex $row 4]
+      }
+    }
+    if {[llength $near] == 0} {
+      puts $channel [format "  %s: late %.3f ns, no register within %.0f um" $name $late $radius]
+      continue
+    }
+    set around [expr {[tcl::mathop::+ {*}$near] / [llength $near]}]
+    puts $channel [format "  %s: late %.3f ns, %d registers within %.0f um at %.3f ns, lead %.3f ns" \
+      $name $late [llength $near] $radius $around [expr {$around - $late}]]
+  }
+  close $channel
+  puts "Clock: $summary"
+  return $summary
+}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+# Register instances behind a net, through buffers and clock gates
+proc registers_behind {net} {
+  set found {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend found {*}[registers_behind [[$inst findITerm X] getNet]]
+    } elseif {[regexp {lgcp} [[$inst getMaster] getName]]} {
+      lappend found {*}[registers_behind [[$inst findITerm GCLK] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+
+# Mean late arrival of the registers behind each net, at one corner
+proc mean_register_arrival {net corner} {
+  set arrivals [dict create]
+  foreach row [clock_sink_arrivals clk $corner] {
+    dict set arrivals [lindex $row 0] [lindex $row 4]
+  }
+  set times {}
+  foreach name [registers_behind $net] {
+    if {[dict exists $arrivals $name]} {
+      lappend times [dict get $arrivals $name]
+    }
+  }
+  if {[llength $times] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc late_arrival {iterm corner} {
+  set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  return [lindex [clock_pin_arrival $pin clk $corner] 1]
+}
+
+set clock_estimate -placement
+
+# The delay buffers in front of a clock pin
+proc delay_buffers {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_delay_* [[$driver getInst] getName]]} {
+      break
+    }
+    lappend found [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $found
+}
+
+# Takes out the delay buffers in front of the pins, so that they can be laid again. An empty list
+# must never reach remove_buffers, which would then strip every buffer.
+proc clear_delay {iterms} {
+  set names {}
+  foreach iterm $iterms {
+    foreach inst [delay_buffers $iterm] {
+      lappend names [string map {\\ {}} [$inst getName]]
+    }
+  }
+  if {[llength $names] > 0} {
+    remove_buffers [get_cells $names]
+    estimate_parasitics $::clock_estimate
+  }
+  return [llength $names]
+}
+
+# Puts buffers in front of a clock pin, one at a time, until its arrival has grown by the given
+# time less half a buffer's delay. Returns the time added.
+proc delay_clock_pin {iterm delay corner cell} {
+  set start [late_arrival $iterm $corner]
+  set now $start
+  set step 0.0
+  set count 0
+  set name [string map {. _ [ _ ] _ / _ \\ {}} [[$iterm getInst] getName]]
+  while {$now - $start + $step / 2 < $delay} {
+    set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    lassign [iterm_location $iterm] x y
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+      -buffer_name clk_delay_${name}_$count -net_name clk_delay_${name}_$count
+    estimate_parasitics $::clock_estimate
+    set before $now
+    set now [late_arrival $iterm $corner]
+    set step [expr {$now - $before}]
+    incr count
+    if {$step <= 0.0} {
+      break
+    }
+  }
+  return [expr {$now - $start}]
+}
+
+# The registers of every tap are brought to the latest tap's mean arrival by delay in front of
+# the earlier taps.
+proc balance_taps {taps corner cell tolerance} {
+  clear_delay [lmap tap $taps {[[$tap getFirstOutput] getInst] findITerm A}]
+  set means {}
+  foreach tap $taps {
+    lappend means [mean_register_arrival $tap $corner]
+  }
+  set latest [tcl::mathfunc::max {*}$means]
+  foreach tap $taps mean $means {
+    set short [expr {$latest - $mean}]
+    if {$short > $tolerance} {
+      set driver [[$tap getFirstOutput] getInst]
+      set added [delay_clock_pin [$driver findITerm A] $short $corner $cell]
+      puts [format "Clock: %s %.3f ns early, %.3f ns added" [$tap getName] $short $added]
+    }
+  }
+}
+
+# {iterm lead} of each SRAM clock pin: the mean arrival of the registers within the radius, less
+# the pin's own
+proc sram_leads {pins corner radius} {
+  set registers {}
+  foreach row [clock_sink_arrivals clk $corner] {
+    if {![lindex $row 5]} {
+      lappend registers $row
+    }
+  }
+  set leads {}
+  foreach iterm $pins {
+    lassign [iterm_location $iterm] x y
+    set near {}
+    foreach row $registers {
+      if {hypot([lindex $row 1] - $x, [lindex $row 2] - $y) < $radius} {
+        lappend near [lindex $row 4]
+      }
+    }
+    if {[llength $near] == 0} {
+      set near [lmap row $registers {lindex $row 4}]
+    }
+    set around [expr {[tcl::mathop::+ {*}$near] / [llength $near]}]
+    lappend leads [list $iterm [expr {$around - [late_arrival $iterm $corner]}]]
+  }
+  return $leads
+}
+
+# SRAM clock pins that lead their registers by more than the target are delayed to it
+proc schedule_srams {pins corner radius target cell} {
+  clear_delay $pins
+  foreach entry [sram_leads $pins $corner $radius] {
+    lassign $entry iterm lead
+    if {$lead > $target} {
+      set added [delay_clock_pin $iterm [expr {$lead - $target}] $corner $cell]
+      puts [format "Clock: %s leads by %.3f ns, %.3f ns added" [[$iterm getInst] getName] $lead $added]
+    }
+  }
+}
+
+# A partition's insertion delay in its timing view: the middle of the first entries of its
+# shortest and longest clock tree paths
+proc partition_insertion {library} {
+  set channel [open $library]
+  set text [read $channel]
+  close $channel
+  set found {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;\[^\"\]*values\\(\"(\[-0-9.\]+)" $text -> value]} {
+      error "Clock: $library has no $kind"
+    }
+    lappend found $value
+  }
+  return [expr {([lindex $found 0] + [lindex $found 1]) / 2}]
+}
+
+# Balance of the partition: taps first, then the SRAMs' lead
+proc balance_partition_clock {} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach net [$block getNets] {
+    if {[regexp {^clk_leaf_[0-9]+$} [$net getName]]} {
+      lappend taps $net
+    }
+  }
+  set pins {}
+  foreach inst [block_instances] {
+    lappend pins [$inst findITerm A_CLK]
+  }
+  balance_taps $taps slow $::clock_delay_cell $::tap_tolerance
+  schedule_srams $pins slow $::sram_lead_radius $::sram_lead $::clock_delay_cell
+}
+
+# Balance of the top: its registers come at the partition pins' arrival plus the partitions' own
+# insertion delay, by delay in front of the tap or in front of the partition pins
+proc balance_top_clock {} {
+  set block [ord::get_db_block]
+  set tap [$block findInst clk_leaf]
+  set leaf_net [[$tap findITerm X] getNet]
+  set pins [lmap inst [block_instances] {$inst findITerm clk}]
+  clear_delay [concat [list [$tap findITerm A]] $pins]
+  set insertion [partition_insertion [lindex $::slow_libs end]]
+  set pin_arrival 0.0
+  foreach iterm $pins {
+    set pin_arrival [expr {$pin_arrival + [late_arrival $iterm slow] / [llength $pins]}]
+  }
+  set top_mean [mean_register_arrival $leaf_net slow]
+  set short [expr {$pin_arrival + $insertion - $top_mean}]
+  puts [format "Clock: partition pins at %.3f ns with %.3f ns inside, top registers at %.3f ns" \
+    $pin_arrival $insertion $top_mean]
+  if {$short > $::tap_tolerance} {
+    set added [delay_clock_pin [$tap findITerm A] $short slow $::clock_delay_cell]
+    puts [format "Clock: top registers %.3f ns early, %.3f ns added" $short $added]
+  } elseif {$short < -$::tap_tolerance} {
+    foreach iterm $pins {
+      set added [delay_clock_pin $iterm [expr {-$short}] slow $::clock_delay_cell]
+      puts [format "Clock: %s %.3f ns early, %.3f ns added" [[$iterm getInst] getName] [expr {-$short}] $added]
+    }
+  }
+}

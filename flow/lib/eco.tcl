@@ -1,0 +1,56 @@
+# ECO of either level on its routed database: repair on extracted wires, incremental routing
+
+source flow/$::env(DESIGN_NAME)/setup.tcl
+source flow/lib/common.tcl
+source flow/lib/clock.tcl
+load_stage route $corners
+read_timing 1
+add_sram_hold_margin $sram_hold_uncertainty
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set report $results_dir/reports/eco.rpt
+file mkdir $results_dir/reports
+file delete $report
+
+# Timing of the routed wires
+read_extracted_parasitics $results_dir/eco_start.spef
+report_stage_timing "eco start" $report
+set cells_before [llength [[ord::get_db_block] getInsts]]
+
+# Repair
+# The fill comes out for the repair and goes back after it. Only the nets that the repair
+# touched are routed again.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $results_dir/reports/eco_drc.rpt -verbose 1
+set violations [route_violations $results_dir/reports/eco_drc.rpt]
+filler_placement $fill_cells
+global_connect
+check_placement
+set channel [open $report a]
+puts $channel "eco: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] instances added with fill, $violations router violations left"
+close $channel
+puts "Eco: $violations router violations left"
+
+# Final views
+save_stage final
+write_verilog $results_dir/final.v
+set channel [open $results_dir/gds_inputs.txt w]
+puts $channel "map $platform_dir/sg13g2.map"
+puts $channel "lefs [concat [list $tech_lef] $cell_lefs $macro_lefs]"
+puts $channel "layouts [concat [list $cell_gds] $macro_gds]"
+close $channel
+
+# Reports
+check_antennas -report_file $results_dir/reports/antenna_final.rpt
+read_extracted_parasitics $results_dir/final.spef
+report_clock_summary clk slow $sram_lead_radius $report
+report_clock_summary clk fast $sram_lead_radius $report
+report_stage_timing final $report

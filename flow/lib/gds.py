@@ -1,0 +1,62 @@
+"""GDS of a routed level: its DEF with the layouts of the cells, SRAMs and partitions merged in.
+
+klayout -b -r flow/lib/gds.py -rd def=DEF -rd out=GDS -rd top=NAME -rd inputs=LIST
+
+LIST has a line each for the layer map (map FILE), the LEFs (lefs FILE ..) and the layouts of
+the cells (layouts FILE ..).
+"""
+
+import os
+import sys
+
+import klayout.db as db
+
+names = globals()
+def_file = names["def"]
+out_file = names["out"]
+top_name = names["top"]
+listing_file = names["inputs"]
+lists = {}
+with open(listing_file) as listing:
+    for line in listing:
+        key, *paths = line.split()
+        lists[key] = paths
+
+# The DEF is read with the kit's layer map, which puts pins on datatype 2 and their labels on 25.
+# Every macro, standard cell, SRAM or partition takes its drawn layout from the given files, and
+# no LEF geometry is drawn.
+config = db.LEFDEFReaderConfiguration()
+config.map_file = os.path.abspath(lists["map"][0])
+# KLayout looks for relative LEF paths beside the DEF, and drops the vias it can't find with only
+# a warning, so every path is made absolute.
+config.lef_files = [os.path.abspath(path) for path in lists["lefs"]]
+config.read_lef_with_def = False
+config.macro_layout_files = [os.path.abspath(path) for path in lists["layouts"]]
+config.macro_resolution_mode = 2
+config.produce_cell_outlines = False
+config.produce_placement_blockages = False
+config.produce_regions = False
+options = db.LoadLayoutOptions()
+options.lefdef_config = config
+
+layout = db.Layout()
+layout.read(def_file, options)
+
+top = layout.cell(top_name)
+if top is None:
+    sys.exit(f"gds: no cell {top_name} in {def_file}")
+
+# A cell whose layout is missing would be written empty, so the merge stops on one.
+empty = []
+for cell in top.each_child_cell():
+    child = layout.cell(cell)
+    if child.is_empty() and child.child_instances() == 0:
+        empty.append(child.name)
+if empty:
+    sys.exit(f"gds: no layout for {len(empty)} cells, first {sorted(empty)[:5]}")
+
+for index in list(layout.each_top_cell()):
+    if index != top.cell_index():
+        layout.delete_cell_rec(index)
+layout.write(out_file)
+print(f"gds: {out_file}, top {top_name}, {layout.cells()} cells")

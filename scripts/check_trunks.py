@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+"""Share of clock trunk wire on Metal5 and TopMetal1 at twice the layer's width and spacing.
+
+scripts/check_trunks.py DEF TRUNK_LIST TECH_LEF
+"""
+
+import re
+import sys
+
+TRUNK_LAYERS = ("Metal5", "TopMetal1")
+
+
+def layer_rules(lef_text):
+    """Least width and spacing of each routing layer in the technology LEF."""
+    rules = {}
+    for name, body in re.findall(r"^LAYER (\S+)\s*\n(.*?)^END \1", lef_text, re.S | re.M):
+        if not re.search(r"TYPE\s+ROUTING", body):
+            continue
+        width = re.search(r"^\s*WIDTH\s+([0-9.]+)", body, re.M)
+        spacing = re.search(r"^\s*SPACING\s+([0-9.]+)", body, re.M)
+        table = re.search(r"SPACINGTABLE.*?WIDTH\s+0\.00\s+([0-9.]+)", body, re.S)
+        rules[name] = (float(width.group(1)) if width else 0.0,
+                       float(spacing.group(1)) if spacing else float(table.group(1)) if table else 0.0)
+    return rules
+
+
+def trunk_rule(def_text, units):
+    """Width and spacing of each layer in the DEF's non-default rules, by rule name."""
+    found = {}
+    section = re.search(r"^NONDEFAULTRULES.*?^END NONDEFAULTRULES", def_text, re.S | re.M)
+    if not section:
+        return found
+    for name, body in re.findall(r"^\s*-\s+(\S+)(.*?);", section.group(0), re.S | re.M):
+        layers = {}
+        for layer, options in re.findall(r"\+\s*LAYER\s+(\S+)((?:\s+(?:WIDTH|SPACING|WIREEXT|DIAGWIDTH)\s+\d+)*)", body):
+            width = re.search(r"WIDTH\s+(\d+)", options)
+            spacing = re.search(r"SPACING\s+(\d+)", options)
+            layers[layer] = (int(width.group(1)) / units if width else 0.0,
+                             int(spacing.group(1)) / units if spacing else 0.0)
+        found[name] = layers
+    return found
+
+
+def net_wires(def_text, names):
+    """Routed text of the named nets."""
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", def_text, re.S | re.M).group(1)
+    found = {}
+    for entry in re.split(r"\n\s*-\s+", section):
+        head = entry.split(None, 1)
+        if head and head[0].replace("\\", "") in names:
+            found[head[0].replace("\\", "")] = entry
+    return found
+
+
+def segments(entry, units):
+    """(layer, length in um, tapered) of every path in a net's routing, patches left out."""
+    found = []
+    body = entry.split("+ ROUTED", 1)
+    if len(body) < 2:
+        return found
+    for piece in re.split(r"\bNEW\b|\+ ROUTED", "+ ROUTED" + body[1]):
+        piece = piece.split(";")[0]
+        match = re.match(r"\s*(\S+)\s*(TAPER|TAPERRULE \S+)?\s*(.*)", piece, re.S)
+        if not match or not match.group(1).startswith(("Metal", "TopMetal")):
+            continue
+        layer, taper, rest = match.groups()
+        rest = re.sub(r"RECT\s*\([^)]*\)", "", rest)
+        points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", rest)
+        previous = None
+        for x, y in points:
+            x = previous[0] if x == "*" else int(x)
+            y = previous[1] if y == "*" else int(y)
+            if previous is not None:
+                length = (abs(x - previous[0]) + abs(y - previous[1])) / units
+                if length > 0:
+                    found.append((layer, length, taper is not None))
+            previous = (x, y)
+    return found
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit(__doc__.strip())
+    def_file, trunk_file, lef_file = sys.argv[1:]
+    with open(def_file) as handle:
+        def_text = handle.read()
+    with open(lef_file) as handle:
+        rules = layer_rules(handle.read())
+    with open(trunk_file) as handle:
+        names = [line.strip() for line in handle if line.strip()]
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
+    design = re.search(r"^DESIGN (\S+)", def_text, re.M).group(1)
+    ndrs = trunk_rule(def_text, units)
+    wires = net_wires(def_text, set(names))
+
+    total = 0.0
+    good = 0.0
+    faults = []
+    for name in names:
+        entry = wires.get(name)
+        if entry is None:
+            faults.append(f"{name} is not in the layout")
+            continue
+        rule_match = re.search(r"\+\s*NONDEFAULTRULE\s+(\S+)", entry)
+        rule = ndrs.get(rule_match.group(1), {}) if rule_match else {}
+        wide = {}
+        for layer in TRUNK_LAYERS:
+            width, spacing = rule.get(layer, (0.0, 0.0))
+            least_width, least_spacing = rules[layer]
+            wide[layer] = width >= 2 * least_width - 1e-6 and spacing >= 2 * least_spacing - 1e-6
+        pieces = segments(entry, units)
+        if not pieces:
+            faults.append(f"{name} has no routed wire")
+        for layer, length, tapered in pieces:
+            total += length
+            if layer in TRUNK_LAYERS and wide[layer] and not tapered:
+                good += length
+            else:
+                faults.append(f"{name}: {length:.2f} um on {layer}"
+                              f"{' at the default width' if tapered or not wide.get(layer) else ''}")
+
+    share = 100.0 * good / total if total > 0 else 0.0
+    verdict = "PASS" if total > 0 and not faults else "FAIL"
+    for fault in faults[:10]:
+        print(f"  {fault}")
+    print(f"trunks: {design} {len(names)} nets, {good:.1f} of {total:.1f} um on Metal5 and TopMetal1 "
+          f"at double width and spacing ({share:.2f}%, 100% required), {verdict}")
+    sys.exit(0 if verdict == "PASS" else 1)
+
+
+if __name__ == "__main__":
+    main()
