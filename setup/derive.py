@@ -46,6 +46,16 @@ def kit_root():
     return kit
 
 
+def platform_root():
+    root = os.environ.get("FLOW_HOME")
+    if not root:
+        fail("FLOW_HOME is not set")
+    platform = Path(root) / "platforms" / "ihp-sg13g2"
+    if not platform.is_dir():
+        fail(f"flow platform not found: {platform}")
+    return platform
+
+
 def existing(path):
     if not path.is_file():
         fail(f"expected kit file is missing: {path}")
@@ -290,8 +300,9 @@ def main():
         print(f"{result['file']}: max_capacitance x{CAPACITANCE_SHARE} on {result['pins']} pins "
               f"of {result['cells']} of {result['all_cells']} cells{default}")
 
-    # Technology LEF
-    lef = existing(stdcell / "lef" / "sg13g2_tech.lef")
+    # Technology LEF. The flow's platform copy is the one that sign-off reads the layout with, and
+    # its via rules differ from the library copy's, so the derived LEF starts from it.
+    lef = existing(platform_root() / "lef" / "sg13g2_tech.lef")
     layers = scale_lef(lef, out / "sg13g2_tech.lef")
     write_current_limits(layers, out / "current_limits.csv")
     for entry in layers.values():

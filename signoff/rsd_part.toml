@@ -1,10 +1,14 @@
 include = "signoff/rsd_part.limits.toml"
 design = "designs/rsd_part.json"
 
+# Layout folders; a frozen copy can be judged with -D
+[vars]
+layout = "build/rsd_part"
+
 [files]
-synth = "build/rsd_part/synth.v"
-def = "build/rsd_part/final.def"
-gds = "build/rsd_part/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

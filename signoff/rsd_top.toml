@@ -1,10 +1,15 @@
 include = "signoff/rsd_top.limits.toml"
 design = "design.json"
 
+# Layout folders; a frozen copy can be judged with -D
+[vars]
+layout = "build/rsd_top"
+part = "build/rsd_part"
+
 [files]
-synth = "build/rsd_top/synth.v"
-def = "build/rsd_top/final.def"
-gds = "build/rsd_top/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -14,9 +19,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "rsd_part"
-lef = "build/rsd_part/rsd_part.lef"
-gds = "build/rsd_part/final.gds"
-lib = { slow = "build/rsd_part/rsd_part_slow.lib", typical = "build/rsd_part/rsd_part_typ.lib", fast = "build/rsd_part/rsd_part_fast.lib" }
+lef = "$part/rsd_part.lef"
+gds = "$part/final.gds"
+lib = { slow = "$part/rsd_part_slow.lib", typical = "$part/rsd_part_typ.lib", fast = "$part/rsd_part_fast.lib" }
 
 [[mode]]
 name = "func"
