@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is a run that decided something. Slack figures are at the slow corner (setup) and the
+worst of slow and fast (hold), in ns, from the flow's own timing report unless the row says
+sign-off. Overflow is the share of global-route cells over capacity, DRC the router's count, and
+area the standard-cell area without fill. The record of each run is in ``records/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - 795ade1
+     - rsd_part, rsd_top
+     - synthesis
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - 400,206 / 271,281
+     - `first synthesis <records/01_first_synthesis.rst>`_
+   * - 2
+     - 342dfd3
+     - rsd_part
+     - ECO on the routed database
+     - 0.256
+     - 0
+     - 0.086
+     - 2.39%
+     - 0
+     - see record
+     - `first routed pass <records/02_first_routed_pass.rst>`_
+   * - 2
+     - 342dfd3
+     - rsd_top
+     - ECO on the routed database
+     - 0.621
+     - 0
+     - 0.051
+     - 0.15%
+     - 0
+     - see record
+     - `first routed pass <records/02_first_routed_pass.rst>`_
+   * - 3
+     - 342dfd3
+     - rsd_part
+     - sign-off, whole run
+     - not read
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `first sign-off attempt <records/03_first_signoff_attempt.rst>`_
