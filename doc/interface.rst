@@ -276,7 +276,9 @@ In ``shift`` mode (``test_mode`` = 1) both resets are held inactive at their poi
 Partition ports (``rsd_part``)
 ------------------------------
 
-All inputs are registered at the partition's edge, and all outputs come from registers.
+All inputs are registered at the partition's edge except ``stat_ready`` and ``frag_ready``, which
+reach the load enables of the status and fragment output registers through one gate. All outputs
+come from registers.
 
 =================  ====  ======  ==========================================================
 port               dir   width   function

@@ -1,8 +1,9 @@
 // Event buffer: the 512x64 fragment SRAM, its port, the status queue and the
-// fragment read path. Copy writes always take the port; reads of finished
-// fragments fill a two-word skid ahead of the frag output register. Space is
-// reserved per descriptor at its largest fragment and returned when the top has
-// taken the fragment's last word, or its status for an empty fragment.
+// fragment read path. Copy writes always take the port, and reads of finished
+// fragments run up to one word per cycle into a four-word skid ahead of the frag
+// output register. Space is reserved per descriptor at its largest fragment and
+// returned when the top has taken the fragment's last word, or its status for
+// an empty fragment.
 module rsd_event_buffer (
   input  logic        clk,
   input  logic        reset_n,
@@ -32,30 +33,11 @@ module rsd_event_buffer (
   output logic        frag_last
 );
 
-  // Port registers of the top's handshakes
-  logic stat_ready_in;
-  logic frag_ready_in;
-  logic stat_valid_before;
-  logic frag_valid_before;
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      stat_ready_in     <= 1'b0;
-      frag_ready_in     <= 1'b0;
-      stat_valid_before <= 1'b0;
-      frag_valid_before <= 1'b0;
-    end else begin
-      stat_ready_in     <= stat_ready;
-      frag_ready_in     <= frag_ready;
-      stat_valid_before <= stat_valid;
-      frag_valid_before <= frag_valid;
-    end
-  end
-
   // Status queue and output register
   logic [17:0] status_head;
   logic        status_empty;
   logic        status_taken;
+  logic        status_load;
   logic        status_pop;
   logic [3:0]  stat_dlen;
 
@@ -77,25 +59,28 @@ module rsd_event_buffer (
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
-  // The ready input is registered, so a transfer is seen one cycle after it happened
-  assign status_taken = stat_valid_before && stat_ready_in;
-  assign status_pop   = (!stat_valid || status_taken) && !status_empty;
+  // stat_ready comes straight from the pin into the load enable
+  assign status_taken = stat_valid && stat_ready;
+  assign status_load  = !stat_valid || stat_ready;
+  assign status_pop   = status_load && !status_empty;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      stat_valid   <= 1'b0;
+      stat_valid <= 1'b0;
+    end else if (status_load) begin
+      stat_valid <= !status_empty;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       stat_mask    <= '0;
       stat_overrun <= 1'b0;
       stat_len     <= '0;
       stat_event   <= '0;
       stat_dlen    <= '0;
-    end else begin
-      if (status_pop) begin
-        stat_valid <= 1'b1;
-        {stat_mask, stat_overrun, stat_len, stat_event, stat_dlen} <= status_head;
-      end else if (status_taken) begin
-        stat_valid <= 1'b0;
-      end
+    end else if (status_pop) begin
+      {stat_mask, stat_overrun, stat_len, stat_event, stat_dlen} <= status_head;
     end
   end
 
@@ -107,7 +92,7 @@ module rsd_event_buffer (
   logic [3:0] read_dlen;
   logic [8:0] read_ptr;
   logic       read_issue;
-  logic [2:0] pending;
+  logic [3:0] pending;
 
   rsd_fifo #(
     .WIDTH(10),
@@ -128,7 +113,7 @@ module rsd_event_buffer (
   );
 
   assign read_pop   = read_left == '0 && !read_empty;
-  assign read_issue = read_left != '0 && pending < 3'd2 && !buf_write;
+  assign read_issue = read_left != '0 && pending < 4'd4 && !buf_write;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -244,7 +229,7 @@ module rsd_event_buffer (
   // Skid and frag output register
   logic [68:0] skid_head;
   logic        skid_empty;
-  logic [1:0]  skid_count;
+  logic [2:0]  skid_count;
   logic        frag_taken;
   logic        frag_free;
   logic        from_skid;
@@ -252,14 +237,15 @@ module rsd_event_buffer (
   logic        frag_clk;
   logic [3:0]  frag_dlen_out;
 
-  assign frag_taken   = frag_valid_before && frag_ready_in;
-  assign frag_free    = !frag_valid || frag_taken;
+  // frag_ready comes straight from the pin into the load enable
+  assign frag_taken   = frag_valid && frag_ready;
+  assign frag_free    = !frag_valid || frag_ready;
   assign from_skid    = frag_free && !skid_empty;
   assign from_capture = frag_free && skid_empty && capture_valid;
 
   rsd_fifo #(
     .WIDTH(69),
-    .DEPTH(2)
+    .DEPTH(4)
   ) u_skid (
     .clk      (clk),
     .rst_n    (reset_n),
@@ -275,8 +261,9 @@ module rsd_event_buffer (
     .count    (skid_count)
   );
 
-  // At most two words are on their way or in the skid, so the skid never overflows
-  assign pending = 3'(sram_read) + 3'(rdata_due) + 3'(capture_valid) + 3'(skid_count);
+  // At most four words are on their way or in the skid, so the skid never
+  // overflows, and three in flight keep the output register fed every cycle
+  assign pending = 4'(sram_read) + 4'(rdata_due) + 4'(capture_valid) + 4'(skid_count);
 
   // Open during reset for a reset with no falling edge
   rsd_clock_gate u_frag_gate (
@@ -291,7 +278,7 @@ module rsd_event_buffer (
       frag_last     <= 1'b0;
       frag_dlen_out <= '0;
       frag_data     <= '0;
-    end else if (from_skid) begin
+    end else if (!skid_empty) begin
       {frag_last, frag_dlen_out, frag_data} <= skid_head;
     end else begin
       {frag_last, frag_dlen_out, frag_data} <= {capture_last, capture_dlen, captured};
@@ -308,6 +295,26 @@ module rsd_event_buffer (
     end
   end
 
+  // Returns are registered first to keep the ready pins off the reservation sum
+  logic       frag_returned;
+  logic [3:0] frag_returned_dlen;
+  logic       empty_returned;
+  logic [3:0] empty_returned_dlen;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      frag_returned       <= 1'b0;
+      frag_returned_dlen  <= '0;
+      empty_returned      <= 1'b0;
+      empty_returned_dlen <= '0;
+    end else begin
+      frag_returned       <= frag_taken && frag_last;
+      frag_returned_dlen  <= frag_dlen_out;
+      empty_returned      <= status_taken && stat_len == '0;
+      empty_returned_dlen <= stat_dlen;
+    end
+  end
+
   // Reservations
   logic [9:0] reserved;
   logic [9:0] reserved_next;
@@ -316,8 +323,8 @@ module rsd_event_buffer (
   logic [9:0] return_empty;
 
   assign claim        = desc_accept ? 10'(desc_accept_len) * 10'd3 + 10'd3 : '0;
-  assign return_frag  = frag_taken && frag_last ? 10'(frag_dlen_out) * 10'd3 + 10'd3 : '0;
-  assign return_empty = status_taken && stat_len == '0 ? 10'(stat_dlen) * 10'd3 + 10'd3 : '0;
+  assign return_frag  = frag_returned ? 10'(frag_returned_dlen) * 10'd3 + 10'd3 : '0;
+  assign return_empty = empty_returned ? 10'(empty_returned_dlen) * 10'd3 + 10'd3 : '0;
   assign reserved_next = reserved + claim - return_frag - return_empty;
 
   always_ff @(posedge clk or negedge reset_n) begin

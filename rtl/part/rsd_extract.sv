@@ -1,8 +1,10 @@
 // Extraction engine. We turn each descriptor into steps, one ring-word read each
 // (or a replay of the held half word), three cycles apart so that the packer
 // writes one buffer word per cycle, and the steps carry their tags down the
-// aligner, lane and packer stages. A short zero-suppressed window that finds the
-// engine idle is first scanned at one word per cycle, and only its kept channels are copied.
+// aligner, lane and packer stages. A zero-suppressed window that finds the
+// engine idle first has its channel 1 scanned at one word per cycle, and the copy
+// of channel 0 follows the scan reads at once. When the scan finds channel 1
+// quiet before its copy starts, that channel is skipped.
 module rsd_extract #(
   parameter int LANES = 8
 ) (
@@ -48,7 +50,6 @@ module rsd_extract #(
   typedef enum logic [1:0] {
     IDLE,
     SCAN,
-    SCAN_WAIT,
     COPY
   } state_t;
 
@@ -91,15 +92,18 @@ module rsd_extract #(
   logic        channel;
   logic        copy_second;
   logic [19:0] word;
-  logic [2:0]  since_step;
-  logic [1:0]  gap;
+  logic [2:0]  since_emit;
+  logic        held_valid;
+  logic [1:0]  emit_gap;
   logic        overrun;
-  logic [1:0]  scan_hits;
+  logic        scanned;
+  logic        scan_busy;
+  logic        scan_hit;
   logic        scan_done;
 
-  // A scan fits when it can delay no copy: idle engine, empty queue, at most 10 cycles
-  assign scan_fits = BEATS == 1 && desc_in_zs && state == IDLE && queue_empty
-                     && 5'(desc_in_start[3]) + 5'(desc_in_len) <= 5'd7;
+  // A scan delays no copy behind it when it finds the engine idle and the queue
+  // empty. It reads at most 9 words, so with parity it takes at most 10 cycles.
+  assign scan_fits = BEATS == 1 && desc_in_zs && state == IDLE && queue_empty && !scan_busy;
 
   rsd_fifo #(
     .WIDTH(31),
@@ -127,15 +131,15 @@ module rsd_extract #(
   logic       trailing;
   logic       flush_step;
   logic [4:0] copy_last;
-  logic [4:0] scan_last;
-  logic [3:0] scan_word;
+  logic [3:0] scan_last;
   logic       in_scan;
   logic       in_copy;
   logic       copy_read;
-  logic       gap_ok;
+  logic       emit_due;
+  logic       emit_early;
   logic       take_read;
   logic       take_flush;
-  logic       take_end;
+  logic       early;
   logic       step;
   logic       last_copy_step;
   logic       fragment_end;
@@ -144,39 +148,58 @@ module rsd_extract #(
   logic       step_low_valid;
   logic       step_high_valid;
   logic       overrun_now;
-  logic [1:0] scan_result;
+  logic       scan_keeps;
+  logic       second_wanted;
 
   assign trailing   = !length_code[0];
   assign flush_step = mid_start && trailing;
   assign copy_last  = 5'(word_count) + 5'(flush_step) - 5'd1;
-  assign scan_last  = {word_count, 1'b0} - 5'd1;
-  assign scan_word  = position[4:1];
+  assign scan_last  = word_count - 4'd1;
   assign in_scan    = state == SCAN;
   assign in_copy    = state == COPY;
-  assign gap_ok     = since_step >= 3'(gap);
+  assign copy_read  = in_copy && !(flush_step && position == 5'(word_count));
+  assign step_emit  = in_copy && !(mid_start && position == 5'd0);
 
-  assign copy_read    = in_copy && !(flush_step && position == 5'(word_count));
-  assign read_req     = gap_ok && (in_scan || copy_read);
+  // Emitting steps keep three cycles apart for the packer's writes. When the
+  // bank parity is wrong in that cycle, the read is issued one cycle early and
+  // the step enters the tag pipeline a cycle after its read, so the capture
+  // register holds its data one cycle longer. The word that opens a mid-word
+  // channel emits nothing and may be read in any cycle after the last step.
+  assign emit_due   = !held_valid && since_emit >= 3'(emit_gap);
+  assign emit_early = !held_valid && since_emit == 3'(emit_gap) - 3'd1;
+
+  always_comb begin
+    if (in_scan) begin
+      read_req = 1'b1;
+    end else if (copy_read && step_emit) begin
+      read_req = emit_due || emit_early;
+    end else begin
+      read_req = copy_read && !held_valid;
+    end
+  end
+
   assign read_word    = word;
   assign read_channel = channel;
 
-  assign scan_result = scan_hits | {2{overrun}};
+  assign scan_keeps  = scan_hit || overrun;
+
+  // The scan result drops a quiet channel 1 if it comes before that channel starts
+  assign second_wanted = scanned && scan_done ? scan_keeps : copy_second;
   assign take_read   = read_req && read_grant;
-  assign take_flush  = in_copy && gap_ok && !copy_read;
-  assign take_end    = state == SCAN_WAIT && scan_done && scan_result == 2'b00;
-  assign step        = take_read || take_flush || take_end;
+  assign take_flush  = in_copy && !copy_read && emit_due;
+  assign early       = take_read && step_emit && !emit_due;
+  assign step        = take_read || take_flush;
 
   assign last_copy_step = position == copy_last;
-  assign fragment_end   = (in_copy && last_copy_step && (channel || !copy_second)) || take_end;
-  assign step_emit      = in_copy && !(mid_start && position == 5'd0);
+  assign fragment_end   = in_copy && last_copy_step && (channel || !second_wanted);
   assign step_half      = in_copy && trailing && last_copy_step;
   assign overrun_now    = overrun || (take_read && read_overrun);
 
   // Half words inside the window: a scan reads raw ring words, a copy aligned ones
   always_comb begin
     if (in_scan) begin
-      step_low_valid  = !(mid_start && scan_word == 4'd0);
-      step_high_valid = (mid_start ^ length_code[0]) || scan_word != word_count - 4'd1;
+      step_low_valid  = !(mid_start && position == 5'd0);
+      step_high_valid = (mid_start ^ length_code[0]) || position != 5'(scan_last);
     end else begin
       step_low_valid  = 1'b1;
       step_high_valid = !step_half;
@@ -199,18 +222,29 @@ module rsd_extract #(
       channel      <= 1'b0;
       copy_second  <= 1'b1;
       word         <= '0;
-      since_step   <= 3'd7;
-      gap          <= '0;
+      since_emit   <= 3'd7;
+      held_valid   <= 1'b0;
+      emit_gap     <= 2'd2;
       overrun      <= 1'b0;
+      scanned      <= 1'b0;
+      scan_busy    <= 1'b0;
     end else begin
-      if (step) begin
-        since_step <= '0;
-      end else if (since_step != 3'd7) begin
-        since_step <= since_step + 1'b1;
+      // Cycles since the last emitting step entered the tag pipeline
+      held_valid <= early;
+      if (step && step_emit) begin
+        since_emit <= '0;
+      end else if (!held_valid && since_emit != 3'd7) begin
+        since_emit <= since_emit + 1'b1;
       end
 
       if (take_read) begin
         overrun <= overrun || read_overrun;
+      end
+
+      if (scan_done) begin
+        scan_busy   <= 1'b0;
+        scanned     <= 1'b0;
+        copy_second <= second_wanted;
       end
 
       case (state)
@@ -223,10 +257,11 @@ module rsd_extract #(
             event_number <= queue_head[3:0];
             word_count   <= 4'((5'(queue_head[9]) + 5'(queue_head[8:5])) >> 1) + 4'd1;
             position     <= '0;
-            channel      <= 1'b0;
+            channel      <= queue_head[30];
             copy_second  <= 1'b1;
             word         <= queue_head[29:10];
             overrun      <= 1'b0;
+            scanned      <= 1'b0;
             state        <= queue_head[30] ? SCAN : COPY;
           end
         end
@@ -234,49 +269,36 @@ module rsd_extract #(
         SCAN: begin
           if (take_read) begin
             position <= position + 1'b1;
-            if (!position[0]) begin
-              channel <= !channel;
-            end else begin
-              word <= word + 1'b1;
-            end
-            if (position == scan_last) begin
-              gap   <= 2'd2;
-              state <= SCAN_WAIT;
-            end else begin
-              gap <= 2'd0;
-            end
-          end
-        end
-
-        SCAN_WAIT: begin
-          if (scan_done) begin
-            if (scan_result == 2'b00) begin
-              state <= IDLE;
-            end else begin
-              copy_second <= scan_result[1];
-              channel     <= !scan_result[0];
-              position    <= '0;
-              word        <= first_word;
-              state       <= COPY;
+            word     <= word + 1'b1;
+            if (position == 5'(scan_last)) begin
+              position  <= '0;
+              channel   <= 1'b0;
+              word      <= first_word;
+              scanned   <= 1'b1;
+              scan_busy <= 1'b1;
+              state     <= COPY;
             end
           end
         end
 
         COPY: begin
-          if (take_read || take_flush) begin
+          if (step) begin
+            if (step_emit) begin
+              emit_gap <= 2'd2;
+            end
             if (!last_copy_step) begin
               position <= position + 1'b1;
               word     <= word + 1'b1;
-              gap      <= step_emit ? 2'd2 : 2'd0;
-            end else if (channel || !copy_second) begin
+            end else if (channel || !second_wanted) begin
               // A fragment that may end on half a word needs one more cycle for its last write
-              gap   <= suppress && trailing ? 2'd3 : 2'd2;
-              state <= IDLE;
+              emit_gap <= suppress && trailing ? 2'd3 : 2'd2;
+              scanned  <= 1'b0;
+              state    <= IDLE;
             end else begin
               channel  <= 1'b1;
               position <= '0;
               word     <= first_word;
-              gap      <= 2'd2;
+              scanned  <= 1'b0;
             end
           end
         end
@@ -288,13 +310,78 @@ module rsd_extract #(
     end
   end
 
-  // Step tags, indexed by the cycles since the issue: the read is at the SRAM
-  // in cycle 1 and in the capture registers in cycle ALIGN, the lanes start in
-  // TRIM, and the packer writes in EMIT to EMIT + 2 and closes the fragment in FINISH
+  // Step tags, indexed by the cycles since the step entered the pipeline: the
+  // read is in the capture registers by cycle ALIGN, the lanes start in TRIM,
+  // and the packer writes in EMIT to EMIT + 2 and closes the fragment in FINISH
   localparam int ALIGN  = 3;
   localparam int TRIM   = ALIGN + 1;
   localparam int EMIT   = TRIM + 4;
   localparam int FINISH = EMIT + 3;
+
+  typedef struct packed {
+    logic lanes;
+    logic bank;
+    logic shifted;
+    logic channel;
+    logic low_valid;
+    logic high_valid;
+    logic scan;
+    logic scan_first;
+    logic scan_last;
+    logic channel_first;
+    logic emit;
+    logic half;
+    logic channel_last;
+    logic suppress;
+    logic forced;
+    logic fragment_end;
+  } step_tag_t;
+
+  step_tag_t step_tag;
+  step_tag_t held_tag;
+  step_tag_t tag_in;
+  logic      held_clk;
+
+  always_comb begin
+    step_tag.lanes         = step && (in_scan || step_emit);
+    step_tag.bank          = word[0] ^ channel;
+    step_tag.shifted       = in_copy && mid_start;
+    step_tag.channel       = channel;
+    step_tag.low_valid     = step_low_valid;
+    step_tag.high_valid    = step_high_valid;
+    step_tag.scan          = step && in_scan;
+    step_tag.scan_first    = step && in_scan && position == 5'd0;
+    step_tag.scan_last     = step && in_scan && position == 5'(scan_last);
+    step_tag.channel_first = step && in_copy && position == 5'(mid_start);
+    step_tag.emit          = step && step_emit;
+    step_tag.half          = step_half;
+    step_tag.channel_last  = step && in_copy && last_copy_step;
+    step_tag.suppress      = suppress;
+    step_tag.forced        = overrun_now;
+    step_tag.fragment_end  = step && fragment_end;
+  end
+
+  // Early step, held for one cycle
+  rsd_clock_gate u_held_gate (
+    .clk      (clk),
+    .enable   (early),
+    .test_mode(test_mode),
+    .gclk     (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_tag <= step_tag;
+  end
+
+  // No step is taken in the cycle after an early one, so the held step has the pipeline to itself
+  always_comb begin
+    tag_in = step_tag;
+    if (held_valid) begin
+      tag_in = held_tag;
+    end else if (early) begin
+      tag_in = '0;
+    end
+  end
 
   logic [EMIT+BEATS-1:1] tag_lanes;
   logic [ALIGN:1]        tag_bank;
@@ -332,22 +419,22 @@ module rsd_extract #(
       tag_forced        <= '0;
       tag_fragment_end  <= '0;
     end else begin
-      tag_lanes         <= {tag_lanes[EMIT+BEATS-2:1], step && (in_scan || step_emit)};
-      tag_bank          <= {tag_bank[ALIGN-1:1], word[0] ^ channel};
-      tag_shifted       <= {tag_shifted[ALIGN-1:1], in_copy && mid_start};
-      tag_channel       <= {tag_channel[EMIT+1:1], channel};
-      tag_low_valid     <= {tag_low_valid[EMIT-1:1], step_low_valid};
-      tag_high_valid    <= {tag_high_valid[EMIT+BEATS-2:1], step_high_valid};
-      tag_scan          <= {tag_scan[EMIT-1:1], step && in_scan};
-      tag_scan_first    <= {tag_scan_first[EMIT-1:1], step && in_scan && position == 5'd0};
-      tag_scan_last     <= {tag_scan_last[EMIT-1:1], step && in_scan && position == scan_last};
-      tag_channel_first <= {tag_channel_first[EMIT-1:1], step && in_copy && position == 5'(mid_start)};
-      tag_emit          <= {tag_emit[EMIT+1:1], step && step_emit};
-      tag_half          <= {tag_half[EMIT+1:1], step_half};
-      tag_channel_last  <= {tag_channel_last[EMIT+1:1], step && in_copy && last_copy_step};
-      tag_suppress      <= {tag_suppress[EMIT+1:1], suppress};
-      tag_forced        <= {tag_forced[EMIT+1:1], overrun_now};
-      tag_fragment_end  <= {tag_fragment_end[FINISH-1:1], step && fragment_end};
+      tag_lanes         <= {tag_lanes[EMIT+BEATS-2:1], tag_in.lanes};
+      tag_bank          <= {tag_bank[ALIGN-1:1], tag_in.bank};
+      tag_shifted       <= {tag_shifted[ALIGN-1:1], tag_in.shifted};
+      tag_channel       <= {tag_channel[EMIT+1:1], tag_in.channel};
+      tag_low_valid     <= {tag_low_valid[EMIT-1:1], tag_in.low_valid};
+      tag_high_valid    <= {tag_high_valid[EMIT+BEATS-2:1], tag_in.high_valid};
+      tag_scan          <= {tag_scan[EMIT-1:1], tag_in.scan};
+      tag_scan_first    <= {tag_scan_first[EMIT-1:1], tag_in.scan_first};
+      tag_scan_last     <= {tag_scan_last[EMIT-1:1], tag_in.scan_last};
+      tag_channel_first <= {tag_channel_first[EMIT-1:1], tag_in.channel_first};
+      tag_emit          <= {tag_emit[EMIT+1:1], tag_in.emit};
+      tag_half          <= {tag_half[EMIT+1:1], tag_in.half};
+      tag_channel_last  <= {tag_channel_last[EMIT+1:1], tag_in.channel_last};
+      tag_suppress      <= {tag_suppress[EMIT+1:1], tag_in.suppress};
+      tag_forced        <= {tag_forced[EMIT+1:1], tag_in.forced};
+      tag_fragment_end  <= {tag_fragment_end[FINISH-1:1], tag_in.fragment_end};
     end
   end
 
@@ -555,7 +642,7 @@ module rsd_extract #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       copy_hits <= 1'b0;
-      scan_hits <= '0;
+      scan_hit  <= 1'b0;
       scan_done <= 1'b0;
     end else begin
       if (tag_lanes[EMIT] && !tag_scan[EMIT]) begin
@@ -565,19 +652,10 @@ module rsd_extract #(
       end
 
       if (tag_scan[EMIT]) begin
-        if (tag_scan_first[EMIT]) begin
-          scan_hits                  <= '0;
-          scan_hits[tag_channel[EMIT]] <= first_hit;
-        end else if (first_hit) begin
-          scan_hits[tag_channel[EMIT]] <= 1'b1;
-        end
+        scan_hit <= (scan_hit && !tag_scan_first[EMIT]) || first_hit;
       end
 
-      if (tag_scan[EMIT] && tag_scan_last[EMIT]) begin
-        scan_done <= 1'b1;
-      end else if (state == SCAN_WAIT) begin
-        scan_done <= 1'b0;
-      end
+      scan_done <= tag_scan[EMIT] && tag_scan_last[EMIT];
     end
   end
 

@@ -1,0 +1,185 @@
+Bankura-RSD verification
+========================
+
+The testbench ``rsd_tb`` (``tb/rsd_tb.sv``) drives one ``rsd_top`` through its ports and checks
+every event on the stream against the reference model in ``tb/rsd_model_pkg.sv``. Both are written
+from the interface page and the specification, never from the RTL. The sign-off builds the bench
+once and runs it for each ``plusargs`` entry of ``design.json``. A run passes when its last line is
+``BENCH PASS``. The partition bench of ``designs/rsd_part.json`` is the same bench with the same
+runs, so a partition netlist is judged through the top.
+
+Bench structure
+---------------
+
+The bench keeps the time base of the interface page. Edge *r* is the first ``clk`` edge that sees
+``rst_n`` high, and the cycle that ends with edge *r* + 8 + *n* is cycle *n*. All stimulus is
+driven on the falling edge for the cycle in progress, and all outputs are sampled on the rising
+edge.
+
+Every ``adcN_data`` carries a deterministic function of channel, sample number and reset count in
+every cycle, so every window is distinct and a window read after it was overwritten cannot pass
+for the right one. Each channel has a mode that the tests switch:
+
+=========  ================================================================
+mode       samples
+=========  ================================================================
+noise      a 12-bit hash of the sample number
+quiet      100 to 131, changing every sample
+pulse      quiet, with 4095, 3000, 2000 and 1200 once every 64 samples
+example    190 and 4095 on every fourth sample, noise between
+low        150 to 165, below the pedestal of 200 used in the tests
+bright     3000 to 4023
+=========  ================================================================
+
+The bench records the samples that the design sampled, by cycle of the time base, and the model
+reads its windows from that record. Triggers are planned for a given cycle, so a test can place one
+at an exact phase, in cycle 0 or before it. Each carries a fresh tag, so events are paired with
+their triggers by tag. ``evt_ready`` is high, low or random with a set probability. The APB master
+runs on ``pclk``, which is offset from ``clk`` so that the two never share an edge. It times out
+after 200 ``pclk`` cycles without ``pready``.
+
+A watchdog ends a run after 3 ms of simulated time.
+
+Reference model
+---------------
+
+The model holds the register state that software wrote (``CTRL``, the classes and the trims) and
+computes, for a window *S* to *S* + *L* - 1, the trimmed samples of every channel, the keep rule,
+the packed words and the channel mask. It also gives the header words, CRC-32 and the stale rule.
+Every run first checks the model against these known answers.
+
+====================================================  ============================
+check                                                 result
+====================================================  ============================
+CRC-32 of the single word 0x00000000                  0x38FB2284
+trim of 190 and 4095 with PED 200, GAIN 512, OFFSET   90 and 3995
+100
+rounding of -0.5 and -0.502 (GAIN 256 and 257)        0 and -1 before the offset
+packing of samples 8, 9, 10 in the first word         0x0A009008
+keep rule at a threshold equal to the largest sample  that channel dropped
+``S`` = -256 in words 1 and 2                         0xBEEFFFFF, 0xFFFFFF00
+====================================================  ============================
+
+Scoreboard
+----------
+
+Every complete event is checked as follows.
+
+* The CRC word must be the CRC-32 of all words before it, and ``evt_last`` must be high on that
+  word alone, where the header length puts it.
+* The tag must belong to a waiting trigger, and events must come in trigger order. The triggers
+  skipped over are taken as dropped.
+* Class, tag, zero-suppression bit and the absolute first sample *S* = 8 *n* - *B* (words 1 and 2,
+  48 bits) must match the trigger. The sequence-error bit and bits 25:24 must be 0.
+* Without the overrun flag, mask, length and every payload word must equal the model. A window that
+  starts before sample 0 must have the flag.
+* With the overrun flag, the length must still be 3 *L* with zero suppression off, or a whole number
+  of channels with it on. The flag is refused when the window's first ring word could not yet have
+  been overwritten when the header came out, that is when the header is presented before cycle
+  2 floor(*S* / 16) + 516 (or the next cycle, by channel parity).
+* While ``evt_ready`` is low, ``evt_valid``, ``evt_data`` and ``evt_last`` must hold.
+
+The dispatch cycle of a trigger is not visible at the ports, so the scoreboard bounds it. It lies
+after the trigger cycle and after the CRC of the event sixteen events earlier (the in-flight limit),
+and before the header of its own event or of the next event shipped. From these bounds and the
+queue depth of 16, every trigger that gave no event must have been possibly dropped at a full queue
+or possibly stale, and every shipped trigger must have been neither surely stale (8 *c* - *S* >
+3,840 at the earliest dispatch cycle) nor surely refused at a full queue. The same bounds give the
+range that ``DROP_FULL`` and ``DROP_STALE`` must fall in, and their sum must equal the number of
+triggers without an event.
+
+The loss flag is checked once every trigger up to a header is resolved. The flag must be set when a
+drop surely fell after the previous header and more than 8 cycles before this header was presented.
+It must be clear when no drop could have fallen in that interval. Every drop must be flagged on
+some header that could cover it.
+
+Each test ends by draining the stream and shipping one more trigger, which resolves all earlier
+ones. ``STATUS`` must then read 0, and ``EVENTS``, ``OVERRUNS``, ``DROP_FULL`` and
+``DROP_STALE`` must match the counts since their last clear. Every counter is then cleared by a
+write of some value and must read 0.
+
+In every run ``evt_valid`` must be low from the second edge of a core reset and ``pready`` from
+the second edge of an APB reset. After the first reset has acted, ``evt_valid``, ``pready`` and
+``pslverr`` must never be unknown, nor ``evt_last`` and ``evt_data`` while ``evt_valid`` is high.
+This only bites in the four-state simulator and at gate level.
+
+Runs
+----
+
+==============================  ===============================================================
+run                             drives and checks
+==============================  ===============================================================
+``+test=workload``              Phase 1: 40 triggers 150 cycles apart, 64-sample windows, zero
+                                suppression off, ``evt_ready`` high. Prints ``FIGURE
+                                event_cycles``, the mean spacing of headers whose trigger came
+                                before the previous CRC. Phase 2: 16 triggers 200 cycles apart
+                                with a burst of 8 triggers 20 cycles apart at a lookback of 3,584.
+                                Prints ``FIGURE lost_events``, the phase-2 triggers without an
+                                event plus the phase-2 events with the overrun flag. Trims differ
+                                by channel, and one channel has a gain per phase.
+``+test=zs``                    Zero suppression on. A burst of 8 triggers 20 cycles apart at full
+                                lookback with every channel over threshold, then one 128-sample
+                                window at full lookback with quiet, pulsed, low and bright
+                                channels, thresholds equal to and one below the clamped maximum
+                                of 3995, gains from 0 to 1023 by phase, pedestals above the
+                                baseline, empty events, and the same trims with zero suppression
+                                off. No overrun is allowed.
+``+test=classes``               Four classes (8 samples at lookback 8, 128 at 80, 32 at 500
+                                stored and used as 448, and 72 at 0), each triggered at all eight
+                                phases of the cycle count, then back-to-back triggers. Then
+                                triggers with ``TRIG_EN`` off, which must give nothing and count
+                                nowhere. No overrun is allowed.
+``+test=backpressure +seed=1``  Random ``evt_ready`` with stalls of 300 to 800 cycles. A 5,000-cycle
+                                stall with triggers 200 cycles apart and a burst of 12, where
+                                ``STATUS`` must read 16 queued and 16 in flight, full and stale
+                                drops follow and the loss flag is checked. Zero suppression with
+                                every channel quiet and the stream held for 3,000 cycles (empty
+                                events, 16 in flight), then bright channels. Six stale probes at
+                                lookback 3,584 placed around the cycle where they turn stale
+                                behind 16 held events.
+``+test=apb``                   Reset values of every register, writes to read-only registers,
+                                read-write masks of ``CTRL`` and the classes, every trim register
+                                of every partition and channel with two patterns, 32 misaligned
+                                or unmapped addresses (``pslverr``, data 0, no effect). Windows
+                                before sample 0 after reset, events with the trim patterns left
+                                in, and 40 triggers back to back on a held stream for non-zero
+                                counters.
+``+test=resets``                Both resets at their minimum length from the start state, an ID
+                                read in the first ``pclk`` cycle after ``presetn`` rises,
+                                triggers before cycle 0 (ignored) and in cycle 0 (accepted, with
+                                the overrun flag). ``CORE_READY`` within 8 ``pclk`` cycles of
+                                cycle 0 and a core access right after. A core reset with an event
+                                on the stream and an APB access waiting (``pslverr``), accesses
+                                during a core reset, an APB reset in mid-access with traffic
+                                running, a core reset at 28 points of a transfer (6.1 ns apart),
+                                and both resets together.
+``+test=overrun``               10 back-to-back 128-sample triggers at full lookback on a held
+                                stream. The later copies find their windows overwritten, and at
+                                least one event must carry the overrun flag. 40 triggers back to
+                                back on a held stream must leave 16 in flight and at least 8
+                                counted in ``DROP_FULL``.
+``+test=xprop``                 A short run for the four-state check of the control outputs.
+==============================  ===============================================================
+
+Readings of the specification
+-----------------------------
+
+Some rules are not stated to the cycle at the ports, so the bench takes the reading below and
+allows the slack given.
+
+* The loss flag covers the drops since the previous header, as the interface page says. A drop
+  within 8 cycles before a header is presented may go to that header or the next.
+* A stale trigger is dropped when the dispatcher takes it from the head, which needs room in the
+  partitions and fewer than 16 events in flight. Staleness is not judged while the head waits.
+* With the overrun flag and zero suppression off, the payload keeps every channel.
+* How many triggers a back-to-back burst leaves queued depends on the dispatch rate, so only the
+  in-flight count of ``STATUS`` is exact there.
+
+The rule that a clear beats an increment in the same cycle, and the 16-bit saturation of the
+counters, cannot be reached from the ports in a short run and are not checked.
+
+Known misses
+------------
+
+Checks that fail because the RTL disagrees with the specification stay in the bench and are listed
+in ``tb/pending``, one row per miss.
