@@ -81,8 +81,9 @@ In cycle *R* the idle bank is (*R* + 1) mod 2. Word *k* of channel *q* can there
 cycle with *R* mod 2 = (*k* + *q* + 1) mod 2, that is on every other cycle. Reading word *k* of
 both channels, then *k* + 1 of both, in the order ch 0, ch 1, ch 1, ch 0, ch 0, ch 1, ... matches
 the idle bank in every cycle once the first read has the right parity. A one-channel copy reads a
-word every third cycle, which also keeps the parity once aligned. A read that would miss its
-parity waits one cycle.
+word every third cycle, which also keeps the parity once aligned. A copy read that would miss its
+parity is issued one cycle early instead, and its word waits one cycle in the capture register,
+so copy steps stay three cycles apart. A scan read that would miss its parity waits one cycle.
 
 Each read is checked against the write schedule. Word *k* of channel *q* read in cycle *R* (the
 cycle in which the SRAM's pin registers hold the read) is good when
@@ -122,19 +123,21 @@ The engine works in two passes:
   also evaluates the threshold. With zero suppression on, a channel with no sample over threshold
   is rolled back: the write pointer returns to the channel's first word, the packer's carry
   returns to what it held after the previous channel, and the channel's mask bit is cleared.
-* Scan. With zero suppression on, the engine can first read the window of both channels at one
-  ring word per cycle through the lanes to learn which channels to keep, and then copy only those.
-  A 64-sample window takes 8 reads, plus one cycle of parity and one more word per channel when
-  *S* is in mid-word.
+* Scan. With zero suppression on, the engine can first read the window of channel 1 at one ring
+  word per cycle through the lanes, and the copy of channel 0 starts with the next read. The
+  scan's keep decision comes out of the lanes 9 cycles after its last read. When it arrives
+  before channel 0's copy ends and finds channel 1 quiet, channel 1 is not copied. Otherwise the
+  copy's own threshold rule decides, as it does for channel 0. A 64-sample window takes 4 reads,
+  plus one cycle of parity and one more word when *S* is in mid-word.
 
-The scan saves event-buffer time only, never ring time, so it runs only where it cannot make a
-later copy late. It runs when the engine is idle with no descriptor waiting at the moment the
-descriptor arrives, and the scan takes at most 10 cycles (2 x words + 1 for parity). Otherwise
-the copy starts at once and the rollback drops quiet channels. The output is the same either way.
-At ``LANES`` = 8 this scans aligned windows of up to 64 samples; at ``LANES`` = 4 a scan reads a
-word every two cycles and never fits. The limit of 10 cycles comes from the burst budget below:
-a scan delays every copy behind it in a burst by its length, and the eighth copy of a burst at
-full lookback has 13 cycles of margin.
+The scan saves event-buffer time and the copy of a quiet channel 1, so it runs only where it
+cannot make a later copy late. It runs when the engine is idle with no descriptor waiting at the
+moment the descriptor arrives and no earlier scan result is still in the lanes. A scan reads at
+most 9 words, so it delays the copy by at most 10 cycles (words + 1 for parity). The limit of 10
+cycles comes from the burst budget below: a scan delays every copy behind it in a burst by its
+length, and the eighth copy of a burst at full lookback has 13 cycles of margin. At ``LANES`` = 8
+every window can be scanned. At ``LANES`` = 4 a scan would read a word every two cycles, so the
+engine never scans. The output is the same either way.
 
 When both channels are done, the partition pushes a status entry (mask, overrun, length in
 32-bit words, event number) into its status FIFO (16 entries).
@@ -229,7 +232,9 @@ which leaves about 13 cycles. During the burst all four event buffers are busy w
 190 cycles, so the stream stops inside the first event of the burst, and the 4 spare cycles per
 event repay the delay over the following triggers. The scan rule keeps zero suppression out of
 this budget: a scan starts only at an idle engine, so it delays a burst by at most its own 10
-cycles, and the eighth copy keeps 3 of its 13 cycles.
+cycles, and the eighth copy keeps 3 of its 13 cycles. In the partition's unit bench, with each
+descriptor 4 cycles after its trigger, the eighth event of the burst read its oldest word 18
+cycles before it was overwritten with zero suppression off and 12 cycles before with it on.
 
 Floorplan
 ---------
