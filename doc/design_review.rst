@@ -33,7 +33,7 @@ Findings
        overrun alone.
      - high
      - The copy evaluates the threshold and rolls back a dropped channel. The scan runs only at
-       an idle engine and only when it takes at most 10 cycles (see R3).
+       an idle engine, reads channel 1 alone and overlaps the copy of channel 0 (see R3).
      - ``zero_suppression``: burst at full lookback, single 128-sample window at full lookback
    * - 3
      - A 64-sample window starting at sample offset 5 spans 5 words per channel, so the scan
@@ -126,8 +126,8 @@ Findings
        by 18 cycles against a margin of 13, so the eighth event was overrun.
      - high
      - A scan runs only when the engine is idle with no descriptor waiting as the descriptor
-       arrives, and only when it takes at most 10 cycles, so a burst is delayed by at most one
-       scan.
+       arrives. It reads channel 1 alone (at most 9 words), and the copy of channel 0 starts
+       right after it, so a burst is delayed by at most 10 cycles, once.
      - ``zero_suppression``: bright burst at full lookback
 
 Minor points taken into the plan
