@@ -266,9 +266,11 @@ alone             running                         in flight; the core domain kee
 both              the longer of the two           as both
 ================  ==============================  ==============================================
 
-The first access after a reset ends is served normally: a ``pclk`` register in the first
-``pclk`` cycle after ``presetn`` rises, and a core register once ``BRIDGE.CORE_READY`` reads 1
-(at most 8 ``pclk`` cycles after cycle 0 of the time base). A trigger in cycle 0 is accepted.
+The first access after a reset ends is served normally. The bridge leaves an APB reset through a
+two-stage synchronizer, so an access whose setup phase falls in the first ``pclk`` cycle after
+``presetn`` rises is answered with exactly 2 wait states (``pready`` high in the third access-phase
+cycle); an access that starts later gets none. A core register is served once
+``BRIDGE.CORE_READY`` reads 1 (at most 8 ``pclk`` cycles after cycle 0 of the time base). A trigger in cycle 0 is accepted.
 After a core reset, a window that reaches back before sample 0 has the overrun flag.
 
 In ``shift`` mode (``test_mode`` = 1) both resets are held inactive at their points of use.

@@ -54,8 +54,9 @@ module rsd_apb_bridge (
   logic [31:0] response_data;
   logic        response_error;
 
-  // Setup phase decode
-  assign setup       = apb_state == APB_IDLE && psel && !penable;
+  // Setup phase decode. An access whose setup phase fell inside the APB reset is taken in its
+  // access phase, since the master holds it there until pready.
+  assign setup       = apb_state == APB_IDLE && psel;
   assign misaligned  = paddr[1:0] != 2'b00;
   assign local_space = paddr[15:8] == 8'h00;
   assign local_hit   = paddr[7:2] <= 6'd1;
