@@ -7,15 +7,20 @@ OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-PART := build/rsd_part
-TOP := build/rsd_top
+BUILD ?= build
+PART := $(BUILD)/rsd_part
+TOP := $(BUILD)/rsd_top
 SETUP := $(SETUP_DIR)
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+export SETUP_DIR
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl tools/hooks/*.tcl))
 STAMP := scripts/stamp
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 PART_RTL := $(call design_files,designs/rsd_part.json)
 TOP_RTL := $(call design_files,design.json)
 PNR_LINE := $(call pnr,SCRIPT,LOG)
+# Every layout stage hashes the long-life view as well, so that a new technology LEF, Liberty
+# copy or trunk rule lays the level again.
+setup_view = $(sort $(wildcard $(SETUP)/*.lef $(SETUP)/*.tcl $(SETUP)/*.csv $(SETUP)/lib/*.lib))
 PART_VIEWS := $(PART)/rsd_part.lef $(PART)/rsd_part_slow.lib $(PART)/rsd_part_typ.lib $(PART)/rsd_part_fast.lib
 
 .PHONY: all setup synth floorplan place clock route final gds abstract views pictures check checks \
@@ -35,31 +40,33 @@ setup: $(SETUP)/derate.tcl
 
 # Synthesis
 $(PART)/synth.stamp: $(SETUP)/derate.tcl FORCE
-	@$(STAMP) $@ $(SETUP)/derate.tcl tools/synth.tcl $(PART_RTL) designs/rsd_part.json constraints/rsd_part.func.sdc -- $(call synth,rsd_part)
+	@$(STAMP) $@ $(SETUP)/derate.tcl tools/synth.tcl $(PART_RTL) designs/rsd_part.json constraints/rsd_part.func.sdc -- $(call synth,rsd_part,out=$(PART))
 
-$(call synth_outputs,rsd_part) &: $(PART)/synth.stamp
-	$(call synth,rsd_part) > $(PART)/synth.log
+$(PART)/synth.v $(PART)/synth.counts &: $(PART)/synth.stamp
+	@mkdir -p $(PART)
+	$(call synth,rsd_part,out=$(PART)) > $(PART)/synth.log
 
 $(TOP)/synth.stamp: $(SETUP)/derate.tcl FORCE
-	@$(STAMP) $@ $(SETUP)/derate.tcl tools/synth.tcl $(TOP_RTL) design.json constraints/rsd_top.func.sdc -- $(call synth,rsd_top)
+	@$(STAMP) $@ $(SETUP)/derate.tcl tools/synth.tcl $(TOP_RTL) design.json constraints/rsd_top.func.sdc -- $(call synth,rsd_top,out=$(TOP))
 
-$(call synth_outputs,rsd_top) &: $(TOP)/synth.stamp
+$(TOP)/synth.v $(TOP)/synth.counts &: $(TOP)/synth.stamp
 	@mkdir -p $(TOP)
-	$(call synth,rsd_top) > $(TOP)/synth.log
+	$(call synth,rsd_top,out=$(TOP)) > $(TOP)/synth.log
 
 synth: $(PART)/synth.v $(TOP)/synth.v
 
 # Layout stages
+level_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PART_RESULTS_DIR=$(PART)
 # Each stage has a stamp holding the hash of its inputs, so a stage runs again only when the
 # content of a script, a netlist, a constraint file or the stage before it has changed.
 # $(call stage,LEVEL,STAGE,SCRIPT,INPUTS)
 define stage
-build/$(1)/$(2).stamp: $(4) FORCE
-	@$$(STAMP) $$@ $$(FLOW_LIB) flow/$(1)/setup.tcl $(3) $(4) -- $$(PNR_LINE)
+$(BUILD)/$(1)/$(2).stamp: $(4) FORCE
+	@$$(STAMP) $$@ $$(FLOW_LIB) flow/$(1)/setup.tcl $(3) $(4) $$(setup_view) -- $$(PNR_LINE)
 
-build/$(1)/$(2).odb: build/$(1)/$(2).stamp
-	@mkdir -p build/$(1)/logs
-	DESIGN_NAME=$(1) $$(call pnr,$(3),build/$(1)/logs/$(2).log)
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	@mkdir -p $(BUILD)/$(1)/logs
+	$$(call level_env,$(1)) $$(call pnr,$(3),$(BUILD)/$(1)/logs/$(2).log)
 endef
 
 $(eval $(call stage,rsd_part,floorplan,flow/rsd_part/floorplan.tcl,$(PART)/synth.v $(SETUP)/derate.tcl))
@@ -71,18 +78,21 @@ $(eval $(call stage,rsd_part,final,flow/rsd_part/eco.tcl,$(PART)/route.odb flow/
 $(eval $(call stage,rsd_top,floorplan,flow/rsd_top/floorplan.tcl,$(TOP)/synth.v $(PART_VIEWS)))
 $(eval $(call stage,rsd_top,grid,flow/rsd_top/grid.tcl,$(TOP)/floorplan.odb))
 $(eval $(call stage,rsd_top,place,flow/lib/place.tcl,$(TOP)/grid.odb constraints/rsd_top.func.sdc))
-$(eval $(call stage,rsd_top,clock,flow/rsd_top/clock.tcl,$(TOP)/place.odb flow/lib/clock.tcl))
+$(eval $(call stage,rsd_top,clock,flow/rsd_top/clock.tcl,$(TOP)/place.odb flow/lib/clock.tcl $(PART)/clock_insertion.txt))
 $(eval $(call stage,rsd_top,route,flow/lib/route.tcl,$(TOP)/clock.odb))
 $(eval $(call stage,rsd_top,final,flow/rsd_top/eco.tcl,$(TOP)/route.odb flow/lib/eco.tcl))
 
 # Partition views for the top
-# The LEF and each timing view come from the final database, one corner a session.
+# The LEF and each timing view come from the final database, one corner a session. The final
+# stage writes the registers' insertion delay beside them.
+$(PART)/clock_insertion.txt: $(PART)/final.odb ;
+
 $(PART)/abstract.stamp: $(PART)/final.odb FORCE
-	@$(STAMP) $@ $(FLOW_LIB) flow/rsd_part/setup.tcl flow/rsd_part/abstract.tcl $(PART)/final.odb constraints/rsd_part.func.sdc -- $(PNR_LINE)
+	@$(STAMP) $@ $(FLOW_LIB) flow/rsd_part/setup.tcl flow/rsd_part/abstract.tcl $(PART)/final.odb constraints/rsd_part.func.sdc $(setup_view) -- $(PNR_LINE)
 
 $(PART_VIEWS) &: $(PART)/abstract.stamp
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner DESIGN_NAME=rsd_part $(call pnr,flow/rsd_part/abstract.tcl,$(PART)/logs/abstract_$$corner.log) || exit 1; \
+	  VIEW_CORNER=$$corner $(call level_env,rsd_part) $(call pnr,flow/rsd_part/abstract.tcl,$(PART)/logs/abstract_$$corner.log) || exit 1; \
 	done
 
 floorplan: $(PART)/floorplan.odb $(TOP)/floorplan.odb
@@ -105,50 +115,61 @@ gds: $(PART)/final.gds $(TOP)/final.gds
 
 # Pictures
 %/place.png: %/place.odb flow/lib/picture.tcl
-	DESIGN_NAME=$(notdir $*) PICTURE_STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/lib/picture.tcl > $*/logs/picture.log 2>&1
+	$(call level_env,$(notdir $*)) PICTURE_STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/lib/picture.tcl > $*/logs/picture.log 2>&1
 
 %/final.png: %/final.odb flow/lib/picture.tcl
-	DESIGN_NAME=$(notdir $*) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/lib/picture.tcl > $*/logs/picture.log 2>&1
+	$(call level_env,$(notdir $*)) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/lib/picture.tcl > $*/logs/picture.log 2>&1
 
-pictures: $(PART)/place.png $(TOP)/place.png $(PART)/final.png $(TOP)/final.png
+# The floorplan picture of each level for the README: macros, cells coloured by unit and the
+# clock trunks, drawn by KLayout from the final DEF.
+%/layout.png: %/final.odb flow/lib/layout_picture.py
+	klayout -b -r flow/lib/layout_picture.py -rd def=$*/final.def -rd inputs=$*/gds_inputs.txt \
+	  -rd trunks=$*/clock_trunks.txt -rd out=$@ > $*/logs/layout_picture.log 2>&1 || { tail -5 $*/logs/layout_picture.log; exit 1; }
+
+pictures: $(PART)/place.png $(TOP)/place.png $(PART)/final.png $(TOP)/final.png $(PART)/layout.png $(TOP)/layout.png
 
 # Floorplan check
-check_floorplan = DESIGN_NAME=$(1) CHECK_SETTINGS=$(2) CHECK_DEF=$(3) CHECK_CHAINS=$(4) \
+check_floorplan = $(call level_env,$(1)) CHECK_SETTINGS=$(2) CHECK_DEF=$(3) CHECK_CHAINS=$(4) \
 	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 check: $(PART)/place.odb $(TOP)/place.odb
-	$(call check_floorplan,rsd_part,flow/rsd_part/setup.tcl,$(PART)/place.def,$(PART)/scan_chains.txt)
-	$(call check_floorplan,rsd_top,flow/rsd_top/setup.tcl,$(TOP)/place.def,$(TOP)/scan_chains.txt)
+	$(call check_floorplan,rsd_part,flow/rsd_part/setup.tcl,$(PART)/place.def,$(PART)/place_chains.txt)
+	$(call check_floorplan,rsd_top,flow/rsd_top/setup.tcl,$(TOP)/place.def,$(TOP)/place_chains.txt)
 
 # Layout checks
 # Each prints one line with its figure and PASS or FAIL, and exits non-zero on FAIL. The clock
 # check reads the router's own parasitics, so the router runs it.
-layout_check = DESIGN_NAME=$(1) CHECK_SETTINGS=flow/$(1)/setup.tcl $(OPENROAD) -exit -no_splash scripts/$(2)
-clock_check = DESIGN_NAME=$(1) CHECK_SETTINGS=flow/$(1)/setup.tcl $(call pnr,scripts/check_clock.tcl)
+layout_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl $(OPENROAD) -exit -no_splash scripts/$(2)
+clock_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl $(call pnr,scripts/check_clock.tcl)
+
+# The tool's log of each check goes to a file, and its last line, the verdict, is printed. The
+# verdict's own exit status must not be lost in a pipe.
+run_check = $(1) > $(2) 2>&1 || status=1; tail -1 $(2)
 
 checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 	@status=0; \
-	$(call layout_check,rsd_part,check_utilization.tcl) | tail -1 || status=1; \
+	$(call run_check,$(call layout_check,rsd_part,check_utilization.tcl),$(PART)/logs/check_utilization.log); \
 	python3 scripts/check_channels.py $(TOP)/final.def $(PART)/rsd_part.lef || status=1; \
-	$(call clock_check,rsd_part) | tail -1 || status=1; \
-	$(call clock_check,rsd_top) | tail -1 || status=1; \
-	$(call layout_check,rsd_part,check_hold_buffers.tcl) | tail -1 || status=1; \
-	$(call layout_check,rsd_top,check_hold_buffers.tcl) | tail -1 || status=1; \
+	$(call run_check,$(call clock_check,rsd_part),$(PART)/logs/check_clock.log); \
+	$(call run_check,$(call clock_check,rsd_top),$(TOP)/logs/check_clock.log); \
+	$(call run_check,$(call layout_check,rsd_part,check_hold_buffers.tcl),$(PART)/logs/check_hold_buffers.log); \
+	$(call run_check,$(call layout_check,rsd_top,check_hold_buffers.tcl),$(TOP)/logs/check_hold_buffers.log); \
 	python3 scripts/check_trunks.py $(PART)/final.def $(PART)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef || status=1; \
 	python3 scripts/check_trunks.py $(TOP)/final.def $(TOP)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef || status=1; \
-	$(call layout_check,rsd_part,check_current.tcl) | tail -1 || status=1; \
-	$(call layout_check,rsd_top,check_current.tcl) | tail -1 || status=1; \
+	$(call run_check,$(call layout_check,rsd_part,check_current.tcl),$(PART)/logs/check_current.log); \
+	$(call run_check,$(call layout_check,rsd_top,check_current.tcl),$(TOP)/logs/check_current.log); \
 	exit $$status
 
 # The current density case reads the final partition.
 test-check: $(PART)/final.odb
 	scripts/test_check_floorplan tests/cases
-	ROUTER_RUN="$(call pnr,)" scripts/test_layout_checks tests/cases
+	$(call level_env,rsd_part) TECH_LEF=$(SETUP)/sg13g2_tech.lef ROUTER_RUN="$(call pnr,)" \
+	  scripts/test_layout_checks tests/cases
 
 # CI runs the flow at full size through the final stage at both levels, then fails on router
 # violations or negative slack that signoff/pending does not list.
 ci-layout: final
-	python3 scripts/check_route_results signoff/pending build/rsd_part build/rsd_top
+	python3 scripts/check_route_results signoff/pending $(PART) $(TOP)
 
 ci: ci-layout test-check
 

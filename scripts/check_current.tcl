@@ -27,23 +27,150 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# Each strap counts at the narrowest width of its layer, and each via at one cut, so the figure
-# errs on the high side.
-proc narrowest_widths {net} {
-  array set width {}
+# Each segment counts at the width of the grid shape under it and each via at its own cuts.
+# A segment that no shape covers, such as a way into a cell pin, counts at the narrowest width
+# of its layer, and a via that is not found counts as one cut. The analysis joins a via array to
+# its metal at one node, so a segment that lies wholly inside the array's footprint runs beside
+# the cuts that carry its current and is left out; the metal at the footprint's edge carries the
+# full current and counts.
+set bucket_size 20.0
+
+proc buckets {x1 y1 x2 y2} {
+  set found {}
+  for {set i [expr {int(floor($x1 / $::bucket_size))}]} {$i <= int(floor($x2 / $::bucket_size))} {incr i} {
+    for {set j [expr {int(floor($y1 / $::bucket_size))}]} {$j <= int(floor($y2 / $::bucket_size))} {incr j} {
+      lappend found $i,$j
+    }
+  }
+  return $found
+}
+
+proc via_cuts {box} {
+  set via [$box getBlockVia]
+  if {$via ne "NULL"} {
+    if {[$via hasParams]} {
+      set params [$via getViaParams]
+      return [list [[$params getCutLayer] getName] [expr {[$params getNumCutRows] * [$params getNumCutCols]}]]
+    }
+    set boxes [$via getBoxes]
+  } else {
+    set boxes [[$box getTechVia] getBoxes]
+  }
+  set layer ""
+  set cuts 0
+  foreach shape $boxes {
+    if {[[$shape getTechLayer] getType] eq "CUT"} {
+      set layer [[$shape getTechLayer] getName]
+      incr cuts
+    }
+  }
+  return [list $layer $cuts]
+}
+
+# Wire shapes by layer and via cuts by cut layer, filed in square buckets
+proc grid_shapes {net} {
+  global wires vias narrowest footprints
+  array unset wires
+  array unset vias
+  array unset narrowest
+  array unset footprints
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
+      set x1 [expr {double([$box xMin]) / $::units}]
+      set y1 [expr {double([$box yMin]) / $::units}]
+      set x2 [expr {double([$box xMax]) / $::units}]
+      set y2 [expr {double([$box yMax]) / $::units}]
       if {[$box isVia]} {
-        continue
+        lassign [via_cuts $box] layer cuts
+        set entry [list $x1 $y1 $x2 $y2 $cuts]
+        set table vias
+        set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+        foreach metal [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
+          foreach key [buckets $x1 $y1 $x2 $y2] {
+            lappend footprints($metal,$key) [list $x1 $y1 $x2 $y2]
+          }
+        }
+      } else {
+        set layer [[$box getTechLayer] getName]
+        set size [expr {min($x2 - $x1, $y2 - $y1)}]
+        if {![info exists narrowest($layer)] || $size < $narrowest($layer)} {
+          set narrowest($layer) $size
+        }
+        set entry [list $x1 $y1 $x2 $y2]
+        set table wires
       }
-      set layer [[$box getTechLayer] getName]
-      set size [expr {double(min([$box getDX], [$box getDY])) / $::units}]
-      if {![info exists width($layer)] || $size < $width($layer)} {
-        set width($layer) $size
+      foreach key [buckets $x1 $y1 $x2 $y2] {
+        lappend ${table}($layer,$key) $entry
       }
     }
   }
-  return [array get width]
+}
+
+# Width of the widest shape that holds a segment, across the segment's direction
+proc segment_width {layer x0 y0 x1 y1} {
+  global wires narrowest
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set key $layer,[expr {int(floor($x / $::bucket_size))}],[expr {int(floor($y / $::bucket_size))}]
+  set width 0.0
+  if {[info exists wires($key)]} {
+    foreach entry $wires($key) {
+      lassign $entry bx1 by1 bx2 by2
+      if {$x < $bx1 || $x > $bx2 || $y < $by1 || $y > $by2} {
+        continue
+      }
+      if {$y0 == $y1 && $x0 != $x1} {
+        set across [expr {$by2 - $by1}]
+      } elseif {$x0 == $x1 && $y0 != $y1} {
+        set across [expr {$bx2 - $bx1}]
+      } else {
+        set across [expr {min($bx2 - $bx1, $by2 - $by1)}]
+      }
+      set width [expr {max($width, $across)}]
+    }
+  }
+  if {$width == 0.0 && [info exists narrowest($layer)]} {
+    set width $narrowest($layer)
+  }
+  return $width
+}
+
+# A segment with both ends inside one via's footprint on its layer
+proc inside_via {layer x0 y0 x1 y1} {
+  global footprints
+  set key $layer,[expr {int(floor($x0 / $::bucket_size))}],[expr {int(floor($y0 / $::bucket_size))}]
+  if {![info exists footprints($key)]} {
+    return 0
+  }
+  foreach entry $footprints($key) {
+    lassign $entry bx1 by1 bx2 by2
+    if {$x0 >= $bx1 && $x0 <= $bx2 && $x1 >= $bx1 && $x1 <= $bx2 && $y0 >= $by1 && $y0 <= $by2 && $y1 >= $by1 && $y1 <= $by2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Cuts of the vias on a cut layer at either node of a via segment. The analysis can put the
+# lower node off the via, at the rail's own node, so the upper node is tried first.
+proc cuts_at {layer points} {
+  global vias
+  foreach {x y} $points {
+    set key $layer,[expr {int(floor($x / $::bucket_size))}],[expr {int(floor($y / $::bucket_size))}]
+    set cuts 0
+    if {[info exists vias($key)]} {
+      foreach entry $vias($key) {
+        lassign $entry bx1 by1 bx2 by2 count
+        if {$x >= $bx1 - 0.01 && $x <= $bx2 + 0.01 && $y >= $by1 - 0.01 && $y <= $by2 + 0.01} {
+          incr cuts $count
+        }
+      }
+    }
+    if {$cuts > 0} {
+      return $cuts
+    }
+  }
+  return 1
 }
 
 proc cut_layer {lower upper} {
@@ -62,8 +189,7 @@ set worst ""
 set measured 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  array unset width
-  array set width [narrowest_widths $net]
+  grid_shapes $net
   set em_file $check_dir/current_$net_name.csv
   file delete $em_file
   if {[catch {analyze_power_grid -net $net_name -enable_em -em_outfile $em_file -source_type STRAPS} message]} {
@@ -80,19 +206,23 @@ foreach net_name {VDD VSS} {
     lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 current
     set milliamps [expr {abs($current) * 1000.0}]
     if {$layer0 eq $layer1} {
-      if {![info exists width($layer0)] || ![info exists limit($layer0)]} {
+      if {![info exists narrowest($layer0)] || ![info exists limit($layer0)] || [inside_via $layer0 $x0 $y0 $x1 $y1]} {
         continue
       }
-      set density [expr {$milliamps / $width($layer0)}]
+      set width [segment_width $layer0 $x0 $y0 $x1 $y1]
+      set density [expr {$milliamps / $width}]
       set ratio [expr {$density / $limit($layer0)}]
-      set place [format "%s %s at (%.1f, %.1f), %.4f mA/um of %.4f" $net_name $layer0 $x0 $y0 $density $limit($layer0)]
+      set place [format "%s %s at (%.1f, %.1f), %.2f um wide, %.4f mA/um of %.4f" \
+        $net_name $layer0 $x0 $y0 $width $density $limit($layer0)]
     } else {
       set cut [cut_layer $layer0 $layer1]
       if {$cut eq "" || ![info exists limit($cut)]} {
         continue
       }
-      set ratio [expr {$milliamps / $limit($cut)}]
-      set place [format "%s %s at (%.1f, %.1f), %.4f mA of %.4f a cut" $net_name $cut $x0 $y0 $milliamps $limit($cut)]
+      set cuts [cuts_at $cut [list $x1 $y1 $x0 $y0]]
+      set ratio [expr {$milliamps / $cuts / $limit($cut)}]
+      set place [format "%s %s at (%.1f, %.1f), %.4f mA over %d cuts of %.4f a cut" \
+        $net_name $cut $x0 $y0 $milliamps $cuts $limit($cut)]
     }
     incr measured
     if {$ratio > $worst_ratio} {

@@ -2,12 +2,17 @@
 """Share of clock trunk wire on Metal5 and TopMetal1 at twice the layer's width and spacing.
 
 scripts/check_trunks.py DEF TRUNK_LIST TECH_LEF
+
+The via stack into a cell pin is no trunk: a piece at the default width or on a lower layer
+counts as such a drop when it is at most DROP_REACH long and both its ends lie within DROP_REACH
+of the pin access that the router marks as tapered. Drops are reported apart from the share.
 """
 
 import re
 import sys
 
 TRUNK_LAYERS = ("Metal5", "TopMetal1")
+DROP_REACH = 3.0
 
 
 def layer_rules(lef_text):
@@ -53,11 +58,15 @@ def net_wires(def_text, names):
 
 
 def segments(entry, units):
-    """(layer, length in um, tapered) of every path in a net's routing, patches left out."""
+    """Pieces of a net's routing, patches left out, and the points of its pin access.
+
+    Each piece is (layer, length in um, tapered, start, end), points in um.
+    """
     found = []
+    access = []
     body = entry.split("+ ROUTED", 1)
     if len(body) < 2:
-        return found
+        return found, access
     for piece in re.split(r"\bNEW\b|\+ ROUTED", "+ ROUTED" + body[1]):
         piece = piece.split(";")[0]
         match = re.match(r"\s*(\S+)\s*(TAPER|TAPERRULE \S+)?\s*(.*)", piece, re.S)
@@ -70,12 +79,19 @@ def segments(entry, units):
         for x, y in points:
             x = previous[0] if x == "*" else int(x)
             y = previous[1] if y == "*" else int(y)
+            if taper is not None:
+                access.append((x / units, y / units))
             if previous is not None:
                 length = (abs(x - previous[0]) + abs(y - previous[1])) / units
                 if length > 0:
-                    found.append((layer, length, taper is not None))
+                    found.append((layer, length, taper is not None,
+                                  (previous[0] / units, previous[1] / units), (x / units, y / units)))
             previous = (x, y)
-    return found
+    return found, access
+
+
+def near(point, access):
+    return any(abs(point[0] - x) + abs(point[1] - y) <= DROP_REACH for x, y in access)
 
 
 def main():
@@ -95,6 +111,8 @@ def main():
 
     total = 0.0
     good = 0.0
+    drops = 0
+    drop_length = 0.0
     faults = []
     for name in names:
         entry = wires.get(name)
@@ -108,14 +126,18 @@ def main():
             width, spacing = rule.get(layer, (0.0, 0.0))
             least_width, least_spacing = rules[layer]
             wide[layer] = width >= 2 * least_width - 1e-6 and spacing >= 2 * least_spacing - 1e-6
-        pieces = segments(entry, units)
+        pieces, access = segments(entry, units)
         if not pieces:
             faults.append(f"{name} has no routed wire")
-        for layer, length, tapered in pieces:
-            total += length
+        for layer, length, tapered, start, end in pieces:
             if layer in TRUNK_LAYERS and wide[layer] and not tapered:
+                total += length
                 good += length
+            elif length <= DROP_REACH and near(start, access) and near(end, access):
+                drops += 1
+                drop_length += length
             else:
+                total += length
                 faults.append(f"{name}: {length:.2f} um on {layer}"
                               f"{' at the default width' if tapered or not wide.get(layer) else ''}")
 
@@ -124,7 +146,8 @@ def main():
     for fault in faults[:10]:
         print(f"  {fault}")
     print(f"trunks: {design} {len(names)} nets, {good:.1f} of {total:.1f} um on Metal5 and TopMetal1 "
-          f"at double width and spacing ({share:.2f}%, 100% required), {verdict}")
+          f"at double width and spacing ({share:.2f}%, 100% required), {drops} pin drops of "
+          f"{drop_length:.1f} um apart, {verdict}")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

@@ -282,15 +282,15 @@ proc delay_clock_pin {iterm delay corner cell} {
   return [expr {$now - $start}]
 }
 
-# The registers of every tap are brought to the latest tap's mean arrival by delay in front of
-# the earlier taps.
-proc balance_taps {taps corner cell tolerance} {
+# The registers of every tap are brought to the latest tap's mean arrival, plus the given raise,
+# by delay in front of the earlier taps.
+proc balance_taps {taps corner cell tolerance {raise 0.0}} {
   clear_delay [lmap tap $taps {[[$tap getFirstOutput] getInst] findITerm A}]
   set means {}
   foreach tap $taps {
     lappend means [mean_register_arrival $tap $corner]
   }
-  set latest [tcl::mathfunc::max {*}$means]
+  set latest [expr {[tcl::mathfunc::max {*}$means] + $raise}]
   foreach tap $taps mean $means {
     set short [expr {$latest - $mean}]
     if {$short > $tolerance} {
@@ -328,21 +328,33 @@ proc sram_leads {pins corner radius} {
   return $leads
 }
 
-# SRAM clock pins that lead their registers by more than the target are delayed to it
-proc schedule_srams {pins corner radius target cell} {
+# SRAM clock pins that lead their registers by more than the target and its tolerance are
+# delayed to the target
+proc schedule_srams {pins corner radius target tolerance cell} {
   clear_delay $pins
   foreach entry [sram_leads $pins $corner $radius] {
     lassign $entry iterm lead
-    if {$lead > $target} {
+    if {$lead > $target + $tolerance} {
       set added [delay_clock_pin $iterm [expr {$lead - $target}] $corner $cell]
       puts [format "Clock: %s leads by %.3f ns, %.3f ns added" [[$iterm getInst] getName] $lead $added]
     }
   }
 }
 
-# A partition's insertion delay in its timing view: the middle of the first entries of its
-# shortest and longest clock tree paths
+# A partition's insertion delay at the corner of its timing view: the mean arrival at its
+# registers that its final stage wrote beside the view, or else the middle of the first entries of
+# the view's shortest and longest clock tree paths. The SRAMs' early clock sets the shortest path,
+# so that middle lies well below the registers.
 proc partition_insertion {library} {
+  set file [file join [file dirname $library] clock_insertion.txt]
+  if {[file exists $file] && [regexp {_([a-z]+)\.lib$} $library -> corner]} {
+    set channel [open $file]
+    set means [read $channel]
+    close $channel
+    if {[dict exists $means $corner]} {
+      return [dict get $means $corner]
+    }
+  }
   set channel [open $library]
   set text [read $channel]
   close $channel
@@ -356,7 +368,20 @@ proc partition_insertion {library} {
   return [expr {([lindex $found 0] + [lindex $found 1]) / 2}]
 }
 
-# Balance of the partition: taps first, then the SRAMs' lead
+# Mean late arrival at the registers of a clock at one corner
+proc register_mean_arrival {clock corner} {
+  set lates {}
+  foreach row [clock_sink_arrivals $clock $corner] {
+    if {![lindex $row 5]} {
+      lappend lates [lindex $row 4]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+}
+
+# Balance of the partition: taps first, then the SRAMs' lead. Where an SRAM leads by less than
+# the target, every tap is raised by the shortfall, so that the SRAM pins need no delay cells and
+# their input hold is met by the schedule alone.
 proc balance_partition_clock {} {
   set block [ord::get_db_block]
   set taps {}
@@ -369,8 +394,14 @@ proc balance_partition_clock {} {
   foreach inst [block_instances] {
     lappend pins [$inst findITerm A_CLK]
   }
+  clear_delay $pins
   balance_taps $taps slow $::clock_delay_cell $::tap_tolerance
-  schedule_srams $pins slow $::sram_lead_radius $::sram_lead $::clock_delay_cell
+  set shortest [tcl::mathfunc::min {*}[lmap entry [sram_leads $pins slow $::sram_lead_radius] {lindex $entry 1}]]
+  if {$shortest < $::sram_lead - $::tap_tolerance} {
+    puts [format "Clock: SRAMs lead by %.3f ns at least, taps raised by %.3f ns" $shortest [expr {$::sram_lead - $shortest}]]
+    balance_taps $taps slow $::clock_delay_cell $::tap_tolerance [expr {$::sram_lead - $shortest}]
+  }
+  schedule_srams $pins slow $::sram_lead_radius $::sram_lead $::sram_lead_tolerance $::clock_delay_cell
 }
 
 # Balance of the top: its registers come at the partition pins' arrival plus the partitions' own

@@ -29,6 +29,23 @@ proc read_timing {{tree_built 0}} {
   set_dont_use $::dont_use_cells
 }
 
+# A step that needs the router's own commands sources the hook of that name in tools/hooks, where
+# there is one, so that the flow itself keeps to OpenROAD's commands.
+proc run_hook {name} {
+  set file tools/hooks/$name.tcl
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
+}
+
+# Names of the clock trunks that the tree stage listed
+proc trunk_names {} {
+  set channel [open $::results_dir/clock_trunks.txt]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  return $names
+}
+
 proc load_stage {stage {corners {}}} {
   read_technology $corners
   read_db $::results_dir/$stage.odb
@@ -271,3 +288,7 @@ proc protect_partition_pins {diode} {
   }
   puts "Route: $count diodes beside the partitions"
 }
+
+# The router's own options for hold repair, where its hook gives any
+set hold_repair_args {}
+run_hook repair_options

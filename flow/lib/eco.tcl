@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers -clock $trunk_layers
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+run_hook trunk_layers
 set report $results_dir/reports/eco.rpt
 file mkdir $results_dir/reports
 file delete $report
@@ -26,7 +27,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $results_dir/reports/eco_drc.rpt -verbose 1
@@ -54,3 +55,10 @@ read_extracted_parasitics $results_dir/final.spef
 report_clock_summary clk slow $sram_lead_radius $report
 report_clock_summary clk fast $sram_lead_radius $report
 report_stage_timing final $report
+
+# Insertion delay of the registers at each view corner, for the level above
+set channel [open $results_dir/clock_insertion.txt w]
+foreach corner $corners {
+  puts $channel [format "%s %.4f" $corner [register_mean_arrival clk $corner]]
+}
+close $channel

@@ -11,11 +11,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density {*}[expr {$place_timing_driven ? "-timing_driven" : ""}]
 
 # Scan chains
+# A first stitch by location. The clock stage stitches them again in tree order and writes the
+# chain list that the later stages keep.
 set rows {}
 foreach {domain chains} [concat {*}$scan_chains] {
   lappend rows {*}[stitch_domain $domain $chains]
 }
-write_scan_chains $rows $results_dir/scan_chains.txt
+write_scan_chains $rows $results_dir/place_chains.txt
 
 # Repair and legalization
 estimate_parasitics -placement

@@ -14,6 +14,10 @@ set report $results_dir/reports/route.rpt
 file mkdir $results_dir/reports
 file delete $report
 
+# Trunk layers
+# The trunks keep to their own layers whatever the router does with the clock range.
+run_hook trunk_layers
+
 # Antenna cells at the partitions
 # The partition's abstract has no antenna values, so each of its inputs and each gate that it
 # drives gets a diode before routing.
@@ -58,7 +62,7 @@ report_stage_timing "global route" $report
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

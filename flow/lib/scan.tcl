@@ -227,3 +227,155 @@ proc write_scan_chains {rows file} {
   }
   close $channel
 }
+
+# Chain order from the clock tree
+# After the tree is built, the chains are stitched again in the order of the tree: depth first
+# from the clock port, with the later subtree first at every branch. Most hops then join flops on
+# one leaf net, and the rest join close relatives in the tree, where little clock path is not
+# shared, so shift paths need no hold buffers.
+proc tree_groups {net arrivals domain} {
+  set entries {}
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^sg13g2_buf_} $master_name]} {
+      set below [tree_groups [[$inst findITerm X] getNet] $arrivals $domain]
+    } elseif {[regexp {^sg13g2_s?lgcp_} $master_name] && $pin eq "CLK"} {
+      set below [tree_groups [[$inst findITerm GCLK] getNet] $arrivals $domain]
+    } elseif {$pin eq "CLK" && [$inst findITerm SCD] ne "NULL" && [clock_domain $inst] eq $domain} {
+      lappend flops $inst
+      continue
+    } else {
+      continue
+    }
+    if {[llength $below] > 0} {
+      lappend entries [list [group_arrival $below $arrivals] $below]
+    }
+  }
+  if {[llength $flops] > 0} {
+    lappend entries [list [group_arrival [list $flops] $arrivals] [list $flops]]
+  }
+  set groups {}
+  foreach entry [lsort -real -decreasing -index 0 $entries] {
+    lappend groups {*}[lindex $entry 1]
+  }
+  return $groups
+}
+
+proc group_arrival {groups arrivals} {
+  set sum 0.0
+  set count 0
+  foreach group $groups {
+    foreach inst $group {
+      set name [$inst getName]
+      if {[dict exists $arrivals $name]} {
+        set sum [expr {$sum + [dict get $arrivals $name]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# The flops of each group from the one nearest the end of the group before
+proc walk_groups {groups} {
+  set order {}
+  set last {}
+  foreach group $groups {
+    set left {}
+    foreach inst $group {
+      lappend left [list $inst {*}[$inst getLocation]]
+    }
+    while {[llength $left] > 0} {
+      set best 0
+      if {$last ne ""} {
+        set best_distance Inf
+        set index 0
+        foreach entry $left {
+          set distance [expr {abs([lindex $entry 1] - [lindex $last 0]) + abs([lindex $entry 2] - [lindex $last 1])}]
+          if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+          incr index
+        }
+      }
+      set entry [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend order [lindex $entry 0]
+      set last [lrange $entry 1 2]
+    }
+  }
+  return $order
+}
+
+# Buffers left driving nothing once the chains are stitched again
+proc remove_idle_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+      set net [$output getNet]
+      if {$net ne "NULL" && ([$net getBTermCount] > 0 || [llength [$net getITerms]] > 1)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+# Stitches the chains of one clock domain again in tree order, late arrivals at the given corner.
+# Returns the rows of the chain list.
+proc restitch_domain {domain chains corner} {
+  set block [ord::get_db_block]
+  set arrivals [dict create]
+  foreach row [clock_sink_arrivals [lindex [split $domain :] 0] $corner] {
+    dict set arrivals [lindex $row 0] [lindex $row 4]
+  }
+  set root [[$block findBTerm $domain] getNet]
+  set flops [walk_groups [tree_groups $root $arrivals $domain]]
+  set count [llength $flops]
+  set chain_count [llength $chains]
+  foreach inst $flops {
+    [$inst findITerm SCD] disconnect
+  }
+  set rows {}
+  set same 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lrange $flops [expr {$chain * $count / $chain_count}] [expr {($chain + 1) * $count / $chain_count - 1}]]
+    set members [move_sync_stage_off_end $members]
+    lassign [lindex $chains $chain] scan_in scan_out
+    connect_chain $members $scan_in $scan_out
+    regexp {\[([0-9]+)\]$} $scan_in -> index
+    set position 0
+    set previous ""
+    foreach inst $members {
+      lappend rows [list $index $position [string map {\\ ""} [$inst getName]] $domain $scan_in $scan_out]
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$previous eq $leaf} {
+        incr same
+      }
+      set previous $leaf
+      incr position
+    }
+  }
+  puts "Scan: $domain chains stitched in tree order, $same of [expr {$count - $chain_count}] hops within a leaf net"
+  return $rows
+}

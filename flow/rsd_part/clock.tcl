@@ -3,6 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
+source flow/lib/scan.tcl
 load_stage place $corners
 read_timing
 set_routing_layers -signal $signal_layers -clock $trunk_layers
@@ -48,7 +49,8 @@ foreach iterm $sram_pins {
 set branches [lsort -real -index 0 $branches]
 
 # Spine buffers stand in the centre channel, or east of the event buffer where it fills the
-# centre at the height of the branch.
+# centre at the height of the branch. Either way they go midway between two TopMetal1 straps,
+# since a strap runs on the centre line and the trunk above the buffers needs a free track.
 set event_box {}
 foreach inst [block_instances] {
   if {[[$inst getMaster] getName] eq $sram_512_master} {
@@ -60,9 +62,15 @@ proc spine_x {y} {
   if {$event_box ne "" && [dbu $y] > [$event_box yMin] - [dbu $sram_halo] && [dbu $y] < [$event_box yMax]} {
     set west [expr {[microns [$event_box xMax]] + $sram_pin_halo}]
     set east [expr {[microns [$core xMax]] - $::sram_depth - $sram_pin_halo}]
-    return [expr {($west + $east) / 2}]
+    return [strap_gap [expr {($west + $east) / 2}]]
   }
-  return $centre_x
+  return [strap_gap $centre_x]
+}
+
+proc strap_gap {x} {
+  set step [expr {$::top_strap_pitch / 2}]
+  set first [expr {[microns [$::core xMin]] + $::top_strap_offset + $step / 2}]
+  return [expr {$first + round(($x - $first) / $step) * $step}]
 }
 set sram_depth [microns [[[ord::get_db] findMaster $sram_256_master] getHeight]]
 
@@ -139,6 +147,17 @@ estimate_parasitics -placement
 balance_partition_clock
 detailed_placement
 
+# Scan chains in tree order
+set rows {}
+foreach {domain chains} [concat {*}$scan_chains] {
+  foreach chain $chains {
+    [$block findBTerm [lindex $chain 1]] disconnect
+  }
+  lappend rows {*}[restitch_domain $domain $chains $scan_order_corner]
+}
+puts "Scan: [remove_idle_buffers] buffers left idle by the new chains removed"
+write_scan_chains $rows $results_dir/scan_chains.txt
+
 # Timing after the tree
 # The port budgets follow the tree, so the SDC is read again now that the clock is propagated.
 read_timing 1
@@ -151,7 +170,7 @@ file delete $report
 report_clock_summary clk slow $sram_lead_radius $report
 report_stage_timing tree $report
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 check_placement
 

@@ -10,18 +10,25 @@ read_verilog $netlist
 link_design $design
 set block [ord::get_db_block]
 
+# Scan flops
+# The scan twins go in first, so that the outline is sized with them. They are stitched once
+# the flops are placed.
+swap_scan_flops $scan_enable_port
+
 # Outline
-# The SRAMs take 6 x 93,180 + 150,102 = 709,185 um2. The first estimate of 780 x 2,730 um
-# (2.13 mm2 at an aspect of 3.5) leaves room for about 611,000 um2 of cells at 62%. The
-# outline is sized again from each netlist as (SRAM + cells) / 0.62, and the figures are
-# printed below. The height never drops under the SRAM column with its south space and halo.
+# The SRAMs take 6 x 93,180 + 150,102 = 709,186 um2. The outline is sized so that the final
+# layout, not the netlist, stands at 62%: the cells with scan grow by the share that placement
+# repair, the clock tree and hold repair add (layout_growth), and the core is
+# (SRAM + cells x (1 + growth)) / 0.62. The height never drops under the SRAM column with its
+# south space and halo.
 set sram_area 0.0
 foreach inst [block_instances] {
   set master [$inst getMaster]
   set sram_area [expr {$sram_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set cell_area [std_cell_area]
-set core_area [expr {($sram_area + $cell_area) / $target_utilization}]
+set final_cell_area [expr {$cell_area * (1 + $layout_growth)}]
+set core_area [expr {($sram_area + $final_cell_area) / $target_utilization}]
 set sram_256 [[ord::get_db] findMaster $sram_256_master]
 set sram_length [microns [$sram_256 getWidth]]
 set sram_depth [microns [$sram_256 getHeight]]
@@ -38,9 +45,9 @@ set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "Floorplan: SRAM %.0f um2, cells %.0f um2, core %.0f um2 at %.0f%%" \
-  $sram_area $cell_area [expr {$core_width * $core_height}] \
-  [expr {100 * ($sram_area + $cell_area) / ($core_width * $core_height)}]]
+puts [format "Floorplan: SRAM %.0f um2, cells %.0f um2 with scan, %.0f um2 expected, core %.0f um2 at %.1f%%" \
+  $sram_area $cell_area $final_cell_area [expr {$core_width * $core_height}] \
+  [expr {100 * ($sram_area + $final_cell_area) / ($core_width * $core_height)}]]
 puts [format "Floorplan: die %.2f x %.2f um, core %.2f x %.2f um, aspect %.2f" \
   $die_width $die_height $core_width $core_height [expr {$core_height / $core_width}]]
 
@@ -120,11 +127,5 @@ foreach group $north_pin_groups {
 if {$position > $north_pin_share * $die_width} {
   error "Floorplan: north pins reach [format %.1f $position] um, past [expr {100 * $north_pin_share}]% of the width"
 }
-
-# Scan flops
-# The scan twins go in before the grid, and are stitched once the flops are placed.
-swap_scan_flops $scan_enable_port
-puts [format "Floorplan: cells %.0f um2 with scan, utilization %.1f%%" [std_cell_area] \
-  [expr {100 * ($sram_area + [std_cell_area]) / ($core_width * $core_height)}]]
 
 save_stage floorplan

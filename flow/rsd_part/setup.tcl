@@ -7,7 +7,7 @@ set netlist $results_dir/synth.v
 
 # Libraries and views
 # The long-life set-up gives the technology LEF and the Liberty copies at the slow corner.
-set setup_dir build/setup
+set setup_dir [expr {[info exists ::env(SETUP_DIR)] ? $::env(SETUP_DIR) : "build/setup"}]
 set tech_lef $setup_dir/sg13g2_tech.lef
 set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
 set macro_lefs [list \
@@ -36,9 +36,11 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/rsd_part.func.sdc"}]
 
 # Floorplan
-# The outline is sized from the synthesized area at 62% utilization of SRAM and cell area,
-# about 3.5 times as tall as wide (see floorplan.tcl for the figures).
+# The outline is sized for 62% utilization of SRAM and cell area in the final layout, about 3.5
+# times as tall as wide (see floorplan.tcl for the figures). Placement repair, the clock tree
+# and hold repair grow the cells with scan by layout_growth.
 set target_utilization 0.62
+set layout_growth 0.25
 set aspect_ratio 3.5
 set core_margin 10.0
 set site_width 0.48
@@ -87,6 +89,8 @@ set scan_chains {
 }
 set scan_strip_height 30.0
 set scan_sync_first_stage {*stage1*}
+# The chains are stitched again after the clock tree, in its order at the fast corner.
+set scan_order_corner fast
 
 # Placement
 set signal_layers Metal2-TopMetal1
@@ -122,10 +126,13 @@ set trunk_layers Metal5-TopMetal1
 set clock_delay_cell sg13g2_buf_2
 set tap_tolerance 0.05
 set clock_balance balance_partition_clock
-# Each SRAM is clocked 0.45 ns ahead of the registers within 150 um of its clock pin, the middle of
-# the upper part of the 0.3 to 0.5 ns that the schedule allows, since its input hold of 0.85 to
-# 1.05 ns at the slow corner takes all the lead it can get.
-set sram_lead 0.45
+# Each SRAM is clocked 1.3 ns ahead of the registers within 150 um of its clock pin at the slow
+# corner, and a pin that leads by more than 1.4 ns is delayed. The fast corner binds: its lead is
+# about 0.45 of the slow one, and its input hold of 0.34 to 0.41 ns plus the SRAM margin needs
+# about 0.55 ns there, so no delay cells go on the SRAM inputs. A lead of 0.9 ns left 0.2 ns
+# short at the fast corner, although the slow corner's hold of 0.85 to 1.05 ns was met.
+set sram_lead 1.3
+set sram_lead_tolerance 0.1
 set sram_lead_radius 150.0
 
 # Repair after the tree

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
+source flow/lib/scan.tcl
 load_stage place $corners
 read_timing
 set_routing_layers -signal $signal_layers -clock $trunk_layers
@@ -84,6 +85,17 @@ estimate_parasitics -placement
 balance_top_clock
 detailed_placement
 
+# Scan chains in tree order
+set rows {}
+foreach {domain chains} [concat {*}$scan_chains] {
+  foreach chain $chains {
+    [$block findBTerm [lindex $chain 1]] disconnect
+  }
+  lappend rows {*}[restitch_domain $domain $chains $scan_order_corner]
+}
+puts "Scan: [remove_idle_buffers] buffers left idle by the new chains removed"
+write_scan_chains $rows $results_dir/scan_chains.txt
+
 # Timing after the tree
 # The port budgets follow the tree, so the SDC is read again now that the clocks are propagated.
 read_timing 1
@@ -96,7 +108,7 @@ report_clock_summary clk slow $partition_lead_radius $report
 report_clock_summary pclk slow $partition_lead_radius $report
 report_stage_timing tree $report
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 check_placement
 

@@ -8,7 +8,7 @@ set netlist $results_dir/synth.v
 
 # Libraries and views
 # The partition comes as its abstract LEF and the timing views of its final database.
-set setup_dir build/setup
+set setup_dir [expr {[info exists ::env(SETUP_DIR)] ? $::env(SETUP_DIR) : "build/setup"}]
 set tech_lef $setup_dir/sg13g2_tech.lef
 set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
 set macro_lefs [list \
@@ -82,6 +82,8 @@ set scan_chains {
 }
 set scan_strip_height 30.0
 set scan_sync_first_stage {*stage1*}
+# The chains are stitched again after the clock tree, in its order at the fast corner.
+set scan_order_corner fast
 
 # Placement
 set signal_layers Metal2-TopMetal1

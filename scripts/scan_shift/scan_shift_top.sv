@@ -1,0 +1,52 @@
+// Shift bench of the flat top: the top netlist with the partitions' netlists
+`timescale 1ns / 1ps
+
+module scan_shift_top;
+
+  logic        clk;
+  logic [18:0] scan_in;
+  logic [18:0] scan_out;
+
+  scan_shift_check #(.WIDTH(19)) u_check (
+    .clk     (clk),
+    .scan_in (scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Both clocks shift on the same edges. Both resets stay asserted, because test mode must hold
+  // them inactive at every register.
+  rsd_top u_top (
+    .clk        (clk),
+    .rst_n      (1'b0),
+    .adc0_data  ('0),
+    .adc1_data  ('0),
+    .adc2_data  ('0),
+    .adc3_data  ('0),
+    .adc4_data  ('0),
+    .adc5_data  ('0),
+    .adc6_data  ('0),
+    .adc7_data  ('0),
+    .trig_strobe(1'b0),
+    .trig_tag   ('0),
+    .trig_class ('0),
+    .evt_valid  (),
+    .evt_ready  (1'b0),
+    .evt_data   (),
+    .evt_last   (),
+    .pclk       (clk),
+    .presetn    (1'b0),
+    .psel       (1'b0),
+    .penable    (1'b0),
+    .pwrite     (1'b0),
+    .paddr      ('0),
+    .pwdata     ('0),
+    .prdata     (),
+    .pready     (),
+    .pslverr    (),
+    .scan_en    (1'b1),
+    .test_mode  (1'b1),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+endmodule
