@@ -60,7 +60,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=zs",
+      "+test=classes",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=apb",
+      "+test=resets",
+      "+test=overrun",
+      "+test=xprop"
     ]
   },
   "spec": "doc/spec.rst",

@@ -47,7 +47,15 @@
     "inc": [],
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=zs",
+      "+test=classes",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=apb",
+      "+test=resets",
+      "+test=overrun",
+      "+test=xprop"
     ]
   },
   "spec": "doc/spec.rst",

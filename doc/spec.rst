@@ -171,8 +171,9 @@ counts it.
 Dispatcher. The head of the queue is taken when every partition shows ``desc_ready`` and fewer
 than 16 events are in flight. The class registers give *L* and *B*, and the window starts at
 *S* = 8 *n* - *B*. A trigger that is stale by the rule of the interface page is dropped and
-counted instead. The dispatcher pushes the event's header data (class, tag, *S*, the
-zero-suppression bit and the loss flag) into a 16-entry header FIFO. The limit of 16 events in
+counted instead. The dispatcher pushes the event's header data (class, tag, *S* and the
+zero-suppression bit) into a 16-entry header FIFO. The loss flag is kept apart and taken by the
+builder when it forms a header's first word. The limit of 16 events in
 flight bounds every queue on the way: the partitions' descriptor and status FIFOs and the header
 FIFO each hold 16, so none of them can overflow, and status entries can never pair with the
 wrong header. The event number, kept modulo 16, checks this at run time.
@@ -248,8 +249,12 @@ registers along both columns, the bank multiplexers and aligner at mid height, t
 the north the packer beside the event buffer, which stands turned in the centre with its pins
 facing east.
 
-The outline is sized from the first synthesis at 62% utilization of SRAM and cell area and an
-aspect of about 3.5. The top places the four partitions in a row 30 um above the south edge, 40 um
+The outline is sized so that the final layout is at 62% utilization: the core is the SRAM area
+plus 1.25 times the cell area after the scan swap, over 0.62, at an aspect of about 3.5, because
+the clock tree, repair and hold buffers add about a quarter to the scan netlist's cell area. The
+core width is a whole number of TopMetal1 strap pitches (40.32 um), so that a strap crosses every
+SRAM's supply pins. With the netlist of the closure run this gives a partition of 826.56 x
+2,710.26 um (2.24 mm2) and a top of 3,475.68 x 3,073.14 um (10.68 mm2). The top places the four partitions in a row 30 um above the south edge, 40 um
 apart, in one orientation, with a strip of about 300 um north of them for the top's logic and the
 300 x 300 um keep-out at the north-east corner. The ADC pins of partition *p* lie on its south edge
 in channel order, the trigger pins on the top's west edge in the north strip, and the event
@@ -260,8 +265,12 @@ south margin to the four partition clock pins, and inside each partition up the 
 with branches to each SRAM column. Each partition balances its registers to one insertion
 delay, and the top delivers the clock to the partition pins early by that delay, so every
 register of the design sees about the same latency (target 3 ns, limit 5.1 ns). Every SRAM clock
-pin is scheduled 0.3 to 0.5 ns ahead of the registers around it, which meets the SRAMs' input hold
-(0.85 to 1.05 ns at the slow corner) without delay cells and gives the read paths their margin.
+pin is scheduled about 1.3 ns ahead of the registers around it at the slow corner (0.5 to 0.6 ns at
+the fast corner), which meets the SRAMs' input hold (0.85 to 1.05 ns at the slow corner, 0.34 to
+0.41 ns at the fast) without delay cells and gives the read paths their margin. The fast corner
+binds: its lead is about 0.45 of the slow one, and a lead of 0.9 ns at the slow corner left the
+SRAM inputs up to 0.20 ns short at the fast corner. The plan's first figure of 0.3 to 0.5 ns did
+not cover the hold.
 
 Timing budgets
 --------------

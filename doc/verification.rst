@@ -38,7 +38,8 @@ their triggers by tag. ``evt_ready`` is high, low or random with a set probabili
 runs on ``pclk``, which is offset from ``clk`` so that the two never share an edge. It times out
 after 200 ``pclk`` cycles without ``pready``.
 
-A watchdog ends a run after 3 ms of simulated time.
+A watchdog ends each run at about 1.6 times its usual length (20 to 400 us of simulated time), so
+that a hung design cannot use up the time budget of the sign-off.
 
 Reference model
 ---------------
@@ -48,17 +49,16 @@ computes, for a window *S* to *S* + *L* - 1, the trimmed samples of every channe
 the packed words and the channel mask. It also gives the header words, CRC-32 and the stale rule.
 Every run first checks the model against these known answers.
 
-====================================================  ============================
-check                                                 result
-====================================================  ============================
-CRC-32 of the single word 0x00000000                  0x38FB2284
-trim of 190 and 4095 with PED 200, GAIN 512, OFFSET   90 and 3995
-100
-rounding of -0.5 and -0.502 (GAIN 256 and 257)        0 and -1 before the offset
-packing of samples 8, 9, 10 in the first word         0x0A009008
-keep rule at a threshold equal to the largest sample  that channel dropped
-``S`` = -256 in words 1 and 2                         0xBEEFFFFF, 0xFFFFFF00
-====================================================  ============================
+=======================================================  ==========================
+check                                                    result
+=======================================================  ==========================
+CRC-32 of the single word 0x00000000                     0x38FB2284
+trim of 190 and 4095 with PED 200, GAIN 512, OFFSET 100  90 and 3995
+rounding of -0.5 and -0.502 (GAIN 256 and 257)           0 and -1 before the offset
+packing of samples 8, 9, 10 in the first word            0x0A009008
+keep rule at a threshold equal to the largest sample     that channel dropped
+``S`` = -256 in words 1 and 2                            0xBEEFFFFF, 0xFFFFFF00
+=======================================================  ==========================
 
 Scoreboard
 ----------
@@ -129,7 +129,9 @@ run                             drives and checks
                                 phases of the cycle count, then back-to-back triggers. Then
                                 triggers with ``TRIG_EN`` off, which must give nothing and count
                                 nowhere. No overrun is allowed.
-``+test=backpressure +seed=1``  Random ``evt_ready`` with stalls of 300 to 800 cycles. A 5,000-cycle
+``+test=backpressure``          Run with ``+seed=1`` and ``+seed=2``. Random ``evt_ready`` with
+                                stalls of 300 to 800 cycles, and random classes and gaps drawn
+                                from the seed. A 5,000-cycle
                                 stall with triggers 200 cycles apart and a burst of 12, where
                                 ``STATUS`` must read 16 queued and 16 in flight, full and stale
                                 drops follow and the loss flag is checked. Zero suppression with
@@ -145,7 +147,8 @@ run                             drives and checks
                                 in, and 40 triggers back to back on a held stream for non-zero
                                 counters.
 ``+test=resets``                Both resets at their minimum length from the start state, an ID
-                                read in the first ``pclk`` cycle after ``presetn`` rises,
+                                read in the first ``pclk`` cycle after ``presetn`` rises (exactly
+                                2 wait states, and none for any later ``pclk`` register read),
                                 triggers before cycle 0 (ignored) and in cycle 0 (accepted, with
                                 the overrun flag). ``CORE_READY`` within 8 ``pclk`` cycles of
                                 cycle 0 and a core access right after. A core reset with an event
@@ -167,13 +170,17 @@ Readings of the specification
 Some rules are not stated to the cycle at the ports, so the bench takes the reading below and
 allows the slack given.
 
-* The loss flag covers the drops since the previous header, as the interface page says. A drop
-  within 8 cycles before a header is presented may go to that header or the next.
-* A stale trigger is dropped when the dispatcher takes it from the head, which needs room in the
-  partitions and fewer than 16 events in flight. Staleness is not judged while the head waits.
+* The loss flag is cut in the cycle in which the header's first word is formed, which the ports do
+  not show. The bench takes that cycle to be at most 8 cycles before the word is presented, so a
+  drop in those 8 cycles may go to that header or the next.
+* Staleness is judged in the cycle in which the trigger leaves the queue, and a trigger leaves only
+  when the partitions have room and fewer than 16 events are in flight. A stale trigger is
+  therefore never dropped while the head waits.
 * With the overrun flag and zero suppression off, the payload keeps every channel.
 * How many triggers a back-to-back burst leaves queued depends on the dispatch rate, so only the
   in-flight count of ``STATUS`` is exact there.
+* The payload of an event with the overrun flag is not defined, so in four states its words may be
+  unknown. The CRC of such an event is then not compared, and the run counts these events.
 
 The rule that a clear beats an increment in the same cycle, and the 16-bit saturation of the
 counters, cannot be reached from the ports in a short run and are not checked.
@@ -182,4 +189,4 @@ Known misses
 ------------
 
 Checks that fail because the RTL disagrees with the specification stay in the bench and are listed
-in ``tb/pending``, one row per miss.
+in ``tb/pending``, one row per failing run (``rsd_top:bench:run/test=NAME``).

@@ -1,0 +1,1613 @@
+// Self-checking testbench of rsd_top
+module rsd_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rsd_model_pkg::*;
+
+  localparam int LOSS_SLACK = 8;
+  localparam int APB_TIMEOUT = 200;
+  localparam int PCLK_READY_LIMIT = 8;
+
+  localparam int MODE_NOISE = 0;
+  localparam int MODE_QUIET = 1;
+  localparam int MODE_PULSE = 2;
+  localparam int MODE_EXAMPLE = 3;
+  localparam int MODE_LOW = 4;
+  localparam int MODE_BRIGHT = 5;
+
+  localparam int READY_ON = 0;
+  localparam int READY_OFF = 1;
+  localparam int READY_RANDOM = 2;
+
+  // Clocks
+  real clk_period = 7.8125;
+  real pclk_period = 20.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 7.8125;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // pclk starts off the clk grid so that the two never share an edge
+  initial begin
+    #1.3;
+    forever #(pclk_period / 2.0) pclk = ~pclk;
+  end
+
+  // Design
+  logic        rst_n = 1'b0;
+  logic        presetn = 1'b0;
+  logic [95:0] adc_data[CHANNELS];
+  logic        trig_strobe = 1'b0;
+  logic [15:0] trig_tag = '0;
+  logic [1:0]  trig_class = '0;
+  logic        evt_valid;
+  logic        evt_ready = 1'b0;
+  logic [31:0] evt_data;
+  logic        evt_last;
+  logic        psel = 1'b0;
+  logic        penable = 1'b0;
+  logic        pwrite = 1'b0;
+  logic [15:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic [18:0] scan_out;
+
+  rsd_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .adc0_data  (adc_data[0]),
+    .adc1_data  (adc_data[1]),
+    .adc2_data  (adc_data[2]),
+    .adc3_data  (adc_data[3]),
+    .adc4_data  (adc_data[4]),
+    .adc5_data  (adc_data[5]),
+    .adc6_data  (adc_data[6]),
+    .adc7_data  (adc_data[7]),
+    .trig_strobe(trig_strobe),
+    .trig_tag   (trig_tag),
+    .trig_class (trig_class),
+    .evt_valid  (evt_valid),
+    .evt_ready  (evt_ready),
+    .evt_data   (evt_data),
+    .evt_last   (evt_last),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .psel       (psel),
+    .penable    (penable),
+    .pwrite     (pwrite),
+    .paddr      (paddr),
+    .pwdata     (pwdata),
+    .prdata     (prdata),
+    .pready     (pready),
+    .pslverr    (pslverr),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (19'd0),
+    .scan_out   (scan_out)
+  );
+
+  // Reference model and scoreboard state
+  rsd_history  history = new();
+  rsd_model    model = new();
+  rsd_trigger  triggers[$];
+  rsd_received events[$];
+  int          dropped[$];
+  int          next_open = 0;
+  int          loss_open = 0;
+  int          drop_scan = 0;
+
+  bit live = 0;
+  bit in_core_reset = 1;
+  bit core_reset_acted = 0;
+  bit apb_reset_acted = 0;
+  int edge_index = 0;
+  int now_cycle = -1000;
+  int cur_cycle = -1000;
+  int reset_edges = 0;
+  int epoch = 0;
+  int phase = 0;
+  bit overrun_forbidden = 0;
+
+  // Verdict
+  int errors = 0;
+  string test_name = "workload";
+
+  // Up to three errors of each kind are printed, so that one flood does not hide the rest
+  int error_kinds[string];
+  int errors_printed = 0;
+
+  function automatic void fail(string message);
+    string kind;
+
+    errors++;
+    kind = message.substr(0, 11);
+    if (!error_kinds.exists(kind)) error_kinds[kind] = 0;
+    error_kinds[kind]++;
+    if (error_kinds[kind] <= 3 && errors_printed < 200) begin
+      errors_printed++;
+      $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, now_cycle, message);
+    end
+  endfunction
+
+  // Counts since the counters were last cleared
+  int headers_sent = 0;
+  int overruns_sent = 0;
+  int drops = 0;
+  int full_min = 0;
+  int full_max = 0;
+  int stale_min = 0;
+  int stale_max = 0;
+
+  int quiet_cycles = 0;
+
+  // Run totals
+  int events_checked = 0;
+  int payload_words_checked = 0;
+  int overrun_events = 0;
+  int triggers_seen = 0;
+  int triggers_ignored = 0;
+  int drops_total = 0;
+  int lost_phase2 = 0;
+  int events_cut = 0;
+  int unknown_overrun_events = 0;
+  longint spacing_sum = 0;
+  int spacing_count = 0;
+
+  // ADC stimulus
+  int adc_mode[CHANNELS];
+
+  function automatic logic [63:0] mix(logic [63:0] value);
+    value = value ^ (value >> 31);
+    value = value * 64'hBF58_476D_1CE4_E5B9;
+    value = value ^ (value >> 29);
+    value = value * 64'h94D0_49BB_1331_11EB;
+    return value ^ (value >> 32);
+  endfunction
+
+  function automatic logic [11:0] adc_sample(int channel, longint number);
+    logic [63:0] sample_hash;
+    logic [63:0] block_hash;
+    logic [63:0] key;
+    int position;
+
+    key = 64'(channel) * 64'hD1B5_4A32_D192_ED03 + 64'(epoch) * 64'h8CB9_2BA7_2F3D_8DD7;
+    sample_hash = mix(64'(number) * 64'h9E37_79B9_7F4A_7C15 + key);
+    block_hash = mix(64'(number >>> 5) * 64'hC2B2_AE3D_27D4_EB4F + key);
+    position = (number + 13 * channel) & 63;
+    case (adc_mode[channel])
+      MODE_QUIET: return 12'd100 + 12'(number[4:0] ^ block_hash[4:0]);
+      MODE_PULSE: begin
+        case (position)
+          0: return 12'd4095;
+          1: return 12'd3000;
+          2: return 12'd2000;
+          3: return 12'd1200;
+          default: return 12'd100 + 12'(number[4:0] ^ block_hash[4:0]);
+        endcase
+      end
+      MODE_EXAMPLE: begin
+        case (number & 3)
+          0: return 12'd190;
+          1: return 12'd4095;
+          default: return sample_hash[11:0];
+        endcase
+      end
+      MODE_LOW: return 12'd150 + 12'(number[3:0] ^ block_hash[3:0]);
+      MODE_BRIGHT: return 12'd3000 + 12'(sample_hash[9:0]);
+      default: return sample_hash[11:0];
+    endcase
+  endfunction
+
+  function automatic logic [95:0] adc_word(int channel, int cycle);
+    logic [95:0] word;
+
+    for (int j = 0; j < 8; j++) word[12 * j +: 12] = adc_sample(channel, 8 * longint'(cycle) + j);
+    return word;
+  endfunction
+
+  function automatic void set_modes(int mode);
+    for (int k = 0; k < CHANNELS; k++) adc_mode[k] = mode;
+  endfunction
+
+  // Trigger plan, kept in cycle order
+  int plan_cycle[$];
+  int plan_class[$];
+  int tag_count = 0;
+  int ready_mode = READY_ON;
+  int ready_percent = 50;
+
+  function automatic void plan_trigger(int cycle, int cls);
+    int position;
+
+    position = plan_cycle.size();
+    while (position > 0 && plan_cycle[position - 1] > cycle) position--;
+    plan_cycle.insert(position, cycle);
+    plan_class.insert(position, cls);
+  endfunction
+
+  function automatic logic [15:0] next_tag();
+    tag_count++;
+    return 16'(tag_count * 40503 + 4660);
+  endfunction
+
+  // Stimulus, driven on the falling edge for the cycle in progress
+  int free_count = 0;
+
+  always @(negedge clk) begin
+    free_count++;
+    for (int k = 0; k < CHANNELS; k++) adc_data[k] = adc_word(k, live ? cur_cycle : -100000 - free_count);
+
+    while (live && plan_cycle.size() > 0 && plan_cycle[0] < cur_cycle) begin
+      fail($sformatf("bench missed the trigger planned for cycle %0d", plan_cycle[0]));
+      plan_cycle.pop_front();
+      plan_class.pop_front();
+    end
+    if (live && plan_cycle.size() > 0 && plan_cycle[0] == cur_cycle) begin
+      trig_strobe = 1'b1;
+      trig_tag = next_tag();
+      trig_class = 2'(plan_class[0]);
+      plan_cycle.pop_front();
+      plan_class.pop_front();
+    end else begin
+      trig_strobe = 1'b0;
+      trig_tag = 16'($urandom);
+      trig_class = 2'($urandom);
+    end
+
+    case (ready_mode)
+      READY_OFF: evt_ready = 1'b0;
+      READY_RANDOM: evt_ready = $urandom_range(99) < ready_percent;
+      default: evt_ready = 1'b1;
+    endcase
+  end
+
+  // Scoreboard
+  function automatic int take_lower_bound(int index);
+    rsd_trigger entry;
+    int bound;
+
+    entry = triggers[index];
+    bound = entry.cycle + 1;
+    if (entry.events_before >= IN_FLIGHT_LIMIT) begin
+      if (events[entry.events_before - IN_FLIGHT_LIMIT].crc_cycle > bound) begin
+        bound = events[entry.events_before - IN_FLIGHT_LIMIT].crc_cycle;
+      end
+    end
+    if (index > 0 && triggers[index - 1].take_lo > bound) bound = triggers[index - 1].take_lo;
+    return bound;
+  endfunction
+
+  // Entries that may be, and that must be, in the queue at the start of a trigger's cycle
+  function automatic void queue_bounds(int index, output int surely, output int maybe);
+    rsd_trigger entry;
+    rsd_trigger earlier;
+
+    entry = triggers[index];
+    surely = 0;
+    maybe = 0;
+    for (int m = 0; m < index; m++) begin
+      earlier = triggers[m];
+      if (!earlier.surely_full && earlier.take_hi >= entry.cycle) maybe++;
+      if (earlier.surely_accepted && earlier.take_lo >= entry.cycle) surely++;
+    end
+  endfunction
+
+  function automatic void resolve_drop(int index, int upper);
+    rsd_trigger entry;
+    int surely;
+    int maybe;
+
+    entry = triggers[index];
+    entry.state = DROPPED;
+    entry.events_before = events.size();
+    entry.take_lo = take_lower_bound(index);
+    entry.take_hi = upper;
+    queue_bounds(index, surely, maybe);
+    entry.maybe_full = maybe >= QUEUE_DEPTH;
+    entry.surely_full = surely >= QUEUE_DEPTH;
+    entry.maybe_stale = !entry.surely_full && is_stale(entry.take_hi, entry.start);
+    entry.surely_accepted = !entry.maybe_full;
+    if (!entry.maybe_full && !entry.maybe_stale) begin
+      fail($sformatf("trigger tag %h of cycle %0d gave no event: the queue held fewer than %0d and 8c - S <= %0d up to cycle %0d",
+                     entry.tag, entry.cycle, QUEUE_DEPTH, STALE_SAMPLES, entry.take_hi));
+    end
+
+    if (entry.surely_full) begin
+      entry.drop_lo = entry.cycle;
+      entry.drop_hi = entry.cycle;
+    end else if (!entry.maybe_full) begin
+      entry.drop_lo = entry.take_lo;
+      entry.drop_hi = entry.take_hi;
+    end else begin
+      entry.drop_lo = entry.cycle;
+      entry.drop_hi = entry.take_hi;
+    end
+
+    dropped.push_back(index);
+    drops++;
+    drops_total++;
+    if (entry.surely_full) full_min++;
+    if (entry.maybe_full) full_max++;
+    if (!entry.maybe_full) stale_min++;
+    if (entry.maybe_stale) stale_max++;
+    if (entry.phase == 2) lost_phase2++;
+  endfunction
+
+  function automatic void resolve_ship(int index, int upper);
+    rsd_trigger entry;
+    int surely;
+    int maybe;
+
+    entry = triggers[index];
+    entry.state = SHIPPED;
+    entry.events_before = events.size();
+    entry.take_lo = take_lower_bound(index);
+    entry.take_hi = upper;
+    queue_bounds(index, surely, maybe);
+    if (surely >= QUEUE_DEPTH) begin
+      fail($sformatf("trigger tag %h of cycle %0d was accepted although %0d triggers were queued", entry.tag, entry.cycle, surely));
+    end
+    entry.surely_accepted = 1;
+    if (is_stale(entry.take_lo, entry.start)) begin
+      fail($sformatf("stale trigger shipped: tag %h, S %0d, dispatched no earlier than cycle %0d, where 8c - S = %0d",
+                     entry.tag, entry.start, entry.take_lo, 8 * longint'(entry.take_lo) - entry.start));
+    end
+  endfunction
+
+  // Loss flags, checked once every trigger up to the header is resolved
+  function automatic void finalize_loss();
+    rsd_received seen;
+    rsd_trigger entry;
+    int previous;
+    bit must;
+    bit may;
+
+    while (loss_open < events.size()) begin
+      seen = events[loss_open];
+      if (next_open < triggers.size() && triggers[next_open].cycle <= seen.present) break;
+      previous = (loss_open == 0) ? -1000000 : events[loss_open - 1].present;
+      must = 0;
+      may = 0;
+      for (int d = drop_scan; d < dropped.size(); d++) begin
+        entry = triggers[dropped[d]];
+        if (entry.drop_lo > previous && entry.drop_hi <= seen.present - LOSS_SLACK) must = 1;
+        if (entry.drop_hi > previous - LOSS_SLACK && entry.drop_lo <= seen.present) begin
+          may = 1;
+          if (seen.loss) entry.flagged = 1;
+        end
+      end
+      if (seen.loss && !may) begin
+        fail($sformatf("loss flag on the header of cycle %0d, but no trigger was dropped since the header of cycle %0d",
+                       seen.present, previous));
+      end
+      if (!seen.loss && must) begin
+        fail($sformatf("no loss flag on the header of cycle %0d, although a trigger was dropped after the header of cycle %0d",
+                       seen.present, previous));
+      end
+      for (int d = drop_scan; d < dropped.size(); d++) begin
+        entry = triggers[dropped[d]];
+        if (!entry.flagged && !entry.reported && seen.present - LOSS_SLACK >= entry.drop_hi) begin
+          entry.reported = 1;
+          fail($sformatf("the drop of trigger tag %h (cycle %0d) was flagged on no header", entry.tag, entry.cycle));
+        end
+      end
+      while (drop_scan < dropped.size() && triggers[dropped[drop_scan]].drop_hi < previous - LOSS_SLACK
+             && (triggers[dropped[drop_scan]].flagged || triggers[dropped[drop_scan]].reported)) begin
+        drop_scan++;
+      end
+      loss_open++;
+    end
+  endfunction
+
+  function automatic void check_event(rsd_received seen);
+    rsd_trigger entry;
+    rsd_received previous;
+    logic [31:0] word0;
+    logic [7:0]  expected_mask;
+    logic [31:0] expected[$];
+    logic [31:0] crc;
+    int found;
+    int length;
+    int channel_words;
+    int mismatches;
+    longint overwrite;
+
+    word0 = seen.words[0];
+    seen.loss = word0[21];
+    seen.overrun = word0[20];
+    length = word0[11:0];
+    events_checked++;
+
+    // Payload words of an overrun event are not defined, so in four states they may be unknown
+    crc = crc32(seen.words, seen.words.size() - 1);
+    if (seen.overrun && $isunknown(crc)) begin
+      unknown_overrun_events++;
+    end else if (crc !== seen.words[seen.words.size() - 1]) begin
+      fail($sformatf("CRC %h, expected %h over the %0d words before it", seen.words[seen.words.size() - 1], crc,
+                     seen.words.size() - 1));
+    end
+
+    // Pair with its trigger, in trigger order
+    found = -1;
+    for (int k = next_open; k < triggers.size(); k++) begin
+      if (triggers[k].tag === seen.words[1][31:16]) begin
+        found = k;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("event with tag %h (header %h %h %h) matches no waiting trigger", seen.words[1][31:16], seen.words[0],
+                     seen.words[1], seen.words[2]));
+      seen.trigger = -1;
+      events.push_back(seen);
+      return;
+    end
+    for (int k = next_open; k < found; k++) resolve_drop(k, seen.present);
+    resolve_ship(found, seen.present);
+    next_open = found + 1;
+    seen.trigger = found;
+    events.push_back(seen);
+    entry = triggers[found];
+
+    // Header
+    if ($isunknown(seen.words[0]) || $isunknown(seen.words[1]) || $isunknown(seen.words[2])) begin
+      fail($sformatf("unknown bits in the header %h %h %h", seen.words[0], seen.words[1], seen.words[2]));
+    end
+    if (word0[31:28] !== MARKER) fail($sformatf("marker %h in word 0 %h", word0[31:28], word0));
+    if (word0[27:26] !== entry.cls) fail($sformatf("class %0d in word 0 %h, trigger class %0d", word0[27:26], word0, entry.cls));
+    if (word0[25:24] !== 2'b00) fail($sformatf("bits 25:24 of word 0 %h are not 0", word0));
+    if (word0[23] !== 1'b0) fail($sformatf("sequence error flag in word 0 %h (tag %h)", word0, entry.tag));
+    if (word0[22] !== entry.zs) fail($sformatf("zero suppression bit %0d in word 0 %h, expected %0d", word0[22], word0, entry.zs));
+    if (seen.words[1] !== header1(entry.tag, entry.start)) begin
+      fail($sformatf("word 1 %h, expected %h (tag %h, S %0d from trigger cycle %0d)", seen.words[1],
+                     header1(entry.tag, entry.start), entry.tag, entry.start, entry.cycle));
+    end
+    if (seen.words[2] !== header2(entry.start)) begin
+      fail($sformatf("word 2 %h, expected %h (S %0d from trigger cycle %0d)", seen.words[2], header2(entry.start),
+                     entry.start, entry.cycle));
+    end
+
+    // Payload
+    channel_words = 3 * entry.length / 8;
+    if (!seen.overrun) begin
+      if (entry.start < 0) begin
+        fail($sformatf("window at S %0d starts before sample 0 but has no overrun flag (tag %h)", entry.start, entry.tag));
+      end else if (!history.has(entry.start, entry.length)) begin
+        fail($sformatf("event for S %0d arrived before its last sample was driven", entry.start));
+      end else begin
+        model.predict(history, entry.start, entry.length, entry.zs, expected_mask, expected);
+        if (word0[19:12] !== expected_mask) begin
+          fail($sformatf("channel mask %b, expected %b (tag %h, S %0d)", word0[19:12], expected_mask, entry.tag, entry.start));
+        end
+        if (length != expected.size()) begin
+          fail($sformatf("payload length %0d, expected %0d (tag %h)", length, expected.size(), entry.tag));
+        end else begin
+          mismatches = 0;
+          for (int w = 0; w < length; w++) begin
+            if (seen.words[3 + w] !== expected[w]) begin
+              mismatches++;
+              if (mismatches <= 3) begin
+                fail($sformatf("payload word %0d (channel slot %0d, word %0d) %h, expected %h (tag %h, S %0d, L %0d)",
+                               w, w / channel_words, w % channel_words, seen.words[3 + w], expected[w], entry.tag,
+                               entry.start, entry.length));
+              end
+            end
+          end
+          if (mismatches > 3) fail($sformatf("%0d payload words differ in the event of tag %h", mismatches, entry.tag));
+          payload_words_checked += length;
+        end
+      end
+    end else begin
+      overruns_sent++;
+      overrun_events++;
+      if (entry.phase == 2) lost_phase2++;
+      if (overrun_forbidden) fail($sformatf("overrun flag on the event of tag %h (S %0d), none is allowed here", entry.tag, entry.start));
+      overwrite = overwrite_cycle(entry.start, 0);
+      if (overwrite_cycle(entry.start, 1) < overwrite) overwrite = overwrite_cycle(entry.start, 1);
+      if (entry.start >= 0 && seen.present < overwrite) begin
+        fail($sformatf("overrun flag on the event of tag %h, but its first word lasts in the ring until cycle %0d and the header came in cycle %0d",
+                       entry.tag, overwrite, seen.present));
+      end
+      if (!entry.zs && length != 3 * entry.length) begin
+        fail($sformatf("payload length %0d with the overrun flag, expected %0d", length, 3 * entry.length));
+      end
+      if (entry.zs && (length % channel_words != 0 || length > 3 * entry.length)) begin
+        fail($sformatf("payload length %0d with the overrun flag is no whole number of %0d-word channels", length, channel_words));
+      end
+    end
+
+    // Spacing of backlogged headers
+    if (entry.phase == 1 && events.size() >= 2) begin
+      previous = events[events.size() - 2];
+      if (previous.trigger >= 0 && triggers[previous.trigger].phase == 1 && entry.cycle < previous.crc_cycle) begin
+        spacing_sum += seen.first_cycle - previous.first_cycle;
+        spacing_count++;
+      end
+    end
+
+    finalize_loss();
+  endfunction
+
+  function automatic void record_trigger(int cycle, logic [15:0] tag, logic [1:0] cls);
+    rsd_trigger entry;
+
+    if (!model.ctrl[0]) begin
+      triggers_ignored++;
+      return;
+    end
+    entry = new();
+    entry.cycle = cycle;
+    entry.tag = tag;
+    entry.cls = cls;
+    entry.length = class_length(model.class_reg[cls]);
+    entry.start = 8 * longint'(cycle) - class_lookback(model.class_reg[cls]);
+    entry.zs = model.ctrl[1];
+    entry.phase = phase;
+    entry.state = OPEN;
+    triggers.push_back(entry);
+    triggers_seen++;
+    quiet_cycles = 0;
+  endfunction
+
+  // Stream monitor
+  logic [31:0] event_words[$];
+  int  event_present = 0;
+  int  event_first = 0;
+  int  word_present = 0;
+  bit  holding = 0;
+  logic [31:0] held_data;
+  logic held_last;
+
+  function automatic void take_word(logic [31:0] data, logic last);
+    rsd_received seen;
+    int total;
+    int length_field;
+
+    if (event_words.size() == 0) begin
+      event_present = word_present;
+      event_first = now_cycle;
+      headers_sent++;
+      if (data[31:28] != MARKER) fail($sformatf("first word of an event %h has no marker", data));
+    end
+    event_words.push_back(data);
+    length_field = event_words[0][11:0];
+    total = 4 + length_field;
+    if (last !== 1'b1 && event_words.size() < total) return;
+    if (last !== 1'b1) fail($sformatf("no evt_last on word %0d, the CRC by the header length", event_words.size() - 1));
+    if (event_words.size() < 4 || event_words.size() != total) begin
+      fail($sformatf("evt_last on word %0d, the header length %0d puts the CRC at word %0d", event_words.size() - 1,
+                     event_words[0][11:0], total - 1));
+      event_words.delete();
+      return;
+    end
+    seen = new();
+    seen.words = event_words;
+    seen.present = event_present;
+    seen.first_cycle = event_first;
+    seen.crc_cycle = now_cycle;
+    event_words.delete();
+    check_event(seen);
+  endfunction
+
+  function automatic void stream_edge();
+    if ($isunknown(evt_valid)) fail("evt_valid is unknown");
+    if (evt_valid === 1'b1 && $isunknown(evt_last)) fail("evt_last is unknown while evt_valid is high");
+    if (evt_valid === 1'b1 && $isunknown(evt_data) && !(event_words.size() >= 3 && event_words[0][20] === 1'b1)) begin
+      fail($sformatf("evt_data %h is unknown while evt_valid is high, word %0d of the event with header %h", evt_data,
+                     event_words.size(), event_words.size() > 0 ? event_words[0] : 32'h0));
+    end
+    if (holding) begin
+      if (evt_valid !== 1'b1) fail("evt_valid fell while evt_ready was low");
+      else if (evt_data !== held_data || evt_last !== held_last) begin
+        fail($sformatf("evt_data changed from %h to %h while evt_ready was low", held_data, evt_data));
+      end
+    end
+    if (evt_valid === 1'b1) begin
+      quiet_cycles = 0;
+      if (!holding) word_present = now_cycle;
+      if (evt_ready) begin
+        holding = 0;
+        take_word(evt_data, evt_last);
+      end else begin
+        holding = 1;
+        held_data = evt_data;
+        held_last = evt_last;
+      end
+    end else begin
+      holding = 0;
+      quiet_cycles++;
+    end
+  endfunction
+
+  function automatic void clear_counts();
+    headers_sent = 0;
+    overruns_sent = 0;
+    drops = 0;
+    full_min = 0;
+    full_max = 0;
+    stale_min = 0;
+    stale_max = 0;
+  endfunction
+
+  function automatic void core_reset_begin();
+    if (event_words.size() > 0) events_cut++;
+    event_words.delete();
+    holding = 0;
+    triggers.delete();
+    events.delete();
+    dropped.delete();
+    next_open = 0;
+    loss_open = 0;
+    drop_scan = 0;
+    history.clear();
+    model.reset();
+    clear_counts();
+    plan_cycle.delete();
+    plan_class.delete();
+    epoch++;
+  endfunction
+
+  // Time base: edge r is the first with rst_n high, cycle n ends at edge r + 8 + n
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (!in_core_reset) begin
+        in_core_reset = 1;
+        reset_edges = 0;
+        core_reset_begin();
+      end
+      reset_edges++;
+      live = 0;
+      cur_cycle = -1000;
+      if (reset_edges >= 2) core_reset_acted = 1;
+      if (reset_edges >= 2 && evt_valid !== 1'b0) fail("evt_valid is not low during the core reset");
+    end else begin
+      if (!live) begin
+        live = 1;
+        in_core_reset = 0;
+        edge_index = 0;
+      end else begin
+        edge_index++;
+      end
+      now_cycle = edge_index - 8;
+      if (core_reset_acted && $isunknown(evt_valid)) fail("evt_valid is unknown");
+      if (now_cycle >= 0) begin
+        for (int k = 0; k < CHANNELS; k++) history.push(k, adc_data[k]);
+        if (trig_strobe === 1'b1) record_trigger(now_cycle, trig_tag, trig_class);
+      end
+      if (core_reset_acted) stream_edge();
+      cur_cycle = edge_index - 7;
+    end
+  end
+
+  // APB reset and control outputs
+  int apb_reset_edges = 0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_reset_edges++;
+      if (apb_reset_edges >= 2) apb_reset_acted = 1;
+      if (apb_reset_edges >= 2 && pready !== 1'b0) fail("pready is not low while presetn is low");
+    end else begin
+      apb_reset_edges = 0;
+    end
+    if (apb_reset_acted && ($isunknown(pready) || $isunknown(pslverr))) begin
+      fail($sformatf("pready %b or pslverr %b is unknown", pready, pslverr));
+    end
+  end
+
+  // APB master
+  int apb_waits = 0;
+
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit error, output bit aborted,
+                            input bit at_edge = 0);
+    int waits;
+
+    if (!at_edge) @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    @(negedge pclk);
+    penable = 1'b1;
+    waits = 0;
+    aborted = 0;
+    error = 0;
+    rdata = '0;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        aborted = 1;
+        break;
+      end
+      if (pready === 1'b1) begin
+        rdata = prdata;
+        error = pslverr;
+        break;
+      end
+      waits++;
+      if (waits > APB_TIMEOUT) begin
+        fail($sformatf("APB access to %h got no pready in %0d pclk cycles", address, APB_TIMEOUT));
+        aborted = 1;
+        break;
+      end
+    end
+    apb_waits = waits;
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = 16'($urandom);
+    pwdata = $urandom;
+  endtask
+
+  task automatic apb_read(input logic [15:0] address, output logic [31:0] data, output bit error);
+    bit aborted;
+
+    apb_access(0, address, '0, data, error, aborted);
+    if (aborted) fail($sformatf("APB read of %h aborted", address));
+  endtask
+
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] data, output bit error);
+    logic [31:0] ignored;
+    bit aborted;
+
+    apb_access(1, address, data, ignored, error, aborted);
+    if (aborted) fail($sformatf("APB write of %h aborted", address));
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+
+    apb_read(address, data, error);
+    if (error) fail($sformatf("pslverr on a read of %h", address));
+    if ($isunknown(data)) fail($sformatf("read of %h gives unknown bits %h", address, data));
+    if ((address == ADDR_ID || address == ADDR_BRIDGE) && apb_waits != 0) begin
+      fail($sformatf("read of %h took %0d wait states, expected none", address, apb_waits));
+    end
+  endtask
+
+  task automatic check_read(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+
+    reg_read(address, data);
+    if (data !== expected) fail($sformatf("%s at %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // Mirror a write into the model unless a core reset came in between
+  function automatic void mirror_write(logic [15:0] address, logic [31:0] data);
+    int index;
+
+    if (address == ADDR_CTRL) model.ctrl = data & CTRL_MASK;
+    else if (address >= ADDR_CLASS && address < ADDR_CLASS + 16) model.class_reg[(address - ADDR_CLASS) / 4] = data & CLASS_MASK;
+    else if (address == ADDR_DROP_FULL || address == ADDR_DROP_STALE) begin
+      drops = 0;
+      full_min = 0;
+      full_max = 0;
+      stale_min = 0;
+      stale_max = 0;
+    end else if (address == ADDR_EVENTS) headers_sent = 0;
+    else if (address == ADDR_OVERRUNS) overruns_sent = 0;
+    else if (address >= ADDR_TRIM) begin
+      index = (address[6:0] < 7'h40) ? address[6:2] : 16 + address[2];
+      model.write_trim(2 * address[9:8] + address[7], index, data);
+    end
+  endfunction
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    bit error;
+    int start_epoch;
+
+    start_epoch = epoch;
+    apb_write(address, data, error);
+    if (error) fail($sformatf("pslverr on a write of %h to %h", data, address));
+    else if (epoch == start_epoch) mirror_write(address, data);
+  endtask
+
+  task automatic set_class(int cls, int len_code, int lookback);
+    reg_write(ADDR_CLASS + 16'(4 * cls), (32'(lookback) << 16) | 32'(len_code));
+  endtask
+
+  task automatic set_trim(int channel, int index, int value);
+    reg_write(trim_address(channel, index), 32'(value));
+  endtask
+
+  task automatic set_channel(int channel, int pedestal, int gain, int offset, int threshold);
+    for (int p = 0; p < 8; p++) set_trim(channel, p, pedestal);
+    for (int p = 0; p < 8; p++) set_trim(channel, 8 + p, gain);
+    set_trim(channel, 16, offset);
+    set_trim(channel, 17, threshold);
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    bit error;
+
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      reg_read(ADDR_BRIDGE, data);
+      if (data[0] === 1'b1) return;
+    end
+    fail("BRIDGE.CORE_READY stayed 0");
+  endtask
+
+  // With every event held, the in-flight count is exact but the queue depends on the dispatch rate
+  task automatic check_held_status(string what);
+    logic [31:0] data;
+
+    reg_read(ADDR_STATUS, data);
+    if (data[12:8] != 5'd16 || data[4:0] == 5'd0 || data[4:0] > 5'd16 || data[31:13] != 0 || data[7:5] != 0) begin
+      fail($sformatf("STATUS %h %s, expected 16 in flight and 1 to 16 queued", data, what));
+    end
+  endtask
+
+  // Test sequencing
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_cycle(int cycle);
+    while (!live || cur_cycle < cycle) @(negedge clk);
+  endtask
+
+  function automatic void fire(int cls, int delay = 1);
+    plan_trigger(cur_cycle + delay, cls);
+  endfunction
+
+  task automatic wait_plan();
+    while (plan_cycle.size() > 0) @(negedge clk);
+  endtask
+
+  task automatic wait_quiet(int cycles = 200);
+    int waited;
+
+    ready_mode = READY_ON;
+    waited = 0;
+    while (!(quiet_cycles >= cycles && event_words.size() == 0 && plan_cycle.size() == 0)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 15000) begin
+        fail("the event stream did not drain in 15000 cycles");
+        return;
+      end
+    end
+  endtask
+
+  // Drain, ship one last trigger to resolve the earlier ones, then compare the counters
+  task automatic settle(int cls);
+    int sentinel;
+    int waited;
+
+    wait_quiet();
+    sentinel = triggers.size();
+    fire(cls, 2);
+    waited = 0;
+    while (!(triggers.size() > sentinel && triggers[sentinel].state != OPEN) && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (triggers.size() <= sentinel || triggers[sentinel].state != SHIPPED) fail("the closing trigger gave no event");
+    wait_quiet(50);
+    check_read(ADDR_STATUS, 32'h0, "STATUS after the stream drained");
+    finalize_loss();
+    if (loss_open != events.size()) fail("loss flags of some headers could not be resolved");
+    check_counters();
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] full;
+    logic [31:0] stale;
+
+    check_read(ADDR_EVENTS, 32'(headers_sent), "EVENTS");
+    check_read(ADDR_OVERRUNS, 32'(overruns_sent), "OVERRUNS");
+    reg_read(ADDR_DROP_FULL, full);
+    reg_read(ADDR_DROP_STALE, stale);
+    if (full + stale != 32'(drops)) begin
+      fail($sformatf("DROP_FULL %0d + DROP_STALE %0d, but %0d triggers gave no event", full, stale, drops));
+    end
+    if (full < 32'(full_min) || full > 32'(full_max)) begin
+      fail($sformatf("DROP_FULL %0d, expected %0d to %0d", full, full_min, full_max));
+    end
+    if (stale < 32'(stale_min) || stale > 32'(stale_max)) begin
+      fail($sformatf("DROP_STALE %0d, expected %0d to %0d", stale, stale_min, stale_max));
+    end
+    $display("counters: EVENTS %0d OVERRUNS %0d DROP_FULL %0d DROP_STALE %0d", headers_sent, overruns_sent, full, stale);
+
+    reg_write(ADDR_DROP_FULL, $urandom);
+    reg_write(ADDR_DROP_STALE, 32'h0);
+    reg_write(ADDR_EVENTS, 32'hFFFF_FFFF);
+    reg_write(ADDR_OVERRUNS, 32'h1);
+    check_read(ADDR_DROP_FULL, 32'h0, "DROP_FULL after a write");
+    check_read(ADDR_DROP_STALE, 32'h0, "DROP_STALE after a write");
+    check_read(ADDR_EVENTS, 32'h0, "EVENTS after a write");
+    check_read(ADDR_OVERRUNS, 32'h0, "OVERRUNS after a write");
+  endtask
+
+  // Resets at their minimum length, each released on a falling edge
+  task automatic release_apb_reset_with_id();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+
+    presetn = 1'b1;
+    apb_access(0, ADDR_ID, '0, data, error, aborted, 1);
+    if (aborted || error || data !== ID_VALUE || apb_waits != 2) begin
+      fail($sformatf("ID in the first pclk cycle after presetn rose: data %h, pslverr %0d, %0d wait states, expected 2", data,
+                     error, apb_waits));
+    end
+  endtask
+
+  task automatic apb_reset_pulse();
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (4) @(negedge pclk);
+    release_apb_reset_with_id();
+  endtask
+
+  // An asynchronous assertion is held 16 full cycles, then released on a falling edge
+  task automatic hold_core_reset();
+    #(16 * clk_period);
+    @(negedge clk);
+  endtask
+
+  // Both resets from the start state, then the first accesses after them
+  task automatic start_up(bit first_cycle = 0);
+    fork
+      begin
+        #(4 * pclk_period);
+        @(negedge pclk);
+        if (first_cycle) begin
+          release_apb_reset_with_id();
+        end else begin
+          presetn = 1'b1;
+          repeat (2) @(negedge pclk);
+          check_read(ADDR_ID, ID_VALUE, "ID");
+        end
+      end
+      begin
+        repeat (16) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    wait_core_ready();
+    check_read(ADDR_CTRL, CTRL_RESET, "CTRL after reset");
+  endtask
+
+  // Waits for the core after a reset, checking the CORE_READY deadline
+  task automatic wait_core_ready_after_release();
+    logic [31:0] data;
+    bit error;
+    realtime cycle0;
+
+    wait_cycle(0);
+    cycle0 = $realtime;
+    forever begin
+      reg_read(ADDR_BRIDGE, data);
+      if (data[0] === 1'b1) break;
+      if ($realtime - cycle0 > (PCLK_READY_LIMIT + 2) * pclk_period) begin
+        fail($sformatf("BRIDGE.CORE_READY still 0 %0.1f ns after cycle 0", $realtime - cycle0));
+        wait_core_ready();
+        break;
+      end
+    end
+    check_read(ADDR_CTRL, model.ctrl, "CTRL in the first core access");
+  endtask
+
+  // Workload: a backlogged stream, then a burst at full lookback
+  task automatic test_workload();
+    int first;
+
+    start_up();
+    set_class(0, 7, 32);
+    set_class(1, 7, 448);
+    set_class(3, 7, 0);
+    for (int k = 0; k < CHANNELS; k++) set_channel(k, 20 * k + 3, 480 + 9 * k, 40 + 5 * k, 0);
+    for (int p = 0; p < 8; p++) set_trim(5, 8 + p, 300 + 90 * p);
+    set_modes(MODE_NOISE);
+    wait_cycle(600);
+
+    phase = 1;
+    first = cur_cycle + 10;
+    for (int i = 0; i < 40; i++) plan_trigger(first + 150 * i, 0);
+    wait_plan();
+    wait_quiet();
+
+    phase = 2;
+    first = cur_cycle + 10;
+    for (int i = 0; i < 16; i++) plan_trigger(first + 200 * i, 0);
+    for (int j = 0; j < 8; j++) plan_trigger(first + 1210 + 20 * j, 1);
+    wait_plan();
+    phase = 0;
+    settle(3);
+
+    if (spacing_count < 20) fail($sformatf("only %0d backlogged header spacings were measured", spacing_count));
+    else $display("FIGURE event_cycles %0.2f", real'(spacing_sum) / spacing_count);
+    $display("FIGURE lost_events %0d", lost_phase2);
+  endtask
+
+  // Zero suppression, trim and clamp
+  task automatic test_zs();
+    int gains[8] = '{0, 1, 255, 511, 513, 767, 1000, 1023};
+
+    start_up();
+    reg_write(ADDR_CTRL, 32'h3);
+    set_class(0, 7, 0);
+    set_class(1, 7, 448);
+    set_class(2, 15, 448);
+    set_class(3, 1, 4);
+    for (int k = 0; k < CHANNELS; k++) set_channel(k, 200, 512, 100, 1000);
+    set_modes(MODE_NOISE);
+    overrun_forbidden = 1;
+    wait_cycle(500);
+
+    // Burst at full lookback, every channel kept
+    for (int j = 0; j < 8; j++) fire(1, 1 + 20 * j);
+    wait_plan();
+    wait_quiet();
+
+    // Quiet and bright channels, thresholds at the clamp
+    adc_mode = '{MODE_QUIET, MODE_PULSE, MODE_EXAMPLE, MODE_QUIET, MODE_LOW, MODE_EXAMPLE, MODE_PULSE, MODE_BRIGHT};
+    set_trim(0, 17, 25);
+    set_trim(1, 17, 3994);
+    set_trim(2, 17, 3995);
+    set_trim(3, 17, 40);
+    set_trim(4, 17, 70);
+    set_trim(5, 17, 3994);
+    set_trim(6, 17, 3995);
+    set_trim(7, 17, 1000);
+    wait_cycles(600);
+    fire(2);
+    wait_cycles(500);
+    for (int j = 0; j < 4; j++) fire(1, 1 + 250 * j);
+    for (int j = 0; j < 8; j++) fire(3, 1100 + 37 * j);
+    wait_plan();
+    wait_quiet();
+
+    // Gains other than 512, through the clamp at both ends
+    adc_mode = '{MODE_PULSE, MODE_EXAMPLE, MODE_LOW, MODE_NOISE, MODE_PULSE, MODE_EXAMPLE, MODE_LOW, MODE_BRIGHT};
+    for (int k = 0; k < CHANNELS; k++) begin
+      for (int p = 0; p < 8; p++) begin
+        set_trim(k, p, 200 + 7 * p);
+        set_trim(k, 8 + p, gains[(p + k) % 8]);
+      end
+      set_trim(k, 16, 100 * (k % 3));
+      set_trim(k, 17, (k % 2) ? 2000 : 60);
+    end
+    wait_cycles(600);
+    for (int j = 0; j < 2; j++) fire(2, 1 + 400 * j);
+    for (int j = 0; j < 3; j++) fire(1, 900 + 250 * j);
+    for (int j = 0; j < 4; j++) fire(3, 1700 + 41 * j);
+    wait_plan();
+    wait_quiet();
+
+    // Every channel quiet gives an empty payload
+    set_modes(MODE_QUIET);
+    for (int k = 0; k < CHANNELS; k++) set_channel(k, 0, 512, 0, 200);
+    wait_cycles(600);
+    for (int j = 0; j < 3; j++) fire(1, 1 + 30 * j);
+    for (int j = 0; j < 3; j++) fire(3, 100 + 9 * j);
+    wait_plan();
+    wait_quiet();
+
+    // The same trims with zero suppression off
+    adc_mode = '{MODE_PULSE, MODE_EXAMPLE, MODE_LOW, MODE_NOISE, MODE_PULSE, MODE_EXAMPLE, MODE_LOW, MODE_BRIGHT};
+    for (int k = 0; k < CHANNELS; k++) set_channel(k, 200 + 11 * k, 512 + 60 * k, 100 * (k % 3), 0);
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_cycles(600);
+    fire(2);
+    fire(1, 400);
+    wait_plan();
+    settle(0);
+  endtask
+
+  // Every class at every trigger phase
+  task automatic test_classes();
+    int gap[4];
+    int next;
+    int cycle;
+    logic [31:0] data;
+
+    start_up();
+    set_class(0, 0, 1);
+    set_class(1, 15, 10);
+    set_class(2, 3, 500);
+    set_class(3, 8, 0);
+    check_read(ADDR_CLASS + 16'h8, 32'h01F4_0003, "CLASS2 with LOOKBACK above 448");
+    for (int k = 0; k < CHANNELS; k++) set_channel(k, 5 * k, 512 - 3 * k, 7 * k, 0);
+    set_modes(MODE_NOISE);
+    overrun_forbidden = 1;
+    gap = '{40, 400, 110, 230};
+    wait_cycle(520);
+
+    next = cur_cycle + 4;
+    for (int round = 0; round < 8; round++) begin
+      for (int cls = 0; cls < 4; cls++) begin
+        cycle = next;
+        while ((cycle & 7) != (round + 3 * cls) % 8) cycle++;
+        plan_trigger(cycle, cls);
+        next = cycle + gap[cls];
+      end
+    end
+    wait_plan();
+    wait_quiet();
+
+    // Back-to-back triggers give adjacent windows
+    for (int j = 0; j < 4; j++) fire(0, 1 + j);
+    for (int j = 0; j < 3; j++) fire(3, 20 + j);
+    wait_plan();
+    wait_quiet();
+
+    // TRIG_EN off: triggers are ignored and counted nowhere
+    reg_write(ADDR_CTRL, 32'h0);
+    for (int j = 0; j < 3; j++) fire(j, 5 + 7 * j);
+    wait_plan();
+    wait_cycles(300);
+    reg_read(ADDR_STATUS, data);
+    if (data !== 32'h0) fail($sformatf("STATUS %h with TRIG_EN off", data));
+    reg_write(ADDR_CTRL, 32'h1);
+    settle(3);
+    if (triggers_ignored != 3) fail($sformatf("%0d triggers went by with TRIG_EN off, expected 3", triggers_ignored));
+  endtask
+
+  // Back-pressure, the long stall and the stale rule
+  task automatic test_backpressure();
+    int first;
+    int recover;
+    int probe;
+    int mixed[3] = '{0, 2, 3};
+
+    start_up();
+    set_class(0, 7, 32);
+    set_class(1, 0, 448);
+    set_class(2, 0, 0);
+    set_class(3, 15, 100);
+    for (int k = 0; k < CHANNELS; k++) set_channel(k, 3 * k, 512, 0, 0);
+    set_modes(MODE_NOISE);
+    wait_cycle(500);
+
+    // Random and long stalls
+    ready_mode = READY_RANDOM;
+    for (int i = 0; i < 30; i++) begin
+      fire(mixed[$urandom_range(2)], 1);
+      if (i % 8 == 7) begin
+        ready_mode = READY_OFF;
+        wait_cycles($urandom_range(300, 800));
+        ready_mode = READY_RANDOM;
+      end
+      ready_percent = $urandom_range(10, 90);
+      wait_cycles($urandom_range(20, 200));
+    end
+    wait_quiet();
+
+    // A 5,000-cycle stall fills the queue, then the queued triggers are stale
+    ready_mode = READY_OFF;
+    first = cur_cycle + 5;
+    for (int i = 0; i < 25; i++) plan_trigger(first + 200 * i, 0);
+    for (int j = 0; j < 12; j++) plan_trigger(first + 4010 + j, 0);
+    wait_cycle(first + 4850);
+    check_read(ADDR_STATUS, 32'h0000_1010, "STATUS with 16 queued and 16 in flight");
+    wait_cycle(first + 5000);
+    ready_mode = READY_ON;
+    wait_quiet();
+    for (int j = 0; j < 3; j++) fire(0, 1 + 100 * j);
+    wait_plan();
+    wait_quiet();
+
+    // Zero suppression with every channel quiet: empty events, each with its own tag
+    reg_write(ADDR_CTRL, 32'h3);
+    set_modes(MODE_QUIET);
+    for (int k = 0; k < CHANNELS; k++) set_trim(k, 17, 200);
+    wait_cycles(100);
+    ready_mode = READY_OFF;
+    first = cur_cycle + 5;
+    for (int i = 0; i < 75; i++) plan_trigger(first + 40 * i, 0);
+    wait_cycle(first + 2990);
+    check_read(ADDR_STATUS, 32'h0000_1010, "STATUS with empty events held");
+    wait_cycle(first + 3000);
+    ready_mode = READY_ON;
+    wait_quiet();
+    adc_mode = '{MODE_QUIET, MODE_PULSE, MODE_NOISE, MODE_QUIET, MODE_BRIGHT, MODE_QUIET, MODE_PULSE, MODE_QUIET};
+    wait_cycles(600);
+    for (int j = 0; j < 6; j++) fire(j % 2 ? 0 : 3, 1 + 120 * j);
+    wait_plan();
+    wait_quiet();
+    reg_write(ADDR_CTRL, 32'h1);
+    set_modes(MODE_NOISE);
+
+    // The stale limit: a deep probe waits behind 16 held events
+    for (int offset = -8; offset <= 12; offset += 4) begin
+      ready_mode = READY_OFF;
+      for (int j = 0; j < 16; j++) fire(2, 1 + 3 * j);
+      wait_plan();
+      wait_cycles(150);
+      recover = cur_cycle + 40;
+      probe = recover + 27 - 32 + offset;
+      plan_trigger(probe, 1);
+      plan_trigger(probe + 2, 2);
+      wait_cycle(recover);
+      ready_mode = READY_ON;
+      wait_quiet(100);
+      for (int k = triggers.size() - 1; k >= 0; k--) begin
+        if (triggers[k].cycle == probe) begin
+          $display("stale probe at offset %0d: %s", offset,
+                   triggers[k].state == SHIPPED ? "shipped" : triggers[k].state == DROPPED ? "dropped" : "open");
+        end
+      end
+    end
+    settle(2);
+  endtask
+
+  // Register map
+  task automatic test_apb();
+    logic [15:0] unmapped[$];
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] pattern;
+    bit error;
+
+    start_up();
+
+    // Reset values
+    check_read(ADDR_ID, ID_VALUE, "ID");
+    check_read(ADDR_BRIDGE, 32'h1, "BRIDGE");
+    check_read(ADDR_CTRL, CTRL_RESET, "CTRL");
+    check_read(ADDR_STATUS, 32'h0, "STATUS");
+    check_read(ADDR_DROP_FULL, 32'h0, "DROP_FULL");
+    check_read(ADDR_DROP_STALE, 32'h0, "DROP_STALE");
+    check_read(ADDR_EVENTS, 32'h0, "EVENTS");
+    check_read(ADDR_OVERRUNS, 32'h0, "OVERRUNS");
+    for (int c = 0; c < 4; c++) check_read(ADDR_CLASS + 16'(4 * c), CLASS_RESET, "CLASS");
+
+    // Windows before sample 0 after the reset carry the overrun flag
+    set_class(1, 3, 448);
+    for (int j = 0; j < 4; j++) fire(1, 2 + 60 * j);
+    wait_plan();
+    wait_quiet();
+
+    // Read-only registers ignore writes without error
+    apb_write(ADDR_ID, 32'h0, error);
+    if (error) fail("pslverr on a write to ID");
+    apb_write(ADDR_BRIDGE, 32'h0, error);
+    if (error) fail("pslverr on a write to BRIDGE");
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF, error);
+    if (error) fail("pslverr on a write to STATUS");
+    check_read(ADDR_ID, ID_VALUE, "ID after a write");
+    check_read(ADDR_BRIDGE, 32'h1, "BRIDGE after a write");
+    check_read(ADDR_STATUS, 32'h0, "STATUS after a write");
+
+    // Read-write masks
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    check_read(ADDR_CTRL, 32'h3, "CTRL");
+    reg_write(ADDR_CTRL, 32'h0);
+    check_read(ADDR_CTRL, 32'h0, "CTRL");
+    reg_write(ADDR_CTRL, 32'h2);
+    check_read(ADDR_CTRL, 32'h2, "CTRL");
+    reg_write(ADDR_CTRL, 32'h1);
+    for (int c = 0; c < 4; c++) begin
+      reg_write(ADDR_CLASS + 16'(4 * c), 32'hFFFF_FFFF);
+      check_read(ADDR_CLASS + 16'(4 * c), CLASS_MASK, "CLASS");
+      pattern = $urandom;
+      reg_write(ADDR_CLASS + 16'(4 * c), pattern);
+      check_read(ADDR_CLASS + 16'(4 * c), pattern & CLASS_MASK, "CLASS");
+    end
+    set_class(0, 7, 32);
+    set_class(1, 3, 448);
+    set_class(2, 0, 0);
+    set_class(3, 15, 511);
+
+    // Trim registers of every partition and channel
+    for (int k = 0; k < CHANNELS; k++) begin
+      for (int index = 0; index < 18; index++) begin
+        address = trim_address(k, index);
+        check_read(address, (index >= 8 && index < 16) ? GAIN_RESET : 32'h0, "trim reset value");
+        pattern = $urandom;
+        reg_write(address, pattern);
+        check_read(address, pattern & trim_mask(index), "trim register");
+        reg_write(address, ~pattern);
+        check_read(address, ~pattern & trim_mask(index), "trim register");
+      end
+    end
+
+    // Misaligned and unmapped addresses
+    unmapped = '{16'h0001, 16'h0002, 16'h0003, 16'h0008, 16'h000C, 16'h0080, 16'h00FC, 16'h0101, 16'h0102, 16'h0103,
+                 16'h0118, 16'h011C, 16'h0130, 16'h0134, 16'h0140, 16'h0200, 16'h0800, 16'h0FFC, 16'h1001, 16'h1048,
+                 16'h107C, 16'h10C8, 16'h10FC, 16'h1122, 16'h1248, 16'h1348, 16'h13FC, 16'h1400, 16'h2000, 16'h8000,
+                 16'hFFFC, 16'hFFFF};
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], data, error);
+      if (!error || data !== 32'h0) fail($sformatf("read of %h: pslverr %0d, data %h", unmapped[i], error, data));
+      apb_write(unmapped[i], 32'hFFFF_FFFF, error);
+      if (!error) fail($sformatf("write to %h without pslverr", unmapped[i]));
+    end
+    check_read(ADDR_CTRL, model.ctrl, "CTRL after writes to unmapped addresses");
+    check_read(ADDR_CLASS, model.class_reg[0], "CLASS0 after writes to unmapped addresses");
+    check_read(trim_address(0, 0), 32'(model.pedestal[0][0]), "PED after a misaligned write");
+    check_read(trim_address(4, 8), 32'(model.gain[4][0]), "GAIN after unmapped writes");
+
+    // Events with the patterns left in the trims, then counters
+    set_modes(MODE_NOISE);
+    for (int j = 0; j < 4; j++) fire(j, 2 + 400 * j);
+    wait_plan();
+    wait_quiet();
+    ready_mode = READY_OFF;
+    for (int j = 0; j < 40; j++) fire(2, 1 + j);
+    wait_plan();
+    wait_cycles(700);
+    check_held_status("after 40 triggers back to back");
+    ready_mode = READY_ON;
+    settle(2);
+  endtask
+
+  // Resets alone and together, in mid-traffic and across an APB transfer
+  task automatic test_resets();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    bit reset_during;
+    realtime offset;
+
+    // Triggers before cycle 0 are ignored, one in cycle 0 is accepted
+    for (int n = -7; n <= 1; n++) plan_trigger(n, 0);
+    start_up(1);
+    set_class(1, 7, 448);
+    set_modes(MODE_NOISE);
+    for (int j = 0; j < 3; j++) fire(1, 2 + 40 * j);
+    wait_plan();
+    wait_quiet();
+    wait_cycle(500);
+    for (int j = 0; j < 2; j++) fire(1, 2 + 40 * j);
+    wait_plan();
+    settle(0);
+
+    // Core reset alone with an event on the stream and an APB access waiting
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    for (int j = 0; j < 4; j++) fire(0, 1 + 30 * j);
+    while (event_words.size() < 20) @(negedge clk);
+    fork
+      begin
+        apb_access(0, ADDR_STATUS, '0, data, error, aborted);
+        if (!error) fail("an access waiting at the core reset ended without pslverr");
+      end
+      begin
+        @(negedge pclk);
+        @(negedge pclk);
+        #0.7;
+        rst_n = 1'b0;
+        hold_core_reset();
+        for (int n = 0; n <= 2; n++) plan_trigger(n, 1);
+        rst_n = 1'b1;
+      end
+    join
+    ready_mode = READY_ON;
+    if (events_cut == 0) fail("the core reset found no event on the stream");
+    wait_core_ready_after_release();
+    set_class(1, 7, 448);
+    for (int j = 0; j < 3; j++) fire(1, 2 + 100 * j);
+    wait_plan();
+    wait_quiet();
+    wait_cycle(470);
+    for (int j = 0; j < 3; j++) fire(1, 2 + 60 * j);
+    wait_plan();
+    settle(1);
+
+    // A core register during the core reset gives pslverr
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (12) @(negedge pclk);
+    apb_read(ADDR_CTRL, data, error);
+    if (!error) fail("a read of CTRL during the core reset ended without pslverr");
+    apb_write(ADDR_CLASS, 32'h0000_0001, error);
+    if (!error) fail("a write of CLASS0 during the core reset ended without pslverr");
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready_after_release();
+    check_read(ADDR_CLASS, CLASS_RESET, "CLASS0 after a write during the core reset");
+
+    // APB reset alone in mid-access, with traffic running
+    set_class(2, 15, 200);
+    for (int j = 0; j < 6; j++) fire(2, 1 + 150 * j);
+    fork
+      begin
+        apb_access(1, ADDR_CLASS + 16'hC, 32'h0005_0005, data, error, aborted);
+        if (!aborted) fail("presetn did not abort the access in flight");
+      end
+      begin
+        @(negedge pclk);
+        @(negedge pclk);
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (4) @(negedge pclk);
+        release_apb_reset_with_id();
+      end
+    join
+    reg_read(ADDR_CLASS + 16'hC, data);
+    if (data !== CLASS_RESET && data !== 32'h0005_0005) fail($sformatf("CLASS3 %h after an aborted write", data));
+    model.class_reg[3] = data;
+    wait_plan();
+    apb_reset_pulse();
+    check_read(ADDR_CTRL, 32'h1, "CTRL after an APB reset");
+    settle(2);
+
+    // Core reset asserted at each point of a transfer across the crossing
+    for (int step = 0; step < 28; step++) begin
+      reg_write(ADDR_CTRL, 32'h3);
+      offset = 0.3 + 6.1 * step;
+      reset_during = 0;
+      fork
+        begin
+          apb_access(step % 2, ADDR_CTRL, 32'h2, data, error, aborted);
+          if (aborted) fail("an access was aborted by a core reset");
+          if (step % 2 == 0 && !error && data !== 32'h3) begin
+            fail($sformatf("CTRL read %h without pslverr across a core reset, expected 3", data));
+          end
+        end
+        begin
+          @(negedge pclk);
+          #(offset);
+          rst_n = 1'b0;
+          hold_core_reset();
+          rst_n = 1'b1;
+        end
+      join
+      wait_core_ready_after_release();
+      check_read(ADDR_CTRL, CTRL_RESET, "CTRL after a core reset across a transfer");
+    end
+
+    // Both resets together in mid-traffic
+    set_class(1, 7, 448);
+    for (int j = 0; j < 4; j++) fire(1, 1 + 50 * j);
+    wait_cycles(120);
+    @(negedge pclk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    fork
+      begin
+        repeat (4) @(negedge pclk);
+        release_apb_reset_with_id();
+      end
+      begin
+        hold_core_reset();
+        plan_trigger(0, 0);
+        rst_n = 1'b1;
+      end
+    join
+    wait_core_ready_after_release();
+    wait_cycle(300);
+    set_class(3, 0, 0);
+    settle(3);
+  endtask
+
+  // A window overwritten before its copy, and the queue filled back to back
+  task automatic test_overrun();
+    int flagged;
+    logic [31:0] data;
+
+    start_up();
+    set_class(0, 0, 0);
+    set_class(2, 15, 448);
+    for (int k = 0; k < CHANNELS; k++) set_channel(k, 10 * k, 512, 0, 0);
+    set_modes(MODE_NOISE);
+    wait_cycle(500);
+
+    ready_mode = READY_OFF;
+    flagged = overrun_events;
+    for (int j = 0; j < 10; j++) fire(2, 1 + j);
+    wait_plan();
+    wait_cycles(700);
+    ready_mode = READY_ON;
+    wait_quiet();
+    if (overrun_events == flagged) fail("no event of the back-to-back burst at full lookback had the overrun flag");
+    $display("overrun burst: %0d of 10 events flagged", overrun_events - flagged);
+
+    ready_mode = READY_OFF;
+    for (int j = 0; j < 40; j++) fire(0, 1 + j);
+    wait_plan();
+    wait_cycles(200);
+    check_held_status("after 40 triggers back to back");
+
+    // Nothing completes while the stream is held, so at most 32 of the 40 were taken in
+    reg_read(ADDR_DROP_FULL, data);
+    if (data < 32'd8) fail($sformatf("DROP_FULL %0d after 40 triggers back to back on a held stream, expected at least 8", data));
+    ready_mode = READY_ON;
+    settle(0);
+  endtask
+
+  // Short run for the four-state check of the control outputs
+  task automatic test_xprop();
+    start_up();
+    set_class(0, 1, 2);
+    set_modes(MODE_NOISE);
+    for (int j = 0; j < 4; j++) fire(0, 1 + 30 * j);
+    ready_mode = READY_RANDOM;
+    wait_plan();
+    wait_quiet();
+    settle(0);
+  endtask
+
+  // Known answers of the model, so that a broken model cannot pass its own mistakes
+  function automatic void check_model();
+    logic [31:0] words[$];
+    logic [7:0]  mask;
+    rsd_history  ramp;
+    rsd_model    plain;
+    bit [95:0]   word;
+
+    words.push_back(32'h0);
+    if (crc32(words, 1) != 32'h38FB_2284) fail($sformatf("model CRC-32 of one zero word is %h", crc32(words, 1)));
+    if (trim_sample(190, 200, 512, 100) != 90 || trim_sample(4095, 200, 512, 100) != 3995) fail("model trim example");
+    if (trim_sample(199, 200, 256, 100) != 100 || trim_sample(199, 200, 257, 100) != 99) fail("model trim rounding");
+    if (header1(16'hBEEF, -256) != 32'hBEEF_FFFF || header2(-256) != 32'hFFFF_FF00) fail("model negative S");
+    ramp = new();
+    plain = new();
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < CHANNELS; k++) begin
+        for (int j = 0; j < 8; j++) word[12 * j +: 12] = 12'(100 * k + 8 * c + j);
+        ramp.push(k, word);
+      end
+    end
+    plain.predict(ramp, 8, 16, 0, mask, words);
+    if (words.size() != 48 || mask != 8'hFF || words[0] != 32'h0A00_9008 || words[1] != 32'hD00C_00B0) fail("model packing");
+    plain.threshold[5] = 523;
+    plain.predict(ramp, 8, 16, 1, mask, words);
+    if (mask != 8'hDF || words.size() != 42) fail("model keep rule");
+  endfunction
+
+  // Watchdog, about 1.6 times the length of each run, so that a hung design cannot eat the time budget
+  initial begin
+    real limit_us;
+
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "workload": limit_us = 220;
+      "zs": limit_us = 290;
+      "classes": limit_us = 150;
+      "backpressure": limit_us = 400;
+      "apb": limit_us = 270;
+      "resets": limit_us = 170;
+      "overrun": limit_us = 90;
+      default: limit_us = 20;
+    endcase
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: the run did not finish in %0.0f us", limit_us));
+    $display("BENCH FAIL watchdog, %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    int seed;
+
+    set_modes(MODE_NOISE);
+    check_model();
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %s", test_name);
+    case (test_name)
+      "workload": test_workload();
+      "zs": test_zs();
+      "classes": test_classes();
+      "backpressure": test_backpressure();
+      "apb": test_apb();
+      "resets": test_resets();
+      "overrun": test_overrun();
+      "xprop": test_xprop();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("events %0d (payload words %0d), overrun %0d (%0d with unknown payload), triggers %0d, ignored %0d, dropped %0d, cut by reset %0d",
+             events_checked, payload_words_checked, overrun_events, unknown_overrun_events, triggers_seen, triggers_ignored,
+             drops_total, events_cut);
+    if (events_checked == 0) fail("no event was checked");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
