@@ -14,3 +14,6 @@ synth_outputs = build/$(1)/synth.v build/$(1)/synth.counts
 
 # Layout script run by the router: $(call pnr,SCRIPT[,LOG])
 pnr = $(PNR) -threads $(TOOL_THREADS) -no_splash $(if $(2),-log $(2)) -exit $(1)
+
+# Four-state simulation of a file list: $(call sim,FILELIST,TOP[,OPTIONS])
+sim = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(TOOL_THREADS) $(3)
