@@ -2,6 +2,7 @@
 
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
+include scripts/verify.mk
 
 OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
@@ -24,7 +25,7 @@ setup_view = $(sort $(wildcard $(SETUP)/*.lef $(SETUP)/*.tcl $(SETUP)/*.csv $(SE
 PART_VIEWS := $(PART)/rsd_part.lef $(PART)/rsd_part_slow.lib $(PART)/rsd_part_typ.lib $(PART)/rsd_part_fast.lib
 
 .PHONY: all setup synth floorplan place clock route final gds abstract views pictures check checks \
-	test-check ci ci-layout clean-layout FORCE
+	test-check ci ci-layout ci-function ci-early ci-checks ci-verify clean-layout FORCE
 .DELETE_ON_ERROR:
 
 all: final gds views pictures check checks
@@ -166,12 +167,51 @@ test-check: $(PART)/final.odb
 	$(call level_env,rsd_part) TECH_LEF=$(SETUP)/sg13g2_tech.lef ROUTER_RUN="$(call pnr,)" \
 	  scripts/test_layout_checks tests/cases
 
+# The same checks for CI, each under its key in signoff/pending. Inside the gate a check keeps
+# its own exit status while its log goes to a file.
+listed = scripts/run_listed $(1) sh -c '$(2)'
+logged = $(1) > $(2) 2>&1; result=$$?; tail -1 $(2); exit $$result
+
+ci-checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
+	@status=0; \
+	$(call listed,rsd_part_utilization,$(call logged,$(call layout_check,rsd_part,check_utilization.tcl),$(PART)/logs/check_utilization.log)) || status=1; \
+	$(call listed,rsd_top_channels,python3 scripts/check_channels.py $(TOP)/final.def $(PART)/rsd_part.lef) || status=1; \
+	$(call listed,rsd_part_clock,$(call logged,$(call clock_check,rsd_part),$(PART)/logs/check_clock.log)) || status=1; \
+	$(call listed,rsd_top_clock,$(call logged,$(call clock_check,rsd_top),$(TOP)/logs/check_clock.log)) || status=1; \
+	$(call listed,rsd_part_hold_buffers,$(call logged,$(call layout_check,rsd_part,check_hold_buffers.tcl),$(PART)/logs/check_hold_buffers.log)) || status=1; \
+	$(call listed,rsd_top_hold_buffers,$(call logged,$(call layout_check,rsd_top,check_hold_buffers.tcl),$(TOP)/logs/check_hold_buffers.log)) || status=1; \
+	$(call listed,rsd_part_trunks,python3 scripts/check_trunks.py $(PART)/final.def $(PART)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef) || status=1; \
+	$(call listed,rsd_top_trunks,python3 scripts/check_trunks.py $(TOP)/final.def $(TOP)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef) || status=1; \
+	$(call listed,rsd_part_current_density,$(call logged,$(call layout_check,rsd_part,check_current.tcl),$(PART)/logs/check_current.log)) || status=1; \
+	$(call listed,rsd_top_current_density,$(call logged,$(call layout_check,rsd_top,check_current.tcl),$(TOP)/logs/check_current.log)) || status=1; \
+	exit $$status
+
 # CI runs the flow at full size through the final stage at both levels, then fails on router
 # violations or negative slack that signoff/pending does not list.
 ci-layout: final
 	python3 scripts/check_route_results signoff/pending $(PART) $(TOP)
 
-ci: ci-layout test-check
+# Sign-off's function checks and its early check of each level's placed layout
+SIGNOFF ?= signoff
+CI := $(BUILD)/ci
+LEVELS := rsd_part rsd_top
+
+ci-function:
+	$(SIGNOFF) lock
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench,mutants --out $(CI)/$(level)_function &&) true
+
+ci-early: $(PART)/place.odb $(TOP)/place.odb
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $(BUILD)/$(level)/place.def --out $(CI)/$(level)_early &&) true
+
+ci-verify: final
+	@status=0; \
+	$(MAKE) --no-print-directory equiv || status=1; \
+	scripts/run_listed scan_shift $(MAKE) --no-print-directory scan-shift || status=1; \
+	scripts/run_listed reset_xcheck $(MAKE) --no-print-directory reset-xcheck || status=1; \
+	scripts/run_listed flat_timing $(MAKE) --no-print-directory flat-timing || status=1; \
+	exit $$status
+
+ci: ci-function ci-layout ci-early check ci-checks ci-verify test-check test-verify
 
 clean-layout:
 	rm -f $(PART)/*.stamp $(TOP)/*.stamp

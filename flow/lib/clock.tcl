@@ -49,10 +49,11 @@ proc iterm_location {iterm} {
 
 # A clock buffer centred on a place in microns, with a new net of the same name on its output.
 # Detailed placement moves it to a legal site later.
+# The buffer is NAME_buf and drives net NAME; a netlist reader rejects a cell and a net of one name
 proc add_clock_buffer {name master x y} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $master]
-  set inst [odb::dbInst_create $block $cell $name]
+  set inst [odb::dbInst_create $block $cell ${name}_buf]
   set x0 [expr {[dbu $x] - [$cell getWidth] / 2}]
   set y0 [expr {[dbu $y] - [$cell getHeight] / 2}]
   $inst setLocation $x0 $y0
@@ -408,7 +409,7 @@ proc balance_partition_clock {} {
 # insertion delay, by delay in front of the tap or in front of the partition pins
 proc balance_top_clock {} {
   set block [ord::get_db_block]
-  set tap [$block findInst clk_leaf]
+  set tap [$block findInst clk_leaf_buf]
   set leaf_net [[$tap findITerm X] getNet]
   set pins [lmap inst [block_instances] {$inst findITerm clk}]
   clear_delay [concat [list [$tap findITerm A]] $pins]

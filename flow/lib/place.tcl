@@ -7,6 +7,10 @@ load_stage grid
 read_timing
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Port buffers
+# Every switching port gets a buffer of its own, so that no port meets logic directly.
+buffer_ports -inputs -outputs
+
 # Global placement
 global_placement -density $place_density {*}[expr {$place_timing_driven ? "-timing_driven" : ""}]
 
@@ -20,6 +24,10 @@ foreach {domain chains} [concat {*}$scan_chains] {
 write_scan_chains $rows $results_dir/place_chains.txt
 
 # Repair and legalization
+# Registers without a reset have their reset pin tied high; one tie cell each keeps the tie net
+# within the slew limit.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement

@@ -128,6 +128,7 @@ module reset_xcheck_part;
   // Traffic
   // A register read, then one 64-sample window that starts 100 cycles after the reset.
   initial begin
+    string view;
     desc_valid = 1'b0;
     desc_start = '0;
     cfg_req = 1'b0;
@@ -145,8 +146,11 @@ module reset_xcheck_part;
     desc_valid = 1'b0;
 
     repeat (RUN_CYCLES) @(posedge clk);
-    $display("reset xcheck: rsd_part, %0d clk edges, %0d fragment words, %0d unknown, %s",
-             checks, fragment_words, unknowns,
+    if (!$value$plusargs("view=%s", view)) begin
+      view = "RTL";
+    end
+    $display("reset xcheck: rsd_part %s, %0d clk edges, %0d fragment words, %0d unknown, %s",
+             view, checks, fragment_words, unknowns,
              unknowns == 0 && fragment_words > 0 ? "PASS" : "FAIL");
     if (unknowns != 0 || fragment_words == 0) begin
       $error("reset xcheck failed");

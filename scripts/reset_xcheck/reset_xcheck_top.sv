@@ -173,6 +173,7 @@ module reset_xcheck_top;
   // written after the reset.
   initial begin
     logic [31:0] data;
+    string view;
     trig_strobe = 1'b0;
     psel = 1'b0;
     penable = 1'b0;
@@ -191,8 +192,11 @@ module reset_xcheck_top;
     trig_strobe = 1'b0;
 
     repeat (RUN_CYCLES) @(posedge clk);
-    $display("reset xcheck: rsd_top, %0d clk and %0d pclk edges, %0d event words, %0d unknown, %s",
-             clk_checks, pclk_checks, event_words, unknowns,
+    if (!$value$plusargs("view=%s", view)) begin
+      view = "RTL";
+    end
+    $display("reset xcheck: rsd_top %s, %0d clk and %0d pclk edges, %0d event words, %0d unknown, %s",
+             view, clk_checks, pclk_checks, event_words, unknowns,
              unknowns == 0 && event_words > 0 ? "PASS" : "FAIL");
     if (unknowns != 0 || event_words == 0) begin
       $error("reset xcheck failed");

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Chain lengths of a level from its chain list: chain_lengths.py CHAINS [PART_CHAINS PARTITIONS]
-
-With a partition's chain list, chain 4p + i of the top is taken to be chain i of partition p, so
-the list covers the flat design.
-"""
+"""Chain lengths from a chain list: chain_lengths.py CHAINS [PART_CHAINS PARTITIONS]"""
 import sys
 
 
@@ -30,6 +26,7 @@ def main():
     if len(sys.argv) not in (2, 4):
         sys.exit(__doc__.strip())
     lengths, clocks = read_chains(sys.argv[1])
+    # Chain 4p + i of the flat top is chain i of partition p
     if len(sys.argv) == 4:
         part_lengths, part_clocks = read_chains(sys.argv[2])
         width = len(part_lengths)

@@ -2,6 +2,7 @@
 `timescale 1ns / 1ps
 
 module scan_shift_check #(
+  parameter string NAME = "rsd_part",
   parameter int WIDTH = 4,
   parameter real PERIOD = 40.0
 ) (
@@ -115,8 +116,8 @@ module scan_shift_check #(
         failed++;
       end
     end
-    $display("scan shift: %0d chains, %0d flops, longest %0d, %0d cycles, %0d chains failed, %s",
-             chains, flops, longest, steps, failed, failed == 0 ? "PASS" : "FAIL");
+    $display("scan shift: %s, %0d chains, %0d flops, longest %0d, %0d cycles, %0d chains failed, %s",
+             NAME, chains, flops, longest, steps, failed, failed == 0 ? "PASS" : "FAIL");
     if (failed != 0) begin
       $error("scan shift failed");
     end

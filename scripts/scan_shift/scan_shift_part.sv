@@ -7,7 +7,7 @@ module scan_shift_part;
   logic [3:0] scan_in;
   logic [3:0] scan_out;
 
-  scan_shift_check #(.WIDTH(4)) u_check (
+  scan_shift_check #(.NAME("rsd_part"), .WIDTH(4)) u_check (
     .clk     (clk),
     .scan_in (scan_in),
     .scan_out(scan_out)

@@ -7,7 +7,7 @@ module scan_shift_top;
   logic [18:0] scan_in;
   logic [18:0] scan_out;
 
-  scan_shift_check #(.WIDTH(19)) u_check (
+  scan_shift_check #(.NAME("rsd_top flat"), .WIDTH(19)) u_check (
     .clk     (clk),
     .scan_in (scan_in),
     .scan_out(scan_out)

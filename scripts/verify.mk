@@ -1,0 +1,122 @@
+# Netlist checks of both levels: scan shift, four-state reset, equivalence and flat timing.
+# Included by the top-level Makefile, after tools/tools.mk.
+
+VERIFY ?= $(BUILD)/verify
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CASES ?= tests/cases
+KIT_MODELS := \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+
+.PHONY: verify scan-shift reset-xcheck equiv flat-timing test-verify
+
+# The checks read what the flow has left and never start a flow stage, because the layout may be
+# rebuilt beside them. A missing input stops the check.
+need = $(foreach file,$(1),$(if $(wildcard $(file)),,$(error $(file) is missing, build it first)))
+
+verify: scan-shift reset-xcheck equiv flat-timing
+
+# A simulation writes its file list and log into a folder, prints the closing line of its bench
+# and fails unless that line ends in PASS.
+# $(call verify_sim,FOLDER,BENCH_TOP,FILES,PLUSARGS,PATTERN)
+verify_sim = { mkdir -p $(1) && printf '%s\n' $(3) > $(1)/files.f && \
+	{ $(call sim,$(1)/files.f,$(2),$(4)) > $(1)/sim.log 2>&1; sim_status=$$?; \
+	grep '$(5)' $(1)/sim.log | tail -1; \
+	grep -q '$(5).*PASS$$' $(1)/sim.log && [ $$sim_status -eq 0 ]; }; }
+
+# Scan shift
+# The partition's own chains, then the flat top, where chains 0 to 15 run through the partitions.
+scan_part_files = $(KIT_MODELS) $(PART)/final.v scripts/scan_shift/scan_shift_check.sv \
+	scripts/scan_shift/scan_shift_part.sv
+scan_top_files = $(KIT_MODELS) $(PART)/final.v $(TOP)/final.v scripts/scan_shift/scan_shift_check.sv \
+	scripts/scan_shift/scan_shift_top.sv
+scan_line = scan shift: rsd_
+
+scan-shift:
+	$(call need,$(PART)/final.v $(TOP)/final.v $(PART)/scan_chains.txt $(TOP)/scan_chains.txt)
+	@mkdir -p $(VERIFY)/scan_part $(VERIFY)/scan_top
+	@python3 scripts/scan_shift/chain_lengths.py $(PART)/scan_chains.txt > $(VERIFY)/scan_part/chains.txt
+	@python3 scripts/scan_shift/chain_lengths.py $(TOP)/scan_chains.txt $(PART)/scan_chains.txt 4 \
+	  > $(VERIFY)/scan_top/chains.txt
+	@status=0; \
+	$(call verify_sim,$(VERIFY)/scan_part,scan_shift_part,$(scan_part_files),+chains=$(VERIFY)/scan_part/chains.txt,$(scan_line)) || status=1; \
+	$(call verify_sim,$(VERIFY)/scan_top,scan_shift_top,$(scan_top_files),+chains=$(VERIFY)/scan_top/chains.txt,$(scan_line)) || status=1; \
+	exit $$status
+
+# Four-state reset
+# RTL of both levels, and the synthesized partition.
+xcheck_line = reset xcheck: rsd_
+
+reset-xcheck:
+	$(call need,$(PART)/synth.v)
+	@status=0; \
+	$(call verify_sim,$(VERIFY)/xcheck_part_rtl,reset_xcheck_part,$(KIT_MODELS) $(PART_RTL) scripts/reset_xcheck/reset_xcheck_part.sv,,$(xcheck_line)) || status=1; \
+	$(call verify_sim,$(VERIFY)/xcheck_top_rtl,reset_xcheck_top,$(KIT_MODELS) $(TOP_RTL) scripts/reset_xcheck/reset_xcheck_top.sv,,$(xcheck_line)) || status=1; \
+	$(call verify_sim,$(VERIFY)/xcheck_part_synth,reset_xcheck_part,$(KIT_MODELS) $(PART)/synth.v scripts/reset_xcheck/reset_xcheck_part.sv,+view=synth.v,$(xcheck_line)) || status=1; \
+	exit $$status
+
+# Equivalence
+# Each netlist of the flow against the RTL, with the stages of its own synthesis as hints.
+equiv_check = SYNTH=$(SYNTH) EQUIV=$(EQUIV) TOOL_THREADS=$(TOOL_THREADS) tools/equiv/check
+
+equiv:
+	$(call need,$(foreach level,$(PART) $(TOP),$(level)/synth.v $(level)/final.v $(level)/synth_stages))
+	@status=0; \
+	for level in rsd_part rsd_top; do \
+	  for netlist in synth final; do \
+	    $(equiv_check) $$level $(BUILD)/$$level/$$netlist.v $(BUILD)/$$level/synth_stages \
+	      $(VERIFY)/equiv_$${level}_$$netlist $(SETUP) || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# Flat timing
+flat_timing = FLAT_TOP_DIR=$(TOP) FLAT_PART_DIR=$(PART) SETUP_DIR=$(SETUP)
+
+flat-timing:
+	$(call need,$(PART)/final.v $(PART)/final.spef $(TOP)/final.v $(TOP)/final.spef)
+	@mkdir -p $(VERIFY)/flat
+	@status=0; \
+	for mode in func shift; do \
+	  $(flat_timing) FLAT_MODE=$$mode FLAT_REPORT=$(VERIFY)/flat/$$mode.rpt \
+	    $(call pnr,scripts/flat_timing.tcl,$(VERIFY)/flat/$$mode.log) > /dev/null 2>&1 || status=1; \
+	  grep '^flat timing:' $(VERIFY)/flat/$$mode.log | tail -1; \
+	done; \
+	exit $$status
+
+# Failing cases
+# Each check must fail on its own bad input in tests/cases, with its closing line.
+# $(call expect_fail,NAME,PATTERN,COMMAND)
+define expect_fail
+	@if { $(3); } > $(VERIFY)/cases/$(1).out 2>&1; then \
+	  echo "fail: $(1) passed"; exit 1; \
+	elif grep -q '$(2).*FAIL$$' $(VERIFY)/cases/$(1).out; then \
+	  echo "pass: $(1) fails with: $$(grep '$(2).*FAIL$$' $(VERIFY)/cases/$(1).out | tail -1)"; \
+	else \
+	  echo "fail: $(1) ended without its line"; tail -3 $(VERIFY)/cases/$(1).out; exit 1; \
+	fi
+endef
+
+case_rtl = $(VERIFY)/cases/rtl
+
+test-verify:
+	$(call need,$(PART)/final.v $(PART)/scan_chains.txt $(PART)/synth_stages $(TOP)/final.v $(TOP)/final.spef)
+	@rm -rf $(VERIFY)/cases
+	@mkdir -p $(VERIFY)/cases/scan $(case_rtl)
+	@python3 scripts/scan_shift/chain_lengths.py $(PART)/scan_chains.txt \
+	  | awk -f $(CASES)/scan_short_chain.awk > $(VERIFY)/cases/scan/chains.txt
+	$(call expect_fail,scan_short_chain,$(scan_line),\
+	  $(call verify_sim,$(VERIFY)/cases/scan,scan_shift_part,$(scan_part_files),+chains=$(VERIFY)/cases/scan/chains.txt,$(scan_line)))
+	@cp --parents $(PART_RTL) $(case_rtl)
+	@patch -s -p1 -d $(case_rtl) < $(CASES)/reset_xcheck_fifo.patch
+	$(call expect_fail,reset_fifo_unreset,$(xcheck_line)part,\
+	  $(call verify_sim,$(VERIFY)/cases/xcheck,reset_xcheck_part,$(KIT_MODELS) $(addprefix $(case_rtl)/,$(PART_RTL)) scripts/reset_xcheck/reset_xcheck_part.sv,,$(xcheck_line)))
+	@sed -f $(CASES)/equiv_nand_as_nor.sed $(PART)/final.v > $(VERIFY)/cases/final.v
+	$(call expect_fail,equiv_nand_as_nor,equiv: rsd_part final.v,\
+	  $(equiv_check) rsd_part $(VERIFY)/cases/final.v $(PART)/synth_stages $(VERIFY)/cases/equiv $(SETUP))
+	$(call expect_fail,flat_tight_clock,flat timing: rsd_top func.*slow setup -,\
+	  $(flat_timing) FLAT_MODE=func FLAT_SDC=$(CASES)/flat_tight_clock.sdc $(call pnr,scripts/flat_timing.tcl))

@@ -1,0 +1,2 @@
+# The first two-input NAND of a netlist turned into a NOR
+0,/ sg13g2_nand2_1 / s// sg13g2_nor2_1 /
