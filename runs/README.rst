@@ -64,3 +64,14 @@ area the standard-cell area without fill. The record of each run is in ``records
      - 
      - 
      - `first sign-off attempt <records/03_first_signoff_attempt.rst>`_
+   * - 4
+     - 2a53490
+     - rsd_part
+     - sign-off, whole run
+     - 0.094
+     - 0
+     - 0.050
+     - 
+     - 0
+     - 617,502
+     - `first whole sign-off run of rsd_part <records/04_signoff_part_whole.rst>`_
