@@ -37,6 +37,26 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets enter asynchronously and are released by two-stage reset synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_bridge.core_ready"]
+reason = "the four-phase handshake levels and the core-ready flag, each through a two-stage rsd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.access_addr", "u_apb_bridge.access_write", "u_apb_bridge.access_wdata"]
+reason = "held by the APB side while the request level is up; the core side reads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
+reason = "held by the core side while the acknowledge level is up; the APB side takes them only after the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["penable", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register holds write bits 31 to 25, and the bridge starts an access on psel because the APB enable phase always follows the setup phase"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
