@@ -75,3 +75,26 @@ area the standard-cell area without fill. The record of each run is in ``records
      - 0
      - 617,502
      - `first whole sign-off run of rsd_part <records/04_signoff_part_whole.rst>`_
+   * - 5
+     - 3bc4f05
+     - rsd_part
+     - ECO on the routed database
+     - -0.084
+     - -0.304
+     - 0.031
+     - 
+     - 0
+     - 614,073
+     - `first whole sign-off run of rsd_top <records/05_signoff_top_whole.rst>`_
+   * - 5
+     - 3bc4f05
+     - rsd_top
+     - sign-off, whole run (stopped in DRC)
+     - 0.990 (flow)
+     - 0
+     - 0.031 (flow)
+     - 
+     - 0
+     - 442,904
+     - `first whole sign-off run of rsd_top <records/05_signoff_top_whole.rst>`_
+
