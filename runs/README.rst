@@ -97,4 +97,14 @@ area the standard-cell area without fill. The record of each run is in ``records
      - 0
      - 442,904
      - `first whole sign-off run of rsd_top <records/05_signoff_top_whole.rst>`_
-
+   * - 6
+     - 50831d1
+     - both
+     - CI from a clean clone, flow through the ECO stage
+     - see record
+     - 
+     - 0.031 (top)
+     - 
+     - 0
+     - 
+     - `CI from a clean clone <records/06_ci_clean_clone.rst>`_
