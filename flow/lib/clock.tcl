@@ -259,8 +259,9 @@ proc clear_delay {iterms} {
 }
 
 # Puts buffers in front of a clock pin, one at a time, until its arrival has grown by the given
-# time less half a buffer's delay. Returns the time added.
-proc delay_clock_pin {iterm delay corner cell} {
+# time less half a buffer's delay. Returns the time added. A later pass names its buffers apart
+# with a tag, so that they keep clear of the names of the first.
+proc delay_clock_pin {iterm delay corner cell {tag ""}} {
   set start [late_arrival $iterm $corner]
   set now $start
   set step 0.0
@@ -270,7 +271,7 @@ proc delay_clock_pin {iterm delay corner cell} {
     set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
     lassign [iterm_location $iterm] x y
     insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
-      -buffer_name clk_delay_${name}_$count -net_name clk_delay_${name}_$count
+      -buffer_name clk_delay${tag}_${name}_$count -net_name clk_delay${tag}_${name}_$count
     estimate_parasitics $::clock_estimate
     set before $now
     set now [late_arrival $iterm $corner]
@@ -429,6 +430,53 @@ proc balance_top_clock {} {
     foreach iterm $pins {
       set added [delay_clock_pin $iterm [expr {-$short}] slow $::clock_delay_cell]
       puts [format "Clock: %s %.3f ns early, %.3f ns added" [[$iterm getInst] getName] [expr {-$short}] $added]
+    }
+  }
+}
+
+# Mean late arrival at the partition clock pins and the top's registers, and how far the top's
+# registers fall short of the pins plus the partitions' own insertion, at one corner
+proc top_clock_offset {corner} {
+  set block [ord::get_db_block]
+  set leaf_net [[[$block findInst clk_leaf_buf] findITerm X] getNet]
+  set pins [lmap inst [block_instances] {$inst findITerm clk}]
+  set insertion [partition_insertion [lindex [set ::${corner}_libs] end]]
+  set pin_arrival 0.0
+  foreach iterm $pins {
+    set pin_arrival [expr {$pin_arrival + [late_arrival $iterm $corner] / [llength $pins]}]
+  }
+  set top_mean [mean_register_arrival $leaf_net $corner]
+  set short [expr {$pin_arrival + $insertion - $top_mean}]
+  puts [format "Clock: %s, partition pins at %.3f ns with %.3f ns inside, top registers at %.3f ns, %.3f ns short" \
+    $corner $pin_arrival $insertion $top_mean $short]
+  return $short
+}
+
+# Balance of the top on extracted wires. The estimates of the tree and route stages put the
+# trunk slower than extraction does, so the top's registers end early against the partitions'
+# registers. The shortfall is read from the extracted arrivals and laid as delay behind the one
+# already there. The hold buffers that the earlier balance called for come out, and the repair
+# that follows lays again those that are still needed.
+proc rebalance_top_clock {pass} {
+  set block [ord::get_db_block]
+  set tap [$block findInst clk_leaf_buf]
+  set pins [lmap inst [block_instances] {$inst findITerm clk}]
+  set short [top_clock_offset slow]
+  top_clock_offset fast
+  set holds [get_cells -quiet hold*]
+  if {[llength $holds] > 0} {
+    remove_buffers $holds
+    puts "Clock: [llength $holds] hold buffers removed"
+  }
+  estimate_parasitics -placement
+  set ::clock_estimate -placement
+  if {$short > $::tap_tolerance} {
+    set added [delay_clock_pin [$tap findITerm A] $short slow $::clock_delay_cell _extracted$pass]
+    puts [format "Clock: top registers %.3f ns early on extracted wires, %.3f ns added" $short $added]
+  } elseif {$short < -$::tap_tolerance} {
+    foreach iterm $pins {
+      set added [delay_clock_pin $iterm [expr {-$short}] slow $::clock_delay_cell _extracted$pass]
+      puts [format "Clock: %s %.3f ns early on extracted wires, %.3f ns added" [[$iterm getInst] getName] [expr {-$short}] $added]
     }
   }
 }

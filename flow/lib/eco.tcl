@@ -18,6 +18,25 @@ file delete $report
 # Timing of the routed wires
 read_extracted_parasitics $results_dir/eco_start.spef
 report_stage_timing "eco start" $report
+
+# Balance on extracted wires
+# A level that names a balance here has its clock laid again from the extracted arrivals, and is
+# routed and extracted once more before the repair. The delay is laid on placement estimates,
+# which overstate a buffer's step, so a second pass takes up what the first left.
+if {$extracted_balance ne ""} {
+  remove_fillers
+  foreach pass {1 2} {
+    global_route -start_incremental
+    $extracted_balance $pass
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $results_dir/reports/eco_balance_drc.rpt -verbose 1
+    read_extracted_parasitics $results_dir/eco_balance.spef
+  }
+  report_clock_summary clk slow $sram_lead_radius $report
+  report_clock_summary clk fast $sram_lead_radius $report
+  report_stage_timing "eco balanced" $report
+}
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
 # Repair

@@ -5,12 +5,13 @@ proc is_flop {master} {
 }
 
 # Registers that make or pipeline a reset: every flop whose output reaches an
-# asynchronous reset pin, and the flops behind those.
+# asynchronous reset pin or the rst_n pin of a hardened block, and the flops behind those.
 proc reset_pipeline_flops {} {
   set block [ord::get_db_block]
   set pending {}
   foreach inst [$block getInsts] {
-    set iterm [$inst findITerm RESET_B]
+    set pin [expr {[[$inst getMaster] isBlock] ? "rst_n" : "RESET_B"}]
+    set iterm [$inst findITerm $pin]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       lappend pending [$iterm getNet]
     }

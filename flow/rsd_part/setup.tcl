@@ -141,6 +141,7 @@ set sram_lead_radius 150.0
 set setup_margin 0.0
 set hold_margin 0.03
 set sram_hold_uncertainty 0.12
+set extracted_balance ""
 
 # Routing
 # Clock nets above the leaves keep to the trunk layers. The partition holds no hardened block,

@@ -67,7 +67,11 @@ set west_pins {trig_strobe trig_tag trig_class}
 set rail_width 0.44
 set top_metal1_width 3.20
 set top_metal1_pitch 40.32
-set top_metal1_offset 20.16
+# Each VSS strap stands 10.08 um west of its VDD strap, so that the second set in the north strip
+# puts a strap of either net every 20.16 um. The VDD straps stay where they were, and the centre
+# channel keeps 27 um free between its VDD strap and the next VSS strap for the trunk.
+set top_metal1_offset 10.08
+set top_metal1_spacing 6.88
 set top_metal2_width 6.0
 set top_metal2_pitch 60.0
 set top_metal2_offset 15.0
@@ -120,6 +124,9 @@ set sram_lead_radius $partition_lead_radius
 set setup_margin 0.0
 set hold_margin 0.03
 set sram_hold_uncertainty 0.12
+# The top's tree is laid again on extracted wires at the ECO stage, where the estimates of the
+# earlier stages leave its registers about 0.4 ns early against the partitions' registers.
+set extracted_balance rebalance_top_clock
 
 # Routing
 # Clock nets above the leaves keep to the trunk layers. Diodes beside the partitions stand in
