@@ -108,3 +108,14 @@ area the standard-cell area without fill. The record of each run is in ``records
      - 0
      - 
      - `CI from a clean clone <records/06_ci_clean_clone.rst>`_
+   * - 7
+     - 0545715
+     - both
+     - CI from a clean clone, flow through the ECO stage
+     - -0.084 (part)
+     - -0.304 (part)
+     - 0.031
+     - 
+     - 0
+     - 
+     - `layout closure round 2 <records/07_closure_round_2.rst>`_
