@@ -68,6 +68,7 @@
       "+test=apb",
       "+test=resets",
       "+test=overrun",
+      "+test=stagger",
       "+test=xprop"
     ]
   },

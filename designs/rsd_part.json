@@ -55,6 +55,7 @@
       "+test=apb",
       "+test=resets",
       "+test=overrun",
+      "+test=stagger",
       "+test=xprop"
     ]
   },

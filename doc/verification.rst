@@ -161,6 +161,18 @@ run                             drives and checks
                                 least one event must carry the overrun flag. 40 triggers back to
                                 back on a held stream must leave 16 in flight and at least 8
                                 counted in ``DROP_FULL``.
+``+test=stagger``               Five fragments of 64 and 128 samples held on a stopped stream
+                                after reset, the third longer than its neighbours. Twelve empty
+                                128-sample events with zero suppression, whose reservations must
+                                come back, then two kept ones. Then a sweep in which only
+                                partition 0 has a busy channel 1: a mid-word 128-sample window
+                                is scanned, a 64-sample window follows a cycle later, and a
+                                16-sample window at a lookback of 3,584 is placed 16 to 32 cycles
+                                after the first. The other partitions skip their quiet channel 1,
+                                so partition 0 reads the last window about 27 cycles after them
+                                and some of these windows are overwritten for partition 0 alone.
+                                At least one of the 17 must carry the overrun flag and at least
+                                one must not.
 ``+test=xprop``                 A short run for the four-state check of the control outputs.
 ==============================  ===============================================================
 
@@ -185,8 +197,39 @@ allows the slack given.
 The rule that a clear beats an increment in the same cycle, and the 16-bit saturation of the
 counters, cannot be reached from the ports in a short run and are not checked.
 
+Mutants out of reach
+--------------------
+
+The sign-off's mutant check leaves a few survivors that no legal input can bring to the ports
+within the time budget of the runs. They are listed here with the reason, as known weaknesses of the bench.
+
+==================================================  ===============================================
+mutant                                              why the ports cannot show it
+==================================================  ===============================================
+sign test of the word count inverted (bank          Before the ring is full, all four partitions
+arbiter), or its saturation removed                 read the same words before sample 0, so the
+                                                    other three still flag the event. After that
+                                                    the term only acts on words with bit 19 set,
+                                                    which first come 2^20 cycles (8.2 ms) after
+                                                    reset.
+bit 1 of the bank 0 write count inverted            The count still reaches 256 at the same write,
+before the increment                                and only its bit 8 is used.
+trim register gate clocked on the falling edge      The register takes the same data half a cycle
+                                                    early. The top holds ``cfg_wdata`` until the
+                                                    acknowledge, and nothing reads the register in
+                                                    that half cycle.
+acknowledge on the level of ``cfg_req``             The extra acknowledges come after the top has
+                                                    ended the access, and the next access needs at
+                                                    least 10 cycles across the APB crossing.
+read-queue entry written while the queue is full    At most 15 fragments can wait, because the
+                                                    limit of 16 events in flight counts the
+                                                    fragment being read.
+``since_emit`` or the first APB request             Both settle to their idle values within the
+synchronizer stage without reset                    16 cycles of a core reset.
+==================================================  ===============================================
+
 Known misses
 ------------
 
 Checks that fail because the RTL disagrees with the specification stay in the bench and are listed
-in ``tb/pending``, one row per failing run (``rsd_top:bench:run/test=NAME``).
+in ``signoff/pending``, one row per failing run (``rsd_top:bench:run/test=NAME``).

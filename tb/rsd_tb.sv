@@ -1485,6 +1485,76 @@ module rsd_tb;
     settle(3);
   endtask
 
+  // Partitions out of step, and fragments that wait or are empty
+  task automatic test_stagger();
+    localparam int LAG_FIRST = 16;
+    localparam int LAG_LAST = 32;
+    int first;
+    int flagged;
+    int shipped;
+
+    start_up();
+    set_class(0, 7, 20);
+    set_class(1, 15, 20);
+    set_class(2, 15, 24);
+    set_class(3, 1, 448);
+    set_modes(MODE_NOISE);
+
+    // Five fragments wait in every partition, the third longer than its neighbours
+    wait_cycle(40);
+    ready_mode = READY_OFF;
+    for (int j = 0; j < 5; j++) fire(j == 2 ? 1 : 0, 1 + 30 * j);
+    wait_plan();
+    wait_cycles(400);
+    wait_quiet();
+
+    // Twelve empty 128-sample fragments, each returning its reservation at its status
+    reg_write(ADDR_CTRL, 32'h3);
+    set_modes(MODE_QUIET);
+    for (int k = 0; k < CHANNELS; k++) set_trim(k, 17, 200);
+    wait_cycles(50);
+    for (int j = 0; j < 12; j++) fire(1, 1 + 30 * j);
+    wait_plan();
+    wait_quiet();
+    set_modes(MODE_NOISE);
+    for (int j = 0; j < 2; j++) fire(1, 1 + 30 * j);
+    wait_plan();
+    wait_quiet();
+
+    // Channel 1 is busy only in partition 0. The scan of a first window then drops channel 1
+    // in the other partitions, and partition 0 copies the windows queued behind it about 27
+    // cycles after them. The last trigger is moved across the overwrite point, so some
+    // full-lookback windows are read too late by partition 0 alone.
+    adc_mode = '{MODE_NOISE, MODE_NOISE, MODE_NOISE, MODE_QUIET, MODE_NOISE, MODE_QUIET, MODE_NOISE, MODE_QUIET};
+    wait_cycles(600);
+    flagged = 0;
+    shipped = 0;
+    for (int lag = LAG_FIRST; lag <= LAG_LAST; lag++) begin
+      // A first window in mid-word takes a scan of 9 words, which is still running when
+      // the second descriptor arrives
+      first = cur_cycle + 2;
+      while (first % 16 != 1) first++;
+      plan_trigger(first, 2);
+      plan_trigger(first + 1, 0);
+      plan_trigger(first + lag, 3);
+      wait_plan();
+      wait_quiet(100);
+      foreach (events[e]) begin
+        if (events[e].trigger >= 0 && triggers[events[e].trigger].cycle == first + lag) begin
+          shipped++;
+          if (events[e].overrun) flagged++;
+        end
+      end
+    end
+    $display("stagger sweep: %0d of %0d late windows flagged", flagged, shipped);
+    if (shipped != LAG_LAST - LAG_FIRST + 1) fail($sformatf("only %0d late windows of the sweep gave an event", shipped));
+    if (flagged == 0 || flagged == shipped) begin
+      fail($sformatf("%0d of %0d late windows flagged, so the sweep missed the overwrite point", flagged, shipped));
+    end
+    reg_write(ADDR_CTRL, 32'h1);
+    settle(0);
+  endtask
+
   // A window overwritten before its copy, and the queue filled back to back
   task automatic test_overrun();
     int flagged;
@@ -1573,6 +1643,7 @@ module rsd_tb;
       "apb": limit_us = 270;
       "resets": limit_us = 170;
       "overrun": limit_us = 90;
+      "stagger": limit_us = 200;
       default: limit_us = 20;
     endcase
     #(limit_us * 1000.0);
@@ -1597,6 +1668,7 @@ module rsd_tb;
       "apb": test_apb();
       "resets": test_resets();
       "overrun": test_overrun();
+      "stagger": test_stagger();
       "xprop": test_xprop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
