@@ -198,7 +198,7 @@ LEVELS := rsd_part rsd_top
 
 ci-function:
 	$(SIGNOFF) lock
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench,mutants --out $(CI)/$(level)_function &&) true
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench,mutants,coverage --out $(CI)/$(level)_function &&) true
 
 ci-early: $(PART)/place.odb $(TOP)/place.odb
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $(BUILD)/$(level)/place.def --out $(CI)/$(level)_early &&) true

@@ -56,8 +56,8 @@ set_output_delay {*}$clk_outside -max $boundary_delay [get_ports scan_out]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports scan_out]
 
 # Reset
-# rst_n is asserted asynchronously and released through the partition's reset register. Its path
-# from the pin is bounded to the partition's own 30% of the period, and removal is not timed, as
-# for every asynchronous input.
-set_max_delay [expr {0.30 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# rst_n comes from the last register of the top's reset pipeline, which is clocked by clk (Bankura-RSD
+# specification, Resets and clocks), so its release is a synchronous input with the common budget.
+# Its assertion reaches the partition's reset register asynchronously, which needs no timing.
+set_input_delay {*}$clk_outside -max $boundary_delay [get_ports rst_n]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports rst_n]

@@ -14,6 +14,39 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 read_spef $check_dir/final.spef
+
+# Activity
+# Vectorless propagation adds up the transition densities at an XOR's inputs, so the CRC-32
+# trees reached about 57 transitions a cycle (build of run 8), which a net cannot make without
+# glitches. The analysis of the sign-off leaves glitches out as well. So every signal pin whose
+# propagated density passes one transition a cycle of the fastest clock is set to one, and this
+# is repeated until no pin passes it (set_power_activity -activity counts transitions a period of
+# the fastest clock). Clock nets keep the density of their clock.
+set fastest 0.0
+foreach clock [all_clocks] {
+  set fastest [expr {max($fastest, 1.0 / [get_property $clock period])}]
+}
+set cap_density [expr {$fastest * 1e9}]
+set capped 0
+for {set pass 0} {$pass < 40} {incr pass} {
+  set over {}
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    lassign [get_property $pin activity] density duty origin
+    if {$origin ne "clock" && $density > 1.001 * $cap_density} {
+      lappend over $pin
+    }
+  }
+  if {[llength $over] == 0} {
+    break
+  }
+  set_power_activity -pins $over -activity 1.0 -duty 0.5
+  incr capped [llength $over]
+}
+if {[llength $over] > 0} {
+  puts "current density: $::env(DESIGN_NAME) pin densities still pass one transition a cycle after $pass passes, FAIL"
+  exit 1
+}
+puts [format "current density: %d pin densities capped at %.3g transitions a second in %d passes" $capped $cap_density $pass]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 

@@ -47,11 +47,18 @@ output_ns = [0.0, 28.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "the core reset enters asynchronously and is released by the reset register at the partition edge"
+# rst_n is driven by the top's last reset pipeline register on clk, so the SDC times it as a
+# synchronous input and no crossing is declared for it.
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "every trim register (PED, GAIN, OFFSET, THRESH) is 12 bits wide; the top's write data is 16 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_start[0]", "desc_start[1]", "desc_start[2]"]
+reason = "windows start on a multiple of 8 samples, since trigger times and lookbacks are multiples of 8, so the partition reads whole 8-sample words"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -480,3 +480,60 @@ proc rebalance_top_clock {pass} {
     }
   }
 }
+
+# Worst setup slack of the paths that leave the registers behind a clock pin, at the slow corner.
+# A register counts itself; a clock gate counts every register behind its gated clock.
+proc launch_slack {inst} {
+  if {[regexp {lgcp} [[$inst getMaster] getName]]} {
+    set names [registers_behind [[$inst findITerm GCLK] getNet]]
+  } else {
+    set names [list [$inst getName]]
+  }
+  set pins [get_pins -quiet [lmap name $names {string cat [string map {\\ {}} $name] /CLK}]]
+  if {[llength $pins] == 0} {
+    return ""
+  }
+  set paths [find_timing_paths -from $pins -path_delay max -group_path_count 1 -scene slow]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Useful skew at the partition's input ports. A port's budget leaves the partition 30% of the
+# period, and registers on an early leaf get less of it. Each register or clock gate that an input
+# port reaches with less than the target slack is clocked later by the shortfall, where the paths
+# that leave it keep the target on top of the delay. Slack is read on the extracted wires that
+# are loaded, before the estimates for the new buffers replace them.
+proc skew_port_captures {pass} {
+  set block [ord::get_db_block]
+  set target $::port_skew_target
+  set chosen {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $target -scene slow] {
+    set start [get_full_name [get_property $path startpoint]]
+    if {[llength [get_ports -quiet $start]] == 0} {
+      continue
+    }
+    set end [get_full_name [get_property $path endpoint]]
+    set inst [$block findInst [string range $end 0 [expr {[string last / $end] - 1}]]]
+    if {$inst eq "NULL" || [dict exists $chosen [$inst getName]]} {
+      continue
+    }
+    set need [expr {$target - [get_property $path slack]}]
+    set launch [launch_slack $inst]
+    if {$need > $::port_skew_limit || $launch eq "" || $launch < $need + $target} {
+      puts [format "Clock: %s from %s short by %.3f ns, launch slack %s, left" \
+        [$inst getName] $start $need $launch]
+      continue
+    }
+    dict set chosen [$inst getName] $need
+  }
+  estimate_parasitics -placement
+  set ::clock_estimate -placement
+  dict for {name need} $chosen {
+    set inst [$block findInst $name]
+    set added [delay_clock_pin [$inst findITerm CLK] $need slow $::clock_delay_cell _skew$pass]
+    puts [format "Clock: %s clocked %.3f ns later for its input port path (%.3f ns short)" $name $added $need]
+  }
+}

@@ -292,3 +292,83 @@ proc protect_partition_pins {diode} {
 # The router's own options for hold repair, where its hook gives any
 set hold_repair_args {}
 run_hook repair_options
+
+# Tie nets
+# A tied pin is a constant, so timing repair sees no slew on it and may hang buffers and
+# inverters on a tie net, whose slow edges sign-off then counts. Each stage that repairs ends by
+# taking such buffers out, turning such an inverter into a tie cell of the other value, and giving
+# every tied pin its own tie cell again.
+proc tie_value {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {$master eq "sg13g2_tiehi"} {
+    return 1
+  } elseif {$master eq "sg13g2_tielo"} {
+    return 0
+  }
+  return ""
+}
+
+proc settle_tie_nets {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set removed 0
+  set turned 0
+  while {1} {
+    set buffers {}
+    set inverters {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_buf_} $master]} {
+        if {[tie_value [[$inst findITerm A] getNet]] ne ""} {
+          lappend buffers [string map {\\ {}} [$inst getName]]
+        }
+      } elseif {[regexp {^sg13g2_inv_} $master]} {
+        set value [tie_value [[$inst findITerm A] getNet]]
+        if {$value ne "" && [[[$inst findITerm Y] getNet] getBTermCount] == 0} {
+          lappend inverters [list $inst $value]
+        }
+      }
+    }
+    if {[llength $buffers] == 0 && [llength $inverters] == 0} {
+      break
+    }
+    if {[llength $buffers] > 0} {
+      remove_buffers [get_cells $buffers]
+      incr removed [llength $buffers]
+    }
+    foreach entry $inverters {
+      lassign $entry inst value
+      set master [$db findMaster [expr {$value ? "sg13g2_tielo" : "sg13g2_tiehi"}]]
+      set pin [expr {$value ? "L_LO" : "L_HI"}]
+      set output [[$inst findITerm Y] getNet]
+      set input [[$inst findITerm A] getNet]
+      while {[$block findInst "tie_settled_[incr ::tie_settled_count]"] ne "NULL"} {}
+      set tie [odb::dbInst_create $block $master "tie_settled_$::tie_settled_count"]
+      $tie setLocation {*}[$inst getLocation]
+      $tie setPlacementStatus PLACED
+      [$inst findITerm Y] disconnect
+      [$tie findITerm $pin] connect $output
+      [$inst findITerm A] disconnect
+      odb::dbInst_destroy $inst
+      if {[llength [$input getITerms]] <= 1 && [$input getBTermCount] == 0} {
+        foreach iterm [$input getITerms] {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $input
+      }
+      incr turned
+    }
+  }
+  repair_tie_fanout sg13g2_tiehi/L_HI
+  repair_tie_fanout sg13g2_tielo/L_LO
+  global_connect
+  puts "Ties: $removed buffers taken off tie nets, $turned inverters turned into tie cells"
+}
+set tie_settled_count 0

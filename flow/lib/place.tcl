@@ -33,6 +33,7 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+settle_tie_nets
 detailed_placement
 check_placement
 

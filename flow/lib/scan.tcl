@@ -205,8 +205,21 @@ proc connect_chain {members scan_in scan_out} {
     }
   }
 
-  # The scan output is tied low in the netlist until it is stitched
+  # The scan output has a buffer of its own beside its pin, like every other port. A chain that
+  # is stitched again takes the buffer that is there.
   set out_term [$block findBTerm $scan_out]
+  set buffer [$block findInst [scan_port_buffer $scan_out]]
+  if {$buffer ne "NULL"} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    if {[$out_term getNet] eq "NULL"} {
+      $out_term connect [[$buffer findITerm X] getNet]
+    }
+    return
+  }
+
+  # The scan output is tied low in the netlist until it is stitched
   set tie_net [$out_term getNet]
   if {$tie_net ne "NULL"} {
     $out_term disconnect
@@ -217,7 +230,22 @@ proc connect_chain {members scan_in scan_out} {
       odb::dbNet_destroy $tie_net
     }
   }
-  $out_term connect $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer_cell] [scan_port_buffer $scan_out]]
+  set port_net [odb::dbNet_create $block "[scan_port_buffer $scan_out]_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  $out_term connect $port_net
+  set core [$block getCoreArea]
+  set pin [[lindex [$out_term getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  global_connect
+}
+
+proc scan_port_buffer {port} {
+  return "[string map {[ _ ] {}} $port]_buf"
 }
 
 proc write_scan_chains {rows file} {

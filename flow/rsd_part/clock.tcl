@@ -171,6 +171,7 @@ report_clock_summary clk slow $sram_lead_radius $report
 report_stage_timing tree $report
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
+settle_tie_nets
 detailed_placement
 check_placement
 

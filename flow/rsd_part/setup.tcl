@@ -88,6 +88,7 @@ set scan_chains {
   {clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}}
 }
 set scan_strip_height 30.0
+set scan_port_buffer_cell sg13g2_buf_4
 set scan_sync_first_stage {*stage1*}
 # The chains are stitched again after the clock tree, in its order at the fast corner.
 set scan_order_corner fast
@@ -141,7 +142,11 @@ set sram_lead_radius 150.0
 set setup_margin 0.0
 set hold_margin 0.03
 set sram_hold_uncertainty 0.12
-set extracted_balance ""
+# On extracted wires, registers that an input port reaches with less than 0.1 ns of setup slack
+# are clocked later by up to 0.3 ns, in two passes (see skew_port_captures).
+set extracted_balance skew_port_captures
+set port_skew_target 0.10
+set port_skew_limit 0.30
 
 # Routing
 # Clock nets above the leaves keep to the trunk layers. The partition holds no hardened block,

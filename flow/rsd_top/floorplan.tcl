@@ -49,6 +49,15 @@ foreach entry [lsort -integer -index 0 $partitions] {
 }
 cut_rows
 
+# Channels
+# The channels between the partitions carry wires, the grid and the clock trunk, and take no
+# cells. A trial at a placement density of 0.38 let cells run down the channels, and global
+# routing overflowed in 1.43% of the gcells there.
+for {set index 0} {$index < 3} {incr index} {
+  set x [expr {$side_margin + ($index + 1) * $partition_width + $index * $channel_width}]
+  block_placement $x $south_margin [expr {$x + $channel_width}] [expr {$south_margin + $partition_height}]
+}
+
 # Keep-out
 # The north-east corner stays empty on every layer.
 set keep_x [expr {$die_width - $keep_out_size}]

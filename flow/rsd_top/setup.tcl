@@ -85,6 +85,7 @@ set scan_chains {
   {pclk {{scan_in[18] scan_out[18]}}}
 }
 set scan_strip_height 30.0
+set scan_port_buffer_cell sg13g2_buf_4
 set scan_sync_first_stage {*stage1*}
 # The chains are stitched again after the clock tree, in its order at the fast corner.
 set scan_order_corner fast
@@ -107,7 +108,10 @@ set corners {slow fast}
 # registers get a leaf tree. CTS_ARGS adds the tree builder's own options.
 set clock_root_cell sg13g2_buf_16
 set clock_tap_cell sg13g2_buf_8
-set tap_north_space 20.0
+# The tap and the delay in front of it stand in the first row above the partitions. The north
+# strip's TopMetal1 straps start about 13 um above that row, one of them over the trunk's column,
+# so a tap 20 um up was reached by a 14.7 um run on Metal4.
+set tap_north_space 1.9
 set cts_cluster_size 8
 set clock_fanout_limit 8
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
