@@ -5,6 +5,8 @@ Each row is a run that decided something. Slack figures are at the slow corner (
 worst of slow and fast (hold), in ns, from the flow's own timing report unless the row says
 sign-off. Overflow is the share of global-route cells over capacity, DRC the router's count, and
 area the standard-cell area without fill. The record of each run is in ``records/``.
+``signoff.csv`` is written by the sign-off command (``signoff run ... --record``) from the whole
+runs of run 8 (rsd_part) and run 9 (rsd_top); a later whole run compares its figures with it.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +121,47 @@ area the standard-cell area without fill. The record of each run is in ``records
      - 0
      - 
      - `layout closure round 2 <records/07_closure_round_2.rst>`_
+   * - 8
+     - 18291c3
+     - rsd_part
+     - sign-off, whole run: PASS
+     - 0.121 (sign-off)
+     - 0
+     - 0.052 (sign-off)
+     - 
+     - 0
+     - 640,362
+     - `layout closure round 3 <records/08_closure_round_3.rst>`_
+   * - 8
+     - 18291c3
+     - rsd_top
+     - ECO on the routed database
+     - 0.777 (flow)
+     - 0
+     - 0.030 (flow)
+     - 0.00%
+     - 0
+     - 449,599
+     - `layout closure round 3 <records/08_closure_round_3.rst>`_
+   * - 9
+     - 18291c3
+     - rsd_top
+     - sign-off, whole run: PASS
+     - 0.891 (sign-off)
+     - 0
+     - 0.040 (sign-off)
+     - 
+     - 0
+     - 449,600
+     - `the top's whole sign-off and CI <records/09_signoff_top_and_ci.rst>`_
+   * - 9
+     - 18291c3
+     - both
+     - CI from a clean clone, flow through the ECO stage
+     - see record
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `the top's whole sign-off and CI <records/09_signoff_top_and_ci.rst>`_
