@@ -197,6 +197,23 @@ allows the slack given.
 The rule that a clear beats an increment in the same cycle, and the 16-bit saturation of the
 counters, cannot be reached from the ports in a short run and are not checked.
 
+Coverage and mutants
+--------------------
+
+The sign-off measures line and branch coverage of the RTL over all runs, and draws mutants that
+the bench must catch. The whole runs of run 8 (``rsd_part``) and run 9 (``rsd_top``) gave:
+
+==========  ==========  =============  =================  ====================
+level       lines       branches       mutants caught     control mutants
+==========  ==========  =============  =================  ====================
+rsd_part    98.5%       97.1%          27 of 30 (90.0%)   18 of 20 (90.0%)
+rsd_top     98.5%       97.7%          29 of 30 (96.7%)   17 of 20 (85.0%)
+==========  ==========  =============  =================  ====================
+
+Both pass the sign-off's bars. Since the RTL freeze, CI runs the coverage check with the mutants
+at both levels. The survivors are in the next section where the ports cannot show them; the
+survivors of these two runs all fall under one of its rows.
+
 Mutants out of reach
 --------------------
 
