@@ -211,8 +211,8 @@ rsd_top     98.5%       97.7%          29 of 30 (96.7%)   17 of 20 (85.0%)
 ==========  ==========  =============  =================  ====================
 
 Both pass the sign-off's bars. Since the RTL freeze, CI runs the coverage check with the mutants
-at both levels. The survivors are in the next section where the ports cannot show them; the
-survivors of these two runs all fall under one of its rows.
+at both levels. Each survivor of these two runs falls under a row of the next section, which says
+why the ports cannot show it.
 
 Mutants out of reach
 --------------------
