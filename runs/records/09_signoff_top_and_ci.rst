@@ -43,3 +43,14 @@ without an error. It printed, among other lines: lock, design, bench, mutants an
 both levels; 0 router violations at both levels; the early checks PARTIAL as expected; every own
 check passes except ``rsd_part_trunks``, which is listed open; every bad input in
 ``tests/cases`` fails its check (4 floorplan, 6 layout and 4 netlist cases).
+
+The same CI ran again from a clean clone of commit 171f6d7 (documents only since 18291c3) and
+exited 0.
+
+Stricter antenna deck
+---------------------
+
+A stricter copy of the kit's antenna deck, in which a driver that only a higher metal joins does
+not protect the gate, was made in a scratch folder from the kit's deck and run with KLayout on the
+top's merged GDS of run 8 (partitions included). It took 10 minutes and reported no marker. It is
+not part of ``make`` or CI.
