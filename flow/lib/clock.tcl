@@ -272,6 +272,9 @@ proc delay_clock_pin {iterm delay corner cell {tag ""}} {
     lassign [iterm_location $iterm] x y
     insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
       -buffer_name clk_delay${tag}_${name}_$count -net_name clk_delay${tag}_${name}_$count
+    # The new net takes over the rule of the net that it was split from, but a link between
+    # two delay buffers is no trunk and keeps the default width.
+    [$iterm getNet] setNonDefaultRule NULL
     estimate_parasitics $::clock_estimate
     set before $now
     set now [late_arrival $iterm $corner]

@@ -52,6 +52,7 @@ estimate_parasitics -global_routing
 set clock_estimate -global_routing
 global_route -start_incremental
 $clock_balance
+run_hook trunk_layers
 detailed_placement
 global_route -end_incremental
 
