@@ -6,7 +6,7 @@ worst of slow and fast (hold), in ns, from the flow's own timing report unless t
 sign-off. Overflow is the share of global-route cells over capacity, DRC the router's count, and
 area the standard-cell area without fill. The record of each run is in ``records/``.
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``) from the whole
-runs of run 8 (rsd_part) and run 9 (rsd_top); a later whole run compares its figures with it.
+runs of run 10 (both levels); a later whole run compares its figures with it.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +165,36 @@ runs of run 8 (rsd_part) and run 9 (rsd_top); a later whole run compares its fig
      - 0
      - 
      - `the top's whole sign-off and CI <records/09_signoff_top_and_ci.rst>`_
+   * - 10
+     - 04f94e7
+     - rsd_part
+     - sign-off, whole run: PASS
+     - 0.104 (sign-off)
+     - 0
+     - 0.067 (sign-off)
+     - 0.01%
+     - 0
+     - 640,672
+     - `trunks at 100%, sign-off again <records/10_trunks_and_signoff.rst>`_
+   * - 10
+     - 04f94e7
+     - rsd_top
+     - sign-off, whole run: PASS
+     - 1.024 (sign-off)
+     - 0
+     - 0.043 (sign-off)
+     - 0.00%
+     - 0
+     - 451,564
+     - `trunks at 100%, sign-off again <records/10_trunks_and_signoff.rst>`_
+   * - 10
+     - 04f94e7
+     - both
+     - CI from a clean clone, flow through the ECO stage
+     - see record
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `trunks at 100%, sign-off again <records/10_trunks_and_signoff.rst>`_
