@@ -201,7 +201,8 @@ Coverage and mutants
 --------------------
 
 The sign-off measures line and branch coverage of the RTL over all runs, and draws mutants that
-the bench must catch. The whole runs of run 8 (``rsd_part``) and run 9 (``rsd_top``) gave:
+the bench must catch. The whole runs of run 8 (``rsd_part``) and run 9 (``rsd_top``) gave the
+figures below; the whole runs of both levels in run 10 gave the same figures:
 
 ==========  ==========  =============  =================  ====================
 level       lines       branches       mutants caught     control mutants
