@@ -63,7 +63,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location in the layout"
 
-# The kit's extra DRC rules ran past 50 minutes on the 10.7 mm2 top and were stopped; a release
-# over 10,000 cells leaves them out too.
+# The kit's extra DRC rules run at the top as well, with the partitions inside as black boxes
+# that passed them in their own run (run 10: 27 minutes at -j 8).
 [decks]
-extra_rules = false
+extra_rules = true

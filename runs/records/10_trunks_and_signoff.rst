@@ -80,7 +80,8 @@ Sign-off of rsd_top
 -------------------
 
 ``signoff run signoff/rsd_top.toml -j 8 --record`` (13 minutes, with the partition's views and
-GDS of the same build; the kit's extra DRC rules are left out at the top, as in run 9) printed::
+GDS of the same build; the kit's extra DRC rules left out at the top, as in run 9; see below for
+the run with them) printed::
 
     PASS  slack        45 of 45 items passed
     PASS  electrical   19 of 19 items passed
@@ -99,6 +100,28 @@ violations, all_levels_cells 97,206, 96.7% of mutants killed. Worst paths (mode 
 +0.043 ns at the fast corner from ``pwdata[15]`` to ``u_apb_bridge.access_wdata[15]``.
 
 Both runs rewrote their rows of ``runs/signoff.csv`` (``--record``).
+
+The kit's extra DRC rules at the top
+------------------------------------
+
+The top's configuration had left the kit's extra DRC rules out, since a first try had run past 50
+minutes. A copy of the configuration with ``extra_rules = true``, run with ``--only drc -j 8`` on
+the same GDS, passed in 1,592 s, with the partitions as black boxes that had passed the extra
+rules in their own run. ``signoff/rsd_top.toml`` now sets ``extra_rules = true``, and the whole
+top run was repeated with it: SIGNOFF PASS, 30 passed, DRC 3 of 3 in 1,911 s, every figure as
+above (about 31 minutes in all).
+
+Stricter antenna deck
+---------------------
+
+The stricter copy of the kit's antenna deck (a driver that only a higher metal joins does not
+protect the gate), made in a scratch folder as in run 9, ran with KLayout on the top's merged GDS
+of this build in 15 minutes and reported 10 markers. All are the two gate shapes of one cell,
+``input78`` (``sg13g2_dlygate4sd3_1``, the input buffer of ``adc0_data[7]``) in ``u_part0``, at
+each cumulative layer from Metal3 to TopMetal2: a cumulative ratio of 200.35 against the limit of
+200 (Metal2 150.6, Metal3 45.9, Metal1 3.9), with no diode counted. The router's own antenna check
+passed this net inside its 10% margin. The same deck had reported no marker on run 8's GDS. It
+is not part of ``make``, CI or the sign-off, and the marker stands as a listed weakness.
 
 The reset xcheck (RTL of both levels and the partition's synthesized netlist) passed on this
 build as well, with 0 unknown control outputs.
