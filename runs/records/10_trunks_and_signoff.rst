@@ -134,3 +134,6 @@ minutes 38 seconds. Lock, design, bench, mutants and coverage passed at both lev
 violations at both levels; the early checks PARTIAL as expected; every own check passed, the
 partition's trunks among them; every bad input in ``tests/cases`` failed its check. The clone's
 final DEFs of both levels are identical (same MD5) to those of the build judged above.
+
+After the top's configuration turned the extra DRC rules on, ``.ci/run`` ran again from a clean
+clone of commit 77c74b4 with an empty HOME and exited 0 after 15 minutes 14 seconds.
