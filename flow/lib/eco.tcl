@@ -28,6 +28,7 @@ if {$extracted_balance ne ""} {
   foreach pass {1 2} {
     global_route -start_incremental
     $extracted_balance $pass
+    run_hook trunk_layers
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $results_dir/reports/eco_balance_drc.rpt -verbose 1
