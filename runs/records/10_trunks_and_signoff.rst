@@ -137,3 +137,8 @@ final DEFs of both levels are identical (same MD5) to those of the build judged 
 
 After the top's configuration turned the extra DRC rules on, ``.ci/run`` ran again from a clean
 clone of commit 77c74b4 with an empty HOME and exited 0 after 15 minutes 14 seconds.
+
+Commit 988dcce runs the trunk-layer hook again after the ECO stage's extracted balance too, as the
+route stage does after its own. ``.ci/run`` from a clean clone of it with an empty HOME exited 0
+after 17 minutes 20 seconds, and the clone's final DEFs of both levels are byte-identical to those
+judged above, so the sign-off verdicts of this record hold for that commit's layout.
