@@ -23,3 +23,8 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
+
+# Outline at RTL freeze: 62% utilization of the measured cell and SRAM area
+[[goal]]
+figure = "die_area_um2"
+max = 2253000

@@ -75,3 +75,9 @@ max = 200
 [[goal]]
 figure = "bench_lost_events"
 max = 0
+
+# Outline at RTL freeze: four partitions at 62% utilization in a row with their channels, and the
+# north strip that holds the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 10734000
