@@ -64,6 +64,35 @@ proc add_clock_buffer {name master x y} {
   return $inst
 }
 
+# A clock buffer moved onto the nearest row and held there, so that legalization moves the
+# cells around it instead
+proc seat_clock_buffer {inst} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {$x - [$box dx] / 2 < [$row_box xMin] || $x + [$box dx] / 2 > [$row_box xMax]} {
+      continue
+    }
+    set distance [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "Clock: no row for [$inst getName]"
+  }
+  set row_box [$best getBBox]
+  set site [[$best getSite] getWidth]
+  $inst setOrient [$best getOrient]
+  $inst setLocation [expr {[$row_box xMin] + (($x - [$box dx] / 2 - [$row_box xMin]) / $site) * $site}] [$row_box yMin]
+  $inst setPlacementStatus FIRM
+}
+
 proc drive_from {inst net} {
   [$inst findITerm A] connect $net
 }

@@ -250,13 +250,47 @@ proc route_violations {file} {
   return $count
 }
 
-# A diode beside every input pin of the partitions and beside every gate input that a partition
-# output drives, placed next to the pin and legalized later
-proc protect_partition_pins {diode} {
+# Midway between two TopMetal1 straps of the partition, nearest x
+proc strap_gap {x core_left} {
+  set step [expr {$::top_strap_pitch / 2}]
+  set first [expr {$core_left + $::top_strap_offset + $step / 2}]
+  return [expr {$first + round(($x - $first) / $step) * $step}]
+}
+
+# Antenna diodes
+# Each diode is placed centred on its pin and legalized later.
+proc diode_pin {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      return [$mterm getName]
+    }
+  }
+  error "Route: $master has no signal pin"
+}
+
+# One diode centred on each pin, joined to the pin's net
+proc place_diodes {diode iterms} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $diode]
-  set pin [lindex [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}}] 0]
-  set count 0
+  set pin [diode_pin $master]
+  set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] antenna_*]]
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      continue
+    }
+    set cell [odb::dbInst_create $block $master "antenna_$count"]
+    $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm $pin] connect [$iterm getNet]
+    incr count
+  }
+  return $count
+}
+
+# Each input of a hardened block, and each gate that the block drives
+proc protect_partition_pins {diode} {
+  set targets {}
   foreach inst [block_instances] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -264,29 +298,34 @@ proc protect_partition_pins {diode} {
         continue
       }
       if {[$iterm isInputSignal]} {
-        set targets [list $iterm]
-      } else {
-        set targets {}
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-            lappend targets $load
-          }
-        }
+        lappend targets $iterm
+        continue
       }
-      foreach target $targets {
-        lassign [$target getAvgXY] found x y
-        if {!$found} {
-          continue
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend targets $load
         }
-        set cell [odb::dbInst_create $block $master "antenna_$count"]
-        $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-        $cell setPlacementStatus PLACED
-        [$cell findITerm $pin] connect $net
-        incr count
       }
     }
   }
-  puts "Route: $count diodes beside the partitions"
+  puts "Route: [place_diodes $diode $targets] diodes beside the partitions"
+}
+
+# Each gate that an input port drives
+proc protect_input_ports {diode} {
+  set targets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend targets $load
+      }
+    }
+  }
+  puts "Route: [place_diodes $diode $targets] diodes beside the input ports' gates"
 }
 
 # The router's own options for hold repair, where its hook gives any

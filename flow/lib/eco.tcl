@@ -6,7 +6,7 @@ source flow/lib/clock.tcl
 load_stage route $corners
 read_timing 1
 add_sram_hold_margin $sram_hold_uncertainty
-set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_routing_layers -signal $signal_layers -clock $route_clock_layers
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

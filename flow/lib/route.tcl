@@ -6,7 +6,7 @@ source flow/lib/clock.tcl
 load_stage clock $corners
 read_timing 1
 add_sram_hold_margin $sram_hold_uncertainty
-set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_routing_layers -signal $signal_layers -clock $route_clock_layers
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -18,11 +18,18 @@ file delete $report
 # The trunks keep to their own layers whatever the router does with the clock range.
 run_hook trunk_layers
 
-# Antenna cells at the partitions
-# The partition's abstract has no antenna values, so each of its inputs and each gate that it
-# drives gets a diode before routing.
+# Antenna cells at the partition edge
+# The partition's abstract has no antenna values, so the top's router sees neither the gates
+# behind a partition input nor the drivers behind an output. The partition puts a diode beside
+# each gate that an input port drives, and the top one beside each partition input and each
+# gate that a partition drives.
+if {$port_diodes} {
+  protect_input_ports $diode_cell
+}
 if {$partition_diodes} {
   protect_partition_pins $diode_cell
+}
+if {$port_diodes || $partition_diodes} {
   global_connect
   detailed_placement
 }

@@ -27,7 +27,6 @@ puts "Clock: [llength $register_pins] register and gate pins, [llength $sram_pin
 # Each slice of the columns has its clock pins at mid height, and the event buffer's pin lies at
 # the height of slice 2, so one branch serves every SRAM at a height.
 set core [$block getCoreArea]
-set centre_x [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
 set branches {}
 foreach iterm $sram_pins {
   lassign [iterm_location $iterm] x y
@@ -48,36 +47,28 @@ foreach iterm $sram_pins {
 }
 set branches [lsort -real -index 0 $branches]
 
-# Spine buffers stand in the centre channel, or east of the event buffer where it fills the
-# centre at the height of the branch. Either way they go midway between two TopMetal1 straps,
-# since a strap runs on the centre line and the trunk above the buffers needs a free track.
+# Clock lane
+# The spine runs straight north in a lane midway between two TopMetal1 straps, east of the event
+# buffer, where the top branches' buffers must stand. The other clock nets keep off TopMetal1, so
+# the lane holds the trunk alone. clk enters at the south centre, and the root buffer beside it
+# drives the trunk east to the foot of the lane.
 set event_box {}
 foreach inst [block_instances] {
   if {[[$inst getMaster] getName] eq $sram_512_master} {
     set event_box [$inst getBBox]
   }
 }
-proc spine_x {y} {
-  global event_box centre_x sram_halo sram_pin_halo core
-  if {$event_box ne "" && [dbu $y] > [$event_box yMin] - [dbu $sram_halo] && [dbu $y] < [$event_box yMax]} {
-    set west [expr {[microns [$event_box xMax]] + $sram_pin_halo}]
-    set east [expr {[microns [$core xMax]] - $::sram_depth - $sram_pin_halo}]
-    return [strap_gap [expr {($west + $east) / 2}]]
-  }
-  return [strap_gap $centre_x]
-}
-
-proc strap_gap {x} {
-  set step [expr {$::top_strap_pitch / 2}]
-  set first [expr {[microns [$::core xMin]] + $::top_strap_offset + $step / 2}]
-  return [expr {$first + round(($x - $first) / $step) * $step}]
-}
 set sram_depth [microns [[[ord::get_db] findMaster $sram_256_master] getHeight]]
+set lane_west [expr {[microns [$event_box xMax]] + $sram_pin_halo}]
+set lane_east [expr {[microns [$core xMax]] - $sram_depth - $sram_pin_halo}]
+set lane_x [strap_gap [expr {($lane_west + $lane_east) / 2}] [microns [$core xMin]]]
+puts [format "Clock: lane at %.2f um" $lane_x]
 
 # Trunk
 set pin_box [[$block findBTerm clk] getBBox]
 set root [add_clock_buffer clk_root $clock_root_cell [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
   [expr {[microns [$core yMin]] + $row_height / 2}]]
+seat_clock_buffer $root
 drive_from $root $clock_net
 set trunk_net [find_net clk_root]
 set trunks [list clk_root]
@@ -87,7 +78,7 @@ set taps {}
 set index 0
 foreach branch $branches {
   lassign $branch branch_y pins
-  set x [spine_x $branch_y]
+  set x $lane_x
   set spine [add_clock_buffer clk_branch_$index $clock_spine_cell $x $branch_y]
   drive_from $spine $trunk_net
   lappend trunks clk_branch_$index

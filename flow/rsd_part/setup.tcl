@@ -149,8 +149,9 @@ set port_skew_target 0.10
 set port_skew_limit 0.30
 
 # Routing
-# Clock nets above the leaves keep to the trunk layers. The partition holds no hardened block,
-# so it needs no diodes of its own before routing.
+# The trunks keep to their own layers. The other clock nets stay below TopMetal1, so that the
+# clock lane holds the trunk alone.
+set route_clock_layers Metal2-Metal5
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
@@ -159,5 +160,6 @@ set congestion_iterations 50
 # gcells (7.2 um, 15 Metal2 tracks), where every such gcell still has free tracks.
 set gcell_size 7.2
 set overflow_limit 3.0
+set port_diodes 1
 set partition_diodes 0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

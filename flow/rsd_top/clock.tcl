@@ -27,7 +27,8 @@ puts "Clock: [llength $register_pins] register and gate pins, [llength $partitio
 # Trunk
 # The root stands at the clk pin. Its net runs along the south margin to the four partition
 # pins and up the channel between u_part1 and u_part2 to the tap of the top's own registers,
-# which stands just north of the partitions.
+# which stands just north of the partitions. The tap is held in the first row there, because the
+# delay cells in front of it drifted a row up once and the trunk then reached them on Metal4.
 set pin_box [[$block findBTerm clk] getBBox]
 set root_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set root [add_clock_buffer clk_root $clock_root_cell $root_x [expr {[microns [$core yMin]] + $row_height / 2}]]
@@ -39,6 +40,7 @@ foreach inst [block_instances] {
   set partition_top [expr {max($partition_top, [microns [[$inst getBBox] yMax]])}]
 }
 set tap [add_clock_buffer clk_leaf $clock_tap_cell $root_x [expr {$partition_top + $tap_north_space}]]
+seat_clock_buffer $tap
 drive_from $tap $trunk_net
 set leaf_net [find_net clk_leaf]
 move_loads $register_pins $leaf_net

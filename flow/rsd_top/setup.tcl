@@ -135,6 +135,7 @@ set extracted_balance rebalance_top_clock
 # Routing
 # Clock nets above the leaves keep to the trunk layers. Diodes beside the partitions stand in
 # for the antenna values that the partition's abstract lacks.
+set route_clock_layers $trunk_layers
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
@@ -143,5 +144,6 @@ set congestion_iterations 50
 # gcells (7.2 um, 15 Metal2 tracks), where every such gcell still has free tracks.
 set gcell_size 7.2
 set overflow_limit 3.0
+set port_diodes 0
 set partition_diodes 1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
