@@ -2,7 +2,9 @@
 
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
+.DEFAULT_GOAL := all
 include scripts/verify.mk
+include scripts/handoff.mk
 
 OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
@@ -89,11 +91,11 @@ $(eval $(call stage,rsd_top,final,flow/rsd_top/eco.tcl,$(TOP)/route.odb flow/lib
 $(PART)/clock_insertion.txt: $(PART)/final.odb ;
 
 $(PART)/abstract.stamp: $(PART)/final.odb FORCE
-	@$(STAMP) $@ $(FLOW_LIB) flow/rsd_part/setup.tcl flow/rsd_part/abstract.tcl $(PART)/final.odb constraints/rsd_part.func.sdc $(setup_view) -- $(PNR_LINE)
+	@$(STAMP) $@ $(FLOW_LIB) flow/rsd_part/setup.tcl flow/lib/abstract.tcl $(PART)/final.odb constraints/rsd_part.func.sdc $(setup_view) -- $(PNR_LINE)
 
 $(PART_VIEWS) &: $(PART)/abstract.stamp
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner $(call level_env,rsd_part) $(call pnr,flow/rsd_part/abstract.tcl,$(PART)/logs/abstract_$$corner.log) || exit 1; \
+	  VIEW_CORNER=$$corner $(call level_env,rsd_part) $(call pnr,flow/lib/abstract.tcl,$(PART)/logs/abstract_$$corner.log) || exit 1; \
 	done
 
 floorplan: $(PART)/floorplan.odb $(TOP)/floorplan.odb

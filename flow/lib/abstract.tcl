@@ -1,16 +1,17 @@
-# Partition views for the top: abstract LEF and one timing view per session (VIEW_CORNER)
+# Views of a level for the level above: abstract LEF and one timing view per session (VIEW_CORNER)
 
-source [file dirname [info script]]/setup.tcl
+source flow/$::env(DESIGN_NAME)/setup.tcl
 source flow/lib/common.tcl
 set corner $::env(VIEW_CORNER)
 load_stage final [list $corner]
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results_dir/rsd_part.lef
+  write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
 }
 
 # The model is written from the SDC without its set_driving_cell lines, because the clock
 # port's driver would otherwise count into every arc. With one corner loaded, the view keeps
-# that corner's own clock-to-output.
+# that corner's own clock-to-output, and at the top the partitions are timed by their own view
+# of the same corner.
 set model_sdc $results_dir/abstract.sdc
 set source [open $sdc_file]
 set target [open $model_sdc w]
@@ -24,4 +25,4 @@ close $target
 set sdc_file $model_sdc
 read_timing 1
 read_spef $results_dir/final.spef
-write_timing_model -library_name rsd_part_$corner $results_dir/rsd_part_$corner.lib
+write_timing_model -library_name ${design}_$corner $results_dir/${design}_$corner.lib

@@ -1,0 +1,135 @@
+# Hand-off package and whole sign-off of both levels.
+# Included by the top-level Makefile, after scripts/verify.mk.
+
+.PHONY: handoff signoff
+
+# The package's router runs go one at a time, whatever -j make is given.
+.NOTPARALLEL: handoff
+
+# The package reads each level's layout as the flow left it and never starts a flow stage,
+# because the layout may be rebuilt beside it. Only the views, parasitics and reports that the
+# flow does not write are made here, each from the level's final database.
+BUILD ?= build
+HANDOFF = $(BUILD)/handoff
+HANDOFF_LEVELS := rsd_part rsd_top
+VIEW_CORNERS := slow typ fast
+
+# Top views
+TOP_VIEWS := $(BUILD)/rsd_top/rsd_top.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/rsd_top/rsd_top_$(corner).lib)
+
+$(BUILD)/rsd_top/abstract.stamp: FORCE
+	@$(STAMP) $@ $(FLOW_LIB) flow/rsd_top/setup.tcl flow/lib/abstract.tcl $(TOP)/final.odb $(TOP)/final.spef \
+	  constraints/rsd_top.func.sdc $(PART_VIEWS) $(setup_view) -- $(PNR_LINE)
+
+$(TOP_VIEWS) &: $(BUILD)/rsd_top/abstract.stamp
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(call level_env,rsd_top) $(call pnr,flow/lib/abstract.tcl,$(TOP)/logs/abstract_$$corner.log) \
+	    > /dev/null || { tail -5 $(TOP)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+# Parasitics and supply netlist
+# The kit's own set-up names a single extraction rule set, the reference one at nominal RC that
+# the flow uses, so each level is extracted once. The kit's sets made with Magic are left out, for
+# the reason given in the hand-off package's README (Parasitics). The maximum and minimum corners
+# are the nominal SPEF with every capacitance scaled by 1.12 and 0.88 in its unit line, as the
+# sign-off's slow and fast corners are.
+RCX_CORNERS := nom
+SPEF_CORNERS := nom max min
+rcx_rules_nom = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+spef_scale_max = 1.12
+spef_scale_min = 0.88
+
+define level_exports
+$(BUILD)/$(1)/export.stamp: FORCE
+	@$$(STAMP) $$@ $$(FLOW_LIB) flow/$(1)/setup.tcl flow/handoff/extract.tcl flow/handoff/supply_netlist.tcl \
+	  $(BUILD)/$(1)/final.odb $$(PART)/rsd_part.lef $$(foreach corner,$(RCX_CORNERS),$$(rcx_rules_$$(corner))) \
+	  $$(setup_view) -- $$(PNR_LINE)
+
+$(BUILD)/$(1)/final_pg.v: $(BUILD)/$(1)/export.stamp
+	$$(call level_env,$(1)) SUPPLY_NETLIST=$$@ $$(call pnr,flow/handoff/supply_netlist.tcl,$(BUILD)/$(1)/logs/supply_netlist.log) \
+	  > /dev/null || { tail -5 $(BUILD)/$(1)/logs/supply_netlist.log; exit 1; }
+
+$(BUILD)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/export.stamp
+	$$(call level_env,$(1)) EXTRACT_RULES=$$(rcx_rules_$$*) EXTRACT_SPEF=$$@ \
+	  $$(call pnr,flow/handoff/extract.tcl,$(BUILD)/$(1)/logs/extract_$$*.log) \
+	  > /dev/null || { tail -5 $(BUILD)/$(1)/logs/extract_$$*.log; exit 1; }
+
+$(BUILD)/$(1)/$(1)_max.spef $(BUILD)/$(1)/$(1)_min.spef: $(BUILD)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/$(1)_nom.spef
+	@test "$$$$(grep -c '^\*C_UNIT 1 PF$$$$' $$<)" = 1 || { echo "handoff: $$< has no single '*C_UNIT 1 PF' line"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(spef_scale_$$*) PF/' $$< > $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_exports,$(level))))
+
+# Trunk report
+# The report holds the check's own verdict line, so a failing check still gives its report and
+# the package shows the verdict as it is. A check that stops before the end leaves no report.
+$(BUILD)/%/reports/clock_trunks.rpt: $(BUILD)/%/final.def $(BUILD)/%/clock_trunks.txt scripts/check_trunks.py
+	@mkdir -p $(dir $@)
+	@rm -f $@.new
+	-python3 scripts/check_trunks.py $< $(word 2,$^) $(SETUP_DIR)/sg13g2_tech.lef --report $@.new
+	@test -s $@.new || { echo "handoff: check_trunks.py wrote no report for $*"; exit 1; }
+	@mv $@.new $@
+
+# Package
+# The package is put together beside its place and takes its name only once the manifest is
+# written, so that a folder named handoff always holds a whole package.
+package = $(HANDOFF).new
+
+# $(call deliver,FILE,FOLDER[,NAME]) copies a file that exists and holds something.
+deliver = { test -s $(1) || { echo "handoff: $(1) is missing or empty"; exit 1; }; } && \
+	mkdir -p $(package)/$(2) && cp $(1) $(package)/$(2)/$(or $(3),$(notdir $(1)))
+
+# $(call fresh,FILE,DATABASE) fails on a file that is missing or older than the database it is made from.
+fresh = { test -s $(1) || { echo "handoff: $(1) is missing or empty"; exit 1; }; } && \
+	{ test $(1) -nt $(2) || { echo "handoff: $(1) is older than $(2)"; exit 1; }; }
+
+level_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef \
+	$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) \
+	$(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_pg.v $(BUILD)/$(1)/synth.v \
+	$(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).spef) \
+	constraints/$(1).func.sdc constraints/$(1).shift.sdc
+level_reports = $(BUILD)/$(1)/reports/clock_trunks.rpt \
+	$(BUILD)/$(1)/reports/current_density_vectorless.rpt $(BUILD)/$(1)/reports/current_density_workload.rpt
+level_made = $(filter-out %/synth.v %.sdc,$(call level_files,$(1)) $(call level_reports,$(1)))
+package_files = README.rst setup/derive.py setup/CHANGES.rst \
+	$(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(notdir $(call level_files,$(level)))) \
+	  $(foreach report,$(call level_reports,$(level)),reports/$(level)_$(notdir $(report))))
+
+# Every file that the final database gives must be newer than it, so that a view or report left
+# from an earlier layout is not packaged.
+package_level = $(foreach file,$(call level_made,$(1)),$(call fresh,$(file),$(BUILD)/$(1)/final.odb) &&) \
+	$(foreach file,$(call level_files,$(1)),$(call deliver,$(file),$(1)) &&) \
+	$(foreach report,$(call level_reports,$(1)),$(call deliver,$(report),reports,$(1)_$(notdir $(report))) &&) true
+
+handoff: $(TOP_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final_pg.v \
+	  $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(level)/$(level)_$(corner).spef) $(BUILD)/$(level)/reports/clock_trunks.rpt)
+	@rm -rf $(HANDOFF) $(package)
+	@$(call package_level,rsd_part)
+	@$(call package_level,rsd_top)
+	@$(call deliver,doc/handoff.rst,.,README.rst) && $(call deliver,setup/derive.py,setup) && \
+	  $(call deliver,setup/CHANGES.rst,setup)
+	python3 scripts/handoff_manifest.py $(package) $(BUILD) $(SIGNOFF_OUT) $(HANDOFF_LEVELS) -- $(package_files)
+	@mv $(package) $(HANDOFF)
+	@sed '/^Files$$/q' $(HANDOFF)/MANIFEST.txt
+
+# Sign-off
+# Whole runs of the partition and then of the top, whose levels check reads the partition's run
+# beside it. The sign-off command keeps checksums only of files inside the project's root, so
+# the layout folders are given to it relative to that root, even where BUILD lies outside it.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_JOBS ?= $(TOOL_THREADS)
+signoff_build = $(shell realpath -s -m --relative-to=$(CURDIR) $(BUILD))
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) -D layout=$(signoff_build)/$(1) $(2) \
+	--out $(SIGNOFF_OUT)/$(1) $(if $(filter 1,$(RELEASE)),--release)
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(call signoff_run,rsd_part) 2>&1 | tee $(SIGNOFF_OUT)/rsd_part.log
+	$(call signoff_run,rsd_top,-D part=$(signoff_build)/rsd_part) 2>&1 | tee $(SIGNOFF_OUT)/rsd_top.log
+	@status=0; \
+	for level in rsd_part rsd_top; do \
+	  line=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$$level.log | tail -1); \
+	  echo "$${line:-signoff: no verdict for $$level}"; \
+	  case "$$line" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
