@@ -27,7 +27,7 @@ setup_view = $(sort $(wildcard $(SETUP)/*.lef $(SETUP)/*.tcl $(SETUP)/*.csv $(SE
 PART_VIEWS := $(PART)/rsd_part.lef $(PART)/rsd_part_slow.lib $(PART)/rsd_part_typ.lib $(PART)/rsd_part_fast.lib
 
 .PHONY: all setup synth floorplan place clock route final gds abstract views pictures check checks \
-	test-check ci ci-layout ci-function ci-early ci-checks ci-verify clean-layout FORCE
+	test-check ci ci-layout ci-function ci-early ci-checks ci-verify clean-layout antenna test-antenna FORCE
 .DELETE_ON_ERROR:
 
 all: final gds views pictures check checks
@@ -163,6 +163,38 @@ checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 	$(call run_check,$(call layout_check,rsd_top,check_current.tcl),$(TOP)/logs/check_current.log); \
 	exit $$status
 
+# Stricter antenna deck
+# The kit's antenna deck counts a diode for a whole net, even where only a higher metal joins it
+# to the gate, so the gates behind a partition's pins pass it on the strength of diodes at the
+# top. The strict copy, made from the installed deck at build time, counts a diode only at the
+# layers where it is joined. It runs on the top's merged GDS (about 16 minutes at 4 threads) and
+# is not part of make all or CI. The bad case is.
+ANTENNA := $(BUILD)/antenna
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+strict_antenna = klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) -rd report=$(abspath $(3)) \
+	-rd threads=$(TOOL_THREADS) > $(3:.lyrdb=.log) 2>&1 || { tail -5 $(3:.lyrdb=.log); exit 1; }
+
+$(ANTENNA)/strict.drc: scripts/antenna/strict_deck.py $(KIT_ANTENNA_DECK)
+	@mkdir -p $(ANTENNA)
+	python3 scripts/antenna/strict_deck.py $(KIT_ANTENNA_DECK) $@
+
+antenna: $(TOP)/final.gds $(ANTENNA)/strict.drc
+	$(call strict_antenna,$(TOP)/final.gds,rsd_top,$(ANTENNA)/rsd_top.lyrdb)
+	python3 scripts/antenna/markers.py $(ANTENNA)/rsd_top.lyrdb rsd_top > $(ANTENNA)/rsd_top.txt; \
+	  status=$$?; tail -1 $(ANTENNA)/rsd_top.txt; exit $$status
+
+test-antenna: $(ANTENNA)/strict.drc
+	@mkdir -p $(ANTENNA)/case
+	python3 tests/cases/antenna_higher_metal_diode.py $(ANTENNA)/case/case.gds
+	$(call strict_antenna,$(ANTENNA)/case/case.gds,antenna_case,$(ANTENNA)/case/case.lyrdb)
+	@if python3 scripts/antenna/markers.py $(ANTENNA)/case/case.lyrdb case > $(ANTENNA)/case/case.txt; then \
+	  echo "fail: antenna_higher_metal_diode passed"; exit 1; \
+	elif grep -q '^antenna (strict): case .*Ant.b_Metal2.*FAIL$$' $(ANTENNA)/case/case.txt; then \
+	  echo "pass: antenna_higher_metal_diode fails with: $$(tail -1 $(ANTENNA)/case/case.txt)"; \
+	else \
+	  echo "fail: antenna_higher_metal_diode ended without its line"; tail -3 $(ANTENNA)/case/case.txt; exit 1; \
+	fi
+
 # The current density case reads the final partition.
 test-check: $(PART)/final.odb
 	scripts/test_check_floorplan tests/cases
@@ -213,7 +245,7 @@ ci-verify: final
 	scripts/run_listed flat_timing $(MAKE) --no-print-directory flat-timing || status=1; \
 	exit $$status
 
-ci: ci-function ci-layout ci-early check ci-checks ci-verify test-check test-verify
+ci: ci-function ci-layout ci-early check ci-checks ci-verify test-check test-verify test-antenna
 
 clean-layout:
 	rm -f $(PART)/*.stamp $(TOP)/*.stamp
