@@ -250,6 +250,34 @@ proc route_violations {file} {
   return $count
 }
 
+# Port nets held or freed for timing repair
+# Repair on routed wires once hung logic straight onto an input port, past its port buffer, so
+# a port net whose loads are all buffers or diodes is held while it runs. Clock ports, and scan
+# ports that meet their flop directly, stay free for the tree builder and hold repair.
+proc hold_port_nets {hold} {
+  set block [ord::get_db_block]
+  set clock_sources [concat {*}[lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_sources} {
+      continue
+    }
+    if {!$hold} {
+      $net setDoNotTouch 0
+      continue
+    }
+    set buffered 1
+    foreach iterm [$net getITerms] {
+      if {![regexp {_(buf|dlygate|antenna)} [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 0
+      }
+    }
+    if {$buffered} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
 # Midway between two TopMetal1 straps of the partition, nearest x
 proc strap_gap {x core_left} {
   set step [expr {$::top_strap_pitch / 2}]

@@ -45,9 +45,18 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 # touched are routed again.
 remove_fillers
 global_route -start_incremental
+hold_port_nets 1
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
+
+# Slew of the test nets
+# The functional SDC holds the test ports constant, so the nets that they drive get no slew
+# repair from it, while sign-off checks their slew in both modes.
+unset_case_analysis [get_ports $test_ports]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports $test_ports]
+hold_port_nets 0
 settle_tie_nets
 detailed_placement
 global_route -end_incremental

@@ -68,9 +68,11 @@ estimate_parasitics -global_routing
 report_clock_summary clk slow $sram_lead_radius $report
 report_stage_timing "global route" $report
 global_route -start_incremental
+hold_port_nets 1
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
+hold_port_nets 0
 settle_tie_nets
 detailed_placement
 global_route -end_incremental

@@ -84,6 +84,7 @@ set top_strap_offset 20.16
 
 # Scan
 set scan_enable_port scan_en
+set test_ports {scan_en test_mode}
 set scan_chains {
   {clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}}
 }

@@ -80,6 +80,7 @@ set top_metal2_offset 15.0
 # Two chains in the core domain and one in the pclk domain; the partitions' chains pass
 # through scan_in[15:0] and scan_out[15:0] in the netlist.
 set scan_enable_port scan_en
+set test_ports {scan_en test_mode}
 set scan_chains {
   {clk {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]}}}
   {pclk {{scan_in[18] scan_out[18]}}}
@@ -95,7 +96,9 @@ set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 set place_density 0.60
 set place_timing_driven 1
-set repair_slew_margin 10
+# Sign-off times the slow corner with every extracted capacitance 1.12 times, so repair keeps
+# 20% below the slew limit. At 10% a scan link reached 0.77 ns against 0.75.
+set repair_slew_margin 20
 set repair_cap_margin 10
 set report_path_count 10
 
