@@ -220,6 +220,8 @@ Mutants out of reach
 
 The sign-off's mutant check leaves a few survivors that no legal input can bring to the ports
 within the time budget of the runs. They are listed here with the reason, as known weaknesses of the bench.
+The sign-off allows all runs together 40 s of CPU time, because its gate-level and mutant checks
+repeat them many times. The ten runs take 6.4 to 7.1 s in its bench check, at either level.
 
 ==================================================  ===============================================
 mutant                                              why the ports cannot show it
@@ -229,7 +231,12 @@ arbiter), or its saturation removed                 read the same words before s
                                                     other three still flag the event. After that
                                                     the term only acts on words with bit 19 set,
                                                     which first come 2^20 cycles (8.2 ms) after
-                                                    reset.
+                                                    reset. A run that waits for them, tried in a
+                                                    copy of the bench, caught both mutants, but it
+                                                    takes about 35 s of CPU time alone, and all
+                                                    runs together then took 41 to 42 s, over the
+                                                    budget of 40 s. The gate-level check repeats
+                                                    every run on two netlists from four starts.
 bit 1 of the bank 0 write count inverted            The count still reaches 256 at the same write,
 before the increment                                and only its bit 8 is used.
 trim register gate clocked on the falling edge      The register takes the same data half a cycle
@@ -238,7 +245,12 @@ trim register gate clocked on the falling edge      The register takes the same 
                                                     that half cycle.
 acknowledge on the level of ``cfg_req``             The extra acknowledges come after the top has
                                                     ended the access, and the next access needs at
-                                                    least 10 cycles across the APB crossing.
+                                                    least 10 cycles across the APB crossing. A
+                                                    check of ``cfg_req`` and ``cfg_ack`` at each
+                                                    partition, tried in a copy of the bench, failed
+                                                    the apb run on this fault (2,166 errors), but
+                                                    it reaches inside the design, which the
+                                                    sign-off refuses in the bench.
 read-queue entry written while the queue is full    At most 15 fragments can wait, because the
                                                     limit of 16 events in flight counts the
                                                     fragment being read.
