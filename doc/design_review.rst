@@ -78,7 +78,8 @@ Findings
      - medium
      - ``test_mode`` holds each reset inactive at its point of use, and the reset pipeline
        registers stay off the chains.
-     - scan shift simulation through every chain at both levels (first full pass, not run yet)
+     - scan shift simulation through every chain at both levels: 19 of 19 chains shifted in the
+       flat netlists of runs 7, 8 and 10 (2 of 19 failed in the run before run 7)
    * - 9
      - Hold on the SRAMs' data and address pins is 0.85 to 1.05 ns at the slow corner: 430 to
        530 pins per partition would need a delay cell each, 58 to 70% of the 2% hold-buffer
@@ -86,14 +87,17 @@ Findings
      - medium
      - Every SRAM clock pin is scheduled 0.3 to 0.5 ns early on its registers' branch. The same
        offset gives the event buffer's read path its margin.
-     - flat timing and the hold-buffer area script (first full pass, not run yet)
+     - flat timing and the hold-buffer area script: hold buffers 0.52% of the partition's cell
+       area and flat timing +0.030 ns in both modes (run 10). The lead had to be about 1.3 ns at
+       the slow corner, not 0.3 to 0.5 (Bankura-RSD specification, Floorplan)
    * - 10
      - Boundary shares of 40%, 20% and 40% fill the period, so uncertainty, skew and clock
        derate on split branches make a 90%-used path fail by 0.7 ns.
      - medium
      - Each side keeps 30%, the top's wire 15%, and 25% is reserved, each side counted from its
        own clock arrival.
-     - partition constraints; flat timing across the hierarchy (first full pass, not run yet)
+     - partition constraints; flat timing across the hierarchy: worst slack +0.030 ns in both
+       modes (run 10), after -0.350 ns of hold in the run before run 7
    * - 11
      - Counted from the clock port, a 5.1 ns latency fails ADC hold by 2.8 ns and ``evt_*``
        setup by 1.8 ns.
@@ -101,7 +105,8 @@ Findings
      - Not a fault under the sign-off convention, which counts port budgets from the mean clock
        arrival at the registers. The clock target is 3 ns of latency, balanced across the
        hierarchy, with every port register within 0.3 ns of the mean.
-     - whole sign-off run at the top (clocks, sdc), flat timing (first full pass, not run yet)
+     - whole sign-off run at the top: clocks and sdc passed with skew 0.245 ns and setup
+       +1.024 ns, hold +0.043 ns (run 10); flat timing +0.030 ns (run 10)
    * - R1
      - Length 8, lookback 8, trigger at sample time 1,008: the plan rounded the start down to 16,
        so the event held samples 992 to 999 instead of 1,000 to 1,007. Half of all triggers were
