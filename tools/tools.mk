@@ -17,3 +17,6 @@ pnr = $(PNR) -threads $(TOOL_THREADS) -no_splash $(if $(2),-log $(2)) -exit $(1)
 
 # Four-state simulation of a file list: $(call sim,FILELIST,TOP[,OPTIONS])
 sim = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(TOOL_THREADS) $(3)
+
+# Value-change dump of every signal of a simulation, as options of sim: $(call sim_dump,FILE)
+sim_dump = -vcd $(1)
