@@ -159,8 +159,11 @@ checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 	$(call run_check,$(call layout_check,rsd_top,check_hold_buffers.tcl),$(TOP)/logs/check_hold_buffers.log); \
 	python3 scripts/check_trunks.py $(PART)/final.def $(PART)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef || status=1; \
 	python3 scripts/check_trunks.py $(TOP)/final.def $(TOP)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef || status=1; \
-	$(call run_check,$(call layout_check,rsd_part,check_current.tcl),$(PART)/logs/check_current.log); \
-	$(call run_check,$(call layout_check,rsd_top,check_current.tcl),$(TOP)/logs/check_current.log); \
+	$(MAKE) --no-print-directory workload-activity || status=1; \
+	$(call run_check,$(call current_check,rsd_part,vectorless),$(call current_log,rsd_part,vectorless)); \
+	$(call run_check,$(call current_check,rsd_part,workload),$(call current_log,rsd_part,workload)); \
+	$(call run_check,$(call current_check,rsd_top,vectorless),$(call current_log,rsd_top,vectorless)); \
+	$(call run_check,$(call current_check,rsd_top,workload),$(call current_log,rsd_top,workload)); \
 	exit $$status
 
 # Stricter antenna deck
@@ -216,8 +219,11 @@ ci-checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 	$(call listed,rsd_top_hold_buffers,$(call logged,$(call layout_check,rsd_top,check_hold_buffers.tcl),$(TOP)/logs/check_hold_buffers.log)) || status=1; \
 	$(call listed,rsd_part_trunks,python3 scripts/check_trunks.py $(PART)/final.def $(PART)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef) || status=1; \
 	$(call listed,rsd_top_trunks,python3 scripts/check_trunks.py $(TOP)/final.def $(TOP)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef) || status=1; \
-	$(call listed,rsd_part_current_density,$(call logged,$(call layout_check,rsd_part,check_current.tcl),$(PART)/logs/check_current.log)) || status=1; \
-	$(call listed,rsd_top_current_density,$(call logged,$(call layout_check,rsd_top,check_current.tcl),$(TOP)/logs/check_current.log)) || status=1; \
+	$(MAKE) --no-print-directory workload-activity || status=1; \
+	$(call listed,rsd_part_current_density,$(call logged,$(call current_check,rsd_part,vectorless),$(call current_log,rsd_part,vectorless))) || status=1; \
+	$(call listed,rsd_part_current_density_workload,$(call logged,$(call current_check,rsd_part,workload),$(call current_log,rsd_part,workload))) || status=1; \
+	$(call listed,rsd_top_current_density,$(call logged,$(call current_check,rsd_top,vectorless),$(call current_log,rsd_top,vectorless))) || status=1; \
+	$(call listed,rsd_top_current_density_workload,$(call logged,$(call current_check,rsd_top,workload),$(call current_log,rsd_top,workload))) || status=1; \
 	exit $$status
 
 # CI runs the flow at full size through the final stage at both levels, then fails on router

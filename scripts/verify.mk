@@ -12,7 +12,7 @@ KIT_MODELS := \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 
-.PHONY: verify scan-shift reset-xcheck equiv flat-timing test-verify
+.PHONY: verify scan-shift reset-xcheck equiv flat-timing workload-activity current-density test-verify
 
 # The checks read what the flow has left and never start a flow stage, because the layout may be
 # rebuilt beside them. A missing input stops the check.
@@ -86,6 +86,56 @@ flat-timing:
 	    $(call pnr,scripts/flat_timing.tcl,$(VERIFY)/flat/$$mode.log) > /dev/null 2>&1 || status=1; \
 	  grep '^flat timing:' $(VERIFY)/flat/$$mode.log | tail -1; \
 	done; \
+	exit $$status
+
+# Workload activity
+# The bench's workload runs on both final netlists at the SDC's clock period, and every signal is
+# dumped, so that each level reads its own scope: the top at the bench's instance and the partition
+# at u_part0, the first of the four, each of which samples its own channels. The dump is written
+# under a temporary name and renamed once the bench has passed, so that a failed or cut-off run
+# leaves no activity behind.
+bench_files := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
+workload_files = $(KIT_MODELS) $(PART)/final.v $(TOP)/final.v $(bench_files)
+workload_period = $(shell awk '$$1 == "set" && $$2 == "clk_period" {print $$3}' constraints/rsd_top.func.sdc)
+workload_dump = $(VERIFY)/workload/activity.vcd
+workload_scope_rsd_top := rsd_tb/dut
+workload_scope_rsd_part := rsd_tb/dut/u_part0
+
+# The dump is kept while it is newer than the netlists, the bench and the SDC.
+workload-activity:
+	$(call need,$(PART)/final.v $(TOP)/final.v)
+	$(if $(workload_period),,$(error constraints/rsd_top.func.sdc sets no clk_period))
+	@if [ -f $(workload_dump) ] && [ -z "$$(find $(workload_files) constraints/rsd_top.func.sdc -newer $(workload_dump))" ]; then \
+	  echo "workload activity: $(workload_dump) is up to date"; \
+	else \
+	  rm -f $(workload_dump) $(workload_dump).part; \
+	  $(call verify_sim,$(VERIFY)/workload,rsd_tb,$(workload_files),+test=workload +period_ns=$(workload_period) $(call sim_dump,$(workload_dump).part),BENCH) \
+	    || { rm -f $(workload_dump).part; exit 1; }; \
+	  mv $(workload_dump).part $(workload_dump); \
+	fi
+
+# Current density
+# $(call current_check,LEVEL,BASIS) checks the grid of one level on vectorless or workload
+# activity and writes build/LEVEL/reports/current_density_BASIS.rpt.
+current_activity_vectorless =
+current_activity_workload = CHECK_ACTIVITY=$(workload_dump) CHECK_SCOPE=$(workload_scope_$(1))
+# At the top each partition draws the total power of the partition's own check on the same
+# basis, so that check runs first.
+current_macro_rsd_part =
+current_macro_rsd_top = CHECK_MACRO_POWER=$(PART)/reports/current_density_$(1).rpt
+current_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl \
+	CHECK_REPORT=$(BUILD)/$(1)/reports/current_density_$(2).rpt $(call current_activity_$(2),$(1)) \
+	$(call current_macro_$(1),$(2)) $(OPENROAD) -exit -no_splash scripts/check_current.tcl
+current_log = $(BUILD)/$(1)/logs/check_current_$(2).log
+
+current-density: workload-activity
+	$(call need,$(PART)/final.def $(PART)/final.spef $(TOP)/final.def $(TOP)/final.spef $(PART_VIEWS))
+	@mkdir -p $(PART)/logs $(TOP)/logs
+	@status=0; \
+	$(call run_check,$(call current_check,rsd_part,vectorless),$(call current_log,rsd_part,vectorless)); \
+	$(call run_check,$(call current_check,rsd_part,workload),$(call current_log,rsd_part,workload)); \
+	$(call run_check,$(call current_check,rsd_top,vectorless),$(call current_log,rsd_top,vectorless)); \
+	$(call run_check,$(call current_check,rsd_top,workload),$(call current_log,rsd_top,workload)); \
 	exit $$status
 
 # Failing cases
