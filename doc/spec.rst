@@ -45,7 +45,7 @@ samples 16 *k* to 16 *k* + 15. Bits [64 *i* + 63 : 64 *i*] of a word go to SRAM 
 its bank, so a bank is three SRAMs side by side that share one address.
 
 Word *k* of partition channel *q* (0 or 1) is stored in bank (*k* + *q*) mod 2, at address
-{*q*, *k*[7:1]}. Each channel therefore owns 128 addresses in each bank, 256 words in all, which
+{*q*, *k*\ [7:1]}. Each channel therefore owns 128 addresses in each bank, 256 words in all, which
 is 4,096 samples or 512 cycles.
 
 Bank 0 is written in even cycles and bank 1 in odd cycles, and every cycle writes exactly one
@@ -305,9 +305,9 @@ figure                                 estimate          corrected
 =====================================  ================  ==========================================
 cells per partition, synthesis         26,000            22,929 (21,907 logic, 1,020 buffers, 2 ties)
 cells at the top, synthesis            18,000            10,167 (9,610 logic, 555 buffers, 2 ties)
-cells per partition, final layout      --                34,928, 641,331 um2 (fill excluded)
-cells at the top, final layout         --                20,599, 447,322 um2 (fill excluded)
-cells as placed, all levels            about 122,000     160,311 (4 x 34,928 + 20,599)
+cells per partition, final layout      --                34,938, 641,430 um2 (fill excluded)
+cells at the top, final layout         --                20,638, 447,634 um2 (fill excluded)
+cells as placed, all levels            about 122,000     160,390 (4 x 34,938 + 20,638)
 SRAM area                              about 2.4 mm2     2.837 mm2
 partition outline                      0.78 x 2.73 mm    0.827 x 2.710 mm, 2.240 mm2
 top outline                            about 6.6 mm2     3.476 x 3.073 mm, 10.681 mm2
@@ -321,23 +321,23 @@ Registers set the cell area. The partition has 5,346 registers and the top 4,362
 every register has a reset pin, and ``sg13g2_dfrbpq_1`` is 49.0 um2. The scan swap turns it into
 ``sg13g2_sdfrbpq_1`` at 63.5 um2, and a register without a reset needs its own tie cell
 (``sg13g2_tiehi``, 7.3 um2) on ``RESET_B``. So a register costs about 64 to 71 um2 in the layout,
-which is 340,218 um2 of the partition's 641,331 um2 of cells.
+which is 340,218 um2 of the partition's 641,430 um2 of cells.
 
-From synthesis to the routed layout the partition's cell area grows from 429,882 to 641,331 um2,
+From synthesis to the routed layout the partition's cell area grows from 429,882 to 641,430 um2,
 a factor of 1.49: the scan swap adds 77,600 um2, the 5,886 tie cells 42,718 um2, the clock tree
-(1,233 buffers) 49,214 um2, and placement, timing and hold repair, port buffers and antenna diodes
-the rest. The cell count grows more than the area (22,929 to 34,928), because tie cells, diodes
+(1,238 buffers) 49,259 um2, and placement, timing and hold repair, port buffers and antenna diodes
+the rest. The cell count grows more than the area (22,929 to 34,938), because tie cells, diodes
 and repair buffers are small. This growth is why the placed total is above the estimate of
 122,000 while the synthesized counts are below theirs.
 
-The partition outline follows from 62% utilization of 709,186 um2 of SRAM and 641,331 um2 of
-cells, a core of 2,178,253 um2. On whole rows and whole TopMetal1 strap pitches the built core is
+The partition outline follows from 62% utilization of 709,186 um2 of SRAM and 641,430 um2 of
+cells, a core of 2,178,413 um2. On whole rows and whole TopMetal1 strap pitches the built core is
 806.40 x 2,687.58 um (2,167,265 um2, 62.3%), with a 10 um margin all round. The top is four
 partitions and three 39.84 um channels wide with 24.96 um at each side (3,475.68 um), and the
 partition plus 30.24 um below it for the clock trunk, a 300 um strip and 30 um above tall
 (3,073.14 um on whole rows). The strip is set by the 300 x 300 um keep-out, which takes the
 north-east corner above partition 3, since the partitions run the full height below it. The strip
-holds the top's logic, about 447,000 um2 of cells in 1.04 mm2, so most of the extra area over the
+holds the top's logic, about 448,000 um2 of cells in 1.04 mm2, so most of the extra area over the
 6.6 mm2 estimate is SRAM (0.44 mm2 more), partitions at 62%, and this strip.
 
 The locked ``cells`` figure of each level is twice the estimate (52,000 and 36,000). It is a

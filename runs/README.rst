@@ -6,7 +6,7 @@ worst of slow and fast (hold), in ns, from the flow's own timing report unless t
 sign-off. Overflow is the share of global-route cells over capacity, DRC the router's count, and
 area the standard-cell area without fill. The record of each run is in ``records/``.
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``) from the whole
-runs of run 10 (both levels); a later whole run compares its figures with it.
+runs of run 11 (both levels); a later whole run compares its figures with it.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +198,25 @@ runs of run 10 (both levels); a later whole run compares its figures with it.
      - 0
      - 
      - `trunks at 100%, sign-off again <records/10_trunks_and_signoff.rst>`_
+   * - 11
+     - 49d5208
+     - rsd_part
+     - sign-off, whole run: PASS
+     - 0.114 (sign-off)
+     - 0
+     - 0.060 (sign-off)
+     - 0.02%
+     - 0
+     - 641,430
+     - `clock lane, edge diodes, sign-off again <records/11_clock_lane_and_edge_diodes.rst>`_
+   * - 11
+     - 49d5208
+     - rsd_top
+     - sign-off, whole run: PASS
+     - 1.369 (sign-off)
+     - 0
+     - 0.038 (sign-off)
+     - 0.00%
+     - 0
+     - 447,634
+     - `clock lane, edge diodes, sign-off again <records/11_clock_lane_and_edge_diodes.rst>`_

@@ -1,0 +1,591 @@
+Bankura-RSD integration
+=======================
+
+Bankura-RSD is the ring sampler of an eight-channel Cherenkov camera digitizer. It keeps the last
+4,096 samples of each channel in SRAM rings and, on a trigger, sends one CRC-protected event on a
+32-bit valid/ready stream, with APB3 access to its registers. The chip receives it as one hardened
+block, ``rsd_top``, in IHP SG13G2 at 128 MHz. The top holds four identical hardened partitions
+(``rsd_part``, instances ``u_part0`` to ``u_part3``, two channels and seven SRAMs each) in a row
+along its south edge, and its own logic (trigger queue, dispatcher, event builder, APB bridge and
+registers) in a strip north of them. Port functions, registers and the event format are in
+Bankura-RSD interface. This page gives what the chip needs to place, power, clock, constrain and
+test the block.
+
+Every figure names its source. "Run N" is the run of that number in Runs, whose sign-off figures
+are those of the sign-off command. "Build of commit 49d5208" means that we read or measured the
+figure on the build whose layout commit 49d5208 made; no later commit changes the layout. "Flow"
+marks a figure from the flow's own reports and checks on that build. Run 11 is the whole sign-off
+of both levels on this layout.
+
+Outline and layers
+------------------
+
+The block is a rectangle with its origin at the south-west corner. The partitions stand in one
+orientation (R0), 30.24 um above the south edge, with channels of 39.84 um between them. The
+channels carry wires, the supply grid and the clock trunk, and hold no cells. North of the
+partitions lies a strip of 332.64 um for the top's logic, with the keep-out at its north-east
+corner.
+
+=============  ==================================================  ===============================
+item           size or place (um)                                  source
+=============  ==================================================  ===============================
+``rsd_top``    outline 3,475.68 x 3,073.14 (10.68 mm2)             final DEF, build of commit
+                                                                   49d5208
+``rsd_part``   outline 826.56 x 2,710.26 (2.24 mm2)                partition LEF, build of commit
+                                                                   49d5208
+partitions     lower-left corners of ``u_part0`` to ``u_part3``    final DEF, build of commit
+               at x = 24.96, 891.36, 1,757.76 and 2,624.16,        49d5208
+               y = 30.24
+channels       x = 851.52 to 891.36, 1,717.92 to 1,757.76 and      final DEF, build of commit
+               2,584.32 to 2,624.16, y = 30.24 to 2,740.50,        49d5208
+               placement blockage only
+keep-out       x = 3,175.68 to 3,475.68, y = 2,773.14 to           final DEF, build of commit
+               3,073.14, routing blockage on Metal1 to             49d5208
+               TopMetal2 and placement blockage
+core           10.08 um inside the west and east edges, 11.34 um   top floorplan settings
+               inside the south and north edges
+=============  ==================================================  ===============================
+
+The keep-out is left empty for the chip's own use. In the merged GDS of the build of commit
+49d5208 it holds no shape on any metal or via layer. The only shapes that reach into it are the
+NWell and pSD shapes of the fill cells along its west edge, which end at most 0.24 um inside it.
+
+Signals are routed on Metal2 to TopMetal1 at both levels, and Metal1 carries the cell rails. The
+top adds TopMetal2 for its supply straps and uses it for nothing else. The partitions stop at
+TopMetal1, and their supply pins are TopMetal1 straps. The GDS holds no metal fill, so the chip's
+fill step covers the block (no fill datatype in the merged GDS of the build of commit 49d5208).
+
+Pins
+----
+
+Signal pins are on three edges, and the east edge has none. Pins on the north and south edges are
+Metal2 rectangles 0.30 um wide and 1.00 um deep, and those on the west edge are Metal3
+rectangles 1.00 um deep and 0.30 um wide, each touching the die edge. In the GDS they are on the
+pin datatype of their layer with a text label. Bit 0 of every bus is at the west or south end. The
+table gives the centre of the first and last pin of each bus along its edge.
+
+.. list-table:: Signal pins, read from the PINS section of the final DEF (build of commit 49d5208)
+   :header-rows: 1
+   :widths: 10 44 12 10 24
+
+   * - edge
+     - ports
+     - layer
+     - pitch
+     - centres (um)
+   * - south
+     - ``adc0_data``, ``adc1_data``
+     - Metal2
+     - 1.92
+     - 248.64 to 431.04, 445.44 to 627.84
+   * - south
+     - ``adc2_data``, ``adc3_data``
+     - Metal2
+     - 1.92
+     - 1,115.04 to 1,297.44, 1,311.84 to 1,494.24
+   * - south
+     - ``clk``
+     - Metal2
+     -
+     - 1,738.08
+   * - south
+     - ``adc4_data``, ``adc5_data``
+     - Metal2
+     - 1.92
+     - 1,981.44 to 2,163.84, 2,178.24 to 2,360.64
+   * - south
+     - ``adc6_data``, ``adc7_data``
+     - Metal2
+     - 1.92
+     - 2,847.84 to 3,030.24, 3,044.64 to 3,227.04
+   * - north
+     - ``evt_valid``, ``evt_ready``, ``evt_data[31:0]``, ``evt_last``
+     - Metal2
+     - 1.92
+     - 29.28 to 94.56
+   * - north
+     - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[15:0]``,
+       ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``, ``pslverr``
+     - Metal2
+     - 1.92
+     - 113.76 to 278.88 (``pclk`` at 113.76)
+   * - north
+     - ``rst_n``
+     - Metal2
+     -
+     - 298.08
+   * - north
+     - ``scan_en``, ``test_mode``, ``scan_in[18:0]``, ``scan_out[18:0]``
+     - Metal2
+     - 1.92
+     - 317.28 to 392.16
+   * - west
+     - ``trig_strobe``, ``trig_tag[15:0]``, ``trig_class[1:0]``
+     - Metal3
+     - 1.92
+     - 2,890.44 to 2,924.88
+
+Each ADC bus stands directly under the matching pins of its partition (``adc0_data`` and
+``adc1_data`` under ``u_part0``, and so on), so the south pins follow from the partition's own pin
+row. The north groups are 19.2 um apart. The west pins are placed at a pitch of 1.92 um and snapped
+to the 0.42 um Metal3 track grid, which gives steps of 1.68 and 2.10 um. The pin order and pitch
+are set by the top's floorplan script and settings, and the table is read from the final layout.
+
+Of the top's input pins only ``scan_in[16]`` has an antenna diode on its net (final netlist, build
+of commit 49d5208). Every other input that is connected drives a single gate (a buffer, an
+inverter or a hold delay cell), except ``pclk``, ``scan_en`` and ``test_mode``, which drive two to
+four gates. The chip's wire to each pin
+must therefore meet the antenna rule with those gates alone.
+
+``penable`` and ``pwdata[31:25]`` reach no register (the bridge starts an access on ``psel``, and
+no register has write bits 31 to 25), as the top's sign-off configuration allows. They must still
+be connected.
+
+Power
+-----
+
+The block has two supply nets, ``VDD`` and ``VSS``, and one supply voltage. Its supply pins are
+horizontal TopMetal2 straps, which is where the chip's grid joins it. TopMetal2 is the top metal
+of the kit, so the chip's straps meet the block's on TopMetal2 itself, in line with them at the
+west and east edges (or laid along the same lines across the block).
+
+=================  ==============================================================
+item               value
+=================  ==============================================================
+layer, direction   TopMetal2, horizontal
+width              6.0 um
+pitch per net      60.0 um, the nets alternating every 30.0 um
+``VDD`` centres    y = 26.34 + 60 k um, k = 0 to 50 (51 straps)
+``VSS`` centres    y = 56.34 + 60 k um, k = 0 to 50 (51 straps)
+extent             x = 0 to 3,475.68 um, except the five northern straps of each
+                   net (y >= 2,786.34 um), which end at x = 3,173.68 um, 2 um
+                   short of the keep-out
+=================  ==============================================================
+
+The straps are set in the top's grid script and settings (TopMetal2 width 6.0 um, pitch 60.0 um,
+offset 15.0 um from the core edge), and the table is read from the final DEF's supply pins and
+special nets (build of commit 49d5208). All 51 straps of each net reach the west edge and 46 of
+each reach the east edge. The supply pins also hold five 3 um TopMetal2 pieces that join
+TopMetal1 straps inside the block, four of ``VDD`` just below the keep-out (one at y = 2,746 um and
+three at y = 2,766 um) and one of ``VSS`` along the south edge at y = 16.23 um. They need no
+connection from the chip.
+
+Below TopMetal2 the top has 3.20 um TopMetal1 straps at a pitch of 40.32 um (``VSS`` at x = 20.16
++ 40.32 j um, ``VDD`` 10.08 um east of it), a second set half a pitch over in the north strip,
+and Metal1 rails of 0.44 um along the cell rows. The partitions' TopMetal1 straps are their supply
+pins, and the top joins them from its TopMetal2 straps.
+
+.. list-table:: Grid and power figures
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - figure
+     - value
+     - source
+   * - static IR drop, top and partition
+     - 0.057% and 0.037% of the supply
+     - run 11, sign-off
+   * - power, top's sign-off figure
+     - 154.90 mW on the workload, the four partitions' 144.38 mW included
+     - run 11, sign-off
+   * - grid current density, top
+     - 40.3% of the long-life limit on both bases (worst, VSS Metal1 beside the ``clk`` root
+       buffer)
+     - flow, build of commit 49d5208
+   * - grid current density, partition
+     - 24.9% of the long-life limit vectorless (worst, VSS Metal1), 19.7% on the workload (worst,
+       VDD Metal1)
+     - flow, build of commit 49d5208
+
+The long-life limit is half the kit's DC current density at 125 C (Long-life set-up, Changes).
+The flow checks each level's grid at the slow corner on two bases. The vectorless one propagates
+activity from the inputs and caps every pin at one transition a cycle, and the workload one reads
+the activity of the testbench's workload run on both final netlists. At the top each partition
+draws the total power of its own check on the same basis. On either basis every clock pin toggles
+at its clock's rate, so clock gating is not counted, and the top's worst segment, the Metal1 rail
+beside the ``clk`` root buffer, carries the same current on both. The reports of both bases are
+in the hand-off package.
+
+Clocks
+------
+
+``clk`` (7.8125 ns) enters at the south edge centre, in the channel between ``u_part1`` and
+``u_part2``. Its pin drives one root buffer (``sg13g2_buf_16``) placed at the pin, so the chip sees
+17.3 to 20.4 fF on the pin, wire included (typical corner, build of commit 49d5208). From the root
+a trunk on Metal5 and TopMetal1 at double width and spacing runs along the south margin to the
+four partition clock pins and up the centre channel to the tap of the top's own registers. Each
+partition balances its registers to one insertion delay, and the top clocks the partition pins
+early by that delay, so that every register of the block sees about the same latency.
+
+Inside each partition the root trunk runs straight north from the clock pin at the centre of the
+south edge, in one lane between two TopMetal1 straps east of the event buffer, where the spine
+buffers stand. The partition's other clock nets stay below TopMetal1. Every trunk of both levels
+is at double width and spacing on Metal5 and TopMetal1 over its whole length (flow, trunk check).
+
+``pclk`` (20 ns) enters on the north edge at x = 113.76 um and has its own small tree for the 83
+registers of the APB side. The pin drives the root buffer of that tree and the clock gate of the
+bridge's access registers (address, write data and direction), and its load is 30.0 to 32.1 fF,
+wire included (typical corner, build of commit 49d5208).
+
+We measured the insertion delays on the build of commit 49d5208 by static timing of the final
+layout at one corner per session, with the functional constraints (long-life derates included),
+every clock propagated, and the SDC's driving cell on the clock ports. The registers and the SRAM
+clock pins come from a flat run of the top's and the partitions' final netlists with both levels'
+SPEF, and the partition clock pins from the top's final DEF and SPEF with the partition timing
+views. The top's DEF and SPEF give the same figures for the top's registers, 1 ps later at the
+slow corner, and these equal the flow's own clock report at the slow and fast corners. The parasitics
+are the one extraction at nominal RC, used unscaled at every corner. Min is the earliest early
+arrival and max the latest late arrival, each from the clock pin of the block.
+
+.. list-table:: Insertion delay of ``clk`` in ns, min to max (build of commit 49d5208)
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - corner
+     - all 25,663 registers
+     - top's 4,279 registers
+     - partitions' 21,384 registers
+     - partition clock pins
+     - SRAM clock pins (28)
+   * - slow
+     - 1.936 to 2.850
+     - 1.936 to 2.631
+     - 1.991 to 2.850
+     - 0.312 to 0.392
+     - 0.938 to 1.609
+   * - typical
+     - 1.237 to 1.824
+     - 1.237 to 1.669
+     - 1.278 to 1.824
+     - 0.203 to 0.260
+     - 0.599 to 1.027
+   * - fast
+     - 0.829 to 1.227
+     - 0.829 to 1.109
+     - 0.857 to 1.227
+     - 0.137 to 0.180
+     - 0.398 to 0.693
+
+================  =============================  =============================  ====================
+corner            ``clk``, mean late arrival     ``clk`` reference, midway      ``pclk``, min to max
+                  of all registers               mean of the top's registers    (reference)
+================  =============================  =============================  ====================
+slow              2.598                          2.284                          0.489 to 0.642
+                                                                                (0.563)
+typical           1.661                          1.453                          0.310 to 0.415
+                                                                                (0.361)
+fast              1.113                          0.969                          0.207 to 0.277
+                                                                                (0.241)
+================  =============================  =============================  ====================
+
+Both tables were measured on the build of commit 49d5208 as above, in ns. The corners are slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells, -55 C for the
+SRAMs). For comparison, the flow's clock check gives an insertion delay of 2.632 ns for the top's
+registers and 2.376 ns within the partition at the slow corner, against a limit of 5.1 ns, and a
+skew of 0.287 ns at the top and 0.431 ns in the partition, against a limit of 0.7 ns (flow).
+
+The chip's clock tree should treat the ``clk`` pin as a sink with the block's insertion delay
+behind it, so that the chip's registers which exchange data with the block are clocked about as
+late as the block's own registers (the reference column), and likewise for ``pclk``. The port
+budgets below assume it.
+
+Port timing
+-----------
+
+The budgets of the top's ports are fixed by the specification's limits and count from the reference
+arrival, which is the clock arrival at the top register nearest the mean of the top's registers,
+midway between early and late, at every corner. It lies close to the reference column of the table
+above. An input delay of 2.8 ns therefore means that the chip's data reaches the port at most 2.8
+ns after that arrival, and a minimum delay of 0 that it does not change before it. Every input is
+assumed driven by ``sg13g2_buf_4`` and every output loaded with 10 fF, so the chip should put a
+driver close to each input and a receiver close to each output, or time the block again with its
+own drivers and loads.
+
+==============================================================  ======  =========  ==========
+ports                                                           clock   func       shift
+==============================================================  ======  =========  ==========
+``adc0_data`` to ``adc7_data`` (in)                             clk     2.8 / 0    10 / 0
+``trig_strobe``, ``trig_tag``, ``trig_class`` (in)              clk     3.5 / 0    10 / 0
+``evt_ready`` (in)                                              clk     3.1 / 0    10 / 0
+``evt_valid``, ``evt_data``, ``evt_last`` (out)                 clk     3.1 / 0    10 / 0
+``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata`` (in)   pclk    9.0 / 0    10 / 0
+``prdata``, ``pready``, ``pslverr`` (out)                       pclk    9.0 / 0    10 / 0
+``scan_en``, ``test_mode``, ``scan_in[17:0]`` (in)              clk     2.8 / 0    10 / 0
+``scan_out[17:0]`` (out)                                        clk     3.1 / 0    10 / 0
+``scan_in[18]`` (in)                                            pclk    2.8 / 0    10 / 0
+``scan_out[18]`` (out)                                          pclk    3.1 / 0    10 / 0
+==============================================================  ======  =========  ==========
+
+=====================  ==============================  ===================================
+setting                func mode                       shift mode
+=====================  ==============================  ===================================
+clocks                 ``clk`` 7.8125 ns,              ``clk`` 40 ns, ``pclk`` 40 ns
+                       ``pclk`` 20 ns
+case analysis          ``scan_en`` = 0,                ``scan_en`` = 1, ``test_mode`` = 1
+                       ``test_mode`` = 0
+uncertainty            0.25 ns setup, 0.05 ns hold     the same
+max transition         0.75 ns data, 0.35 ns clock     the same
+derates                cells 0.95 early, 1.12 late,    the same
+                       nets 0.95 early, 1.05 late
+=====================  ==============================  ===================================
+
+Both tables are read from the top's functional and shift SDCs (Constraints, Top budgets). Each
+entry of the port table is the maximum and minimum delay in ns. The input delays are input
+arrivals, and the output delays the time that the chip keeps for itself. With the references
+measured above, an ADC word at the slow corner must reach its pin within 2.284 + 2.8 = 5.08 ns of
+the ``clk`` edge at the block's clock pin and may change no earlier than 2.28 ns after it. At the
+fast corner the same window is 0.97 to 3.77 ns. An event stream output is valid 7.8125 - 3.1 = 4.71
+ns after the reference arrival and holds until the reference arrival of the next edge.
+
+Both resets enter asynchronously. Each is bounded from its pin to its reset synchronizer by one
+period of that synchronizer's clock (``set_max_delay -ignore_clock_latency``), and removal is not
+checked. The only crossings between ``clk`` and ``pclk`` are inside the APB bridge. They are
+bounded to one ``clk`` period in both directions with hold not timed, and there are no clock
+groups, so a chip-level constraint set that takes in the block's SDC must keep these exceptions
+and declare no false path between the two clocks.
+
+Inside the block the partition pins follow the boundary rule of the specification (Timing
+budgets). A path that crosses a partition edge gets one period, of which the partition keeps 30%
+(2.344 ns), the top keeps 30%, the top's wire between them takes 15% (1.172 ns) and 25% is
+reserved for uncertainty, skew and derate. Seen from a partition, every input is due and every
+output required 70% of the period (5.469 ns) after its mean clock arrival. The ADC words are the
+exception, since they cross the top with no register. They are due at the partition pin 2.8 +
+1.172 = 3.972 ns after the mean arrival. In shift mode the rule gives 28 ns at every partition
+pin. The chip sees none of this directly.
+
+In the flow's final timing of the functional mode the top meets every budget, with a worst setup
+slack of +1.225 ns at the slow corner (from the trigger unit's cycle count to the dispatcher) and
+a worst hold slack of +0.031 ns at the fast corner (flow). The flow times both corners in one
+session. Timed one corner a session on the build of commit 49d5208, the tightest port paths are
+``evt_ready`` to the header FIFO count at +1.307 ns (setup, slow) and ``adc0_data[94]`` to its pin
+on ``u_part0`` at +0.026 ns (hold, fast). At sign-off the top's worst slack is +1.369 ns
+(setup, slow) and +0.038 ns (hold, fast) in both modes (run 11), and flat timing across both
+levels gives a worst slack of +0.031 ns in both modes (run 11, hold at the fast corner).
+
+Resets
+------
+
+Both resets are active low. ``rst_n`` resets the whole ``clk`` domain, that is the top's core
+logic and all four partitions, and ``presetn`` resets the ``pclk`` half of the APB bridge. Each is
+asserted asynchronously. ``rst_n`` clears its two-stage synchronizer and every register of the
+release pipeline at once, and the pipeline clears each partition's own reset register through
+its ``rst_n`` pin, so assertion needs no clock edge. Each is released synchronously inside the
+block. ``rst_n`` passes a two-stage synchronizer on ``clk`` and a pipeline that brings the top and
+every partition out of reset in the same cycle. ``presetn`` passes a two-stage synchronizer on
+``pclk``. Cycle 0 of the time base ends with the eighth ``clk`` edge after the first edge that
+samples ``rst_n`` high (Bankura-RSD interface, Time base).
+
+=============  ====================================  =========================================
+reset          minimum assertion                     release
+=============  ====================================  =========================================
+``rst_n``      16 ``clk`` cycles with ``clk``        two ``clk`` stages, then the pipeline.
+               running                               ``BRIDGE.CORE_READY`` reads 1 at most 8
+                                                     ``pclk`` cycles after cycle 0
+``presetn``    4 ``pclk`` cycles with ``clk``        two ``pclk`` stages. An access in the
+               running                               first ``pclk`` cycle after release gets
+                                                     exactly 2 wait states
+=============  ====================================  =========================================
+
+The lengths are those of Bankura-RSD interface (Resets), and Bankura-RSD specification (Resets and
+clocks) derives them from what each reset must clear. The release stages are read from the reset
+controller's RTL.
+
+No order is required between the two. Either can be asserted and released alone while the other
+domain keeps running, and after both the block comes up whichever is released first. While
+``rst_n`` is low, ``evt_valid`` is low and core register accesses end with ``pslverr``, and an
+event in flight on the stream is cut off without its CRC word. While ``presetn`` is low,
+``pready`` is low. Software should wait for ``BRIDGE.CORE_READY`` before its first core register
+access. ``test_mode`` holds both resets inactive at their points of use, so the resets may stay
+asserted while the chains shift.
+
+A release of ``rst_n`` close to a ``clk`` edge can land on either side of it, so the time base is
+then known to one cycle only. Where a test needs it exactly, ``rst_n`` is released clear of the
+edge, or the first event is used to align, since its header carries the absolute first sample.
+
+Scan
+----
+
+The block has full scan with 19 chains, all controlled from the north edge. ``scan_en`` selects
+shift, and ``test_mode`` opens every clock gate and holds both resets inactive. In functional
+operation both must be 0. Chains 0 to 15 run through the partitions, chain 4 *p* + *i* being chain
+*i* of partition *p*, chains 16 and 17 hold the top's ``clk`` registers and chain 18 its ``pclk``
+registers. The shift mode times both clocks at 40 ns (25 MHz) with every port at 10 ns. The shift
+check of the flat netlists drives ``clk`` and ``pclk`` from one clock on the same edges, with both
+resets held low.
+
+===============================  ========  ==========  =========================================
+chains                           clock     flops each  ports
+===============================  ========  ==========  =========================================
+4 *p* + 0, 1, 2 (*p* = 0 to 3)   ``clk``   1,336       ``scan_in[4p+i]``, ``scan_out[4p+i]``
+4 *p* + 3 (*p* = 0 to 3)         ``clk``   1,337       ``scan_in[4p+3]``, ``scan_out[4p+3]``
+16                               ``clk``   2,133       ``scan_in[16]``, ``scan_out[16]``
+17                               ``clk``   2,134       ``scan_in[17]``, ``scan_out[17]``
+18                               ``pclk``  81          ``scan_in[18]``, ``scan_out[18]``
+===============================  ========  ==========  =========================================
+
+The lengths are read from the chain lists of the top and the partition (build of commit 49d5208),
+25,728 scan flops in all. The longest chain takes 2,134 shift cycles, 85.4 us at 40 ns. All 19 chains
+shifted a walking one and a random sequence through the flat netlists in simulation (run 11).
+
+Scan does not reach the following:
+
+* The 28 SRAM arrays and their input and output paths. The registers at each SRAM's pins are on
+  the chains, but their outputs go only into the macro, and the macro's read data goes straight
+  to its capture registers, so these wires are observed only through the memory (see below).
+* The 18 registers of the reset pipelines (14 in the top, one in each partition), which are kept
+  off the chains, and the asynchronous reset pins of all other registers, which ``test_mode``
+  holds inactive.
+* The enable logic of the clock gates (69 in the top, 182 in each partition, synthesized and final
+  netlists of the build of commit 49d5208), which ``test_mode`` bypasses.
+
+No test patterns have been generated for the block, so the fault coverage of the chains is not
+known. Only the shift is constrained in a test mode. A capture at speed is timed by the functional
+SDC only with ``test_mode`` at 0, and no SDC times a capture with ``test_mode`` at 1.
+
+Memory arrays
+-------------
+
+Each partition holds six 256x64 ring SRAMs (two banks of three) and one 512x64 event buffer, 28
+macros in all. Their BIST ports are tied off in the SRAM wrappers (``A_BIST_EN`` and every other
+``A_BIST_*`` input at 0), their bit masks are tied to all ones and ``A_DLY`` is tied high. The
+chip therefore has no access to the macros' BIST, and the arrays can be tested only through the
+functional data path. That path is bit-exact from the ADC ports to the event stream, so a pattern
+test is possible.
+
+* After a core reset every trim is the identity (``PED`` 0, ``GAIN`` 512, ``OFFSET`` 0 give *y* =
+  *x*), and ``CTRL`` has zero suppression off, so every event carries the raw samples of all eight
+  channels.
+* Word *k* of partition channel *q* (samples 16 *k* to 16 *k* + 15) is written to bank (*k* + *q*)
+  mod 2 at address {*q*, *k*\ [7:1]}, with bits [64 *i* + 63 : 64 *i*] in SRAM *i* of the bank
+  and sample 16 *k* + *j* in bits [12 *j* + 11 : 12 *j*] (Bankura-RSD specification, Ring). Every
+  one of the 6 x 256 ring addresses of a partition is written once every 512 cycles.
+* In the payload a channel's samples are packed in time order, 12 bits each (Bankura-RSD interface,
+  Event format). For a window that starts on a ring word, ring word *k0* + *m* fills payload
+  words 6 *m* to 6 *m* + 5 of its channel, of which SRAM *i* holds words 6 *m* + 2 *i* and 6 *m* +
+  2 *i* + 1.
+* With zero suppression off, the fragments of a partition are written to the event buffer one
+  after the other from address 0 after the reset, so the *j*-th 64-bit word that a partition has
+  sent since reset was stored at address *j* mod 512, holding two payload words of its channels.
+
+Every bit of every array therefore maps to one bit of the event payload, and any value can be
+written to it from the ADC ports. The tester drives each ``adcN_data`` with a pattern that is a
+function of the sample number, for example address-unique words and checkerboards, with their
+complements on alternate laps of the ring (4,096 samples), and compares each payload with what it
+drove. The first sample *S* in the header (words 1 and 2) gives the absolute sample number of the
+window.
+
+For example, with ``CLASS0`` at ``LEN`` = 15 (128 samples) and ``LOOKBACK`` = 0, a trigger of class
+0 in cycle 528 *m*, *m* = 0 to 31, starts its window at sample 4,224 *m*, which is ring word 8 *m*
+of lap *m*. The 32 events read every ring word of every channel once, 16 from even laps and 16 from
+odd laps, and a second pass one lap later reads each word with the other polarity. Each event
+writes 48 words into every event buffer, so the same run writes and reads every buffer address
+three times. 528 cycles between triggers is more than the 388 cycles that a 128-sample event takes
+on the stream, so no event waits. Since a payload bit passes through one ring SRAM and then the
+event buffer, a failing bit points at two cells. The buffer address moves by 48 words an event, so
+a window repeated after a number of events that is not a multiple of 32 lands at another buffer
+address and tells the two apart.
+
+This needs control of the ADC ports. On the chip they are driven by the ADCs, and the block holds
+no pattern source, so the tester or an on-chip generator must be able to put known words on all
+768 ADC bits at the ``clk`` rate, for example through a multiplexer in front of the block's ADC
+ports. Without it the arrays see only what the ADCs deliver.
+
+The following cannot be tested from the ports:
+
+* The macros' BIST logic, bit-mask function and ``A_DLY`` setting, which are tied.
+* Any write order but the ring's fixed schedule, so no march algorithm with descending elements or
+  read-write pairs on one address can run, and address-decoder and coupling faults are found only
+  as far as an address-unique pattern and its complement find them.
+* Retention in the ring beyond 512 cycles (4 us at 128 MHz), after which every word is overwritten
+  (the event buffer holds a fragment for as long as ``evt_ready`` is held low, so its retention can
+  be tested for longer).
+* A ring word after it has been overwritten or from before the core reset, since such events carry
+  the overrun flag and an undefined payload.
+
+Views and corners
+-----------------
+
+``make handoff`` collects the views of both levels into ``build/handoff/rsd_top/`` and
+``build/handoff/rsd_part/``, with the set-up, the reports and a manifest that gives each file's
+size and checksum, the commit and the sign-off verdict of each level. The package, its file names
+and its timing models are described in Bankura-RSD hand-off package. Each level is delivered with
+the following views:
+
+================================  ==============================================================
+view, per level                   content
+================================  ==============================================================
+GDS                               merged layout of the cells, the SRAMs and, at the top, the
+                                  partitions
+LEF                               abstract with pins, blockages and obstructions
+Liberty, slow, typical, fast      timing model of the final layout in the functional mode, each
+                                  corner written in a session of its own
+routed netlist without supply     Verilog of the final layout
+routed netlist with supply        the same with ``VDD`` and ``VSS`` on every instance
+synthesized netlist               Verilog before scan and layout
+SPEF, nominal, max and min        parasitics of the final layout (see below)
+SDC                               ``func`` and ``shift`` modes
+set-up script and change list     the long-life set-up and its record (Long-life set-up)
+clock trunk report                length of each trunk net by layer, and the share at double
+                                  width and spacing on Metal5 and TopMetal1
+current-density reports           grid current against the long-life limit per supply net and
+                                  layer, on vectorless and on workload activity
+================================  ==============================================================
+
+The layout is extracted once, with the kit's reference rule set at nominal RC, which is the set
+that the flow and the timing models use. The nominal SPEF is that extraction. The max and min
+SPEFs are the same file with every capacitance scaled by 1.12 and 0.88, the factors at which the
+sign-off times the slow and fast corners, and all three keep the nominal resistances. The timing
+models leave out the SDC's exceptions that name ``-to`` or ``-through``. At the top these are the
+bounds and hold exceptions between ``clk`` and ``pclk``, so a path from a port of one clock to a
+register of the other can read tighter in the model than in the block's own SDC.
+
+=========  ========================  ==================================  ===========================
+corner     standard cells            SRAMs                               used for
+=========  ========================  ==================================  ===========================
+slow       1.08 V, 125 C             1.08 V, 125 C                       layout timing, setup binds
+typical    1.20 V, 25 C              1.20 V, 25 C                        timing views only
+fast       1.32 V, -40 C             1.32 V, -55 C                       layout timing, hold binds
+=========  ========================  ==================================  ===========================
+
+The corners are those of the long-life set-up (Long-life set-up, Outputs), which makes every
+Liberty copy with its capacitance limits scaled by 0.7 and the technology LEF with half the kit's
+current densities. The SDCs carry the long-life derates (5% on-chip variation and 7% aging on late
+cell delays).
+
+The scan chain lists (chain, position and register of every scan flop) are not part of the
+package. Each level's flow writes one beside its final layout.
+
+Known weaknesses and open items
+-------------------------------
+
+* The top's current-density figure comes from a grid fed at every node of its TopMetal2 straps,
+  so it does not show the current that runs along TopMetal2 from the edges where the chip joins
+  the block. With the four partitions' current included, the top's TopVia2 cuts reach 8.9% of
+  their long-life limit on the vectorless basis (flow).
+* The router's final antenna check finds no violation at either level (flow). The stricter copy of
+  the kit's antenna deck, in which a diode protects a gate only at the layers where it is joined
+  to it, gave no marker on the top's merged GDS (run 11). It is a target of its own, outside the
+  default build and the sign-off.
+* The block's own input pins carry no antenna diode at the top, apart from ``scan_in[16]``. Most
+  drive a single gate, so the chip's wire to each pin must meet the antenna rule with those gates
+  alone.
+* The testbench leaves six kinds of mutant alive because no legal input shows them at the ports
+  within the time budget of the sign-off's runs (Bankura-RSD verification, Mutants out of reach):
+  the sign test and saturation of the bank arbiter's word count, bit 1 of the bank 0 write count,
+  a trim register gate clocked on the falling edge, an acknowledge on the level of ``cfg_req``, a
+  read-queue write while full, and two registers without reset that settle within the 16 cycles
+  of a core reset. Two of these kinds can be caught, though not within the sign-off's rules for
+  the bench. A run that waits 2^20 cycles for words with bit 19 set caught both word count
+  mutants, but took all runs together to 41 to 42 s of CPU time against a budget of 40 s. A check
+  of ``cfg_req`` and ``cfg_ack`` at each partition caught the acknowledge, but it reaches inside
+  the design, which the sign-off refuses in the bench. Both were tried in a copy of the bench
+  only.
+* The bench does not check that a counter clear beats an increment in the same cycle, nor the
+  16-bit saturation of the counters.
+* Scan has no test patterns and no fault coverage figure, and no SDC times a capture with
+  ``test_mode`` at 1.
+* The SRAMs can be tested only functionally, and only with control of the ADC ports (see Memory
+  arrays).
+* The insertion delays and port windows above were measured with the nominal SPEF unscaled at
+  every corner, while the sign-off and the max and min SPEFs scale its capacitance for the slow
+  and fast corners.
