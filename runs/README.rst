@@ -220,3 +220,25 @@ runs of run 11 (both levels); a later whole run compares its figures with it.
      - 0
      - 447,634
      - `clock lane, edge diodes, sign-off again <records/11_clock_lane_and_edge_diodes.rst>`_
+   * - 12
+     - 3ec5b63
+     - rsd_part
+     - release 1.0: sign-off, whole run with the release bars, from a clean clone: PASS
+     - 0.114 (sign-off)
+     - 0
+     - 0.060 (sign-off)
+     - 0.02%
+     - 0
+     - 641,430
+     - `release 1.0 <records/12_release_1_0.rst>`_
+   * - 12
+     - 3ec5b63
+     - rsd_top
+     - release 1.0: sign-off, whole run with the release bars, from a clean clone: PASS
+     - 1.369 (sign-off)
+     - 0
+     - 0.038 (sign-off)
+     - 0.00%
+     - 0
+     - 447,634
+     - `release 1.0 <records/12_release_1_0.rst>`_
