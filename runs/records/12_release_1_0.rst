@@ -34,9 +34,9 @@ design:
 * At a release of over 10,000 cells the sign-off leaves out the kit's extra DRC rules
   ("the kit's extra rules were not run: this is a release of over 10,000 cells"). Run 11 ran both
   levels with them and passed.
-* ``lock`` was not applicable in the clone, which has no specification lock beside it ("there is
-  no ../shared/lock, so nothing was compared"). ``signoff lock`` in the project's own checkout
-  printed LOCK PASS (0 of 2 locked files missing or changed).
+* ``lock`` was not applicable in the clone, which has no copy of the specification's locked
+  files beside it to compare with. ``signoff lock`` in the project's own checkout printed LOCK
+  PASS (0 of 2 locked files missing or changed).
 
 =============================  ===================  ===================
 figure (sign-off)              rsd_part             rsd_top
