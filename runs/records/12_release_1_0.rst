@@ -101,7 +101,8 @@ Excerpts kept in the repository
 ``runs/release_1_0/`` holds small files of this run, each written by a committed generator: the
 package's ``MANIFEST.txt`` (``scripts/handoff_manifest.py``), the clock trunk reports of both
 levels (``scripts/check_trunks.py --report``), the current-density reports of both levels on both
-bases (``scripts/check_current.tcl``), and the check lines of both sign-off logs. The package
+bases (``scripts/check_current.tcl``), and the check lines of both sign-off logs (the lock line
+reworded). The package
 itself, the netlists, databases, GDS and SPEF are not committed. The paths in them are those of
 the scratch folder the release was built in.
 
