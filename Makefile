@@ -159,11 +159,7 @@ checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 	$(call run_check,$(call layout_check,rsd_top,check_hold_buffers.tcl),$(TOP)/logs/check_hold_buffers.log); \
 	python3 scripts/check_trunks.py $(PART)/final.def $(PART)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef || status=1; \
 	python3 scripts/check_trunks.py $(TOP)/final.def $(TOP)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef || status=1; \
-	$(MAKE) --no-print-directory workload-activity || status=1; \
-	$(call run_check,$(call current_check,rsd_part,vectorless),$(call current_log,rsd_part,vectorless)); \
-	$(call run_check,$(call current_check,rsd_part,workload),$(call current_log,rsd_part,workload)); \
-	$(call run_check,$(call current_check,rsd_top,vectorless),$(call current_log,rsd_top,vectorless)); \
-	$(call run_check,$(call current_check,rsd_top,workload),$(call current_log,rsd_top,workload)); \
+	$(current_checks) \
 	exit $$status
 
 # Stricter antenna deck

@@ -101,15 +101,19 @@ workload_dump = $(VERIFY)/workload/activity.vcd
 workload_scope_rsd_top := rsd_tb/dut
 workload_scope_rsd_part := rsd_tb/dut/u_part0
 
-# The dump is kept while it is newer than the netlists, the bench and the SDC.
+# The dump is kept while it is newer than the stamp of its inputs' content, which changes only
+# when a netlist, the bench, the SDC or the simulation's options do.
+workload_options = +test=workload +period_ns=$(workload_period) $(call sim_dump,$(workload_dump).part)
+
 workload-activity:
 	$(call need,$(PART)/final.v $(TOP)/final.v)
 	$(if $(workload_period),,$(error constraints/rsd_top.func.sdc sets no clk_period))
-	@if [ -f $(workload_dump) ] && [ -z "$$(find $(workload_files) constraints/rsd_top.func.sdc -newer $(workload_dump))" ]; then \
+	@$(STAMP) $(workload_dump).stamp $(workload_files) constraints/rsd_top.func.sdc -- $(workload_options)
+	@if [ -f $(workload_dump) ] && [ $(workload_dump) -nt $(workload_dump).stamp ]; then \
 	  echo "workload activity: $(workload_dump) is up to date"; \
 	else \
 	  rm -f $(workload_dump) $(workload_dump).part; \
-	  $(call verify_sim,$(VERIFY)/workload,rsd_tb,$(workload_files),+test=workload +period_ns=$(workload_period) $(call sim_dump,$(workload_dump).part),BENCH) \
+	  $(call verify_sim,$(VERIFY)/workload,rsd_tb,$(workload_files),$(workload_options),BENCH) \
 	    || { rm -f $(workload_dump).part; exit 1; }; \
 	  mv $(workload_dump).part $(workload_dump); \
 	fi
@@ -128,14 +132,17 @@ current_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl \
 	$(call current_macro_$(1),$(2)) $(OPENROAD) -exit -no_splash scripts/check_current.tcl
 current_log = $(BUILD)/$(1)/logs/check_current_$(2).log
 
-current-density: workload-activity
+# The dump, then both bases at both levels, the partition first, inside a recipe that keeps a
+# status variable
+current_checks = $(MAKE) --no-print-directory workload-activity || status=1; \
+	$(foreach level,rsd_part rsd_top,$(foreach basis,vectorless workload,\
+	$(call run_check,$(call current_check,$(level),$(basis)),$(call current_log,$(level),$(basis)));))
+
+current-density:
 	$(call need,$(PART)/final.def $(PART)/final.spef $(TOP)/final.def $(TOP)/final.spef $(PART_VIEWS))
 	@mkdir -p $(PART)/logs $(TOP)/logs
 	@status=0; \
-	$(call run_check,$(call current_check,rsd_part,vectorless),$(call current_log,rsd_part,vectorless)); \
-	$(call run_check,$(call current_check,rsd_part,workload),$(call current_log,rsd_part,workload)); \
-	$(call run_check,$(call current_check,rsd_top,vectorless),$(call current_log,rsd_top,vectorless)); \
-	$(call run_check,$(call current_check,rsd_top,workload),$(call current_log,rsd_top,workload)); \
+	$(current_checks) \
 	exit $$status
 
 # Failing cases
