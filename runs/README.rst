@@ -199,6 +199,17 @@ runs of run 11 (both levels); a later whole run compares its figures with it.
      - 
      - `trunks at 100%, sign-off again <records/10_trunks_and_signoff.rst>`_
    * - 11
+     - a7d0c8c
+     - rsd_part
+     - sign-off, whole run: FAIL (electrical, ``frag_ready`` meets logic with no port buffer)
+     - 0.143 (sign-off)
+     - 0
+     - 0.058 (sign-off)
+     - 
+     - 0
+     - 641,331
+     - `clock lane, edge diodes, sign-off again <records/11_clock_lane_and_edge_diodes.rst>`_
+   * - 11
      - 49d5208
      - rsd_part
      - sign-off, whole run: PASS

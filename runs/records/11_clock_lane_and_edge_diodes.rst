@@ -71,7 +71,10 @@ A whole sign-off of the partition on a7d0c8c failed one item::
     FAIL  electrical   18 of 19 items passed
             fail port_buffers: 1 ports meet logic with no buffer or pad between: frag_ready
 
-Setup repair on global routes had hung two gates straight onto ``frag_ready``, past its buffer.
+Its other checks passed (setup +0.143 ns, hold +0.058 ns), but it read a testbench that was
+being changed in the work tree at the time (its bench runs took 56 s), so only its layout checks
+are taken from it. Setup repair on global routes had hung two gates straight onto
+``frag_ready``, past its buffer.
 Port nets whose loads are all buffers or diodes are now held during the route and ECO stage
 repairs. The top's sign-off electrical check then showed two slew misses that the flow did not
 see: a scan link at 0.77 ns (sign-off's slow corner takes 1.12 times the extracted capacitance,
