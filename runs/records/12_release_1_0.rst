@@ -114,3 +114,9 @@ folder, and exited 0 after 1,301 s (21 minutes 41 seconds). Its final DEFs are b
 those judged above. Every own check and netlist check passed, and every bad input in
 ``tests/cases`` failed its check, the strict antenna case among them (18 cases). The CI time rose
 from about 17 minutes because the current-density checks now run on both bases.
+
+After the release, commit 1766e2d wrote the four current-density runs once for both make targets
+and kept the workload dump by the content of its inputs; the figures on the release layout stayed
+24.9%, 19.7%, 40.3% and 40.3%. ``.ci/run`` from a clean clone of 1766e2d with an empty HOME
+exited 0 after 1,301 s, 18 bad inputs failing their checks, with final DEFs byte-identical to the
+release build. The commits after it change only the run table and records.
