@@ -1,12 +1,13 @@
-# Flat timing of rsd_top with the four partitions as their final netlists, in one mode
+# Timing of a level's final netlist in one mode, rsd_top flat with the four partitions as their final netlists
 
+set level [expr {[info exists ::env(FLAT_LEVEL)] ? $::env(FLAT_LEVEL) : "rsd_top"}]
 set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
 set top_dir [expr {[info exists ::env(FLAT_TOP_DIR)] ? $::env(FLAT_TOP_DIR) : "build/rsd_top"}]
 set part_dir [expr {[info exists ::env(FLAT_PART_DIR)] ? $::env(FLAT_PART_DIR) : "build/rsd_part"}]
 set setup_dir [expr {[info exists ::env(SETUP_DIR)] ? $::env(SETUP_DIR) : "build/setup"}]
-set sdc_file [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/rsd_top.$mode.sdc"}]
+set sdc_file [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/$level.$mode.sdc"}]
 set report_file [expr {[info exists ::env(FLAT_REPORT)] ? $::env(FLAT_REPORT) : ""}]
-set partitions {u_part0 u_part1 u_part2 u_part3}
+set partitions [expr {$level eq "rsd_top" ? {u_part0 u_part1 u_part2 u_part3} : {}}]
 
 # Libraries
 set corners {slow fast}
@@ -30,17 +31,19 @@ foreach corner $corners {
 # Netlists
 # The partition module is read once and linked under all four instances.
 read_verilog $part_dir/final.v
-read_verilog $top_dir/final.v
-link_design rsd_top
+if {$level eq "rsd_top"} {
+  read_verilog $top_dir/final.v
+}
+link_design $level
 foreach partition $partitions {
   if {[get_cells -quiet $partition] eq ""} {
-    puts "flat timing: $mode, no instance $partition in $top_dir/final.v, FAIL"
+    puts "flat timing: $level $mode, no instance $partition in $top_dir/final.v, FAIL"
     exit 1
   }
 }
 
 # Parasitics
-read_spef $top_dir/final.spef
+read_spef [expr {$level eq "rsd_top" ? "$top_dir/final.spef" : "$part_dir/final.spef"}]
 foreach partition $partitions {
   read_spef -path $partition $part_dir/final.spef
 }
@@ -95,12 +98,14 @@ foreach corner $corners {
     report "Worst $side paths, $corner corner"
     report_paths -path_delay $delay -corner $corner -group_path_count 5 -format end
     report_paths -path_delay $delay -corner $corner -fields {net fanout} -digits 3
-    report "Worst $side paths across partition boundaries, $corner corner"
-    report_paths -path_delay $delay -corner $corner -through $boundary_pins -group_path_count 5 \
-      -format end
+    if {[llength $boundary_pins]} {
+      report "Worst $side paths across partition boundaries, $corner corner"
+      report_paths -path_delay $delay -corner $corner -through $boundary_pins -group_path_count 5 \
+        -format end
+    }
   }
 }
 
 set verdict [expr {$worst >= 0 ? "PASS" : "FAIL"}]
-puts [format "flat timing: rsd_top %s, worst slack %.3f ns (%s), %s" $mode $worst [join $figures ", "] $verdict]
+puts [format "flat timing: %s %s, worst slack %.3f ns (%s), %s" $level $mode $worst [join $figures ", "] $verdict]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

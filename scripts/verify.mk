@@ -75,16 +75,22 @@ equiv:
 	exit $$status
 
 # Flat timing
+# Each level alone and the top flat, in the sign-off's two modes and in scan capture, which the
+# sign-off's configuration does not name (see constraints/README.rst).
+TIMING_MODES := func shift capture
 flat_timing = FLAT_TOP_DIR=$(TOP) FLAT_PART_DIR=$(PART) SETUP_DIR=$(SETUP)
 
 flat-timing:
 	$(call need,$(PART)/final.v $(PART)/final.spef $(TOP)/final.v $(TOP)/final.spef)
 	@mkdir -p $(VERIFY)/flat
 	@status=0; \
-	for mode in func shift; do \
-	  $(flat_timing) FLAT_MODE=$$mode FLAT_REPORT=$(VERIFY)/flat/$$mode.rpt \
-	    $(call pnr,scripts/flat_timing.tcl,$(VERIFY)/flat/$$mode.log) > /dev/null 2>&1 || status=1; \
-	  grep '^flat timing:' $(VERIFY)/flat/$$mode.log | tail -1; \
+	for level in rsd_part rsd_top; do \
+	  for mode in $(TIMING_MODES); do \
+	    $(flat_timing) FLAT_LEVEL=$$level FLAT_MODE=$$mode FLAT_REPORT=$(VERIFY)/flat/$$level.$$mode.rpt \
+	      $(call pnr,scripts/flat_timing.tcl,$(VERIFY)/flat/$$level.$$mode.log) > /dev/null 2>&1 || status=1; \
+	    grep '^flat timing:' $(VERIFY)/flat/$$level.$$mode.log | tail -1 \
+	      || { echo "flat timing: $$level $$mode, no verdict, FAIL"; status=1; }; \
+	  done; \
 	done; \
 	exit $$status
 
