@@ -1,4 +1,5 @@
-"""Floorplan picture of a routed level: macros, the cells coloured by unit and the clock trunks.
+"""Floorplan picture of a routed level: macros, the cells coloured by unit, the clock trunks, the
+keep-out and the pins by group.
 
 klayout -b -r flow/lib/layout_picture.py -rd def=DEF -rd inputs=LIST -rd trunks=TRUNK_LIST -rd out=PNG
 
@@ -25,6 +26,21 @@ UNIT_COLOURS = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe3
 OTHER_COLOUR = 0xb0b0b0
 MACRO_COLOUR = 0x505050
 TRUNK_COLOUR = 0xffd700
+KEEP_OUT_COLOUR = 0xd00000
+PIN_GROUPS = [
+    ("ADC", r"adc\d+_data"),
+    ("clock", r"clk"),
+    ("trigger", r"trig_\w+"),
+    ("event stream", r"evt_\w+"),
+    ("APB", r"p(sel|enable|write|addr|wdata|rdata|ready|slverr|clk|resetn)"),
+    ("descriptor", r"desc_\w+"),
+    ("status", r"stat_\w+"),
+    ("fragment", r"frag_\w+"),
+    ("register", r"cfg_\w+"),
+    ("reset", r"rst_n"),
+    ("test", r"scan_en|scan_in|scan_out|test_mode"),
+]
+PIN_COLOURS = [0x000080, 0x000000, 0x8b0000, 0x006400, 0xff00ff, 0x008080, 0xa0522d, 0x7b68ee, 0x808000]
 
 # Instances and wires come with their names as properties, the cells as their LEF outlines.
 config = db.LEFDEFReaderConfiguration()
@@ -143,7 +159,32 @@ for index in source.layer_indexes():
         if shape.property("net") in trunks:
             trunk_boxes.append(shape.bbox())
 
-# Picture layout: one layer a unit, then macros, trunks, the die and the legend
+# Keep-out
+# The DEF names no keep-out, so it is taken as an area blocked both for placement and on the
+# routing layers. The channels between the partitions block placement only.
+blockages = text[text.index("\nBLOCKAGES "):text.index("\nEND BLOCKAGES")] if "\nBLOCKAGES " in text else ""
+placement_boxes = set()
+routing_boxes = set()
+for kind, x1, y1, x2, y2 in re.findall(r"- (PLACEMENT|LAYER \S+)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", blockages):
+    box = (int(x1), int(y1), int(x2), int(y2))
+    (placement_boxes if kind == "PLACEMENT" else routing_boxes).add(box)
+def_unit = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+keep_outs = [db.DBox(*box).transformed(db.DCplxTrans(1.0 / def_unit)).to_itype(source.dbu)
+             for box in sorted(placement_boxes & routing_boxes)]
+
+# Pins by group and edge, power pins left out
+pins = []
+section = text[text.index("\nPINS "):text.index("\nEND PINS")]
+for entry in section.split("\n    - ")[1:]:
+    place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \)", entry)
+    if "+ SPECIAL" in entry or re.search(r"USE (POWER|GROUND)", entry) or not place:
+        continue
+    port = re.sub(r"\[\d+\]$", "", entry.split()[0].replace("\\", ""))
+    group = next((label for label, pattern in PIN_GROUPS if re.fullmatch(pattern, port)), "other")
+    point = db.DPoint(int(place.group(1)) / def_unit, int(place.group(2)) / def_unit).to_itype(source.dbu)
+    pins.append((group, point))
+
+# Picture layout: one layer a unit, then macros, trunks, keep-out, pins, the die and the legend
 picture = db.Layout()
 picture.dbu = source.dbu
 view_cell = picture.create_cell("view")
@@ -151,7 +192,7 @@ die = top.bbox()
 layers = []
 
 
-def add_layer(number, fill, frame, dither, width=1):
+def add_layer(number, fill, frame, dither, width=1, line_style=0):
     index = picture.layer(number, 0)
     properties = lay.LayerPropertiesNode()
     properties.source = f"{number}/0"
@@ -159,6 +200,7 @@ def add_layer(number, fill, frame, dither, width=1):
     properties.frame_color = frame
     properties.dither_pattern = dither
     properties.width = width
+    properties.line_style = line_style
     layers.append(properties)
     return index
 
@@ -184,16 +226,71 @@ for box in trunk_boxes:
     # Trunks are a few microns wide, so they are drawn wider to stay visible at this scale.
     grow = max(die.width(), die.height()) // (LONG_SIDE * 2)
     view_cell.shapes(trunk_layer).insert(box.enlarged(grow, grow))
+keep_out_layer = add_layer(6, KEEP_OUT_COLOUR, KEEP_OUT_COLOUR, 5, 1, 2)
+for box in keep_outs:
+    view_cell.shapes(keep_out_layer).insert(box)
+
+# Pins are a micron or two wide, so each run of one group's pins along an edge is drawn as a bar
+# outside the die, a few pixels deep and long. A bar stops a pixel short of halfway to the next
+# run, and a gap of more than a legend step splits a run, as between the ADC buses of neighbouring
+# partitions. A single pin (clk, rst_n) squeezed between two buses would be only a sliver, so its
+# marker is drawn deeper than the bars.
+pixel = max(die.width(), die.height()) // LONG_SIDE
+runs = []
+for edge in ("south", "west", "north", "east"):
+    along_x = edge in ("south", "north")
+    on_edge = []
+    for group, point in pins:
+        distances = {"south": point.y - die.bottom, "north": die.top - point.y,
+                     "west": point.x - die.left, "east": die.right - point.x}
+        if min(distances, key=distances.get) == edge:
+            on_edge.append((point.x if along_x else point.y, group))
+    first = len(runs)
+    for position, group in sorted(on_edge):
+        if len(runs) > first and runs[-1][1] == group and position - runs[-1][3] <= step:
+            runs[-1][3] = position
+        else:
+            runs.append([edge, group, position, position])
+    edge_runs = runs[first:]
+    for number, run in enumerate(edge_runs):
+        low = (edge_runs[number - 1][3] + run[2]) // 2 + pixel if number > 0 else run[2] - step
+        high = (run[3] + edge_runs[number + 1][2]) // 2 - pixel if number + 1 < len(edge_runs) else run[3] + step
+        centre = (run[2] + run[3]) // 2
+        run.append(max(low, min(run[2] - pixel, centre - 3 * pixel)))
+        run.append(min(high, max(run[3] + pixel, centre + 3 * pixel)))
+
+pin_layers = {}
+present = [label for label, pattern in PIN_GROUPS + [("other", "")] if any(group == label for group, point in pins)]
+for number, group in enumerate(present):
+    colour = PIN_COLOURS[number % len(PIN_COLOURS)] if group != "other" else OTHER_COLOUR
+    pin_layers[group] = add_layer(20 + number, colour, colour, 0)
+for edge, group, first_pin, last_pin, start, end in runs:
+    depth = 8 * pixel if last_pin > first_pin else 14 * pixel
+    if edge == "south":
+        box = db.Box(start, die.bottom - depth, end, die.bottom)
+    elif edge == "north":
+        box = db.Box(start, die.top, end, die.top + depth)
+    elif edge == "west":
+        box = db.Box(die.left - depth, start, die.left, end)
+    else:
+        box = db.Box(die.right, start, die.right + depth, end)
+    view_cell.shapes(pin_layers[group]).insert(box)
+
 die_layer = add_layer(1, 0xffffff, 0x000000, 1, 2)
 view_cell.shapes(die_layer).insert(die)
 
 text_layer = add_layer(4, 0x000000, 0x000000, 1)
 rows = legend + [(macro_layer, "SRAM" if any(n.startswith("u_bank") for n, b in macros) else "partition"),
                  (trunk_layer, "clock trunk")]
+rows += [(keep_out_layer, "keep-out")] if keep_outs else []
+rows += [(None, "pins")] + [(pin_layers[group], group) for group in present] if present else []
 for row, (index, label) in enumerate(rows):
     y = die.top - (row + 1) * step
-    view_cell.shapes(index).insert(db.Box(legend_x, y, legend_x + step * 2 // 3, y + step * 2 // 3))
-    view_cell.shapes(text_layer).insert(db.Text(label, db.Trans(legend_x + step, y), step // 2, 0))
+    if index is not None:
+        view_cell.shapes(index).insert(db.Box(legend_x, y, legend_x + step * 2 // 3, y + step * 2 // 3))
+    caption = db.Text(label, db.Trans(legend_x + (step if index is not None else 0), y + step // 3), step // 2, 0)
+    caption.valign = db.VAlign.VAlignCenter
+    view_cell.shapes(text_layer).insert(caption)
 # Room for the legend's words, which the extent of a text does not cover
 view_cell.shapes(picture.layer(5, 0)).insert(db.Box(legend_x, die.bottom, legend_x + step * 9, die.top))
 
@@ -211,5 +308,9 @@ view.max_hier()
 view.zoom_fit()
 extent = view_cell.bbox()
 scale = LONG_SIDE / max(extent.width(), extent.height())
-view.save_image(out_file, max(1, int(extent.width() * scale)), max(1, int(extent.height() * scale)))
+view.save_image(out_file, max(1, round(extent.width() * scale)), max(1, round(extent.height() * scale)))
 print(f"picture: {out_file}, {len(shown)} units, {len(macros)} macros, {len(trunk_boxes)} trunk shapes")
+for box in keep_outs:
+    print(f"keep-out: {box.to_dtype(source.dbu)}, {box.width() * source.dbu:.1f} x {box.height() * source.dbu:.1f} um")
+for edge, group, first_pin, last_pin, start, end in runs:
+    print(f"pins: {group} on the {edge} edge, {first_pin * source.dbu:.1f} to {last_pin * source.dbu:.1f} um")
