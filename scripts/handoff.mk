@@ -60,6 +60,31 @@ $(BUILD)/$(1)/$(1)_max.spef $(BUILD)/$(1)/$(1)_min.spef: $(BUILD)/$(1)/$(1)_%.sp
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_exports,$(level))))
 
+# Plain SDC
+# The package's SDC names no file outside it. Each is the project's SDC of the mode with every
+# variable resolved and each port budget counted from the register clock pin that the sign-off's
+# helper chooses on the final layout with the packaged parasitics (see the package's README).
+HANDOFF_MODES := func shift capture
+level_parasitics = $(foreach corner,$(SPEF_CORNERS),$(BUILD)/rsd_part/rsd_part_$(corner).spef \
+	$(if $(filter rsd_top,$(1)),$(BUILD)/rsd_top/rsd_top_$(corner).spef))
+level_netlists = $(BUILD)/rsd_part/final.v $(if $(filter rsd_top,$(1)),$(BUILD)/rsd_top/final.v)
+plain_env = PDK_ROOT=$(PDK_ROOT) PART_DIR=$(BUILD)/rsd_part TOP_DIR=$(BUILD)/rsd_top
+
+define level_sdc
+$(BUILD)/$(1)/plain_sdc.stamp: $(call level_parasitics,$(1)) FORCE
+	@$$(STAMP) $$@ flow/handoff/plain_sdc.tcl flow/handoff/session.tcl $$(call level_netlists,$(1)) \
+	  $$(call level_parasitics,$(1)) $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) -- $$(PNR_LINE)
+
+$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/plain_sdc/$(1).$(mode).sdc) &: $(BUILD)/$(1)/plain_sdc.stamp
+	@mkdir -p $(BUILD)/$(1)/plain_sdc
+	for mode in $(HANDOFF_MODES); do \
+	  $$(plain_env) LEVEL=$(1) MODE=$$$$mode PLAIN_SDC=$(BUILD)/$(1)/plain_sdc/$(1).$$$$mode.sdc \
+	    $$(call pnr,flow/handoff/plain_sdc.tcl,$(BUILD)/$(1)/logs/plain_sdc_$$$$mode.log) > /dev/null \
+	    || { tail -5 $(BUILD)/$(1)/logs/plain_sdc_$$$$mode.log; exit 1; }; \
+	done
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_sdc,$(level))))
+
 # Trunk report
 # The report holds the check's own verdict line, so a failing check still gives its report and
 # the package shows the verdict as it is. A check that stops before the end leaves no report.
@@ -87,10 +112,10 @@ level_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef \
 	$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) \
 	$(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_pg.v $(BUILD)/$(1)/synth.v \
 	$(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).spef) \
-	constraints/$(1).func.sdc constraints/$(1).shift.sdc
+	$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/plain_sdc/$(1).$(mode).sdc)
 level_reports = $(BUILD)/$(1)/reports/clock_trunks.rpt \
 	$(BUILD)/$(1)/reports/current_density_vectorless.rpt $(BUILD)/$(1)/reports/current_density_workload.rpt
-level_made = $(filter-out %/synth.v %.sdc,$(call level_files,$(1)) $(call level_reports,$(1)))
+level_made = $(filter-out %/synth.v,$(call level_files,$(1)) $(call level_reports,$(1)))
 package_files = README.rst setup/derive.py setup/CHANGES.rst \
 	$(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(notdir $(call level_files,$(level)))) \
 	  $(foreach report,$(call level_reports,$(level)),reports/$(level)_$(notdir $(report))))
@@ -102,7 +127,8 @@ package_level = $(foreach file,$(call level_made,$(1)),$(call fresh,$(file),$(BU
 	$(foreach report,$(call level_reports,$(1)),$(call deliver,$(report),reports,$(1)_$(notdir $(report))) &&) true
 
 handoff: $(TOP_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final_pg.v \
-	  $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(level)/$(level)_$(corner).spef) $(BUILD)/$(level)/reports/clock_trunks.rpt)
+	  $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(level)/$(level)_$(corner).spef) $(BUILD)/$(level)/reports/clock_trunks.rpt \
+	  $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(level)/plain_sdc/$(level).$(mode).sdc))
 	@rm -rf $(HANDOFF) $(package)
 	@$(call package_level,rsd_part)
 	@$(call package_level,rsd_top)
@@ -111,6 +137,31 @@ handoff: $(TOP_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final_
 	python3 scripts/handoff_manifest.py $(package) $(BUILD) $(SIGNOFF_OUT) $(HANDOFF_LEVELS) -- $(package_files)
 	@mv $(package) $(HANDOFF)
 	@sed '/^Files$$/q' $(HANDOFF)/MANIFEST.txt
+
+# Package check
+# The package's SDC is read in fresh sessions from the package alone and compared with the
+# project's own SDC on the same netlists and parasitics. test-handoff shows the check failing on a
+# package whose SDC still sources a file.
+PACKAGE_CHECK = $(BUILD)/package_check
+package_sdc_check = PDK_ROOT=$(PDK_ROOT) python3 scripts/check_package_sdc.py --session "$(PNR_LINE)" --jobs 3
+
+.PHONY: check-handoff test-handoff
+check-handoff:
+	$(call need,$(HANDOFF)/MANIFEST.txt)
+	@rm -rf $(PACKAGE_CHECK)/sdc
+	@$(package_sdc_check) $(HANDOFF) $(PACKAGE_CHECK)/sdc > $(PACKAGE_CHECK).sdc.log 2>&1; status=$$?; \
+	cat $(PACKAGE_CHECK).sdc.log; exit $$status
+
+test-handoff:
+	$(call need,$(HANDOFF)/MANIFEST.txt)
+	@rm -rf $(VERIFY)/cases/package
+	@mkdir -p $(VERIFY)/cases/package
+	@cp -r $(HANDOFF)/rsd_part $(VERIFY)/cases/package/
+	@cp constraints/rsd_part.func.sdc $(VERIFY)/cases/package/rsd_part/
+	$(call expect_fail,package_sdc_sources,package sdc: .*faults,\
+	  $(package_sdc_check) $(VERIFY)/cases/package $(VERIFY)/cases/package_check --levels rsd_part --modes func --corners slow)
+	@grep -q "'source' is not a plain SDC command" $(VERIFY)/cases/package_sdc_sources.out \
+	  || { echo "fail: package_sdc_sources failed for another reason"; exit 1; }
 
 # Sign-off
 # Whole runs of the partition and then of the top, whose levels check reads the partition's run
