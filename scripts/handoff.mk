@@ -14,18 +14,18 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_LEVELS := rsd_part rsd_top
 VIEW_CORNERS := slow typ fast
 
-# Top views
-TOP_VIEWS := $(BUILD)/rsd_top/rsd_top.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/rsd_top/rsd_top_$(corner).lib)
+# Top abstract
+# The flow's abstract script writes the LEF with the slow corner's view, which the package leaves
+# out for the model below.
+TOP_VIEWS := $(BUILD)/rsd_top/rsd_top.lef
 
 $(BUILD)/rsd_top/abstract.stamp: FORCE
 	@$(STAMP) $@ $(FLOW_LIB) flow/rsd_top/setup.tcl flow/lib/abstract.tcl $(TOP)/final.odb $(TOP)/final.spef \
 	  constraints/rsd_top.func.sdc $(PART_VIEWS) $(setup_view) -- $(PNR_LINE)
 
-$(TOP_VIEWS) &: $(BUILD)/rsd_top/abstract.stamp
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner $(call level_env,rsd_top) $(call pnr,flow/lib/abstract.tcl,$(TOP)/logs/abstract_$$corner.log) \
-	    > /dev/null || { tail -5 $(TOP)/logs/abstract_$$corner.log; exit 1; }; \
-	done
+$(TOP_VIEWS): $(BUILD)/rsd_top/abstract.stamp
+	VIEW_CORNER=slow $(call level_env,rsd_top) $(call pnr,flow/lib/abstract.tcl,$(TOP)/logs/abstract_slow.log) \
+	  > /dev/null || { tail -5 $(TOP)/logs/abstract_slow.log; exit 1; }
 
 # Parasitics and supply netlist
 # The kit's own set-up names a single extraction rule set, the reference one at nominal RC that
@@ -85,6 +85,36 @@ $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/plain_sdc/$(1).$(mode).sdc) &: $(B
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_sdc,$(level))))
 
+# Timing models
+# Each corner's model is written from the final netlists with that corner's parasitics, the top
+# flat with its partitions, and then finished against the netlist (scripts/handoff_model.py). The
+# partition views that the top's flow and sign-off read are the flow's own and stay as they are.
+define level_models
+$(BUILD)/$(1)/models.stamp: $(call level_parasitics,$(1)) $(BUILD)/$(1)/plain_sdc/$(1).func.sdc FORCE
+	@$$(STAMP) $$@ flow/handoff/model.tcl flow/handoff/model_figures.tcl flow/handoff/session.tcl \
+	  scripts/handoff_model.py $$(call level_netlists,$(1)) $$(call level_parasitics,$(1)) \
+	  $(BUILD)/$(1)/plain_sdc/$(1).func.sdc -- $$(PNR_LINE)
+
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/models/$(1)_$(corner).lib) &: $(BUILD)/$(1)/models.stamp
+	@mkdir -p $(BUILD)/$(1)/models
+	python3 scripts/handoff_model.py wrapper $(1) $(BUILD)/$(1)/final.v $(BUILD)/$(1)/models/$(1)_model.v
+	for corner in $(VIEW_CORNERS); do \
+	  model=$(BUILD)/$(1)/models/$(1)_$$$$corner; \
+	  common="$$(plain_env) LEVEL=$(1) CORNER=$$$$corner"; \
+	  env $$$$common MODEL_SDC_SOURCE=$(BUILD)/$(1)/plain_sdc/$(1).func.sdc MODEL_RAW=$$$$model.raw.lib \
+	    $$(call pnr,flow/handoff/model.tcl,$$$$model.log) > /dev/null \
+	  && env $$$$common FIGURES_SDC_SOURCE=$(BUILD)/$(1)/plain_sdc/$(1).func.sdc FIGURES=$$$$model.netlist_figures \
+	    $$(call pnr,flow/handoff/model_figures.tcl,$$$$model.netlist_figures.log) > /dev/null \
+	  && env $$$$common FIGURES_SDC_SOURCE=$(BUILD)/$(1)/plain_sdc/$(1).func.sdc FIGURES=$$$$model.model_figures \
+	    MODEL_LIBRARY=$$$$model.raw.lib MODEL_WRAPPER=$(BUILD)/$(1)/models/$(1)_model.v \
+	    $$(call pnr,flow/handoff/model_figures.tcl,$$$$model.model_figures.log) > /dev/null \
+	  && python3 scripts/handoff_model.py finish $$$$model.raw.lib $$$$model.netlist_figures \
+	    $$$$model.model_figures $$$$model.lib \
+	  || { echo "handoff: the $$$$corner model of $(1) failed, see $$$$model.*log"; exit 1; }; \
+	done
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_models,$(level))))
+
 # Trunk report
 # The report holds the check's own verdict line, so a failing check still gives its report and
 # the package shows the verdict as it is. A check that stops before the end leaves no report.
@@ -109,7 +139,7 @@ fresh = { test -s $(1) || { echo "handoff: $(1) is missing or empty"; exit 1; };
 	{ test $(1) -nt $(2) || { echo "handoff: $(1) is older than $(2)"; exit 1; }; }
 
 level_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef \
-	$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) \
+	$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/models/$(1)_$(corner).lib) \
 	$(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_pg.v $(BUILD)/$(1)/synth.v \
 	$(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/plain_sdc/$(1).$(mode).sdc)
@@ -128,7 +158,8 @@ package_level = $(foreach file,$(call level_made,$(1)),$(call fresh,$(file),$(BU
 
 handoff: $(TOP_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final_pg.v \
 	  $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(level)/$(level)_$(corner).spef) $(BUILD)/$(level)/reports/clock_trunks.rpt \
-	  $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(level)/plain_sdc/$(level).$(mode).sdc))
+	  $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(level)/plain_sdc/$(level).$(mode).sdc) \
+	  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/models/$(level)_$(corner).lib))
 	@rm -rf $(HANDOFF) $(package)
 	@$(call package_level,rsd_part)
 	@$(call package_level,rsd_top)
@@ -140,17 +171,25 @@ handoff: $(TOP_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final_
 
 # Package check
 # The package's SDC is read in fresh sessions from the package alone and compared with the
-# project's own SDC on the same netlists and parasitics. test-handoff shows the check failing on a
-# package whose SDC still sources a file.
+# project's own SDC on the same netlists and parasitics, and each model is timed at its ports
+# against the netlist. test-handoff shows the SDC check failing on a package whose SDC still
+# sources a file, and the model check failing on the flow's partition views.
 PACKAGE_CHECK = $(BUILD)/package_check
 package_sdc_check = PDK_ROOT=$(PDK_ROOT) python3 scripts/check_package_sdc.py --session "$(PNR_LINE)" --jobs 3
+model_check = PDK_ROOT=$(PDK_ROOT) python3 scripts/compare_models.py --session "$(PNR_LINE)" --jobs 3
 
 .PHONY: check-handoff test-handoff
 check-handoff:
 	$(call need,$(HANDOFF)/MANIFEST.txt)
-	@rm -rf $(PACKAGE_CHECK)/sdc
-	@$(package_sdc_check) $(HANDOFF) $(PACKAGE_CHECK)/sdc > $(PACKAGE_CHECK).sdc.log 2>&1; status=$$?; \
-	cat $(PACKAGE_CHECK).sdc.log; exit $$status
+	@rm -rf $(PACKAGE_CHECK)
+	@mkdir -p $(PACKAGE_CHECK)
+	@status=0; \
+	$(package_sdc_check) $(HANDOFF) $(PACKAGE_CHECK)/sdc > $(PACKAGE_CHECK)/sdc.log 2>&1 || status=1; \
+	cat $(PACKAGE_CHECK)/sdc.log; \
+	$(model_check) $(HANDOFF) $(PACKAGE_CHECK)/models --report $(PACKAGE_CHECK)/models.rpt \
+	  > $(PACKAGE_CHECK)/models.log 2>&1 || status=1; \
+	cat $(PACKAGE_CHECK)/models.log; \
+	exit $$status
 
 test-handoff:
 	$(call need,$(HANDOFF)/MANIFEST.txt)
@@ -162,6 +201,8 @@ test-handoff:
 	  $(package_sdc_check) $(VERIFY)/cases/package $(VERIFY)/cases/package_check --levels rsd_part --modes func --corners slow)
 	@grep -q "'source' is not a plain SDC command" $(VERIFY)/cases/package_sdc_sources.out \
 	  || { echo "fail: package_sdc_sources failed for another reason"; exit 1; }
+	$(call expect_fail,model_flow_views,compare models: .*faults,\
+	  $(model_check) $(HANDOFF) $(VERIFY)/cases/model_check --levels rsd_part --corners slow --models $(PART))
 
 # Sign-off
 # Whole runs of the partition and then of the top, whose levels check reads the partition's run

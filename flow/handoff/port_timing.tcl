@@ -4,7 +4,11 @@
 source flow/handoff/session.tcl
 set level $::env(LEVEL)
 set corners $::env(CORNERS)
-load_level $level $corners $::env(PART_DIR) $::env(TOP_DIR)
+if {[info exists ::env(MODEL_LIBRARY)]} {
+  load_model $level $corners $::env(MODEL_LIBRARY) $::env(MODEL_WRAPPER)
+} else {
+  load_level $level $corners $::env(PART_DIR) $::env(TOP_DIR)
+}
 
 # The project's own SDC needs the tree flag and the propagated clocks, which the package's carries.
 set own_sdc [expr {[info exists ::env(OWN_SDC)] && $::env(OWN_SDC)}]
@@ -15,6 +19,16 @@ if {$own_sdc} {
   set_propagated_clock [all_clocks]
 }
 puts "port timing: read"
+
+# Clock arrivals at the reference pins of the budgets, rising edge, late and early
+if {[info exists ::env(REFERENCE_REPORT)]} {
+  set channel [open $::env(REFERENCE_REPORT) w]
+  foreach pin $::env(REFERENCE_PINS) {
+    set found [get_pins $pin]
+    puts $channel [format "%s %.6f %.6f" $pin [get_property $found arrival_max_rise] [get_property $found arrival_min_rise]]
+  }
+  close $channel
+}
 
 # An input that drives nothing ends no path, though the check lists it among the endpoints.
 puts "port timing: unconstrained endpoints"

@@ -51,3 +51,14 @@ proc load_level {level corners part_dir top_dir} {
     }
   }
 }
+
+# A level's timing model in place of its netlist, inside a wrapper with the level's own ports
+proc load_model {level corner model_library wrapper} {
+  define_corners $corner
+  foreach library $::corner_libraries($corner) {
+    read_liberty -corner $corner $::kit_libraries/$library
+  }
+  read_liberty -corner $corner $model_library
+  read_verilog $wrapper
+  link_design ${level}_model
+}
