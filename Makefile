@@ -27,7 +27,7 @@ setup_view = $(sort $(wildcard $(SETUP)/*.lef $(SETUP)/*.tcl $(SETUP)/*.csv $(SE
 PART_VIEWS := $(PART)/rsd_part.lef $(PART)/rsd_part_slow.lib $(PART)/rsd_part_typ.lib $(PART)/rsd_part_fast.lib
 
 .PHONY: all setup synth floorplan place clock route final gds abstract views pictures check checks \
-	test-check ci ci-layout ci-function ci-early ci-checks ci-verify clean-layout antenna test-antenna FORCE
+	test-check ci ci-layout ci-function ci-early ci-checks ci-verify ci-handoff clean-layout antenna test-antenna FORCE
 .DELETE_ON_ERROR:
 
 all: final gds views pictures check checks
@@ -247,7 +247,13 @@ ci-verify: final
 	scripts/run_listed flat_timing $(MAKE) --no-print-directory flat-timing || status=1; \
 	exit $$status
 
-ci: ci-function ci-layout ci-early check ci-checks ci-verify test-check test-verify test-antenna
+# The hand-off package and its checks, once the checks above have written their reports
+ci-handoff: final
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory check-handoff
+	$(MAKE) --no-print-directory test-handoff
+
+ci: ci-function ci-layout ci-early check ci-checks ci-verify test-check test-verify test-antenna ci-handoff
 
 clean-layout:
 	rm -f $(PART)/*.stamp $(TOP)/*.stamp

@@ -191,6 +191,20 @@ check-handoff:
 	cat $(PACKAGE_CHECK)/models.log; \
 	exit $$status
 
+# Clock arrivals of the flat top at each corner, from the package's netlists, parasitics and
+# functional SDC, for the integration notes
+.PHONY: clock-figures
+clock-figures:
+	$(call need,$(HANDOFF)/MANIFEST.txt)
+	@mkdir -p $(PACKAGE_CHECK)
+	@for corner in $(VIEW_CORNERS); do \
+	  PDK_ROOT=$(PDK_ROOT) CORNER=$$corner PART_DIR=$(HANDOFF)/rsd_part TOP_DIR=$(HANDOFF)/rsd_top \
+	    TIMING_SDC=$(HANDOFF)/rsd_top/rsd_top.func.sdc CLOCK_FIGURES=$(PACKAGE_CHECK)/clock_$$corner.txt \
+	    $(call pnr,flow/handoff/clock_figures.tcl,$(PACKAGE_CHECK)/clock_$$corner.log) > /dev/null \
+	    || { tail -5 $(PACKAGE_CHECK)/clock_$$corner.log; exit 1; }; \
+	  cat $(PACKAGE_CHECK)/clock_$$corner.txt; \
+	done
+
 test-handoff:
 	$(call need,$(HANDOFF)/MANIFEST.txt)
 	@rm -rf $(VERIFY)/cases/package
