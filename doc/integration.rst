@@ -580,8 +580,12 @@ Known weaknesses and open items
   of ``cfg_req`` and ``cfg_ack`` at each partition caught the acknowledge, but it reaches inside
   the design, which the sign-off refuses in the bench. Both were tried in a copy of the bench
   only.
-* The bench does not check that a counter clear beats an increment in the same cycle, nor the
-  16-bit saturation of the counters.
+* The bench checks that a clear beats an increment in the same cycle for ``DROP_FULL`` and
+  ``EVENTS`` only, and only to a bound, because the cycle in which a write clears a counter is not
+  given at the ports (Bankura-RSD verification, Readings of the specification). A counter that
+  keeps its old count is caught, but one that clears and then counts the meeting increment is not.
+  The same rule for ``OVERRUNS`` and ``DROP_STALE``, and the 16-bit saturation of the counters,
+  are not checked.
 * Scan has no test patterns and no fault coverage figure, and no SDC times a capture with
   ``test_mode`` at 1.
 * The SRAMs can be tested only functionally, and only with control of the ADC ports (see Memory

@@ -96,7 +96,8 @@ some header that could cover it.
 Each test ends by draining the stream and shipping one more trigger, which resolves all earlier
 ones. ``STATUS`` must then read 0, and ``EVENTS``, ``OVERRUNS``, ``DROP_FULL`` and
 ``DROP_STALE`` must match the counts since their last clear. Every counter is then cleared by a
-write of some value and must read 0.
+write of some value and must read 0. Only the overrun run goes on after this, with the counter
+clears described under Runs.
 
 In every run ``evt_valid`` must be low from the second edge of a core reset and ``pready`` from
 the second edge of an APB reset. After the first reset has acted, ``evt_valid``, ``pready`` and
@@ -160,7 +161,13 @@ run                             drives and checks
                                 stream. The later copies find their windows overwritten, and at
                                 least one event must carry the overrun flag. 40 triggers back to
                                 back on a held stream must leave 16 in flight and at least 8
-                                counted in ``DROP_FULL``.
+                                counted in ``DROP_FULL``. After the counters are compared, a
+                                write clears ``DROP_FULL`` while a trigger is strobed into the
+                                full queue in every cycle around it. Then eight writes clear
+                                ``EVENTS`` during trains of 16 empty events, each write one
+                                ``pclk`` period later against its train than the one before.
+                                Every count read afterwards must lie in the bounds given under
+                                Readings of the specification.
 ``+test=stagger``               Five fragments of 64 and 128 samples held on a stopped stream
                                 after reset, the third longer than its neighbours. Twelve empty
                                 128-sample events with zero suppression, whose reservations must
@@ -193,9 +200,29 @@ allows the slack given.
   in-flight count of ``STATUS`` is exact there.
 * The payload of an event with the overrun flag is not defined, so in four states its words may be
   unknown. The CRC of such an event is then not compared, and the run counts these events.
+* The cycle in which a write clears a counter is not given at the ports. The bench takes it to lie
+  between the ``pclk`` edge that samples the setup phase and the edge that sees ``pready``, and
+  takes a drop as counted in its trigger's cycle and a header in the cycle it is sent. After a
+  clear, a counter must therefore read at least the increments after the ``pready`` edge and at
+  most those from the setup edge on. The upper bound also holds for a count that lags by up to
+  2 cycles, because the request passes a two-stage synchronizer before it can clear.
 
-The rule that a clear beats an increment in the same cycle, and the 16-bit saturation of the
-counters, cannot be reached from the ports in a short run and are not checked.
+With a drop in every cycle around the clear, one drop always meets it. An empty event takes four
+cycles, so the eight ``EVENTS`` clears are spread over their trains in ``pclk`` steps of 2.56
+cycles, which brings some of them onto a header. A counter that lets the increment win keeps its
+old count, which is far above the bound. In a copy of the RTL with the increment given priority in
+all four counters, the overrun run failed on ``DROP_FULL`` (153, expected 87 to 98) and on two of
+the eight ``EVENTS`` clears. A counter that clears and then counts the meeting increment reads one
+more, which at the ports looks the same as a clear one cycle earlier. A copy of the RTL changed
+that way passed, so the bench cannot tell this case apart.
+
+The clears of ``OVERRUNS`` and ``DROP_STALE`` against an increment are not checked. An event with
+the overrun flag can be made exactly only from a window before sample 0, within 448 cycles of a
+core reset, and it takes at least 28 cycles with zero suppression off, which leaves too few
+headers to spread the clears over. A stale drop falls at a dispatch, whose cycle the ports do not
+show. The 16-bit saturation of the counters is not checked either. It takes 65,535 drops, or
+512 us of simulated time at one drop per cycle, which would make the overrun run about seven times
+as long and would be repeated by the gate-level and mutant checks.
 
 Coverage and mutants
 --------------------
@@ -211,9 +238,11 @@ rsd_part    98.5%       97.1%          27 of 30 (90.0%)   18 of 20 (90.0%)
 rsd_top     98.5%       97.7%          29 of 30 (96.7%)   17 of 20 (85.0%)
 ==========  ==========  =============  =================  ====================
 
-Both pass the sign-off's bars. Since the RTL freeze, CI runs the coverage check with the mutants
-at both levels. Each survivor of these two runs falls under a row of the next section, which says
-why the ports cannot show it.
+Both pass the sign-off's bars. With the counter clears added to the overrun run, a check of the
+bench, coverage and mutants gave 98.0% of branches at the top and 97.7% at the partition, with
+the same lines and mutant figures. Since the RTL freeze, CI runs the coverage check with the
+mutants at both levels. Each survivor of these runs falls under a row of the next section, which
+says why the ports cannot show it.
 
 Mutants out of reach
 --------------------
@@ -221,7 +250,8 @@ Mutants out of reach
 The sign-off's mutant check leaves a few survivors that no legal input can bring to the ports
 within the time budget of the runs. They are listed here with the reason, as known weaknesses of the bench.
 The sign-off allows all runs together 40 s of CPU time, because its gate-level and mutant checks
-repeat them many times. The ten runs take 6.4 to 7.1 s in its bench check, at either level.
+repeat them many times. The ten runs take 6.4 to 8.4 s in its bench check, at either level. The
+overrun run took 0.27 s before the counter clears were added to it and 0.36 to 0.65 s after.
 
 ==================================================  ===============================================
 mutant                                              why the ports cannot show it

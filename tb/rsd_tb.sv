@@ -701,8 +701,10 @@ module rsd_tb;
     end
   end
 
-  // APB master
+  // APB master, with the cycles of the setup edge and of the edge that saw pready
   int apb_waits = 0;
+  int apb_setup_cycle = 0;
+  int apb_ready_cycle = 0;
 
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, output bit error, output bit aborted,
@@ -715,6 +717,8 @@ module rsd_tb;
     pwrite = write;
     paddr = address;
     pwdata = data;
+    @(posedge pclk);
+    apb_setup_cycle = cur_cycle;
     @(negedge pclk);
     penable = 1'b1;
     waits = 0;
@@ -728,6 +732,7 @@ module rsd_tb;
         break;
       end
       if (pready === 1'b1) begin
+        apb_ready_cycle = cur_cycle;
         rdata = prdata;
         error = pslverr;
         break;
@@ -1588,6 +1593,110 @@ module rsd_tb;
     if (data < 32'd8) fail($sformatf("DROP_FULL %0d after 40 triggers back to back on a held stream, expected at least 8", data));
     ready_mode = READY_ON;
     settle(0);
+    clear_meets_drops();
+    clear_meets_headers();
+  endtask
+
+  // A clear of DROP_FULL with a drop in every cycle around it
+  task automatic clear_meets_drops();
+    int first;
+    int last;
+    int low;
+    int high;
+    int clear_from;
+    int clear_to;
+    logic [31:0] data;
+
+    ready_mode = READY_OFF;
+    for (int j = 0; j < 24; j++) fire(0, 1 + j);
+    wait_plan();
+    wait_cycles(200);
+    check_held_status("before the clear of DROP_FULL");
+
+    // The write's clear falls somewhere between its setup edge and the edge that sees pready,
+    // so we strobe into the full queue in every cycle and one drop meets the clear wherever it
+    // falls. The count must then lie between the drops after the pready edge and those from
+    // the setup edge on. A counter that kept its old count would read at least 40 more.
+    first = cur_cycle + 2;
+    last = first + 160;
+    for (int cycle = first; cycle <= last; cycle++) plan_trigger(cycle, 0);
+    wait_cycle(first + 60);
+    reg_write(ADDR_DROP_FULL, $urandom);
+    clear_from = apb_setup_cycle;
+    clear_to = apb_ready_cycle;
+    if (clear_from < first + QUEUE_DEPTH || clear_to >= last) begin
+      fail($sformatf("bench: the clear in cycles %0d to %0d is not inside the strobes of cycles %0d to %0d",
+                     clear_from, clear_to, first + QUEUE_DEPTH, last));
+    end
+    wait_plan();
+    wait_cycles(4);
+    low = last - clear_to;
+    high = last - clear_from + 1;
+    reg_read(ADDR_DROP_FULL, data);
+    if (data < 32'(low) || data > 32'(high)) begin
+      fail($sformatf("DROP_FULL %0d after a clear in cycles %0d to %0d with a drop in every cycle up to %0d, expected %0d to %0d",
+                     data, clear_from, clear_to, last, low, high));
+    end
+    $display("clear against drops: DROP_FULL %0d, expected %0d to %0d", data, low, high);
+    ready_mode = READY_ON;
+    wait_quiet();
+  endtask
+
+  // Clears of EVENTS at eight phases of a train of empty events
+  task automatic clear_meets_headers();
+    int first_event;
+    int clear_from;
+    int clear_to;
+    int earlier;
+    int low;
+    int high;
+    string counts;
+    logic [31:0] data;
+
+    reg_write(ADDR_CTRL, 32'h3);
+    set_modes(MODE_QUIET);
+    for (int k = 0; k < CHANNELS; k++) set_trim(k, 17, 200);
+
+    // An empty event takes four cycles, so a header cannot meet the clear in every cycle.
+    // Each train starts on a multiple of 64 cycles, where pclk and clk line up alike, and each
+    // write starts one pclk period (2.56 cycles) later against its train than the one before.
+    // This walks the clear over all four phases of the train.
+    counts = "";
+    for (int step = 0; step < 8; step++) begin
+      ready_mode = READY_OFF;
+      for (int j = 0; j < 16; j++) fire(0, 1 + 2 * j);
+      wait_plan();
+      wait_cycles(150);
+      while (cur_cycle % 64 != 0) @(negedge clk);
+      first_event = events.size();
+      ready_mode = READY_ON;
+      wait_cycles(12);
+      repeat (step) @(negedge pclk);
+      reg_write(ADDR_EVENTS, $urandom);
+      clear_from = apb_setup_cycle;
+      clear_to = apb_ready_cycle;
+      wait_quiet(50);
+
+      earlier = 0;
+      low = 0;
+      high = 0;
+      for (int e = first_event; e < events.size(); e++) begin
+        if (events[e].first_cycle < clear_from) earlier++;
+        if (events[e].first_cycle >= clear_from) high++;
+        if (events[e].first_cycle > clear_to) low++;
+      end
+      if (earlier == 0 || low == 0) begin
+        fail($sformatf("bench: the clear in cycles %0d to %0d is not inside the train of headers", clear_from, clear_to));
+      end
+      reg_read(ADDR_EVENTS, data);
+      if (data < 32'(low) || data > 32'(high)) begin
+        fail($sformatf("EVENTS %0d after a clear in cycles %0d to %0d during a train of %0d headers, expected %0d to %0d",
+                       data, clear_from, clear_to, events.size() - first_event, low, high));
+      end
+      counts = $sformatf("%s %0d (%0d to %0d)", counts, data, low, high);
+    end
+    $display("clear against headers: EVENTS%s", counts);
+    reg_write(ADDR_CTRL, 32'h1);
   endtask
 
   // Short run for the four-state check of the control outputs
@@ -1642,7 +1751,7 @@ module rsd_tb;
       "backpressure": limit_us = 400;
       "apb": limit_us = 270;
       "resets": limit_us = 170;
-      "overrun": limit_us = 90;
+      "overrun": limit_us = 140;
       "stagger": limit_us = 200;
       default: limit_us = 20;
     endcase
