@@ -211,7 +211,7 @@ Clocks
 
 ``clk`` (7.8125 ns) enters at the south edge centre, in the channel between ``u_part1`` and
 ``u_part2``. Its pin drives one root buffer (``sg13g2_buf_16``) placed at the pin, so the chip sees
-17.3 to 20.4 fF on the pin, wire included (typical corner, build of commit 49d5208). From the root
+a load of about 20 fF on the pin (table below). From the root
 a trunk on Metal5 and TopMetal1 at double width and spacing runs along the south margin to the
 four partition clock pins and up the centre channel to the tap of the top's own registers. Each
 partition balances its registers to one insertion delay, and the top clocks the partition pins
@@ -224,20 +224,18 @@ is at double width and spacing on Metal5 and TopMetal1 over its whole length (fl
 
 ``pclk`` (20 ns) enters on the north edge at x = 113.76 um and has its own small tree for the 83
 registers of the APB side. The pin drives the root buffer of that tree and the clock gate of the
-bridge's access registers (address, write data and direction), and its load is 30.0 to 32.1 fF,
-wire included (typical corner, build of commit 49d5208).
+bridge's access registers (address, write data and direction).
 
-We measured the insertion delays on the build of commit 49d5208 by static timing of the final
-layout at one corner per session, with the functional constraints (long-life derates included),
-every clock propagated, and the SDC's driving cell on the clock ports. The registers and the SRAM
-clock pins come from a flat run of the top's and the partitions' final netlists with both levels'
-SPEF, and the partition clock pins from the top's final DEF and SPEF with the partition timing
-views. The top's DEF and SPEF give the same figures for the top's registers, 1 ps later at the
-slow corner, and these equal the flow's own clock report at the slow and fast corners. The parasitics
-are the one extraction at nominal RC, used unscaled at every corner. Min is the earliest early
-arrival and max the latest late arrival, each from the clock pin of the block.
+We measured the clock arrivals on the hand-off package of the release layout (final DEFs of run
+12, which the build of commit 49d5208 made), by static timing of the top flat with the four
+partitions as their final netlists, one corner per session (``make clock-figures``, commit
+8b2d220). Each corner reads the package's SPEF of that corner, maximum capacitance at slow, nominal
+at typical and minimum at fast, as the sign-off does, and the package's functional SDC with every
+clock propagated, the long-life derates and the SDC's driving cell on the clock ports. Min is the
+earliest early arrival and max the latest late arrival, each from the clock pin of the block. A
+partition clock pin is read at the input of the partition's root buffer, which stands at the pin.
 
-.. list-table:: Insertion delay of ``clk`` in ns, min to max (build of commit 49d5208)
+.. list-table:: Insertion delay of ``clk`` in ns, min to max (package of the release layout, SPEF of each corner)
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
@@ -247,62 +245,78 @@ arrival and max the latest late arrival, each from the clock pin of the block.
      - partitions' 21,384 registers
      - partition clock pins
      - SRAM clock pins (28)
-   * - slow
-     - 1.936 to 2.850
-     - 1.936 to 2.631
-     - 1.991 to 2.850
-     - 0.312 to 0.392
-     - 0.938 to 1.609
-   * - typical
-     - 1.237 to 1.824
+   * - slow (max SPEF)
+     - 2.005 to 2.954
+     - 2.005 to 2.724
+     - 2.074 to 2.954
+     - 0.333 to 0.417
+     - 0.990 to 1.678
+   * - typical (nominal SPEF)
+     - 1.237 to 1.825
      - 1.237 to 1.669
-     - 1.278 to 1.824
+     - 1.277 to 1.825
      - 0.203 to 0.260
      - 0.599 to 1.027
-   * - fast
-     - 0.829 to 1.227
-     - 0.829 to 1.109
-     - 0.857 to 1.227
-     - 0.137 to 0.180
-     - 0.398 to 0.693
+   * - fast (min SPEF)
+     - 0.802 to 1.186
+     - 0.802 to 1.073
+     - 0.823 to 1.186
+     - 0.129 to 0.169
+     - 0.377 to 0.665
 
-================  =============================  =============================  ====================
-corner            ``clk``, mean late arrival     ``clk`` reference, midway      ``pclk``, min to max
-                  of all registers               mean of the top's registers    (reference)
-================  =============================  =============================  ====================
-slow              2.598                          2.284                          0.489 to 0.642
-                                                                                (0.563)
-typical           1.661                          1.453                          0.310 to 0.415
-                                                                                (0.361)
-fast              1.113                          0.969                          0.207 to 0.277
-                                                                                (0.241)
-================  =============================  =============================  ====================
+====================  ==================  ==================  ==================  ==================
+corner                ``clk``, mean of    ``clk`` reference   ``pclk``, 83        ``pclk``
+                      all registers,      pin, early to late  registers, min to   reference pin,
+                      late (midway)                           max                 early to late
+====================  ==================  ==================  ==================  ==================
+slow (max SPEF)       2.694 (2.464)       2.232 to 2.692      0.500 to 0.653      0.516 to 0.626
+typical (nominal)     1.661 (1.517)       1.372 to 1.661      0.310 to 0.415      0.319 to 0.391
+fast (min SPEF)       1.075 (0.980)       0.885 to 1.076      0.202 to 0.273      0.208 to 0.256
+====================  ==================  ==================  ==================  ==================
 
-Both tables were measured on the build of commit 49d5208 as above, in ns. The corners are slow
-(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells, -55 C for the
-SRAMs). For comparison, the flow's clock check gives an insertion delay of 2.632 ns for the top's
-registers and 2.376 ns within the partition at the slow corner, against a limit of 5.1 ns, and a
-skew of 0.287 ns at the top and 0.431 ns in the partition, against a limit of 0.7 ns (flow).
+Both tables are in ns. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C for the cells, -55 C for the SRAMs). The reference pins are those that the package's
+SDC counts the port budgets from (see Port timing): the clock pin of
+``u_part3/u_extract.g_lane[3].u_lane.product_high[8]$_DFF_P_`` for ``clk`` and of
+``u_reset_ctrl.u_apb_sync.stage[0]$_DFF_PN0_`` for ``pclk``. Midway between its early and late
+arrival, the ``clk`` reference lies within 2 ps of the midway mean of all registers at every
+corner. The typical row is within 1 ps of the table of release 1.0, which read the nominal SPEF
+at every corner. At slow the scaled capacitance makes the latest register 0.10 ns later than that
+table gave, and at fast 0.04 ns earlier. The ``clk`` pin sees 19.4, 20.4 and 21.7 fF at slow, typical and fast, and the ``pclk``
+pin 33.8, 32.1 and 30.2 fF, wire included. For comparison, the flow's clock check gives an
+insertion delay of 2.632 ns for the top's registers and 2.376 ns within the partition at the slow
+corner with the nominal SPEF, against a limit of 5.1 ns, and a skew of 0.287 ns at the top and
+0.431 ns in the partition, against a limit of 0.7 ns (flow).
 
 The chip's clock tree should treat the ``clk`` pin as a sink with the block's insertion delay
 behind it, so that the chip's registers which exchange data with the block are clocked about as
-late as the block's own registers (the reference column), and likewise for ``pclk``. The port
+late as the block's own registers (the reference pins), and likewise for ``pclk``. The port
 budgets below assume it.
 
 Port timing
 -----------
 
-The budgets of the top's ports are fixed by the specification's limits and count from the reference
-arrival, which is the clock arrival at the top register nearest the mean of the top's registers,
-midway between early and late, at every corner. It lies close to the reference column of the table
-above. An input delay of 2.8 ns therefore means that the chip's data reaches the port at most 2.8
-ns after that arrival, and a minimum delay of 0 that it does not change before it. Every input is
-assumed driven by ``sg13g2_buf_4`` and every output loaded with 10 fF, so the chip should put a
-driver close to each input and a receiver close to each output, or time the block again with its
-own drivers and loads.
+The budgets of the top's ports are fixed by the specification's limits and count from a
+reference arrival. The package's SDC gives it as a reference pin (``-reference_pin``), the clock
+pin of the register nearest the mean clock arrival of all the block's registers, midway between
+early and late, with the three corners taken together. The tables under Clocks give both pins and
+their arrivals. An input delay of 2.8 ns therefore means that the chip's data reaches the port at
+most 2.8 ns after the late arrival at the reference pin, and a minimum delay of 0 that it does not
+change before the early arrival. Every input is assumed driven by ``sg13g2_buf_4`` and every
+output loaded with 10 fF, so the chip should put a driver close to each input and a receiver
+close to each output, or time the block again with its own drivers and loads.
+
+The sign-off times the top with each partition as its timing view, so its helper can only see the
+top's own 4,279 registers and takes the one nearest their mean at each corner. That reference is
+earlier than the package's, by 0.10 ns at slow (midway 2.365 against 2.462 ns), so the package's
+budgets leave the block 0.10 ns less for its inputs and the chip 0.10 ns more, and the other way
+round for the outputs. The block meets both. The sign-off passed on its reference (run 12), and
+the package check times the flat netlists with the package's SDC at every corner and mode (make
+check-handoff, see Bankura-RSD hand-off package).
 
 ==============================================================  ======  =========  ==========
-ports                                                           clock   func       shift
+ports                                                           clock   func       shift and
+                                                                                   capture
 ==============================================================  ======  =========  ==========
 ``adc0_data`` to ``adc7_data`` (in)                             clk     2.8 / 0    10 / 0
 ``trig_strobe``, ``trig_tag``, ``trig_class`` (in)              clk     3.5 / 0    10 / 0
@@ -316,26 +330,30 @@ ports                                                           clock   func    
 ``scan_out[18]`` (out)                                          pclk    3.1 / 0    10 / 0
 ==============================================================  ======  =========  ==========
 
-=====================  ==============================  ===================================
-setting                func mode                       shift mode
-=====================  ==============================  ===================================
-clocks                 ``clk`` 7.8125 ns,              ``clk`` 40 ns, ``pclk`` 40 ns
-                       ``pclk`` 20 ns
-case analysis          ``scan_en`` = 0,                ``scan_en`` = 1, ``test_mode`` = 1
-                       ``test_mode`` = 0
-uncertainty            0.25 ns setup, 0.05 ns hold     the same
-max transition         0.75 ns data, 0.35 ns clock     the same
-derates                cells 0.95 early, 1.12 late,    the same
-                       nets 0.95 early, 1.05 late
-=====================  ==============================  ===================================
+=====================  ======================  ======================  ======================
+setting                func mode               shift mode              capture mode
+=====================  ======================  ======================  ======================
+clocks                 ``clk`` 7.8125 ns,      ``clk`` 40 ns,          ``clk`` 40 ns,
+                       ``pclk`` 20 ns          ``pclk`` 40 ns          ``pclk`` 40 ns
+case analysis          ``scan_en`` = 0,        ``scan_en`` = 1,        ``scan_en`` = 0,
+                       ``test_mode`` = 0       ``test_mode`` = 1       ``test_mode`` = 1
+uncertainty            0.25 ns setup, 0.05 ns  the same                the same
+                       hold
+max transition         0.75 ns data, 0.35 ns   the same                the same
+                       clock
+derates                cells 0.95 early, 1.12  the same                the same
+                       late, nets 0.95 early,
+                       1.05 late
+=====================  ======================  ======================  ======================
 
-Both tables are read from the top's functional and shift SDCs (Constraints, Top budgets). Each
-entry of the port table is the maximum and minimum delay in ns. The input delays are input
-arrivals, and the output delays the time that the chip keeps for itself. With the references
-measured above, an ADC word at the slow corner must reach its pin within 2.284 + 2.8 = 5.08 ns of
-the ``clk`` edge at the block's clock pin and may change no earlier than 2.28 ns after it. At the
-fast corner the same window is 0.97 to 3.77 ns. An event stream output is valid 7.8125 - 3.1 = 4.71
-ns after the reference arrival and holds until the reference arrival of the next edge.
+The tables are read from the top's SDCs (Constraints, Top budgets). Each entry of the port table
+is the maximum and minimum delay in ns. The input delays are input arrivals, and the output delays
+the time that the chip keeps for itself. With the reference arrivals above, an ADC word at the
+slow corner must reach its pin within 2.692 + 2.8 = 5.49 ns of the ``clk`` edge at the block's
+clock pin and may change no earlier than 2.23 ns after it. At the fast corner the same window is
+0.89 to 3.88 ns. An event stream output is valid 7.8125 - 3.1 = 4.71 ns after the reference pin's
+early arrival and holds until the late arrival of the next edge. ``penable`` and ``pwdata[31:25]``
+drive nothing inside the block, so they have no timing.
 
 Both resets enter asynchronously. Each is bounded from its pin to its reset synchronizer by one
 period of that synchronizer's clock (``set_max_delay -ignore_clock_latency``), and removal is not
@@ -360,7 +378,10 @@ session. Timed one corner a session on the build of commit 49d5208, the tightest
 ``evt_ready`` to the header FIFO count at +1.307 ns (setup, slow) and ``adc0_data[94]`` to its pin
 on ``u_part0`` at +0.026 ns (hold, fast). At sign-off the top's worst slack is +1.369 ns
 (setup, slow) and +0.038 ns (hold, fast) in both modes (run 11), and flat timing across both
-levels gives a worst slack of +0.031 ns in both modes (run 11, hold at the fast corner).
+levels gives a worst slack of +0.031 ns in both modes (run 11, hold at the fast corner). Timed
+flat from the package alone, one corner a session with the SPEF of that corner, the worst slacks
+are +0.322 ns (setup, slow, func) and +0.029 ns (hold, fast, every mode), and those of the
+partition alone +0.036 ns (setup, slow) and +0.008 ns (hold, fast) (make check-handoff, run 13).
 
 Resets
 ------
@@ -439,8 +460,34 @@ Scan does not reach the following:
   netlists of the build of commit 49d5208), which ``test_mode`` bypasses.
 
 No test patterns have been generated for the block, so the fault coverage of the chains is not
-known. Only the shift is constrained in a test mode. A capture at speed is timed by the functional
-SDC only with ``test_mode`` at 0, and no SDC times a capture with ``test_mode`` at 1.
+known.
+
+The capture between two shifts has a constraint mode of its own, ``capture``: ``scan_en`` at 0 and
+``test_mode`` at 1 at the shift period, with the shift mode's port budgets, so every register takes
+its functional input while the clock gates stay open and the resets are bypassed. It is timed by
+the project's own timing of the final netlists at both levels and is part of the package's SDC,
+but not of the sign-off, whose configuration names the specification's two modes. On the release
+layout (run 13) the worst capture slacks are:
+
+==========================  ==========  ============================================================
+level and check             slack (ns)  path
+==========================  ==========  ============================================================
+``rsd_top`` flat, hold      +0.031      ``paddr[10]`` into the APB bridge's address register
+fast                                    (``u_apb_bridge.access_addr[10]``), the same path as in func
+``rsd_top`` flat, setup     +26.427     the partition reset registers' recovery
+slow
+``rsd_part``, hold fast     +0.013      to the outputs ``stat_event[0]`` and ``cfg_rdata[14]``,
+                                        against the partition's own budget
+``rsd_part``, setup slow    +9.727      ``frag_ready`` to a clock gate of the event buffer's skid
+                                        entries, against the 28 ns budget
+==========================  ==========  ============================================================
+
+These runs read the nominal SPEF at both corners. The capture mode keeps the bounds between
+``clk`` and ``pclk``, because the tester must pulse the two clocks in separate capture cycles
+wherever paths cross. Pulsed together, the words held for the ``clk`` side of the APB bridge
+would miss hold by up to 1.49 ns, since the ``pclk`` tree is shorter than the ``clk`` tree
+(Constraints, Asynchronous inputs and crossings). A pattern generator must therefore be told
+that ``clk`` and ``pclk`` are never pulsed in the same capture cycle.
 
 Memory arrays
 -------------
@@ -518,12 +565,14 @@ GDS                               merged layout of the cells, the SRAMs and, at 
                                   partitions
 LEF                               abstract with pins, blockages and obstructions
 Liberty, slow, typical, fast      timing model of the final layout in the functional mode, each
-                                  corner written in a session of its own
+                                  corner from that corner's SPEF in a session of its own, and
+                                  compared with the netlist at every port
 routed netlist without supply     Verilog of the final layout
 routed netlist with supply        the same with ``VDD`` and ``VSS`` on every instance
 synthesized netlist               Verilog before scan and layout
 SPEF, nominal, max and min        parasitics of the final layout (see below)
-SDC                               ``func`` and ``shift`` modes
+SDC                               ``func``, ``shift`` and ``capture`` modes, plain SDC with every
+                                  budget resolved, checked against the flat timing
 set-up script and change list     the long-life set-up and its record (Long-life set-up)
 clock trunk report                length of each trunk net by layer, and the share at double
                                   width and spacing on Metal5 and TopMetal1
@@ -534,10 +583,12 @@ current-density reports           grid current against the long-life limit per s
 The layout is extracted once, with the kit's reference rule set at nominal RC, which is the set
 that the flow and the timing models use. The nominal SPEF is that extraction. The max and min
 SPEFs are the same file with every capacitance scaled by 1.12 and 0.88, the factors at which the
-sign-off times the slow and fast corners, and all three keep the nominal resistances. The timing
-models leave out the SDC's exceptions that name ``-to`` or ``-through``. At the top these are the
-bounds and hold exceptions between ``clk`` and ``pclk``, so a path from a port of one clock to a
-register of the other can read tighter in the model than in the block's own SDC.
+sign-off times the slow and fast corners, and all three keep the nominal resistances. Bankura-RSD
+hand-off package describes how the SDC and the timing models are made and checked, and gives the
+comparison of each model with the netlist by port group. In short, no model reads more than 5 ps
+optimistic at any port against the netlist with its SPEF, and every port that the netlist times
+has an arc. A model's setup check at an input can read up to 23 ps pessimistic, because the model
+gives the input net's whole capacitance to the driver as one load.
 
 =========  ========================  ==================================  ===========================
 corner     standard cells            SRAMs                               used for
@@ -586,10 +637,17 @@ Known weaknesses and open items
   keeps its old count is caught, but one that clears and then counts the meeting increment is not.
   The same rule for ``OVERRUNS`` and ``DROP_STALE``, and the 16-bit saturation of the counters,
   are not checked.
-* Scan has no test patterns and no fault coverage figure, and no SDC times a capture with
-  ``test_mode`` at 1.
+* Scan has no test patterns and no fault coverage figure. The capture mode assumes that ``clk``
+  and ``pclk`` are never pulsed in the same capture cycle. ``scan_en`` is held constant in all
+  three modes, so its own tree from the pin to every scan flop is timed in none of them. With it
+  left free in the capture SDC, its paths have +23.2 ns of setup slack at slow and +0.111 ns of
+  hold slack at fast (flat top, SPEF of each corner, run 13), so a change of ``scan_en`` 10 ns
+  after the reference arrival settles well within a 40 ns cycle.
+* The sign-off times the top with the flow's partition views, which are written from the nominal
+  SPEF at every corner and leave the partition's hold checks at their inputs as the model writer
+  gives them. Against the partition netlist with the sign-off's scaled SPEF they read up to 143 ps
+  optimistic on output setup at slow and up to 73 ps on input hold (run 13). The package's models
+  are made apart from them and do not have these errors, and the flat timing of the whole block
+  at each corner's SPEF passes (make check-handoff).
 * The SRAMs can be tested only functionally, and only with control of the ADC ports (see Memory
   arrays).
-* The insertion delays and port windows above were measured with the nominal SPEF unscaled at
-  every corner, while the sign-off and the max and min SPEFs scale its capacitance for the slow
-  and fast corners.
