@@ -253,3 +253,14 @@ runs of run 11 (both levels); a later whole run compares its figures with it.
      - 0
      - 447,634
      - `release 1.0 <records/12_release_1_0.rst>`_
+   * - 13
+     - 634c456
+     - rsd_part, rsd_top
+     - hand-off views checked on the release layout: capture mode, plain SDC, models against the netlist
+     - 0.036 / 0.322 (package check, slow)
+     - 0
+     - 0.008 / 0.029 (package check, fast)
+     - 
+     - 
+     - 641,430 / 447,634
+     - `hand-off views checked <records/13_handoff_views_checked.rst>`_
