@@ -108,7 +108,10 @@ abstract views: $(PART_VIEWS)
 # GDS
 # KLayout merges the kit's cell and SRAM layouts, and at the top the partition's own GDS, into
 # the final DEF. The eco stage lists the layouts and LEFs that it used.
-%/final.gds: %/final.odb flow/lib/gds.py
+$(PART)/gds.stamp $(TOP)/gds.stamp: %/gds.stamp: %/final.odb FORCE
+	@$(STAMP) $@ $*/final.def $*/gds_inputs.txt flow/lib/gds.py
+
+%/final.gds: %/gds.stamp
 	klayout -b -r flow/lib/gds.py -rd def=$*/final.def -rd out=$@ -rd top=$(notdir $*) \
 	  -rd inputs=$*/gds_inputs.txt > $*/logs/gds.log 2>&1 || { tail -5 $*/logs/gds.log; exit 1; }
 

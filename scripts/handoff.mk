@@ -156,7 +156,7 @@ package_level = $(foreach file,$(call level_made,$(1)),$(call fresh,$(file),$(BU
 	$(foreach file,$(call level_files,$(1)),$(call deliver,$(file),$(1)) &&) \
 	$(foreach report,$(call level_reports,$(1)),$(call deliver,$(report),reports,$(1)_$(notdir $(report))) &&) true
 
-handoff: $(TOP_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final_pg.v \
+handoff: $(TOP_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final_pg.v \
 	  $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(level)/$(level)_$(corner).spef) $(BUILD)/$(level)/reports/clock_trunks.rpt \
 	  $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(level)/plain_sdc/$(level).$(mode).sdc) \
 	  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/models/$(level)_$(corner).lib))
