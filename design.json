@@ -69,7 +69,8 @@
       "+test=resets",
       "+test=overrun",
       "+test=stagger",
-      "+test=xprop"
+      "+test=xprop",
+      "+test=saturate"
     ]
   },
   "spec": "doc/spec.rst",

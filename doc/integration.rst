@@ -635,8 +635,10 @@ Known weaknesses and open items
   ``EVENTS`` only, and only to a bound, because the cycle in which a write clears a counter is not
   given at the ports (Bankura-RSD verification, Readings of the specification). A counter that
   keeps its old count is caught, but one that clears and then counts the meeting increment is not.
-  The same rule for ``OVERRUNS`` and ``DROP_STALE``, and the 16-bit saturation of the counters,
-  are not checked.
+  The same rule for ``OVERRUNS`` and ``DROP_STALE`` is not checked. The 16-bit saturation is
+  checked for ``DROP_FULL``, in a run of its own that drops a trigger in every cycle. For
+  ``DROP_STALE`` and ``OVERRUNS`` it is not. Their 65,535 increments need at least 1.06 ms and
+  2.0 ms of simulated time, two and four times that run, and no such run was written.
 * Scan has no test patterns and no fault coverage figure. The capture mode assumes that ``clk``
   and ``pclk`` are never pulsed in the same capture cycle. ``scan_en`` is held constant in all
   three modes, so its own tree from the pin to every scan flop is timed in none of them. With it

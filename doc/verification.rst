@@ -6,7 +6,8 @@ every event on the stream against the reference model in ``tb/rsd_model_pkg.sv``
 from the interface page and the specification, never from the RTL. The sign-off builds the bench
 once and runs it for each ``plusargs`` entry of ``design.json``. A run passes when its last line is
 ``BENCH PASS``. The partition bench of ``designs/rsd_part.json`` is the same bench with the same
-runs, so a partition netlist is judged through the top.
+runs apart from ``+test=saturate``, so a partition netlist is judged through the top. That run
+exercises a counter of the top, and the partition only holds its events on a stopped stream.
 
 Bench structure
 ---------------
@@ -38,7 +39,14 @@ their triggers by tag. ``evt_ready`` is high, low or random with a set probabili
 runs on ``pclk``, which is offset from ``clk`` so that the two never share an edge. It times out
 after 200 ``pclk`` cycles without ``pready``.
 
-A watchdog ends each run at about 1.6 times its usual length (20 to 400 us of simulated time), so
+A test can also strobe a trigger in every cycle of a stretch, once the queue is full and the stream
+is held. These triggers are counted, not recorded one by one, because the saturation run strobes
+over 66,000 of them and the per-trigger bookkeeping grows with the square of the count. They carry
+one fresh tag that no waiting trigger has, so an event from any of them fails the pairing. Each is
+a sure drop at a full queue, and the stretch stands in the list of drops as one drop that may fall
+in any of its cycles.
+
+A watchdog ends each run at about 1.6 times its usual length (20 to 860 us of simulated time), so
 that a hung design cannot use up the time budget of the sign-off.
 
 Reference model
@@ -181,6 +189,16 @@ run                             drives and checks
                                 At least one of the 17 must carry the overrun flag and at least
                                 one must not.
 ``+test=xprop``                 A short run for the four-state check of the control outputs.
+``+test=saturate``              16 events held in flight and 16 triggers queued behind them
+                                (``STATUS`` 0x1010), then a trigger into the full queue in
+                                every cycle for 66,535 cycles. ``DROP_FULL`` is read four times
+                                while they run: after about 32,800 drops and 65,440 drops
+                                within the read's bounds, and after about 65,560 and 66,340
+                                drops at exactly 65,535. It must read 65,535 after the strobes,
+                                with ``DROP_STALE`` at 0 and ``STATUS`` still 0x1010. A write
+                                must clear it to 0, and 100 to 400 more drops must then be
+                                counted exactly. The held events drain and the queued triggers
+                                are dropped as stale.
 ==============================  ===============================================================
 
 Readings of the specification
@@ -206,6 +224,9 @@ allows the slack given.
   clear, a counter must therefore read at least the increments after the ``pready`` edge and at
   most those from the setup edge on. The upper bound also holds for a count that lags by up to
   2 cycles, because the request passes a two-stage synchronizer before it can clear.
+* A read of a counter while it counts is taken the same way. It must include every increment up
+  to 3 cycles before the setup edge and none after the ``pready`` edge, and it cannot exceed
+  65,535 in a 16-bit counter. With one drop per cycle, this leaves a window of about 16 counts.
 
 With a drop in every cycle around the clear, one drop always meets it. An empty event takes four
 cycles, so the eight ``EVENTS`` clears are spread over their trains in ``pclk`` steps of 2.56
@@ -220,9 +241,23 @@ The clears of ``OVERRUNS`` and ``DROP_STALE`` against an increment are not check
 the overrun flag can be made exactly only from a window before sample 0, within 448 cycles of a
 core reset, and it takes at least 28 cycles with zero suppression off, which leaves too few
 headers to spread the clears over. A stale drop falls at a dispatch, whose cycle the ports do not
-show. The 16-bit saturation of the counters is not checked either. It takes 65,535 drops, or
-512 us of simulated time at one drop per cycle, which would make the overrun run about seven times
-as long and would be repeated by the gate-level and mutant checks.
+show.
+
+The 16-bit saturation is checked for ``DROP_FULL`` only. At one drop per cycle it takes 65,535
+cycles (512 us), which is why it has a run of its own and the other runs keep their length. The
+RTL reads exactly 65,535 at and past the limit. In a copy of the RTL in which ``DROP_FULL`` wraps
+instead, the run failed on the first read past the limit:
+
+.. code-block:: text
+
+   ERROR at 518701.3 ns, cycle 66373: DROP_FULL 21 after 65554 to 65568 drops at a full queue, expected 65535
+
+The saturation of ``DROP_STALE`` and ``OVERRUNS`` is not checked. A trigger turns stale only
+after at least 33 cycles in the queue, even at the largest lookback, and the queue holds 16, so
+65,535 stale drops take at least 135,000 cycles (1.06 ms), twice the ``DROP_FULL`` run. An event
+with the overrun flag takes at least 4 cycles on the stream and 28 with zero suppression off,
+which puts 65,535 of them at 2.0 to 14 ms. Neither run was written. The gate-level check would
+repeat each of them eight times at each level where it runs.
 
 Coverage and mutants
 --------------------
@@ -240,9 +275,10 @@ rsd_top     98.5%       97.7%          29 of 30 (96.7%)   17 of 20 (85.0%)
 
 Both pass the sign-off's bars. With the counter clears added to the overrun run, a check of the
 bench, coverage and mutants gave 98.0% of branches at the top and 97.7% at the partition, with
-the same lines and mutant figures. Since the RTL freeze, CI runs the coverage check with the
-mutants at both levels. Each survivor of these runs falls under a row of the next section, which
-says why the ports cannot show it.
+the same lines and mutant figures. The saturation run left all of these figures as they were,
+because no mutant of the counter's limit was drawn. Since the RTL freeze, CI runs the coverage
+check with the mutants at both levels. Each survivor of these runs falls under a row of the next
+section, which says why the ports cannot show it.
 
 Mutants out of reach
 --------------------
@@ -250,8 +286,24 @@ Mutants out of reach
 The sign-off's mutant check leaves a few survivors that no legal input can bring to the ports
 within the time budget of the runs. They are listed here with the reason, as known weaknesses of the bench.
 The sign-off allows all runs together 40 s of CPU time, because its gate-level and mutant checks
-repeat them many times. The ten runs take 6.4 to 8.4 s in its bench check, at either level. The
-overrun run took 0.27 s before the counter clears were added to it and 0.36 to 0.65 s after.
+repeat them many times. The overrun run took 0.27 s before the counter clears were added to it
+and 0.36 to 0.65 s after. The figures below come from repeated checks on a machine that was
+also running the layout, where the same run varied by up to a factor of two.
+
+=====================================  ===================  ===================
+figure                                 before saturation    with saturation
+=====================================  ===================  ===================
+bench check, top, all runs             7.0 to 8.9 s         10.4 to 13.7 s
+bench check, partition, all runs       7.3 s                8.6 to 10.1 s
+saturation run alone                                        2.1 to 4.4 s
+gate-level check, top (elapsed)        123 s                160 s
+gate-level check, top (CPU, runs)      83 s                 143 s
+gate-level check, partition (elapsed)  170 s                158 s
+=====================================  ===================  ===================
+
+The partition's runs did not change, so its spread is that of the machine. At the top, the
+gate-level check repeats the saturation run on both netlists from four starts, and these eight
+runs took 37 s of CPU time (3.2 to 6.4 s each, 537 us of simulated time).
 
 ==================================================  ===============================================
 mutant                                              why the ports cannot show it

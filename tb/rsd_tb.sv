@@ -8,6 +8,7 @@ module rsd_tb;
   localparam int LOSS_SLACK = 8;
   localparam int APB_TIMEOUT = 200;
   localparam int PCLK_READY_LIMIT = 8;
+  localparam int COUNT_LIMIT = 65535;
 
   localparam int MODE_NOISE = 0;
   localparam int MODE_QUIET = 1;
@@ -97,7 +98,7 @@ module rsd_tb;
   rsd_model    model = new();
   rsd_trigger  triggers[$];
   rsd_received events[$];
-  int          dropped[$];
+  rsd_trigger  dropped[$];
   int          next_open = 0;
   int          loss_open = 0;
   int          drop_scan = 0;
@@ -222,6 +223,13 @@ module rsd_tb;
   int ready_mode = READY_ON;
   int ready_percent = 50;
 
+  // Strobes into a full queue, counted in bulk rather than recorded one by one
+  int bulk_left = 0;
+  int bulk_count = 0;
+  logic [15:0] bulk_tag = '0;
+  bit trig_bulk = 1'b0;
+  rsd_trigger bulk_span;
+
   function automatic void plan_trigger(int cycle, int cls);
     int position;
 
@@ -254,8 +262,16 @@ module rsd_tb;
       trig_class = 2'(plan_class[0]);
       plan_cycle.pop_front();
       plan_class.pop_front();
+      trig_bulk = 1'b0;
+    end else if (live && bulk_left > 0) begin
+      trig_strobe = 1'b1;
+      trig_tag = bulk_tag;
+      trig_class = 2'($urandom);
+      trig_bulk = 1'b1;
+      bulk_left--;
     end else begin
       trig_strobe = 1'b0;
+      trig_bulk = 1'b0;
       trig_tag = 16'($urandom);
       trig_class = 2'($urandom);
     end
@@ -329,7 +345,7 @@ module rsd_tb;
       entry.drop_hi = entry.take_hi;
     end
 
-    dropped.push_back(index);
+    dropped.push_back(entry);
     drops++;
     drops_total++;
     if (entry.surely_full) full_min++;
@@ -375,7 +391,7 @@ module rsd_tb;
       must = 0;
       may = 0;
       for (int d = drop_scan; d < dropped.size(); d++) begin
-        entry = triggers[dropped[d]];
+        entry = dropped[d];
         if (entry.drop_lo > previous && entry.drop_hi <= seen.present - LOSS_SLACK) must = 1;
         if (entry.drop_hi > previous - LOSS_SLACK && entry.drop_lo <= seen.present) begin
           may = 1;
@@ -391,14 +407,14 @@ module rsd_tb;
                        seen.present, previous));
       end
       for (int d = drop_scan; d < dropped.size(); d++) begin
-        entry = triggers[dropped[d]];
+        entry = dropped[d];
         if (!entry.flagged && !entry.reported && seen.present - LOSS_SLACK >= entry.drop_hi) begin
           entry.reported = 1;
           fail($sformatf("the drop of trigger tag %h (cycle %0d) was flagged on no header", entry.tag, entry.cycle));
         end
       end
-      while (drop_scan < dropped.size() && triggers[dropped[drop_scan]].drop_hi < previous - LOSS_SLACK
-             && (triggers[dropped[drop_scan]].flagged || triggers[dropped[drop_scan]].reported)) begin
+      while (drop_scan < dropped.size() && dropped[drop_scan].drop_hi < previous - LOSS_SLACK
+             && (dropped[drop_scan].flagged || dropped[drop_scan].reported)) begin
         drop_scan++;
       end
       loss_open++;
@@ -555,6 +571,34 @@ module rsd_tb;
     quiet_cycles = 0;
   endfunction
 
+  // The queue was full and the stream held, so each strobe is a sure drop at a full queue. A
+  // stretch stands in the drop list as one entry, which the loss flags treat like a drop that
+  // may fall in any cycle of the stretch.
+  function automatic void count_bulk(int cycle);
+    if (!model.ctrl[0]) begin
+      triggers_ignored++;
+      return;
+    end
+    if (bulk_span == null) begin
+      bulk_span = new();
+      bulk_span.cycle = cycle;
+      bulk_span.tag = bulk_tag;
+      bulk_span.state = DROPPED;
+      bulk_span.surely_full = 1;
+      bulk_span.maybe_full = 1;
+      bulk_span.drop_lo = cycle;
+      dropped.push_back(bulk_span);
+    end
+    bulk_span.drop_hi = cycle;
+    bulk_count++;
+    triggers_seen++;
+    drops++;
+    drops_total++;
+    full_min++;
+    full_max++;
+    quiet_cycles = 0;
+  endfunction
+
   // Stream monitor
   logic [31:0] event_words[$];
   int  event_present = 0;
@@ -650,6 +694,8 @@ module rsd_tb;
     clear_counts();
     plan_cycle.delete();
     plan_class.delete();
+    bulk_left = 0;
+    bulk_span = null;
     epoch++;
   endfunction
 
@@ -678,7 +724,8 @@ module rsd_tb;
       if (core_reset_acted && $isunknown(evt_valid)) fail("evt_valid is unknown");
       if (now_cycle >= 0) begin
         for (int k = 0; k < CHANNELS; k++) history.push(k, adc_data[k]);
-        if (trig_strobe === 1'b1) record_trigger(now_cycle, trig_tag, trig_class);
+        if (trig_strobe === 1'b1 && trig_bulk) count_bulk(now_cycle);
+        else if (trig_strobe === 1'b1) record_trigger(now_cycle, trig_tag, trig_class);
       end
       if (core_reset_acted) stream_edge();
       cur_cycle = edge_index - 7;
@@ -867,6 +914,18 @@ module rsd_tb;
 
   task automatic wait_plan();
     while (plan_cycle.size() > 0) @(negedge clk);
+  endtask
+
+  // A trigger in each of the next count cycles, all into a full queue on a held stream
+  function automatic void strobe_full(int count);
+    bulk_tag = next_tag();
+    bulk_span = null;
+    bulk_left = count;
+  endfunction
+
+  task automatic wait_bulk();
+    while (bulk_left > 0) @(negedge clk);
+    wait_cycles(4);
   endtask
 
   task automatic wait_quiet(int cycles = 200);
@@ -1699,6 +1758,78 @@ module rsd_tb;
     reg_write(ADDR_CTRL, 32'h1);
   endtask
 
+  // DROP_FULL driven to its 16-bit limit by a trigger into the full queue in every cycle
+  task automatic test_saturate();
+    int first;
+    int recount;
+
+    start_up();
+    set_class(0, 0, 0);
+    set_modes(MODE_NOISE);
+    wait_cycle(100);
+
+    // 16 events held in flight and 16 triggers queued behind them
+    ready_mode = READY_OFF;
+    for (int j = 0; j < 32; j++) fire(0, 1 + 20 * j);
+    wait_plan();
+    wait_cycles(50);
+    check_read(ADDR_STATUS, 32'h0000_1010, "STATUS with 16 queued and 16 in flight");
+    check_read(ADDR_DROP_FULL, 32'h0, "DROP_FULL before the strobes");
+
+    // Reads through bit 15, just below the limit, at it and well past it
+    strobe_full(COUNT_LIMIT + 1000);
+    wait_cycles(2);
+    first = bulk_span.drop_lo;
+    wait_cycle(first + 32800);
+    check_drop_full_running();
+    wait_cycle(first + COUNT_LIMIT - 100);
+    check_drop_full_running();
+    wait_cycle(first + COUNT_LIMIT + 20);
+    check_drop_full_running();
+    wait_cycle(first + COUNT_LIMIT + 800);
+    check_drop_full_running();
+    wait_bulk();
+    check_read(ADDR_DROP_FULL, 32'(COUNT_LIMIT), "DROP_FULL after the strobes");
+    check_read(ADDR_DROP_STALE, 32'h0, "DROP_STALE after the strobes");
+    check_read(ADDR_STATUS, 32'h0000_1010, "STATUS after the strobes");
+    $display("saturate: %0d triggers into the full queue", bulk_count);
+
+    // Cleared at the limit, then counting again
+    reg_write(ADDR_DROP_FULL, $urandom);
+    check_read(ADDR_DROP_FULL, 32'h0, "DROP_FULL after a write at the limit");
+    recount = $urandom_range(100, 400);
+    strobe_full(recount);
+    wait_bulk();
+    check_read(ADDR_DROP_FULL, 32'(recount), "DROP_FULL counting again after the clear");
+
+    // The queued triggers turn stale and the held events drain
+    ready_mode = READY_ON;
+    settle(0);
+  endtask
+
+  // A read of DROP_FULL during a stretch of strobes. The read sees every drop up to 3 cycles
+  // before its setup edge and none after its pready edge, and the count stops at 65,535.
+  task automatic check_drop_full_running();
+    int seen_min;
+    int seen_max;
+    int low;
+    int high;
+    string expected;
+    logic [31:0] data;
+
+    reg_read(ADDR_DROP_FULL, data);
+    if (bulk_left == 0) fail("bench: the strobes ended before the read of DROP_FULL");
+    seen_min = apb_setup_cycle - 2 - bulk_span.drop_lo;
+    seen_max = apb_ready_cycle + 1 - bulk_span.drop_lo;
+    low = (seen_min < COUNT_LIMIT) ? seen_min : COUNT_LIMIT;
+    high = (seen_max < COUNT_LIMIT) ? seen_max : COUNT_LIMIT;
+    expected = (low == high) ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high);
+    if (data < 32'(low) || data > 32'(high)) begin
+      fail($sformatf("DROP_FULL %0d after %0d to %0d drops at a full queue, expected %s", data, seen_min, seen_max, expected));
+    end
+    $display("saturate: DROP_FULL %0d, expected %s", data, expected);
+  endtask
+
   // Short run for the four-state check of the control outputs
   task automatic test_xprop();
     start_up();
@@ -1753,6 +1884,7 @@ module rsd_tb;
       "resets": limit_us = 170;
       "overrun": limit_us = 140;
       "stagger": limit_us = 200;
+      "saturate": limit_us = 860;
       default: limit_us = 20;
     endcase
     #(limit_us * 1000.0);
@@ -1778,6 +1910,7 @@ module rsd_tb;
       "resets": test_resets();
       "overrun": test_overrun();
       "stagger": test_stagger();
+      "saturate": test_saturate();
       "xprop": test_xprop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
