@@ -637,8 +637,13 @@ Known weaknesses and open items
   keeps its old count is caught, but one that clears and then counts the meeting increment is not.
   The same rule for ``OVERRUNS`` and ``DROP_STALE`` is not checked. The 16-bit saturation is
   checked for ``DROP_FULL``, in a run of its own that drops a trigger in every cycle. For
-  ``DROP_STALE`` and ``OVERRUNS`` it is not. Their 65,535 increments need at least 1.06 ms and
-  2.0 ms of simulated time, two and four times that run, and no such run was written.
+  ``DROP_STALE`` and ``OVERRUNS`` it is not. A run that drove ``DROP_STALE`` past its limit
+  passed on the RTL and failed on a copy in which the counter wraps, but it needed 2.48 ms of
+  simulated time and 20.6 s of CPU time, which brought all runs of the top to 33.1 s against the
+  budget of 40 s. Run times here varied by up to 1.3 times under load, which would have taken
+the total over the budget, so it was not kept (Bankura-RSD verification, Readings of the
+specification).
+  ``OVERRUNS`` needs at least 2.0 ms, and no run was written for it.
 * Scan has no test patterns and no fault coverage figure. The capture mode assumes that ``clk``
   and ``pclk`` are never pulsed in the same capture cycle. ``scan_en`` is held constant in all
   three modes, so its own tree from the pin to every scan flop is timed in none of them. With it

@@ -256,8 +256,48 @@ The saturation of ``DROP_STALE`` and ``OVERRUNS`` is not checked. A trigger turn
 after at least 33 cycles in the queue, even at the largest lookback, and the queue holds 16, so
 65,535 stale drops take at least 135,000 cycles (1.06 ms), twice the ``DROP_FULL`` run. An event
 with the overrun flag takes at least 4 cycles on the stream and 28 with zero suppression off,
-which puts 65,535 of them at 2.0 to 14 ms. Neither run was written. The gate-level check would
-repeat each of them eight times at each level where it runs.
+which puts 65,535 of them at 2.0 to 14 ms. No run was written for ``OVERRUNS``.
+
+For ``DROP_STALE`` a run was written and tried, and then taken out again because of its length. It
+holds 16 empty events in flight and lets them out one at a time. After each one, a trigger at
+lookback 0 takes the freed slot, and 28 triggers at a lookback of 3,584 are strobed behind it. The
+interface page and the specification do not say how fast stale triggers leave the queue, so the
+bench cannot know how many of the 28 found room while the batch before was still draining. A read
+of ``STATUS`` gives that number once the trigger at lookback 0 has left the queue, and the rest are
+counted as dropped at a full queue. The next event is let out when the youngest queued trigger of
+the batch will have turned stale by the time it leaves, on the reading that at most one trigger
+leaves the queue per cycle. With the RTL, a batch left 12.5 stale drops on average and took 60
+cycles, so the run needed 5,284 batches and 2.48 ms of simulated time, 4.6 times the ``DROP_FULL``
+run. ``DROP_STALE`` read exactly 32,775 and 65,516, then 65,535 after 65,541, 66,041 and 66,050
+stale drops, 0 after a write, and the exact count of the batches after that. ``DROP_FULL`` reached
+its limit in the same run. In a copy of the RTL in which ``DROP_STALE`` wraps, the run failed on
+the first read past the limit:
+
+.. code-block:: text
+
+   ERROR at 2449881.3 ns, cycle 313580: DROP_STALE 5 after 65541 stale drops, expected 65535
+
+Every check of the bench, coverage, mutants and the gate-level check of the top passed with the
+run, and the coverage and mutant figures did not change. The run alone took 20.6 s of CPU time,
+which brought all runs of the top to 33.1 s. That is within the sign-off's budget of 40 s, but
+the same runs have read up to 1.3 times as long on a loaded machine (10.4 to 13.7 s for the runs
+as kept), which would put the total over the budget, and the mutant and gate-level checks repeat
+the run many times.
+The gate-level check repeats this run on both netlists from four starts, and these eight copies
+took 18.3 to 23.8 s each.
+
+=====================================  ===================  ===================
+figure                                 as kept              with the stale run
+=====================================  ===================  ===================
+bench check, top, all runs (CPU)       12.5 s               33.1 s
+bench check, top (elapsed)             56 s                 135 s
+gate-level check, top (elapsed)        160 s                270 s
+gate-level check, top (CPU, runs)      143 s                307 s
+bench, coverage, mutants, top          10.3 min             13.6 min
+=====================================  ===================  ===================
+
+The bench figure as kept is the sum of the other runs in the same check, and the others come
+from the earlier checks of the top with the ``DROP_FULL`` run.
 
 Coverage and mutants
 --------------------
