@@ -264,3 +264,25 @@ runs of run 11 (both levels); a later whole run compares its figures with it.
      - 
      - 641,430 / 447,634
      - `hand-off views checked <records/13_handoff_views_checked.rst>`_
+   * - 14
+     - a2f6505
+     - rsd_part
+     - release 1.0.1: sign-off, whole run with the release bars and the lock, from a clean clone: PASS
+     - 0.114 (sign-off)
+     - 0
+     - 0.060 (sign-off)
+     - 0.02%
+     - 0
+     - 641,430
+     - `release 1.0.1 <records/14_release_1_0_1.rst>`_
+   * - 14
+     - a2f6505
+     - rsd_top
+     - release 1.0.1: sign-off, whole run with the release bars and the lock, from a clean clone: PASS
+     - 1.369 (sign-off)
+     - 0
+     - 0.038 (sign-off)
+     - 0.00%
+     - 0
+     - 447,634
+     - `release 1.0.1 <records/14_release_1_0_1.rst>`_
