@@ -52,7 +52,10 @@ reference as ``-reference_pin [get_pins {...}]``, the register clock pin that th
 and the file ends with ``set_propagated_clock [all_clocks]``. Comments stay in place. At the top
 the references are the clock pin of
 ``u_part3/u_extract.g_lane[3].u_lane.product_high[8]$_DFF_P_`` for ``clk`` and of
-``u_reset_ctrl.u_apb_sync.stage[0]$_DFF_PN0_`` for ``pclk``.
+``u_reset_ctrl.u_apb_sync.stage[0]$_DFF_PN0_`` for ``pclk``. The SDC is for timing a level on its
+own from its netlist and parasitics. The reference pins do not exist in a timing model, which
+carries the level's checks and arcs at its pins, so a chip that places the model times it with
+its own constraints.
 
 The pin stands for the mean arrival at every corner, and a timer counts from its arrival at the
 corner that it times. A pin is used rather than a number because the latency differs by corner

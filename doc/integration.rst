@@ -15,7 +15,8 @@ Every figure names its source. "Run N" is the run of that number in Runs, whose 
 are those of the sign-off command. "Build of commit 49d5208" means that we read or measured the
 figure on the build whose layout commit 49d5208 made; no later commit changes the layout. "Flow"
 marks a figure from the flow's own reports and checks on that build. Run 11 is the whole sign-off
-of both levels on this layout.
+of both levels on this layout, run 13 the check of the hand-off views on it, and run 14 the
+release 1.0.1, which built the same layout again from a clean clone.
 
 Outline and layers
 ------------------
