@@ -642,9 +642,8 @@ Known weaknesses and open items
   passed on the RTL and failed on a copy in which the counter wraps, but it needed 2.48 ms of
   simulated time and 20.6 s of CPU time, which brought all runs of the top to 33.1 s against the
   budget of 40 s. Run times here varied by up to 1.3 times under load, which would have taken
-the total over the budget, so it was not kept (Bankura-RSD verification, Readings of the
-specification).
-  ``OVERRUNS`` needs at least 2.0 ms, and no run was written for it.
+  the total over the budget, so it was not kept (Bankura-RSD verification, Readings of the
+  specification). ``OVERRUNS`` needs at least 2.0 ms, and no run was written for it.
 * Scan has no test patterns and no fault coverage figure. The capture mode assumes that ``clk``
   and ``pclk`` are never pulsed in the same capture cycle. ``scan_en`` is held constant in all
   three modes, so its own tree from the pin to every scan flop is timed in none of them. With it
