@@ -14,15 +14,15 @@ that the netlist times and the model does not.
 """
 
 import argparse
-import os
 import re
-import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from check_package_sdc import session
+from handoff_model import wrapper
+
 LIMIT = 0.010
-PARASITICS = {"slow": "max", "typ": "nom", "fast": "min"}
 GROUPS = {
     "rsd_part": [("ADC", r"adc\d_data"), ("descriptor", r"desc_"), ("status", r"stat_"),
                  ("fragment", r"frag_"), ("register", r"cfg_"), ("test", r"scan_|test_mode"),
@@ -38,29 +38,6 @@ def group_of(level, name):
         if re.match(pattern, name):
             return group
     return "other"
-
-
-def session(command, script, log, environment):
-    words = [word.replace("SCRIPT", script).replace("LOG", str(log)) for word in command.split()]
-    return subprocess.run(words, env={**os.environ, **environment}, capture_output=True, text=True).returncode
-
-
-def wrapper(level, netlist, path):
-    """A module LEVEL_model with the level's ports around one instance of the level's model."""
-    text = netlist.read_text()
-    start = re.search(rf"^module {level}\s*\(", text, re.MULTILINE)
-    if not start:
-        raise SystemExit(f"compare models: no module {level} in {netlist}")
-    body = text[start.start():text.index("endmodule", start.start())]
-    declarations = re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([\w$]+)\s*;", body, re.MULTILINE)
-    if not declarations:
-        raise SystemExit(f"compare models: no port declarations in module {level}")
-    names = [name for _, _, name in declarations]
-    lines = [f"module {level}_model ({', '.join(names)});"]
-    lines += [f"  {direction} {width + ' ' if width else ''}{name};" for direction, width, name in declarations]
-    lines.append(f"  {level} u_model ({', '.join(f'.{name}({name})' for name in names)});")
-    lines.append("endmodule")
-    path.write_text("\n".join(lines) + "\n")
 
 
 def numeric_sdc(source, arrivals, target):
