@@ -54,10 +54,11 @@ foreach partition $partitions {
 }
 
 # The budgets' reference pins
-foreach {option pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} [read [open $::env(TIMING_SDC)]]] {
-  dict set references $pin 1
-}
-foreach pin [dict keys $references] {
+set sdc [open $::env(TIMING_SDC)]
+set references [lsort -unique [lmap {option pin} \
+  [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} [read $sdc]] {set pin}]]
+close $sdc
+foreach pin $references {
   set found [get_pins $pin]
   puts $channel [format "%s reference %s early %.3f late %.3f" $corner $pin \
     [get_property $found arrival_min_rise] [get_property $found arrival_max_rise]]
