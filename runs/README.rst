@@ -265,6 +265,17 @@ runs of run 11 (both levels); a later whole run compares its figures with it.
      - 641,430 / 447,634
      - `hand-off views checked <records/13_handoff_views_checked.rst>`_
    * - 14
+     - 09a4c4a
+     - rsd_part, rsd_top
+     - CI from a clean clone with the package added: FAIL (``make handoff`` found no GDS)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release 1.0.1 <records/14_release_1_0_1.rst>`_
+   * - 14
      - a2f6505
      - rsd_part
      - release 1.0.1: sign-off, whole run with the release bars and the lock, from a clean clone: PASS

@@ -67,6 +67,16 @@ modes::
 CI
 --
 
+A first ``.ci/run`` with the package in it, from a clean clone of 09a4c4a before the release,
+stopped after 1,707 s::
+
+    handoff: build/rsd_part/final.gds is missing or empty
+    make: *** [Makefile:252: ci-handoff] Error 2
+
+CI lays out to the final stage and never asked for the GDS, which ``make handoff`` packaged but
+did not build. Commit 0c8d990 made the package depend on both levels' GDS (and the GDS merge
+follow a content stamp), and ``make ci-handoff`` then passed in that clone in 1 min.
+
 ``.ci/run`` from its own clean clone of a2f6505 with an empty HOME, run beside the sign-off,
 ended with exit 0 after 1,794 s (29 min 54 s), with the same final DEFs, the package checks and
 their failing cases::
