@@ -86,6 +86,10 @@ their failing cases::
     pass: package_sdc_sources fails with: package sdc: 1 sessions compared, 25 faults, FAIL
     pass: model_flow_views fails with: compare models: 13 port groups compared, 12 faults, FAIL
 
+After the release, 426b3c5 (the model check calling the shared session runner and wrapper
+writer, and the clock figures closing the SDC that they read) passed ``.ci/run`` from a clean
+clone with an empty HOME: exit 0 after 1,654 s, same final DEFs, both package checks PASS.
+
 Not run
 -------
 
