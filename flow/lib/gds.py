@@ -58,5 +58,10 @@ if empty:
 for index in list(layout.each_top_cell()):
     if index != top.cell_index():
         layout.delete_cell_rec(index)
-layout.write(out_file)
+# The library and cell records carry no write time, so that one layout gives the same bytes on
+# every build and the package's checksum names the GDS that sign-off read.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(out_file, save)
 print(f"gds: {out_file}, top {top_name}, {layout.cells()} cells")
