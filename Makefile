@@ -24,7 +24,8 @@ PNR_LINE := $(call pnr,SCRIPT,LOG)
 # Every layout stage hashes the long-life view as well, so that a new technology LEF, Liberty
 # copy or trunk rule lays the level again.
 setup_view = $(sort $(wildcard $(SETUP)/*.lef $(SETUP)/*.tcl $(SETUP)/*.csv $(SETUP)/lib/*.lib))
-PART_VIEWS := $(PART)/rsd_part.lef $(PART)/rsd_part_slow.lib $(PART)/rsd_part_typ.lib $(PART)/rsd_part_fast.lib
+PART_VIEWS := $(PART)/rsd_part.lef $(PART)/models/rsd_part_slow.lib $(PART)/models/rsd_part_typ.lib \
+	$(PART)/models/rsd_part_fast.lib
 
 .PHONY: all setup synth floorplan place clock route final gds abstract views pictures check checks \
 	test-check ci ci-layout ci-function ci-early ci-checks ci-verify ci-handoff clean-layout antenna test-antenna FORCE
@@ -86,17 +87,17 @@ $(eval $(call stage,rsd_top,route,flow/lib/route.tcl,$(TOP)/clock.odb))
 $(eval $(call stage,rsd_top,final,flow/rsd_top/eco.tcl,$(TOP)/route.odb flow/lib/eco.tcl))
 
 # Partition views for the top
-# The LEF and each timing view come from the final database, one corner a session. The final
+# The LEF comes from the final database. The timing views are the hand-off package's models
+# (scripts/handoff.mk), each written in a session of its own from that corner's parasitics, so
+# that the top is laid out and signed off on the views that the package delivers. The final
 # stage writes the registers' insertion delay beside them.
 $(PART)/clock_insertion.txt: $(PART)/final.odb ;
 
 $(PART)/abstract.stamp: $(PART)/final.odb FORCE
-	@$(STAMP) $@ $(FLOW_LIB) flow/rsd_part/setup.tcl flow/lib/abstract.tcl $(PART)/final.odb constraints/rsd_part.func.sdc $(setup_view) -- $(PNR_LINE)
+	@$(STAMP) $@ $(FLOW_LIB) flow/rsd_part/setup.tcl flow/lib/abstract.tcl $(PART)/final.odb $(setup_view) -- $(PNR_LINE)
 
-$(PART_VIEWS) &: $(PART)/abstract.stamp
-	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner $(call level_env,rsd_part) $(call pnr,flow/lib/abstract.tcl,$(PART)/logs/abstract_$$corner.log) || exit 1; \
-	done
+$(PART)/rsd_part.lef: $(PART)/abstract.stamp
+	$(call level_env,rsd_part) $(call pnr,flow/lib/abstract.tcl,$(PART)/logs/abstract.log)
 
 floorplan: $(PART)/floorplan.odb $(TOP)/floorplan.odb
 place: $(PART)/place.odb $(TOP)/place.odb

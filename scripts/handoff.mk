@@ -15,8 +15,6 @@ HANDOFF_LEVELS := rsd_part rsd_top
 VIEW_CORNERS := slow typ fast
 
 # Top abstract
-# The flow's abstract script writes the LEF with the slow corner's view, which the package leaves
-# out for the model below.
 TOP_VIEWS := $(BUILD)/rsd_top/rsd_top.lef
 
 $(BUILD)/rsd_top/abstract.stamp: FORCE
@@ -24,8 +22,8 @@ $(BUILD)/rsd_top/abstract.stamp: FORCE
 	  constraints/rsd_top.func.sdc $(PART_VIEWS) $(setup_view) -- $(PNR_LINE)
 
 $(TOP_VIEWS): $(BUILD)/rsd_top/abstract.stamp
-	VIEW_CORNER=slow $(call level_env,rsd_top) $(call pnr,flow/lib/abstract.tcl,$(TOP)/logs/abstract_slow.log) \
-	  > /dev/null || { tail -5 $(TOP)/logs/abstract_slow.log; exit 1; }
+	$(call level_env,rsd_top) $(call pnr,flow/lib/abstract.tcl,$(TOP)/logs/abstract.log) \
+	  > /dev/null || { tail -5 $(TOP)/logs/abstract.log; exit 1; }
 
 # Parasitics and supply netlist
 # The kit's own set-up names a single extraction rule set, the reference one at nominal RC that
@@ -40,7 +38,7 @@ spef_scale_max = 1.12
 spef_scale_min = 0.88
 
 define level_exports
-$(BUILD)/$(1)/export.stamp: FORCE
+$(BUILD)/$(1)/export.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/rsd_part/rsd_part.lef FORCE
 	@$$(STAMP) $$@ $$(FLOW_LIB) flow/$(1)/setup.tcl flow/handoff/extract.tcl flow/handoff/supply_netlist.tcl \
 	  $(BUILD)/$(1)/final.odb $$(PART)/rsd_part.lef $$(foreach corner,$(RCX_CORNERS),$$(rcx_rules_$$(corner))) \
 	  $$(setup_view) -- $$(PNR_LINE)
@@ -88,7 +86,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_sdc,$(level))))
 # Timing models
 # Each corner's model is written from the final netlists with that corner's parasitics, the top
 # flat with its partitions, and then finished against the netlist (scripts/handoff_model.py). The
-# partition views that the top's flow and sign-off read are the flow's own and stay as they are.
+# partition's models are also the views that the top's flow and sign-off read.
 define level_models
 $(BUILD)/$(1)/models.stamp: $(call level_parasitics,$(1)) $(BUILD)/$(1)/plain_sdc/$(1).func.sdc FORCE
 	@$$(STAMP) $$@ flow/handoff/model.tcl flow/handoff/model_figures.tcl flow/handoff/session.tcl \
@@ -173,7 +171,8 @@ handoff: $(TOP_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final.
 # The package's SDC is read in fresh sessions from the package alone and compared with the
 # project's own SDC on the same netlists and parasitics, and each model is timed at its ports
 # against the netlist. test-handoff shows the SDC check failing on a package whose SDC still
-# sources a file, and the model check failing on the flow's partition views.
+# sources a file, and the model check failing on a slow-corner partition model written from the
+# nominal parasitics and finished as the package's are.
 PACKAGE_CHECK = $(BUILD)/package_check
 package_sdc_check = PDK_ROOT=$(PDK_ROOT) python3 scripts/check_package_sdc.py --session "$(PNR_LINE)" --jobs 3
 model_check = PDK_ROOT=$(PDK_ROOT) python3 scripts/compare_models.py --session "$(PNR_LINE)" --jobs 3
@@ -215,8 +214,21 @@ test-handoff:
 	  $(package_sdc_check) $(VERIFY)/cases/package $(VERIFY)/cases/package_check --levels rsd_part --modes func --corners slow)
 	@grep -q "'source' is not a plain SDC command" $(VERIFY)/cases/package_sdc_sources.out \
 	  || { echo "fail: package_sdc_sources failed for another reason"; exit 1; }
-	$(call expect_fail,model_flow_views,compare models: .*faults,\
-	  $(model_check) $(HANDOFF) $(VERIFY)/cases/model_check --levels rsd_part --corners slow --models $(PART))
+	@rm -rf $(VERIFY)/cases/model_nominal
+	@mkdir -p $(VERIFY)/cases/model_nominal
+	$(plain_env) CORNER=slow MODEL_SDC_SOURCE=$(PART)/plain_sdc/rsd_part.func.sdc \
+	  MODEL_RAW=$(VERIFY)/cases/model_nominal/rsd_part_slow.raw.lib \
+	  $(call pnr,tests/cases/model_nominal_spef.tcl,$(VERIFY)/cases/model_nominal/model.log) > /dev/null
+	$(plain_env) LEVEL=rsd_part CORNER=slow FIGURES_SDC_SOURCE=$(PART)/plain_sdc/rsd_part.func.sdc \
+	  FIGURES=$(VERIFY)/cases/model_nominal/rsd_part_slow.model_figures \
+	  MODEL_LIBRARY=$(VERIFY)/cases/model_nominal/rsd_part_slow.raw.lib MODEL_WRAPPER=$(PART)/models/rsd_part_model.v \
+	  $(call pnr,flow/handoff/model_figures.tcl,$(VERIFY)/cases/model_nominal/figures.log) > /dev/null
+	python3 scripts/handoff_model.py finish $(VERIFY)/cases/model_nominal/rsd_part_slow.raw.lib \
+	  $(PART)/models/rsd_part_slow.netlist_figures $(VERIFY)/cases/model_nominal/rsd_part_slow.model_figures \
+	  $(VERIFY)/cases/model_nominal/rsd_part_slow.lib
+	$(call expect_fail,model_nominal_parasitics,compare models: .*faults,\
+	  $(model_check) $(HANDOFF) $(VERIFY)/cases/model_check --levels rsd_part --corners slow \
+	  --models $(VERIFY)/cases/model_nominal)
 
 # Sign-off
 # Whole runs of the partition and then of the top, whose levels check reads the partition's run

@@ -21,7 +21,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "rsd_part"
 lef = "$part/rsd_part.lef"
 gds = "$part/final.gds"
-lib = { slow = "$part/rsd_part_slow.lib", typical = "$part/rsd_part_typ.lib", fast = "$part/rsd_part_fast.lib" }
+lib = { slow = "$part/models/rsd_part_slow.lib", typical = "$part/models/rsd_part_typ.lib", fast = "$part/models/rsd_part_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -17,13 +17,13 @@ set macro_lefs [list \
   $part_dir/rsd_part.lef]
 set slow_libs [list \
   $setup_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $part_dir/rsd_part_slow.lib]
+  $part_dir/models/rsd_part_slow.lib]
 set typ_libs [list \
   $setup_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $part_dir/rsd_part_typ.lib]
+  $part_dir/models/rsd_part_typ.lib]
 set fast_libs [list \
   $setup_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $part_dir/rsd_part_fast.lib]
+  $part_dir/models/rsd_part_fast.lib]
 set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
 # The partition's GDS holds its SRAMs and cells already.
 set macro_gds [list $part_dir/final.gds]
