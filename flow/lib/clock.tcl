@@ -93,6 +93,20 @@ proc seat_clock_buffer {inst} {
   $inst setPlacementStatus FIRM
 }
 
+# The delay in front of the top's tap stands in the tap's row, west of it, so that the trunk
+# reaches it as it reaches the tap. Left to legalization, a delay cell drifted a row up and
+# the trunk's last 3.4 um to it ran on Metal4.
+proc seat_tap_delay {tap} {
+  set box [$tap getBBox]
+  set x [$box xMin]
+  foreach inst [delay_buffers [$tap findITerm A]] {
+    set x [expr {$x - [[$inst getMaster] getWidth]}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [$box yMin]
+    seat_clock_buffer $inst
+  }
+}
+
 proc drive_from {inst net} {
   [$inst findITerm A] connect $net
 }
@@ -135,6 +149,157 @@ proc mark_trunks {names file} {
     puts $channel $name
   }
   close $channel
+}
+
+# Clock buffers below the given nets, through buffers and clock gates, deepest first
+proc tree_buffers {nets} {
+  set levels {}
+  set depth 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+          lappend levels [list $depth $inst]
+          lappend next [[$inst findITerm X] getNet]
+        } elseif {[regexp {lgcp} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        }
+      }
+    }
+    set nets $next
+    incr depth
+  }
+  return [lmap entry [lsort -integer -decreasing -index 0 $levels] {lindex $entry 1}]
+}
+
+# Worst slew at the pins that a cell drives, in ns, at the sessions' late corner
+proc driven_slew {inst pin} {
+  set worst 0.0
+  foreach iterm [net_loads [[$inst findITerm $pin] getNet]] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+  }
+  return $worst
+}
+
+# The tree builder sizes its buffers for latency, not for load, and a second run on the taps
+# takes the trees behind the clock gates up to the largest cell. Each buffer below the taps is set
+# back, leaves first, to the smallest of the given cells that keeps the slew at every pin it
+# drives within the aim; one that none keeps there gets the largest.
+proc size_tree_buffers {nets cells aim} {
+  set db [ord::get_db]
+  set masters [lmap cell $cells {$db findMaster $cell}]
+  set counts {}
+  foreach inst [tree_buffers $nets] {
+    foreach master $masters {
+      $inst swapMaster $master
+      if {[driven_slew $inst X] <= $aim} {
+        break
+      }
+    }
+    dict incr counts [$master getName]
+  }
+  puts "Clock: tree buffers sized for a slew of $aim ns: $counts"
+}
+
+# Cells below a net that drive registers directly, {cell input} each, through buffers and gates
+proc cluster_drivers {net} {
+  set found {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      set input A
+      set output X
+    } elseif {[regexp {lgcp} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set input CLK
+      set output GCLK
+    } else {
+      continue
+    }
+    set below [[$inst findITerm $output] getNet]
+    foreach load [net_loads $below] {
+      if {[[$load getMTerm] getName] eq "CLK" && ![regexp {lgcp} [[[$load getInst] getMaster] getName]]} {
+        lappend found [$inst findITerm $input]
+        break
+      }
+    }
+    lappend found {*}[cluster_drivers $below]
+  }
+  return $found
+}
+
+# Mean late arrival of the registers that a cell drives directly
+proc cluster_arrival {input corner} {
+  set inst [$input getInst]
+  set output [expr {[[$input getMTerm] getName] eq "CLK" ? "GCLK" : "X"}]
+  set lates {}
+  foreach load [net_loads [[$inst findITerm $output] getNet]] {
+    if {[[$load getMTerm] getName] eq "CLK" && ![regexp {lgcp} [[[$load getInst] getMaster] getName]]} {
+      lappend lates [late_arrival $load $corner]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+}
+
+# Cells on a net that the tree goes on through, {input output} each: buffers and clock gates
+proc tree_children {net} {
+  set found {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend found [list $iterm [[$inst findITerm X] getNet]]
+    } elseif {[regexp {lgcp} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found [list $iterm [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $found
+}
+
+# Once the buffers are sized for load, the registers behind the clock gates come later than those
+# on the taps' own trees. Under each tap, the clusters of registers may come at most the spread
+# ahead of the tap's latest cluster. Delay goes in as high in the tree as it can: in front of a
+# cell whose clusters are all too early, by what its latest cluster lacks, and then again lower
+# down for the clusters that are still too early.
+proc balance_clusters {taps corner cell spread} {
+  set total 0
+  foreach tap $taps {
+    set ::cluster_arrival [dict create]
+    foreach input [cluster_drivers $tap] {
+      dict set ::cluster_arrival $input [cluster_arrival $input $corner]
+    }
+    set target [expr {[tcl::mathfunc::max {*}[dict values $::cluster_arrival]] - $spread}]
+    set count [balance_below $tap $target $corner $cell]
+    puts [format "Clock: %s has %d clusters, %d cells delayed toward %.3f ns" [$tap getName] \
+      [dict size $::cluster_arrival] $count $target]
+    incr total $count
+  }
+  return $total
+}
+
+proc balance_below {net target corner cell} {
+  set count 0
+  foreach child [tree_children $net] {
+    lassign $child input output
+    set clusters [cluster_drivers $output]
+    if {[dict exists $::cluster_arrival $input]} {
+      lappend clusters $input
+    }
+    if {[llength $clusters] == 0} {
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}[lmap cluster $clusters {dict get $::cluster_arrival $cluster}]]
+    if {$latest < $target - $::tap_tolerance} {
+      set added [delay_clock_pin $input [expr {$target - $latest}] $corner $cell cluster]
+      foreach cluster $clusters {
+        dict set ::cluster_arrival $cluster [expr {[dict get $::cluster_arrival $cluster] + $added}]
+      }
+      incr count
+    }
+    incr count [balance_below $output $target $corner $cell]
+  }
+  return $count
 }
 
 # Early and late arrival of a clock's rising edge at a pin, in ns, at one corner
@@ -380,7 +545,7 @@ proc schedule_srams {pins corner radius target tolerance cell} {
 # the view's shortest and longest clock tree paths. The SRAMs' early clock sets the shortest path,
 # so that middle lies well below the registers.
 proc partition_insertion {library} {
-  set file [file join [file dirname $library] clock_insertion.txt]
+  set file [file join $::part_dir clock_insertion.txt]
   if {[file exists $file] && [regexp {_([a-z]+)\.lib$} $library -> corner]} {
     set channel [open $file]
     set means [read $channel]
@@ -457,6 +622,7 @@ proc balance_top_clock {} {
     $pin_arrival $insertion $top_mean]
   if {$short > $::tap_tolerance} {
     set added [delay_clock_pin [$tap findITerm A] $short slow $::clock_delay_cell]
+    seat_tap_delay $tap
     puts [format "Clock: top registers %.3f ns early, %.3f ns added" $short $added]
   } elseif {$short < -$::tap_tolerance} {
     foreach iterm $pins {
@@ -504,6 +670,7 @@ proc rebalance_top_clock {pass} {
   set ::clock_estimate -placement
   if {$short > $::tap_tolerance} {
     set added [delay_clock_pin [$tap findITerm A] $short slow $::clock_delay_cell _extracted$pass]
+    seat_tap_delay $tap
     puts [format "Clock: top registers %.3f ns early on extracted wires, %.3f ns added" $short $added]
   } elseif {$short < -$::tap_tolerance} {
     foreach iterm $pins {

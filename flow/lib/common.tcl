@@ -253,9 +253,17 @@ proc route_violations {file} {
 # Port nets held or freed for timing repair
 # Repair on routed wires once hung logic straight onto an input port, past its port buffer, so
 # a port net whose loads are all buffers or diodes is held while it runs. Clock ports, and scan
-# ports that meet their flop directly, stay free for the tree builder and hold repair.
+# ports that meet their flop directly, stay free for the tree builder and hold repair. The port
+# buffers on a held net are held too: hold repair once turned an output's buffer into a delay
+# cell, whose weak drive on the wire to the pin gave 0.82 ns of slew at the port.
 proc hold_port_nets {hold} {
   set block [ord::get_db_block]
+  if {!$hold} {
+    foreach inst $::held_port_buffers {
+      $inst setDoNotTouch 0
+    }
+    set ::held_port_buffers {}
+  }
   set clock_sources [concat {*}[lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -267,16 +275,25 @@ proc hold_port_nets {hold} {
       continue
     }
     set buffered 1
+    set buffers {}
     foreach iterm [$net getITerms] {
-      if {![regexp {_(buf|dlygate|antenna)} [[[$iterm getInst] getMaster] getName]]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![regexp {_(buf|dlygate|antenna)} $master]} {
         set buffered 0
+      } elseif {![regexp {_antenna} $master] && ![[$iterm getInst] isDoNotTouch]} {
+        lappend buffers [$iterm getInst]
       }
     }
     if {$buffered} {
       $net setDoNotTouch 1
+      foreach inst $buffers {
+        $inst setDoNotTouch 1
+        lappend ::held_port_buffers $inst
+      }
     }
   }
 }
+set held_port_buffers {}
 
 # Midway between two TopMetal1 straps of the partition, nearest x
 proc strap_gap {x core_left} {
@@ -362,9 +379,10 @@ run_hook repair_options
 
 # Tie nets
 # A tied pin is a constant, so timing repair sees no slew on it and may hang buffers and
-# inverters on a tie net, whose slow edges sign-off then counts. Each stage that repairs ends by
-# taking such buffers out, turning such an inverter into a tie cell of the other value, and giving
-# every tied pin its own tie cell again.
+# inverters on a tie net, whose slow edges sign-off then counts. The tie nets are therefore held
+# out of repair, and each stage that repairs ends by taking off any such buffer, turning any such
+# inverter into a tie cell of the other value, and sharing the tie cells again where a net has
+# come over the limit.
 proc tie_value {net} {
   if {$net eq "NULL"} {
     return ""
@@ -382,9 +400,10 @@ proc tie_value {net} {
   return ""
 }
 
-proc settle_tie_nets {} {
+proc settle_tie_nets {{all 0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
+  hold_tie_nets 0
   set removed 0
   set turned 0
   while {1} {
@@ -433,9 +452,133 @@ proc settle_tie_nets {} {
       incr turned
     }
   }
-  repair_tie_fanout sg13g2_tiehi/L_HI
-  repair_tie_fanout sg13g2_tielo/L_LO
+  share_tie_cells $all
   global_connect
   puts "Ties: $removed buffers taken off tie nets, $turned inverters turned into tie cells"
 }
 set tie_settled_count 0
+
+# Shared tie cells
+# The pins of every tie net of a value (all set, once after placement), or else of the nets that
+# hold more than tie_fanout pins, are split in two again and again until a group holds at most
+# tie_fanout pins. Each split is made across x or y, where the two parts' bounding boxes have the
+# least half perimeter, and leaves each part at least a quarter of the pins. A split that needs
+# one tie cell more than the pins do is charged tie_split_penalty of half perimeter. Each group
+# gets one tie cell at its centre. Nets that reach a port keep their tie cell.
+proc tie_groups {pins size} {
+  set count [llength $pins]
+  if {$count <= $size} {
+    return [list $pins]
+  }
+  set groups [expr {($count + $size - 1) / $size}]
+  set least [expr {max(1, $count / 4)}]
+  set penalty [expr {$::tie_split_penalty * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set best ""
+  foreach axis {1 2} {
+    set sorted [lsort -real -index $axis $pins]
+    # Bounding boxes of every head and every tail of the sorted pins
+    set heads {}
+    set box {}
+    foreach pin $sorted {
+      lassign $pin - x y
+      set box [expr {$box eq "" ? [list $x $y $x $y] : [list [expr {min([lindex $box 0], $x)}] \
+        [expr {min([lindex $box 1], $y)}] [expr {max([lindex $box 2], $x)}] [expr {max([lindex $box 3], $y)}]]}]
+      lappend heads $box
+    }
+    set tails {}
+    set box {}
+    foreach pin [lreverse $sorted] {
+      lassign $pin - x y
+      set box [expr {$box eq "" ? [list $x $y $x $y] : [list [expr {min([lindex $box 0], $x)}] \
+        [expr {min([lindex $box 1], $y)}] [expr {max([lindex $box 2], $x)}] [expr {max([lindex $box 3], $y)}]]}]
+      lappend tails $box
+    }
+    set tails [lreverse $tails]
+    for {set split $least} {$split <= $count - $least} {incr split} {
+      set extra [expr {($split + $size - 1) / $size + ($count - $split + $size - 1) / $size - $groups}]
+      lassign [lindex $heads [expr {$split - 1}]] x0 y0 x1 y1
+      lassign [lindex $tails $split] u0 v0 u1 v1
+      set cost [expr {$x1 - $x0 + $y1 - $y0 + $u1 - $u0 + $v1 - $v0 + $extra * $penalty}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $axis $split]
+      }
+    }
+  }
+  lassign $best - axis split
+  set sorted [lsort -real -index $axis $pins]
+  return [concat [tie_groups [lrange $sorted 0 [expr {$split - 1}]] $size] \
+    [tie_groups [lrange $sorted $split end] $size]]
+}
+
+proc share_tie_cells {all} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  foreach {master_name pin_name value} {sg13g2_tiehi L_HI high sg13g2_tielo L_LO low} {
+    set master [$db findMaster $master_name]
+    set pins {}
+    set old_nets {}
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master_name} {
+        continue
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net eq "NULL" || [$net getBTermCount] > 0} {
+        continue
+      }
+      set loads [lsearch -all -inline -not [$net getITerms] [$inst findITerm $pin_name]]
+      if {!$all && [llength $loads] <= $::tie_fanout} {
+        continue
+      }
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          set box [[$iterm getInst] getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend pins [list $iterm $x $y]
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+      lappend old_nets $net
+    }
+    foreach net $old_nets {
+      odb::dbNet_destroy $net
+    }
+    foreach group [tie_groups $pins $::tie_fanout] {
+      if {[llength $group] == 0} {
+        continue
+      }
+      set xs [lmap pin $group {lindex $pin 1}]
+      set ys [lmap pin $group {lindex $pin 2}]
+      set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2 - [$master getWidth] / 2}]
+      set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2 - [$master getHeight] / 2}]
+      while {[$block findInst "tie_${value}_[incr ::tie_shared_count]"] ne "NULL"} {}
+      set name tie_${value}_$::tie_shared_count
+      set tie [odb::dbInst_create $block $master $name]
+      $tie setLocation [expr {int($x)}] [expr {int($y)}]
+      $tie setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      [$tie findITerm $pin_name] connect $net
+      foreach pin $group {
+        [lindex $pin 0] connect $net
+      }
+      incr count
+    }
+    if {[llength $pins] > 0} {
+      puts "Ties: [llength $pins] pins tied $value share $count tie cells, at most $::tie_fanout a cell"
+    }
+  }
+  hold_tie_nets
+}
+set tie_shared_count 0
+
+# Repair leaves the tie nets alone, and they are released while they are shared out again
+proc hold_tie_nets {{hold 1}} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[tie_value $net] ne "" && [$net getBTermCount] == 0} {
+      $net setDoNotTouch $hold
+    }
+  }
+}

@@ -24,10 +24,10 @@ foreach {domain chains} [concat {*}$scan_chains] {
 write_scan_chains $rows $results_dir/place_chains.txt
 
 # Repair and legalization
-# Registers without a reset have their reset pin tied high; one tie cell each keeps the tie net
-# within the slew limit.
-repair_tie_fanout sg13g2_tiehi/L_HI
-repair_tie_fanout sg13g2_tielo/L_LO
+# Registers without a reset have their reset pin tied high. The buffers that synthesis put on
+# the tie nets are taken off, and the tie cells are shared by groups of nearby pins, at most the
+# fanout limit a cell.
+settle_tie_nets 1
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement

@@ -130,6 +130,14 @@ clock_tree_synthesis -clk_nets [net_names $leaf_nets] -sink_clustering_size $cts
 global_connect
 detailed_placement
 
+# Buffer sizes
+read_timing 1
+estimate_parasitics -placement
+size_tree_buffers $leaf_nets $clock_size_cells $clock_slew_aim
+estimate_parasitics -placement
+balance_clusters $leaf_nets slow $clock_cluster_delay_cell $clock_cluster_spread
+detailed_placement
+
 # Balance and SRAM schedule
 # The taps' trees differ in depth and the SRAMs sit one buffer below the branches, so delay goes
 # in front of the early taps first and then in front of SRAM pins that lead by too much.

@@ -38,9 +38,12 @@ set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constrai
 # Floorplan
 # The outline is sized for 62% utilization of SRAM and cell area in the final layout, about 3.5
 # times as tall as wide (see floorplan.tcl for the figures). Placement repair, the clock tree
-# and hold repair grow the cells with scan by layout_growth.
+# and hold repair grow the cells with scan by layout_growth: 568,831 um2 of final cells against
+# 507,595 um2 with scan in the first layout with shared tie cells and a tree sized for load.
+# The release's outline limit, below the locked goal: the release before it was 2,240,193 um2.
+set outline_limit 2190000.0
 set target_utilization 0.62
-set layout_growth 0.25
+set layout_growth 0.12
 set aspect_ratio 3.5
 set core_margin 10.0
 set site_width 0.48
@@ -101,6 +104,10 @@ set place_density 0.70
 set place_timing_driven 1
 set repair_slew_margin 10
 set repair_cap_margin 10
+# Tie cells are shared by at most the library's default fanout limit of pins each, and a group
+# of pins is split off for a cell of its own where that saves 100 um of its bounding box.
+set tie_fanout 8
+set tie_split_penalty 100.0
 set report_path_count 10
 
 # Corners
@@ -123,6 +130,14 @@ set branch_reach 60.0
 set cts_cluster_size 8
 set clock_fanout_limit 8
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Below the taps each buffer is then sized for its load, to the leaves' slew aim at the slow
+# corner on estimated wires, and clusters of registers more than the spread ahead of the latest
+# under their tap get delay.
+set clock_size_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_slew_aim 0.15
+set clock_cluster_delay_cell sg13g2_buf_2
+# A spread of 0.3 ns left 0.705 ns of skew on extracted wires, against the limit of 0.7 ns.
+set clock_cluster_spread 0.15
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 set trunk_layers Metal5-TopMetal1
 set clock_delay_cell sg13g2_buf_2

@@ -78,6 +78,14 @@ foreach net [list $pclk_net] {
 global_connect
 detailed_placement
 
+# Buffer sizes and clusters
+read_timing 1
+estimate_parasitics -placement
+size_tree_buffers [list $leaf_net $pclk_net] $clock_size_cells $clock_slew_aim
+estimate_parasitics -placement
+balance_clusters [list $leaf_net] slow $clock_cluster_delay_cell $clock_cluster_spread
+detailed_placement
+
 # Balance with the partitions
 # The partition pins sit on the trunk, ahead of the top's registers by about the tap's tree.
 # Delay in front of the tap, or in front of the partition pins, brings the top's registers to

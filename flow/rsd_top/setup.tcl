@@ -48,6 +48,8 @@ set core_margin 10.0
 set site_width 0.48
 set row_height 3.78
 set keep_out_size 300.0
+# The release's outline limit, below the locked goal: the release before it was 10,681,251 um2.
+set outline_limit 10450000.0
 
 # Pins
 set pin_size(Metal2) {0.30 1.00}
@@ -100,6 +102,10 @@ set place_timing_driven 1
 # 20% below the slew limit. At 10% a scan link reached 0.77 ns against 0.75.
 set repair_slew_margin 20
 set repair_cap_margin 10
+# Tie cells are shared by at most the library's default fanout limit of pins each, and a group
+# of pins is split off for a cell of its own where that saves 100 um of its bounding box.
+set tie_fanout 8
+set tie_split_penalty 100.0
 set report_path_count 10
 
 # Corners
@@ -118,6 +124,13 @@ set tap_north_space 1.9
 set cts_cluster_size 8
 set clock_fanout_limit 8
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Below the tap each buffer is then sized for its load, to the leaves' slew aim at the slow
+# corner on estimated wires, and clusters of registers more than the spread ahead of the latest
+# get delay.
+set clock_size_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_slew_aim 0.15
+set clock_cluster_delay_cell sg13g2_buf_2
+set clock_cluster_spread 0.3
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 set trunk_layers Metal5-TopMetal1
 set clock_delay_cell sg13g2_buf_2
