@@ -148,6 +148,8 @@ check: $(PART)/place.odb $(TOP)/place.odb
 # check reads the router's own parasitics, so the router runs it.
 layout_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl $(OPENROAD) -exit -no_splash scripts/$(2)
 clock_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl $(call pnr,scripts/check_clock.tcl)
+tie_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl CHECK_REPORT=$(BUILD)/$(1)/reports/ties.rpt \
+	$(OPENROAD) -exit -no_splash scripts/check_ties.tcl
 
 # The tool's log of each check goes to a file, and its last line, the verdict, is printed. The
 # verdict's own exit status must not be lost in a pipe.
@@ -161,6 +163,8 @@ checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 	$(call run_check,$(call clock_check,rsd_top),$(TOP)/logs/check_clock.log); \
 	$(call run_check,$(call layout_check,rsd_part,check_hold_buffers.tcl),$(PART)/logs/check_hold_buffers.log); \
 	$(call run_check,$(call layout_check,rsd_top,check_hold_buffers.tcl),$(TOP)/logs/check_hold_buffers.log); \
+	$(call run_check,$(call tie_check,rsd_part),$(PART)/logs/check_ties.log); \
+	$(call run_check,$(call tie_check,rsd_top),$(TOP)/logs/check_ties.log); \
 	python3 scripts/check_trunks.py $(PART)/final.def $(PART)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef || status=1; \
 	python3 scripts/check_trunks.py $(TOP)/final.def $(TOP)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef || status=1; \
 	$(current_checks) \
@@ -217,6 +221,8 @@ ci-checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 	$(call listed,rsd_top_clock,$(call logged,$(call clock_check,rsd_top),$(TOP)/logs/check_clock.log)) || status=1; \
 	$(call listed,rsd_part_hold_buffers,$(call logged,$(call layout_check,rsd_part,check_hold_buffers.tcl),$(PART)/logs/check_hold_buffers.log)) || status=1; \
 	$(call listed,rsd_top_hold_buffers,$(call logged,$(call layout_check,rsd_top,check_hold_buffers.tcl),$(TOP)/logs/check_hold_buffers.log)) || status=1; \
+	$(call listed,rsd_part_ties,$(call logged,$(call tie_check,rsd_part),$(PART)/logs/check_ties.log)) || status=1; \
+	$(call listed,rsd_top_ties,$(call logged,$(call tie_check,rsd_top),$(TOP)/logs/check_ties.log)) || status=1; \
 	$(call listed,rsd_part_trunks,python3 scripts/check_trunks.py $(PART)/final.def $(PART)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef) || status=1; \
 	$(call listed,rsd_top_trunks,python3 scripts/check_trunks.py $(TOP)/final.def $(TOP)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef) || status=1; \
 	$(MAKE) --no-print-directory workload-activity || status=1; \

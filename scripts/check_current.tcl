@@ -23,7 +23,7 @@ set clock_tolerance 0.01
 # for a failed run.
 set header [dict create]
 set header_order {Level "Activity basis" "Activity file" "Annotated pins" Clocks "Clock pins" "Without activity" Layout Constraints \
-  "Cell power" "Total power" Macros Limits Supply Method "Segment currents" Verdict}
+  "Cell power" "Total power" "Power by group" Macros Limits Supply Method "Segment currents" Verdict}
 set nets {VDD VSS}
 set limit_layers {}
 
@@ -298,6 +298,18 @@ set power_text [sta::redirect_string_end]
 if {[regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_text -> total_power]} {
   note "Total power" [format "%.2f mW at the slow corner" [expr {$total_power * 1e3}]]
 }
+# The analysis's own groups: the clock network (tree buffers, gates and their nets), registers,
+# logic and macros (SRAMs, or the partitions, whose views hold no power)
+set groups {}
+foreach {group label} {Clock "clock network" Sequential registers Combinational logic Macro macros} {
+  if {[regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $power_text -> power]} {
+    lappend groups [format "%s %.2f mW" $label [expr {$power * 1e3}]]
+  }
+}
+if {[llength $groups] != 4} {
+  stop "report_power gave no line for one of the groups Clock, Sequential, Combinational, Macro"
+}
+note "Power by group" [join $groups ", "]
 
 # Macros without power
 # A partition's abstract Liberty view holds no power, so the top draws no current for it.

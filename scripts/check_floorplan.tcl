@@ -60,6 +60,28 @@ if {$level eq "rsd_part"} {
   note [format "utilization %.1f%%" $utilization]
 }
 
+# Outline
+# The partition keeps its aspect within a tenth of the plan's, and the top stays within a tenth
+# of square.
+set die_area [expr {$die_width * $die_height}]
+if {$die_area > $outline_limit} {
+  fail [format "die %.0f um2 is over the outline limit of %.0f um2" $die_area $outline_limit]
+} else {
+  note [format "die %.2f x %.2f um, %.0f um2 (limit %.0f um2)" $die_width $die_height $die_area $outline_limit]
+}
+if {$level eq "rsd_part"} {
+  set aspect [expr {$die_height / $die_width}]
+  set planned $aspect_ratio
+} else {
+  set aspect [expr {$die_width / $die_height}]
+  set planned 1.0
+}
+if {abs($aspect - $planned) > 0.1 * $planned} {
+  fail [format "aspect %.2f is more than a tenth off %.2f" $aspect $planned]
+} else {
+  note [format "aspect %.2f (plan %.2f)" $aspect $planned]
+}
+
 # Routing layers
 foreach {kind range} [list signal $signal_layers clock $clock_layers] {
   set highest [lindex [split $range -] 1]
