@@ -68,8 +68,8 @@ the kit's Liberty, and compares it with the project's SDC read on the same netli
 the three corners loaded, as the package's SDC was resolved. The check fails on a line that is
 not a plain SDC command on named objects, on a message while the SDC is read, on an unconstrained
 endpoint, on a port timed in one session only and on any worst slack or port slack more than 5 ps
-apart. On the release layout (run 13) it compared 18 sessions, two levels in three modes at three
-corners, with no difference above 0.0 ps and every endpoint constrained. ``penable`` and
+apart. On the release 1.1 layout (run 15) it compared 18 sessions, two levels in three modes at three
+corners, with no fault (no difference over 5 ps and every endpoint constrained). ``penable`` and
 ``pwdata[31:25]`` drive nothing, so they are listed as unloaded inputs rather than as
 unconstrained endpoints. ``make test-handoff`` shows the check failing on a package whose SDC is
 still the project's own.
@@ -101,9 +101,11 @@ the model in two steps, each toward the netlist's timing:
   by that difference, measured with the SDC's ``sg13g2_buf_4`` on the netlist and on the raw
   model. The setup checks keep the slower driver and read pessimistic by the same amount.
 
-The models that the flow writes for its own use (the partition views that the top's flow and
-sign-off read) are not in the package. They come from the nominal SPEF at every corner, and the
-flow's top layout and its sign-off are tied to them.
+The partition's models are also the views that the top's flow and sign-off read. Until release
+1.1 the flow wrote views of its own from the nominal SPEF at every corner, which read up to 143 ps
+optimistic on output setup and 73 ps on input hold, and the top was laid out and signed off on
+them. Since release 1.1 there is one writer, and the models that the comparison below passes are
+the files that the top's layout and sign-off read.
 
 Model against netlist
 ---------------------
@@ -117,7 +119,7 @@ model slack above the netlist's, which is optimistic. The check fails on an opti
 over 10 ps and on a port that the netlist times and the model does not.
 
 The table gives the differences in ps over the three corners, for the package's models of the
-release layout (run 13) and for the models of release 1.0, which were the flow's views.
+release 1.1 layout (run 15) and for the models of release 1.0, which were the flow's views.
 
 .. list-table:: Model slack less netlist slack, ps, all three corners
    :header-rows: 1
@@ -126,43 +128,43 @@ release layout (run 13) and for the models of release 1.0, which were the flow's
    * - level
      - ports
      - timed
-     - setup, 1.0.1
-     - hold, 1.0.1
+     - setup, 1.1
+     - hold, 1.1
      - setup, 1.0
      - hold, 1.0
    * - rsd_part
      - ADC inputs
      - 192
-     - -8 to +0
+     - -5 to +0
      - -1 to +1
      - -61 to +24
      - -28 to +73
    * - rsd_part
      - descriptor, status, fragment and register inputs
      - 53
-     - -23 to +1
-     - -2 to +5
+     - -17 to +1
+     - -2 to +2
      - -52 to +21
      - -25 to +60
    * - rsd_part
      - ``rst_n``
      - 1
-     - -1
-     - +0
+     - -3 to -2
+     - +1 to +2
      - -28 to +12
      - -17 to +39
    * - rsd_part
      - ``scan_in``
      - 4
-     - -14 to -2
-     - -1 to +2
+     - -12 to -6
+     - -1 to +1
      - -43 to +13
      - -17 to +54
    * - rsd_part
      - all outputs
      - 103
-     - -12 to -4
-     - -1 to +1
+     - -11 to -3
+     - -3 to +1
      - -71 to +143
      - -128 to +54
    * - rsd_top
@@ -175,8 +177,8 @@ release layout (run 13) and for the models of release 1.0, which were the flow's
    * - rsd_top
      - trigger, ``evt_ready`` and APB inputs
      - 63
-     - -3 to +3
-     - -4 to +1
+     - -2 to +2
+     - -3 to +1
      - -69 to +74
      - -31 to +81
    * - rsd_top
@@ -189,26 +191,27 @@ release layout (run 13) and for the models of release 1.0, which were the flow's
    * - rsd_top
      - ``scan_in``
      - 19
-     - -23 to +0
-     - -3 to +2
+     - -17 to -2
+     - -2 to +2
      - -78 to +121
      - -56 to +76
    * - rsd_top
      - all outputs
      - 87
-     - -21 to -3
+     - -19 to -2
      - -3 to +3
      - -117 to +235
      - -204 to +84
 
 The release 1.0 models read up to 235 ps optimistic, and 2.1 ns on ``rst_n``, mostly because they used the nominal SPEF at
-the slow and fast corners. The largest optimistic difference left is +5 ps, on the hold of the
-partition's register inputs. The largest pessimistic ones are the setup of inputs with long nets
-inside the block (up to -23 ps, the lumped load above) and the setup of outputs (up to -21 ps at
-the top's ``scan_out``). A boundary miss that a model shows by less than that may therefore not
+the slow and fast corners. The largest optimistic difference left is +3 ps, on the hold of the
+top's outputs. The largest pessimistic ones are the setup of inputs with long nets inside the
+block (up to -17 ps, the lumped load above) and the setup of outputs (up to -19 ps at the top's
+test outputs). A boundary miss that a model shows by less than that may therefore not
 be real, and the package's netlists and SPEF settle it. The clock inputs and the 7 unused inputs
-of the partition and 8 of the top have no arc and no path. The check also failed on the flow's
-partition views (``make test-handoff``).
+of the partition and 8 of the top have no arc and no path. ``make test-handoff`` shows the check failing on a slow
+partition model written from the nominal SPEF and finished as the package's are (12 faults in 13
+port groups).
 
 Parasitics
 ----------
@@ -237,3 +240,7 @@ of the package. For each level it gives every sign-off report found in the build
 verdict and whether it was a whole run, and compares the GDS and DEF that the run read with the
 packaged GDS and the build's final DEF by checksum. A level without a whole run on the packaged
 GDS is marked "not judged".
+
+The GDS merge writes no time stamps into the library and cell records, so a build of the same
+layout gives the same bytes, and the SHA-256 that the manifest lists for each level's
+``final.gds`` names exactly the layout that sign-off read.

@@ -249,28 +249,38 @@ registers along both columns, the bank multiplexers and aligner at mid height, t
 the north the packer beside the event buffer, which stands turned in the centre with its pins
 facing east.
 
-The outline is sized so that the final layout is at 62% utilization: the core is the SRAM area
-plus 1.25 times the cell area after the scan swap, over 0.62, at an aspect of about 3.5, because
-the clock tree, repair and hold buffers add about a quarter to the scan netlist's cell area. The
-core width is a whole number of TopMetal1 strap pitches (40.32 um), so that a strap crosses every
-SRAM's supply pins. With the netlist of the closure run this gives a partition of 826.56 x
-2,710.26 um (2.24 mm2) and a top of 3,475.68 x 3,073.14 um (10.68 mm2). The top places the four partitions in a row 30 um above the south edge, 40 um
-apart, in one orientation, with a strip of about 300 um north of them for the top's logic and the
-300 x 300 um keep-out at the north-east corner. The ADC pins of partition *p* lie on its south edge
-in channel order, the trigger pins on the top's west edge in the north strip, and the event
-stream, APB, reset and test pins on the north edge. ``clk`` enters at the south centre.
+The outline is sized so that the final layout is at 62% utilization: the core is the SRAM area plus
+1.12 times the cell area after the scan swap, over 0.62, at an aspect of about 3.5. The factor
+counts what placement repair, the clock tree, hold repair, port buffers and antenna diodes add to
+the scan netlist. It was derived from the first layout with shared tie cells and a clock tree sized
+for its load (run 15): 568,831 um2 of final cells on 507,595 um2 with scan, 1.121. Releases 1.0 and
+1.0.1 used 1.25, when every tied pin had a tie cell of its own and the tree was mostly ``buf_16``.
+The core width is a whole number of TopMetal1 strap pitches (40.32 um), so that a strap crosses
+every SRAM's supply pins. With the netlist of the closure run this gives a partition of 786.24 x
+2,714.04 um (2.134 mm2, release 1.0.1: 826.56 x 2,710.26 um, 2.240 mm2) and a top of 3,314.40 x
+3,076.92 um (10.198 mm2, release 1.0.1: 10.681 mm2). The top places the four partitions in a row 30
+um above the south edge, 40 um apart, in one orientation, with a strip of about 300 um north of
+them for the top's logic and the 300 x 300 um keep-out at the north-east corner. The ADC pins of
+partition *p* lie on its south edge in channel order, the trigger pins on the top's west edge in
+the north strip, and the event stream, APB, reset and test pins on the north edge. ``clk`` enters
+at the south centre.
 
-Clock trunks on Metal5 and TopMetal1 at double width and spacing run from the root along the
-south margin to the four partition clock pins, and inside each partition up the centre channel
-with branches to each SRAM column. Each partition balances its registers to one insertion
-delay, and the top delivers the clock to the partition pins early by that delay, so every
-register of the design sees about the same latency (target 3 ns, limit 5.1 ns). Every SRAM clock
-pin is scheduled about 1.3 ns ahead of the registers around it at the slow corner (0.5 to 0.6 ns at
-the fast corner), which meets the SRAMs' input hold (0.85 to 1.05 ns at the slow corner, 0.34 to
-0.41 ns at the fast) without delay cells and gives the read paths their margin. The fast corner
-binds: its lead is about 0.45 of the slow one, and a lead of 0.9 ns at the slow corner left the
-SRAM inputs up to 0.20 ns short at the fast corner. The plan's first figure of 0.3 to 0.5 ns did
-not cover the hold.
+Clock trunks on Metal5 and TopMetal1 at double width and spacing run from the root along the south
+margin to the four partition clock pins, and inside each partition up the centre channel with
+branches to each SRAM column. Each partition balances its registers to one insertion delay, and the
+top delivers the clock to the partition pins early by that delay, so every register of the design
+sees about the same latency (target 3 ns, limit 5.1 ns). Below each tap the tree builder makes
+clusters of at most 8 sinks (the kit's fanout limit); then each buffer below the taps is sized,
+leaves first, to the smallest of ``buf_2`` to ``buf_16`` that keeps its output within 0.15 ns of
+slew at the slow corner on estimated wires, and a cluster whose registers arrive more than 0.15 ns
+(partition; 0.3 ns at the top) ahead of the latest under its tap gets ``buf_2`` delay cells, placed
+as high in the tree as serves all the clusters behind them. The aim is less than half the clock
+transition limit of 0.35 ns. Every SRAM clock pin is scheduled about 1.3 ns ahead of the registers
+around it at the slow corner (0.5 to 0.6 ns at the fast corner), which meets the SRAMs' input hold
+(0.85 to 1.05 ns at the slow corner, 0.34 to 0.41 ns at the fast) without delay cells and gives the
+read paths their margin. The fast corner binds: its lead is about 0.45 of the slow one, and a lead
+of 0.9 ns at the slow corner left the SRAM inputs up to 0.20 ns short at the fast corner. The
+plan's first figure of 0.3 to 0.5 ns did not cover the hold.
 
 Timing budgets
 --------------
@@ -298,19 +308,22 @@ placed, 2.4 mm2 of SRAM and an outline of about 6.6 mm2. These were estimates ma
 kit's macros and cells were measured. The design keeps its function as specified, with
 ``LANES`` at 8, the top of its range, and the planned size is corrected here from measured
 figures. The synthesis figures come from the synthesis reports, which have not changed since the
-RTL freeze. The layout figures come from the final layout of run 11 (``scripts/size_report.py``).
+RTL freeze. The layout figures come from the final layout of run 15
+(``scripts/size_report.py``); release 1.0.1's are in brackets where they differ.
 
 =====================================  ================  ==========================================
 figure                                 estimate          corrected
 =====================================  ================  ==========================================
 cells per partition, synthesis         26,000            22,929 (21,907 logic, 1,020 buffers, 2 ties)
 cells at the top, synthesis            18,000            10,167 (9,610 logic, 555 buffers, 2 ties)
-cells per partition, final layout      --                34,938, 641,430 um2 (fill excluded)
-cells at the top, final layout         --                20,638, 447,634 um2 (fill excluded)
-cells as placed, all levels            about 122,000     160,390 (4 x 34,938 + 20,638)
+cells per partition, final layout      --                30,329, 571,975 um2 (fill excluded)
+                                                         [34,938, 641,430 um2]
+cells at the top, final layout         --                17,193, 394,106 um2 (fill excluded)
+                                                         [20,638, 447,634 um2]
+cells as placed, all levels            about 122,000     138,509 (4 x 30,329 + 17,193) [160,390]
 SRAM area                              about 2.4 mm2     2.837 mm2
-partition outline                      0.78 x 2.73 mm    0.827 x 2.710 mm, 2.240 mm2
-top outline                            about 6.6 mm2     3.476 x 3.073 mm, 10.681 mm2
+partition outline                      0.78 x 2.73 mm    0.786 x 2.714 mm, 2.134 mm2 [2.240]
+top outline                            about 6.6 mm2     3.314 x 3.077 mm, 10.198 mm2 [10.681]
 =====================================  ================  ==========================================
 
 The macros are larger than estimated. The 256x64 SRAM is 784.48 x 118.78 um (0.0932 mm2, not
@@ -319,26 +332,35 @@ The macros are larger than estimated. The 256x64 SRAM is 784.48 x 118.78 um (0.0
 
 Registers set the cell area. The partition has 5,346 registers and the top 4,362. In this library
 every register has a reset pin, and ``sg13g2_dfrbpq_1`` is 49.0 um2. The scan swap turns it into
-``sg13g2_sdfrbpq_1`` at 63.5 um2, and a register without a reset needs its own tie cell
-(``sg13g2_tiehi``, 7.3 um2) on ``RESET_B``. So a register costs about 64 to 71 um2 in the layout,
-which is 340,218 um2 of the partition's 641,430 um2 of cells.
+``sg13g2_sdfrbpq_1`` at 63.5 um2, and a register without a reset has its ``RESET_B`` tied high.
+The tied pins share tie cells (``sg13g2_tiehi``, 7.3 um2) by location: the pins of each value are
+split again and again, across x or y where the two parts' bounding boxes are smallest, into
+groups of at most 8 (the kit's fanout limit), and each group has one tie cell at its centre. So a
+register costs about 64 to 65 um2 in the layout, which is 340,117 um2 of the partition's 571,975
+um2 of cells. Until release 1.0.1 each tied pin had a tie cell of its own (5,886 tie cells,
+42,718 um2); now 744 cells (5,400 um2) serve the same 5,886 pins, and the top has 488 for 3,895
+pins.
 
-From synthesis to the routed layout the partition's cell area grows from 429,882 to 641,430 um2,
-a factor of 1.49: the scan swap adds 77,600 um2, the 5,886 tie cells 42,718 um2, the clock tree
-(1,238 buffers) 49,259 um2, and placement, timing and hold repair, port buffers and antenna diodes
-the rest. The cell count grows more than the area (22,929 to 34,938), because tie cells, diodes
-and repair buffers are small. This growth is why the placed total is above the estimate of
-122,000 while the synthesized counts are below theirs.
+From synthesis to the routed layout the partition's cell area grows from 429,882 to 571,975 um2,
+a factor of 1.33 (release 1.0.1: 641,430 um2, 1.49): the scan swap adds about 77,700 um2, the 744
+tie cells 5,400 um2, the clock tree (1,445 buffers) 14,951 um2 (release 1.0.1: 1,238 buffers,
+49,259 um2), and placement, timing and hold repair, port buffers and antenna diodes the rest. The
+cell count grows more than the area (22,929 to 30,329), because diodes and repair buffers are
+small. This growth is why the placed total is above the estimate of 122,000 while the synthesized
+counts are below theirs.
 
-The partition outline follows from 62% utilization of 709,186 um2 of SRAM and 641,430 um2 of
-cells, a core of 2,178,413 um2. On whole rows and whole TopMetal1 strap pitches the built core is
-806.40 x 2,687.58 um (2,167,265 um2, 62.3%), with a 10 um margin all round. The top is four
-partitions and three 39.84 um channels wide with 24.96 um at each side (3,475.68 um), and the
-partition plus 30.24 um below it for the clock trunk, a 300 um strip and 30 um above tall
-(3,073.14 um on whole rows). The strip is set by the 300 x 300 um keep-out, which takes the
-north-east corner above partition 3, since the partitions run the full height below it. The strip
-holds the top's logic, about 448,000 um2 of cells in 1.04 mm2, so most of the extra area over the
-6.6 mm2 estimate is SRAM (0.44 mm2 more), partitions at 62%, and this strip.
+The partition outline follows from 62% utilization of 709,186 um2 of SRAM and 568,506 um2 of
+expected cells (507,595 um2 with scan times 1.12), a core of 2,060,794 um2. On whole rows and whole
+TopMetal1 strap pitches the built core is 766.08 x 2,691.36 um (2,061,797 um2; 62.1% with the
+final 571,975 um2), with a 10 um margin all round. The top is four partitions and three 39.84 um
+channels wide with 24.96 um at each side (3,314.40 um), and the partition plus 30.24 um below it
+for the clock trunk, a 300 um strip and 30 um above tall (3,076.92 um on whole rows). The strip is
+set by the 300 x 300 um keep-out, which takes the north-east corner above partition 3, since the
+partitions run the full height below it. The strip holds the top's logic, about 394,000 um2 of
+cells in about 1.0 mm2, so most of the extra area over the 6.6 mm2 estimate is SRAM (0.44 mm2
+more), partitions at 62%, and this strip. The outline limits of release 1.1, 2,190,000 um2 for the
+partition and 10,450,000 um2 for the top, are held by the project's floorplan check beside the
+locked goals.
 
 The locked ``cells`` figure of each level is twice the estimate (52,000 and 36,000). It is a
 ceiling on growth of the synthesized counts, not a target, because synthesis settings alone move
