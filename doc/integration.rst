@@ -12,11 +12,13 @@ Bankura-RSD interface. This page gives what the chip needs to place, power, cloc
 test the block.
 
 Every figure names its source. "Run N" is the run of that number in Runs, whose sign-off figures
-are those of the sign-off command. "Build of commit 49d5208" means that we read or measured the
-figure on the build whose layout commit 49d5208 made; no later commit changes the layout. "Flow"
-marks a figure from the flow's own reports and checks on that build. Run 11 is the whole sign-off
-of both levels on this layout, run 13 the check of the hand-off views on it, and run 14 the
-release 1.0.1, which built the same layout again from a clean clone.
+are those of the sign-off command. "Build of commit c8d6fd8" means that we read or measured the
+figure on the build whose layout commit c8d6fd8 made. No later commit changes the layout. "Flow"
+marks a figure from the flow's own reports and checks on that build. This is the layout of release
+1.1, with shared tie cells, a clock tree sized for its load and a smaller outline. Run 15 is the
+layout work that made it, and run 16 the release 1.1, which builds the same layout again from a
+clean clone and signs it off. Runs 11 to 14 were made on the earlier layout of releases 1.0 and
+1.0.1, and the few figures still taken from them say so.
 
 Outline and layers
 ------------------
@@ -30,31 +32,31 @@ corner.
 =============  ==================================================  ===============================
 item           size or place (um)                                  source
 =============  ==================================================  ===============================
-``rsd_top``    outline 3,475.68 x 3,073.14 (10.68 mm2)             final DEF, build of commit
-                                                                   49d5208
-``rsd_part``   outline 826.56 x 2,710.26 (2.24 mm2)                partition LEF, build of commit
-                                                                   49d5208
+``rsd_top``    outline 3,314.40 x 3,076.92 (10.198 mm2)            final DEF, build of commit
+                                                                   c8d6fd8
+``rsd_part``   outline 786.24 x 2,714.04 (2.134 mm2)               partition LEF, build of commit
+                                                                   c8d6fd8
 partitions     lower-left corners of ``u_part0`` to ``u_part3``    final DEF, build of commit
-               at x = 24.96, 891.36, 1,757.76 and 2,624.16,        49d5208
+               at x = 24.96, 851.04, 1,677.12 and 2,503.20,        c8d6fd8
                y = 30.24
-channels       x = 851.52 to 891.36, 1,717.92 to 1,757.76 and      final DEF, build of commit
-               2,584.32 to 2,624.16, y = 30.24 to 2,740.50,        49d5208
+channels       x = 811.20 to 851.04, 1,637.28 to 1,677.12 and      final DEF, build of commit
+               2,463.36 to 2,503.20, y = 30.24 to 2,744.28,        c8d6fd8
                placement blockage only
-keep-out       x = 3,175.68 to 3,475.68, y = 2,773.14 to           final DEF, build of commit
-               3,073.14, routing blockage on Metal1 to             49d5208
+keep-out       x = 3,014.40 to 3,314.40, y = 2,776.92 to           final DEF, build of commit
+               3,076.92, routing blockage on Metal1 to             c8d6fd8
                TopMetal2 and placement blockage
 core           10.08 um inside the west and east edges, 11.34 um   top floorplan settings
                inside the south and north edges
 =============  ==================================================  ===============================
 
 The keep-out is left empty for the chip's own use. In the merged GDS of the build of commit
-49d5208 it holds no shape on any metal or via layer. The only shapes that reach into it are the
+c8d6fd8 it holds no shape on any metal or via layer. The only shapes that reach into it are the
 NWell and pSD shapes of the fill cells along its west edge, which end at most 0.24 um inside it.
 
 Signals are routed on Metal2 to TopMetal1 at both levels, and Metal1 carries the cell rails. The
 top adds TopMetal2 for its supply straps and uses it for nothing else. The partitions stop at
 TopMetal1, and their supply pins are TopMetal1 straps. The GDS holds no metal fill, so the chip's
-fill step covers the block (no fill datatype in the merged GDS of the build of commit 49d5208).
+fill step covers the block (no fill datatype in the merged GDS of the build of commit c8d6fd8).
 
 Pins
 ----
@@ -65,7 +67,7 @@ rectangles 1.00 um deep and 0.30 um wide, each touching the die edge. In the GDS
 pin datatype of their layer with a text label. Bit 0 of every bus is at the west or south end. The
 table gives the centre of the first and last pin of each bus along its edge.
 
-.. list-table:: Signal pins, read from the PINS section of the final DEF (build of commit 49d5208)
+.. list-table:: Signal pins, read from the PINS section of the final DEF (build of commit c8d6fd8)
    :header-rows: 1
    :widths: 10 44 12 10 24
 
@@ -78,27 +80,27 @@ table gives the centre of the first and last pin of each bus along its edge.
      - ``adc0_data``, ``adc1_data``
      - Metal2
      - 1.92
-     - 248.64 to 431.04, 445.44 to 627.84
+     - 228.48 to 410.88, 425.28 to 607.68
    * - south
      - ``adc2_data``, ``adc3_data``
      - Metal2
      - 1.92
-     - 1,115.04 to 1,297.44, 1,311.84 to 1,494.24
+     - 1,054.56 to 1,236.96, 1,251.36 to 1,433.76
    * - south
      - ``clk``
      - Metal2
      -
-     - 1,738.08
+     - 1,657.44
    * - south
      - ``adc4_data``, ``adc5_data``
      - Metal2
      - 1.92
-     - 1,981.44 to 2,163.84, 2,178.24 to 2,360.64
+     - 1,880.64 to 2,063.04, 2,077.44 to 2,259.84
    * - south
      - ``adc6_data``, ``adc7_data``
      - Metal2
      - 1.92
-     - 2,847.84 to 3,030.24, 3,044.64 to 3,227.04
+     - 2,706.72 to 2,889.12, 2,903.52 to 3,085.92
    * - north
      - ``evt_valid``, ``evt_ready``, ``evt_data[31:0]``, ``evt_last``
      - Metal2
@@ -124,7 +126,7 @@ table gives the centre of the first and last pin of each bus along its edge.
      - ``trig_strobe``, ``trig_tag[15:0]``, ``trig_class[1:0]``
      - Metal3
      - 1.92
-     - 2,890.44 to 2,924.88
+     - 2,894.22 to 2,928.66
 
 Each ADC bus stands directly under the matching pins of its partition (``adc0_data`` and
 ``adc1_data`` under ``u_part0``, and so on), so the south pins follow from the partition's own pin
@@ -132,11 +134,10 @@ row. The north groups are 19.2 um apart. The west pins are placed at a pitch of 
 to the 0.42 um Metal3 track grid, which gives steps of 1.68 and 2.10 um. The pin order and pitch
 are set by the top's floorplan script and settings, and the table is read from the final layout.
 
-Of the top's input pins only ``scan_in[16]`` has an antenna diode on its net (final netlist, build
-of commit 49d5208). Every other input that is connected drives a single gate (a buffer, an
-inverter or a hold delay cell), except ``pclk``, ``scan_en`` and ``test_mode``, which drive two to
-four gates. The chip's wire to each pin
-must therefore meet the antenna rule with those gates alone.
+None of the top's input pins has an antenna diode on its net (final DEF, build of commit
+c8d6fd8). Each input that is connected drives a single gate (a buffer, or a hold delay cell at
+``scan_in[16]``), except ``pclk``, ``scan_en`` and ``test_mode``, which drive two, six and three
+gates. The chip's wire to each pin must therefore meet the antenna rule with those gates alone.
 
 ``penable`` and ``pwdata[31:25]`` reach no register (the bridge starts an access on ``psel``, and
 no register has write bits 31 to 25), as the top's sign-off configuration allows. They must still
@@ -158,18 +159,18 @@ width              6.0 um
 pitch per net      60.0 um, the nets alternating every 30.0 um
 ``VDD`` centres    y = 26.34 + 60 k um, k = 0 to 50 (51 straps)
 ``VSS`` centres    y = 56.34 + 60 k um, k = 0 to 50 (51 straps)
-extent             x = 0 to 3,475.68 um, except the five northern straps of each
-                   net (y >= 2,786.34 um), which end at x = 3,173.68 um, 2 um
+extent             x = 0 to 3,314.40 um, except the five northern straps of each
+                   net (y >= 2,786.34 um), which end at x = 3,012.40 um, 2 um
                    short of the keep-out
 =================  ==============================================================
 
 The straps are set in the top's grid script and settings (TopMetal2 width 6.0 um, pitch 60.0 um,
 offset 15.0 um from the core edge), and the table is read from the final DEF's supply pins and
-special nets (build of commit 49d5208). All 51 straps of each net reach the west edge and 46 of
-each reach the east edge. The supply pins also hold five 3 um TopMetal2 pieces that join
-TopMetal1 straps inside the block, four of ``VDD`` just below the keep-out (one at y = 2,746 um and
-three at y = 2,766 um) and one of ``VSS`` along the south edge at y = 16.23 um. They need no
-connection from the chip.
+special nets (build of commit c8d6fd8). All 51 straps of each net reach the west edge and 46 of
+each reach the east edge. The supply pins also hold two TopMetal2 pieces that join TopMetal1
+straps inside the block. One is of ``VDD``, 6 um wide, just below the keep-out (y = 2,770.00 um,
+x = 2,972.00 to 3,297.76 um), and the other of ``VSS``, 3 um wide, along the south edge
+(y = 16.23 um, x = 10.08 to 3,304.32 um). They need no connection from the chip.
 
 Below TopMetal2 the top has 3.20 um TopMetal1 straps at a pitch of 40.32 um (``VSS`` at x = 20.16
 + 40.32 j um, ``VDD`` 10.08 um east of it), a second set half a pitch over in the north strip,
@@ -184,19 +185,20 @@ pins, and the top joins them from its TopMetal2 straps.
      - value
      - source
    * - static IR drop, top and partition
-     - 0.057% and 0.037% of the supply
-     - run 11, sign-off
+     - 0.050% and 0.036% of the supply
+     - run 16, sign-off
    * - power, top's sign-off figure
-     - 154.90 mW on the workload, the four partitions' 144.38 mW included
-     - run 11, sign-off
+     - 145.80 mW on the workload, the four partitions' 136.13 mW
+       included
+     - run 16, sign-off
    * - grid current density, top
-     - 40.3% of the long-life limit on both bases (worst, VSS Metal1 beside the ``clk`` root
-       buffer)
-     - flow, build of commit 49d5208
+     - 31.8% of the long-life limit on both bases (worst, VDD Metal1 beside the ``clk`` root
+       buffer, at x = 1,643.0 um, y = 15.1 um)
+     - flow, build of commit c8d6fd8
    * - grid current density, partition
-     - 24.9% of the long-life limit vectorless (worst, VSS Metal1), 19.7% on the workload (worst,
-       VDD Metal1)
-     - flow, build of commit 49d5208
+     - 24.6% of the long-life limit vectorless, 22.2% on the workload (worst on both, VDD
+       Metal1)
+     - flow, build of commit c8d6fd8
 
 The long-life limit is half the kit's DC current density at 125 C (Long-life set-up, Changes).
 The flow checks each level's grid at the slow corner on two bases. The vectorless one propagates
@@ -212,31 +214,35 @@ Clocks
 
 ``clk`` (7.8125 ns) enters at the south edge centre, in the channel between ``u_part1`` and
 ``u_part2``. Its pin drives one root buffer (``sg13g2_buf_16``) placed at the pin, so the chip sees
-a load of about 20 fF on the pin (table below). From the root
-a trunk on Metal5 and TopMetal1 at double width and spacing runs along the south margin to the
-four partition clock pins and up the centre channel to the tap of the top's own registers. Each
-partition balances its registers to one insertion delay, and the top clocks the partition pins
-early by that delay, so that every register of the block sees about the same latency.
+a load of about 20 fF on the pin (table below). From the root a trunk on Metal5 and TopMetal1 at
+double width and spacing runs along the south margin to a delay buffer just below each partition
+clock pin, and up the centre channel to the tap of the top's own registers. The tap stands in the
+first row north of the partitions, with three delay buffers in front of it in the same row (final
+DEF, build of commit c8d6fd8). Each partition balances its registers to one insertion delay, and
+the top clocks the partition pins early by that delay, so that every register of the block sees
+about the same latency.
 
-Inside each partition the root trunk runs straight north from the clock pin at the centre of the
-south edge, in one lane between two TopMetal1 straps east of the event buffer, where the spine
-buffers stand. The partition's other clock nets stay below TopMetal1. Every trunk of both levels
+Inside each partition the root trunk leaves the root buffer at the clock pin, at the centre of the
+south edge, and runs north on TopMetal1 to y = 365 um. There it steps east on Metal5 to the two
+lanes either side of the ``VSS`` strap at x = 574.56 um, east of the event buffer, and runs on
+north past the four branch buffers that stand there, up to y = 2,285 um (final DEF, build of
+commit c8d6fd8). The partition's other clock nets stay below TopMetal1. Every trunk of both levels
 is at double width and spacing on Metal5 and TopMetal1 over its whole length (flow, trunk check).
 
 ``pclk`` (20 ns) enters on the north edge at x = 113.76 um and has its own small tree for the 83
 registers of the APB side. The pin drives the root buffer of that tree and the clock gate of the
 bridge's access registers (address, write data and direction).
 
-We measured the clock arrivals on the hand-off package of the release layout (final DEFs of run
-12, which the build of commit 49d5208 made), by static timing of the top flat with the four
-partitions as their final netlists, one corner per session (``make clock-figures``, commit
-8b2d220). Each corner reads the package's SPEF of that corner, maximum capacitance at slow, nominal
-at typical and minimum at fast, as the sign-off does, and the package's functional SDC with every
-clock propagated, the long-life derates and the SDC's driving cell on the clock ports. Min is the
-earliest early arrival and max the latest late arrival, each from the clock pin of the block. A
-partition clock pin is read at the input of the partition's root buffer, which stands at the pin.
+We measured the clock arrivals on the hand-off package of the build of commit c8d6fd8, by static
+timing of the top flat with the four partitions as their final netlists, one corner per session
+(``make clock-figures``). Each corner reads the package's SPEF of that corner, maximum capacitance
+at slow, nominal at typical and minimum at fast, as the sign-off does, and the package's
+functional SDC with every clock propagated, the long-life derates and the SDC's driving cell on
+the clock ports. Min is the earliest early arrival and max the latest late arrival, each from the
+clock pin of the block. A partition clock pin is read at the input of the partition's root
+buffer, which stands at the pin.
 
-.. list-table:: Insertion delay of ``clk`` in ns, min to max (package of the release layout, SPEF of each corner)
+.. list-table:: Insertion delay of ``clk`` in ns, min to max (package of the build of commit c8d6fd8, SPEF of each corner)
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
@@ -247,47 +253,45 @@ partition clock pin is read at the input of the partition's root buffer, which s
      - partition clock pins
      - SRAM clock pins (28)
    * - slow (max SPEF)
-     - 2.005 to 2.954
-     - 2.005 to 2.724
-     - 2.074 to 2.954
-     - 0.333 to 0.417
-     - 0.990 to 1.678
+     - 2.305 to 3.375
+     - 2.375 to 3.337
+     - 2.305 to 3.375
+     - 0.546 to 0.673
+     - 1.217 to 1.951
    * - typical (nominal SPEF)
-     - 1.237 to 1.825
-     - 1.237 to 1.669
-     - 1.277 to 1.825
-     - 0.203 to 0.260
-     - 0.599 to 1.027
+     - 1.401 to 2.048
+     - 1.452 to 2.039
+     - 1.401 to 2.048
+     - 0.329 to 0.411
+     - 0.740 to 1.194
    * - fast (min SPEF)
-     - 0.802 to 1.186
-     - 0.802 to 1.073
-     - 0.823 to 1.186
-     - 0.129 to 0.169
-     - 0.377 to 0.665
+     - 0.888 to 1.292
+     - 0.933 to 1.288
+     - 0.888 to 1.292
+     - 0.205 to 0.260
+     - 0.470 to 0.773
 
 ====================  ==================  ==================  ==================  ==================
 corner                ``clk``, mean of    ``clk`` reference   ``pclk``, 83        ``pclk``
                       all registers,      pin, early to late  registers, min to   reference pin,
                       late (midway)                           max                 early to late
 ====================  ==================  ==================  ==================  ==================
-slow (max SPEF)       2.694 (2.464)       2.232 to 2.692      0.500 to 0.653      0.516 to 0.626
-typical (nominal)     1.661 (1.517)       1.372 to 1.661      0.310 to 0.415      0.319 to 0.391
-fast (min SPEF)       1.075 (0.980)       0.885 to 1.076      0.202 to 0.273      0.208 to 0.256
+slow (max SPEF)       3.050 (2.792)       2.534 to 3.050      0.504 to 0.674      0.514 to 0.619
+typical (nominal)     1.859 (1.699)       1.538 to 1.859      0.306 to 0.417      0.312 to 0.379
+fast (min SPEF)       1.182 (1.079)       0.975 to 1.182      0.197 to 0.269      0.201 to 0.246
 ====================  ==================  ==================  ==================  ==================
 
 Both tables are in ns. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C for the cells, -55 C for the SRAMs). The reference pins are those that the package's
 SDC counts the port budgets from (see Port timing): the clock pin of
-``u_part3/u_extract.g_lane[3].u_lane.product_high[8]$_DFF_P_`` for ``clk`` and of
-``u_reset_ctrl.u_apb_sync.stage[0]$_DFF_PN0_`` for ``pclk``. Midway between its early and late
-arrival, the ``clk`` reference lies within 2 ps of the midway mean of all registers at every
-corner. The typical row is within 1 ps of the table of release 1.0, which read the nominal SPEF
-at every corner. At slow the scaled capacitance makes the latest register 0.10 ns later than that
-table gave, and at fast 0.04 ns earlier. The ``clk`` pin sees 19.4, 20.4 and 21.7 fF at slow, typical and fast, and the ``pclk``
-pin 33.8, 32.1 and 30.2 fF, wire included. For comparison, the flow's clock check gives an
-insertion delay of 2.632 ns for the top's registers and 2.376 ns within the partition at the slow
-corner with the nominal SPEF, against a limit of 5.1 ns, and a skew of 0.287 ns at the top and
-0.431 ns in the partition, against a limit of 0.7 ns (flow).
+``u_part3/u_trim_regs.g_channel[1].g_phase[3].gain_value[7]$_DFF_PP0_`` for ``clk`` and of
+``u_apb_bridge.request$_DFFE_PP0P_`` for ``pclk``. Midway between its early and late arrival, the
+``clk`` reference lies within 1 ps of the midway mean of all registers at every corner. The
+``clk`` pin sees 19.1, 20.1 and 21.5 fF at slow, typical and fast, and the ``pclk`` pin 33.8, 31.8
+and 29.8 fF, wire included. For comparison, the flow's clock check at the slow corner with the
+nominal SPEF gives an insertion delay of 3.200 ns over the top's registers and the partitions
+behind their pins, and 2.597 ns within the partition, against a limit of 5.1 ns. Its skew is
+0.449 ns at the top and 0.547 ns in the partition, against a limit of 0.7 ns (flow).
 
 The chip's clock tree should treat the ``clk`` pin as a sink with the block's insertion delay
 behind it, so that the chip's registers which exchange data with the block are clocked about as
@@ -309,11 +313,11 @@ close to each output, or time the block again with its own drivers and loads.
 
 The sign-off times the top with each partition as its timing view, so its helper can only see the
 top's own 4,279 registers and takes the one nearest their mean at each corner. That reference is
-earlier than the package's, by 0.10 ns at slow (midway 2.365 against 2.462 ns), so the package's
-budgets leave the block 0.10 ns less for its inputs and the chip 0.10 ns more, and the other way
-round for the outputs. The block meets both. The sign-off passed on its reference (run 12), and
-the package check times the flat netlists with the package's SDC at every corner and mode (make
-check-handoff, see Bankura-RSD hand-off package).
+later than the package's, by 0.03 ns at slow (midway 2.823 against 2.792 ns, make clock-figures),
+so the package's budgets leave the block 0.03 ns more for its inputs and the chip 0.03 ns less,
+and the other way round for the outputs. The package check times the flat netlists with the
+package's SDC at every corner and mode and passes (make check-handoff, see Bankura-RSD hand-off
+package). The sign-off times the top on its own reference (run 16).
 
 ==============================================================  ======  =========  ==========
 ports                                                           clock   func       shift and
@@ -350,9 +354,9 @@ derates                cells 0.95 early, 1.12  the same                the same
 The tables are read from the top's SDCs (Constraints, Top budgets). Each entry of the port table
 is the maximum and minimum delay in ns. The input delays are input arrivals, and the output delays
 the time that the chip keeps for itself. With the reference arrivals above, an ADC word at the
-slow corner must reach its pin within 2.692 + 2.8 = 5.49 ns of the ``clk`` edge at the block's
-clock pin and may change no earlier than 2.23 ns after it. At the fast corner the same window is
-0.89 to 3.88 ns. An event stream output is valid 7.8125 - 3.1 = 4.71 ns after the reference pin's
+slow corner must reach its pin within 3.050 + 2.8 = 5.85 ns of the ``clk`` edge at the block's
+clock pin and may change no earlier than 2.53 ns after it. At the fast corner the same window is
+0.98 to 3.98 ns. An event stream output is valid 7.8125 - 3.1 = 4.71 ns after the reference pin's
 early arrival and holds until the late arrival of the next edge. ``penable`` and ``pwdata[31:25]``
 drive nothing inside the block, so they have no timing.
 
@@ -373,16 +377,16 @@ exception, since they cross the top with no register. They are due at the partit
 pin. The chip sees none of this directly.
 
 In the flow's final timing of the functional mode the top meets every budget, with a worst setup
-slack of +1.225 ns at the slow corner (from the trigger unit's cycle count to the dispatcher) and
-a worst hold slack of +0.031 ns at the fast corner (flow). The flow times both corners in one
-session. Timed one corner a session on the build of commit 49d5208, the tightest port paths are
-``evt_ready`` to the header FIFO count at +1.307 ns (setup, slow) and ``adc0_data[94]`` to its pin
-on ``u_part0`` at +0.026 ns (hold, fast). At sign-off the top's worst slack is +1.369 ns
-(setup, slow) and +0.038 ns (hold, fast) in both modes (run 11), and flat timing across both
-levels gives a worst slack of +0.031 ns in both modes (run 11, hold at the fast corner). Timed
-flat from the package alone, one corner a session with the SPEF of that corner, the worst slacks
-are +0.322 ns (setup, slow, func) and +0.029 ns (hold, fast, every mode), and those of the
-partition alone +0.036 ns (setup, slow) and +0.008 ns (hold, fast) (make check-handoff, run 13).
+slack of +1.231 ns at the slow corner and a worst hold slack of +0.030 ns at the fast corner
+(flow). The flow times both corners in one session. Timed flat one corner a session, with the
+SPEF of that corner and the package's budgets, the tightest ports are ``evt_ready`` at +1.217 ns
+(setup, slow) and ``trig_strobe`` at +0.027 ns (hold, fast, into the trigger unit's strobe
+register). Timed the same way, the worst slacks of the whole block are +0.162 ns (setup, slow,
+func) and +0.027 ns (hold, fast, every mode), and those of the partition alone +0.045 ns (setup,
+slow) and +0.030 ns (hold, fast) (make check-handoff, build of commit c8d6fd8). At sign-off the
+top's worst slack is +0.839 ns (setup, slow) and +0.042 ns (hold,
+fast) in both modes, and flat timing across both levels gives a worst slack of
++0.030 ns in both modes (run 16).
 
 Resets
 ------
@@ -445,9 +449,10 @@ chains                           clock     flops each  ports
 18                               ``pclk``  81          ``scan_in[18]``, ``scan_out[18]``
 ===============================  ========  ==========  =========================================
 
-The lengths are read from the chain lists of the top and the partition (build of commit 49d5208),
-25,728 scan flops in all. The longest chain takes 2,134 shift cycles, 85.4 us at 40 ns. All 19 chains
-shifted a walking one and a random sequence through the flat netlists in simulation (run 11).
+The lengths are read from the chain lists of the top and the partition (build of commit c8d6fd8),
+25,728 scan flops in all. The longest chain takes 2,134 shift cycles, 85.4 us at 40 ns. All 19
+chains shifted a walking one and a random sequence through the flat netlists in simulation (make
+verify, build of commit c8d6fd8).
 
 Scan does not reach the following:
 
@@ -458,7 +463,7 @@ Scan does not reach the following:
   off the chains, and the asynchronous reset pins of all other registers, which ``test_mode``
   holds inactive.
 * The enable logic of the clock gates (69 in the top, 182 in each partition, synthesized and final
-  netlists of the build of commit 49d5208), which ``test_mode`` bypasses.
+  netlists of the build of commit c8d6fd8), which ``test_mode`` bypasses.
 
 No test patterns have been generated for the block, so the fault coverage of the chains is not
 known.
@@ -467,28 +472,33 @@ The capture between two shifts has a constraint mode of its own, ``capture``: ``
 ``test_mode`` at 1 at the shift period, with the shift mode's port budgets, so every register takes
 its functional input while the clock gates stay open and the resets are bypassed. It is timed by
 the project's own timing of the final netlists at both levels and is part of the package's SDC,
-but not of the sign-off, whose configuration names the specification's two modes. On the release
-layout (run 13) the worst capture slacks are:
+but not of the sign-off, whose configuration names the specification's two modes. On the build of
+commit c8d6fd8 the worst capture slacks are (make verify):
 
 ==========================  ==========  ============================================================
 level and check             slack (ns)  path
 ==========================  ==========  ============================================================
-``rsd_top`` flat, hold      +0.031      ``paddr[10]`` into the APB bridge's address register
-fast                                    (``u_apb_bridge.access_addr[10]``), the same path as in func
-``rsd_top`` flat, setup     +26.427     the partition reset registers' recovery
-slow
-``rsd_part``, hold fast     +0.013      to the outputs ``stat_event[0]`` and ``cfg_rdata[14]``,
-                                        against the partition's own budget
-``rsd_part``, setup slow    +9.727      ``frag_ready`` to a clock gate of the event buffer's skid
+``rsd_top`` flat, hold      +0.030      ``trig_strobe`` into the trigger unit's strobe register
+fast                                    (``u_trigger.strobe_port``) and ``paddr[8]`` into the APB
+                                        bridge's address register (``u_apb_bridge.access_addr[8]``),
+                                        the same paths as in func
+``rsd_top`` flat, setup     +26.373     ``paddr[8]`` into the APB bridge's read data register
+slow                                    (``u_apb_bridge.prdata[0]``)
+``rsd_part``, hold fast     +0.032      from the aligner's word register to a lane's difference
+                                        register (``u_extract.g_lane[8].u_lane.difference[12]``),
+                                        the same path as in func
+``rsd_part``, setup slow    +9.753      ``frag_ready`` to a clock gate of the event buffer's skid
                                         entries, against the 28 ns budget
 ==========================  ==========  ============================================================
 
 These runs read the nominal SPEF at both corners. The capture mode keeps the bounds between
 ``clk`` and ``pclk``, because the tester must pulse the two clocks in separate capture cycles
 wherever paths cross. Pulsed together, the words held for the ``clk`` side of the APB bridge
-would miss hold by up to 1.49 ns, since the ``pclk`` tree is shorter than the ``clk`` tree
-(Constraints, Asynchronous inputs and crossings). A pattern generator must therefore be told
-that ``clk`` and ``pclk`` are never pulsed in the same capture cycle.
+would miss hold, since the ``pclk`` tree is shorter than the ``clk`` tree (Constraints,
+Asynchronous inputs and crossings). The size of the miss, up to 1.49 ns, is a figure of the
+earlier layout (run 13). On this layout the top's ``pclk`` registers are clocked 2.44 ns ahead of
+its ``clk`` registers at slow (mean late arrivals, make clock-figures). A pattern generator must
+therefore be told that ``clk`` and ``pclk`` are never pulsed in the same capture cycle.
 
 Memory arrays
 -------------
@@ -586,10 +596,11 @@ that the flow and the timing models use. The nominal SPEF is that extraction. Th
 SPEFs are the same file with every capacitance scaled by 1.12 and 0.88, the factors at which the
 sign-off times the slow and fast corners, and all three keep the nominal resistances. Bankura-RSD
 hand-off package describes how the SDC and the timing models are made and checked, and gives the
-comparison of each model with the netlist by port group. In short, no model reads more than 5 ps
-optimistic at any port against the netlist with its SPEF, and every port that the netlist times
-has an arc. A model's setup check at an input can read up to 23 ps pessimistic, because the model
-gives the input net's whole capacitance to the driver as one load.
+comparison of each model with the netlist by port group. In short, no model of the build of
+commit c8d6fd8 reads more than 3 ps optimistic at any port against the netlist with its SPEF, and
+every port that the netlist times has an arc (make check-handoff). A model's setup check at an
+input can read up to 17 ps pessimistic, because the model gives the input net's whole capacitance
+to the driver as one load.
 
 =========  ========================  ==================================  ===========================
 corner     standard cells            SRAMs                               used for
@@ -604,6 +615,11 @@ Liberty copy with its capacitance limits scaled by 0.7 and the technology LEF wi
 current densities. The SDCs carry the long-life derates (5% on-chip variation and 7% aging on late
 cell delays).
 
+The top's flow and its sign-off read the partition through the package's own partition models,
+so the top is laid out and signed off on the partition models that the package delivers. A slow
+model written from the nominal SPEF instead fails the comparison, with 12 faults in 13 port groups
+(make test-handoff).
+
 The scan chain lists (chain, position and register of every scan flop) are not part of the
 package. Each level's flow writes one beside its final layout.
 
@@ -612,15 +628,14 @@ Known weaknesses and open items
 
 * The top's current-density figure comes from a grid fed at every node of its TopMetal2 straps,
   so it does not show the current that runs along TopMetal2 from the edges where the chip joins
-  the block. With the four partitions' current included, the top's TopVia2 cuts reach 8.9% of
-  their long-life limit on the vectorless basis (flow).
+  the block. With the four partitions' current included, the top's TopVia2 cuts reach 9.5% of
+  their long-life limit on the vectorless basis (flow, build of commit c8d6fd8).
 * The router's final antenna check finds no violation at either level (flow). The stricter copy of
   the kit's antenna deck, in which a diode protects a gate only at the layers where it is joined
-  to it, gave no marker on the top's merged GDS (run 11). It is a target of its own, outside the
-  default build and the sign-off.
-* The block's own input pins carry no antenna diode at the top, apart from ``scan_in[16]``. Most
-  drive a single gate, so the chip's wire to each pin must meet the antenna rule with those gates
-  alone.
+  to it, gave no marker over its 31 rules on the top's merged GDS (``make antenna``, run 16). It
+  is a target of its own, outside the default build and the sign-off.
+* The block's own input pins carry no antenna diode at the top. Most drive a single gate, so the
+  chip's wire to each pin must meet the antenna rule with those gates alone.
 * The testbench leaves six kinds of mutant alive because no legal input shows them at the ports
   within the time budget of the sign-off's runs (Bankura-RSD verification, Mutants out of reach):
   the sign test and saturation of the bank arbiter's word count, bit 1 of the bank 0 write count,
@@ -647,14 +662,8 @@ Known weaknesses and open items
 * Scan has no test patterns and no fault coverage figure. The capture mode assumes that ``clk``
   and ``pclk`` are never pulsed in the same capture cycle. ``scan_en`` is held constant in all
   three modes, so its own tree from the pin to every scan flop is timed in none of them. With it
-  left free in the capture SDC, its paths have +23.2 ns of setup slack at slow and +0.111 ns of
-  hold slack at fast (flat top, SPEF of each corner, run 13), so a change of ``scan_en`` 10 ns
-  after the reference arrival settles well within a 40 ns cycle.
-* The sign-off times the top with the flow's partition views, which are written from the nominal
-  SPEF at every corner and leave the partition's hold checks at their inputs as the model writer
-  gives them. Against the partition netlist with the sign-off's scaled SPEF they read up to 143 ps
-  optimistic on output setup at slow and up to 73 ps on input hold (run 13). The package's models
-  are made apart from them and do not have these errors, and the flat timing of the whole block
-  at each corner's SPEF passes (make check-handoff).
+  left free in the capture SDC, its paths had +23.2 ns of setup slack at slow and +0.111 ns of
+  hold slack at fast on the earlier layout (flat top, SPEF of each corner, run 13), so a change of
+  ``scan_en`` 10 ns after the reference arrival settled well within a 40 ns cycle.
 * The SRAMs can be tested only functionally, and only with control of the ADC ports (see Memory
   arrays).
