@@ -6,7 +6,7 @@ worst of slow and fast (hold), in ns, from the flow's own timing report unless t
 sign-off. Overflow is the share of global-route cells over capacity, DRC the router's count, and
 area the standard-cell area without fill. The record of each run is in ``records/``.
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``) from the whole
-runs of run 11 (both levels); a later whole run compares its figures with it.
+runs of run 15 (both levels); a later whole run compares its figures with it, as run 16 did.
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +297,58 @@ runs of run 11 (both levels); a later whole run compares its figures with it.
      - 0
      - 447,634
      - `release 1.0.1 <records/14_release_1_0_1.rst>`_
+   * - 15
+     - 8a5e488
+     - rsd_part
+     - shared tie cells, sized clock tree, smaller outline: sign-off, whole run (first try FAIL in electrical, then PASS)
+     - 0.151 (sign-off)
+     - 0
+     - 0.070 (sign-off)
+     - 0.16%
+     - 0
+     - 571,975
+     - `area and clock power <records/15_area_and_clock_power.rst>`_
+   * - 15
+     - 8a5e488
+     - rsd_top
+     - the same, on the package's partition models: sign-off, whole run (first try FAIL in electrical, then PASS)
+     - 0.839 (sign-off)
+     - 0
+     - 0.042 (sign-off)
+     - 0.01%
+     - 0
+     - 394,106
+     - `area and clock power <records/15_area_and_clock_power.rst>`_
+   * - 16
+     - 17b5817
+     - rsd_part
+     - release 1.1: sign-off, whole run with the release bars and the lock, from a clean clone: PASS
+     - 0.151 (sign-off)
+     - 0
+     - 0.070 (sign-off)
+     - 0.16%
+     - 0
+     - 571,975
+     - `release 1.1 <records/16_release_1_1.rst>`_
+   * - 16
+     - 17b5817
+     - rsd_top
+     - release 1.1: sign-off, whole run with the release bars and the lock, from a clean clone: PASS
+     - 0.839 (sign-off)
+     - 0
+     - 0.042 (sign-off)
+     - 0.01%
+     - 0
+     - 394,106
+     - `release 1.1 <records/16_release_1_1.rst>`_
+   * - 16
+     - 17b5817
+     - both
+     - CI from a clean clone: PASS in 1,548 s
+     - see record
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `release 1.1 <records/16_release_1_1.rst>`_
