@@ -110,6 +110,10 @@ um2) and on an aspect more than a tenth off the plan.
 Partition views
 ---------------
 
+The partition's settings still set ``view_corners``, which the flow's own view writer read and
+which nothing reads now. It was left in place, since a change to the settings lays both levels out
+again.
+
 The top now reads the package's partition models, one corner a session from that corner's SPEF,
 in its layout and sign-off. ``make check-handoff`` on this build compared them with the netlist::
 
