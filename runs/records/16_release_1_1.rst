@@ -78,3 +78,6 @@ ran under its keys and its bad case failed as it must::
 The bench passed on the new netlists as they are, in the sign-off's ``gatesim`` check (20 and 22
 items at the partition and the top) and its ``mutants`` check (90% and 96.7% of the mutants
 killed), with ``tb/rsd_tb.sv`` and ``tb/rsd_model_pkg.sv`` unchanged (``lock``).
+
+After the release records were committed, ``.ci/run`` passed again from a clean clone of 8e46d94
+(documents, records and pictures on top of 17b5817) in 1,639 s.
