@@ -62,3 +62,21 @@ proc load_model {level corner model_library wrapper} {
   read_verilog $wrapper
   link_design ${level}_model
 }
+
+# Model constraints
+# The plain functional SDC without its drivers, which would count into every arc, written beside
+# the raw model and read
+proc read_model_sdc {sdc_source model_raw} {
+  set channel [open $sdc_source]
+  set lines [split [read $channel] \n]
+  close $channel
+  set model_sdc [file rootname $model_raw].sdc
+  set model [open $model_sdc w]
+  foreach line $lines {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      puts $model $line
+    }
+  }
+  close $model
+  read_sdc $model_sdc
+}
