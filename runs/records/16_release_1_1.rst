@@ -81,3 +81,5 @@ killed), with ``tb/rsd_tb.sv`` and ``tb/rsd_model_pkg.sv`` unchanged (``lock``).
 
 After the release records were committed, ``.ci/run`` passed again from a clean clone of 8e46d94
 (documents, records and pictures on top of 17b5817) in 1,639 s.
+After the hand-off refactor of cf9ac5b (one procedure writes the model's SDC; the models it wrote
+are byte-equal), ``.ci/run`` passed from a clean clone of cf9ac5b in 1,691 s.
