@@ -223,6 +223,41 @@ offset        name          acc   fields                                        
 0x44          THRESH        RW    [11:0] zero-suppression threshold                      0
 ============  ============  ====  =====================================================  ==========
 
+Self-test registers, for partition *p*, at base 0x1000 + 0x100 *p* (in the channel 0 half, at
+offsets that the trims leave free):
+
+============  ============  ====  =====================================================  ==========
+offset        name          acc   fields                                                 reset
+============  ============  ====  =====================================================  ==========
+0x48          MBIST_CTRL    WO    [0] START: 1 starts a self-test of the partition;      0
+                                  reads as 0
+0x4C          MBIST_STATUS  RO    [0] BUSY, [1] DONE, [2] REFUSED, [9:3] FAIL, bit       0
+                                  3 + *m* for memory *m*
+0x50          MBIST_FAIL    RO    [8:0] ADDRESS, [12:9] ELEMENT, [15:13] MEMORY of the   0
+                                  first failing read
+============  ============  ====  =====================================================  ==========
+
+Memory *m* is 0 to 2 for SRAMs 0 to 2 of ring bank 0, 3 to 5 for those of bank 1, and 6 for the
+event buffer. Elements and addresses are those of the specification (Bankura-RSD specification,
+Memory self-test). The fields behave as follows:
+
+* ``BUSY`` is 1 from the cycle in which the partition accepts a start until the test ends.
+  ``DONE`` is set as ``BUSY`` falls, at most 16,400 cycles after the start was accepted.
+* An accepted start clears ``DONE``, ``REFUSED``, ``FAIL`` and ``MBIST_FAIL``. A fail bit is set by
+  the first failing read of its memory and stays set. ``MBIST_FAIL`` is written once, by the first
+  failing read of the test (the lowest memory number where several fail in one cycle), and is
+  valid while any fail bit is 1.
+* A start is refused while the partition holds an accepted descriptor, a status entry not yet
+  taken or a fragment not read to its end. ``REFUSED`` is then set and nothing else changes. A
+  start while ``BUSY`` is 1 is ignored.
+* A write of ``MBIST_CTRL`` with ``START`` = 0 has no effect. Writes to ``MBIST_STATUS`` and
+  ``MBIST_FAIL`` are ignored without error.
+
+During a test the partition's ``desc_ready`` is low, so no event is dispatched to any partition.
+Triggers still queue and are dropped as stale or at a full queue by the rules above. After the
+test, a window that reaches back to a sample that arrived before the test ended carries the
+overrun flag, as after a core reset.
+
 Other offsets within a partition's 0x100 bytes give ``pslverr``. A trim register written while
 events are being extracted may apply to part of an event: the order of the write against the
 extraction is free, so software changes trims while the trigger queue is empty and no event is
@@ -246,6 +281,21 @@ APB during APB reset          ``pready`` low; the access in flight is abandoned
 class register and dispatch   the dispatch uses the value before the write if both fall in one
                               cycle
 trim register and extraction  order free (see above)
+``START`` and a descriptor    the top holds its dispatcher from the decode of the write and
+in flight                     forwards it once no descriptor has been sent for 4 cycles; a
+                              descriptor sent before is extracted, and the partition then refuses
+                              the start (``REFUSED``)
+``START`` with a fragment     refused: ``REFUSED`` set, nothing else changes; the fragment is
+or status not yet read        read and sent as usual
+``START`` during a test       ignored; the test goes on and its status is unchanged
+``START`` to some partitions  those partitions are tested; no event is dispatched to any
+                              partition until every test has ended, and fragments already
+                              dispatched are read and sent
+register access during a      served normally (trims, counters, class and control registers);
+test                          the test is unaffected
+trigger during a test         queued; dropped as stale or at a full queue as usual; dispatched
+                              after the test if its window is still in the ring, with the
+                              overrun flag if it reaches back into the test
 ============================  =================================================================
 
 Resets
@@ -260,9 +310,11 @@ reset             minimum length                  effect
                                                   ``evt_valid`` is low from the first cycle of
                                                   reset; APB core accesses get ``pslverr``;
                                                   an event in flight on the stream is cut off
-                                                  without its CRC
+                                                  without its CRC; a self-test is aborted and
+                                                  its results are cleared
 ``presetn``       4 ``pclk`` cycles, with ``clk``  returns the bridge to idle; aborts an access
-alone             running                         in flight; the core domain keeps running
+alone             running                         in flight; the core domain keeps running,
+                                                  a self-test included
 both              the longer of the two           as both
 ================  ==============================  ==============================================
 
@@ -273,7 +325,8 @@ cycle); an access that starts later gets none. A core register is served once
 ``BRIDGE.CORE_READY`` reads 1 (at most 8 ``pclk`` cycles after cycle 0 of the time base). A trigger in cycle 0 is accepted.
 After a core reset, a window that reaches back before sample 0 has the overrun flag.
 
-In ``shift`` mode (``test_mode`` = 1) both resets are held inactive at their points of use.
+In ``shift`` mode (``test_mode`` = 1) both resets are held inactive at their points of use, and
+no SRAM can be switched to its BIST port.
 
 Partition ports (``rsd_part``)
 ------------------------------
@@ -307,7 +360,7 @@ port               dir   width   function
 ``frag_last``      out   1       last 64-bit word of the fragment
 ``cfg_req``        in    1       register request, held until ``cfg_ack``
 ``cfg_write``      in    1       1 = write
-``cfg_addr``       in    6       {channel, register index 0 to 17}
+``cfg_addr``       in    6       {channel, register index 0 to 20}
 ``cfg_wdata``      in    16      write data
 ``cfg_rdata``      out   16      read data, valid with ``cfg_ack``
 ``cfg_ack``        out   1       one-cycle acknowledge
@@ -324,7 +377,11 @@ order. After ``stat_valid`` and ``stat_ready``, the top reads exactly ceil(``sta
 fragment words (none for a length of 0), the last with ``frag_last``. When ``stat_len`` is odd,
 bits [63:32] of the last word are 0.
 
-Register index within a channel: 0 to 7 ``PED``, 8 to 15 ``GAIN``, 16 ``OFFSET``, 17 ``THRESH``.
+Register index within a channel: 0 to 7 ``PED``, 8 to 15 ``GAIN``, 16 ``OFFSET``, 17 ``THRESH``,
+and in channel 0 only, 18 ``MBIST_CTRL``, 19 ``MBIST_STATUS`` and 20 ``MBIST_FAIL`` (``cfg_addr``
+18, 19 and 20). ``cfg_addr`` 50 to 52 (channel 1) and every index above 20 are never sent by the
+top. ``desc_ready`` is low from the cycle of the ``cfg_ack`` of an accepted start until the test
+ends.
 ``cfg_ack`` comes 1 to 4 cycles after ``cfg_req`` rises, once for each rising edge of
 ``cfg_req``. The top drops ``cfg_req`` within 2 cycles of ``cfg_ack`` and keeps it low for at least
 one cycle before the next request.

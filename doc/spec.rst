@@ -216,6 +216,165 @@ enable on ``test_mode``. They gate the lane pipeline, the aligner and capture re
 registers, the queues and the read-ahead FIFO. Synchronizers stand behind ``rsd_sync`` and SRAMs
 behind ``rsd_sram_256x64`` and ``rsd_sram_512x64``.
 
+Memory self-test
+----------------
+
+Each partition tests its seven SRAMs with a memory built-in self-test (MBIST) controller,
+``u_mbist`` (``rsd_mbist``), started and read over the registers of the interface page
+(``MBIST_CTRL``, ``MBIST_STATUS``, ``MBIST_FAIL``). The test works through each macro's own BIST
+port, which a multiplexer inside the macro selects while ``A_BIST_EN`` is 1, and ends with a short
+pass through the functional port. The BIST port leaves the functional pin registers and their
+paths, around which the floorplan was built, without an added gate. The macro's multiplexer also
+selects its clock, so each wrapper drives ``A_BIST_CLK`` from the same clock net as ``A_CLK``, and
+the select never changes the clock that the array sees. ``A_DOUT`` is shared by both ports.
+
+The memories are numbered as ``MBIST_STATUS`` and ``MBIST_FAIL`` report them:
+
+======  ======================  =========  ========
+memory  instance                size       address
+======  ======================  =========  ========
+0 to 2  ``u_bank0_sram0`` to 2  256 x 64   8 bits
+3 to 5  ``u_bank1_sram0`` to 2  256 x 64   8 bits
+6       event buffer SRAM       512 x 64   9 bits
+======  ======================  =========  ========
+
+Algorithm
+~~~~~~~~~
+
+The test is March C- at two data backgrounds, an element that writes through the bit mask, and
+two elements through the functional port. One operation takes one cycle. Each element sweeps a
+9-bit step counter *s* over 512 steps, upwards (0 to 511) or downwards (511 to 0), and performs its
+operations in order at each step. The event buffer is accessed at every step, at address *s*. A
+ring SRAM of bank *b* is accessed only on the steps with *s*\ [0] = *b*, at address *s*\ [8:1], and is
+idle on the others. Every element is then a proper ascending or descending sweep of every memory,
+and each ring SRAM keeps its functional duty of one access every two cycles.
+
+A background gives the values written as 0 and 1. The solid background writes all zeros and all
+ones, the alternating one 0x5555_5555_5555_5555 and 0xAAAA_AAAA_AAAA_AAAA (bit *i* of "0" is 1 for
+even *i*). Data and mask are repeated 2-bit patterns, so each macro's ``A_BIST_DIN`` and
+``A_BIST_BM`` are two nets each, fanned out along its pin edge.
+
+=======  ==========  ======  ======================================================  ========
+element  background  order   operations at each step                                 port
+=======  ==========  ======  ======================================================  ========
+0        solid       up      w0                                                      BIST
+1        solid       up      r0, w1                                                  BIST
+2        solid       up      r1, w0                                                  BIST
+3        solid       down    r0, w1                                                  BIST
+4        solid       down    r1, w0                                                  BIST
+5        solid       up      r0                                                      BIST
+6        mask        up      w1 through M, r M, w1 through not M, r all ones         BIST
+7        alternating up      w0                                                      BIST
+8        alternating up      r0, w1                                                  BIST
+9        alternating up      r1, w0                                                  BIST
+10       alternating down    r0, w1                                                  BIST
+11       alternating down    r1, w0                                                  BIST
+12       alternating up      r0                                                      BIST
+13       solid       up      w0, r0, w1, r1                                          function
+14       alternating up      w0, r0, w1, r1                                          function
+=======  ==========  ======  ======================================================  ========
+
+In element 6, M is 0x5555_5555_5555_5555 and "w1 through M" writes all ones with ``A_BIST_BM`` =
+M. The element follows element 5, which leaves every word at zero, so the first read must give M:
+a masked bit that is written reads as 1, and a written bit that is lost reads as 0. Every other
+BIST write has all mask bits set. The functional elements use the functional pin registers, with
+the ring SRAMs' mask at all ones as in normal operation.
+
+The elements take 10, 4, 10, 8 operations per step at the two backgrounds, the mask element and
+the functional pass, 32 in all, so the accesses take 32 x 512 = 16,384 cycles. With the blackouts
+around the two changes of ``A_BIST_EN`` and the compare pipeline, ``DONE`` is set at most 16,400
+cycles (128.1 us) after the partition accepts the start. All four partitions run in parallel when
+started together.
+
+Compare
+~~~~~~~
+
+Read data are compared in the registers that already capture ``A_DOUT`` for functional reads: the
+aligner's capture registers of the ring SRAMs and the event buffer's capture register. During the
+test their clock gates and load enables are held on, so ``A_DOUT`` gets no extra load and the
+SRAM read path, the tightest of the design, is unchanged. Each SRAM has its own 64-bit compare
+against the expected pattern, which travels with the read through the pin and capture stages,
+and a registered fail flag beside its capture register. Only the seven flags reach the
+controller. The controller keeps a sticky fail bit for each memory, and the memory, element and
+address of the first failing read. Where several memories fail in the same cycle, the lowest
+memory number is recorded. The address is the one at the memory's own pins (*s*\ [8:1] for a ring
+SRAM, *s* for the event buffer).
+
+For example, a bit of ``u_bank1_sram2`` stuck at 1 at address 0x21 first fails in element 1 at
+step 0x43. ``MBIST_STATUS`` then has fail bit 5 set, and ``MBIST_FAIL`` reads memory 5, element 1,
+address 0x021. Stuck at 0, it fails first in element 2 at the same address.
+
+Start, refusal and the function
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test overwrites the ring and the event buffer, and the macros allow no access in the cycle
+before or after a change of ``A_BIST_EN``. The start is therefore fenced on both levels:
+
+* The top decodes an APB write of ``MBIST_CTRL`` with ``START`` = 1 and holds its dispatcher at
+  once. It forwards the write over ``cfg_*`` once no descriptor has been sent for 4 cycles, which
+  is the time a descriptor takes to reach the partition's ``desc_ready``. The hold ends 4 cycles
+  after the partition's ``cfg_ack``, by when the top sees that partition's ``desc_ready`` low.
+* The partition refuses the start when it holds an accepted descriptor, a status entry not yet
+  taken, or a fragment not read to its end. ``REFUSED`` is then set and nothing else changes.
+  Otherwise it accepts: ``BUSY`` is set, ``DONE``, ``REFUSED``, the fail bits and ``MBIST_FAIL``
+  are cleared, and ``desc_ready`` is low from the cycle of the acknowledge until the test ends, so
+  the top dispatches nothing to any partition. A ``START`` while ``BUSY`` is 1 is ignored.
+* The top does not wait for fragments still to be read. A stalled event stream would otherwise
+  hold the APB write without limit. Software therefore clears ``CTRL.TRIG_EN`` and waits for
+  ``STATUS`` to show no event in flight before it starts a test (Bankura-RSD integration gives
+  the procedure), and the refusal covers the case where it did not.
+* The ring writer keeps its schedule and its time base during the test, but its write enables are
+  blocked ahead of the pin registers. Both ports of every macro are idle in the cycle before and
+  the cycle after each change of ``A_BIST_EN``: with ``A_BIST_EN`` changing between cycles *c* - 1
+  and *c*, ``A_MEN`` and ``A_BIST_MEN`` are low in cycles *c* - 1 and *c*, and the first access of
+  the new port comes in cycle *c* + 1 at the earliest.
+* After the test, the partition restarts its count of words written at the first ring write after
+  the blackout, as after a core reset. A read of a word whose write cycle lies before that write
+  sets the overrun flag, so a window that reaches back into the test is flagged, and the first
+  window that starts after it is exact. The event buffer and the status FIFO are empty.
+* Triggers keep arriving during the test. They queue, and are dropped as stale or at a full queue
+  by the usual rules and counted. Triggers that reach the head of the queue after the test, with
+  their window still in the ring, are dispatched, and their events carry the overrun flag if the
+  window reaches back into the test.
+
+Register accesses other than ``START`` are served normally during a test, trim registers
+included. Trims are not read while no event is extracted.
+
+Resets and test mode
+~~~~~~~~~~~~~~~~~~~~
+
+A core reset aborts a test and clears its results, since every self-test register is reset by
+the partition's reset. The reset may change ``A_BIST_EN`` in the middle of an access, and the
+arrays' content is then undefined, which the ring's written-since-reset rule already covers. An
+APB reset alone does not touch the core domain, so a test goes on and its results stay.
+
+In ``test_mode`` the ``A_BIST_EN`` and ``A_BIST_MEN`` that reach the macros are forced to 0 after
+their registers, so neither scan shift nor capture can switch a macro to its BIST port. The
+self-test registers are on the scan chains like the rest of the core domain.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+Every self-test path is single-cycle at 128 MHz in ``func``, with no timing exception. The BIST
+inputs of each macro come from registers inside its SRAM wrapper, placed beside it like the
+functional pin registers, and ``A_BIST_CLK`` is one more sink of the SRAM's early clock, so it
+meets the macro's input hold the same way. The functional elements enter their pattern ahead of
+the pin registers, never between a register and its pin.
+
+The ring SRAMs run at their functional duty during the test, and the event buffer is accessed in
+every cycle, about four times its duty on the workload. The grid's current density is therefore
+also checked on the activity of a self-test run.
+
+What the test leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+March C- finds stuck-at, transition, address-decoder and unlinked coupling faults of the arrays
+through the BIST port. It does not find retention faults (there is no pause), linked or
+neighbourhood-pattern faults, or faults of ``A_DLY``. The functional pass writes and reads back
+each word at once, so it finds a stuck data, enable or control net between a pin register and
+its macro, but not a stuck functional address bit, which only aliases two words. The logic behind
+the capture registers (aligner, lanes, packer, read-ahead path) is covered by scan.
+
 Throughput and burst budget
 ---------------------------
 
