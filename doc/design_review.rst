@@ -135,6 +135,69 @@ Findings
        right after it, so a burst is delayed by at most 10 cycles, once.
      - ``zero_suppression``: bright burst at full lookback
 
+Release 1.2: memory self-test and spare cells
+---------------------------------------------
+
+The memory self-test and the spare cells change the architecture, so their plan was read in the
+same way, against the requirements, the rest of the plan and the kit's SRAM datasheet, model and
+Liberty. Four faults were shown. The area against the outline goals, the sweep order, the
+single-cycle control and fail-flag paths and the clock pins (``A_BIST_CLK`` stands 1.5 um from
+``A_CLK``) gave none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 12
+     - A start is accepted at an empty partition, then a trigger comes: the dispatcher's room
+       check and the registered boundary still deliver a descriptor in the cycles before
+       ``desc_ready`` falls. Dropping it stalls or misaligns the event builder, and copying it
+       reads arrays that are on their BIST port.
+     - high
+     - The top holds its dispatcher from the decode of the ``START`` write and forwards the write
+       once no descriptor has been sent for 4 cycles. ``desc_ready`` stays low through the test.
+       The partition refuses a start while it holds an accepted descriptor, a status entry or an
+       unread fragment. The top does not wait for unread fragments itself, because a stalled
+       stream would hold the APB write without limit, so the refusal covers that case.
+     - ``mbist``: start in mid-traffic with a trigger in each cycle around the start write;
+       start with a fragment unread (``REFUSED``)
+   * - 13
+     - The ring writer writes one bank in every cycle, so all 24 ring macros see a functional
+       access in the cycle before or after every change of ``A_BIST_EN``, which the datasheet
+       forbids: a false fail at the start, and after the test a counted write that may never
+       have landed, read as samples without the overrun flag.
+     - high
+     - The ring writer's enables are blocked ahead of the pin registers through the test, with
+       both ports idle in the cycle before and after each change of ``A_BIST_EN``. The count of
+       words written restarts at the first ring write after the test, and the first self-test
+       access waits for the blackout too.
+     - ``mbist``: the idle rule asserted at every macro in every run; a deep-lookback trigger
+       just after the test carries the overrun flag, and the first clear window is exact
+   * - 14
+     - An open on a ring macro's ``A_DIN[40]`` between its pin register and the macro: the BIST
+       port test passes, scan cannot observe the pin register through the macro, and every
+       sample in that macro is wrong in the field.
+     - medium
+     - The test ends with w0 r0 w1 r1 through the functional port at both backgrounds (elements
+       13 and 14), the pattern entering ahead of the pin registers.
+     - ``mbist``: a stuck bit on a functional input net of a ring macro and of the event buffer;
+       placed timing of the arbiter's issue path
+   * - 15
+     - All 28 macros accessed in every cycle: a partition's SRAM power goes from about 23 mW on
+       the workload to about 44 mW for sweeps of 4 us, while IR drop and current density are
+       judged on the workload alone.
+     - medium
+     - The ring banks are tested on alternate steps, so each ring macro keeps its functional
+       duty at no cost in test time. Current density and static drop are also analysed on the
+       activity of a self-test run.
+     - current-density check on the self-test activity; static drop on that activity in the
+       run record
+
 Minor points taken into the plan
 --------------------------------
 
