@@ -504,61 +504,90 @@ Memory arrays
 -------------
 
 Each partition holds six 256x64 ring SRAMs (two banks of three) and one 512x64 event buffer, 28
-macros in all. Their BIST ports are tied off in the SRAM wrappers (``A_BIST_EN`` and every other
-``A_BIST_*`` input at 0), their bit masks are tied to all ones and ``A_DLY`` is tied high. The
-chip therefore has no access to the macros' BIST, and the arrays can be tested only through the
-functional data path. That path is bit-exact from the ADC ports to the event stream, so a pattern
-test is possible.
+macros in all. Each partition has a memory self-test that tests its seven macros in parallel
+through their BIST ports and ends with a short pass through the functional port (Bankura-RSD
+specification, Memory self-test). It is started and read over APB, with the registers of the
+interface page (``MBIST_CTRL``, ``MBIST_STATUS`` and ``MBIST_FAIL`` at 0x1048, 0x104C and 0x1050 +
+0x100 *p*). A test takes at most 16,400 ``clk`` cycles (128.1 us at 128 MHz), and the four
+partitions run together when started together.
 
-* After a core reset every trim is the identity (``PED`` 0, ``GAIN`` 512, ``OFFSET`` 0 give *y* =
-  *x*), and ``CTRL`` has zero suppression off, so every event carries the raw samples of all eight
-  channels.
-* Word *k* of partition channel *q* (samples 16 *k* to 16 *k* + 15) is written to bank (*k* + *q*)
-  mod 2 at address {*q*, *k*\ [7:1]}, with bits [64 *i* + 63 : 64 *i*] in SRAM *i* of the bank
-  and sample 16 *k* + *j* in bits [12 *j* + 11 : 12 *j*] (Bankura-RSD specification, Ring). Every
-  one of the 6 x 256 ring addresses of a partition is written once every 512 cycles.
-* In the payload a channel's samples are packed in time order, 12 bits each (Bankura-RSD interface,
-  Event format). For a window that starts on a ring word, ring word *k0* + *m* fills payload
-  words 6 *m* to 6 *m* + 5 of its channel, of which SRAM *i* holds words 6 *m* + 2 *i* and 6 *m* +
-  2 *i* + 1.
-* With zero suppression off, the fragments of a partition are written to the event buffer one
-  after the other from address 0 after the reset, so the *j*-th 64-bit word that a partition has
-  sent since reset was stored at address *j* mod 512, holding two payload words of its channels.
+Procedure
+~~~~~~~~~
 
-Every bit of every array therefore maps to one bit of the event payload, and any value can be
-written to it from the ADC ports. The tester drives each ``adcN_data`` with a pattern that is a
-function of the sample number, for example address-unique words and checkerboards, with their
-complements on alternate laps of the ring (4,096 samples), and compares each payload with what it
-drove. The first sample *S* in the header (words 1 and 2) gives the absolute sample number of the
-window.
+A production test program and the start-up firmware use the same sequence:
 
-For example, with ``CLASS0`` at ``LEN`` = 15 (128 samples) and ``LOOKBACK`` = 0, a trigger of class
-0 in cycle 528 *m*, *m* = 0 to 31, starts its window at sample 4,224 *m*, which is ring word 8 *m*
-of lap *m*. The 32 events read every ring word of every channel once, 16 from even laps and 16 from
-odd laps, and a second pass one lap later reads each word with the other polarity. Each event
-writes 48 words into every event buffer, so the same run writes and reads every buffer address
-three times. 528 cycles between triggers is more than the 388 cycles that a 128-sample event takes
-on the stream, so no event waits. Since a payload bit passes through one ring SRAM and then the
-event buffer, a failing bit points at two cells. The buffer address moves by 48 words an event, so
-a window repeated after a number of events that is not a multiple of 32 lands at another buffer
-address and tells the two apart.
+#. Write ``CTRL`` with ``TRIG_EN`` = 0, so that no trigger is queued, and read ``STATUS`` until it
+   shows no queued trigger and no event in flight. With ``evt_ready`` held low by the link, events
+   in flight stay in flight, so the link must be draining.
+#. Write 0x1 to ``MBIST_CTRL`` of each partition to be tested. Each write ends once the top has
+   held its dispatcher for 4 ``clk`` cycles and the partition has answered, a few ``clk``
+   cycles longer than a trim write.
+#. Poll ``MBIST_STATUS`` of each partition until ``BUSY`` is 0. One read every 10 us is enough.
+   A partition whose ``REFUSED`` is 1 had a descriptor or fragment left, and its test did not
+   start: repeat step 1 and start it again.
+#. Read the result. ``DONE`` = 1 with ``FAIL`` = 0 is a pass. Otherwise bit 3 + *m* names each
+   failing memory *m*, and ``MBIST_FAIL`` gives the memory, element and address of the first
+   failing read.
+#. Write ``CTRL`` with ``TRIG_EN`` = 1 again. The first events may carry the overrun flag, because
+   the ring holds no samples from before the end of the test (see below).
 
-This needs control of the ADC ports. On the chip they are driven by the ADCs, and the block holds
-no pattern source, so the tester or an on-chip generator must be able to put known words on all
-768 ADC bits at the ``clk`` rate, for example through a multiplexer in front of the block's ADC
-ports. Without it the arrays see only what the ADCs deliver.
+The result bits mean:
 
-The following cannot be tested from the ports:
+==============  ===============================================================================
+field           meaning
+==============  ===============================================================================
+``BUSY``        the test runs; the partition takes no descriptor
+``DONE``        the last test ran to its end; cleared by the next accepted start and by a core
+                reset
+``REFUSED``     the last start was refused; nothing else was changed
+``FAIL`` bit    memory *m* (0 to 2: bank 0 SRAMs, 3 to 5: bank 1 SRAMs, 6: event buffer) gave a
+3 + *m*         wrong read in some element
+``MEMORY``      the memory of the first wrong read (the lowest number if several failed in one
+                cycle)
+``ELEMENT``     its element: 0 to 5 March C- at the solid background, 6 the bit-mask element, 7
+                to 12 March C- at the alternating background, 13 and 14 the functional port at
+                the solid and the alternating background
+``ADDRESS``     the word address at the macro's pins, 8 bits for a ring SRAM, 9 for the event
+                buffer
+==============  ===============================================================================
 
-* The macros' BIST logic, bit-mask function and ``A_DLY`` setting, which are tied.
-* Any write order but the ring's fixed schedule, so no march algorithm with descending elements or
-  read-write pairs on one address can run, and address-decoder and coupling faults are found only
-  as far as an address-unique pattern and its complement find them.
-* Retention in the ring beyond 512 cycles (4 us at 128 MHz), after which every word is overwritten
-  (the event buffer holds a fragment for as long as ``evt_ready`` is held low, so its retention can
-  be tested for longer).
-* A ring word after it has been overwritten or from before the core reset, since such events carry
-  the overrun flag and an undefined payload.
+A failure in elements 0 to 12 only is an array fault. A failure in element 13 or 14 only, with
+the BIST elements clean, points at the functional pins: the pin registers, the nets between them
+and the macro, or the macro's functional input stage. Software that maps faults needs ``MEMORY``
+and the partition: memory 0 of partition 2 is ``u_part2/u_bank0_sram0``, and memory 6 is that
+partition's event buffer.
+
+What happens around a test
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* While any partition is under test, no event is dispatched to any partition. Triggers are still
+  sampled when ``TRIG_EN`` is 1, queue, and are dropped as stale (``DROP_STALE``) or at a full
+  queue (``DROP_FULL``) by the usual rules. A test lasts 32 ring laps, so a trigger queued in its
+  first 15,900 cycles is dropped as stale.
+* The ring writer keeps its time base but writes nothing during the test. After it, a window that
+  reaches back to a sample from before the end of the test carries the overrun flag, exactly as
+  after a core reset. The event buffer is empty after a test.
+* Register accesses other than ``START`` are served normally during a test. A second ``START``
+  while ``BUSY`` is 1 is ignored.
+* A core reset aborts the test and clears its results. An APB reset alone lets the test run on.
+* In ``test_mode`` the BIST port of every macro is held off, so scan shift and capture never reach
+  it.
+
+What the test does not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Retention faults (the test has no pause), linked and neighbourhood-pattern faults, and ``A_DLY``
+  (tied high, as the datasheet asks).
+* A stuck functional address bit. The functional pass writes and reads each word at once, so it
+  finds stuck data, enable and control nets between the pin registers and the macros, but two
+  aliased words look good.
+* The logic behind the capture registers (aligner, lanes, packer, event buffer read path and
+  read-ahead FIFO), which scan covers.
+
+The arrays can also be tested through the data path, as before the self-test existed, when the
+tester controls all 768 ADC bits at the ``clk`` rate. After a core reset every trim is the
+identity, and every bit of every array maps to one bit of the event payload (Bankura-RSD
+specification, Ring and Event buffer).
 
 Views and corners
 -----------------
@@ -665,5 +694,5 @@ Known weaknesses and open items
   left free in the capture SDC, its paths had +23.2 ns of setup slack at slow and +0.111 ns of
   hold slack at fast on the earlier layout (flat top, SPEF of each corner, run 13), so a change of
   ``scan_en`` 10 ns after the reference arrival settled well within a 40 ns cycle.
-* The SRAMs can be tested only functionally, and only with control of the ADC ports (see Memory
-  arrays).
+* The memory self-test does not find retention faults or a stuck functional address bit, and
+  does not test the logic behind the capture registers (see Memory arrays).
