@@ -242,14 +242,15 @@ event buffer. Elements and addresses are those of the specification (Bankura-RSD
 Memory self-test). The fields behave as follows:
 
 * ``BUSY`` is 1 from the cycle in which the partition accepts a start until the test ends.
-  ``DONE`` is set as ``BUSY`` falls, at most 16,400 cycles after the start was accepted.
+  ``DONE`` is set as ``BUSY`` falls, at most 16,400 cycles after the start was accepted (16,393
+  in this design).
 * An accepted start clears ``DONE``, ``REFUSED``, ``FAIL`` and ``MBIST_FAIL``. A fail bit is set by
   the first failing read of its memory and stays set. ``MBIST_FAIL`` is written once, by the first
   failing read of the test (the lowest memory number where several fail in one cycle), and is
   valid while any fail bit is 1.
 * A start is refused while the partition holds an accepted descriptor, a status entry not yet
-  taken or a fragment not read to its end. ``REFUSED`` is then set and nothing else changes. A
-  start while ``BUSY`` is 1 is ignored.
+  taken or a fragment not read to its end (until two cycles after its last word is taken).
+  ``REFUSED`` is then set and nothing else changes. A start while ``BUSY`` is 1 is ignored.
 * A write of ``MBIST_CTRL`` with ``START`` = 0 has no effect. Writes to ``MBIST_STATUS`` and
   ``MBIST_FAIL`` are ignored without error.
 
@@ -381,7 +382,8 @@ Register index within a channel: 0 to 7 ``PED``, 8 to 15 ``GAIN``, 16 ``OFFSET``
 and in channel 0 only, 18 ``MBIST_CTRL``, 19 ``MBIST_STATUS`` and 20 ``MBIST_FAIL`` (``cfg_addr``
 18, 19 and 20). ``cfg_addr`` 50 to 52 (channel 1) and every index above 20 are never sent by the
 top. ``desc_ready`` is low from the cycle of the ``cfg_ack`` of an accepted start until the test
-ends.
+ends. The top sends no descriptor in the 4 cycles before it raises ``cfg_req`` for a ``START``
+write, because the partition cannot refuse a descriptor that arrives with the start.
 ``cfg_ack`` comes 1 to 4 cycles after ``cfg_req`` rises, once for each rising edge of
 ``cfg_req``. The top drops ``cfg_req`` within 2 cycles of ``cfg_ack`` and keeps it low for at least
 one cycle before the next request.

@@ -247,7 +247,9 @@ two elements through the functional port. One operation takes one cycle. Each el
 operations in order at each step. The event buffer is accessed at every step, at address *s*. A
 ring SRAM of bank *b* is accessed only on the steps with *s*\ [0] = *b*, at address *s*\ [8:1], and is
 idle on the others. Every element is then a proper ascending or descending sweep of every memory,
-and each ring SRAM keeps its functional duty of one access every two cycles.
+and each ring SRAM is accessed in half of the cycles, as in normal operation. In an element of two
+or four operations the accesses of a ring SRAM come in runs of two or four cycles, with as many
+idle cycles between them.
 
 A background gives the values written as 0 and 1. The solid background writes all zeros and all
 ones, the alternating one 0x5555_5555_5555_5555 and 0xAAAA_AAAA_AAAA_AAAA (bit *i* of "0" is 1 for
@@ -281,10 +283,11 @@ BIST write has all mask bits set. The functional elements use the functional pin
 the ring SRAMs' mask at all ones as in normal operation.
 
 The elements take 10, 4, 10, 8 operations per step at the two backgrounds, the mask element and
-the functional pass, 32 in all, so the accesses take 32 x 512 = 16,384 cycles. With the blackouts
-around the two changes of ``A_BIST_EN`` and the compare pipeline, ``DONE`` is set at most 16,400
-cycles (128.1 us) after the partition accepts the start. All four partitions run in parallel when
-started together.
+the functional pass, 32 in all, so the accesses take 32 x 512 = 16,384 cycles. Two blackout
+cycles around each of the two changes of ``A_BIST_EN`` and four cycles for the last compare to
+drain make 16,392 cycles of ``BUSY``. ``DONE`` reads 1 from the 16,393rd cycle after the cycle in
+which the partition decodes the start (128.1 us at 128 MHz), and the interface's bound of 16,400
+cycles leaves room for that. All four partitions run in parallel when started together.
 
 Compare
 ~~~~~~~
@@ -315,10 +318,14 @@ before or after a change of ``A_BIST_EN``. The start is therefore fenced on both
   is the time a descriptor takes to reach the partition's ``desc_ready``. The hold ends 4 cycles
   after the partition's ``cfg_ack``, by when the top sees that partition's ``desc_ready`` low.
 * The partition refuses the start when it holds an accepted descriptor, a status entry not yet
-  taken, or a fragment not read to its end. ``REFUSED`` is then set and nothing else changes.
+  taken, or a fragment not read to its end. A fragment's space is returned two cycles after its
+  last word is taken, so a start in those two cycles is refused too. ``REFUSED`` is then set and
+  nothing else changes. The partition cannot refuse a descriptor that arrives in the cycle of the
+  start, and relies on the top's 4-cycle fence for it.
   Otherwise it accepts: ``BUSY`` is set, ``DONE``, ``REFUSED``, the fail bits and ``MBIST_FAIL``
   are cleared, and ``desc_ready`` is low from the cycle of the acknowledge until the test ends, so
-  the top dispatches nothing to any partition. A ``START`` while ``BUSY`` is 1 is ignored.
+  the top dispatches nothing to any partition. A ``START`` while ``BUSY`` is 1 is ignored by the
+  partition, although the top fences it like any other.
 * The top does not wait for fragments still to be read. A stalled event stream would otherwise
   hold the APB write without limit. Software therefore clears ``CTRL.TRIG_EN`` and waits for
   ``STATUS`` to show no event in flight before it starts a test (Bankura-RSD integration gives
