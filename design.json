@@ -15,6 +15,7 @@
     "rtl/part/rsd_packer.sv",
     "rtl/part/rsd_extract.sv",
     "rtl/part/rsd_event_buffer.sv",
+    "rtl/part/rsd_mbist.sv",
     "rtl/part/rsd_part.sv",
     "rtl/top/rsd_crc32.sv",
     "rtl/top/rsd_trigger.sv",

@@ -2,12 +2,19 @@
 // Consecutive words of a channel lie in alternate banks, so a window that starts
 // in mid-word is rebuilt from the high half of the other bank's capture and the
 // low half of the current one, with no extra buffer. The aligned word is
-// registered at mid height, between the SRAM columns and the lanes.
+// registered at mid height, between the SRAM columns and the lanes. During a self-test every
+// capture register compares its SRAM's read with the expected pattern, which follows the read
+// through the pin and data stages beside it.
 module rsd_aligner (
   input  logic                  clk,
+  input  logic                  reset_n,
   input  logic                  test_mode,
   input  logic [1:0]            capture_enable,
   input  logic [1:0][2:0][63:0] ring_rdata,
+  input  logic                  mbist_active,
+  input  logic [1:0]            mbist_check,
+  input  logic [1:0]            mbist_pattern,
+  output logic [1:0][2:0]       mbist_fail,
   input  logic                  load,
   input  logic                  bank,
   input  logic                  shifted,
@@ -27,7 +34,7 @@ module rsd_aligner (
 
       rsd_clock_gate u_capture_gate (
         .clk      (clk),
-        .enable   (capture_enable[source]),
+        .enable   (capture_enable[source] || mbist_active),
         .test_mode(test_mode),
         .gclk     (capture_clk)
       );
@@ -37,6 +44,27 @@ module rsd_aligner (
       end
 
       assign captured[source][64 * slice +: 64] = data;
+
+      // Self-test compare
+      logic [2:0]      check_stage;
+      logic [2:0][1:0] pattern_stage;
+      logic            fail;
+
+      always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+          check_stage <= '0;
+          fail        <= 1'b0;
+        end else begin
+          check_stage <= {check_stage[1:0], mbist_check[source]};
+          fail        <= check_stage[2] && data != {32{pattern_stage[2]}};
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        pattern_stage <= {pattern_stage[1:0], mbist_pattern};
+      end
+
+      assign mbist_fail[source][slice] = fail;
     end
   end
 

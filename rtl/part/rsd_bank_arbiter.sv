@@ -2,7 +2,8 @@
 // Every cycle the bank due for the ring write takes it, and the other bank
 // may take one extraction read. A read is granted only when its word lies in
 // that idle bank and has already been written; the age of the word against
-// the write schedule gives its overrun flag.
+// the write schedule gives its overrun flag. While the self-test holds the pins, a registered
+// select puts its accesses in front of the pin registers instead, as the last gate of the path.
 module rsd_bank_arbiter (
   input  logic                 clk,
   input  logic                 reset_n,
@@ -12,6 +13,11 @@ module rsd_bank_arbiter (
   input  logic                 read_req,
   input  logic [19:0]          read_word,
   input  logic                 read_channel,
+  input  logic                 mbist_block,
+  input  logic [1:0]           mbist_access,
+  input  logic                 mbist_write,
+  input  logic                 mbist_read,
+  input  logic [7:0]           mbist_addr,
   output logic                 read_grant,
   output logic                 read_overrun,
   output logic [1:0][2:0]      pin_enable,
@@ -26,8 +32,11 @@ module rsd_bank_arbiter (
   logic [20:0] age;
   logic        written;
   logic        too_old;
-  logic [8:0]  bank0_writes;
-  logic        ring_full;
+  logic [9:0]  ring_writes;
+  logic [9:0]  first_code;
+  logic [9:0]  word_code;
+  logic signed [9:0] from_first;
+  logic        before_restart;
   logic [7:0]  read_addr;
 
   // The next cycle writes bank (cycle + 1) mod 2, so reads go to bank cycle mod 2
@@ -39,20 +48,32 @@ module rsd_bank_arbiter (
   assign written     = !age[20];
   assign too_old     = age[19:9] != '0 || age[8:0] == 9'h1FF;
 
-  // Words of bank 0 written since reset, saturating when every address has been written
+  // Ring writes since the reset or the end of a self-test, saturating once all 512 words are
+  // new, and the code {k, bank} = W - 4 of the first of them (issued now, so W = cycle + 1).
+  // Within 512 writes a word's code lies less than 512 from it, so the sign of the 10-bit
+  // difference flags a word written before it, without waiting for the age.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      bank0_writes <= '0;
-    end else if (write_next && cycle[0] && !bank0_writes[8]) begin
-      bank0_writes <= bank0_writes + 1'b1;
+      ring_writes <= '0;
+      first_code  <= '0;
+    end else if (mbist_block) begin
+      ring_writes <= '0;
+    end else if (write_next) begin
+      if (ring_writes == '0) begin
+        first_code <= cycle[9:0] - 10'd3;
+      end
+      if (!ring_writes[9]) begin
+        ring_writes <= ring_writes + 1'b1;
+      end
     end
   end
 
-  // Before the ring is full the count is small, so the sign of k is exact
-  assign ring_full = bank0_writes[8];
+  assign word_code      = {read_word[8:0], read_bank};
+  assign from_first     = word_code - first_code;
+  assign before_restart = ring_writes == '0 || (!ring_writes[9] && from_first < 10'sd0);
 
   assign read_grant   = read_req && read_bank == cycle[0] && written;
-  assign read_overrun = too_old || (read_word[19] && !ring_full);
+  assign read_overrun = too_old || before_restart;
   assign read_addr    = {read_channel, read_word[7:1]};
 
   // Pin registers, one set per SRAM
@@ -70,14 +91,14 @@ module rsd_bank_arbiter (
           pin_write[bank][slice]  <= 1'b0;
           pin_read[bank][slice]   <= 1'b0;
         end else begin
-          pin_enable[bank][slice] <= write_here || read_here;
-          pin_write[bank][slice]  <= write_here;
-          pin_read[bank][slice]   <= read_here;
+          pin_enable[bank][slice] <= mbist_block ? mbist_access[bank] : write_here || read_here;
+          pin_write[bank][slice]  <= mbist_block ? mbist_access[bank] && mbist_write : write_here;
+          pin_read[bank][slice]   <= mbist_block ? mbist_access[bank] && mbist_read : read_here;
         end
       end
 
       always_ff @(posedge clk) begin
-        pin_addr[bank][slice] <= write_here ? write_addr : read_addr;
+        pin_addr[bank][slice] <= mbist_block ? mbist_addr : write_here ? write_addr : read_addr;
       end
     end
 

@@ -3,7 +3,7 @@
 // fragments run up to one word per cycle into a four-word skid ahead of the frag
 // output register. Space is reserved per descriptor at its largest fragment and
 // returned when the top has taken the fragment's last word, or its status for
-// an empty fragment.
+// an empty fragment. The self-test may start only while nothing is reserved.
 module rsd_event_buffer (
   input  logic        clk,
   input  logic        reset_n,
@@ -20,6 +20,8 @@ module rsd_event_buffer (
   input  logic        desc_accept,
   input  logic [3:0]  desc_accept_len,
   input  logic        desc_room,
+  input  logic        mbist_hold,
+  output logic        holding,
   output logic        desc_ready,
   output logic        stat_valid,
   input  logic        stat_ready,
@@ -30,7 +32,21 @@ module rsd_event_buffer (
   output logic        frag_valid,
   input  logic        frag_ready,
   output logic [63:0] frag_data,
-  output logic        frag_last
+  output logic        frag_last,
+  input  logic        mbist_active,
+  input  logic        mbist_block,
+  input  logic        mbist_select,
+  input  logic        mbist_bist_access,
+  input  logic        mbist_func_access,
+  input  logic        mbist_write,
+  input  logic        mbist_read,
+  input  logic [8:0]  mbist_addr,
+  input  logic [1:0]  mbist_data,
+  input  logic [1:0]  mbist_mask,
+  input  logic        mbist_load,
+  input  logic        mbist_check,
+  input  logic [1:0]  mbist_pattern,
+  output logic        mbist_fail
 );
 
   // Status queue and output register
@@ -133,7 +149,8 @@ module rsd_event_buffer (
     end
   end
 
-  // SRAM pin registers; a copy write takes the port before any read
+  // SRAM pin registers; a copy write takes the port before any read. The self-test's
+  // functional accesses come only while nothing is reserved, so the port is otherwise idle.
   logic        sram_enable;
   logic        sram_write;
   logic        sram_read;
@@ -148,39 +165,49 @@ module rsd_event_buffer (
       sram_write  <= 1'b0;
       sram_read   <= 1'b0;
     end else begin
-      sram_enable <= buf_write || read_issue;
-      sram_write  <= buf_write;
-      sram_read   <= read_issue;
+      sram_enable <= buf_write || read_issue || mbist_func_access;
+      sram_write  <= buf_write || mbist_func_access && mbist_write;
+      sram_read   <= read_issue || mbist_func_access && mbist_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    sram_addr <= buf_write ? buf_addr : read_ptr;
+    sram_addr <= mbist_block ? mbist_addr : buf_write ? buf_addr : read_ptr;
   end
 
   rsd_clock_gate u_wdata_gate (
     .clk      (clk),
-    .enable   (buf_write),
+    .enable   (buf_write || mbist_load),
     .test_mode(test_mode),
     .gclk     (wdata_clk)
   );
 
   always_ff @(posedge wdata_clk) begin
-    sram_wdata <= buf_wdata;
+    sram_wdata <= mbist_load ? {32{mbist_data}} : buf_wdata;
   end
 
   rsd_sram_512x64 u_event_sram (
-    .clk   (clk),
-    .enable(sram_enable),
-    .write (sram_write),
-    .read  (sram_read),
-    .addr  (sram_addr),
-    .wdata (sram_wdata),
-    .wmask ({64{1'b1}}),
-    .rdata (sram_rdata)
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .test_mode   (test_mode),
+    .enable      (sram_enable),
+    .write       (sram_write),
+    .read        (sram_read),
+    .addr        (sram_addr),
+    .wdata       (sram_wdata),
+    .wmask       ({64{1'b1}}),
+    .rdata       (sram_rdata),
+    .mbist_select(mbist_select),
+    .mbist_enable(mbist_bist_access),
+    .mbist_write (mbist_write),
+    .mbist_read  (mbist_read),
+    .mbist_addr  (mbist_addr),
+    .mbist_data  (mbist_data),
+    .mbist_mask  (mbist_mask)
   );
 
-  // Read tags, beside the SRAM and its capture register
+  // Read tags, beside the SRAM and its capture register. Self-test reads carry none.
+  logic        access_read;
   logic        access_last;
   logic [3:0]  access_dlen;
   logic        rdata_due;
@@ -194,6 +221,7 @@ module rsd_event_buffer (
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      access_read   <= 1'b0;
       access_last   <= 1'b0;
       access_dlen   <= '0;
       rdata_due     <= 1'b0;
@@ -203,9 +231,10 @@ module rsd_event_buffer (
       capture_last  <= 1'b0;
       capture_dlen  <= '0;
     end else begin
+      access_read   <= read_issue;
       access_last   <= read_left == 6'd1;
       access_dlen   <= read_dlen;
-      rdata_due     <= sram_read;
+      rdata_due     <= access_read;
       rdata_last    <= access_last;
       rdata_dlen    <= access_dlen;
       capture_valid <= rdata_due;
@@ -217,13 +246,31 @@ module rsd_event_buffer (
   // Capture register with no logic in front, for the SRAM's long access
   rsd_clock_gate u_capture_gate (
     .clk      (clk),
-    .enable   (rdata_due),
+    .enable   (rdata_due || mbist_active),
     .test_mode(test_mode),
     .gclk     (capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
     captured <= sram_rdata;
+  end
+
+  // Self-test compare, with the expected pattern carried through the pin and data stages
+  logic [2:0]      check_stage;
+  logic [2:0][1:0] pattern_stage;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      check_stage <= '0;
+      mbist_fail  <= 1'b0;
+    end else begin
+      check_stage <= {check_stage[1:0], mbist_check};
+      mbist_fail  <= check_stage[2] && captured != {32{pattern_stage[2]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pattern_stage <= {pattern_stage[1:0], mbist_pattern};
   end
 
   // Skid and frag output register
@@ -263,7 +310,7 @@ module rsd_event_buffer (
 
   // At most four words are on their way or in the skid, so the skid never
   // overflows, and three in flight keep the output register fed every cycle
-  assign pending = 4'(sram_read) + 4'(rdata_due) + 4'(capture_valid) + 4'(skid_count);
+  assign pending = 4'(access_read) + 4'(rdata_due) + 4'(capture_valid) + 4'(skid_count);
 
   // Open during reset for a reset with no falling edge
   rsd_clock_gate u_frag_gate (
@@ -333,8 +380,10 @@ module rsd_event_buffer (
       desc_ready <= 1'b0;
     end else begin
       reserved   <= reserved_next;
-      desc_ready <= reserved_next <= 10'd464 && desc_room;
+      desc_ready <= reserved_next <= 10'd464 && desc_room && !mbist_hold;
     end
   end
+
+  assign holding = reserved != '0 || desc_accept;
 
 endmodule

@@ -54,6 +54,56 @@ module rsd_part #(
   assign reset_n  = reset_edge || test_mode;
   assign scan_out = '0;
 
+  // Memory self-test
+  logic        mbist_start;
+  logic        mbist_holding;
+  logic [6:0]  mbist_flag;
+  logic [9:0]  mbist_status;
+  logic [15:0] mbist_first_fail;
+  logic        mbist_ready_hold;
+  logic        mbist_active;
+  logic        mbist_block;
+  logic        mbist_select;
+  logic [2:0]  mbist_bist_access;
+  logic [2:0]  mbist_func_access;
+  logic        mbist_write;
+  logic        mbist_read;
+  logic [8:0]  mbist_addr;
+  logic [1:0]  mbist_data;
+  logic [1:0]  mbist_mask;
+  logic        mbist_load;
+  logic [2:0]  mbist_check;
+  logic [1:0]  mbist_pattern;
+  logic [5:0]  ring_fail;
+  logic        event_fail;
+
+  rsd_mbist u_mbist (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .start       (mbist_start),
+    .holding     (mbist_holding),
+    .fail_flag   (mbist_flag),
+    .status      (mbist_status),
+    .first_fail  (mbist_first_fail),
+    .ready_hold  (mbist_ready_hold),
+    .active      (mbist_active),
+    .block       (mbist_block),
+    .bist_select (mbist_select),
+    .bist_access (mbist_bist_access),
+    .func_access (mbist_func_access),
+    .access_write(mbist_write),
+    .access_read (mbist_read),
+    .access_addr (mbist_addr),
+    .access_data (mbist_data),
+    .access_mask (mbist_mask),
+    .data_load   (mbist_load),
+    .check       (mbist_check),
+    .check_data  (mbist_pattern)
+  );
+
+  // Memories 0 to 5 are the ring SRAMs in bank order, 6 the event buffer
+  assign mbist_flag = {event_fail, ring_fail};
+
   // Ring writer
   logic [20:0]           cycle;
   logic                  write_next;
@@ -66,6 +116,8 @@ module rsd_part #(
     .test_mode (test_mode),
     .adc0_data (adc0_data),
     .adc1_data (adc1_data),
+    .mbist_load(mbist_load),
+    .mbist_data(mbist_data),
     .cycle     (cycle),
     .write_next(write_next),
     .write_addr(write_addr),
@@ -93,6 +145,11 @@ module rsd_part #(
     .read_req      (read_req),
     .read_word     (read_word),
     .read_channel  (read_channel),
+    .mbist_block   (mbist_block),
+    .mbist_access  (mbist_func_access[1:0]),
+    .mbist_write   (mbist_write),
+    .mbist_read    (mbist_read),
+    .mbist_addr    (mbist_addr[8:1]),
     .read_grant    (read_grant),
     .read_overrun  (read_overrun),
     .pin_enable    (pin_enable),
@@ -106,69 +163,123 @@ module rsd_part #(
   logic [1:0][2:0][63:0] ring_rdata;
 
   rsd_sram_256x64 u_bank0_sram0 (
-    .clk   (clk),
-    .enable(pin_enable[0][0]),
-    .write (pin_write[0][0]),
-    .read  (pin_read[0][0]),
-    .addr  (pin_addr[0][0]),
-    .wdata (pin_wdata[0][0]),
-    .wmask ({64{1'b1}}),
-    .rdata (ring_rdata[0][0])
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .test_mode   (test_mode),
+    .enable      (pin_enable[0][0]),
+    .write       (pin_write[0][0]),
+    .read        (pin_read[0][0]),
+    .addr        (pin_addr[0][0]),
+    .wdata       (pin_wdata[0][0]),
+    .wmask       ({64{1'b1}}),
+    .rdata       (ring_rdata[0][0]),
+    .mbist_select(mbist_select),
+    .mbist_enable(mbist_bist_access[0]),
+    .mbist_write (mbist_write),
+    .mbist_read  (mbist_read),
+    .mbist_addr  (mbist_addr[8:1]),
+    .mbist_data  (mbist_data),
+    .mbist_mask  (mbist_mask)
   );
 
   rsd_sram_256x64 u_bank0_sram1 (
-    .clk   (clk),
-    .enable(pin_enable[0][1]),
-    .write (pin_write[0][1]),
-    .read  (pin_read[0][1]),
-    .addr  (pin_addr[0][1]),
-    .wdata (pin_wdata[0][1]),
-    .wmask ({64{1'b1}}),
-    .rdata (ring_rdata[0][1])
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .test_mode   (test_mode),
+    .enable      (pin_enable[0][1]),
+    .write       (pin_write[0][1]),
+    .read        (pin_read[0][1]),
+    .addr        (pin_addr[0][1]),
+    .wdata       (pin_wdata[0][1]),
+    .wmask       ({64{1'b1}}),
+    .rdata       (ring_rdata[0][1]),
+    .mbist_select(mbist_select),
+    .mbist_enable(mbist_bist_access[0]),
+    .mbist_write (mbist_write),
+    .mbist_read  (mbist_read),
+    .mbist_addr  (mbist_addr[8:1]),
+    .mbist_data  (mbist_data),
+    .mbist_mask  (mbist_mask)
   );
 
   rsd_sram_256x64 u_bank0_sram2 (
-    .clk   (clk),
-    .enable(pin_enable[0][2]),
-    .write (pin_write[0][2]),
-    .read  (pin_read[0][2]),
-    .addr  (pin_addr[0][2]),
-    .wdata (pin_wdata[0][2]),
-    .wmask ({64{1'b1}}),
-    .rdata (ring_rdata[0][2])
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .test_mode   (test_mode),
+    .enable      (pin_enable[0][2]),
+    .write       (pin_write[0][2]),
+    .read        (pin_read[0][2]),
+    .addr        (pin_addr[0][2]),
+    .wdata       (pin_wdata[0][2]),
+    .wmask       ({64{1'b1}}),
+    .rdata       (ring_rdata[0][2]),
+    .mbist_select(mbist_select),
+    .mbist_enable(mbist_bist_access[0]),
+    .mbist_write (mbist_write),
+    .mbist_read  (mbist_read),
+    .mbist_addr  (mbist_addr[8:1]),
+    .mbist_data  (mbist_data),
+    .mbist_mask  (mbist_mask)
   );
 
   rsd_sram_256x64 u_bank1_sram0 (
-    .clk   (clk),
-    .enable(pin_enable[1][0]),
-    .write (pin_write[1][0]),
-    .read  (pin_read[1][0]),
-    .addr  (pin_addr[1][0]),
-    .wdata (pin_wdata[1][0]),
-    .wmask ({64{1'b1}}),
-    .rdata (ring_rdata[1][0])
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .test_mode   (test_mode),
+    .enable      (pin_enable[1][0]),
+    .write       (pin_write[1][0]),
+    .read        (pin_read[1][0]),
+    .addr        (pin_addr[1][0]),
+    .wdata       (pin_wdata[1][0]),
+    .wmask       ({64{1'b1}}),
+    .rdata       (ring_rdata[1][0]),
+    .mbist_select(mbist_select),
+    .mbist_enable(mbist_bist_access[1]),
+    .mbist_write (mbist_write),
+    .mbist_read  (mbist_read),
+    .mbist_addr  (mbist_addr[8:1]),
+    .mbist_data  (mbist_data),
+    .mbist_mask  (mbist_mask)
   );
 
   rsd_sram_256x64 u_bank1_sram1 (
-    .clk   (clk),
-    .enable(pin_enable[1][1]),
-    .write (pin_write[1][1]),
-    .read  (pin_read[1][1]),
-    .addr  (pin_addr[1][1]),
-    .wdata (pin_wdata[1][1]),
-    .wmask ({64{1'b1}}),
-    .rdata (ring_rdata[1][1])
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .test_mode   (test_mode),
+    .enable      (pin_enable[1][1]),
+    .write       (pin_write[1][1]),
+    .read        (pin_read[1][1]),
+    .addr        (pin_addr[1][1]),
+    .wdata       (pin_wdata[1][1]),
+    .wmask       ({64{1'b1}}),
+    .rdata       (ring_rdata[1][1]),
+    .mbist_select(mbist_select),
+    .mbist_enable(mbist_bist_access[1]),
+    .mbist_write (mbist_write),
+    .mbist_read  (mbist_read),
+    .mbist_addr  (mbist_addr[8:1]),
+    .mbist_data  (mbist_data),
+    .mbist_mask  (mbist_mask)
   );
 
   rsd_sram_256x64 u_bank1_sram2 (
-    .clk   (clk),
-    .enable(pin_enable[1][2]),
-    .write (pin_write[1][2]),
-    .read  (pin_read[1][2]),
-    .addr  (pin_addr[1][2]),
-    .wdata (pin_wdata[1][2]),
-    .wmask ({64{1'b1}}),
-    .rdata (ring_rdata[1][2])
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .test_mode   (test_mode),
+    .enable      (pin_enable[1][2]),
+    .write       (pin_write[1][2]),
+    .read        (pin_read[1][2]),
+    .addr        (pin_addr[1][2]),
+    .wdata       (pin_wdata[1][2]),
+    .wmask       ({64{1'b1}}),
+    .rdata       (ring_rdata[1][2]),
+    .mbist_select(mbist_select),
+    .mbist_enable(mbist_bist_access[1]),
+    .mbist_write (mbist_write),
+    .mbist_read  (mbist_read),
+    .mbist_addr  (mbist_addr[8:1]),
+    .mbist_data  (mbist_data),
+    .mbist_mask  (mbist_mask)
   );
 
   // Trim registers
@@ -178,19 +289,22 @@ module rsd_part #(
   logic [1:0][11:0]      thresh;
 
   rsd_trim_regs u_trim_regs (
-    .clk      (clk),
-    .reset_n  (reset_n),
-    .test_mode(test_mode),
-    .cfg_req  (cfg_req),
-    .cfg_write(cfg_write),
-    .cfg_addr (cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_rdata(cfg_rdata),
-    .cfg_ack  (cfg_ack),
-    .ped      (ped),
-    .gain     (gain),
-    .offset   (offset),
-    .thresh   (thresh)
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .test_mode   (test_mode),
+    .cfg_req     (cfg_req),
+    .cfg_write   (cfg_write),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_rdata   (cfg_rdata),
+    .cfg_ack     (cfg_ack),
+    .ped         (ped),
+    .gain        (gain),
+    .offset      (offset),
+    .thresh      (thresh),
+    .mbist_start (mbist_start),
+    .mbist_status(mbist_status),
+    .mbist_fail  (mbist_first_fail)
   );
 
   // Extraction engine
@@ -228,6 +342,10 @@ module rsd_part #(
     .read_overrun   (read_overrun),
     .capture_enable (capture_enable),
     .ring_rdata     (ring_rdata),
+    .mbist_active   (mbist_active),
+    .mbist_check    (mbist_check[1:0]),
+    .mbist_pattern  (mbist_pattern),
+    .mbist_fail     (ring_fail),
     .ped            (ped),
     .gain           (gain),
     .offset         (offset),
@@ -245,32 +363,48 @@ module rsd_part #(
 
   // Event buffer
   rsd_event_buffer u_event_buffer (
-    .clk            (clk),
-    .reset_n        (reset_n),
-    .test_mode      (test_mode),
-    .buf_write      (buf_write),
-    .buf_addr       (buf_addr),
-    .buf_wdata      (buf_wdata),
-    .frag_done      (frag_done),
-    .frag_mask      (frag_mask),
-    .frag_overrun   (frag_overrun),
-    .frag_len       (frag_len),
-    .frag_event     (frag_event),
-    .frag_dlen      (frag_dlen),
-    .desc_accept    (desc_accept),
-    .desc_accept_len(desc_accept_len),
-    .desc_room      (desc_room),
-    .desc_ready     (desc_ready),
-    .stat_valid     (stat_valid),
-    .stat_ready     (stat_ready),
-    .stat_mask      (stat_mask),
-    .stat_overrun   (stat_overrun),
-    .stat_len       (stat_len),
-    .stat_event     (stat_event),
-    .frag_valid     (frag_valid),
-    .frag_ready     (frag_ready),
-    .frag_data      (frag_data),
-    .frag_last      (frag_last)
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .test_mode        (test_mode),
+    .buf_write        (buf_write),
+    .buf_addr         (buf_addr),
+    .buf_wdata        (buf_wdata),
+    .frag_done        (frag_done),
+    .frag_mask        (frag_mask),
+    .frag_overrun     (frag_overrun),
+    .frag_len         (frag_len),
+    .frag_event       (frag_event),
+    .frag_dlen        (frag_dlen),
+    .desc_accept      (desc_accept),
+    .desc_accept_len  (desc_accept_len),
+    .desc_room        (desc_room),
+    .mbist_hold       (mbist_ready_hold),
+    .holding          (mbist_holding),
+    .desc_ready       (desc_ready),
+    .stat_valid       (stat_valid),
+    .stat_ready       (stat_ready),
+    .stat_mask        (stat_mask),
+    .stat_overrun     (stat_overrun),
+    .stat_len         (stat_len),
+    .stat_event       (stat_event),
+    .frag_valid       (frag_valid),
+    .frag_ready       (frag_ready),
+    .frag_data        (frag_data),
+    .frag_last        (frag_last),
+    .mbist_active     (mbist_active),
+    .mbist_block      (mbist_block),
+    .mbist_select     (mbist_select),
+    .mbist_bist_access(mbist_bist_access[2]),
+    .mbist_func_access(mbist_func_access[2]),
+    .mbist_write      (mbist_write),
+    .mbist_read       (mbist_read),
+    .mbist_addr       (mbist_addr),
+    .mbist_data       (mbist_data),
+    .mbist_mask       (mbist_mask),
+    .mbist_load       (mbist_load),
+    .mbist_check      (mbist_check[2]),
+    .mbist_pattern    (mbist_pattern),
+    .mbist_fail       (event_fail)
   );
 
 endmodule

@@ -3,12 +3,15 @@
 // bank that stores their ring word is due. Bank 0 takes its word two cycles
 // ahead, straight from the ADC register and the first half, and bank 1 takes
 // it from both buffers, so the data sit in the pin registers before the write.
+// The self-test's functional pass loads its pattern into the same pin registers.
 module rsd_ring_writer (
   input  logic                  clk,
   input  logic                  reset_n,
   input  logic                  test_mode,
   input  logic [95:0]           adc0_data,
   input  logic [95:0]           adc1_data,
+  input  logic                  mbist_load,
+  input  logic [1:0]            mbist_data,
   output logic [20:0]           cycle,
   output logic                  write_next,
   output logic [7:0]            write_addr,
@@ -87,7 +90,7 @@ module rsd_ring_writer (
   assign bank_word[0]  = {adc_in[bank0_channel], first_half[bank0_channel]};
   assign bank_word[1]  = {second_half[bank1_channel], first_half[bank1_channel]};
 
-  // Data pin registers, one bank per cycle
+  // Data pin registers, one bank per cycle, or the self-test's pattern ahead of its write
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar slice = 0; slice < 3; slice++) begin : g_slice
       logic        data_clk;
@@ -95,13 +98,13 @@ module rsd_ring_writer (
 
       rsd_clock_gate u_data_gate (
         .clk      (clk),
-        .enable   (cycle[0] == 1'(bank)),
+        .enable   (cycle[0] == 1'(bank) || mbist_load),
         .test_mode(test_mode),
         .gclk     (data_clk)
       );
 
       always_ff @(posedge data_clk) begin
-        data <= bank_word[bank][64 * slice +: 64];
+        data <= mbist_load ? {32{mbist_data}} : bank_word[bank][64 * slice +: 64];
       end
 
       assign pin_wdata[bank][slice] = data;

@@ -1,4 +1,4 @@
-// Trim registers of both channels, reached over the cfg port
+// Trim registers of both channels and the self-test's register decode, reached over the cfg port
 module rsd_trim_regs (
   input  logic                  clk,
   input  logic                  reset_n,
@@ -15,7 +15,10 @@ module rsd_trim_regs (
   output logic [1:0][7:0][11:0] ped,
   output logic [1:0][7:0][9:0]  gain,
   output logic [1:0][11:0]      offset,
-  output logic [1:0][11:0]      thresh
+  output logic [1:0][11:0]      thresh,
+  output logic                  mbist_start,
+  input  logic [9:0]            mbist_status,
+  input  logic [15:0]           mbist_fail
 );
 
   logic        req_in;
@@ -47,6 +50,9 @@ module rsd_trim_regs (
   // The request is held until the acknowledge, so only its rising edge starts an access
   assign start = req_in && !req_seen;
   assign store = start && write_in;
+
+  // MBIST_CTRL, MBIST_STATUS and MBIST_FAIL are indices 18 to 20 of channel 0
+  assign mbist_start = store && addr_in == 6'd18 && wdata_in[0];
 
   // Register banks. The gates stay open during reset, so that a reset with no
   // falling edge, as a two-state simulator starts, still reaches the registers.
@@ -141,6 +147,10 @@ module rsd_trim_regs (
       read_value = {4'd0, offset[addr_in[5]]};
     end else if (addr_in[4:0] == 5'd17) begin
       read_value = {4'd0, thresh[addr_in[5]]};
+    end else if (addr_in == 6'd19) begin
+      read_value = {6'd0, mbist_status};
+    end else if (addr_in == 6'd20) begin
+      read_value = mbist_fail;
     end
   end
 

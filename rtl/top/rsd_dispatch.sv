@@ -4,7 +4,8 @@
 // in flight and the previous descriptor has had time to show in desc_ready. The next cycle
 // computes the window start and the trigger's age from the class registers sampled at the pop,
 // and the one after either sends the descriptor to all partitions, with its header data pushed
-// into the header FIFO, or drops the trigger as stale.
+// into the header FIFO, or drops the trigger as stale. A self-test start holds the pops, and is
+// forwarded once no descriptor has been sent for 4 cycles and none is on its way.
 module rsd_dispatch (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,6 +24,8 @@ module rsd_dispatch (
   output logic [4:0]  in_flight,
   input  logic        event_done,
   input  logic [3:0]  desc_ready,
+  input  logic        hold,
+  output logic        quiet,
   output logic        desc_valid,
   output logic [23:0] desc_start,
   output logic [3:0]  desc_len,
@@ -73,7 +76,7 @@ module rsd_dispatch (
     end
   end
 
-  assign queue_pop = !queue_empty && &ready_port && !in_flight[4] && !stage_valid && !window_valid && hold_count == 3'd0;
+  assign queue_pop = !queue_empty && &ready_port && !in_flight[4] && !stage_valid && !window_valid && hold_count == 3'd0 && !hold;
 
   // Class of the head
   assign head_class    = queue_head[1:0];
@@ -136,6 +139,9 @@ module rsd_dispatch (
   assign stale      = window_old || window_age > window_limit;
   assign dispatch   = window_valid && !stale;
   assign drop_stale = window_valid && stale;
+
+  // hold_count is 1 five cycles after desc_valid, and no pop is on its way while it is not 0
+  assign quiet = !stage_valid && !window_valid && hold_count <= 3'd1;
 
   // Descriptor
   rsd_clock_gate u_desc_gate (

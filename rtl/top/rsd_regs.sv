@@ -1,8 +1,10 @@
 // Core-domain registers and the path to the partitions' trim registers
 //
 // An access arrives as a one-cycle start with its address, direction and data held by the
-// bridge. Core registers answer in the same cycle. A trim register is reached over the cfg_*
-// port of its partition, and the access ends when that partition's acknowledge comes back.
+// bridge. Core registers answer in the same cycle. A trim or self-test register is reached over
+// the cfg_* port of its partition, and the access ends when that partition's acknowledge comes
+// back. A write of START holds the dispatcher, goes out once the dispatcher is quiet, and the
+// hold ends 4 cycles after the acknowledge, when the partition's desc_ready is seen low.
 module rsd_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,6 +26,8 @@ module rsd_regs (
   input  logic        drop_stale,
   input  logic        header_sent,
   input  logic        overrun_sent,
+  output logic        dispatch_hold,
+  input  logic        dispatch_quiet,
   output logic [3:0]  cfg_req,
   output logic        cfg_write,
   output logic [5:0]  cfg_addr,
@@ -45,6 +49,11 @@ module rsd_regs (
   logic [3:0]  select_class;
   logic        core_hit;
   logic        core_write;
+  logic        trim_access;
+  logic        mbist_start;
+  logic        fence_wait;
+  logic        fence_sent;
+  logic [1:0]  fence_count;
   logic        trim_start;
   logic [1:0]  trim_part;
   logic [1:0]  busy_part;
@@ -62,7 +71,7 @@ module rsd_regs (
   // Decode
   assign core_space    = access_addr[15:8] == 8'h01;
   assign trim_space    = access_addr[15:10] == 6'b000100;
-  assign trim_index_ok = access_addr[6:2] <= 5'd17;
+  assign trim_index_ok = access_addr[6:2] <= 5'd17 || (!access_addr[7] && access_addr[6:2] <= 5'd20);
   assign core_offset   = access_addr[7:2];
   assign trim_part     = access_addr[9:8];
 
@@ -79,7 +88,9 @@ module rsd_regs (
 
   assign core_hit   = select_ctrl || select_status || select_drop_full || select_drop_stale || select_events || select_overruns || |select_class;
   assign core_write = access_start && access_write;
-  assign trim_start = access_start && trim_space && trim_index_ok;
+  assign trim_access = access_start && trim_space && trim_index_ok;
+  assign mbist_start = trim_access && access_write && !access_addr[7] && access_addr[6:2] == 5'd18 && access_wdata[0];
+  assign trim_start  = (trim_access && !mbist_start) || (fence_wait && dispatch_quiet);
 
   // Control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -185,10 +196,34 @@ module rsd_regs (
     end
   end
 
-  // Trim port
+  // Self-test start fence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fence_wait  <= 1'b0;
+      fence_sent  <= 1'b0;
+      fence_count <= '0;
+    end else begin
+      if (mbist_start) begin
+        fence_wait <= 1'b1;
+      end else if (fence_wait && dispatch_quiet) begin
+        fence_wait <= 1'b0;
+        fence_sent <= 1'b1;
+      end
+      if (fence_sent && trim_done) begin
+        fence_sent  <= 1'b0;
+        fence_count <= 2'd3;
+      end else if (fence_count != '0) begin
+        fence_count <= fence_count - 2'd1;
+      end
+    end
+  end
+
+  assign dispatch_hold = mbist_start || fence_wait || fence_sent || fence_count != '0;
+
+  // Trim port; the access is taken at its decode, as a held start goes out later
   rsd_clock_gate u_cfg_gate (
     .clk      (clk),
-    .enable   (trim_start),
+    .enable   (trim_access),
     .test_mode(test_mode),
     .gclk     (cfg_clk)
   );
@@ -230,7 +265,7 @@ module rsd_regs (
     end else begin
       ack_port <= cfg_ack;
       if (trim_start) begin
-        cfg_req   <= 4'b0001 << trim_part;
+        cfg_req   <= 4'b0001 << (fence_wait ? busy_part : trim_part);
         trim_busy <= 1'b1;
       end else if (trim_done) begin
         cfg_req   <= '0;
@@ -240,8 +275,8 @@ module rsd_regs (
   end
 
   // Answer
-  assign access_done  = (access_start && !trim_start) || trim_done;
-  assign access_error = access_start && !trim_start && !core_hit;
+  assign access_done  = (access_start && !trim_access) || trim_done;
+  assign access_error = access_start && !trim_access && !core_hit;
   assign access_rdata = trim_done ? {16'd0, rdata_port[16*busy_part +: 16]} : core_rdata;
 
 endmodule

@@ -57,6 +57,8 @@ module rsd_top (
   logic [64:0]  header_head;
   logic         header_empty;
   logic         header_pop;
+  logic         dispatch_hold;
+  logic         dispatch_quiet;
 
   logic         access_start;
   logic         access_write;
@@ -135,6 +137,8 @@ module rsd_top (
     .in_flight     (in_flight),
     .event_done    (event_done),
     .desc_ready    (desc_ready),
+    .hold          (dispatch_hold),
+    .quiet         (dispatch_quiet),
     .desc_valid    (desc_valid),
     .desc_start    (desc_start),
     .desc_len      (desc_len),
@@ -218,6 +222,8 @@ module rsd_top (
     .drop_stale    (drop_stale),
     .header_sent   (header_sent),
     .overrun_sent  (overrun_sent),
+    .dispatch_hold (dispatch_hold),
+    .dispatch_quiet(dispatch_quiet),
     .cfg_req       (cfg_req),
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
