@@ -441,12 +441,36 @@ leaves first, to the smallest of ``buf_2`` to ``buf_16`` that keeps its output w
 slew at the slow corner on estimated wires, and a cluster whose registers arrive more than 0.15 ns
 (partition; 0.3 ns at the top) ahead of the latest under its tap gets ``buf_2`` delay cells, placed
 as high in the tree as serves all the clusters behind them. The aim is less than half the clock
-transition limit of 0.35 ns. Every SRAM clock pin is scheduled about 1.3 ns ahead of the registers
+transition limit of 0.35 ns. Every SRAM clock pin (``A_CLK``, and ``A_BIST_CLK``, which the wrapper
+drives from the same net) is scheduled about 1.3 ns ahead of the registers
 around it at the slow corner (0.5 to 0.6 ns at the fast corner), which meets the SRAMs' input hold
 (0.85 to 1.05 ns at the slow corner, 0.34 to 0.41 ns at the fast) without delay cells and gives the
 read paths their margin. The fast corner binds: its lead is about 0.45 of the slow one, and a lead
 of 0.9 ns at the slow corner left the SRAM inputs up to 0.20 ns short at the fast corner. The
 plan's first figure of 0.3 to 0.5 ns did not cover the hold.
+
+Spare cells
+-----------
+
+Each level carries spare cells for later metal-only changes, about 1% of its final cells, in
+clusters of ten: two ``sg13g2_inv_2``, one ``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, one ``sg13g2_xor2_1``, one ``sg13g2_mux2_1`` and one ``sg13g2_dfrbpq_1``. The
+partition has 30 clusters (300 cells) and the top 24 (240 cells). The flow places the cluster
+centres evenly over the standard-cell area of the core, which is the core less the SRAMs with
+their 20 um halo at the partition and less the partitions and the keep-out at the top, once
+global placement is done and before the scan chains are stitched, and then legalizes them.
+
+Their inputs are tied low through the shared tie cells and their outputs are open. The
+flip-flops have ``CLK``, ``D`` and ``RESET_B`` tied low, so they are on no clock tree and no scan
+chain. Every spare is held from repair, resizing and removal, and is named after its cluster and
+type (``spare_07_nand2_1_a``), so that a metal-only change can find it. The flow lists them with
+their positions in ``reports/spares.txt`` of each level, and the hand-off package carries that
+list.
+
+The distance from any point of the standard-cell area, sampled every 10 um, to the nearest
+cluster centre is at most 165 um in the partition and 175 um at the top. With the clusters of the
+first layout that had them, the farthest points were 157.1 um and 166.9 um away. The project's
+spare check holds count, mix, ties, open outputs, chains and this distance on the final layout.
 
 Timing budgets
 --------------
