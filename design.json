@@ -54,6 +54,7 @@
   "bench": {
     "top": "rsd_tb",
     "files": [
+      "tb/rsd_sram_fault_pkg.sv",
       "tb/rsd_model_pkg.sv",
       "tb/rsd_tb.sv"
     ],
@@ -71,7 +72,8 @@
       "+test=overrun",
       "+test=stagger",
       "+test=xprop",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=mbist"
     ]
   },
   "spec": "doc/spec.rst",

@@ -42,6 +42,7 @@
       "rtl/top/rsd_apb_bridge.sv",
       "rtl/top/rsd_reset_ctrl.sv",
       "rtl/top/rsd_top.sv",
+      "tb/rsd_sram_fault_pkg.sv",
       "tb/rsd_model_pkg.sv",
       "tb/rsd_tb.sv"
     ],
@@ -57,7 +58,8 @@
       "+test=resets",
       "+test=overrun",
       "+test=stagger",
-      "+test=xprop"
+      "+test=xprop",
+      "+test=mbist"
     ]
   },
   "spec": "doc/spec.rst",

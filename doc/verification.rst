@@ -199,7 +199,134 @@ run                             drives and checks
                                 must clear it to 0, and 100 to 400 more drops must then be
                                 counted exactly. The held events drain and the queued triggers
                                 are dropped as stale.
+``+test=mbist``                 The memory self-test, in the scenarios of the next section, each
+                                closing with a line ``mbist scenario NAME: ...: PASS``.
+                                ``+mbist_case=good`` stops after the good chip, for an activity
+                                dump of the self-test, and is no sign-off run.
 ==============================  ===============================================================
+
+Memory self-test runs
+---------------------
+
+The self-test runs inside the SRAM macros, through their BIST ports, where the bench cannot reach.
+We therefore give the two macros models of our own (``tb/rsd_sram_models.sv``, named as each
+macro's model in the sign-off settings of both levels). With no fault set they behave as the
+kit's functional model: ``A_BIST_EN`` selects the BIST pins and clock, an access acts on the rising
+edge, the bit mask keeps the masked bits, a write with ``A_REN`` also reads, and ``A_DOUT`` holds
+between reads. The bench sets faults through a package that the models read
+(``tb/rsd_sram_fault_pkg.sv``):
+
+==================  ===========================================================================
+fault               effect
+==================  ===========================================================================
+stuck bit           one bit of one word of the array reads and stores a fixed value
+no fall             one bit of one word cannot be written from 1 to 0
+bit mask            one bit of one word is written although its mask bit is 0
+functional pin      a bit of ``A_DIN``, ``A_BM`` or ``A_ADDR``, or ``A_MEN``, ``A_WEN`` or
+                    ``A_REN``, is held at a value on the functional side of the macro's
+                    multiplexer, so the BIST port does not see it
+==================  ===========================================================================
+
+A model finds its partition and memory from its instance name, by the partition instance
+``u_partN`` and the ring wrapper's ``bankB_sramI`` (the 512x64 macro is always the event buffer).
+The names stay recognisable in a netlist where they are flattened and escaped
+(``u_u_part3``, ``u_u_bank0_sram2.u_macro``), which we tried on the release 1.1 netlists of both
+levels. Every run ends by checking that each of the 28 memories has exactly one model.
+
+Each model also checks the idle rule at its pins in every run: when ``A_BIST_EN`` differs from the
+cycle before, ``A_MEN`` and ``A_BIST_MEN`` must be low in both cycles. A core reset may switch
+``A_BIST_EN`` in the middle of an access, so the bench lifts the check from the fall of ``rst_n``
+until the fourth edge after it rises. A breach is printed and fails the run. The case
+``tests/cases/sram_idle_rule.sv`` feeds one model a BIST read in the cycle after the switch and
+must fail (``sram idle rule: 1 accesses next to a change of A_BIST_EN: FAIL``).
+
+The reference model runs the algorithm of the specification on one memory with its fault, as
+the SRAM model applies it: the element table, the step order, the event buffer at address *s*
+and a ring SRAM of bank *b* at *s*\ [8:1] on the steps with *s*\ [0] = *b*. It gives the fail bits,
+the ``MBIST_FAIL`` word and the access cycle of each memory's first failing read. For example, a
+bit of ``u_bank0_sram1`` stuck at 1 at address 0x5A first fails in element 1 at step 0xB4, so
+``MBIST_FAIL`` reads 0x225A. A fault whose outcome depends on the content needs a known content,
+and after a whole test every word holds the last element's "1" (0xAAAA_AAAA_AAAA_AAAA). A bit that
+cannot fall at an even position then reads 0, so it passes element 1, fails to fall in element 2
+and first fails in element 3. The functional pin faults all first fail at the first read of
+element 13: with ``A_WEN`` or ``A_MEN`` stuck at 0 the read finds element 12's alternating zeros.
+
+A test starts between the setup and pready edges of its ``START`` write, and a register is read
+between the setup and pready edges of the read. From these bounds ``BUSY`` must read 1 while fewer
+than 16,384 cycles can have passed, ``DONE`` must read 1 once more than 16,400 can have, a fail
+bit must be set 24 cycles after its first failing read (the margin that 16,400 leaves over
+16,384) and clear before it, and ``MBIST_FAIL`` must be 0 before the first failing read and exact
+24 cycles after it. ``REFUSED`` must stay 0 through an accepted test. Polling finds the end of a
+test within about 120 cycles.
+
+The scoreboard follows the function around a test. A trigger after the pready edge of an accepted
+``START`` waits for the end of every test, so its event must come out after the last read that
+showed ``BUSY``, and its earliest dispatch is raised to that read, which sharpens the stale and
+full-queue bounds. A window whose first word was written more than 16 cycles before that read must
+carry the overrun flag, a window that starts before the first read with ``DONE`` (plus 8 cycles)
+may carry it, and a later window must be exact.
+
+The bench lifts each fault once its first failing read has passed: the array faults during
+elements 7 to 12 and the pin faults during element 14. The fail bits are sticky, so the outcome
+stays as predicted, and the function after the test sees good memories. The run takes about 71,000
+cycles and 2.8 to 3.7 s of CPU time. All runs together took 14.2 to 18.8 s at the top and 12.4 to
+13.7 s at the partition.
+
+=================================  ============================================================
+scenario                           checks
+=================================  ============================================================
+registers                          reset values of the three registers of every partition,
+                                   ``MBIST_CTRL`` reads 0, writes to ``MBIST_STATUS`` and
+                                   ``MBIST_FAIL`` and a ``START`` of 0 change nothing
+good chip                          ``TRIG_EN`` off and the stream drained, all four partitions
+                                   started: ``DONE`` within the bounds, no fail bit
+array faults                       stuck at 1 in ``u_bank0_sram1`` (partition 0), stuck at 0 in
+                                   ``u_bank1_sram2`` (1), stuck at 1 in the event buffer (2), a
+                                   bit that cannot fall in the event buffer (3), each reported on
+                                   that memory with its element and address, also in the middle
+                                   of the test. A ``START`` to partition 1 while ``BUSY`` is
+                                   ignored and an APB reset leaves the test running. Triggers
+                                   during the test queue, two turn stale, two ship with the
+                                   overrun flag. A full-lookback trigger just after the test is
+                                   flagged, the first window clear of it is exact, and windows
+                                   every 50 cycles step over the end of the test
+refused starts                     ``START`` to every partition with a trigger in each cycle
+                                   around the writes and the stream running, then with a
+                                   128-sample fragment held on a stopped stream: ``REFUSED`` set,
+                                   ``DONE``, the fail bits and ``MBIST_FAIL`` of the earlier test
+                                   unchanged, every event exact
+functional nets, part of the chip  partitions 0 to 2 only: ``A_DIN`` bit 9 of ``u_bank1_sram0``
+                                   stuck at 0, ``A_WEN`` of the event buffer stuck at 0 (element
+                                   13, address 0), a bit-mask fault in ``u_bank1_sram1`` at 0x47
+                                   (element 6), a functional address bit stuck at 1, which the
+                                   test cannot see, and a bit of event buffer word 511 stuck at 0
+                                   from element 14 on, so the last read of the test must still
+                                   reach the fail bits. A burst of 24 triggers fills the queue
+                                   and turns stale; partition 3 keeps its results
+core reset during a test           two SRAMs of bank 0 fail in the same cycle and the lower
+                                   number is recorded; a core reset halfway through aborts the
+                                   test, the first accesses after it read 0 in every register,
+                                   a trigger in cycle 0 is flagged and later events are exact
+=================================  ============================================================
+
+The apb run no longer lists 0x1048, 0x1248 and 0x1348 among the unmapped addresses, since they are
+``MBIST_CTRL`` now. 0x1054, 0x12CC and 0x13D0 take their place.
+
+The bench leaves these weaknesses:
+
+* The start of a test is known only to within its ``START`` write (about 15 cycles), so the
+  exact 16,393 cycles to ``DONE`` are not checked, only the bounds of 16,384 and 16,400.
+* The bit that cannot fall sits in an event buffer, whose content the bench knows after a test.
+  A ring SRAM holds ADC words, and the bench does not track them word by word.
+* Two memories failing in one cycle are tried only within one ring bank. A ring SRAM and the
+  event buffer may have compare pipelines of different depth, so the bench cannot place their
+  reads in one cycle from the ports.
+* Faults of the BIST port itself (its registers in the wrappers and the two data and two mask
+  nets) are not modelled.
+* The refusal in traffic always finds a descriptor or fragment in the partition. The two cycles
+  after a fragment's last word, in which a start is still refused, are not hit on purpose.
+* Lifting a fault part-way through the test hides whether later reads of the same memory fail
+  too, which the sticky fail bit would not show anyway.
 
 Readings of the specification
 -----------------------------
@@ -313,7 +440,22 @@ rsd_part    98.5%       97.1%          27 of 30 (90.0%)   18 of 20 (90.0%)
 rsd_top     98.5%       97.7%          29 of 30 (96.7%)   17 of 20 (85.0%)
 ==========  ==========  =============  =================  ====================
 
-Both pass the sign-off's bars. With the counter clears added to the overrun run, a check of the
+Both pass the sign-off's bars. With the self-test run of release 1.2, a check of the bench,
+coverage and mutants gave these figures:
+
+==========  ==========  =============  =================  ====================
+level       lines       branches       mutants caught     control mutants
+==========  ==========  =============  =================  ====================
+rsd_part    98.6%       98.4%          29 of 30 (96.7%)   19 of 20 (95.0%)
+rsd_top     98.6%       98.5%          28 of 30 (93.3%)   17 of 20 (85.0%)
+==========  ==========  =============  =================  ====================
+
+Before the bench switched on a fault in the last read of the test, a mutant that lets ``BUSY``
+fall three cycles early (``operation == 2'd3`` inverted in the controller) survived at the
+partition. It drops the last compare, and the fault in event buffer word 511 now catches it. The
+only line left unreached in the controller is the default arm of its phase decode.
+
+With the counter clears added to the overrun run, a check of the
 bench, coverage and mutants gave 98.0% of branches at the top and 97.7% at the partition, with
 the same lines and mutant figures. The saturation run left all of these figures as they were,
 because no mutant of the counter's limit was drawn. Since the RTL freeze, CI runs the coverage
@@ -378,6 +520,19 @@ read-queue entry written while the queue is full    At most 15 fragments can wai
                                                     fragment being read.
 ``since_emit`` or the first APB request             Both settle to their idle values within the
 synchronizer stage without reset                    16 cycles of a core reset.
+self-test read enable stuck at 1                    Every write of the test then also reads, and
+                                                    ``A_DOUT`` takes the written word. The next
+                                                    access of that memory is always a read, which
+                                                    replaces it before any compare.
+bit 1 of the dispatcher's fence count stuck at 1    The count no longer rests at 0 and holds the
+when it holds                                       dispatcher in two of every three cycles, which
+                                                    only delays a dispatch by up to 2 cycles. The
+                                                    ports do not show the dispatch cycle, and no
+                                                    rate of dispatch is specified.
+a functional address bit of a ring SRAM inverted    The ring reads and writes through the same
+                                                    permutation, and the self-test's functional
+                                                    pass writes and reads each word at once, after
+                                                    BIST elements that leave every word alike.
 ==================================================  ===============================================
 
 Known misses

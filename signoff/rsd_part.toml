@@ -12,9 +12,11 @@ gds = "$layout/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/rsd_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/rsd_sram_models.sv"]
 
 [[mode]]
 name = "func"

@@ -1,5 +1,6 @@
 // Reference model of the Bankura-RSD event stream
 package rsd_model_pkg;
+  import rsd_sram_fault_pkg::*;
 
   localparam int CHANNELS = 8;
   localparam int QUEUE_DEPTH = 16;
@@ -232,6 +233,337 @@ package rsd_model_pkg;
       for (int k = 0; k < CHANNELS; k++) begin
         mask[k] = channel_words(history, k, start, length, zs, payload);
       end
+    endfunction
+  endclass
+
+  // Memory self-test
+  localparam int PARTITIONS = 4;
+  localparam int MBIST_MEMORIES = 7;
+  localparam int MBIST_ELEMENTS = 15;
+  localparam int MBIST_STEPS = 512;
+  localparam int MBIST_ACCESS_CYCLES = 16384;
+  localparam int MBIST_DONE_LIMIT = 16400;
+  localparam int MBIST_FIRST_FUNCTIONAL = 13;
+
+  localparam logic [31:0] MBIST_BUSY = 32'h1;
+  localparam logic [31:0] MBIST_DONE = 32'h2;
+  localparam logic [31:0] MBIST_REFUSED = 32'h4;
+  localparam logic [31:0] MBIST_STATUS_MASK = 32'h3FF;
+
+  localparam logic [63:0] SOLID_ZERO = 64'h0;
+  localparam logic [63:0] ALTERNATING_ZERO = 64'h5555_5555_5555_5555;
+  localparam logic [63:0] MASK_M = 64'h5555_5555_5555_5555;
+
+  // MBIST_CTRL, MBIST_STATUS and MBIST_FAIL of a partition (index 0 to 2)
+  function automatic logic [15:0] mbist_address(int part, int index);
+    return ADDR_TRIM + 16'(16'h100 * part + 16'h48 + 4 * index);
+  endfunction
+
+  function automatic logic [31:0] mbist_fail_word(int memory, int element, int address);
+    return {16'h0, 3'(memory), 4'(element), 9'(address)};
+  endfunction
+
+  function automatic int mbist_operations(int element);
+    case (element)
+      0, 5, 7, 12: return 1;
+      6, 13, 14: return 4;
+      default: return 2;
+    endcase
+  endfunction
+
+  function automatic bit mbist_down(int element);
+    return element == 3 || element == 4 || element == 10 || element == 11;
+  endfunction
+
+  // Cycles of accesses before the first operation of an element
+  function automatic int mbist_element_start(int element);
+    /* verilator no_inline_task */
+    int cycles;
+
+    cycles = 0;
+    for (int e = 0; e < element; e++) cycles += MBIST_STEPS * mbist_operations(e);
+    return cycles;
+  endfunction
+
+  // Operation index of an element: a write of data through mask, or a read that expects data
+  function automatic void mbist_operation(int element, int index, output bit write, output logic [63:0] data,
+                                          output logic [63:0] mask);
+    logic [63:0] zero;
+
+    zero = ((element >= 7 && element <= 12) || element == 14) ? ALTERNATING_ZERO : SOLID_ZERO;
+    mask = '1;
+    write = 0;
+    data = zero;
+    case (element)
+      0, 7: write = 1;
+      1, 3, 8, 10: begin
+        write = index == 1;
+        data = (index == 0) ? zero : ~zero;
+      end
+      2, 4, 9, 11: begin
+        write = index == 1;
+        data = (index == 0) ? ~zero : zero;
+      end
+      5, 12: write = 0;
+      6: begin
+        write = index == 0 || index == 2;
+        data = (index == 1) ? MASK_M : '1;
+        if (index == 0) mask = MASK_M;
+        if (index == 2) mask = ~MASK_M;
+      end
+      default: begin
+        write = index == 0 || index == 2;
+        data = (index < 2) ? zero : ~zero;
+      end
+    endcase
+  endfunction
+
+  // Address of a memory at a step, or -1 on the steps that leave a ring SRAM idle
+  function automatic int mbist_memory_address(int memory, int step);
+    if (memory == EVENT_BUFFER) return step;
+    if ((step & 1) != memory / 3) return -1;
+    return step >> 1;
+  endfunction
+
+  // The whole test on one memory that holds fill in every word, with the fault as the SRAM
+  // model applies it from access cycle active_from on. Returns whether a read fails, and the
+  // element, address and access cycle of the first one.
+  function automatic bit mbist_first_fail(int memory, sram_fault_t fault_now, logic [63:0] fill, output int element,
+                                          output int address, output int cycle, input int active_from = 0);
+    /* verilator no_inline_task */
+    logic [63:0] content[512];
+    logic [63:0] read_data;
+    logic [63:0] data;
+    logic [63:0] expected;
+    logic [63:0] mask;
+    logic [63:0] word;
+    bit write;
+    bit enable;
+    bit wants_write;
+    bit wants_read;
+    sram_fault_t acting;
+    int step;
+    int at;
+    int base;
+
+    for (int w = 0; w < 512; w++) content[w] = fill;
+    read_data = fill;
+    element = 0;
+    address = 0;
+    cycle = 0;
+    for (int e = 0; e < MBIST_ELEMENTS; e++) begin
+      base = mbist_element_start(e);
+      for (int n = 0; n < MBIST_STEPS; n++) begin
+        step = mbist_down(e) ? MBIST_STEPS - 1 - n : n;
+        at = mbist_memory_address(memory, step);
+        if (at < 0) continue;
+        for (int i = 0; i < mbist_operations(e); i++) begin
+          mbist_operation(e, i, write, data, mask);
+          acting = (base + n * mbist_operations(e) + i >= active_from) ? fault_now : '{FAULT_NONE, 0, 0, 0, 1'b0};
+          expected = data;
+          enable = 1;
+          wants_write = write;
+          wants_read = !write;
+
+          // Pin faults act on the functional port only
+          if (e >= MBIST_FIRST_FUNCTIONAL && acting.kind == FAULT_PIN) begin
+            case (acting.pin)
+              PIN_DIN: data[acting.bit_index] = acting.value;
+              PIN_BM: mask[acting.bit_index] = acting.value;
+              PIN_ADDR: at[acting.bit_index] = acting.value;
+              PIN_MEN: enable = acting.value;
+              PIN_WEN: wants_write = acting.value;
+              default: wants_read = acting.value;
+            endcase
+          end
+
+          if (enable && wants_write) begin
+            if (acting.kind == FAULT_MASK && (acting.word < 0 || acting.word == at)) mask[acting.bit_index] = 1'b1;
+            word = (content[at] & ~mask) | (data & mask);
+            if (acting.kind == FAULT_NO_FALL && (acting.word < 0 || acting.word == at) && content[at][acting.bit_index]) begin
+              word[acting.bit_index] = 1'b1;
+            end
+            if (acting.kind == FAULT_STUCK && (acting.word < 0 || acting.word == at)) word[acting.bit_index] = acting.value;
+            content[at] = word;
+            if (wants_read) read_data = word;
+          end else if (enable && wants_read) begin
+            read_data = content[at];
+            if (acting.kind == FAULT_STUCK && (acting.word < 0 || acting.word == at)) read_data[acting.bit_index] = acting.value;
+          end
+
+          if (!write && read_data !== expected) begin
+            element = e;
+            address = mbist_memory_address(memory, step);
+            cycle = base + n * mbist_operations(e) + i;
+            return 1;
+          end
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Self-test registers of one partition as the specification defines them, and the bounds that
+  // the bench has on the test that runs
+  class rsd_mbist_state;
+    bit          busy = 0;
+    bit          done = 0;
+    bit          refused = 0;
+    bit [6:0]    fails = '0;
+    logic [31:0] fail_word = '0;
+
+    // Expected outcome of the test now running: the first failing read of each memory and of
+    // the partition, in access cycles from the start
+    int          fail_cycle[MBIST_MEMORIES];
+    int          first_cycle = -1;
+    bit [6:0]    will_fail = '0;
+    logic [31:0] will_fail_word = '0;
+
+    // The START write's setup and pready edges, and the cycles that the end lies between
+    bit          testing = 0;
+    int          setup = 0;
+    int          ready = 0;
+    int          end_lo = 0;
+    int          end_hi = 0;
+    bit          seen_done = 0;
+
+    function logic [31:0] status();
+      return {22'h0, fails, refused, done, busy};
+    endfunction
+
+    function void reset();
+      busy = 0;
+      done = 0;
+      refused = 0;
+      fails = '0;
+      fail_word = '0;
+      will_fail = '0;
+      first_cycle = -1;
+      testing = 0;
+    endfunction
+
+    // A start accepted between the edges start_setup and start_ready, with the faults that the
+    // memories hold and their content
+    function void accept(sram_fault_t memory_faults[MBIST_MEMORIES], logic [63:0] fill[MBIST_MEMORIES], int start_setup,
+                         int start_ready);
+      int element;
+      int address;
+      int cycle;
+
+      busy = 1;
+      done = 0;
+      refused = 0;
+      fails = '0;
+      fail_word = '0;
+      will_fail = '0;
+      first_cycle = -1;
+      testing = 1;
+      setup = start_setup;
+      ready = start_ready;
+      end_lo = start_setup;
+      end_hi = 1 << 30;
+      seen_done = 0;
+      for (int m = 0; m < MBIST_MEMORIES; m++) begin
+        fail_cycle[m] = -1;
+        if (memory_faults[m].kind == FAULT_NONE) continue;
+        if (!mbist_first_fail(m, memory_faults[m], fill[m], element, address, cycle)) continue;
+        will_fail[m] = 1;
+        fail_cycle[m] = cycle;
+        // Memories are visited in rising order, so the lowest wins a tie
+        if (first_cycle < 0 || cycle < first_cycle) begin
+          first_cycle = cycle;
+          will_fail_word = mbist_fail_word(m, element, address);
+        end
+      end
+    endfunction
+
+    // A fault that the bench switches on during the test, no earlier than access cycle from
+    function void add_fault(int memory, sram_fault_t late, logic [63:0] fill, int from);
+      int element;
+      int address;
+      int cycle;
+
+      if (!mbist_first_fail(memory, late, fill, element, address, cycle, from)) return;
+      will_fail[memory] = 1;
+      if (fail_cycle[memory] < 0 || cycle < fail_cycle[memory]) fail_cycle[memory] = cycle;
+      if (first_cycle < 0 || cycle < first_cycle) begin
+        first_cycle = cycle;
+        will_fail_word = mbist_fail_word(memory, element, address);
+      end
+    endfunction
+
+    function void refuse();
+      if (!busy) refused = 1;
+    endfunction
+
+    function void finish();
+      busy = 0;
+      done = 1;
+      fails = will_fail;
+      fail_word = will_fail_word;
+      testing = 0;
+    endfunction
+
+    // Judges a read of MBIST_STATUS (index 1) or MBIST_FAIL (index 2) taken between the edges
+    // read_setup and read_ready, and returns what is wrong with it. A running test had then run
+    // between early and late access cycles. A read that fails in access cycle c shows in the
+    // registers within slack cycles, the margin that the limit of 16,400 cycles leaves.
+    function string judge(int index, logic [31:0] data, int read_setup, int read_ready, int slack);
+      logic [31:0] expected;
+      int early;
+      int late;
+      bit must;
+      bit may;
+
+      if (!testing) begin
+        expected = (index == 1) ? status() : fail_word;
+        if (data !== expected) return $sformatf("reads %h with no test running, expected %h", data, expected);
+        return "";
+      end
+
+      early = read_setup - ready;
+      late = read_ready - setup;
+      if (index == 2) begin
+        must = will_fail != 0 && (early > first_cycle + slack || seen_done);
+        may = will_fail != 0 && late >= first_cycle;
+        if (!(must ? data === will_fail_word : may ? (data === will_fail_word || data === 32'h0) : data === 32'h0)) begin
+          return $sformatf("reads %h in access cycles %0d to %0d of the test, expected %h from cycle %0d on and 0 before", data,
+                           early, late, will_fail_word, first_cycle);
+        end
+        return "";
+      end
+
+      if ((data & ~MBIST_STATUS_MASK) != 0 || $isunknown(data)) return $sformatf("reads %h", data);
+      if (data[0] === data[1]) return $sformatf("reads %h: BUSY and DONE are both %b", data, data[0]);
+      if (late < MBIST_ACCESS_CYCLES && data[0] !== 1'b1) begin
+        return $sformatf("reads %h at most %0d cycles into the test, which takes %0d cycles of accesses", data, late,
+                         MBIST_ACCESS_CYCLES);
+      end
+      if (early > MBIST_DONE_LIMIT && data[1] !== 1'b1) begin
+        return $sformatf("reads %h at least %0d cycles after the start was accepted, DONE is due by %0d", data, early,
+                         MBIST_DONE_LIMIT);
+      end
+      if (seen_done && data[0] === 1'b1) return $sformatf("reads %h, BUSY after DONE", data);
+      if (data[2] !== 1'b0) return $sformatf("reads %h, REFUSED during an accepted test", data);
+      for (int m = 0; m < MBIST_MEMORIES; m++) begin
+        must = will_fail[m] && (early > fail_cycle[m] + slack || data[1] === 1'b1);
+        may = will_fail[m] && late >= fail_cycle[m];
+        if (must && data[3 + m] !== 1'b1) begin
+          return $sformatf("reads %h in access cycles %0d to %0d: no fail bit for memory %0d, whose first failing read is in cycle %0d",
+                           data, early, late, m, fail_cycle[m]);
+        end
+        if (!may && data[3 + m] !== 1'b0) begin
+          return $sformatf("reads %h in access cycles %0d to %0d: fail bit for memory %0d, %s", data, early, late, m,
+                           will_fail[m] ? $sformatf("whose first failing read is in cycle %0d", fail_cycle[m])
+                                        : "which holds no fault that the test finds");
+        end
+      end
+      if (data[0] === 1'b1 && read_setup > end_lo) end_lo = read_setup;
+      if (data[1] === 1'b1 && !seen_done) begin
+        seen_done = 1;
+        end_hi = read_ready;
+      end
+      return "";
     endfunction
   endclass
 

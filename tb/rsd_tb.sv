@@ -4,11 +4,15 @@ module rsd_tb;
   timeprecision 1ps;
 
   import rsd_model_pkg::*;
+  import rsd_sram_fault_pkg::*;
 
   localparam int LOSS_SLACK = 8;
   localparam int APB_TIMEOUT = 200;
   localparam int PCLK_READY_LIMIT = 8;
   localparam int COUNT_LIMIT = 65535;
+  localparam int GUARD_EDGES = 4;
+  localparam int FAIL_SLACK = 24;
+  localparam int TEST_SLACK = 8;
 
   localparam int MODE_NOISE = 0;
   localparam int MODE_QUIET = 1;
@@ -102,6 +106,19 @@ module rsd_tb;
   int          next_open = 0;
   int          loss_open = 0;
   int          drop_scan = 0;
+
+  // Self-tests as the scoreboard sees them: triggers after held_after wait for the end of every
+  // test, which lies between end_lo and end_hi
+  typedef struct {
+    int held_after;
+    int start_lo;
+    int end_lo;
+    int end_hi;
+  } test_window_t;
+  test_window_t test_windows[$];
+
+  // Self-test registers per partition as the model expects them
+  rsd_mbist_state mbist_state[PARTITIONS];
 
   bit live = 0;
   bit in_core_reset = 1;
@@ -296,6 +313,9 @@ module rsd_tb;
       end
     end
     if (index > 0 && triggers[index - 1].take_lo > bound) bound = triggers[index - 1].take_lo;
+    foreach (test_windows[t]) begin
+      if (entry.cycle > test_windows[t].held_after && test_windows[t].end_lo > bound) bound = test_windows[t].end_lo;
+    end
     return bound;
   endfunction
 
@@ -433,6 +453,9 @@ module rsd_tb;
     int channel_words;
     int mismatches;
     longint overwrite;
+    longint written;
+    bit test_may_flag;
+    bit held;
 
     word0 = seen.words[0];
     seen.loss = word0[21];
@@ -470,6 +493,23 @@ module rsd_tb;
     seen.trigger = found;
     events.push_back(seen);
     entry = triggers[found];
+
+    // Self-tests: nothing is dispatched during one, and a window that reaches back before the
+    // end of a test carries the overrun flag
+    test_may_flag = 0;
+    written = 2 * (entry.start >>> 4) + 4;
+    foreach (test_windows[t]) begin
+      held = entry.cycle > test_windows[t].held_after;
+      if (held && entry.cycle < test_windows[t].end_lo && seen.present <= test_windows[t].end_lo) begin
+        fail($sformatf("event of tag %h (trigger in cycle %0d) came out in cycle %0d, but the self-test was still running in cycle %0d",
+                       entry.tag, entry.cycle, seen.present, test_windows[t].end_lo));
+      end
+      if (seen.present > test_windows[t].start_lo && written < test_windows[t].end_hi + TEST_SLACK) test_may_flag = 1;
+      if (held && entry.start >= 0 && written < test_windows[t].end_lo - 2 * TEST_SLACK && seen.words[0][20] !== 1'b1) begin
+        fail($sformatf("no overrun flag on the event of tag %h: its window starts with a word written in cycle %0d, and the self-test ran until cycle %0d or later",
+                       entry.tag, written, test_windows[t].end_lo));
+      end
+    end
 
     // Header
     if ($isunknown(seen.words[0]) || $isunknown(seen.words[1]) || $isunknown(seen.words[2])) begin
@@ -526,7 +566,7 @@ module rsd_tb;
       if (overrun_forbidden) fail($sformatf("overrun flag on the event of tag %h (S %0d), none is allowed here", entry.tag, entry.start));
       overwrite = overwrite_cycle(entry.start, 0);
       if (overwrite_cycle(entry.start, 1) < overwrite) overwrite = overwrite_cycle(entry.start, 1);
-      if (entry.start >= 0 && seen.present < overwrite) begin
+      if (entry.start >= 0 && seen.present < overwrite && !test_may_flag) begin
         fail($sformatf("overrun flag on the event of tag %h, but its first word lasts in the ring until cycle %0d and the header came in cycle %0d",
                        entry.tag, overwrite, seen.present));
       end
@@ -696,8 +736,18 @@ module rsd_tb;
     plan_class.delete();
     bulk_left = 0;
     bulk_span = null;
+    test_windows.delete();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (mbist_state[p] != null) mbist_state[p].reset();
+    end
     epoch++;
   endfunction
+
+  // The SRAM models lift their idle-rule check from the fall of rst_n until a few edges after it
+  // rises, since the partition's reset may switch A_BIST_EN in the middle of an access
+  int guard_edges = 0;
+
+  always @(negedge rst_n) reset_guard = 1'b1;
 
   // Time base: edge r is the first with rst_n high, cycle n ends at edge r + 8 + n
   always @(posedge clk) begin
@@ -717,8 +767,13 @@ module rsd_tb;
         live = 1;
         in_core_reset = 0;
         edge_index = 0;
+        guard_edges = 0;
       end else begin
         edge_index++;
+      end
+      if (reset_guard) begin
+        guard_edges++;
+        if (guard_edges >= GUARD_EDGES) reset_guard = 1'b0;
       end
       now_cycle = edge_index - 8;
       if (core_reset_acted && $isunknown(evt_valid)) fail("evt_valid is unknown");
@@ -847,7 +902,7 @@ module rsd_tb;
       stale_max = 0;
     end else if (address == ADDR_EVENTS) headers_sent = 0;
     else if (address == ADDR_OVERRUNS) overruns_sent = 0;
-    else if (address >= ADDR_TRIM) begin
+    else if (address >= ADDR_TRIM && address[6:0] < 7'h48) begin
       index = (address[6:0] < 7'h40) ? address[6:2] : 16 + address[2];
       model.write_trim(2 * address[9:8] + address[7], index, data);
     end
@@ -1381,8 +1436,8 @@ module rsd_tb;
 
     // Misaligned and unmapped addresses
     unmapped = '{16'h0001, 16'h0002, 16'h0003, 16'h0008, 16'h000C, 16'h0080, 16'h00FC, 16'h0101, 16'h0102, 16'h0103,
-                 16'h0118, 16'h011C, 16'h0130, 16'h0134, 16'h0140, 16'h0200, 16'h0800, 16'h0FFC, 16'h1001, 16'h1048,
-                 16'h107C, 16'h10C8, 16'h10FC, 16'h1122, 16'h1248, 16'h1348, 16'h13FC, 16'h1400, 16'h2000, 16'h8000,
+                 16'h0118, 16'h011C, 16'h0130, 16'h0134, 16'h0140, 16'h0200, 16'h0800, 16'h0FFC, 16'h1001, 16'h1054,
+                 16'h107C, 16'h10C8, 16'h10FC, 16'h1122, 16'h12CC, 16'h13D0, 16'h13FC, 16'h1400, 16'h2000, 16'h8000,
                  16'hFFFC, 16'hFFFF};
     foreach (unmapped[i]) begin
       apb_read(unmapped[i], data, error);
@@ -1830,6 +1885,391 @@ module rsd_tb;
     $display("saturate: DROP_FULL %0d, expected %s", data, expected);
   endtask
 
+  // Memory self-test: reads of its registers judged against the model
+
+  localparam logic [63:0] ALTERNATING_ONE = ~ALTERNATING_ZERO;
+
+  int active_window = -1;
+  string scenario_name = "";
+  int scenario_errors = 0;
+
+  task automatic scenario_begin(string name);
+    scenario_name = name;
+    scenario_errors = errors;
+    $display("mbist scenario %s from cycle %0d", name, cur_cycle);
+  endtask
+
+  function automatic void scenario_end(string detail);
+    $display("mbist scenario %s: %s: %s", scenario_name, detail,
+             errors == scenario_errors ? "PASS" : $sformatf("FAIL, %0d errors", errors - scenario_errors));
+  endfunction
+
+  // Every test has ended after the latest of the partitions' last reads with BUSY
+  function automatic void update_window();
+    int end_lo;
+
+    if (active_window < 0) return;
+    end_lo = test_windows[active_window].end_lo;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (mbist_state[p].testing && mbist_state[p].end_lo > end_lo) end_lo = mbist_state[p].end_lo;
+    end
+    test_windows[active_window].end_lo = end_lo;
+  endfunction
+
+  task automatic mbist_read(int part, int index, output logic [31:0] data);
+    string wrong;
+
+    reg_read(mbist_address(part, index), data);
+    wrong = mbist_state[part].judge(index, data, apb_setup_cycle, apb_ready_cycle, FAIL_SLACK);
+    if (wrong != "") fail($sformatf("%s of partition %0d %s", index == 1 ? "MBIST_STATUS" : "MBIST_FAIL", part, wrong));
+    update_window();
+  endtask
+
+  task automatic mbist_check(bit [3:0] parts);
+    logic [31:0] data;
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (!parts[p]) continue;
+      mbist_read(p, 1, data);
+      mbist_read(p, 2, data);
+    end
+  endtask
+
+  // START to each partition of parts, all of which must accept it. The faults set at that
+  // moment, and memories that hold the last element's ones, give the expected outcome.
+  task automatic mbist_start(bit [3:0] parts);
+    logic [63:0] fill[MBIST_MEMORIES];
+    logic [31:0] data;
+    sram_fault_t memory_faults[MBIST_MEMORIES];
+    test_window_t window;
+    bit first;
+
+    for (int m = 0; m < MBIST_MEMORIES; m++) fill[m] = ALTERNATING_ONE;
+    first = 1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (!parts[p]) continue;
+      for (int m = 0; m < MBIST_MEMORIES; m++) memory_faults[m] = faults[p][m];
+      reg_write(mbist_address(p, 0), 32'h1);
+      mbist_state[p].accept(memory_faults, fill, apb_setup_cycle, apb_ready_cycle);
+      if (first) window = '{apb_ready_cycle, apb_setup_cycle, apb_setup_cycle, 1 << 30};
+      first = 0;
+    end
+    test_windows.push_back(window);
+    active_window = test_windows.size() - 1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (!parts[p]) continue;
+      mbist_read(p, 1, data);
+      if (data[0] !== 1'b1) fail($sformatf("partition %0d did not accept START: MBIST_STATUS %h", p, data));
+    end
+  endtask
+
+  // START to partitions that must refuse it, or ignore it while BUSY: nothing may change
+  task automatic mbist_start_refused(bit [3:0] parts);
+    logic [31:0] data;
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (!parts[p]) continue;
+      reg_write(mbist_address(p, 0), 32'h1);
+      if (!mbist_state[p].testing) mbist_state[p].refuse();
+      mbist_read(p, 1, data);
+      mbist_read(p, 2, data);
+    end
+  endtask
+
+  // Polls until every partition of parts shows DONE, then compares the results
+  task automatic mbist_wait_done(bit [3:0] parts);
+    logic [31:0] data;
+    bit [3:0] pending;
+    int earliest;
+    int limit;
+    int end_hi;
+    string results;
+
+    earliest = 1 << 30;
+    limit = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (!parts[p]) continue;
+      if (mbist_state[p].setup < earliest) earliest = mbist_state[p].setup;
+      if (mbist_state[p].ready > limit) limit = mbist_state[p].ready;
+    end
+    limit += MBIST_DONE_LIMIT + 400;
+    wait_cycle(earliest + MBIST_ACCESS_CYCLES - 40);
+    pending = parts;
+    while (pending != 0 && cur_cycle < limit) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (!pending[p]) continue;
+        mbist_read(p, 1, data);
+        if (data[1] === 1'b1) pending[p] = 0;
+      end
+    end
+    if (pending != 0) fail($sformatf("no DONE from partitions %b by cycle %0d", pending, cur_cycle));
+
+    end_hi = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (!parts[p]) continue;
+      mbist_read(p, 2, data);
+      if (!mbist_state[p].seen_done) mbist_state[p].end_hi = cur_cycle;
+      if (mbist_state[p].end_hi > end_hi) end_hi = mbist_state[p].end_hi;
+    end
+    if (active_window >= 0) test_windows[active_window].end_hi = end_hi;
+    active_window = -1;
+
+    results = "";
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (!parts[p]) continue;
+      results = {results, $sformatf(" %0d: status %h fail %h, DONE %0d to %0d cycles after START;", p,
+                                    mbist_state[p].will_fail << 3 | MBIST_DONE, mbist_state[p].will_fail_word,
+                                    mbist_state[p].end_lo - mbist_state[p].ready, mbist_state[p].end_hi - mbist_state[p].setup)};
+      mbist_state[p].finish();
+      mbist_read(p, 1, data);
+    end
+    $display("mbist results:%s", results);
+  endtask
+
+  // Takes the faults out once the reads that first fail on them are over, so that the function
+  // after the test is not disturbed. The fail bits are sticky, so the outcome stays as predicted.
+  task automatic mbist_lift_faults();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int m = 0; m < MBIST_MEMORIES; m++) begin
+        if (faults[p][m].kind == FAULT_NONE) continue;
+        if (mbist_state[p].testing && mbist_state[p].will_fail[m]
+            && cur_cycle < mbist_state[p].ready + mbist_state[p].fail_cycle[m] + FAIL_SLACK) begin
+          fail($sformatf("bench: the fault of memory %0d of partition %0d is lifted before its first failing read", m, p));
+        end
+      end
+    end
+    clear_faults();
+  endtask
+
+  // A deep lookback just after a test, the first window clear of it, and full-lookback windows
+  // every 50 cycles from about 200 cycles before the end of the test to 200 after it
+  task automatic windows_after_test();
+    int end_hi;
+    int sweep;
+    int cycles[$];
+    int flagged;
+    int exact;
+    int shipped;
+    bit deep_flagged;
+
+    end_hi = test_windows[test_windows.size() - 1].end_hi;
+    cycles.push_back(cur_cycle + 1);
+    plan_trigger(cur_cycle + 1, 1);
+    plan_trigger(cur_cycle + 3, 0);
+    sweep = (cur_cycle + 20 > end_hi + 244) ? cur_cycle + 20 : end_hi + 244;
+    for (int j = 0; j < 9; j++) begin
+      cycles.push_back(sweep + 50 * j);
+      plan_trigger(sweep + 50 * j, 1);
+    end
+    wait_plan();
+    wait_quiet(100);
+
+    flagged = 0;
+    exact = 0;
+    shipped = 0;
+    deep_flagged = 0;
+    foreach (events[e]) begin
+      if (events[e].trigger < 0) continue;
+      if (triggers[events[e].trigger].cycle == cycles[0]) deep_flagged = events[e].overrun;
+      for (int j = 1; j < cycles.size(); j++) begin
+        if (triggers[events[e].trigger].cycle == cycles[j]) begin
+          shipped++;
+          if (events[e].overrun) flagged++;
+          else exact++;
+        end
+      end
+    end
+    $display("mbist windows after the test: deep lookback at cycle %0d flagged %0d, %0d of %0d later windows flagged", cycles[0],
+             deep_flagged, flagged, shipped);
+    if (!deep_flagged) fail("the full-lookback trigger just after the test gave no event with the overrun flag");
+    if (shipped != cycles.size() - 1) fail($sformatf("only %0d of the %0d windows after the test gave an event", shipped, cycles.size() - 1));
+    if (flagged == 0 || exact == 0) fail($sformatf("%0d flagged and %0d exact windows after the test, so the sweep missed its end", flagged, exact));
+  endtask
+
+  task automatic mbist_first_access_after_reset();
+    logic [31:0] data;
+    realtime cycle0;
+
+    wait_cycle(0);
+    cycle0 = $realtime;
+    forever begin
+      reg_read(ADDR_BRIDGE, data);
+      if (data[0] === 1'b1) break;
+      if ($realtime - cycle0 > (PCLK_READY_LIMIT + 2) * pclk_period) begin
+        fail($sformatf("BRIDGE.CORE_READY still 0 %0.1f ns after cycle 0", $realtime - cycle0));
+        wait_core_ready();
+        break;
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      mbist_read(p, 1, data);
+      mbist_read(p, 2, data);
+    end
+  endtask
+
+  // Self-test from a good chip through faults, refusals and resets
+  task automatic test_mbist();
+    string mbist_case;
+    logic [31:0] data;
+    bit error;
+    int base;
+    int first;
+    sram_fault_t late_fault;
+    realtime started;
+
+    if (!$value$plusargs("mbist_case=%s", mbist_case)) mbist_case = "all";
+    clear_faults();
+    start_up();
+    set_class(0, 7, 8);
+    set_class(1, 7, 448);
+    set_class(2, 15, 0);
+    set_class(3, 0, 0);
+    for (int k = 0; k < CHANNELS; k++) set_channel(k, 10 * k + 5, 500 + 4 * k, 30 + 3 * k, 0);
+    set_modes(MODE_NOISE);
+
+    scenario_begin("registers");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      check_read(mbist_address(p, 0), 32'h0, "MBIST_CTRL after reset");
+      mbist_check(4'b1 << p);
+      apb_write(mbist_address(p, 1), 32'hFFFF_FFFF, error);
+      if (error) fail("pslverr on a write to MBIST_STATUS");
+      apb_write(mbist_address(p, 2), 32'hFFFF_FFFF, error);
+      if (error) fail("pslverr on a write to MBIST_FAIL");
+      reg_write(mbist_address(p, 0), 32'hFFFF_FFFE);
+      check_read(mbist_address(p, 0), 32'h0, "MBIST_CTRL after a write");
+    end
+    mbist_check(4'hF);
+    scenario_end("reset values, read-only registers and START = 0");
+
+    // Events before any test
+    wait_cycle(600);
+    for (int j = 0; j < 3; j++) fire(j, 1 + 150 * j);
+    wait_plan();
+    wait_quiet();
+
+    scenario_begin("good chip");
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_quiet(50);
+    check_read(ADDR_STATUS, 32'h0, "STATUS before the self-test");
+    started = $realtime;
+    mbist_start(4'hF);
+    mbist_wait_done(4'hF);
+    scenario_end("all four partitions DONE with no fail bit");
+    if (mbist_case == "good") begin
+      $display("FIGURE mbist_start_ns %0.1f", started);
+      $display("FIGURE mbist_end_ns %0.1f", $realtime);
+      reg_write(ADDR_CTRL, 32'h1);
+      wait_cycles(600);
+      fire(0);
+      settle(0);
+      return;
+    end
+
+    // After a whole good test every word holds the last element's ones (0xAAAA...), and no
+    // event writes the event buffers before the next start, which the transition fault needs
+    scenario_begin("array faults");
+    faults[0][1] = fault(FAULT_STUCK, 'h5A, 17, 1'b1);
+    faults[1][5] = fault(FAULT_STUCK, 'h21, 40, 1'b0);
+    faults[2][EVENT_BUFFER] = fault(FAULT_STUCK, 'h1C3, 63, 1'b1);
+    faults[3][EVENT_BUFFER] = fault(FAULT_NO_FALL, 'h0F0, 6, 1'b0);
+    mbist_start(4'hF);
+    base = mbist_state[0].setup;
+    reg_write(ADDR_CTRL, 32'h1);
+
+    // Triggers during the test: two turn stale, two ship after it with the overrun flag
+    plan_trigger(base + 1500, 0);
+    plan_trigger(base + 1540, 2);
+    plan_trigger(base + 16100, 0);
+    plan_trigger(base + 16130, 3);
+    wait_cycle(base + 5000);
+    mbist_start_refused(4'b0010);
+    wait_cycle(base + 6500);
+    apb_reset_pulse();
+    wait_cycle(base + 8000);
+    mbist_check(4'hF);
+    mbist_lift_faults();
+    mbist_wait_done(4'hF);
+    windows_after_test();
+    settle(0);
+    scenario_end("stuck bits in banks 0 and 1 and the event buffer, a transition fault, START while BUSY, APB reset");
+
+    scenario_begin("refused starts");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_write(mbist_address(p, 0), 32'h0);
+      apb_write(mbist_address(p, 1), 32'h0, error);
+      apb_write(mbist_address(p, 2), 32'h0, error);
+    end
+    mbist_check(4'hF);
+
+    // A trigger in every cycle around the four START writes, with the stream running
+    first = cur_cycle + 2;
+    for (int cycle = first; cycle < first + 160; cycle++) plan_trigger(cycle, 3);
+    wait_cycle(first + 30);
+    mbist_start_refused(4'hF);
+    wait_plan();
+    wait_quiet();
+
+    // A fragment held on a stopped stream
+    ready_mode = READY_OFF;
+    fire(2);
+    wait_cycles(300);
+    check_read(ADDR_STATUS, 32'h0000_0100, "STATUS with one event held");
+    mbist_start_refused(4'hF);
+    ready_mode = READY_ON;
+    settle(3);
+    scenario_end("in traffic and with a fragment not read, REFUSED and nothing else");
+
+    scenario_begin("functional nets and part of the chip");
+    faults[0][3] = fault(FAULT_PIN, 0, 9, 1'b0, PIN_DIN);
+    faults[1][EVENT_BUFFER] = fault(FAULT_PIN, 0, 0, 1'b0, PIN_WEN);
+    faults[2][4] = fault(FAULT_MASK, 'h47, 33, 1'b1);
+    faults[2][0] = fault(FAULT_PIN, 0, 3, 1'b1, PIN_ADDR);
+    mbist_start(4'b0111);
+    base = mbist_state[0].setup;
+
+    // A burst that fills the queue during the test, all stale when it ends
+    for (int j = 0; j < 24; j++) plan_trigger(base + 3000 + j, 0);
+    wait_cycle(base + 4000);
+    mbist_check(4'hF);
+    wait_cycle(base + 15000);
+    mbist_check(4'hF);
+    mbist_lift_faults();
+
+    // A bit of the last word of partition 0's event buffer goes stuck during element 14, so the
+    // last read of the test is the first to fail, and DONE must wait for its compare
+    late_fault = fault(FAULT_STUCK, 511, 1, 1'b0);
+    faults[0][EVENT_BUFFER] = late_fault;
+    mbist_state[0].add_fault(EVENT_BUFFER, late_fault, ALTERNATING_ONE, cur_cycle - mbist_state[0].setup);
+    mbist_wait_done(4'b0111);
+    clear_faults();
+    mbist_check(4'b1000);
+    wait_cycles(100);
+    for (int j = 0; j < 3; j++) fire(j, 1 + 100 * j);
+    wait_plan();
+    settle(0);
+    scenario_end("a data and an enable net, a bit-mask fault, an aliased address and a fault in the last read, partition 3 left out");
+
+    scenario_begin("core reset during a test");
+    faults[3][0] = fault(FAULT_STUCK, 'h63, 5, 1'b1);
+    faults[3][2] = fault(FAULT_STUCK, 'h63, 5, 1'b1);
+    mbist_start(4'hF);
+    base = mbist_state[0].setup;
+    wait_cycle(base + 3000);
+    mbist_check(4'hF);
+    mbist_lift_faults();
+    wait_cycle(base + 6000);
+    rst_n = 1'b0;
+    hold_core_reset();
+    plan_trigger(0, 1);
+    rst_n = 1'b1;
+    mbist_first_access_after_reset();
+    wait_cycle(520);
+    for (int j = 0; j < 4; j++) fire(j, 1 + 120 * j);
+    wait_plan();
+    settle(0);
+    scenario_end("the test aborted and its results cleared, the function exact after it");
+  endtask
+
   // Short run for the four-state check of the control outputs
   task automatic test_xprop();
     start_up();
@@ -1870,6 +2310,17 @@ module rsd_tb;
     if (mask != 8'hDF || words.size() != 42) fail("model keep rule");
   endfunction
 
+  // Every SRAM model placed itself once, and none saw an access next to a change of A_BIST_EN
+  function automatic void check_sram_models();
+    if (unplaced != 0) fail($sformatf("%0d SRAM models found no partition and memory in their instance names", unplaced));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int m = 0; m < MBIST_MEMORIES; m++) begin
+        if (placed[p][m] != 1) fail($sformatf("%0d SRAM models took memory %0d of partition %0d", placed[p][m], m, p));
+      end
+    end
+    if (idle_violations != 0) fail($sformatf("%0d accesses next to a change of A_BIST_EN", idle_violations));
+  endfunction
+
   // Watchdog, about 1.6 times the length of each run, so that a hung design cannot eat the time budget
   initial begin
     real limit_us;
@@ -1885,6 +2336,7 @@ module rsd_tb;
       "overrun": limit_us = 140;
       "stagger": limit_us = 200;
       "saturate": limit_us = 860;
+      "mbist": limit_us = 850;
       default: limit_us = 20;
     endcase
     #(limit_us * 1000.0);
@@ -1896,6 +2348,9 @@ module rsd_tb;
   initial begin
     int seed;
 
+    reset_guard = 1'b1;
+    clear_faults();
+    for (int p = 0; p < PARTITIONS; p++) mbist_state[p] = new();
     set_modes(MODE_NOISE);
     check_model();
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -1912,6 +2367,7 @@ module rsd_tb;
       "stagger": test_stagger();
       "saturate": test_saturate();
       "xprop": test_xprop();
+      "mbist": test_mbist();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1919,6 +2375,7 @@ module rsd_tb;
              events_checked, payload_words_checked, overrun_events, unknown_overrun_events, triggers_seen, triggers_ignored,
              drops_total, events_cut);
     if (events_checked == 0) fail("no event was checked");
+    check_sram_models();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
