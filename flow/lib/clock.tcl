@@ -47,6 +47,18 @@ proc iterm_location {iterm} {
   return [list [microns $x] [microns $y]]
 }
 
+# Mean place of some pins, in microns
+proc pins_location {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 # A clock buffer centred on a place in microns, with a new net of the same name on its output.
 # Detailed placement moves it to a legal site later.
 # The buffer is NAME_buf and drives net NAME; a netlist reader rejects a cell and a net of one name
@@ -95,11 +107,14 @@ proc seat_clock_buffer {inst} {
 
 # The delay in front of the top's tap stands in the tap's row, west of it, so that the trunk
 # reaches it as it reaches the tap. Left to legalization, a delay cell drifted a row up and
-# the trunk's last 3.4 um to it ran on Metal4.
+# the trunk's last 3.4 um to it ran on Metal4. The cell that the trunk drives stands next to the
+# tap and the chain runs west from it, so that the trunk ends at one place however many cells
+# there are. The other way round, a fourth cell moved the trunk's end 2.4 um west, and 0.84 um
+# of the trunk's way into it ran on Metal4.
 proc seat_tap_delay {tap} {
   set box [$tap getBBox]
   set x [$box xMin]
-  foreach inst [delay_buffers [$tap findITerm A]] {
+  foreach inst [lreverse [delay_buffers [$tap findITerm A]]] {
     set x [expr {$x - [[$inst getMaster] getWidth]}]
     $inst setPlacementStatus PLACED
     $inst setLocation $x [$box yMin]
@@ -158,20 +173,44 @@ proc tree_buffers {nets} {
   while {[llength $nets] > 0} {
     set next {}
     foreach net $nets {
-      foreach iterm [net_loads $net] {
-        set inst [$iterm getInst]
-        if {[is_buffer $inst]} {
-          lappend levels [list $depth $inst]
-          lappend next [[$inst findITerm X] getNet]
-        } elseif {[regexp {lgcp} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-          lappend next [[$inst findITerm GCLK] getNet]
+      foreach child [tree_children $net] {
+        lassign $child input output
+        if {[is_buffer [$input getInst]]} {
+          lappend levels [list $depth [$input getInst]]
         }
+        lappend next $output
       }
     }
     set nets $next
     incr depth
   }
   return [lmap entry [lsort -integer -decreasing -index 0 $levels] {lindex $entry 1}]
+}
+
+# The tree builder can leave a tap with more loads than the kit's fanout limit (15 on one of the
+# partition's taps once). The loads of such a net are split across x into groups of at most the
+# limit, each behind a buffer at its centre, until the net itself keeps to the limit. Sizing and
+# balance come after.
+proc limit_tap_fanout {nets limit cell} {
+  foreach net $nets {
+    set start [llength [net_loads $net]]
+    set pass 0
+    while {[llength [set loads [net_loads $net]]] > $limit} {
+      set count [expr {([llength $loads] + $limit - 1) / $limit}]
+      set size [expr {([llength $loads] + $count - 1) / $count}]
+      set placed [lsort -real -index 1 [lmap load $loads {list $load {*}[iterm_location $load]}]]
+      for {set group 0} {$group < $count} {incr group} {
+        set members [lrange $placed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name [string map {. _ [ _ ] _ \\ {}} [$net getName]]_fanout_${pass}_$group
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap member $members {pin_name [lindex $member 0]}]] \
+          -location [pins_location [lmap member $members {lindex $member 0}]] -buffer_name $name -net_name $name
+      }
+      incr pass
+    }
+    if {$pass > 0} {
+      puts "Clock: [$net getName] drove $start loads, now [llength [net_loads $net]] through buffers"
+    }
+  }
 }
 
 # Worst slew at the pins that a cell drives, in ns, at the sessions' late corner
@@ -204,43 +243,9 @@ proc size_tree_buffers {nets cells aim} {
   puts "Clock: tree buffers sized for a slew of $aim ns: $counts"
 }
 
-# Cells below a net that drive registers directly, {cell input} each, through buffers and gates
-proc cluster_drivers {net} {
-  set found {}
-  foreach iterm [net_loads $net] {
-    set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
-      set input A
-      set output X
-    } elseif {[regexp {lgcp} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      set input CLK
-      set output GCLK
-    } else {
-      continue
-    }
-    set below [[$inst findITerm $output] getNet]
-    foreach load [net_loads $below] {
-      if {[[$load getMTerm] getName] eq "CLK" && ![regexp {lgcp} [[[$load getInst] getMaster] getName]]} {
-        lappend found [$inst findITerm $input]
-        break
-      }
-    }
-    lappend found {*}[cluster_drivers $below]
-  }
-  return $found
-}
-
-# Mean late arrival of the registers that a cell drives directly
-proc cluster_arrival {input corner} {
-  set inst [$input getInst]
-  set output [expr {[[$input getMTerm] getName] eq "CLK" ? "GCLK" : "X"}]
-  set lates {}
-  foreach load [net_loads [[$inst findITerm $output] getNet]] {
-    if {[[$load getMTerm] getName] eq "CLK" && ![regexp {lgcp} [[[$load getInst] getMaster] getName]]} {
-      lappend lates [late_arrival $load $corner]
-    }
-  }
-  return [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+# A register's clock pin: CLK of any cell but a clock gate
+proc is_register_clock {iterm} {
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![regexp {lgcp} [[[$iterm getInst] getMaster] getName]]}]
 }
 
 # Cells on a net that the tree goes on through, {input output} each: buffers and clock gates
@@ -257,6 +262,39 @@ proc tree_children {net} {
   return $found
 }
 
+# Inputs of the cells below a net that drive registers directly, through buffers and gates. The
+# drivers below each cell's input, its own among them, are kept in ::clusters_below.
+proc cluster_drivers {net} {
+  set found {}
+  foreach child [tree_children $net] {
+    lassign $child input output
+    set below [cluster_drivers $output]
+    set own {}
+    foreach load [net_loads $output] {
+      if {[is_register_clock $load]} {
+        set own [list $input]
+        break
+      }
+    }
+    dict set ::clusters_below $input [concat $below $own]
+    lappend found {*}$own {*}$below
+  }
+  return $found
+}
+
+# Mean late arrival of the registers that a cell drives directly
+proc cluster_arrival {input corner} {
+  set inst [$input getInst]
+  set output [expr {[[$input getMTerm] getName] eq "CLK" ? "GCLK" : "X"}]
+  set lates {}
+  foreach load [net_loads [[$inst findITerm $output] getNet]] {
+    if {[is_register_clock $load]} {
+      lappend lates [late_arrival $load $corner]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+}
+
 # Once the buffers are sized for load, the registers behind the clock gates come later than those
 # on the taps' own trees. Under each tap, the clusters of registers may come at most the spread
 # ahead of the tap's latest cluster. Delay goes in as high in the tree as it can: in front of a
@@ -266,6 +304,7 @@ proc balance_clusters {taps corner cell spread} {
   set total 0
   foreach tap $taps {
     set ::cluster_arrival [dict create]
+    set ::clusters_below [dict create]
     foreach input [cluster_drivers $tap] {
       dict set ::cluster_arrival $input [cluster_arrival $input $corner]
     }
@@ -282,10 +321,7 @@ proc balance_below {net target corner cell} {
   set count 0
   foreach child [tree_children $net] {
     lassign $child input output
-    set clusters [cluster_drivers $output]
-    if {[dict exists $::cluster_arrival $input]} {
-      lappend clusters $input
-    }
+    set clusters [dict get $::clusters_below $input]
     if {[llength $clusters] == 0} {
       continue
     }
@@ -311,21 +347,30 @@ proc clock_pin_arrival {pin clock corner} {
   return {}
 }
 
-# {name x y early late macro} for each register and SRAM clock pin of a clock at one corner
+# {name x y early late macro pin} for each register and SRAM clock pin of a clock at one corner.
+# The timer gives one clock pin of each SRAM, so the others (A_BIST_CLK) come from the Liberty.
 proc clock_sink_arrivals {clock corner} {
   set block [ord::get_db_block]
   set rows {}
-  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+  set pins [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins]
+  set names [lmap pin $pins {get_full_name $pin}]
+  foreach iterm [sram_clock_pins] {
+    if {[pin_name $iterm] ni $names} {
+      lappend pins [get_pins [pin_name $iterm]]
+    }
+  }
+  foreach pin $pins {
     set pin_name [get_full_name $pin]
     set split [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    set terminal [string range $pin_name [expr {$split + 1}] end]
+    set iterm [$inst findITerm $terminal]
     set arrival [clock_pin_arrival $pin $clock $corner]
     if {$arrival eq ""} {
       continue
     }
     lassign [iterm_location $iterm] x y
-    lappend rows [list [$inst getName] $x $y {*}$arrival [[$inst getMaster] isBlock]]
+    lappend rows [list [$inst getName] $x $y {*}$arrival [[$inst getMaster] isBlock] $terminal]
   }
   return $rows
 }
@@ -355,8 +400,13 @@ proc report_clock_summary {clock corner radius file} {
   set summary [format "%s at %s: %d registers, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns" \
     $clock $corner [llength $registers] $earliest $latest $mean $skew]
   puts $channel $summary
+  set macro_names [lmap macro $macros {lindex $macro 0}]
   foreach macro $macros {
-    lassign $macro name x y early late
+    lassign $macro name x y early late - terminal
+    # An SRAM with more than one clock pin, such as A_BIST_CLK beside A_CLK, is listed by pin
+    if {[llength [lsearch -all -exact $macro_names $name]] > 1} {
+      set name $name/$terminal
+    }
     set near {}
     foreach row $registers {
       if {hypot([lindex $row 1] - $x, [lindex $row 2] - $y) < $radius} {
@@ -389,7 +439,7 @@ proc registers_behind {net} {
       lappend found {*}[registers_behind [[$inst findITerm X] getNet]]
     } elseif {[regexp {lgcp} [[$inst getMaster] getName]]} {
       lappend found {*}[registers_behind [[$inst findITerm GCLK] getNet]]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+    } elseif {[is_register_clock $iterm]} {
       lappend found [$inst getName]
     }
   }
@@ -415,8 +465,7 @@ proc mean_register_arrival {net corner} {
 }
 
 proc late_arrival {iterm corner} {
-  set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-  return [lindex [clock_pin_arrival $pin clk $corner] 1]
+  return [lindex [clock_pin_arrival [get_pins [pin_name $iterm]] clk $corner] 1]
 }
 
 set clock_estimate -placement
@@ -442,7 +491,11 @@ proc clear_delay {iterms} {
   set names {}
   foreach iterm $iterms {
     foreach inst [delay_buffers $iterm] {
-      lappend names [string map {\\ {}} [$inst getName]]
+      # The clock pins of one SRAM share their delay
+      set name [string map {\\ {}} [$inst getName]]
+      if {$name ni $names} {
+        lappend names $name
+      }
     }
   }
   if {[llength $names] > 0} {
@@ -452,19 +505,21 @@ proc clear_delay {iterms} {
   return [llength $names]
 }
 
-# Puts buffers in front of a clock pin, one at a time, until its arrival has grown by the given
-# time less half a buffer's delay. Returns the time added. A later pass names its buffers apart
-# with a tag, so that they keep clear of the names of the first.
-proc delay_clock_pin {iterm delay corner cell {tag ""}} {
+# Puts buffers in front of a clock pin, or of pins that share a net, one at a time, until the
+# arrival at the first has grown by the given time less half a buffer's delay. Returns the time
+# added. A later pass names its buffers apart with a tag, so that they keep clear of the names of
+# the first.
+proc delay_clock_pin {iterms delay corner cell {tag ""}} {
+  set iterm [lindex $iterms 0]
   set start [late_arrival $iterm $corner]
   set now $start
   set step 0.0
   set count 0
   set name [string map {. _ [ _ ] _ / _ \\ {}} [[$iterm getInst] getName]]
   while {$now - $start + $step / 2 < $delay} {
-    set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    set pins [get_pins [lmap load $iterms {pin_name $load}]]
     lassign [iterm_location $iterm] x y
-    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
       -buffer_name clk_delay${tag}_${name}_$count -net_name clk_delay${tag}_${name}_$count
     # The new net takes over the rule of the net that it was split from, but a link between
     # two delay buffers is no trunk and keeps the default width.
@@ -528,13 +583,25 @@ proc sram_leads {pins corner radius} {
 }
 
 # SRAM clock pins that lead their registers by more than the target and its tolerance are
-# delayed to the target
+# delayed to the target. The clock pins of an SRAM on one net are delayed together, by the lead
+# of the first.
 proc schedule_srams {pins corner radius target tolerance cell} {
   clear_delay $pins
+  set delayed {}
   foreach entry [sram_leads $pins $corner $radius] {
     lassign $entry iterm lead
+    if {$iterm in $delayed} {
+      continue
+    }
+    set group {}
+    foreach pin $pins {
+      if {[$pin getInst] eq [$iterm getInst] && [$pin getNet] eq [$iterm getNet]} {
+        lappend group $pin
+      }
+    }
+    lappend delayed {*}$group
     if {$lead > $target + $tolerance} {
-      set added [delay_clock_pin $iterm [expr {$lead - $target}] $corner $cell]
+      set added [delay_clock_pin $group [expr {$lead - $target}] $corner $cell]
       puts [format "Clock: %s leads by %.3f ns, %.3f ns added" [[$iterm getInst] getName] $lead $added]
     }
   }
@@ -589,10 +656,7 @@ proc balance_partition_clock {} {
       lappend taps $net
     }
   }
-  set pins {}
-  foreach inst [block_instances] {
-    lappend pins [$inst findITerm A_CLK]
-  }
+  set pins [sram_clock_pins]
   clear_delay $pins
   balance_taps $taps slow $::clock_delay_cell $::tap_tolerance
   set shortest [tcl::mathfunc::min {*}[lmap entry [sram_leads $pins slow $::sram_lead_radius] {lindex $entry 1}]]

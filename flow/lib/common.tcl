@@ -201,16 +201,34 @@ proc report_stage_timing {stage file} {
 # for the larger hold margin that the SRAMs' inputs need. The other registers keep the repair's
 # own small margin, so that no buffer goes where it is not needed.
 proc add_sram_hold_margin {uncertainty} {
-  set pins {}
-  foreach inst [block_instances] {
-    set iterm [$inst findITerm A_CLK]
-    if {$iterm ne "NULL"} {
-      lappend pins [string map {\\ {}} [$inst getName]]/A_CLK
-    }
-  }
+  set pins [lmap iterm [sram_clock_pins] {pin_name $iterm}]
   if {[llength $pins] > 0} {
     set_clock_uncertainty -hold $uncertainty [get_pins $pins]
   }
+}
+
+# SRAM clock pins, from the Liberty: the clock pins of each memory cell that are not tied off.
+# That is A_CLK, and A_BIST_CLK as well once the self-test drives it.
+proc sram_clock_pins {} {
+  set found {}
+  foreach inst [block_instances] {
+    set cell [get_cells [string map {\\ {}} [$inst getName]]]
+    if {![get_property [get_lib_cells -of_objects $cell] is_memory]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      if {[$iterm getNet] ne "NULL" && [tie_value [$iterm getNet]] eq ""} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# Timer name of a cell pin
+proc pin_name {iterm} {
+  return [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
 }
 
 # Parasitics of the routed wires, extracted by the platform's rules and read back for timing
@@ -411,6 +429,9 @@ proc settle_tie_nets {{all 0}} {
     set inverters {}
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
       if {[regexp {^sg13g2_buf_} $master]} {
         if {[tie_value [[$inst findITerm A] getNet]] ne ""} {
           lappend buffers [string map {\\ {}} [$inst getName]]
@@ -476,24 +497,8 @@ proc tie_groups {pins size} {
   set best ""
   foreach axis {1 2} {
     set sorted [lsort -real -index $axis $pins]
-    # Bounding boxes of every head and every tail of the sorted pins
-    set heads {}
-    set box {}
-    foreach pin $sorted {
-      lassign $pin - x y
-      set box [expr {$box eq "" ? [list $x $y $x $y] : [list [expr {min([lindex $box 0], $x)}] \
-        [expr {min([lindex $box 1], $y)}] [expr {max([lindex $box 2], $x)}] [expr {max([lindex $box 3], $y)}]]}]
-      lappend heads $box
-    }
-    set tails {}
-    set box {}
-    foreach pin [lreverse $sorted] {
-      lassign $pin - x y
-      set box [expr {$box eq "" ? [list $x $y $x $y] : [list [expr {min([lindex $box 0], $x)}] \
-        [expr {min([lindex $box 1], $y)}] [expr {max([lindex $box 2], $x)}] [expr {max([lindex $box 3], $y)}]]}]
-      lappend tails $box
-    }
-    set tails [lreverse $tails]
+    set heads [growing_boxes $sorted]
+    set tails [lreverse [growing_boxes [lreverse $sorted]]]
     for {set split $least} {$split <= $count - $least} {incr split} {
       set extra [expr {($split + $size - 1) / $size + ($count - $split + $size - 1) / $size - $groups}]
       lassign [lindex $heads [expr {$split - 1}]] x0 y0 x1 y1
@@ -508,6 +513,19 @@ proc tie_groups {pins size} {
   set sorted [lsort -real -index $axis $pins]
   return [concat [tie_groups [lrange $sorted 0 [expr {$split - 1}]] $size] \
     [tie_groups [lrange $sorted $split end] $size]]
+}
+
+# Bounding box of the first pin, of the first two, and so on: {x0 y0 x1 y1} each
+proc growing_boxes {pins} {
+  set boxes {}
+  set box {}
+  foreach pin $pins {
+    lassign $pin - x y
+    set box [expr {$box eq "" ? [list $x $y $x $y] : [list [expr {min([lindex $box 0], $x)}] \
+      [expr {min([lindex $box 1], $y)}] [expr {max([lindex $box 2], $x)}] [expr {max([lindex $box 3], $y)}]]}]
+    lappend boxes $box
+  }
+  return $boxes
 }
 
 proc share_tie_cells {all} {
@@ -538,7 +556,7 @@ proc share_tie_cells {all} {
           set y [expr {([$box yMin] + [$box yMax]) / 2}]
         }
         lappend pins [list $iterm $x $y]
-        $iterm disconnect
+        move_pin $iterm
       }
       odb::dbInst_destroy $inst
       lappend old_nets $net
@@ -562,7 +580,7 @@ proc share_tie_cells {all} {
       set net [odb::dbNet_create $block ${name}_net]
       [$tie findITerm $pin_name] connect $net
       foreach pin $group {
-        [lindex $pin 0] connect $net
+        move_pin [lindex $pin 0] $net
       }
       incr count
     }
@@ -573,6 +591,20 @@ proc share_tie_cells {all} {
   hold_tie_nets
 }
 set tie_shared_count 0
+
+# A pin moved to a net, or off its net. A cell held out of repair, such as a spare, is released
+# for the move and held again.
+proc move_pin {iterm {net ""}} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {$net eq ""} {
+    $iterm disconnect
+  } else {
+    $iterm connect $net
+  }
+  $inst setDoNotTouch $held
+}
 
 # Repair leaves the tie nets alone, and they are released while they are shared out again
 proc hold_tie_nets {{hold 1}} {

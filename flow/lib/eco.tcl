@@ -3,6 +3,7 @@
 source flow/$::env(DESIGN_NAME)/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
+source flow/lib/spares.tcl
 load_stage route $corners
 read_timing 1
 add_sram_hold_margin $sram_hold_uncertainty
@@ -38,6 +39,14 @@ if {$extracted_balance ne ""} {
   report_clock_summary clk fast $sram_lead_radius $report
   report_stage_timing "eco balanced" $report
 }
+
+# Port budgets
+# The budgets count from the register clock pin that the SDC picks by the clock arrivals, and
+# the extracted wires and the balance have moved those since the SDC was read, so it is read
+# again for the repair. With the pick from before extraction, the repair left an ADC input of the
+# partition 0.02 ns short of hold at the fast corner in a fresh session.
+read_timing 1
+add_sram_hold_margin $sram_hold_uncertainty
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
 # Repair
@@ -61,6 +70,24 @@ settle_tie_nets
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $results_dir/reports/eco_drc.rpt -verbose 1
+
+# Repair on the routed wires
+# The nets that the repair made were sized on estimates, and a long one can come out over the
+# slew limit once routed: a scan output net of 1.5 mm at the top reached 0.76 ns. The design
+# repair runs once more on the extracted wires, with hold repair behind it, and the router
+# routes again what they changed.
+read_extracted_parasitics $results_dir/eco_repair.spef
+global_route -start_incremental
+hold_port_nets 1
+unset_case_analysis [get_ports $test_ports]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports $test_ports]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
+hold_port_nets 0
+settle_tie_nets
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $results_dir/reports/eco_drc.rpt -verbose 1
 set violations [route_violations $results_dir/reports/eco_drc.rpt]
 filler_placement $fill_cells
 global_connect
@@ -78,6 +105,7 @@ puts $channel "map $platform_dir/sg13g2.map"
 puts $channel "lefs [concat [list $tech_lef] $cell_lefs $macro_lefs]"
 puts $channel "layouts [concat [list $cell_gds] $macro_gds]"
 close $channel
+puts "Eco: [write_spare_list $results_dir/reports/spares.txt] spares listed"
 
 # Reports
 check_antennas -report_file $results_dir/reports/antenna_final.rpt

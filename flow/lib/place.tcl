@@ -3,6 +3,7 @@
 source flow/$::env(DESIGN_NAME)/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 load_stage grid
 read_timing
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -13,6 +14,11 @@ buffer_ports -inputs -outputs
 
 # Global placement
 global_placement -density $place_density {*}[expr {$place_timing_driven ? "-timing_driven" : ""}]
+
+# Spare cells
+# The clusters go in ahead of the scan stitch, and the spare flop has no scan twin, so no chain
+# takes it. Their inputs join the tie sharing below.
+place_spares
 
 # Scan chains
 # A first stitch by location. The clock stage stitches them again in tree order and writes the

@@ -4,6 +4,7 @@ source [file dirname [info script]]/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 load_stage place $corners
 read_timing
 set_routing_layers -signal $signal_layers -clock $trunk_layers
@@ -11,38 +12,41 @@ make_trunk_rule
 set block [ord::get_db_block]
 
 # Sinks
+# An SRAM's clock pins on clk (A_CLK, and A_BIST_CLK once the self-test drives it) are one sink
+# of its branch.
 set clock_net [[$block findBTerm clk] getNet]
-set sram_pins {}
+set sram_clocks [sram_clock_pins]
+set srams [dict create]
 set register_pins {}
 foreach iterm [net_loads $clock_net] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend sram_pins $iterm
+  if {$iterm in $sram_clocks} {
+    dict lappend srams [$iterm getInst] $iterm
   } else {
     lappend register_pins $iterm
   }
 }
-puts "Clock: [llength $register_pins] register and gate pins, [llength $sram_pins] SRAM pins on clk"
+puts "Clock: [llength $register_pins] register and gate pins, [llength [concat {*}[dict values $srams]]] pins of [dict size $srams] SRAMs on clk"
 
 # Branch heights
 # Each slice of the columns has its clock pins at mid height, and the event buffer's pin lies at
 # the height of slice 2, so one branch serves every SRAM at a height.
 set core [$block getCoreArea]
 set branches {}
-foreach iterm $sram_pins {
-  lassign [iterm_location $iterm] x y
+foreach pins_of_sram [dict values $srams] {
+  lassign [pins_location $pins_of_sram] x y
   set joined 0
   for {set index 0} {$index < [llength $branches]} {incr index} {
-    lassign [lindex $branches $index] branch_y pins
+    lassign [lindex $branches $index] branch_y members
     if {abs($branch_y - $y) < $branch_reach} {
-      lappend pins $iterm
-      set count [llength $pins]
-      lset branches $index [list [expr {($branch_y * ($count - 1) + $y) / $count}] $pins]
+      lappend members $pins_of_sram
+      set count [llength $members]
+      lset branches $index [list [expr {($branch_y * ($count - 1) + $y) / $count}] $members]
       set joined 1
       break
     }
   }
   if {!$joined} {
-    lappend branches [list $y [list $iterm]]
+    lappend branches [list $y [list $pins_of_sram]]
   }
 }
 set branches [lsort -real -index 0 $branches]
@@ -77,21 +81,21 @@ set band_edges {}
 set taps {}
 set index 0
 foreach branch $branches {
-  lassign $branch branch_y pins
+  lassign $branch branch_y members
   set x $lane_x
   set spine [add_clock_buffer clk_branch_$index $clock_spine_cell $x $branch_y]
   drive_from $spine $trunk_net
   lappend trunks clk_branch_$index
   set branch_net [find_net clk_branch_$index]
 
-  # SRAM pins hang on the branch behind a buffer of their own next to the pin
-  foreach iterm $pins {
-    lassign [iterm_location $iterm] sram_x sram_y
+  # Each SRAM hangs on the branch behind a buffer of its own next to its clock pins
+  foreach pins_of_sram $members {
+    lassign [pins_location $pins_of_sram] sram_x sram_y
     set side [expr {$sram_x < $x ? 1 : -1}]
-    set name clk_sram_[string map {. _ [ _ ] _ \\ {}} [[$iterm getInst] getName]]
+    set name clk_sram_[string map {. _ [ _ ] _ \\ {}} [[[lindex $pins_of_sram 0] getInst] getName]]
     set tap [add_clock_buffer $name $sram_tap_cell [expr {$sram_x + $side * $sram_tap_offset}] $sram_y]
     drive_from $tap $branch_net
-    move_loads [list $iterm] [find_net $name]
+    move_loads $pins_of_sram [find_net $name]
   }
 
   set tap [add_clock_buffer clk_leaf_$index $clock_tap_cell $x $branch_y]
@@ -127,8 +131,13 @@ clock_tree_synthesis -clk_nets [net_names [gated_nets $leaf_nets]] -sink_cluster
   -buf_list $cts_buffers -apply_ndr none {*}$cts_args
 clock_tree_synthesis -clk_nets [net_names $leaf_nets] -sink_clustering_size $cts_cluster_size \
   -buf_list $cts_buffers -apply_ndr none {*}$cts_args
+limit_tap_fanout $leaf_nets $clock_fanout_limit $clock_tap_cell
 global_connect
 detailed_placement
+
+# Spare flops
+# With the tree built, the spare flops are held out of repair like the other spares.
+hold_spares 1
 
 # Buffer sizes
 read_timing 1

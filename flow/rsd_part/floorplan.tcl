@@ -119,8 +119,22 @@ place_pin_row $adc0 bottom [expr {$centre - $north_group_gap - ([llength $adc0] 
 place_pin_row $adc1 bottom [expr {$centre + $north_group_gap}] $adc_pin_pitch
 
 # North pins
+# The groups run east from the core's west edge, and the east groups end at the limit of the
+# north pins (north_pin_share of the width).
 set position [expr {$core_left + $north_group_gap}]
 foreach group $north_pin_groups {
+  set position [place_pin_row [group_bits $group] top $position $north_pin_pitch]
+  set position [expr {$position + $north_group_gap - $north_pin_pitch}]
+}
+set east_bits [concat {*}[lmap group $north_east_pin_groups {group_bits $group}]]
+set east_gaps [expr {([llength $north_east_pin_groups] - 1) * ($north_group_gap - $north_pin_pitch)}]
+set east_start [expr {floor(($north_pin_share * $die_width - $north_group_gap - $east_gaps \
+  - ([llength $east_bits] - 1) * $north_pin_pitch) / $site_width) * $site_width}]
+if {$position > $east_start} {
+  error "Floorplan: north pins reach [format %.1f $position] um, past the east groups at [format %.1f $east_start] um"
+}
+set position $east_start
+foreach group $north_east_pin_groups {
   set position [place_pin_row [group_bits $group] top $position $north_pin_pitch]
   set position [expr {$position + $north_group_gap - $north_pin_pitch}]
 }

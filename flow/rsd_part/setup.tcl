@@ -40,8 +40,9 @@ set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constrai
 # times as tall as wide (see floorplan.tcl for the figures). Placement repair, the clock tree
 # and hold repair grow the cells with scan by layout_growth: 568,831 um2 of final cells against
 # 507,595 um2 with scan in the first layout with shared tie cells and a tree sized for load.
-# The release's outline limit, below the locked goal: the release before it was 2,240,193 um2.
-set outline_limit 2190000.0
+# The release's outline limit, below the locked goal, for the self-test and the spares: the
+# release before it was 2,133,887 um2 against a limit of 2,190,000 um2.
+set outline_limit 2230000.0
 set target_utilization 0.62
 set layout_growth 0.12
 set aspect_ratio 3.5
@@ -66,11 +67,15 @@ set north_pin_share 0.60
 set north_group_gap 7.2
 set north_pin_groups {
   {desc_valid desc_ready desc_start desc_len desc_zs desc_event}
-  {stat_valid stat_ready stat_mask stat_overrun stat_len stat_event}
   {frag_valid frag_ready frag_data frag_last}
   {cfg_req cfg_write cfg_addr cfg_wdata cfg_rdata cfg_ack}
   {scan_en test_mode scan_in scan_out}
   {rst_n}
+}
+# The status queue stands east of the event buffer, so its pins end the row at the east limit
+# of the north pins. From the west end, stat_mask[0] had its port buffer 447 um from its pin.
+set north_east_pin_groups {
+  {stat_valid stat_ready stat_mask stat_overrun stat_len stat_event}
 }
 
 # Power grid
@@ -110,11 +115,21 @@ set tie_fanout 8
 set tie_split_penalty 100.0
 set report_path_count 10
 
+# Spare cells
+# Clusters of ten cells for metal-only changes, about 1% of the final cells, with inputs tied low
+# and outputs open. The flow spreads them over the standard-cell area at spare_halo or more from
+# the SRAMs, sampled every spare_pitch. The check holds the farthest point of that area from a
+# cluster centre to the limit, against 157 um in the first layout with spares.
+set spare_cluster {sg13g2_inv_2 2 sg13g2_buf_2 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_xor2_1 1 sg13g2_mux2_1 1
+  sg13g2_dfrbpq_1 1}
+set spare_clusters 30
+set spare_halo $sram_halo
+set spare_pitch 10.0
+set spare_distance_limit 165.0
+
 # Corners
-# Clock tree and routing stages time the slow and fast corners together. The partition's views
-# are written one corner a session.
+# Clock tree and routing stages time the slow and fast corners together.
 set corners {slow fast}
-set view_corners {slow typ fast}
 
 # Clock tree
 # The trunk runs from a root buffer at the clk pin up the centre channel on TopMetal1, with a

@@ -4,6 +4,7 @@ source [file dirname [info script]]/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 load_stage place $corners
 read_timing
 set_routing_layers -signal $signal_layers -clock $trunk_layers
@@ -75,8 +76,13 @@ foreach net [list $pclk_net] {
     puts "Clock: [$net getName] had no tree, a buffer was put at its port"
   }
 }
+limit_tap_fanout [list $leaf_net $pclk_net] $clock_fanout_limit $clock_tap_cell
 global_connect
 detailed_placement
+
+# Spare flops
+# With the trees built, the spare flops are held out of repair like the other spares.
+hold_spares 1
 
 # Buffer sizes and clusters
 read_timing 1

@@ -48,8 +48,9 @@ set core_margin 10.0
 set site_width 0.48
 set row_height 3.78
 set keep_out_size 300.0
-# The release's outline limit, below the locked goal: the release before it was 10,681,251 um2.
-set outline_limit 10450000.0
+# The release's outline limit, below the locked goal, for the taller partitions: the release
+# before it was 10,198,144 um2 against a limit of 10,450,000 um2.
+set outline_limit 10600000.0
 
 # Pins
 set pin_size(Metal2) {0.30 1.00}
@@ -107,6 +108,19 @@ set repair_cap_margin 10
 set tie_fanout 8
 set tie_split_penalty 100.0
 set report_path_count 10
+
+# Spare cells
+# As in the partition. The standard-cell area lies spare_halo or more from the partitions, which
+# leaves out the strips under 20 um wide beside and below them (the ADC inputs' port buffers and
+# diodes). At 1% of the cells, 18 clusters left the farthest point 188 um from a centre. 24 bring
+# it to 166 um, near the partition's 158 um, and 26 would gain 3 um more. The first layout with
+# spares measured 166 um.
+set spare_cluster {sg13g2_inv_2 2 sg13g2_buf_2 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_xor2_1 1 sg13g2_mux2_1 1
+  sg13g2_dfrbpq_1 1}
+set spare_clusters 24
+set spare_halo 20.0
+set spare_pitch 10.0
+set spare_distance_limit 175.0
 
 # Corners
 set corners {slow fast}
