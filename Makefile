@@ -1,5 +1,8 @@
 # Bankura-RSD build: set-up, synthesis and layout of rsd_part and rsd_top
 
+# The set-up lies in the build folder unless it is given a place of its own.
+BUILD ?= build
+SETUP_DIR ?= $(BUILD)/setup
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 .DEFAULT_GOAL := all
@@ -10,7 +13,6 @@ OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-BUILD ?= build
 PART := $(BUILD)/rsd_part
 TOP := $(BUILD)/rsd_top
 SETUP := $(SETUP_DIR)
@@ -150,6 +152,7 @@ layout_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl $(OPENR
 clock_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl $(call pnr,scripts/check_clock.tcl)
 tie_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl CHECK_REPORT=$(BUILD)/$(1)/reports/ties.rpt \
 	$(OPENROAD) -exit -no_splash scripts/check_ties.tcl
+spare_check = $(call layout_check,$(1),check_spares.tcl)
 
 # The tool's log of each check goes to a file, and its last line, the verdict, is printed. The
 # verdict's own exit status must not be lost in a pipe.
@@ -165,6 +168,8 @@ checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 	$(call run_check,$(call layout_check,rsd_top,check_hold_buffers.tcl),$(TOP)/logs/check_hold_buffers.log); \
 	$(call run_check,$(call tie_check,rsd_part),$(PART)/logs/check_ties.log); \
 	$(call run_check,$(call tie_check,rsd_top),$(TOP)/logs/check_ties.log); \
+	$(call run_check,$(call spare_check,rsd_part),$(PART)/logs/check_spares.log); \
+	$(call run_check,$(call spare_check,rsd_top),$(TOP)/logs/check_spares.log); \
 	python3 scripts/check_trunks.py $(PART)/final.def $(PART)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef || status=1; \
 	python3 scripts/check_trunks.py $(TOP)/final.def $(TOP)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef || status=1; \
 	$(current_checks) \
@@ -223,6 +228,8 @@ ci-checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 	$(call listed,rsd_top_hold_buffers,$(call logged,$(call layout_check,rsd_top,check_hold_buffers.tcl),$(TOP)/logs/check_hold_buffers.log)) || status=1; \
 	$(call listed,rsd_part_ties,$(call logged,$(call tie_check,rsd_part),$(PART)/logs/check_ties.log)) || status=1; \
 	$(call listed,rsd_top_ties,$(call logged,$(call tie_check,rsd_top),$(TOP)/logs/check_ties.log)) || status=1; \
+	$(call listed,rsd_part_spares,$(call logged,$(call spare_check,rsd_part),$(PART)/logs/check_spares.log)) || status=1; \
+	$(call listed,rsd_top_spares,$(call logged,$(call spare_check,rsd_top),$(TOP)/logs/check_spares.log)) || status=1; \
 	$(call listed,rsd_part_trunks,python3 scripts/check_trunks.py $(PART)/final.def $(PART)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef) || status=1; \
 	$(call listed,rsd_top_trunks,python3 scripts/check_trunks.py $(TOP)/final.def $(TOP)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef) || status=1; \
 	$(MAKE) --no-print-directory workload-activity || status=1; \
@@ -230,6 +237,9 @@ ci-checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 	$(call listed,rsd_part_current_density_workload,$(call logged,$(call current_check,rsd_part,workload),$(call current_log,rsd_part,workload))) || status=1; \
 	$(call listed,rsd_top_current_density,$(call logged,$(call current_check,rsd_top,vectorless),$(call current_log,rsd_top,vectorless))) || status=1; \
 	$(call listed,rsd_top_current_density_workload,$(call logged,$(call current_check,rsd_top,workload),$(call current_log,rsd_top,workload))) || status=1; \
+	$(MAKE) --no-print-directory selftest-activity || status=1; \
+	$(call listed,rsd_part_current_density_selftest,$(call logged,$(call current_check,rsd_part,selftest),$(call current_log,rsd_part,selftest))) || status=1; \
+	$(call listed,rsd_top_current_density_selftest,$(call logged,$(call current_check,rsd_top,selftest),$(call current_log,rsd_top,selftest))) || status=1; \
 	exit $$status
 
 # CI runs the flow at full size through the final stage at both levels, then fails on router

@@ -4,18 +4,12 @@
 source $::env(CHECK_SETTINGS)
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
+source scripts/load_layout.tcl
 set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : $results_dir}]
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$check_dir/final.def"}]
 set insertion_limit 5.1
 set skew_limit 0.7
-foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-define_corners slow
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-read_def $def_file
+load_layout $def_file slow
 read_timing 1
 set_propagated_clock [all_clocks]
 if {[file exists $check_dir/final.spef] && ![info exists ::env(CHECK_DEF)]} {

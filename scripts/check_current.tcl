@@ -2,14 +2,16 @@
 # CHECK_SETTINGS, CHECK_DIR, CHECK_LIMITS, CHECK_ACTIVITY, CHECK_SCOPE, CHECK_REPORT, CHECK_MACRO_POWER)
 
 source $::env(CHECK_SETTINGS)
+source scripts/load_layout.tcl
 set design $::env(DESIGN_NAME)
 set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : $results_dir}]
 set limits_file [expr {[info exists ::env(CHECK_LIMITS)] ? $::env(CHECK_LIMITS) : "$setup_dir/current_limits.csv"}]
 set activity_file [expr {[info exists ::env(CHECK_ACTIVITY)] ? $::env(CHECK_ACTIVITY) : ""}]
 set activity_scope [expr {[info exists ::env(CHECK_SCOPE)] ? $::env(CHECK_SCOPE) : ""}]
 if {$activity_file ne ""} {
-  set basis "workload activity"
-  set basis_name workload
+  # A dump other than the workload's names its basis, so that the report says which run it is
+  set basis_name [expr {[info exists ::env(CHECK_BASIS)] ? $::env(CHECK_BASIS) : "workload"}]
+  set basis "$basis_name activity"
 } else {
   set basis "vectorless, capped at one transition a cycle"
   set basis_name vectorless
@@ -90,13 +92,7 @@ foreach input [list $check_dir/final.def $check_dir/final.spef $limits_file] {
     stop "$input cannot be read"
   }
 }
-foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-read_def $check_dir/final.def
+load_layout $check_dir/final.def slow
 set ::clock_tree_built 1
 read_sdc $sdc_file
 

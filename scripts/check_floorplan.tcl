@@ -2,10 +2,8 @@
 
 set level $::env(DESIGN_NAME)
 source $::env(CHECK_SETTINGS)
-foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-read_def $::env(CHECK_DEF)
+source scripts/load_layout.tcl
+load_layout $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set failures 0

@@ -1,12 +1,10 @@
 # Hold-buffer share of the cell area of a final layout (DESIGN_NAME, CHECK_SETTINGS, CHECK_DIR)
 
 source $::env(CHECK_SETTINGS)
+source scripts/load_layout.tcl
 set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : $results_dir}]
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$check_dir/final.def"}]
-foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-read_def $def_file
+load_layout $def_file
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 

@@ -6,6 +6,7 @@
 # capacitance 70% of the Liberty limit, fanout 8 (the kit's).
 
 source $::env(CHECK_SETTINGS)
+source scripts/load_layout.tcl
 set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : $results_dir}]
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$check_dir/final.def"}]
 set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : ""}]
@@ -20,14 +21,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-define_corners slow
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-read_def $def_file
+load_layout $def_file slow
 if {[file exists $check_dir/final.spef] && ![info exists ::env(CHECK_DEF)]} {
   read_spef $check_dir/final.spef
   set parasitics "final SPEF"
@@ -89,9 +83,10 @@ foreach inst [$block getInsts] {
     if {[$iterm getInst] eq $inst} {
       continue
     }
+    # A spare's buffer or inverter is tied on purpose
     set load_master [[$iterm getInst] getMaster]
-    if {[string match sg13g2_buf* [$load_master getName]] || [string match sg13g2_inv* [$load_master getName]] \
-          || [string match sg13g2_dly* [$load_master getName]]} {
+    if {([string match sg13g2_buf* [$load_master getName]] || [string match sg13g2_inv* [$load_master getName]] \
+          || [string match sg13g2_dly* [$load_master getName]]) && ![string match spare_* [[$iterm getInst] getName]]} {
       lappend foreign "$name drives [[$iterm getInst] getName] ([$load_master getName])"
     }
     lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"

@@ -142,7 +142,8 @@ level_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef \
 	$(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/plain_sdc/$(1).$(mode).sdc)
 level_reports = $(BUILD)/$(1)/reports/clock_trunks.rpt \
-	$(BUILD)/$(1)/reports/current_density_vectorless.rpt $(BUILD)/$(1)/reports/current_density_workload.rpt
+	$(BUILD)/$(1)/reports/current_density_vectorless.rpt $(BUILD)/$(1)/reports/current_density_workload.rpt \
+	$(BUILD)/$(1)/reports/current_density_selftest.rpt $(BUILD)/$(1)/reports/spares.txt
 level_made = $(filter-out %/synth.v,$(call level_files,$(1)) $(call level_reports,$(1)))
 package_files = README.rst setup/derive.py setup/CHANGES.rst \
 	$(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(notdir $(call level_files,$(level)))) \

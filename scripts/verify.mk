@@ -12,7 +12,8 @@ KIT_MODELS := \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 
-.PHONY: verify scan-shift reset-xcheck equiv flat-timing workload-activity current-density test-verify
+.PHONY: verify scan-shift reset-xcheck equiv flat-timing workload-activity selftest-activity current-density \
+	test-verify
 
 # The checks read what the flow has left and never start a flow stage, because the layout may be
 # rebuilt beside them. A missing input stops the check.
@@ -101,7 +102,10 @@ flat-timing:
 # under a temporary name and renamed once the bench has passed, so that a failed or cut-off run
 # leaves no activity behind.
 bench_files := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
-workload_files = $(KIT_MODELS) $(PART)/final.v $(TOP)/final.v $(bench_files)
+# The bench's own SRAM models stand in for the kit's, as in the sign-off's runs, because the bench
+# checks that each model has registered with its fault package.
+bench_models := $(filter-out %/sg13g2_sram/verilog/%,$(KIT_MODELS)) tb/rsd_sram_models.sv
+workload_files = $(bench_models) $(PART)/final.v $(TOP)/final.v $(bench_files)
 workload_period = $(shell awk '$$1 == "set" && $$2 == "clk_period" {print $$3}' constraints/rsd_top.func.sdc)
 workload_dump = $(VERIFY)/workload/activity.vcd
 workload_scope_rsd_top := rsd_tb/dut
@@ -124,11 +128,31 @@ workload-activity:
 	  mv $(workload_dump).part $(workload_dump); \
 	fi
 
+# Self-test activity
+# The bench's good-chip self-test, all four partitions at once, on both final netlists. The run
+# ends soon after the test, so its activity is nearly all the test's own.
+selftest_dump = $(VERIFY)/selftest/activity.vcd
+selftest_options = +test=mbist +mbist_case=good +period_ns=$(workload_period) $(call sim_dump,$(selftest_dump).part)
+
+selftest-activity:
+	$(call need,$(PART)/final.v $(TOP)/final.v)
+	$(if $(workload_period),,$(error constraints/rsd_top.func.sdc sets no clk_period))
+	@$(STAMP) $(selftest_dump).stamp $(workload_files) constraints/rsd_top.func.sdc -- $(selftest_options)
+	@if [ -f $(selftest_dump) ] && [ $(selftest_dump) -nt $(selftest_dump).stamp ]; then \
+	  echo "self-test activity: $(selftest_dump) is up to date"; \
+	else \
+	  rm -f $(selftest_dump) $(selftest_dump).part; \
+	  $(call verify_sim,$(VERIFY)/selftest,rsd_tb,$(workload_files),$(selftest_options),BENCH) \
+	    || { rm -f $(selftest_dump).part; exit 1; }; \
+	  mv $(selftest_dump).part $(selftest_dump); \
+	fi
+
 # Current density
-# $(call current_check,LEVEL,BASIS) checks the grid of one level on vectorless or workload
-# activity and writes build/LEVEL/reports/current_density_BASIS.rpt.
+# $(call current_check,LEVEL,BASIS) checks the grid of one level on vectorless, workload or
+# self-test activity and writes build/LEVEL/reports/current_density_BASIS.rpt.
 current_activity_vectorless =
 current_activity_workload = CHECK_ACTIVITY=$(workload_dump) CHECK_SCOPE=$(workload_scope_$(1))
+current_activity_selftest = CHECK_ACTIVITY=$(selftest_dump) CHECK_SCOPE=$(workload_scope_$(1)) CHECK_BASIS=self-test
 # At the top each partition draws the total power of the partition's own check on the same
 # basis, so that check runs first.
 current_macro_rsd_part =
@@ -141,7 +165,8 @@ current_log = $(BUILD)/$(1)/logs/check_current_$(2).log
 # The dump, then both bases at both levels, the partition first, inside a recipe that keeps a
 # status variable
 current_checks = $(MAKE) --no-print-directory workload-activity || status=1; \
-	$(foreach level,rsd_part rsd_top,$(foreach basis,vectorless workload,\
+	$(MAKE) --no-print-directory selftest-activity || status=1; \
+	$(foreach level,rsd_part rsd_top,$(foreach basis,vectorless workload selftest,\
 	$(call run_check,$(call current_check,$(level),$(basis)),$(call current_log,$(level),$(basis)));))
 
 current-density:
@@ -181,5 +206,7 @@ test-verify:
 	@sed -f $(CASES)/equiv_nand_as_nor.sed $(PART)/final.v > $(VERIFY)/cases/final.v
 	$(call expect_fail,equiv_nand_as_nor,equiv: rsd_part final.v,\
 	  $(equiv_check) rsd_part $(VERIFY)/cases/final.v $(PART)/synth_stages $(VERIFY)/cases/equiv $(SETUP))
+	$(call expect_fail,sram_idle_rule,sram idle rule,\
+	  $(call verify_sim,$(VERIFY)/cases/idle,sram_idle_rule,tb/rsd_sram_fault_pkg.sv tb/rsd_sram_models.sv $(CASES)/sram_idle_rule.sv,,sram idle rule))
 	$(call expect_fail,flat_tight_clock,flat timing: rsd_top func.*slow setup -,\
 	  $(flat_timing) FLAT_MODE=func FLAT_SDC=$(CASES)/flat_tight_clock.sdc $(call pnr,scripts/flat_timing.tcl))

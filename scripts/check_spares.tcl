@@ -1,0 +1,131 @@
+# Spare cells of a final layout: the count of each cell against the settings, every spare in
+# place with its inputs tied and its outputs open, the flops off the clock and the scan chains,
+# and the farthest point of the standard-cell area from a cluster centre (DESIGN_NAME,
+# CHECK_SETTINGS, CHECK_DIR or CHECK_DEF, CHECK_CHAINS)
+
+source $::env(CHECK_SETTINGS)
+source scripts/load_layout.tcl
+source flow/lib/common.tcl
+source flow/lib/spares.tcl
+set level $::env(DESIGN_NAME)
+set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : $results_dir}]
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$check_dir/final.def"}]
+set chains_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$check_dir/scan_chains.txt"}]
+# The area is sampled at half the pitch that the flow spreads the clusters over
+set sample_pitch [expr {$spare_pitch / 2}]
+
+proc fail {message} {
+  puts "spares: $::level $message, FAIL"
+  exit 1
+}
+
+foreach input [list $def_file $chains_file] {
+  if {![file readable $input]} {
+    fail "cannot read $input"
+  }
+}
+load_layout $def_file
+set block [ord::get_db_block]
+
+# Scan chain members
+set chained {}
+set channel [open $chains_file]
+gets $channel
+while {[gets $channel line] >= 0} {
+  dict set chained [lindex [split $line \t] 2] 1
+}
+close $channel
+
+# Spares named in the settings
+set expected [dict create]
+set wanted [dict create]
+for {set cluster 1} {$cluster <= $spare_clusters} {incr cluster} {
+  foreach {master count} $spare_cluster {
+    for {set copy 0} {$copy < $count} {incr copy} {
+      dict set expected [spare_name $cluster $master $copy] [list $cluster $master]
+    }
+    dict incr wanted $master $count
+  }
+}
+
+proc tied {net} {
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}}]
+}
+
+set found [dict create]
+set missing 0
+set untied 0
+set loaded 0
+set clocked 0
+set on_chain 0
+set members [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![dict exists $expected $name] || [lindex [dict get $expected $name] 1] ne $master} {
+    puts "spares: $name ($master) is not a spare of the settings"
+    continue
+  }
+  dict incr found $master
+  set box [$inst getBBox]
+  dict lappend members [lindex [dict get $expected $name] 0] \
+    [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "INPUT" && ![tied $net]} {
+      puts "spares: $name/[[$iterm getMTerm] getName] is not tied"
+      incr untied
+    } elseif {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [$net getBTermCount] > 0)} {
+      puts "spares: $name/[[$iterm getMTerm] getName] drives [$net getName]"
+      incr loaded
+    }
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && ![tied [$clock_pin getNet]]} {
+    incr clocked
+  }
+  set scan_pin [$inst findITerm SCD]
+  if {[dict exists $chained $name] || ($scan_pin ne "NULL" && [$scan_pin getNet] ne "NULL")} {
+    puts "spares: $name is on a scan chain"
+    incr on_chain
+  }
+}
+set counts {}
+dict for {master count} $wanted {
+  set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+  if {$have != $count} {
+    lappend counts "$master $have of $count"
+  }
+  incr missing [expr {max(0, $count - $have)}]
+}
+
+# Farthest point of the standard-cell area from a cluster centre
+set centres {}
+dict for {cluster places} $members {
+  lappend centres [list [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}] \
+    [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]]
+}
+set points [standard_cell_points $sample_pitch $spare_halo]
+if {[llength $points] == 0 || [llength $centres] == 0} {
+  fail "has no standard-cell area or no spare cluster to measure"
+}
+set farthest [farthest_distance $points $centres]
+
+set cells [tcl::mathop::+ {*}[dict values $wanted]]
+set verdict [expr {$missing == 0 && [llength $counts] == 0 && $untied == 0 && $loaded == 0 && $clocked == 0 \
+  && $on_chain == 0 && $farthest <= $spare_distance_limit ? "PASS" : "FAIL"}]
+puts [format "spares: %s %d of %d cells in %d clusters%s, %d inputs not tied, %d outputs loaded, %d flops clocked, %d on a scan chain, farthest point %.1f um from a cluster centre over %d points (limit %.1f), %s" \
+  $level [expr {$cells - $missing}] $cells [llength $centres] \
+  [expr {[llength $counts] ? " ([join $counts {, }])" : ""}] $untied $loaded $clocked $on_chain \
+  $farthest [llength $points] $spare_distance_limit $verdict]
+exit [expr {$verdict eq "PASS" ? 0 : 1}]
