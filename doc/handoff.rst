@@ -36,8 +36,9 @@ file                        contents
 Beside them, ``setup/`` holds the long-life set-up script and its change list, which derive the
 Liberty copies and technology LEF that the layout and the timing models were made with.
 ``reports/`` holds for each level the clock trunk report (length of each trunk net by layer, the
-rule's width and spacing, and the share at double width on Metal5 and TopMetal1) and the grid
-current-density reports, vectorless and on the workload.
+rule's width and spacing, and the share at double width on Metal5 and TopMetal1), the grid
+current-density reports (vectorless, on the workload and on the memory self-test), and the list
+of spare cells (master, instance name and position in um) for a metal-only change.
 
 Constraints
 -----------
