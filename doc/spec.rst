@@ -497,60 +497,72 @@ The requirements estimate 26,000 cells per partition, 18,000 at the top, about 1
 placed, 2.4 mm2 of SRAM and an outline of about 6.6 mm2. These were estimates made before the
 kit's macros and cells were measured. The design keeps its function as specified, with
 ``LANES`` at 8, the top of its range, and the planned size is corrected here from measured
-figures. The synthesis figures come from the synthesis reports, which have not changed since the
-RTL freeze. The layout figures come from the final layout of run 15
-(``scripts/size_report.py``); release 1.0.1's are in brackets where they differ.
+figures. The synthesis figures come from the synthesis reports of the release 1.2 RTL (commit
+64337b6). The layout figures come from the final layout of run 17 (``scripts/size_report.py``);
+release 1.1's are in brackets where they differ.
 
 =====================================  ================  ==========================================
 figure                                 estimate          corrected
 =====================================  ================  ==========================================
-cells per partition, synthesis         26,000            22,929 (21,907 logic, 1,020 buffers, 2 ties)
-cells at the top, synthesis            18,000            10,167 (9,610 logic, 555 buffers, 2 ties)
-cells per partition, final layout      --                30,329, 571,975 um2 (fill excluded)
-                                                         [34,938, 641,430 um2]
-cells at the top, final layout         --                17,193, 394,106 um2 (fill excluded)
-                                                         [20,638, 447,634 um2]
-cells as placed, all levels            about 122,000     138,509 (4 x 30,329 + 17,193) [160,390]
+cells per partition, synthesis         26,000            24,558 (23,500 logic, 1,056 buffers, 2 ties)
+                                                         [22,929]
+cells at the top, synthesis            18,000            10,263 (9,694 logic, 567 buffers, 2 ties)
+                                                         [10,167]
+cells per partition, final layout      --                32,838, 613,552 um2 (fill excluded)
+                                                         [30,329, 571,975 um2]
+cells at the top, final layout         --                17,623, 399,163 um2 (fill excluded)
+                                                         [17,193, 394,106 um2]
+cells as placed, all levels            about 122,000     148,975 (4 x 32,838 + 17,623) [138,509]
 SRAM area                              about 2.4 mm2     2.837 mm2
-partition outline                      0.78 x 2.73 mm    0.786 x 2.714 mm, 2.134 mm2 [2.240]
-top outline                            about 6.6 mm2     3.314 x 3.077 mm, 10.198 mm2 [10.681]
+partition outline                      0.78 x 2.73 mm    0.786 x 2.793 mm, 2.196 mm2 [2.134]
+top outline                            about 6.6 mm2     3.314 x 3.156 mm, 10.461 mm2 [10.198]
 =====================================  ================  ==========================================
 
 The macros are larger than estimated. The 256x64 SRAM is 784.48 x 118.78 um (0.0932 mm2, not
 0.075) and the 512x64 is 784.48 x 191.34 um (0.150 mm2), so the 24 and 4 of them take 2.236 and
 0.600 mm2.
 
-Registers set the cell area. The partition has 5,346 registers and the top 4,362. In this library
-every register has a reset pin, and ``sg13g2_dfrbpq_1`` is 49.0 um2. The scan swap turns it into
-``sg13g2_sdfrbpq_1`` at 63.5 um2, and a register without a reset has its ``RESET_B`` tied high.
-The tied pins share tie cells (``sg13g2_tiehi``, 7.3 um2) by location: the pins of each value are
-split again and again, across x or y where the two parts' bounding boxes are smallest, into
-groups of at most 8 (the kit's fanout limit), and each group has one tie cell at its centre. So a
-register costs about 64 to 65 um2 in the layout, which is 340,117 um2 of the partition's 571,975
-um2 of cells. Until release 1.0.1 each tied pin had a tie cell of its own (5,886 tie cells,
-42,718 um2); now 744 cells (5,400 um2) serve the same 5,886 pins, and the top has 488 for 3,895
-pins.
+The memory self-test and the spare cells of release 1.2 add 1,629 synthesized cells to a
+partition (292 registers, among them 113 BIST pin registers beside the macros, and the compares
+and controller), 96 to the top (the register decode and the dispatch fence), and 300 and 240
+spare cells to the final layouts. With scan the partition's cells grow from 507,595 to 540,510
+um2, and in the final layout from 571,975 to 613,552 um2.
 
-From synthesis to the routed layout the partition's cell area grows from 429,882 to 571,975 um2,
-a factor of 1.33 (release 1.0.1: 641,430 um2, 1.49): the scan swap adds about 77,700 um2, the 744
-tie cells 5,400 um2, the clock tree (1,445 buffers) 14,951 um2 (release 1.0.1: 1,238 buffers,
-49,259 um2), and placement, timing and hold repair, port buffers and antenna diodes the rest. The
-cell count grows more than the area (22,929 to 30,329), because diodes and repair buffers are
-small. This growth is why the placed total is above the estimate of 122,000 while the synthesized
-counts are below theirs.
+Registers set the cell area. The partition has 5,638 registers and the top 4,366, before the 30
+and 24 spare flip-flops. In this library every register has a reset pin, and
+``sg13g2_dfrbpq_1`` is 49.0 um2. The scan swap turns it into ``sg13g2_sdfrbpq_1`` at 63.5 um2,
+and a register without a reset has its ``RESET_B`` tied high. The tied pins share tie cells
+(``sg13g2_tiehi``, 7.3 um2) by location: the pins of each value are split again and again,
+across x or y where the two parts' bounding boxes are smallest, into groups of at most 8 (the
+kit's fanout limit), and each group has one tie cell at its centre. So a register costs about 64
+to 65 um2 in the layout, which is 360,265 um2 of the partition's 613,552 um2 of cells. Until
+release 1.0.1 each tied pin had a tie cell of its own (5,886 tie cells, 42,718 um2). In this
+layout 725 cells (5,262 um2) serve the partition's 5,609 tied pins, the spares' inputs included,
+and the top has 559 for 4,351 pins.
 
-The partition outline follows from 62% utilization of 709,186 um2 of SRAM and 568,506 um2 of
-expected cells (507,595 um2 with scan times 1.12), a core of 2,060,794 um2. On whole rows and whole
-TopMetal1 strap pitches the built core is 766.08 x 2,691.36 um (2,061,797 um2; 62.1% with the
-final 571,975 um2), with a 10 um margin all round. The top is four partitions and three 39.84 um
-channels wide with 24.96 um at each side (3,314.40 um), and the partition plus 30.24 um below it
-for the clock trunk, a 300 um strip and 30 um above tall (3,076.92 um on whole rows). The strip is
-set by the 300 x 300 um keep-out, which takes the north-east corner above partition 3, since the
-partitions run the full height below it. The strip holds the top's logic, about 394,000 um2 of
-cells in about 1.0 mm2, so most of the extra area over the 6.6 mm2 estimate is SRAM (0.44 mm2
-more), partitions at 62%, and this strip. The outline limits of release 1.1, 2,190,000 um2 for the
-partition and 10,450,000 um2 for the top, are held by the project's floorplan check beside the
-locked goals.
+From synthesis to the routed layout the partition's cell area grows from 458,568 to 613,552 um2,
+a factor of 1.34 (release 1.1: 429,882 to 571,975 um2, 1.33): the scan swap adds about 82,000
+um2, the tie cells 5,262 um2, the clock tree (1,389 buffers) 14,709 um2, and placement, timing and
+hold repair, port buffers, antenna diodes and the spares the rest. The cell count grows more than
+the area (24,558 to 32,838), because diodes and repair buffers are small. This growth is why the
+placed total is above the estimate of 122,000 while the synthesized counts are below theirs.
+
+The partition outline follows from 62% utilization of 709,186 um2 of SRAM and 605,371 um2 of
+expected cells (540,510 um2 with scan times the growth factor of 1.12), a core of 2,120,253 um2.
+On whole rows and whole TopMetal1 strap pitches the built core is 766.08 x 2,770.74 um (2,122,608
+um2; 62.3% with the final 613,552 um2), with a 10 um margin all round, so the partition is 786.24
+x 2,793.42 um. The growth factor derived again on this layout is 613,552 / 540,510 = 1.135,
+against 1.121 at release 1.1. It was left at 1.12, since the utilization it gives is within 0.3
+points of the 62% target, and a larger factor would only lower it. The top is four partitions and
+three 39.84 um channels wide with 24.96 um at each side (3,314.40 um), and the partition plus
+30.24 um below it for the clock trunk and a strip of 332.64 um above tall (3,156.30 um on whole
+rows). The strip is set by the 300 x 300 um keep-out, which takes the north-east corner above
+partition 3, since the partitions run the full height below it. The strip holds the top's logic,
+about 399,000 um2 of cells in about 1.0 mm2, so most of the extra area over the 6.6 mm2 estimate
+is SRAM (0.44 mm2 more), partitions at 62%, and this strip. The outline limits of release 1.2,
+2,230,000 um2 for the partition and 10,600,000 um2 for the top (release 1.1: 2,190,000 and
+10,450,000), are held by the project's floorplan check beside the locked goals (2,253,000 and
+10,734,000 um2). They leave about 1.5% over this layout's 2,196,299 and 10,461,241 um2.
 
 The locked ``cells`` figure of each level is twice the estimate (52,000 and 36,000). It is a
 ceiling on growth of the synthesized counts, not a target, because synthesis settings alone move
