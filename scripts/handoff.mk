@@ -238,8 +238,9 @@ test-handoff:
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_JOBS ?= $(TOOL_THREADS)
 signoff_build = $(shell realpath -s -m --relative-to=$(CURDIR) $(BUILD))
+# RECORD=1 writes the run's figures to runs/signoff.csv, for a build whose figures have moved.
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) -D layout=$(signoff_build)/$(1) $(2) \
-	--out $(SIGNOFF_OUT)/$(1) $(if $(filter 1,$(RELEASE)),--release)
+	--out $(SIGNOFF_OUT)/$(1) $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
