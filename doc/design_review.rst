@@ -164,8 +164,9 @@ single-cycle control and fail-flag paths and the clock pins (``A_BIST_CLK`` stan
        The partition refuses a start while it holds an accepted descriptor, a status entry or an
        unread fragment. The top does not wait for unread fragments itself, because a stalled
        stream would hold the APB write without limit, so the refusal covers that case.
-     - ``mbist``: start in mid-traffic with a trigger in each cycle around the start write;
-       start with a fragment unread (``REFUSED``)
+     - ``mbist``, scenario "refused starts": a trigger in each cycle around the start writes,
+       and a start with a 128-sample fragment held (``REFUSED``, nothing else changed); every
+       event checked against the model. Passed on the RTL and both netlists (runs 17 and 18)
    * - 13
      - The ring writer writes one bank in every cycle, so all 24 ring macros see a functional
        access in the cycle before or after every change of ``A_BIST_EN``, which the datasheet
@@ -176,8 +177,10 @@ single-cycle control and fail-flag paths and the clock pins (``A_BIST_CLK`` stan
        both ports idle in the cycle before and after each change of ``A_BIST_EN``. The count of
        words written restarts at the first ring write after the test, and the first self-test
        access waits for the blackout too.
-     - ``mbist``: the idle rule asserted at every macro in every run; a deep-lookback trigger
-       just after the test carries the overrun flag, and the first clear window is exact
+     - the idle rule asserted by every SRAM model in every run, and failing on its bad case
+       (``make test-verify``); ``mbist``, scenario "array faults": a full-lookback trigger
+       just after the test carries the overrun flag, and the first clear window is exact.
+       Passed on the RTL and both netlists (runs 17 and 18)
    * - 14
      - An open on a ring macro's ``A_DIN[40]`` between its pin register and the macro: the BIST
        port test passes, scan cannot observe the pin register through the macro, and every
@@ -185,8 +188,9 @@ single-cycle control and fail-flag paths and the clock pins (``A_BIST_CLK`` stan
      - medium
      - The test ends with w0 r0 w1 r1 through the functional port at both backgrounds (elements
        13 and 14), the pattern entering ahead of the pin registers.
-     - ``mbist``: a stuck bit on a functional input net of a ring macro and of the event buffer;
-       placed timing of the arbiter's issue path
+     - ``mbist``, scenario "functional nets": stuck ``A_DIN`` and ``A_WEN`` nets reported in
+       element 13; the arbiter's issue path at placement +1.365 ns before and +1.469 ns after
+       the added input (run 17)
    * - 15
      - All 28 macros accessed in every cycle: a partition's SRAM power goes from about 23 mW on
        the workload to about 44 mW for sweeps of 4 us, while IR drop and current density are
@@ -195,8 +199,9 @@ single-cycle control and fail-flag paths and the clock pins (``A_BIST_CLK`` stan
      - The ring banks are tested on alternate steps, so each ring macro keeps its functional
        duty at no cost in test time. Current density and static drop are also analysed on the
        activity of a self-test run.
-     - current-density check on the self-test activity; static drop on that activity in the
-       run record
+     - current-density check on the self-test activity at both levels (21.5% and 32.2% of the
+       long-life limit, run 17), with the partition's power at 39.6 mW against 30.5 mW on the
+       workload; static drop on that activity in the record of run 17
 
 Minor points taken into the plan
 --------------------------------

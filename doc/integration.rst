@@ -12,13 +12,14 @@ Bankura-RSD interface. This page gives what the chip needs to place, power, cloc
 test the block.
 
 Every figure names its source. "Run N" is the run of that number in Runs, whose sign-off figures
-are those of the sign-off command. "Build of commit c8d6fd8" means that we read or measured the
-figure on the build whose layout commit c8d6fd8 made. No later commit changes the layout. "Flow"
+are those of the sign-off command. "Build of commit 94c4287" means that we read or measured the
+figure on the build whose layout that commit made, and "build of commit c8d6fd8" the same for the
+layout of release 1.1. No later commit changes the layout. "Flow"
 marks a figure from the flow's own reports and checks on that build. This is the layout of release
-1.1, with shared tie cells, a clock tree sized for its load and a smaller outline. Run 15 is the
-layout work that made it, and run 16 the release 1.1, which builds the same layout again from a
-clean clone and signs it off. Runs 11 to 14 were made on the earlier layout of releases 1.0 and
-1.0.1, and the few figures still taken from them say so.
+1.2, with the memory self-test and spare cells, on the flow of release 1.1 (shared tie cells, a
+clock tree sized for its load). Run 17 is the work that made it, and run 18 the release 1.2, which
+builds the same layout again from a clean clone and signs it off. Figures still taken from the
+layouts of releases 1.0 to 1.1 (runs 11 to 16) say so.
 
 Outline and layers
 ------------------
@@ -32,18 +33,18 @@ corner.
 =============  ==================================================  ===============================
 item           size or place (um)                                  source
 =============  ==================================================  ===============================
-``rsd_top``    outline 3,314.40 x 3,076.92 (10.198 mm2)            final DEF, build of commit
-                                                                   c8d6fd8
-``rsd_part``   outline 786.24 x 2,714.04 (2.134 mm2)               partition LEF, build of commit
-                                                                   c8d6fd8
+``rsd_top``    outline 3,314.40 x 3,156.30 (10.461 mm2)            final DEF, build of commit
+                                                                   94c4287
+``rsd_part``   outline 786.24 x 2,793.42 (2.196 mm2)               partition LEF, build of commit
+                                                                   94c4287
 partitions     lower-left corners of ``u_part0`` to ``u_part3``    final DEF, build of commit
-               at x = 24.96, 851.04, 1,677.12 and 2,503.20,        c8d6fd8
+               at x = 24.96, 851.04, 1,677.12 and 2,503.20,        94c4287
                y = 30.24
 channels       x = 811.20 to 851.04, 1,637.28 to 1,677.12 and      final DEF, build of commit
-               2,463.36 to 2,503.20, y = 30.24 to 2,744.28,        c8d6fd8
+               2,463.36 to 2,503.20, y = 30.24 to 2,823.66,        94c4287
                placement blockage only
-keep-out       x = 3,014.40 to 3,314.40, y = 2,776.92 to           final DEF, build of commit
-               3,076.92, routing blockage on Metal1 to             c8d6fd8
+keep-out       x = 3,014.40 to 3,314.40, y = 2,856.30 to           final DEF, build of commit
+               3,156.30, routing blockage on Metal1 to             94c4287
                TopMetal2 and placement blockage
 core           10.08 um inside the west and east edges, 11.34 um   top floorplan settings
                inside the south and north edges
@@ -67,7 +68,7 @@ rectangles 1.00 um deep and 0.30 um wide, each touching the die edge. In the GDS
 pin datatype of their layer with a text label. Bit 0 of every bus is at the west or south end. The
 table gives the centre of the first and last pin of each bus along its edge.
 
-.. list-table:: Signal pins, read from the PINS section of the final DEF (build of commit c8d6fd8)
+.. list-table:: Signal pins, read from the PINS section of the final DEF (build of commit 94c4287)
    :header-rows: 1
    :widths: 10 44 12 10 24
 
@@ -126,7 +127,7 @@ table gives the centre of the first and last pin of each bus along its edge.
      - ``trig_strobe``, ``trig_tag[15:0]``, ``trig_class[1:0]``
      - Metal3
      - 1.92
-     - 2,894.22 to 2,928.66
+     - 2,973.60 to 3,008.04
 
 Each ADC bus stands directly under the matching pins of its partition (``adc0_data`` and
 ``adc1_data`` under ``u_part0``, and so on), so the south pins follow from the partition's own pin
@@ -157,20 +158,19 @@ item               value
 layer, direction   TopMetal2, horizontal
 width              6.0 um
 pitch per net      60.0 um, the nets alternating every 30.0 um
-``VDD`` centres    y = 26.34 + 60 k um, k = 0 to 50 (51 straps)
-``VSS`` centres    y = 56.34 + 60 k um, k = 0 to 50 (51 straps)
-extent             x = 0 to 3,314.40 um, except the five northern straps of each
-                   net (y >= 2,786.34 um), which end at x = 3,012.40 um, 2 um
-                   short of the keep-out
+``VDD`` centres    y = 26.34 + 60 k um, k = 0 to 51 (52 straps)
+``VSS`` centres    y = 56.34 + 60 k um, k = 0 to 51 (52 straps)
+extent             x = 0 to 3,314.40 um, except the northern straps (y >= 2,876.34
+                   um, four of ``VDD`` and five of ``VSS``), which end at x =
+                   3,012.40 um, 2 um short of the keep-out
 =================  ==============================================================
 
 The straps are set in the top's grid script and settings (TopMetal2 width 6.0 um, pitch 60.0 um,
 offset 15.0 um from the core edge), and the table is read from the final DEF's supply pins and
-special nets (build of commit c8d6fd8). All 51 straps of each net reach the west edge and 46 of
-each reach the east edge. The supply pins also hold two TopMetal2 pieces that join TopMetal1
-straps inside the block. One is of ``VDD``, 6 um wide, just below the keep-out (y = 2,770.00 um,
-x = 2,972.00 to 3,297.76 um), and the other of ``VSS``, 3 um wide, along the south edge
-(y = 16.23 um, x = 10.08 to 3,304.32 um). They need no connection from the chip.
+special nets (build of commit 94c4287). All 52 straps of each net reach the west edge, and 48
+of ``VDD`` and 47 of ``VSS`` reach the east edge. The supply pins also hold TopMetal2 pieces that
+join TopMetal1 straps inside the block, such as a ``VSS`` piece 6 um wide just below the keep-out
+(y = 2,834.00 um, x = 2,982.08 to 3,304.32 um). They need no connection from the chip.
 
 Below TopMetal2 the top has 3.20 um TopMetal1 straps at a pitch of 40.32 um (``VSS`` at x = 20.16
 + 40.32 j um, ``VDD`` 10.08 um east of it), a second set half a pitch over in the north strip,
@@ -588,6 +588,56 @@ The arrays can also be tested through the data path, as before the self-test exi
 tester controls all 768 ADC bits at the ``clk`` rate. After a core reset every trim is the
 identity, and every bit of every array maps to one bit of the event payload (Bankura-RSD
 specification, Ring and Event buffer).
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a metal-only change, in clusters of ten: two ``sg13g2_inv_2``,
+one ``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_xor2_1``, one
+``sg13g2_mux2_1`` and one ``sg13g2_dfrbpq_1`` (Bankura-RSD specification, Spare cells). The
+partition has 30 clusters, 300 cells in each of the four copies, and the top 24 clusters, 240
+cells. Every input is tied low through a shared tie cell and every output is open. The flip-flops
+have ``CLK``, ``D`` and ``RESET_B`` tied low and are on no clock tree and no scan chain. An
+instance is named ``spare_NN_MASTER_L``, with NN its cluster and L a letter for each cell of one
+master in it (``spare_07_nand2_1_b``), under ``u_partP/`` in a partition. The hand-off package lists
+every spare with its master, name and position (``reports/LEVEL_spares.txt``). A metal-only change
+takes a spare's inputs off their tie net and wires the spare in.
+
+The cluster centres, as the mean position of their cells (final DEF, build of commit 94c4287),
+partition coordinates first:
+
+=======  ===================  =======  ===================  =======  ===================
+cluster  centre x, y (um)     cluster  centre x, y (um)     cluster  centre x, y (um)
+=======  ===================  =======  ===================  =======  ===================
+01       224, 125             11       516, 1,015           21       188, 2,085
+02       537, 133             12       257, 1,175           22       597, 2,166
+03       388, 155             13       518, 1,233           23       229, 2,347
+04       498, 374             14       277, 1,374           24       537, 2,404
+05       256, 385             15       517, 1,464           25       97, 2,514
+06       507, 597             16       235, 1,570           26       677, 2,514
+07       278, 604             17       394, 1,665           27       254, 2,624
+08       495, 804             18       577, 1,705           28       539, 2,665
+09       258, 816             19       248, 1,826           29       687, 2,695
+10       290, 1,015           20       498, 1,924           30       117, 2,714
+=======  ===================  =======  ===================  =======  ===================
+
+At the top:
+
+=======  ===================  =======  ===================  =======  ===================
+cluster  centre x, y (um)     cluster  centre x, y (um)     cluster  centre x, y (um)
+=======  ===================  =======  ===================  =======  ===================
+01       3,167, 2,844         09       305, 2,934           17       2,887, 3,084
+02       1,267, 2,865         10       97, 2,945            18       2,347, 3,095
+03       1,727, 2,885         11       527, 2,954           19       2,627, 3,096
+04       2,927, 2,895         12       987, 2,956           20       147, 3,104
+05       747, 2,904           13       1,956, 2,956         21       748, 3,103
+06       2,197, 2,914         14       1,518, 2,983         22       436, 3,115
+07       2,457, 2,914         15       1,056, 3,083         23       2,057, 3,118
+08       2,697, 2,926         16       1,337, 3,085         24       1,744, 3,138
+=======  ===================  =======  ===================  =======  ===================
+
+Every point of the standard-cell area is at most 161.4 um from a cluster centre in the partition
+and 168.2 um at the top (flow, the spare check).
 
 Views and corners
 -----------------
