@@ -1,18 +1,18 @@
 name,figure,value
 rsd_part,bench_event_cycles,196.03
 rsd_part,bench_lost_events,0
-rsd_part,cell_area_um2,571975
-rsd_part,core_area_um2,2.0618e+06
-rsd_part,die_area_um2,2.13389e+06
+rsd_part,cell_area_um2,613552
+rsd_part,core_area_um2,2.12261e+06
+rsd_part,die_area_um2,2.1963e+06
 rsd_part,excepted_endpoints,0
 rsd_part,exceptions,4
-rsd_part,hold_slack_ns,0.069993
+rsd_part,hold_slack_ns,0.066726
 rsd_part,period_ns,7.8125
-rsd_part,power_mw,34.0333
-rsd_part,setup_slack_ns,0.150902
-rsd_part,synth_cells,22922
-rsd_part,timed_endpoints,23907
-rsd_part,wire_length_um,2.28251e+06
+rsd_part,power_mw,36.6145
+rsd_part,setup_slack_ns,0.178892
+rsd_part,synth_cells,24551
+rsd_part,timed_endpoints,26200
+rsd_part,wire_length_um,2.46167e+06
 rsd_top,bench_event_cycles,196.03
 rsd_top,bench_lost_events,0
 rsd_top,cell_area_um2,394106
