@@ -233,7 +233,7 @@ is at double width and spacing on Metal5 and TopMetal1 over its whole length (fl
 registers of the APB side. The pin drives the root buffer of that tree and the clock gate of the
 bridge's access registers (address, write data and direction).
 
-We measured the clock arrivals on the hand-off package of the build of commit c8d6fd8, by static
+We measured the clock arrivals on the hand-off package of the build of commit 94c4287 (run 18), by static
 timing of the top flat with the four partitions as their final netlists, one corner per session
 (``make clock-figures``). Each corner reads the package's SPEF of that corner, maximum capacitance
 at slow, nominal at typical and minimum at fast, as the sign-off does, and the package's
@@ -242,56 +242,56 @@ the clock ports. Min is the earliest early arrival and max the latest late arriv
 clock pin of the block. A partition clock pin is read at the input of the partition's root
 buffer, which stands at the pin.
 
-.. list-table:: Insertion delay of ``clk`` in ns, min to max (package of the build of commit c8d6fd8, SPEF of each corner)
+.. list-table:: Insertion delay of ``clk`` in ns, min to max (package of the build of commit 94c4287, SPEF of each corner)
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
    * - corner
-     - all 25,663 registers
-     - top's 4,279 registers
-     - partitions' 21,384 registers
+     - all 26,835 registers
+     - top's 4,283 registers
+     - partitions' 22,552 registers
      - partition clock pins
      - SRAM clock pins (28)
    * - slow (max SPEF)
-     - 2.305 to 3.375
-     - 2.375 to 3.337
-     - 2.305 to 3.375
-     - 0.546 to 0.673
-     - 1.217 to 1.951
+     - 2.235 to 3.348
+     - 2.247 to 3.200
+     - 2.235 to 3.348
+     - 0.646 to 0.792
+     - 1.265 to 1.866
    * - typical (nominal SPEF)
-     - 1.401 to 2.048
-     - 1.452 to 2.039
-     - 1.401 to 2.048
-     - 0.329 to 0.411
-     - 0.740 to 1.194
+     - 1.358 to 2.041
+     - 1.365 to 1.943
+     - 1.358 to 2.041
+     - 0.390 to 0.484
+     - 0.768 to 1.140
    * - fast (min SPEF)
-     - 0.888 to 1.292
-     - 0.933 to 1.288
-     - 0.888 to 1.292
-     - 0.205 to 0.260
-     - 0.470 to 0.773
+     - 0.853 to 1.290
+     - 0.853 to 1.216
+     - 0.865 to 1.290
+     - 0.246 to 0.309
+     - 0.487 to 0.734
 
 ====================  ==================  ==================  ==================  ==================
 corner                ``clk``, mean of    ``clk`` reference   ``pclk``, 83        ``pclk``
                       all registers,      pin, early to late  registers, min to   reference pin,
                       late (midway)                           max                 early to late
 ====================  ==================  ==================  ==================  ==================
-slow (max SPEF)       3.050 (2.792)       2.534 to 3.050      0.504 to 0.674      0.514 to 0.619
-typical (nominal)     1.859 (1.699)       1.538 to 1.859      0.306 to 0.417      0.312 to 0.379
-fast (min SPEF)       1.182 (1.079)       0.975 to 1.182      0.197 to 0.269      0.201 to 0.246
+slow (max SPEF)       2.980 (2.728)       2.475 to 2.980      0.570 to 0.789      0.582 to 0.699
+typical (nominal)     1.817 (1.660)       1.502 to 1.816      0.343 to 0.481      0.351 to 0.424
+fast (min SPEF)       1.155 (1.054)       0.953 to 1.155      0.217 to 0.303      0.222 to 0.270
 ====================  ==================  ==================  ==================  ==================
 
 Both tables are in ns. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C for the cells, -55 C for the SRAMs). The reference pins are those that the package's
 SDC counts the port budgets from (see Port timing): the clock pin of
-``u_part3/u_trim_regs.g_channel[1].g_phase[3].gain_value[7]$_DFF_PP0_`` for ``clk`` and of
-``u_apb_bridge.request$_DFFE_PP0P_`` for ``pclk``. Midway between its early and late arrival, the
-``clk`` reference lies within 1 ps of the midway mean of all registers at every corner. The
-``clk`` pin sees 19.1, 20.1 and 21.5 fF at slow, typical and fast, and the ``pclk`` pin 33.8, 31.8
-and 29.8 fF, wire included. For comparison, the flow's clock check at the slow corner with the
-nominal SPEF gives an insertion delay of 3.200 ns over the top's registers and the partitions
-behind their pins, and 2.597 ns within the partition, against a limit of 5.1 ns. Its skew is
-0.449 ns at the top and 0.547 ns in the partition, against a limit of 0.7 ns (flow).
+``u_part0/u_extract.g_lane[6].u_lane.difference[0]$_DFF_P_`` for ``clk`` and of
+``u_apb_bridge.pready$_DFFE_PP0P_`` for ``pclk``. Midway between its early and late arrival, the
+``clk`` reference lies within 2 ps of the midway mean of all registers at every corner. The
+``clk`` pin sees 19.1, 20.1 and 21.5 fF at slow, typical and fast, and the ``pclk`` pin 45.0, 41.8
+and 38.6 fF, wire included. For comparison, the flow's clock check at the slow corner with the nominal SPEF
+gives an insertion delay of 3.062 ns over the top's registers and the partitions behind their
+pins, and 2.464 ns within the partition, against a limit of 5.1 ns. Its skew is 0.465 ns at the
+top and 0.613 ns in the partition, against a limit of 0.7 ns (flow, build of commit 94c4287).
 
 The chip's clock tree should treat the ``clk`` pin as a sink with the block's insertion delay
 behind it, so that the chip's registers which exchange data with the block are clocked about as
