@@ -5,8 +5,9 @@ Each row is a run that decided something. Slack figures are at the slow corner (
 worst of slow and fast (hold), in ns, from the flow's own timing report unless the row says
 sign-off. Overflow is the share of global-route cells over capacity, DRC the router's count, and
 area the standard-cell area without fill. The record of each run is in ``records/``.
-``signoff.csv`` is written by the sign-off command (``signoff run ... --record``) from the whole
-runs of run 15 (both levels); a later whole run compares its figures with it, as run 16 did.
+``signoff.csv`` is written by the sign-off command (``signoff run ... --record``). Release 1.2's
+comes from the whole runs of both levels on the clean-clone build of run 18 (``make signoff
+RECORD=1``), and that build's release run compared its figures with it.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +353,25 @@ runs of run 15 (both levels); a later whole run compares its figures with it, as
      - 0
      - 
      - `release 1.1 <records/16_release_1_1.rst>`_
+   * - 17
+     - dab0bf9
+     - rsd_part
+     - memory self-test and spares: sign-off, whole run with the extra DRC rules: PASS
+     - 0.179 (sign-off)
+     - 0
+     - 0.067 (sign-off)
+     - 874 edges, 0.1% of the die over 100%
+     - 0
+     - 613,552
+     - `memory self-test <records/17_memory_self_test.rst>`_
+   * - 17
+     - dab0bf9
+     - rsd_top
+     - memory self-test and spares: sign-off, timing only (the whole run stopped without a verdict when the machine was shut down)
+     - 1.113 (sign-off)
+     - 0
+     - 0.046 (sign-off)
+     - 27 edges, 0.0% of the die over 100%
+     - 0
+     - 399,163
+     - `memory self-test <records/17_memory_self_test.rst>`_
