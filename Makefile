@@ -233,14 +233,15 @@ ci-checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 	$(call listed,rsd_part_trunks,python3 scripts/check_trunks.py $(PART)/final.def $(PART)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef) || status=1; \
 	$(call listed,rsd_top_trunks,python3 scripts/check_trunks.py $(TOP)/final.def $(TOP)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef) || status=1; \
 	$(MAKE) --no-print-directory workload-activity || status=1; \
-	$(call listed,rsd_part_current_density,$(call logged,$(call current_check,rsd_part,vectorless),$(call current_log,rsd_part,vectorless))) || status=1; \
-	$(call listed,rsd_part_current_density_workload,$(call logged,$(call current_check,rsd_part,workload),$(call current_log,rsd_part,workload))) || status=1; \
-	$(call listed,rsd_top_current_density,$(call logged,$(call current_check,rsd_top,vectorless),$(call current_log,rsd_top,vectorless))) || status=1; \
-	$(call listed,rsd_top_current_density_workload,$(call logged,$(call current_check,rsd_top,workload),$(call current_log,rsd_top,workload))) || status=1; \
 	$(MAKE) --no-print-directory selftest-activity || status=1; \
-	$(call listed,rsd_part_current_density_selftest,$(call logged,$(call current_check,rsd_part,selftest),$(call current_log,rsd_part,selftest))) || status=1; \
-	$(call listed,rsd_top_current_density_selftest,$(call logged,$(call current_check,rsd_top,selftest),$(call current_log,rsd_top,selftest))) || status=1; \
+	$(call current_lanes,ci_current_lane) \
 	exit $$status
+
+# The current-density checks of one basis under their keys, the partition first
+ci_current_key = $(1)_current_density$(if $(filter vectorless,$(2)),,_$(2))
+ci_current_lane = ( status=0; $(foreach level,rsd_part rsd_top,\
+	$(call listed,$(call ci_current_key,$(level),$(1)),$(call logged,$(call current_check,$(level),$(1)),$(call current_log,$(level),$(1)))) || status=1;) \
+	exit $$status )
 
 # CI runs the flow at full size through the final stage at both levels, then fails on router
 # violations or negative slack that signoff/pending does not list.

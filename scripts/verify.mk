@@ -162,12 +162,18 @@ current_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl \
 	$(call current_macro_$(1),$(2)) $(OPENROAD) -exit -no_splash scripts/check_current.tcl
 current_log = $(BUILD)/$(1)/logs/check_current_$(2).log
 
-# The dump, then both bases at both levels, the partition first, inside a recipe that keeps a
-# status variable
+# The dumps, then the three bases side by side, each a lane of its own with the partition first,
+# inside a recipe that keeps a status variable. A lane runs one analysis at a time, and each
+# prints its verdict line as it ends, so the lines come in the order the analyses end.
+# $(call current_lanes,COMMAND) runs $(call COMMAND,BASIS) for each basis as a background lane.
+current_bases := vectorless workload selftest
+current_lanes = $(foreach basis,$(current_bases),$(call $(1),$(basis)) & lane_$(basis)=$$!;) \
+	$(foreach basis,$(current_bases),wait $$lane_$(basis) || status=1;)
+current_lane = ( status=0; $(foreach level,rsd_part rsd_top,\
+	$(call run_check,$(call current_check,$(level),$(1)),$(call current_log,$(level),$(1)));) exit $$status )
 current_checks = $(MAKE) --no-print-directory workload-activity || status=1; \
 	$(MAKE) --no-print-directory selftest-activity || status=1; \
-	$(foreach level,rsd_part rsd_top,$(foreach basis,vectorless workload selftest,\
-	$(call run_check,$(call current_check,$(level),$(basis)),$(call current_log,$(level),$(basis)));))
+	$(call current_lanes,current_lane)
 
 current-density:
 	$(call need,$(PART)/final.def $(PART)/final.spef $(TOP)/final.def $(TOP)/final.spef $(PART_VIEWS))
