@@ -305,16 +305,16 @@ Resets
 ================  ==============================  ==============================================
 reset             minimum length                  effect
 ================  ==============================  ==============================================
-``rst_n`` alone   16 ``clk`` cycles, with ``clk``  clears the core domain: queue, ring history,
-                  running                         event buffers, counters, registers; the time
+``rst_n`` alone   16 ``clk`` cycles, with         clears the core domain: queue, ring history,
+                  ``clk`` running                 event buffers, counters, registers; the time
                                                   base restarts at cycle 0 on release;
                                                   ``evt_valid`` is low from the first cycle of
                                                   reset; APB core accesses get ``pslverr``;
                                                   an event in flight on the stream is cut off
                                                   without its CRC; a self-test is aborted and
                                                   its results are cleared
-``presetn``       4 ``pclk`` cycles, with ``clk``  returns the bridge to idle; aborts an access
-alone             running                         in flight; the core domain keeps running,
+``presetn``       4 ``pclk`` cycles, with         returns the bridge to idle; aborts an access
+alone             ``clk`` running                 in flight; the core domain keeps running,
                                                   a self-test included
 both              the longer of the two           as both
 ================  ==============================  ==============================================

@@ -256,25 +256,25 @@ ones, the alternating one 0x5555_5555_5555_5555 and 0xAAAA_AAAA_AAAA_AAAA (bit *
 even *i*). Data and mask are repeated 2-bit patterns, so each macro's ``A_BIST_DIN`` and
 ``A_BIST_BM`` are two nets each, fanned out along its pin edge.
 
-=======  ==========  ======  ======================================================  ========
-element  background  order   operations at each step                                 port
-=======  ==========  ======  ======================================================  ========
-0        solid       up      w0                                                      BIST
-1        solid       up      r0, w1                                                  BIST
-2        solid       up      r1, w0                                                  BIST
-3        solid       down    r0, w1                                                  BIST
-4        solid       down    r1, w0                                                  BIST
-5        solid       up      r0                                                      BIST
-6        mask        up      w1 through M, r M, w1 through not M, r all ones         BIST
-7        alternating up      w0                                                      BIST
-8        alternating up      r0, w1                                                  BIST
-9        alternating up      r1, w0                                                  BIST
-10       alternating down    r0, w1                                                  BIST
-11       alternating down    r1, w0                                                  BIST
-12       alternating up      r0                                                      BIST
-13       solid       up      w0, r0, w1, r1                                          function
-14       alternating up      w0, r0, w1, r1                                          function
-=======  ==========  ======  ======================================================  ========
+=======  ===========  ======  ======================================================  ========
+element  background   order   operations at each step                                 port
+=======  ===========  ======  ======================================================  ========
+0        solid        up      w0                                                      BIST
+1        solid        up      r0, w1                                                  BIST
+2        solid        up      r1, w0                                                  BIST
+3        solid        down    r0, w1                                                  BIST
+4        solid        down    r1, w0                                                  BIST
+5        solid        up      r0                                                      BIST
+6        mask         up      w1 through M, r M, w1 through not M, r all ones         BIST
+7        alternating  up      w0                                                      BIST
+8        alternating  up      r0, w1                                                  BIST
+9        alternating  up      r1, w0                                                  BIST
+10       alternating  down    r0, w1                                                  BIST
+11       alternating  down    r1, w0                                                  BIST
+12       alternating  up      r0                                                      BIST
+13       solid        up      w0, r0, w1, r1                                          function
+14       alternating  up      w0, r0, w1, r1                                          function
+=======  ===========  ======  ======================================================  ========
 
 In element 6, M is 0x5555_5555_5555_5555 and "w1 through M" writes all ones with ``A_BIST_BM`` =
 M. The element follows element 5, which leaves every word at zero, so the first read must give M:
