@@ -214,6 +214,12 @@ of the partition and 8 of the top have no arc and no path. ``make test-handoff``
 partition model written from the nominal SPEF and finished as the package's are (12 faults in 13
 port groups).
 
+On the release 1.2 layout (run 18) the comparison passed again over its 69 port groups with no
+fault (``runs/release_1_2/model_comparison.rpt``, grouped by port function rather than as in the
+table). Its largest optimistic difference is +3 ps, on the setup of the top's APB inputs and the
+hold of its APB outputs at the slow corner, and its largest pessimistic one -18 ps, on the setup
+of the partition's register and test inputs at the slow corner.
+
 Parasitics
 ----------
 

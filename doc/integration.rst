@@ -185,20 +185,24 @@ pins, and the top joins them from its TopMetal2 straps.
      - value
      - source
    * - static IR drop, top and partition
-     - 0.050% and 0.036% of the supply
-     - run 16, sign-off
+     - 0.051% and 0.038% of the supply on the workload
+     - run 18, sign-off
    * - power, top's sign-off figure
-     - 145.80 mW on the workload, the four partitions' 136.13 mW
+     - 155.84 mW on the workload, the four partitions' 146.46 mW
        included
-     - run 16, sign-off
+     - run 18, sign-off
    * - grid current density, top
-     - 31.8% of the long-life limit on both bases (worst, VDD Metal1 beside the ``clk`` root
+     - 32.2% of the long-life limit on all three bases (worst, VDD Metal1 beside the ``clk`` root
        buffer, at x = 1,643.0 um, y = 15.1 um)
-     - flow, build of commit c8d6fd8
+     - flow, run 18
    * - grid current density, partition
-     - 24.6% of the long-life limit vectorless, 22.2% on the workload (worst on both, VDD
-       Metal1)
-     - flow, build of commit c8d6fd8
+     - 29.6% of the long-life limit vectorless, 21.7% on the workload, 21.5% on the self-test
+       (worst on all three, VDD Metal1)
+     - flow, run 18
+   * - self-test, partition
+     - 39.6 mW at the slow corner (SRAMs 19.9 mW), against 30.5 mW (13.2 mW) on the workload;
+       static drop 0.12% on VDD and 0.19% on VSS, as on the workload
+     - flow, run 17 and run 18
 
 The long-life limit is half the kit's DC current density at 125 C (Long-life set-up, Changes).
 The flow checks each level's grid at the slow corner on two bases. The vectorless one propagates
@@ -312,12 +316,12 @@ output loaded with 10 fF, so the chip should put a driver close to each input an
 close to each output, or time the block again with its own drivers and loads.
 
 The sign-off times the top with each partition as its timing view, so its helper can only see the
-top's own 4,279 registers and takes the one nearest their mean at each corner. That reference is
-later than the package's, by 0.03 ns at slow (midway 2.823 against 2.792 ns, make clock-figures),
-so the package's budgets leave the block 0.03 ns more for its inputs and the chip 0.03 ns less,
-and the other way round for the outputs. The package check times the flat netlists with the
+top's own 4,283 registers and takes the one nearest their mean at each corner. That reference is
+earlier than the package's, by 0.04 ns at slow (midway 2.689 against 2.728 ns, make
+clock-figures, run 18), so the package's budgets leave the block 0.04 ns less for its inputs and
+the chip 0.04 ns more, and the other way round for the outputs. The package check times the flat netlists with the
 package's SDC at every corner and mode and passes (make check-handoff, see Bankura-RSD hand-off
-package). The sign-off times the top on its own reference (run 16).
+package). The sign-off times the top on its own reference (run 18).
 
 ==============================================================  ======  =========  ==========
 ports                                                           clock   func       shift and
@@ -354,9 +358,9 @@ derates                cells 0.95 early, 1.12  the same                the same
 The tables are read from the top's SDCs (Constraints, Top budgets). Each entry of the port table
 is the maximum and minimum delay in ns. The input delays are input arrivals, and the output delays
 the time that the chip keeps for itself. With the reference arrivals above, an ADC word at the
-slow corner must reach its pin within 3.050 + 2.8 = 5.85 ns of the ``clk`` edge at the block's
-clock pin and may change no earlier than 2.53 ns after it. At the fast corner the same window is
-0.98 to 3.98 ns. An event stream output is valid 7.8125 - 3.1 = 4.71 ns after the reference pin's
+slow corner must reach its pin within 2.980 + 2.8 = 5.78 ns of the ``clk`` edge at the block's
+clock pin and may change no earlier than 2.48 ns after it. At the fast corner the same window is
+0.95 to 3.96 ns. An event stream output is valid 7.8125 - 3.1 = 4.71 ns after the reference pin's
 early arrival and holds until the late arrival of the next edge. ``penable`` and ``pwdata[31:25]``
 drive nothing inside the block, so they have no timing.
 
@@ -377,16 +381,15 @@ exception, since they cross the top with no register. They are due at the partit
 pin. The chip sees none of this directly.
 
 In the flow's final timing of the functional mode the top meets every budget, with a worst setup
-slack of +1.231 ns at the slow corner and a worst hold slack of +0.030 ns at the fast corner
-(flow). The flow times both corners in one session. Timed flat one corner a session, with the
-SPEF of that corner and the package's budgets, the tightest ports are ``evt_ready`` at +1.217 ns
-(setup, slow) and ``trig_strobe`` at +0.027 ns (hold, fast, into the trigger unit's strobe
-register). Timed the same way, the worst slacks of the whole block are +0.162 ns (setup, slow,
-func) and +0.027 ns (hold, fast, every mode), and those of the partition alone +0.045 ns (setup,
-slow) and +0.030 ns (hold, fast) (make check-handoff, build of commit c8d6fd8). At sign-off the
-top's worst slack is +0.839 ns (setup, slow) and +0.042 ns (hold,
-fast) in both modes, and flat timing across both levels gives a worst slack of
-+0.030 ns in both modes (run 16).
+slack of +0.960 ns at the slow corner and a worst hold slack of +0.031 ns at the fast corner
+(flow, run 18). The flow times both corners in one session. Timed flat one corner a session, with
+the SPEF of that corner and the package's budgets, the tightest ports are ``evt_ready`` at
++0.881 ns (setup, slow) and ``pwdata[16]`` at +0.032 ns (hold, fast). Timed the same way, the
+worst slacks of the whole block are +0.153 ns (setup, slow, func) and +0.031 ns (hold, fast, every
+mode), and those of the partition alone +0.023 ns (setup, slow) and +0.029 ns (hold, fast) (make
+check-handoff, run 18). At sign-off the top's worst slack is +1.113 ns (setup, slow) and
++0.046 ns (hold, fast) in both modes, and flat timing across both levels gives a worst slack of
++0.031 ns in func and shift and +0.029 ns in capture (run 18).
 
 Resets
 ------
@@ -442,17 +445,17 @@ resets held low.
 ===============================  ========  ==========  =========================================
 chains                           clock     flops each  ports
 ===============================  ========  ==========  =========================================
-4 *p* + 0, 1, 2 (*p* = 0 to 3)   ``clk``   1,336       ``scan_in[4p+i]``, ``scan_out[4p+i]``
-4 *p* + 3 (*p* = 0 to 3)         ``clk``   1,337       ``scan_in[4p+3]``, ``scan_out[4p+3]``
-16                               ``clk``   2,133       ``scan_in[16]``, ``scan_out[16]``
-17                               ``clk``   2,134       ``scan_in[17]``, ``scan_out[17]``
+4 *p* + 0, 1, 2 (*p* = 0 to 3)   ``clk``   1,409       ``scan_in[4p+i]``, ``scan_out[4p+i]``
+4 *p* + 3 (*p* = 0 to 3)         ``clk``   1,410       ``scan_in[4p+3]``, ``scan_out[4p+3]``
+16                               ``clk``   2,135       ``scan_in[16]``, ``scan_out[16]``
+17                               ``clk``   2,136       ``scan_in[17]``, ``scan_out[17]``
 18                               ``pclk``  81          ``scan_in[18]``, ``scan_out[18]``
 ===============================  ========  ==========  =========================================
 
-The lengths are read from the chain lists of the top and the partition (build of commit c8d6fd8),
-25,728 scan flops in all. The longest chain takes 2,134 shift cycles, 85.4 us at 40 ns. All 19
-chains shifted a walking one and a random sequence through the flat netlists in simulation (make
-verify, build of commit c8d6fd8).
+The lengths are read from the chain lists of the top and the partition (run 18), 26,900 scan
+flops in all. The longest chain takes 2,136 shift cycles, 85.4 us at 40 ns. All 19 chains shifted
+a walking one and a random sequence through the flat netlists in simulation (make verify, run 18).
+The self-test's registers are on the chains like the rest; the spare flip-flops are not.
 
 Scan does not reach the following:
 
@@ -463,7 +466,7 @@ Scan does not reach the following:
   off the chains, and the asynchronous reset pins of all other registers, which ``test_mode``
   holds inactive.
 * The enable logic of the clock gates (69 in the top, 182 in each partition, synthesized and final
-  netlists of the build of commit c8d6fd8), which ``test_mode`` bypasses.
+  netlists of run 18), which ``test_mode`` bypasses.
 
 No test patterns have been generated for the block, so the fault coverage of the chains is not
 known.
@@ -472,23 +475,22 @@ The capture between two shifts has a constraint mode of its own, ``capture``: ``
 ``test_mode`` at 1 at the shift period, with the shift mode's port budgets, so every register takes
 its functional input while the clock gates stay open and the resets are bypassed. It is timed by
 the project's own timing of the final netlists at both levels and is part of the package's SDC,
-but not of the sign-off, whose configuration names the specification's two modes. On the build of
-commit c8d6fd8 the worst capture slacks are (make verify):
+but not of the sign-off, whose configuration names the specification's two modes. On the layout of
+release 1.2 the worst capture slacks are (make verify, run 18):
 
 ==========================  ==========  ============================================================
 level and check             slack (ns)  path
 ==========================  ==========  ============================================================
-``rsd_top`` flat, hold      +0.030      ``trig_strobe`` into the trigger unit's strobe register
-fast                                    (``u_trigger.strobe_port``) and ``paddr[8]`` into the APB
-                                        bridge's address register (``u_apb_bridge.access_addr[8]``),
-                                        the same paths as in func
-``rsd_top`` flat, setup     +26.373     ``paddr[8]`` into the APB bridge's read data register
-slow                                    (``u_apb_bridge.prdata[0]``)
-``rsd_part``, hold fast     +0.032      from the aligner's word register to a lane's difference
-                                        register (``u_extract.g_lane[8].u_lane.difference[12]``),
-                                        the same path as in func
-``rsd_part``, setup slow    +9.753      ``frag_ready`` to a clock gate of the event buffer's skid
-                                        entries, against the 28 ns budget
+``rsd_top`` flat, hold      +0.029      from a gain trim register to the extractor's gain register in
+fast                                    ``u_part2`` (``u_trim_regs.g_channel[0].g_phase[2]``
+                                        ``.gain_value[0]`` to ``u_extract.gain_now[20]``), with
+                                        every clock gate held open; in func the worst is
+                                        ``paddr[7]`` at +0.031
+``rsd_top`` flat, setup     +26.278     ``evt_ready`` into the dispatcher's header FIFO count
+slow                                    (``u_dispatch.u_header_fifo.count[4]``)
+``rsd_part``, hold fast     +0.029      the same trim-to-gain path
+``rsd_part``, setup slow    +9.741      ``stat_ready`` into the event buffer's status length register
+                                        (``u_event_buffer.stat_dlen[0]``), against the 28 ns budget
 ==========================  ==========  ============================================================
 
 These runs read the nominal SPEF at both corners. The capture mode keeps the bounds between
@@ -676,9 +678,9 @@ SPEFs are the same file with every capacitance scaled by 1.12 and 0.88, the fact
 sign-off times the slow and fast corners, and all three keep the nominal resistances. Bankura-RSD
 hand-off package describes how the SDC and the timing models are made and checked, and gives the
 comparison of each model with the netlist by port group. In short, no model of the build of
-commit c8d6fd8 reads more than 3 ps optimistic at any port against the netlist with its SPEF, and
-every port that the netlist times has an arc (make check-handoff). A model's setup check at an
-input can read up to 17 ps pessimistic, because the model gives the input net's whole capacitance
+release 1.2 reads more than 3 ps optimistic at any port against the netlist with its SPEF, and
+every port that the netlist times has an arc (make check-handoff, run 18). A model's setup check
+at an input can read up to 18 ps pessimistic, because the model gives the input net's whole capacitance
 to the driver as one load.
 
 =========  ========================  ==================================  ===========================
@@ -707,11 +709,12 @@ Known weaknesses and open items
 
 * The top's current-density figure comes from a grid fed at every node of its TopMetal2 straps,
   so it does not show the current that runs along TopMetal2 from the edges where the chip joins
-  the block. With the four partitions' current included, the top's TopVia2 cuts reach 9.5% of
-  their long-life limit on the vectorless basis (flow, build of commit c8d6fd8).
+  the block. With the four partitions' current included, the top's TopVia2 cuts reach 11.2% of
+  their long-life limit on the vectorless basis (flow, run 18; 9.5% on the layout of release
+  1.1).
 * The router's final antenna check finds no violation at either level (flow). The stricter copy of
   the kit's antenna deck, in which a diode protects a gate only at the layers where it is joined
-  to it, gave no marker over its 31 rules on the top's merged GDS (``make antenna``, run 16). It
+  to it, gave no marker over its 31 rules on the top's merged GDS (``make antenna``, run 18). It
   is a target of its own, outside the default build and the sign-off.
 * The block's own input pins carry no antenna diode at the top. Most drive a single gate, so the
   chip's wire to each pin must meet the antenna rule with those gates alone.
