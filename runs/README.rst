@@ -375,3 +375,25 @@ RECORD=1``), and that build's release run compared its figures with it.
      - 0
      - 399,163
      - `memory self-test <records/17_memory_self_test.rst>`_
+   * - 18
+     - ac0cc1c
+     - rsd_part
+     - release 1.2 from a clean clone: whole run with the extra DRC rules (recorded) and release run, both PASS
+     - 0.179 (sign-off)
+     - 0
+     - 0.067 (sign-off)
+     - 874 edges, 0.1% of the die over 100%
+     - 0
+     - 613,552
+     - `release 1.2 <records/18_release_1_2.rst>`_
+   * - 18
+     - ac0cc1c
+     - rsd_top
+     - release 1.2 from a clean clone: whole run with the extra DRC rules (recorded) and release run, both PASS
+     - 1.113 (sign-off)
+     - 0
+     - 0.046 (sign-off)
+     - 27 edges, 0.0% of the die over 100%
+     - 0
+     - 399,163
+     - `release 1.2 <records/18_release_1_2.rst>`_
