@@ -50,14 +50,15 @@ core           10.08 um inside the west and east edges, 11.34 um   top floorplan
                inside the south and north edges
 =============  ==================================================  ===============================
 
-The keep-out is left empty for the chip's own use. In the merged GDS of the build of commit
-c8d6fd8 it holds no shape on any metal or via layer. The only shapes that reach into it are the
-NWell and pSD shapes of the fill cells along its west edge, which end at most 0.24 um inside it.
+The keep-out is left empty for the chip's own use. In the merged GDS of run 18 it holds no shape
+on any metal or via layer (``scripts/keepout_shapes.py``). The only shapes that reach into it are
+the NWell and pSD shapes of the fill cells along its west edge, which end at most 0.24 um inside
+it.
 
 Signals are routed on Metal2 to TopMetal1 at both levels, and Metal1 carries the cell rails. The
 top adds TopMetal2 for its supply straps and uses it for nothing else. The partitions stop at
 TopMetal1, and their supply pins are TopMetal1 straps. The GDS holds no metal fill, so the chip's
-fill step covers the block (no fill datatype in the merged GDS of the build of commit c8d6fd8).
+fill step covers the block (no fill datatype in the merged GDS of run 18).
 
 Pins
 ----
@@ -135,10 +136,11 @@ row. The north groups are 19.2 um apart. The west pins are placed at a pitch of 
 to the 0.42 um Metal3 track grid, which gives steps of 1.68 and 2.10 um. The pin order and pitch
 are set by the top's floorplan script and settings, and the table is read from the final layout.
 
-None of the top's input pins has an antenna diode on its net (final DEF, build of commit
-c8d6fd8). Each input that is connected drives a single gate (a buffer, or a hold delay cell at
-``scan_in[16]``), except ``pclk``, ``scan_en`` and ``test_mode``, which drive two, six and three
-gates. The chip's wire to each pin must therefore meet the antenna rule with those gates alone.
+Of the top's 864 input pins, only ``scan_in[16]`` has an antenna diode on its net (final
+netlist, run 18). Each of the 856 inputs that are connected drives a single gate (a buffer, or a
+hold delay cell at 27 of them, ``scan_in[16]`` among them), except ``pclk``, ``scan_en`` and
+``test_mode``, which drive two, two and three gates. The chip's wire to each pin must therefore meet the antenna rule with those
+gates alone. The 8 inputs left open are ``penable`` and ``pwdata[31:25]``.
 
 ``penable`` and ``pwdata[31:25]`` reach no register (the bridge starts an access on ``psel``, and
 no register has write bits 31 to 25), as the top's sign-off configuration allows. They must still
@@ -716,7 +718,7 @@ Known weaknesses and open items
   the kit's antenna deck, in which a diode protects a gate only at the layers where it is joined
   to it, gave no marker over its 31 rules on the top's merged GDS (``make antenna``, run 18). It
   is a target of its own, outside the default build and the sign-off.
-* The block's own input pins carry no antenna diode at the top. Most drive a single gate, so the
+* The block's own input pins carry no antenna diode at the top, but for ``scan_in[16]``. Most drive a single gate, so the
   chip's wire to each pin must meet the antenna rule with those gates alone.
 * The testbench leaves six kinds of mutant alive because no legal input shows them at the ports
   within the time budget of the sign-off's runs (Bankura-RSD verification, Mutants out of reach):
