@@ -182,3 +182,7 @@ end of that ``ci-checks`` run, and then alone. Its bench ran the ``mbist`` run a
 
     pass: spares_far fails with: spares: rsd_part 20 of 20 cells in 2 clusters, 1 inputs not tied, 1 outputs loaded, 1 flops clocked, 0 on a scan chain, farthest point 676.3 um from a cluster centre over 1152 points (limit 165.0), FAIL
     pass: sram_idle_rule fails with: FATAL: tests/cases/sram_idle_rule.sv:48: sram idle rule: 1 accesses next to a change of A_BIST_EN: FAIL
+
+After the release records and the integration notes' figures of run 18 were committed,
+``.ci/run`` passed from a clean clone of 05ea199 with an empty HOME in 1,675 s (27 min 55 s),
+alone on the machine.
