@@ -195,7 +195,8 @@ Core-domain registers are reset by ``rst_n``; ``ID`` and ``BRIDGE`` by ``presetn
 ============  ============  ====  =====================================================  ==========
 address       name          acc   fields                                                 reset
 ============  ============  ====  =====================================================  ==========
-0x0000        ID            RO    0x52534401                                             0x52534401
+0x0000        ID            RO    [31:8] 0x525344 ("RSD"), [7:0] revision: 0x02 on       0x52534402
+                                  release 1.3, 0x01 on release 1.2 and earlier
 0x0004        BRIDGE        RO    [0] CORE_READY: the core domain is out of reset         0
 0x0100        CTRL          RW    [0] TRIG_EN, [1] ZS_EN                                 0x1
 0x0104        STATUS        RO    [4:0] queued triggers (0 to 16), [12:8] events in      0
@@ -207,6 +208,11 @@ address       name          acc   fields                                        
 0x0120 + 4c   CLASSc        RW    [3:0] LEN (L = 8 (LEN + 1)), [24:16] LOOKBACK          0x00200007
                                   (B = 8 LOOKBACK, at most 448)
 ============  ============  ====  =====================================================  ==========
+
+The revision in ``ID`` changes with every change to the metal layers. Release 1.3 (revision
+0x02) differs from release 1.2 (0x01) only in the self-test's functional elements, so software
+reads ``ID`` to know which first-fail results and memory content to expect after a self-test
+(Bankura-RSD specification, Memory self-test).
 
 RC counters read their value and are cleared by any write. When a clear and an increment meet in
 one cycle, the clear wins. A ``LOOKBACK`` above 448 is stored as written and used as 448.

@@ -223,7 +223,7 @@ Each partition tests its seven SRAMs with a memory built-in self-test (MBIST) co
 ``u_mbist`` (``rsd_mbist``), started and read over the registers of the interface page
 (``MBIST_CTRL``, ``MBIST_STATUS``, ``MBIST_FAIL``). The test works through each macro's own BIST
 port, which a multiplexer inside the macro selects while ``A_BIST_EN`` is 1, and ends with a short
-pass through the functional port. The BIST port leaves the functional pin registers and their
+march through the functional port. The BIST port leaves the functional pin registers and their
 paths, around which the floorplan was built, without an added gate. The macro's multiplexer also
 selects its clock, so each wrapper drives ``A_BIST_CLK`` from the same clock net as ``A_CLK``, and
 the select never changes the clock that the array sees. ``A_DOUT`` is shared by both ports.
@@ -242,7 +242,7 @@ Algorithm
 ~~~~~~~~~
 
 The test is March C- at two data backgrounds, an element that writes through the bit mask, and
-two elements through the functional port. One operation takes one cycle. Each element sweeps a
+two march elements through the functional port. One operation takes one cycle. Each element sweeps a
 9-bit step counter *s* over 512 steps, upwards (0 to 511) or downwards (511 to 0), and performs its
 operations in order at each step. The event buffer is accessed at every step, at address *s*. A
 ring SRAM of bank *b* is accessed only on the steps with *s*\ [0] = *b*, at address *s*\ [8:1], and is
@@ -272,8 +272,8 @@ element  background   order   operations at each step                           
 10       alternating  down    r0, w1                                                  BIST
 11       alternating  down    r1, w0                                                  BIST
 12       alternating  up      r0                                                      BIST
-13       solid        up      w0, r0, w1, r1                                          function
-14       alternating  up      w0, r0, w1, r1                                          function
+13       alternating  up      r0, r0, w1, r1                                          function
+14       alternating  down    r1, r1, w0, r0                                          function
 =======  ===========  ======  ======================================================  ========
 
 In element 6, M is 0x5555_5555_5555_5555 and "w1 through M" writes all ones with ``A_BIST_BM`` =
@@ -282,8 +282,22 @@ a masked bit that is written reads as 1, and a written bit that is lost reads as
 BIST write has all mask bits set. The functional elements use the functional pin registers, with
 the ring SRAMs' mask at all ones as in normal operation.
 
+Elements 13 and 14 are a short march of their own. Element 12 leaves every word at the alternating
+"0", so element 13 first reads a "0" that the BIST port wrote, and then writes and reads back a "1"
+through the functional port. Element 14 runs down, reads that "1" and writes and reads back a "0".
+With a functional address bit stuck, two words share one array word. In the upward element the
+higher of the two then reads the "1" that the lower one wrote, so its first read fails. The
+alternating background drives every data net to both values, and neighbouring nets to opposite
+values, within the two elements. After a whole test every word holds the alternating "0"
+(0x5555_5555_5555_5555).
+
+Release 1.2 (``ID`` revision 0x01) ran elements 13 and 14 as w0, r0, w1, r1 upwards, element 13 at
+the solid background, which misses a stuck functional address bit and leaves every word at
+0xAAAA_AAAA_AAAA_AAAA. Release 1.3 (revision 0x02) has the sequence of the table, made as the
+metal-only change ECO 1 (see below). Both take the same time.
+
 The elements take 10, 4, 10, 8 operations per step at the two backgrounds, the mask element and
-the functional pass, 32 in all, so the accesses take 32 x 512 = 16,384 cycles. Two blackout
+the functional march, 32 in all, so the accesses take 32 x 512 = 16,384 cycles. Two blackout
 cycles around each of the two changes of ``A_BIST_EN`` and four cycles for the last compare to
 drain make 16,392 cycles of ``BUSY``. ``DONE`` reads 1 from the 16,393rd cycle after the cycle in
 which the partition decodes the start (128.1 us at 128 MHz), and the interface's bound of 16,400
@@ -306,6 +320,31 @@ SRAM, *s* for the event buffer).
 For example, a bit of ``u_bank1_sram2`` stuck at 1 at address 0x21 first fails in element 1 at
 step 0x43. ``MBIST_STATUS`` then has fail bit 5 set, and ``MBIST_FAIL`` reads memory 5, element 1,
 address 0x021. Stuck at 0, it fails first in element 2 at the same address.
+
+A fault on a functional input net between a pin register and its macro is first reported in
+element 13 or 14, as the next table gives. *A* is the address at the memory's own pins, and the
+highest address is 255 for a ring SRAM and 511 for the event buffer.
+
+================================================  ================================================
+fault on the functional port                      first failing read
+================================================  ================================================
+address bit *k* stuck at 0 or at 1                element 13, address 2\ :sup:`k`
+``A_DIN`` bit *i* stuck at the "0" value of bit   element 13, address 0 (the "1" read back)
+*i* (1 for even *i*, 0 for odd *i*)
+``A_DIN`` bit *i* stuck at the "1" value of bit   element 14, the highest address (the "0" read
+*i*                                               back)
+two neighbouring ``A_DIN`` nets shorted           element 13, address 0
+``A_WEN``, ``A_MEN`` or ``A_REN`` stuck at 0      element 13, address 0 (the "1" read back)
+``A_WEN`` stuck at 1                              element 13, address 0 or 1: each read also
+                                                  writes the pin data register's word, which is
+                                                  a sample on a ring SRAM and, on the event
+                                                  buffer, the last word loaded
+================================================  ================================================
+
+In each case the fail bit of that memory is set. For example, address bit 3 of ``u_bank0_sram0``
+stuck at 0 joins address 0x08 to 0x00. Element 13 writes the "1" at 0x00 at step 0x000, and the
+first read at 0x08, at step 0x010, finds it, so ``MBIST_FAIL`` reads memory 0, element 13,
+address 0x008.
 
 Start, refusal and the function
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -377,9 +416,10 @@ What the test leaves out
 
 March C- finds stuck-at, transition, address-decoder and unlinked coupling faults of the arrays
 through the BIST port. It does not find retention faults (there is no pause), linked or
-neighbourhood-pattern faults, or faults of ``A_DLY``. The functional pass writes and reads back
-each word at once, so it finds a stuck data, enable or control net between a pin register and
-its macro, but not a stuck functional address bit, which only aliases two words. The logic behind
+neighbourhood-pattern faults, or faults of ``A_DLY``. Through the functional port it finds the
+faults of the table above, but not ``A_MEN`` or ``A_REN`` stuck at 1 (an idle cycle or a write
+that also reads has no effect that a read can see), nor an address bit that is open rather than
+stuck (the macro then reads whatever the floating net gives). The logic behind
 the capture registers (aligner, lanes, packer, read-ahead path) is covered by scan.
 
 Throughput and burst budget
