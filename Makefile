@@ -4,6 +4,19 @@
 BUILD ?= build
 SETUP_DIR ?= $(BUILD)/setup
 TOOLS_MK ?= tools/tools.mk
+
+# Levels
+# ECO=eco1 names a metal-only change on the release 1.2 layout (eco/eco1). Its levels lie in
+# folders of their own beside the base levels, which keep their names, and every target below
+# then acts on them: the ECO stage takes the place of the flow's stages.
+ECO ?=
+ECO_SUFFIX := $(if $(ECO),_$(ECO))
+PART := $(BUILD)/rsd_part$(ECO_SUFFIX)
+TOP := $(BUILD)/rsd_top$(ECO_SUFFIX)
+BASE_PART := $(BUILD)/rsd_part
+BASE_TOP := $(BUILD)/rsd_top
+ECO_SOURCES := $(BUILD)/$(ECO)/src
+
 include $(TOOLS_MK)
 .DEFAULT_GOAL := all
 include scripts/verify.mk
@@ -13,15 +26,15 @@ OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-PART := $(BUILD)/rsd_part
-TOP := $(BUILD)/rsd_top
 SETUP := $(SETUP_DIR)
 export SETUP_DIR
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl tools/hooks/*.tcl))
 STAMP := scripts/stamp
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-PART_RTL := $(call design_files,designs/rsd_part.json)
-TOP_RTL := $(call design_files,design.json)
+PART_DESIGN := $(if $(ECO),$(ECO_SOURCES)/designs/rsd_part.json,designs/rsd_part.json)
+TOP_DESIGN := $(if $(ECO),$(ECO_SOURCES)/design.json,design.json)
+PART_RTL = $(addprefix $(if $(ECO),$(ECO_SOURCES)/),$(call design_files,$(PART_DESIGN)))
+TOP_RTL = $(addprefix $(if $(ECO),$(ECO_SOURCES)/),$(call design_files,$(TOP_DESIGN)))
 PNR_LINE := $(call pnr,SCRIPT,LOG)
 # Every layout stage hashes the long-life view as well, so that a new technology LEF, Liberty
 # copy or trunk rule lays the level again.
@@ -33,7 +46,12 @@ PART_VIEWS := $(PART)/rsd_part.lef $(PART)/models/rsd_part_slow.lib $(PART)/mode
 	test-check ci ci-layout ci-function ci-early ci-checks ci-verify ci-handoff clean-layout antenna test-antenna FORCE
 .DELETE_ON_ERROR:
 
+ifeq ($(ECO),)
 all: final gds views pictures check checks
+	$(MAKE) --no-print-directory ECO=eco1 all
+else
+all: final gds views pictures checks
+endif
 
 # Set-up
 $(SETUP)/setup.stamp: FORCE
@@ -45,24 +63,28 @@ $(SETUP)/derate.tcl: $(SETUP)/setup.stamp
 setup: $(SETUP)/derate.tcl
 
 # Synthesis
-$(PART)/synth.stamp: $(SETUP)/derate.tcl FORCE
-	@$(STAMP) $@ $(SETUP)/derate.tcl tools/synth.tcl $(PART_RTL) designs/rsd_part.json constraints/rsd_part.func.sdc -- $(call synth,rsd_part,out=$(PART))
+# An ECO's levels are synthesized from the patched sources, as the reference of its equivalence.
+synth_sources = $(if $(ECO),design=$(2) source_root=$(ECO_SOURCES))
+$(PART)/synth.stamp: $(SETUP)/derate.tcl $(if $(ECO),$(ECO_SOURCES)/sources.stamp) FORCE
+	@$(STAMP) $@ $(SETUP)/derate.tcl tools/synth.tcl $(PART_RTL) $(PART_DESIGN) constraints/rsd_part.func.sdc -- \
+	  $(call synth,rsd_part,out=$(PART) $(call synth_sources,rsd_part,$(PART_DESIGN)))
 
 $(PART)/synth.v $(PART)/synth.counts &: $(PART)/synth.stamp
 	@mkdir -p $(PART)
-	$(call synth,rsd_part,out=$(PART)) > $(PART)/synth.log
+	$(call synth,rsd_part,out=$(PART) $(call synth_sources,rsd_part,$(PART_DESIGN))) > $(PART)/synth.log
 
-$(TOP)/synth.stamp: $(SETUP)/derate.tcl FORCE
-	@$(STAMP) $@ $(SETUP)/derate.tcl tools/synth.tcl $(TOP_RTL) design.json constraints/rsd_top.func.sdc -- $(call synth,rsd_top,out=$(TOP))
+$(TOP)/synth.stamp: $(SETUP)/derate.tcl $(if $(ECO),$(ECO_SOURCES)/sources.stamp) FORCE
+	@$(STAMP) $@ $(SETUP)/derate.tcl tools/synth.tcl $(TOP_RTL) $(TOP_DESIGN) constraints/rsd_top.func.sdc -- \
+	  $(call synth,rsd_top,out=$(TOP) $(call synth_sources,rsd_top,$(TOP_DESIGN)))
 
 $(TOP)/synth.v $(TOP)/synth.counts &: $(TOP)/synth.stamp
 	@mkdir -p $(TOP)
-	$(call synth,rsd_top,out=$(TOP)) > $(TOP)/synth.log
+	$(call synth,rsd_top,out=$(TOP) $(call synth_sources,rsd_top,$(TOP_DESIGN))) > $(TOP)/synth.log
 
 synth: $(PART)/synth.v $(TOP)/synth.v
 
 # Layout stages
-level_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PART_RESULTS_DIR=$(PART)
+level_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1)$(ECO_SUFFIX) PART_RESULTS_DIR=$(PART)
 # Each stage has a stamp holding the hash of its inputs, so a stage runs again only when the
 # content of a script, a netlist, a constraint file or the stage before it has changed.
 # $(call stage,LEVEL,STAGE,SCRIPT,INPUTS)
@@ -75,6 +97,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	$$(call level_env,$(1)) $$(call pnr,$(3),$(BUILD)/$(1)/logs/$(2).log)
 endef
 
+ifeq ($(ECO),)
 $(eval $(call stage,rsd_part,floorplan,flow/rsd_part/floorplan.tcl,$(PART)/synth.v $(SETUP)/derate.tcl))
 $(eval $(call stage,rsd_part,grid,flow/rsd_part/grid.tcl,$(PART)/floorplan.odb))
 $(eval $(call stage,rsd_part,place,flow/lib/place.tcl,$(PART)/grid.odb constraints/rsd_part.func.sdc))
@@ -87,6 +110,9 @@ $(eval $(call stage,rsd_top,place,flow/lib/place.tcl,$(TOP)/grid.odb constraints
 $(eval $(call stage,rsd_top,clock,flow/rsd_top/clock.tcl,$(TOP)/place.odb flow/lib/clock.tcl $(PART)/clock_insertion.txt))
 $(eval $(call stage,rsd_top,route,flow/lib/route.tcl,$(TOP)/clock.odb))
 $(eval $(call stage,rsd_top,final,flow/rsd_top/eco.tcl,$(TOP)/route.odb flow/lib/eco.tcl))
+else
+include scripts/eco.mk
+endif
 
 # Partition views for the top
 # The LEF comes from the final database. The timing views are the hand-off package's models
@@ -135,7 +161,7 @@ gds: $(PART)/final.gds $(TOP)/final.gds
 	klayout -b -r flow/lib/layout_picture.py -rd def=$*/final.def -rd inputs=$*/gds_inputs.txt \
 	  -rd trunks=$*/clock_trunks.txt -rd out=$@ > $*/logs/layout_picture.log 2>&1 || { tail -5 $*/logs/layout_picture.log; exit 1; }
 
-pictures: $(PART)/place.png $(TOP)/place.png $(PART)/final.png $(TOP)/final.png $(PART)/layout.png $(TOP)/layout.png
+pictures: $(if $(ECO),,$(PART)/place.png $(TOP)/place.png) $(PART)/final.png $(TOP)/final.png $(PART)/layout.png $(TOP)/layout.png
 
 # Floorplan check
 check_floorplan = $(call level_env,$(1)) CHECK_SETTINGS=$(2) CHECK_DEF=$(3) CHECK_CHAINS=$(4) \
@@ -150,9 +176,10 @@ check: $(PART)/place.odb $(TOP)/place.odb
 # check reads the router's own parasitics, so the router runs it.
 layout_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl $(OPENROAD) -exit -no_splash scripts/$(2)
 clock_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl $(call pnr,scripts/check_clock.tcl)
-tie_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl CHECK_REPORT=$(BUILD)/$(1)/reports/ties.rpt \
+tie_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl CHECK_REPORT=$(BUILD)/$(1)$(ECO_SUFFIX)/reports/ties.rpt \
 	$(OPENROAD) -exit -no_splash scripts/check_ties.tcl
-spare_check = $(call layout_check,$(1),check_spares.tcl)
+spare_check = $(if $(ECO),CHECK_USED=$(BUILD)/$(1)$(ECO_SUFFIX)/reports/eco_spares_used.txt \
+	CHECK_FREED=$(BUILD)/$(1)$(ECO_SUFFIX)/reports/eco_freed_cells.txt) $(call layout_check,$(1),check_spares.tcl)
 
 # The tool's log of each check goes to a file, and its last line, the verdict, is printed. The
 # verdict's own exit status must not be lost in a pipe.

@@ -1,7 +1,10 @@
 # Spare cells of a final layout: the count of each cell against the settings, every spare in
 # place with its inputs tied and its outputs open, the flops off the clock and the scan chains,
 # and the farthest point of the standard-cell area from a cluster centre (DESIGN_NAME,
-# CHECK_SETTINGS, CHECK_DIR or CHECK_DEF, CHECK_CHAINS)
+# CHECK_SETTINGS, CHECK_DIR or CHECK_DEF, CHECK_CHAINS). After a metal-only ECO, CHECK_USED and
+# CHECK_FREED name files that list the spares that the ECO used and the cells that it left
+# without a load: each used spare must drive a net and have no tied input, and each freed cell
+# must keep its place with its output open.
 
 source $::env(CHECK_SETTINGS)
 source scripts/load_layout.tcl
@@ -48,6 +51,22 @@ for {set cluster 1} {$cluster <= $spare_clusters} {incr cluster} {
   }
 }
 
+# Spares used and cells freed by an ECO
+proc name_list {variable} {
+  if {![info exists ::env($variable)]} {
+    return {}
+  }
+  if {![file readable $::env($variable)]} {
+    fail "cannot read $::env($variable)"
+  }
+  set channel [open $::env($variable)]
+  set names [lsearch -all -inline -not [split [read $channel] \n] {}]
+  close $channel
+  return $names
+}
+set used [name_list CHECK_USED]
+set freed [name_list CHECK_FREED]
+
 proc tied {net} {
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
     return 0
@@ -62,6 +81,8 @@ set untied 0
 set loaded 0
 set clocked 0
 set on_chain 0
+set used_found 0
+set used_bad 0
 set members [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -77,6 +98,22 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend members [lindex [dict get $expected $name] 0] \
     [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  if {$name in $used} {
+    incr used_found
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      } elseif {[$iterm getIoType] eq "INPUT" && ($net eq "NULL" || [tied $net])} {
+        puts "spares: used $name/[[$iterm getMTerm] getName] is open or tied"
+        incr used_bad
+      } elseif {[$iterm getIoType] eq "OUTPUT" && ($net eq "NULL" || [llength [$net getITerms]] < 2)} {
+        puts "spares: used $name/[[$iterm getMTerm] getName] drives nothing"
+        incr used_bad
+      }
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       continue
@@ -121,11 +158,35 @@ if {[llength $points] == 0 || [llength $centres] == 0} {
 }
 set farthest [farthest_distance $points $centres]
 
+# Freed cells keep their place with the output open
+set freed_bad 0
+foreach name $freed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "spares: freed cell $name is missing"
+    incr freed_bad
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [$net getBTermCount] > 0)} {
+      puts "spares: freed $name/[[$iterm getMTerm] getName] drives [$net getName]"
+      incr freed_bad
+    }
+  }
+}
+if {$used_found != [llength $used]} {
+  puts "spares: [llength $used] spares listed as used, $used_found found"
+  incr used_bad
+}
+
 set cells [tcl::mathop::+ {*}[dict values $wanted]]
 set verdict [expr {$missing == 0 && [llength $counts] == 0 && $untied == 0 && $loaded == 0 && $clocked == 0 \
-  && $on_chain == 0 && $farthest <= $spare_distance_limit ? "PASS" : "FAIL"}]
-puts [format "spares: %s %d of %d cells in %d clusters%s, %d inputs not tied, %d outputs loaded, %d flops clocked, %d on a scan chain, farthest point %.1f um from a cluster centre over %d points (limit %.1f), %s" \
+  && $on_chain == 0 && $used_bad == 0 && $freed_bad == 0 && $farthest <= $spare_distance_limit ? "PASS" : "FAIL"}]
+set eco [expr {[llength $used] || [llength $freed] ? \
+  [format ", %d used by an ECO (%d faults), %d freed cells open (%d faults)" [llength $used] $used_bad [llength $freed] $freed_bad] : ""}]
+puts [format "spares: %s %d of %d cells in %d clusters%s%s, %d inputs not tied, %d outputs loaded, %d flops clocked, %d on a scan chain, farthest point %.1f um from a cluster centre over %d points (limit %.1f), %s" \
   $level [expr {$cells - $missing}] $cells [llength $centres] \
-  [expr {[llength $counts] ? " ([join $counts {, }])" : ""}] $untied $loaded $clocked $on_chain \
+  [expr {[llength $counts] ? " ([join $counts {, }])" : ""}] $eco $untied $loaded $clocked $on_chain \
   $farthest [llength $points] $spare_distance_limit $verdict]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -15,13 +15,13 @@ HANDOFF_LEVELS := rsd_part rsd_top
 VIEW_CORNERS := slow typ fast
 
 # Top abstract
-TOP_VIEWS := $(BUILD)/rsd_top/rsd_top.lef
+TOP_VIEWS := $(TOP)/rsd_top.lef
 
-$(BUILD)/rsd_top/abstract.stamp: FORCE
+$(TOP)/abstract.stamp: FORCE
 	@$(STAMP) $@ $(FLOW_LIB) flow/rsd_top/setup.tcl flow/lib/abstract.tcl $(TOP)/final.odb $(TOP)/final.spef \
 	  constraints/rsd_top.func.sdc $(PART_VIEWS) $(setup_view) -- $(PNR_LINE)
 
-$(TOP_VIEWS): $(BUILD)/rsd_top/abstract.stamp
+$(TOP_VIEWS): $(TOP)/abstract.stamp
 	$(call level_env,rsd_top) $(call pnr,flow/lib/abstract.tcl,$(TOP)/logs/abstract.log) \
 	  > /dev/null || { tail -5 $(TOP)/logs/abstract.log; exit 1; }
 
@@ -38,21 +38,21 @@ spef_scale_max = 1.12
 spef_scale_min = 0.88
 
 define level_exports
-$(BUILD)/$(1)/export.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/rsd_part/rsd_part.lef FORCE
+$(BUILD)/$(1)$(ECO_SUFFIX)/export.stamp: $(BUILD)/$(1)$(ECO_SUFFIX)/final.odb $(PART)/rsd_part.lef FORCE
 	@$$(STAMP) $$@ $$(FLOW_LIB) flow/$(1)/setup.tcl flow/handoff/extract.tcl flow/handoff/supply_netlist.tcl \
-	  $(BUILD)/$(1)/final.odb $$(PART)/rsd_part.lef $$(foreach corner,$(RCX_CORNERS),$$(rcx_rules_$$(corner))) \
+	  $(BUILD)/$(1)$(ECO_SUFFIX)/final.odb $$(PART)/rsd_part.lef $$(foreach corner,$(RCX_CORNERS),$$(rcx_rules_$$(corner))) \
 	  $$(setup_view) -- $$(PNR_LINE)
 
-$(BUILD)/$(1)/final_pg.v: $(BUILD)/$(1)/export.stamp
-	$$(call level_env,$(1)) SUPPLY_NETLIST=$$@ $$(call pnr,flow/handoff/supply_netlist.tcl,$(BUILD)/$(1)/logs/supply_netlist.log) \
-	  > /dev/null || { tail -5 $(BUILD)/$(1)/logs/supply_netlist.log; exit 1; }
+$(BUILD)/$(1)$(ECO_SUFFIX)/final_pg.v: $(BUILD)/$(1)$(ECO_SUFFIX)/export.stamp
+	$$(call level_env,$(1)) SUPPLY_NETLIST=$$@ $$(call pnr,flow/handoff/supply_netlist.tcl,$(BUILD)/$(1)$(ECO_SUFFIX)/logs/supply_netlist.log) \
+	  > /dev/null || { tail -5 $(BUILD)/$(1)$(ECO_SUFFIX)/logs/supply_netlist.log; exit 1; }
 
-$(BUILD)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/export.stamp
+$(BUILD)/$(1)$(ECO_SUFFIX)/$(1)_%.spef: $(BUILD)/$(1)$(ECO_SUFFIX)/export.stamp
 	$$(call level_env,$(1)) EXTRACT_RULES=$$(rcx_rules_$$*) EXTRACT_SPEF=$$@ \
-	  $$(call pnr,flow/handoff/extract.tcl,$(BUILD)/$(1)/logs/extract_$$*.log) \
-	  > /dev/null || { tail -5 $(BUILD)/$(1)/logs/extract_$$*.log; exit 1; }
+	  $$(call pnr,flow/handoff/extract.tcl,$(BUILD)/$(1)$(ECO_SUFFIX)/logs/extract_$$*.log) \
+	  > /dev/null || { tail -5 $(BUILD)/$(1)$(ECO_SUFFIX)/logs/extract_$$*.log; exit 1; }
 
-$(BUILD)/$(1)/$(1)_max.spef $(BUILD)/$(1)/$(1)_min.spef: $(BUILD)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/$(1)_nom.spef
+$(BUILD)/$(1)$(ECO_SUFFIX)/$(1)_max.spef $(BUILD)/$(1)$(ECO_SUFFIX)/$(1)_min.spef: $(BUILD)/$(1)$(ECO_SUFFIX)/$(1)_%.spef: $(BUILD)/$(1)$(ECO_SUFFIX)/$(1)_nom.spef
 	@test "$$$$(grep -c '^\*C_UNIT 1 PF$$$$' $$<)" = 1 || { echo "handoff: $$< has no single '*C_UNIT 1 PF' line"; exit 1; }
 	sed 's/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(spef_scale_$$*) PF/' $$< > $$@
 endef
@@ -63,22 +63,22 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_exports,$(level))))
 # variable resolved and each port budget counted from the register clock pin that the sign-off's
 # helper chooses on the final layout with the packaged parasitics (see the package's README).
 HANDOFF_MODES := func shift capture
-level_parasitics = $(foreach corner,$(SPEF_CORNERS),$(BUILD)/rsd_part/rsd_part_$(corner).spef \
-	$(if $(filter rsd_top,$(1)),$(BUILD)/rsd_top/rsd_top_$(corner).spef))
-level_netlists = $(BUILD)/rsd_part/final.v $(if $(filter rsd_top,$(1)),$(BUILD)/rsd_top/final.v)
-plain_env = PDK_ROOT=$(PDK_ROOT) PART_DIR=$(BUILD)/rsd_part TOP_DIR=$(BUILD)/rsd_top
+level_parasitics = $(foreach corner,$(SPEF_CORNERS),$(PART)/rsd_part_$(corner).spef \
+	$(if $(filter rsd_top,$(1)),$(TOP)/rsd_top_$(corner).spef))
+level_netlists = $(PART)/final.v $(if $(filter rsd_top,$(1)),$(TOP)/final.v)
+plain_env = PDK_ROOT=$(PDK_ROOT) PART_DIR=$(PART) TOP_DIR=$(TOP)
 
 define level_sdc
-$(BUILD)/$(1)/plain_sdc.stamp: $(call level_parasitics,$(1)) FORCE
+$(BUILD)/$(1)$(ECO_SUFFIX)/plain_sdc.stamp: $(call level_parasitics,$(1)) FORCE
 	@$$(STAMP) $$@ flow/handoff/plain_sdc.tcl flow/handoff/session.tcl $$(call level_netlists,$(1)) \
 	  $$(call level_parasitics,$(1)) $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) -- $$(PNR_LINE)
 
-$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/plain_sdc/$(1).$(mode).sdc) &: $(BUILD)/$(1)/plain_sdc.stamp
-	@mkdir -p $(BUILD)/$(1)/plain_sdc
+$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)$(ECO_SUFFIX)/plain_sdc/$(1).$(mode).sdc) &: $(BUILD)/$(1)$(ECO_SUFFIX)/plain_sdc.stamp
+	@mkdir -p $(BUILD)/$(1)$(ECO_SUFFIX)/plain_sdc
 	for mode in $(HANDOFF_MODES); do \
-	  $$(plain_env) LEVEL=$(1) MODE=$$$$mode PLAIN_SDC=$(BUILD)/$(1)/plain_sdc/$(1).$$$$mode.sdc \
-	    $$(call pnr,flow/handoff/plain_sdc.tcl,$(BUILD)/$(1)/logs/plain_sdc_$$$$mode.log) > /dev/null \
-	    || { tail -5 $(BUILD)/$(1)/logs/plain_sdc_$$$$mode.log; exit 1; }; \
+	  $$(plain_env) LEVEL=$(1) MODE=$$$$mode PLAIN_SDC=$(BUILD)/$(1)$(ECO_SUFFIX)/plain_sdc/$(1).$$$$mode.sdc \
+	    $$(call pnr,flow/handoff/plain_sdc.tcl,$(BUILD)/$(1)$(ECO_SUFFIX)/logs/plain_sdc_$$$$mode.log) > /dev/null \
+	    || { tail -5 $(BUILD)/$(1)$(ECO_SUFFIX)/logs/plain_sdc_$$$$mode.log; exit 1; }; \
 	done
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_sdc,$(level))))
@@ -88,23 +88,23 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_sdc,$(level))))
 # flat with its partitions, and then finished against the netlist (scripts/handoff_model.py). The
 # partition's models are also the views that the top's flow and sign-off read.
 define level_models
-$(BUILD)/$(1)/models.stamp: $(call level_parasitics,$(1)) $(BUILD)/$(1)/plain_sdc/$(1).func.sdc FORCE
+$(BUILD)/$(1)$(ECO_SUFFIX)/models.stamp: $(call level_parasitics,$(1)) $(BUILD)/$(1)$(ECO_SUFFIX)/plain_sdc/$(1).func.sdc FORCE
 	@$$(STAMP) $$@ flow/handoff/model.tcl flow/handoff/model_figures.tcl flow/handoff/session.tcl \
 	  scripts/handoff_model.py $$(call level_netlists,$(1)) $$(call level_parasitics,$(1)) \
-	  $(BUILD)/$(1)/plain_sdc/$(1).func.sdc -- $$(PNR_LINE)
+	  $(BUILD)/$(1)$(ECO_SUFFIX)/plain_sdc/$(1).func.sdc -- $$(PNR_LINE)
 
-$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/models/$(1)_$(corner).lib) &: $(BUILD)/$(1)/models.stamp
-	@mkdir -p $(BUILD)/$(1)/models
-	python3 scripts/handoff_model.py wrapper $(1) $(BUILD)/$(1)/final.v $(BUILD)/$(1)/models/$(1)_model.v
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)$(ECO_SUFFIX)/models/$(1)_$(corner).lib) &: $(BUILD)/$(1)$(ECO_SUFFIX)/models.stamp
+	@mkdir -p $(BUILD)/$(1)$(ECO_SUFFIX)/models
+	python3 scripts/handoff_model.py wrapper $(1) $(BUILD)/$(1)$(ECO_SUFFIX)/final.v $(BUILD)/$(1)$(ECO_SUFFIX)/models/$(1)_model.v
 	for corner in $(VIEW_CORNERS); do \
-	  model=$(BUILD)/$(1)/models/$(1)_$$$$corner; \
+	  model=$(BUILD)/$(1)$(ECO_SUFFIX)/models/$(1)_$$$$corner; \
 	  common="$$(plain_env) LEVEL=$(1) CORNER=$$$$corner"; \
-	  env $$$$common MODEL_SDC_SOURCE=$(BUILD)/$(1)/plain_sdc/$(1).func.sdc MODEL_RAW=$$$$model.raw.lib \
+	  env $$$$common MODEL_SDC_SOURCE=$(BUILD)/$(1)$(ECO_SUFFIX)/plain_sdc/$(1).func.sdc MODEL_RAW=$$$$model.raw.lib \
 	    $$(call pnr,flow/handoff/model.tcl,$$$$model.log) > /dev/null \
-	  && env $$$$common FIGURES_SDC_SOURCE=$(BUILD)/$(1)/plain_sdc/$(1).func.sdc FIGURES=$$$$model.netlist_figures \
+	  && env $$$$common FIGURES_SDC_SOURCE=$(BUILD)/$(1)$(ECO_SUFFIX)/plain_sdc/$(1).func.sdc FIGURES=$$$$model.netlist_figures \
 	    $$(call pnr,flow/handoff/model_figures.tcl,$$$$model.netlist_figures.log) > /dev/null \
-	  && env $$$$common FIGURES_SDC_SOURCE=$(BUILD)/$(1)/plain_sdc/$(1).func.sdc FIGURES=$$$$model.model_figures \
-	    MODEL_LIBRARY=$$$$model.raw.lib MODEL_WRAPPER=$(BUILD)/$(1)/models/$(1)_model.v \
+	  && env $$$$common FIGURES_SDC_SOURCE=$(BUILD)/$(1)$(ECO_SUFFIX)/plain_sdc/$(1).func.sdc FIGURES=$$$$model.model_figures \
+	    MODEL_LIBRARY=$$$$model.raw.lib MODEL_WRAPPER=$(BUILD)/$(1)$(ECO_SUFFIX)/models/$(1)_model.v \
 	    $$(call pnr,flow/handoff/model_figures.tcl,$$$$model.model_figures.log) > /dev/null \
 	  && python3 scripts/handoff_model.py finish $$$$model.raw.lib $$$$model.netlist_figures \
 	    $$$$model.model_figures $$$$model.lib \
@@ -136,14 +136,14 @@ deliver = { test -s $(1) || { echo "handoff: $(1) is missing or empty"; exit 1; 
 fresh = { test -s $(1) || { echo "handoff: $(1) is missing or empty"; exit 1; }; } && \
 	{ test $(1) -nt $(2) || { echo "handoff: $(1) is older than $(2)"; exit 1; }; }
 
-level_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef \
-	$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/models/$(1)_$(corner).lib) \
-	$(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_pg.v $(BUILD)/$(1)/synth.v \
-	$(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/plain_sdc/$(1).$(mode).sdc)
-level_reports = $(BUILD)/$(1)/reports/clock_trunks.rpt \
-	$(BUILD)/$(1)/reports/current_density_vectorless.rpt $(BUILD)/$(1)/reports/current_density_workload.rpt \
-	$(BUILD)/$(1)/reports/current_density_selftest.rpt $(BUILD)/$(1)/reports/spares.txt
+level_files = $(BUILD)/$(1)$(ECO_SUFFIX)/final.gds $(BUILD)/$(1)$(ECO_SUFFIX)/$(1).lef \
+	$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)$(ECO_SUFFIX)/models/$(1)_$(corner).lib) \
+	$(BUILD)/$(1)$(ECO_SUFFIX)/final.v $(BUILD)/$(1)$(ECO_SUFFIX)/final_pg.v $(BUILD)/$(1)$(ECO_SUFFIX)/synth.v \
+	$(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(1)$(ECO_SUFFIX)/$(1)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)$(ECO_SUFFIX)/plain_sdc/$(1).$(mode).sdc)
+level_reports = $(BUILD)/$(1)$(ECO_SUFFIX)/reports/clock_trunks.rpt \
+	$(BUILD)/$(1)$(ECO_SUFFIX)/reports/current_density_vectorless.rpt $(BUILD)/$(1)$(ECO_SUFFIX)/reports/current_density_workload.rpt \
+	$(BUILD)/$(1)$(ECO_SUFFIX)/reports/current_density_selftest.rpt $(BUILD)/$(1)$(ECO_SUFFIX)/reports/spares.txt
 level_made = $(filter-out %/synth.v,$(call level_files,$(1)) $(call level_reports,$(1)))
 package_files = README.rst setup/derive.py setup/CHANGES.rst \
 	$(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(notdir $(call level_files,$(level)))) \
@@ -151,14 +151,14 @@ package_files = README.rst setup/derive.py setup/CHANGES.rst \
 
 # Every file that the final database gives must be newer than it, so that a view or report left
 # from an earlier layout is not packaged.
-package_level = $(foreach file,$(call level_made,$(1)),$(call fresh,$(file),$(BUILD)/$(1)/final.odb) &&) \
+package_level = $(foreach file,$(call level_made,$(1)),$(call fresh,$(file),$(BUILD)/$(1)$(ECO_SUFFIX)/final.odb) &&) \
 	$(foreach file,$(call level_files,$(1)),$(call deliver,$(file),$(1)) &&) \
 	$(foreach report,$(call level_reports,$(1)),$(call deliver,$(report),reports,$(1)_$(notdir $(report))) &&) true
 
-handoff: $(TOP_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final_pg.v \
-	  $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(level)/$(level)_$(corner).spef) $(BUILD)/$(level)/reports/clock_trunks.rpt \
-	  $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(level)/plain_sdc/$(level).$(mode).sdc) \
-	  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/models/$(level)_$(corner).lib))
+handoff: $(TOP_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)$(ECO_SUFFIX)/final.gds $(BUILD)/$(level)$(ECO_SUFFIX)/final_pg.v \
+	  $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(level)$(ECO_SUFFIX)/$(level)_$(corner).spef) $(BUILD)/$(level)$(ECO_SUFFIX)/reports/clock_trunks.rpt \
+	  $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(level)$(ECO_SUFFIX)/plain_sdc/$(level).$(mode).sdc) \
+	  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)$(ECO_SUFFIX)/models/$(level)_$(corner).lib))
 	@rm -rf $(HANDOFF) $(package)
 	@$(call package_level,rsd_part)
 	@$(call package_level,rsd_top)

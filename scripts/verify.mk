@@ -69,7 +69,7 @@ equiv:
 	@status=0; \
 	for level in rsd_part rsd_top; do \
 	  for netlist in synth final; do \
-	    $(equiv_check) $$level $(BUILD)/$$level/$$netlist.v $(BUILD)/$$level/synth_stages \
+	    $(equiv_check) $$level $(BUILD)/$$level$(ECO_SUFFIX)/$$netlist.v $(BUILD)/$$level$(ECO_SUFFIX)/synth_stages \
 	      $(VERIFY)/equiv_$${level}_$$netlist $(SETUP) || status=1; \
 	  done; \
 	done; \
@@ -158,9 +158,9 @@ current_activity_selftest = CHECK_ACTIVITY=$(selftest_dump) CHECK_SCOPE=$(worklo
 current_macro_rsd_part =
 current_macro_rsd_top = CHECK_MACRO_POWER=$(PART)/reports/current_density_$(1).rpt
 current_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl \
-	CHECK_REPORT=$(BUILD)/$(1)/reports/current_density_$(2).rpt $(call current_activity_$(2),$(1)) \
+	CHECK_REPORT=$(BUILD)/$(1)$(ECO_SUFFIX)/reports/current_density_$(2).rpt $(call current_activity_$(2),$(1)) \
 	$(call current_macro_$(1),$(2)) $(OPENROAD) -exit -no_splash scripts/check_current.tcl
-current_log = $(BUILD)/$(1)/logs/check_current_$(2).log
+current_log = $(BUILD)/$(1)$(ECO_SUFFIX)/logs/check_current_$(2).log
 
 # The dumps, then the three bases side by side, each a lane of its own with the partition first,
 # inside a recipe that keeps a status variable. A lane runs one analysis at a time, and each

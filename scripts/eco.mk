@@ -1,0 +1,54 @@
+# Metal-only ECO of both levels on the release 1.2 layout (ECO=eco1).
+# Included by the top-level Makefile in place of the flow's stages.
+
+ECO_DIR := eco/$(ECO)
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+BASE_SOURCES := $(sort $(shell git ls-files rtl tb designs design.json 2>/dev/null || find rtl tb designs design.json -type f))
+
+# Patched sources
+# The base sources are copied into the build folder and the ECO's patches applied to the copy.
+# The design files of the copy keep their paths relative to it, for synthesis and equivalence;
+# the sign-off reads a second pair whose paths count from the project's root.
+eco_root = $(shell realpath -s -m --relative-to=$(CURDIR) $(ECO_SOURCES))
+
+$(ECO_SOURCES)/sources.stamp: FORCE
+	@$(STAMP) $@ $(BASE_SOURCES) $(ECO_PATCHES) scripts/eco_design.py -- $(eco_root)
+
+$(ECO_SOURCES)/copied: $(ECO_SOURCES)/sources.stamp
+	@rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/designs $(ECO_SOURCES)/design.json
+	@cp --parents $(BASE_SOURCES) $(ECO_SOURCES)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_SOURCES) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/eco_design.py $(ECO_SOURCES)/designs/rsd_part.json $(eco_root) $(BUILD)/$(ECO)/rsd_part.json
+	python3 scripts/eco_design.py $(ECO_SOURCES)/design.json $(eco_root) $(BUILD)/$(ECO)/design.json
+	@touch $@
+
+$(PART)/synth.stamp $(TOP)/synth.stamp: $(ECO_SOURCES)/copied
+
+# The release the ECO starts from
+$(BASE_PART)/final.odb $(BASE_TOP)/final.odb $(BASE_PART)/scan_chains.txt $(BASE_TOP)/scan_chains.txt: FORCE
+	@$(MAKE) --no-print-directory ECO= $(BASE_PART)/final.odb $(BASE_TOP)/final.odb
+
+# ECO stages
+# Each runs on the base level's final database and writes the ECO level's own. The files of the
+# base that the checks read beside the layout (clock trunks, scan chains) are copied, since the
+# ECO changes neither. The top's stage reads the partition's new views.
+eco_files = clock_trunks.txt scan_chains.txt place_chains.txt
+
+# $(call eco_stage,LEVEL,BASE,INPUTS)
+define eco_stage
+$(BUILD)/$(1)$(ECO_SUFFIX)/final.stamp: $(2)/final.odb $(3) FORCE
+	@$$(STAMP) $$@ $$(FLOW_LIB) $$(wildcard flow/eco/*.tcl) flow/$(1)/setup.tcl flow/$(1)/$(ECO).tcl $(2)/final.odb $(3) $$(setup_view) -- $$(PNR_LINE)
+
+$(BUILD)/$(1)$(ECO_SUFFIX)/final.odb: $(BUILD)/$(1)$(ECO_SUFFIX)/final.stamp
+	@mkdir -p $(BUILD)/$(1)$(ECO_SUFFIX)/logs
+	@cp $(addprefix $(2)/,$(eco_files)) $(BUILD)/$(1)$(ECO_SUFFIX)/
+	$$(call level_env,$(1)) ECO_BASE_DIR=$(2) $$(call pnr,flow/$(1)/$(ECO).tcl,$(BUILD)/$(1)$(ECO_SUFFIX)/logs/$(ECO).log) \
+	  > /dev/null || { tail -5 $(BUILD)/$(1)$(ECO_SUFFIX)/logs/$(ECO).log; exit 1; }
+endef
+$(eval $(call eco_stage,rsd_part,$(BASE_PART),$(PART)/synth.v))
+$(eval $(call eco_stage,rsd_top,$(BASE_TOP),$(TOP)/synth.v $(PART_VIEWS)))
+
+$(PART)/final.def $(PART)/final.v $(PART)/final.spef: $(PART)/final.odb ;
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
