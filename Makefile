@@ -43,7 +43,7 @@ PART_VIEWS := $(PART)/rsd_part.lef $(PART)/models/rsd_part_slow.lib $(PART)/mode
 	$(PART)/models/rsd_part_fast.lib
 
 .PHONY: all setup synth floorplan place clock route final gds abstract views pictures check checks \
-	test-check ci ci-layout ci-function ci-early ci-checks ci-verify ci-handoff clean-layout antenna test-antenna FORCE
+	test-check ci ci-eco ci-layout ci-function ci-early ci-checks ci-verify ci-handoff clean-layout antenna test-antenna FORCE
 .DELETE_ON_ERROR:
 
 ifeq ($(ECO),)
@@ -135,13 +135,16 @@ final: $(PART)/final.odb $(TOP)/final.odb
 abstract views: $(PART_VIEWS)
 
 # GDS
+# Level of a layout folder, which an ECO's folders name with a suffix
+level_name = $(patsubst %$(ECO_SUFFIX),%,$(notdir $(1)))
+
 # KLayout merges the kit's cell and SRAM layouts, and at the top the partition's own GDS, into
 # the final DEF. The eco stage lists the layouts and LEFs that it used.
 $(PART)/gds.stamp $(TOP)/gds.stamp: %/gds.stamp: %/final.odb FORCE
 	@$(STAMP) $@ $*/final.def $*/gds_inputs.txt flow/lib/gds.py
 
 %/final.gds: %/gds.stamp
-	klayout -b -r flow/lib/gds.py -rd def=$*/final.def -rd out=$@ -rd top=$(notdir $*) \
+	klayout -b -r flow/lib/gds.py -rd def=$*/final.def -rd out=$@ -rd top=$(call level_name,$*) \
 	  -rd inputs=$*/gds_inputs.txt > $*/logs/gds.log 2>&1 || { tail -5 $*/logs/gds.log; exit 1; }
 
 $(TOP)/final.gds: $(PART)/final.gds
@@ -150,10 +153,10 @@ gds: $(PART)/final.gds $(TOP)/final.gds
 
 # Pictures
 %/place.png: %/place.odb flow/lib/picture.tcl
-	$(call level_env,$(notdir $*)) PICTURE_STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/lib/picture.tcl > $*/logs/picture.log 2>&1
+	$(call level_env,$(call level_name,$*)) PICTURE_STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/lib/picture.tcl > $*/logs/picture.log 2>&1
 
 %/final.png: %/final.odb flow/lib/picture.tcl
-	$(call level_env,$(notdir $*)) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/lib/picture.tcl > $*/logs/picture.log 2>&1
+	$(call level_env,$(call level_name,$*)) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/lib/picture.tcl > $*/logs/picture.log 2>&1
 
 # The floorplan picture of each level for the README: macros, cells coloured by unit and the
 # clock trunks, drawn by KLayout from the final DEF.
@@ -280,9 +283,16 @@ SIGNOFF ?= signoff
 CI := $(BUILD)/ci
 LEVELS := rsd_part rsd_top
 
-ci-function:
+# The base levels' RTL and bench are frozen at release 1.2, and their whole function checks run
+# in make signoff. CI runs the function checks in full on the ECO's patched sources.
+ci_function_checks = $(if $(ECO),lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,lock$(comma)design)
+ci_function_vars = $(if $(ECO),-D eco=$(signoff_build)/$(ECO))
+comma := ,
+
+ci-function: $(if $(ECO),$(ECO_SOURCES)/copied)
 	$(SIGNOFF) lock
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench,mutants,coverage --out $(CI)/$(level)_function &&) true
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level)$(ECO_SUFFIX).toml --only $(ci_function_checks) \
+	  $(ci_function_vars) --out $(CI)/$(level)$(ECO_SUFFIX)_function &&) true
 
 ci-early: $(PART)/place.odb $(TOP)/place.odb
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $(BUILD)/$(level)/place.def --out $(CI)/$(level)_early &&) true
@@ -301,7 +311,13 @@ ci-handoff: final
 	$(MAKE) --no-print-directory check-handoff
 	$(MAKE) --no-print-directory test-handoff
 
-ci: ci-function ci-layout ci-early check ci-checks ci-verify test-check test-verify test-antenna ci-handoff
+# The base layout is built and checked as far as the ECO needs it, and its failing cases run; the
+# ECO's levels then get the function checks, the layout, the checks and the package. The base
+# levels' own checks (make checks, make verify) run in make and make verify.
+ci: ci-function ci-layout ci-early check test-check test-verify test-antenna
+	$(MAKE) --no-print-directory ECO=eco1 ci-eco
+
+ci-eco: ci-function ci-layout ci-checks ci-verify ci-handoff
 
 clean-layout:
 	rm -f $(PART)/*.stamp $(TOP)/*.stamp

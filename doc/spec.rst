@@ -512,6 +512,78 @@ cluster centre is at most 165 um in the partition and 175 um at the top. With th
 first layout that had them, the farthest points were 157.1 um and 166.9 um away. The project's
 spare check holds count, mix, ties, open outputs, chains and this distance on the final layout.
 
+ECO 1
+-----
+
+Release 1.3 is release 1.2 with one metal-only change, ECO 1, made on the signed-off routed
+databases of both levels. It gives the self-test's functional elements the sequence of the element
+table, so that a stuck functional address bit is found, and sets the revision byte of ``ID`` to
+0x02. Every cell of the base layers stays where it is at its size, fill and tie cells included,
+and the new gates are spare cells. The RTL and bench changes are patches of the release 1.2
+sources (``eco/eco1``), and the patched RTL, synthesized, is the reference of equivalence.
+
+The operations of elements 13 and 14 were chosen for the fewest gates. In the release 1.2 netlist
+the controller's decode has one root net for each signal that the change moves: the read strobe,
+the write value, the background select and the sweep direction. Up r0 r0 w1 r1 and down r1 r1 w0
+r0 keep element 13's values as they were and only invert element 14's, and they find every fault
+that the plan's example (up r0 w1 r1 w1, down r1 w0 r0 w0) finds. The plan's example needs an
+OR of both operation bits for the value and a second multiplexer, ten cells over two clusters;
+this sequence needs nine cells of one cluster, 25 um from the decode.
+
+In the partition each root keeps its driver and hands its loads to a gate of spare cluster 17.
+The gates read element decodes that the netlist already has: element 14 (``_01128_``), not element
+13 (``_01241_``), elements 7 and 15 (``_02406_``) and the inverted operation bit 0 (``_01237_``).
+
+=======================  =========  ===================================================  =============================  ========
+spare                    cell       function                                             takes the loads of             longest
+                                                                                                                        net (um)
+=======================  =========  ===================================================  =============================  ========
+``spare_17_inv_2_a``     inv_2      not element 14                                       (new net)                      8
+``spare_17_nand2_1_a``   nand2_1    element 13 or 14                                     (new net)                      7
+``spare_17_nand2_1_b``   nand2_1    read in elements 13 and 14: not (op[1] and not       (new net)                      5
+                                    op[0])
+``spare_17_mux2_1_a``    mux2_1     read strobe: the new term in elements 13 and 14,     ``_01263_``, the read strobe   48
+                                    the old one elsewhere
+``spare_17_xor2_1_a``    xor2_1     inverted value, inverted once more in element 14     ``net10804``                   57
+``spare_17_nor2_1_a``    nor2_1     solid background: not (element[3] or element 7)      ``_02407_``                    49
+``spare_17_nor2_1_b``    nor2_1     upward sweep: not (down or element 14)               (new net)                      @NOR@
+``spare_17_buf_2_a``     buf_2      upward sweep to the seven address gates              ``_02311_``                    @BUF@
+``spare_17_inv_2_b``     inv_2      downward sweep                                       ``_02309_``                    @INV@
+=======================  =========  ===================================================  =============================  ========
+
+At the top the bridge loads bit 0 of the local read data through an OAI gate whose OR inputs give
+``core_ready`` or not ``paddr[2]`` (``_05304_``), and bit 1 has no local term, since it was 0.
+Spare cluster 20 lies 80 um from the bridge.
+
+=======================  =========  ===================================================  =============================  ========
+spare                    cell       function                                             takes the loads of             longest
+                                                                                                                        net (um)
+=======================  =========  ===================================================  =============================  ========
+``spare_20_mux2_1_a``    mux2_1     bit 0: ``core_ready`` where ``paddr[2]`` is 1,       both OR inputs of ``_11125_``  130
+                                    else 0 (input A0 stays tied)
+``spare_20_nand2_1_a``   nand2_1    not (local load and not ``paddr[2]``)                (new net)                      4
+``spare_20_nor2_1_a``    nor2_1     bit 1 local term, blocked while the register holds   (new net)                      10
+``spare_20_inv_2_a``     inv_2      its inverse                                          (new net)                      8
+``spare_20_nand2_1_b``   nand2_1    bit 1 next state: old next state or the local term   ``_05316_``, the D input of    95
+                                                                                         ``prdata[1]``
+=======================  =========  ===================================================  =============================  ========
+
+The longest net of each new gate is the half-perimeter of its pins' box, read from the ECO's
+final DEF. None reaches 200 um, so no weak spare drives a long hop. A ``nor2_1`` first drove the seven address gates of the upward sweep, 121 um of net, and
+reached 0.77 ns of slew at the slow corner, so the cluster's ``buf_2`` drives them. The change frees
+five cells, whose outputs are left open in place: ``_21134_`` (the old background select),
+``_21038_`` (the old upward sweep) and the tie cells ``tie_low_684`` and ``tie_low_685``, whose
+every load was a spare input that the change took, in the partition, and ``_11137_`` (the old
+inverter of ``prdata[1]``) at the top. The partition keeps 291 unused spares and the top 235.
+
+Only the nets whose pins change are routed: the new gates' nets, the nets that gain or lose a
+pin, and the tie nets that the spares' inputs leave, 24 in the partition and 15 at the top. They
+are routed on Metal2 to Metal4. A tie net keeps its wire, which the router cuts back at the pins
+that left it, so that a tie net running on Metal5 keeps that run. The clock nets and every other
+net keep their wiring, and the router adds no cell: an antenna violation would be cured with a
+metal bridge, never with a diode (none was needed). The partition's clock arrivals, which the top's
+frozen tree was balanced against, are therefore those of release 1.2.
+
 Timing budgets
 --------------
 

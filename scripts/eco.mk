@@ -52,3 +52,6 @@ $(eval $(call eco_stage,rsd_top,$(BASE_TOP),$(TOP)/synth.v $(PART_VIEWS)))
 
 $(PART)/final.def $(PART)/final.v $(PART)/final.spef: $(PART)/final.odb ;
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
+
+# Checks that read the patched sources
+workload-activity selftest-activity reset-xcheck equiv ci-function: $(ECO_SOURCES)/copied

@@ -124,6 +124,15 @@ $(BUILD)/%/reports/clock_trunks.rpt: $(BUILD)/%/final.def $(BUILD)/%/clock_trunk
 	@mv $@.new $@
 
 # Package
+# Release 1.3's package is made from the levels of ECO 1, so the package targets move to those
+# levels whatever ECO the call names.
+PACKAGE_ECO := eco1
+PACKAGE_RELEASE := 1.3, ECO 1 on the layout of release 1.2
+ifneq ($(ECO),$(PACKAGE_ECO))
+.PHONY: check-handoff test-handoff clock-figures
+handoff check-handoff test-handoff clock-figures:
+	@$(MAKE) --no-print-directory ECO=$(PACKAGE_ECO) $@
+else
 # The package is put together beside its place and takes its name only once the manifest is
 # written, so that a folder named handoff always holds a whole package.
 package = $(HANDOFF).new
@@ -164,7 +173,8 @@ handoff: $(TOP_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)$(ECO_S
 	@$(call package_level,rsd_top)
 	@$(call deliver,doc/handoff.rst,.,README.rst) && $(call deliver,setup/derive.py,setup) && \
 	  $(call deliver,setup/CHANGES.rst,setup)
-	python3 scripts/handoff_manifest.py $(package) $(BUILD) $(SIGNOFF_OUT) $(HANDOFF_LEVELS) -- $(package_files)
+	python3 scripts/handoff_manifest.py --release "$(PACKAGE_RELEASE)" --suffix "$(ECO_SUFFIX)" \
+	  $(package) $(BUILD) $(SIGNOFF_OUT) $(HANDOFF_LEVELS) -- $(package_files)
 	@mv $(package) $(HANDOFF)
 	@sed '/^Files$$/q' $(HANDOFF)/MANIFEST.txt
 
@@ -231,6 +241,8 @@ test-handoff:
 	  $(model_check) $(HANDOFF) $(VERIFY)/cases/model_check --levels rsd_part --corners slow \
 	  --models $(VERIFY)/cases/model_nominal)
 
+endif
+
 # Sign-off
 # Whole runs of the partition and then of the top, whose levels check reads the partition's run
 # beside it. The sign-off command keeps checksums only of files inside the project's root, so
@@ -242,14 +254,25 @@ signoff_build = $(shell realpath -s -m --relative-to=$(CURDIR) $(BUILD))
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) -D layout=$(signoff_build)/$(1) $(2) \
 	--out $(SIGNOFF_OUT)/$(1) $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
+# An ECO's levels also name the layout and the patched sources that they start from, and the
+# top reads the partition's report of the same run.
+eco_signoff_vars = $(if $(ECO),-D base=$(signoff_build)/$(1) -D eco=$(signoff_build)/$(ECO))
+signoff_part = rsd_part$(ECO_SUFFIX)
+signoff_top = rsd_top$(ECO_SUFFIX)
+signoff_out_path = $(shell realpath -s -m --relative-to=$(CURDIR) $(SIGNOFF_OUT))
+
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
-	$(call signoff_run,rsd_part) 2>&1 | tee $(SIGNOFF_OUT)/rsd_part.log
-	$(call signoff_run,rsd_top,-D part=$(signoff_build)/rsd_part) 2>&1 | tee $(SIGNOFF_OUT)/rsd_top.log
+	$(call signoff_run,$(signoff_part),$(call eco_signoff_vars,rsd_part)) 2>&1 | tee $(SIGNOFF_OUT)/$(signoff_part).log
+	$(call signoff_run,$(signoff_top),-D part=$(signoff_build)/$(signoff_part) $(call eco_signoff_vars,rsd_top) \
+	  $(if $(ECO),-D part_report=$(signoff_out_path)/$(signoff_part)/report.json)) 2>&1 | tee $(SIGNOFF_OUT)/$(signoff_top).log
 	@status=0; \
-	for level in rsd_part rsd_top; do \
+	for level in $(signoff_part) $(signoff_top); do \
 	  line=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$$level.log | tail -1); \
 	  echo "$${line:-signoff: no verdict for $$level}"; \
 	  case "$$line" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
+ifeq ($(ECO),)
+	$(MAKE) --no-print-directory ECO=eco1 signoff
+endif

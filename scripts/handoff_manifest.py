@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Manifest of a hand-off package: files with size and SHA-256, commit, and each level's sign-off.
 
-scripts/handoff_manifest.py PACKAGE BUILD SIGNOFF LEVEL.. -- EXPECTED..
+scripts/handoff_manifest.py [--release TEXT] [--suffix SUFFIX] PACKAGE BUILD SIGNOFF LEVEL.. -- EXPECTED..
 
 SIGNOFF is the folder of the sign-off runs, one folder a run. EXPECTED are the package's files
 relative to PACKAGE. The script fails if one of them is missing, or if any file of the package is
-empty.
+empty. The layout of a level lies in BUILD/LEVEL, or BUILD/LEVEL + SUFFIX for an ECO's levels.
 """
 
 import datetime
@@ -89,6 +89,13 @@ def main():
         sys.exit(__doc__.strip())
     split = sys.argv.index("--")
     head, expected = sys.argv[1:split], sys.argv[split + 1:]
+    release = suffix = ""
+    while head and head[0] in ("--release", "--suffix"):
+        if head[0] == "--release":
+            release = head[1]
+        else:
+            suffix = head[1]
+        head = head[2:]
     if len(head) < 4 or not expected:
         sys.exit(__doc__.strip())
     package, build, runs, levels = Path(head[0]), Path(head[1]), Path(head[2]), head[3:]
@@ -108,6 +115,8 @@ def main():
     digests = {path: sha256(path) for path in files}
 
     lines = ["Bankura-RSD hand-off package", ""]
+    if release:
+        lines.append(f"release     {release}")
     lines.append(f"commit      {commit}")
     if changes:
         lines.append(f"work tree   not clean, {len(changes)} paths differ from the commit:")
@@ -120,10 +129,10 @@ def main():
     lines += ["", "Sign-off", ""]
     for level in levels:
         gds = package / level / "final.gds"
-        definition = build / level / "final.def"
+        definition = build / f"{level}{suffix}" / "final.def"
         if not definition.is_file():
             sys.exit(f"handoff manifest: {definition} is missing")
-        lines += signoff_lines(runs, level, digests[gds], sha256(definition))
+        lines += signoff_lines(runs, f"{level}{suffix}", digests[gds], sha256(definition))
     lines += ["", "Files", ""]
     lines.append(f"{'bytes':>12}  {'sha256':<64}  path")
     for path in files:

@@ -1,7 +1,7 @@
 # Netlist checks of both levels: scan shift, four-state reset, equivalence and flat timing.
 # Included by the top-level Makefile, after tools/tools.mk.
 
-VERIFY ?= $(BUILD)/verify
+VERIFY ?= $(BUILD)/verify$(ECO_SUFFIX)
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CASES ?= tests/cases
@@ -62,14 +62,15 @@ reset-xcheck:
 
 # Equivalence
 # Each netlist of the flow against the RTL, with the stages of its own synthesis as hints.
-equiv_check = SYNTH=$(SYNTH) EQUIV=$(EQUIV) TOOL_THREADS=$(TOOL_THREADS) tools/equiv/check
+# An ECO's netlists are compared with its patched sources.
+equiv_check = SYNTH=$(SYNTH) EQUIV=$(EQUIV) TOOL_THREADS=$(TOOL_THREADS) $(if $(ECO),RTL_ROOT=$(ECO_SOURCES)) tools/equiv/check
 
 equiv:
 	$(call need,$(foreach level,$(PART) $(TOP),$(level)/synth.v $(level)/final.v $(level)/synth_stages))
 	@status=0; \
 	for level in rsd_part rsd_top; do \
 	  for netlist in synth final; do \
-	    $(equiv_check) $$level $(BUILD)/$$level$(ECO_SUFFIX)/$$netlist.v $(BUILD)/$$level$(ECO_SUFFIX)/synth_stages \
+	    $(equiv_check) $$level $(BUILD)/$${level}$(ECO_SUFFIX)/$$netlist.v $(BUILD)/$${level}$(ECO_SUFFIX)/synth_stages \
 	      $(VERIFY)/equiv_$${level}_$$netlist $(SETUP) || status=1; \
 	  done; \
 	done; \
@@ -101,10 +102,10 @@ flat-timing:
 # at u_part0, the first of the four, each of which samples its own channels. The dump is written
 # under a temporary name and renamed once the bench has passed, so that a failed or cut-off run
 # leaves no activity behind.
-bench_files := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
+bench_files = $(addprefix $(if $(ECO),$(ECO_SOURCES)/),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(TOP_DESIGN)))
 # The bench's own SRAM models stand in for the kit's, as in the sign-off's runs, because the bench
 # checks that each model has registered with its fault package.
-bench_models := $(filter-out %/sg13g2_sram/verilog/%,$(KIT_MODELS)) tb/rsd_sram_models.sv
+bench_models = $(filter-out %/sg13g2_sram/verilog/%,$(KIT_MODELS)) $(if $(ECO),$(ECO_SOURCES)/)tb/rsd_sram_models.sv
 workload_files = $(bench_models) $(PART)/final.v $(TOP)/final.v $(bench_files)
 workload_period = $(shell awk '$$1 == "set" && $$2 == "clk_period" {print $$3}' constraints/rsd_top.func.sdc)
 workload_dump = $(VERIFY)/workload/activity.vcd

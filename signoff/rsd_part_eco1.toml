@@ -81,8 +81,8 @@ keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "cl
 layers = ["Metal5", "TopMetal1", "Via4", "TopVia1"]
 reason = "ECO 1 is a metal-only change on the release 1.2 layout"
 
-# The ECO's own targets. The patch table of the ECO's run record gives 23 nets whose pins
-# change: the 8 outputs of the spares, the 5 root nets that hand their loads over and keep only
+# The ECO's own targets. The patch table of the ECO's run record gives 24 nets whose pins
+# change: the 9 outputs of the spares, the 5 root nets that hand their loads over and keep only
 # their driver or the new gate, the 6 nets that feed a new gate, and 4 tie nets of cluster 17.
 [[goal]]
 figure = "cells_added"
@@ -102,4 +102,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 23
+max = 24

@@ -16,7 +16,7 @@ foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file mkdir $results_dir/reports
-set report $results_dir/reports/eco1.rpt
+set report $results_dir/reports/eco.rpt
 file delete $report
 set cells_before [llength [[ord::get_db_block] getInsts]]
 read_extracted_parasitics $results_dir/eco1_start.spef
@@ -57,9 +57,11 @@ eco_gate spare_17_xor2_1_a sg13g2_xor2_1 {A net10804 B _01128_} eco1_not_value n
 # Background: alternating from element 7 on
 eco_gate spare_17_nor2_1_a sg13g2_nor2_1 {A u_mbist.element[3] B _02406_} eco1_solid _02407_
 
-# Direction: element 14 runs down
-eco_gate spare_17_nor2_1_b sg13g2_nor2_1 {A _02309_ B _01128_} eco1_up _02311_
-eco_gate spare_17_inv_2_b sg13g2_inv_2 {A eco1_up} eco1_down _02309_
+# Direction: element 14 runs down. The upward sweep drives seven address gates over 120 um, which
+# a nor2_1 alone took to 0.77 ns of slew, so the cluster's buffer drives them.
+eco_gate spare_17_nor2_1_b sg13g2_nor2_1 {A _02309_ B _01128_} eco1_up_term
+eco_gate spare_17_buf_2_a sg13g2_buf_2 {A eco1_up_term} eco1_up _02311_
+eco_gate spare_17_inv_2_b sg13g2_inv_2 {A eco1_up_term} eco1_down _02309_
 
 # Routing of the changed nets
 set freed [eco_freed_cells]
@@ -76,7 +78,7 @@ close $channel
 set channel [open $report a]
 puts $channel "eco1: [llength $::eco_cells] spares used ([join $::eco_cells { }])"
 puts $channel "eco1: [llength $freed] cells freed ([join $freed { }])"
-puts $channel "eco1: $routed nets routed, $violations router violations, [expr {$cells_after - $cells_before}] instances added"
+puts $channel "eco1: $routed nets routed, $violations router violations left, [expr {$cells_after - $cells_before}] instances added"
 close $channel
 if {$cells_after != $cells_before} {
   error "Eco: the route added [expr {$cells_after - $cells_before}] instances"

@@ -16,7 +16,7 @@ foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file mkdir $results_dir/reports
-set report $results_dir/reports/eco1.rpt
+set report $results_dir/reports/eco.rpt
 file delete $report
 set cells_before [llength [[ord::get_db_block] getInsts]]
 read_extracted_parasitics $results_dir/eco1_start.spef
@@ -66,7 +66,7 @@ close $channel
 set channel [open $report a]
 puts $channel "eco1: [llength $::eco_cells] spares used ([join $::eco_cells { }])"
 puts $channel "eco1: [llength $freed] cells freed ([join $freed { }])"
-puts $channel "eco1: $routed nets routed, $violations router violations, [expr {$cells_after - $cells_before}] instances added"
+puts $channel "eco1: $routed nets routed, $violations router violations left, [expr {$cells_after - $cells_before}] instances added"
 close $channel
 if {$cells_after != $cells_before} {
   error "Eco: the route added [expr {$cells_after - $cells_before}] instances"
