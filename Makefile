@@ -164,7 +164,12 @@ gds: $(PART)/final.gds $(TOP)/final.gds
 	klayout -b -r flow/lib/layout_picture.py -rd def=$*/final.def -rd inputs=$*/gds_inputs.txt \
 	  -rd trunks=$*/clock_trunks.txt -rd out=$@ > $*/logs/layout_picture.log 2>&1 || { tail -5 $*/logs/layout_picture.log; exit 1; }
 
-pictures: $(if $(ECO),,$(PART)/place.png $(TOP)/place.png) $(PART)/final.png $(TOP)/final.png $(PART)/layout.png $(TOP)/layout.png
+# An ECO's picture of its spares and the wires that it routed, for the run record
+%/eco_patch.png: %/final.odb flow/eco/patch_picture.py
+	klayout -b -r flow/eco/patch_picture.py -rd def=$*/final.def -rd inputs=$*/gds_inputs.txt -rd reports=$*/reports \
+	  -rd out=$@ > $*/logs/patch_picture.log 2>&1 || { tail -5 $*/logs/patch_picture.log; exit 1; }
+
+pictures: $(if $(ECO),$(PART)/eco_patch.png $(TOP)/eco_patch.png,$(PART)/place.png $(TOP)/place.png) $(PART)/final.png $(TOP)/final.png $(PART)/layout.png $(TOP)/layout.png
 
 # Floorplan check
 check_floorplan = $(call level_env,$(1)) CHECK_SETTINGS=$(2) CHECK_DEF=$(3) CHECK_CHAINS=$(4) \
@@ -202,6 +207,7 @@ checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 	$(call run_check,$(call spare_check,rsd_top),$(TOP)/logs/check_spares.log); \
 	python3 scripts/check_trunks.py $(PART)/final.def $(PART)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef || status=1; \
 	python3 scripts/check_trunks.py $(TOP)/final.def $(TOP)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef || status=1; \
+	$(if $(ECO),python3 scripts/check_clock_views.py $(BASE_PART) $(PART) || status=1;) \
 	$(current_checks) \
 	exit $$status
 
@@ -262,6 +268,7 @@ ci-checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 	$(call listed,rsd_top_spares,$(call logged,$(call spare_check,rsd_top),$(TOP)/logs/check_spares.log)) || status=1; \
 	$(call listed,rsd_part_trunks,python3 scripts/check_trunks.py $(PART)/final.def $(PART)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef) || status=1; \
 	$(call listed,rsd_top_trunks,python3 scripts/check_trunks.py $(TOP)/final.def $(TOP)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef) || status=1; \
+	$(if $(ECO),$(call listed,rsd_part$(ECO_SUFFIX)_clock_views,python3 scripts/check_clock_views.py $(BASE_PART) $(PART)) || status=1;) \
 	$(MAKE) --no-print-directory workload-activity || status=1; \
 	$(MAKE) --no-print-directory selftest-activity || status=1; \
 	$(call current_lanes,ci_current_lane) \
@@ -317,7 +324,7 @@ ci-handoff: final
 ci: ci-function ci-layout ci-early check test-check test-verify test-antenna
 	$(MAKE) --no-print-directory ECO=eco1 ci-eco
 
-ci-eco: ci-function ci-layout ci-checks ci-verify ci-handoff
+ci-eco: ci-function ci-layout ci-checks ci-verify test-eco ci-handoff
 
 clean-layout:
 	rm -f $(PART)/*.stamp $(TOP)/*.stamp

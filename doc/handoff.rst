@@ -3,7 +3,9 @@ Bankura-RSD hand-off package
 
 Bankura-RSD is the ring sampler of the camera digitizer, built in IHP SG13G2 at 128 MHz as four
 copies of the hardened partition ``rsd_part`` inside the top ``rsd_top``. This package holds what
-the chip needs of both levels. The layout files are copied from one build of the project or made
+the chip needs of both levels at release 1.3: the release 1.2 layout with ECO 1, a metal-only
+change that gives the memory self-test a march through the functional port and sets the revision
+byte of ``ID`` to 0x02 (Bankura-RSD specification, ECO 1). ``MANIFEST.txt`` names the release. The layout files are copied from one build of the project or made
 from that build's final databases, and the constraints and set-up come from the sources of the
 same work tree. ``MANIFEST.txt`` gives each file's size and SHA-256, the commit and the sign-off
 verdict of each level.
@@ -38,7 +40,10 @@ Liberty copies and technology LEF that the layout and the timing models were mad
 ``reports/`` holds for each level the clock trunk report (length of each trunk net by layer, the
 rule's width and spacing, and the share at double width on Metal5 and TopMetal1), the grid
 current-density reports (vectorless, on the workload and on the memory self-test), and the list
-of spare cells (master, instance name and position in um) for a metal-only change.
+of spare cells (master, instance name and position in um) for a metal-only change. ECO 1's change
+list is there too: ``LEVEL_eco_spares_used.txt`` names the spares that it wired in, and
+``LEVEL_eco_freed_cells.txt`` the cells that it left in place with open outputs, which a later
+change may use besides the spares that are still free.
 
 Constraints
 -----------

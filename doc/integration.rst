@@ -221,18 +221,21 @@ Clocks
 ``clk`` (7.8125 ns) enters at the south edge centre, in the channel between ``u_part1`` and
 ``u_part2``. Its pin drives one root buffer (``sg13g2_buf_16``) placed at the pin, so the chip sees
 a load of about 20 fF on the pin (table below). From the root a trunk on Metal5 and TopMetal1 at
-double width and spacing runs along the south margin to a delay buffer just below each partition
-clock pin, and up the centre channel to the tap of the top's own registers. The tap stands in the
-first row north of the partitions, with three delay buffers in front of it in the same row (final
-DEF, build of commit c8d6fd8). Each partition balances its registers to one insertion delay, and
+double width and spacing runs along the south margin, about 20 um above the die's edge, to a delay
+buffer (``sg13g2_buf_2``) just below each partition clock pin, and up the centre channel on
+TopMetal1 at x = 1,661 um to the tap of the top's own registers. The tap (``clk_leaf_buf``, a
+``sg13g2_buf_8``) stands at y = 2,827 um, 83 um north of the partitions' top edge, with two delay
+buffers (``sg13g2_buf_2``) in front of it in the same row (final DEF of release 1.3, ECO 1). Each partition balances its registers to one insertion delay, and
 the top clocks the partition pins early by that delay, so that every register of the block sees
 about the same latency.
 
 Inside each partition the root trunk leaves the root buffer at the clock pin, at the centre of the
-south edge, and runs north on TopMetal1 to y = 365 um. There it steps east on Metal5 to the two
-lanes either side of the ``VSS`` strap at x = 574.56 um, east of the event buffer, and runs on
-north past the four branch buffers that stand there, up to y = 2,285 um (final DEF, build of
-commit c8d6fd8). The partition's other clock nets stay below TopMetal1. Every trunk of both levels
+south edge, and runs north on TopMetal1 at x = 403 um to y = 365 um. There it steps east on Metal5
+to x = 567 um and runs on north on TopMetal1, on the lanes at x = 567 and 583 um either side of the
+``VSS`` strap at x = 574.56 um, with a jog to x = 546 um between y = 619 and 1,440 um, past the
+four branch buffers (``sg13g2_buf_16``) at y = 442, 1,229, 2,007 and 2,363 um, up to y = 2,364 um
+(final DEF of release 1.3, ECO 1). ECO 1 held every wire on Metal5 and TopMetal1, so release 1.2
+has the same route. The partition's other clock nets stay below TopMetal1. Every trunk of both levels
 is at double width and spacing on Metal5 and TopMetal1 over its whole length (flow, trunk check).
 
 ``pclk`` (20 ns) enters on the north edge at x = 113.76 um and has its own small tree for the 83
@@ -509,7 +512,7 @@ Memory arrays
 
 Each partition holds six 256x64 ring SRAMs (two banks of three) and one 512x64 event buffer, 28
 macros in all. Each partition has a memory self-test that tests its seven macros in parallel
-through their BIST ports and ends with a short pass through the functional port (Bankura-RSD
+through their BIST ports and ends with a short march through the functional port (Bankura-RSD
 specification, Memory self-test). It is started and read over APB, with the registers of the
 interface page (``MBIST_CTRL``, ``MBIST_STATUS`` and ``MBIST_FAIL`` at 0x1048, 0x104C and 0x1050 +
 0x100 *p*). A test takes at most 16,400 ``clk`` cycles (128.1 us at 128 MHz), and the four
@@ -549,8 +552,8 @@ field           meaning
 ``MEMORY``      the memory of the first wrong read (the lowest number if several failed in one
                 cycle)
 ``ELEMENT``     its element: 0 to 5 March C- at the solid background, 6 the bit-mask element, 7
-                to 12 March C- at the alternating background, 13 and 14 the functional port at
-                the solid and the alternating background
+                to 12 March C- at the alternating background, 13 and 14 the march through the
+                functional port, up and down at the alternating background
 ``ADDRESS``     the word address at the macro's pins, 8 bits for a ring SRAM, 9 for the event
                 buffer
 ==============  ===============================================================================
@@ -559,7 +562,36 @@ A failure in elements 0 to 12 only is an array fault. A failure in element 13 or
 the BIST elements clean, points at the functional pins: the pin registers, the nets between them
 and the macro, or the macro's functional input stage. Software that maps faults needs ``MEMORY``
 and the partition: memory 0 of partition 2 is ``u_part2/u_bank0_sram0``, and memory 6 is that
-partition's event buffer.
+partition's event buffer. A stuck functional address bit *k* is first reported in element 13 at
+address 2\ :sup:`k`, a stuck data bit in element 13 at address 0 or in element 14 at the highest
+address, and a stuck enable in element 13 at address 0 (Bankura-RSD specification, Algorithm).
+
+Telling the releases apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits 7:0 of ``ID`` (0x0000) give the revision: 0x02 on release 1.3 and 0x01 on release 1.2 and
+earlier. A test program or firmware reads ``ID`` before it judges a self-test, because the two
+releases run elements 13 and 14 differently:
+
+====================================  ===========================  ===========================
+                                      release 1.2 (``ID`` ...01)   release 1.3 (``ID`` ...02)
+====================================  ===========================  ===========================
+element 13                            solid, up, w0 r0 w1 r1       alternating, up, r0 r0 w1 r1
+element 14                            alternating, up, w0 r0 w1    alternating, down, r1 r1 w0
+                                      r1                           r0
+stuck functional address bit          not found                    element 13, address
+                                                                   2\ :sup:`k`
+``A_DIN`` bit stuck                   element 13, address 0        element 13, address 0, or
+                                                                   element 14 at the highest
+                                                                   address where stuck at its
+                                                                   "1" value
+``A_WEN``, ``A_MEN`` stuck at 0       element 13, address 0        element 13, address 0
+content after a whole test            0xAAAA_AAAA_AAAA_AAAA        0x5555_5555_5555_5555
+test time                             16,393 cycles                16,393 cycles
+====================================  ===========================  ===========================
+
+Registers, fail bits, the refusal rule and what the test does to the function are the same in
+both.
 
 What happens around a test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,9 +614,9 @@ What the test does not cover
 
 * Retention faults (the test has no pause), linked and neighbourhood-pattern faults, and ``A_DLY``
   (tied high, as the datasheet asks).
-* A stuck functional address bit. The functional pass writes and reads each word at once, so it
-  finds stuck data, enable and control nets between the pin registers and the macros, but two
-  aliased words look good.
+* ``A_MEN`` or ``A_REN`` of the functional port stuck at 1, which a read cannot see, and an open
+  rather than stuck address net. Release 1.2 also missed every stuck functional address bit,
+  which release 1.3 finds.
 * The logic behind the capture registers (aligner, lanes, packer, event buffer read path and
   read-ahead FIFO), which scan covers.
 
@@ -606,6 +638,18 @@ instance is named ``spare_NN_MASTER_L``, with NN its cluster and L a letter for 
 master in it (``spare_07_nand2_1_b``), under ``u_partP/`` in a partition. The hand-off package lists
 every spare with its master, name and position (``reports/LEVEL_spares.txt``). A metal-only change
 takes a spare's inputs off their tie net and wires the spare in.
+
+ECO 1 (release 1.3) used nine spares of cluster 17 in each partition (``spare_17_inv_2_a`` and
+``_b``, ``spare_17_nand2_1_a`` and ``_b``, ``spare_17_nor2_1_a`` and ``_b``, ``spare_17_xor2_1_a``,
+``spare_17_mux2_1_a`` and ``spare_17_buf_2_a``) and five of cluster 20 at the top
+(``spare_20_mux2_1_a``, ``spare_20_nand2_1_a`` and ``_b``, ``spare_20_nor2_1_a`` and
+``spare_20_inv_2_a``). Cluster 17 of the partition keeps only its flip-flop, and cluster 20 of the
+top its second inverter, its buffer, its second NOR, its XOR and its flip-flop. The ECO left five
+cells in place with open outputs, which a later change may use: ``_21134_`` (``o21ai_1``),
+``_21038_`` (``and2_1``), ``tie_low_684`` and ``tie_low_685`` (``tielo``) in each partition, and
+``_11137_`` (``inv_1``) at the top. The package's spare lists are those of release 1.3, and its
+``reports/LEVEL_eco_spares_used.txt`` and ``LEVEL_eco_freed_cells.txt`` name the used and freed
+cells (Bankura-RSD specification, ECO 1).
 
 The cluster centres, as the mean position of their cells (final DEF, build of commit 94c4287),
 partition coordinates first:

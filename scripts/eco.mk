@@ -55,3 +55,12 @@ $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 
 # Checks that read the patched sources
 workload-activity selftest-activity reset-xcheck equiv ci-function: $(ECO_SOURCES)/copied
+
+# Failing case of the ECO's own check: partition views with a clock path 10 ps later than the
+# base's must fail the clock view check.
+.PHONY: test-eco
+test-eco: $(PART_VIEWS)
+	@rm -rf $(VERIFY)/cases/clock_view_shift
+	@mkdir -p $(VERIFY)/cases
+	@python3 tests/cases/clock_view_shift.py $(PART) $(VERIFY)/cases/clock_view_shift
+	$(call expect_fail,clock_view_shift,clock views: .*limit,python3 scripts/check_clock_views.py $(BASE_PART) $(VERIFY)/cases/clock_view_shift)

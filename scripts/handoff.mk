@@ -152,7 +152,8 @@ level_files = $(BUILD)/$(1)$(ECO_SUFFIX)/final.gds $(BUILD)/$(1)$(ECO_SUFFIX)/$(
 	$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)$(ECO_SUFFIX)/plain_sdc/$(1).$(mode).sdc)
 level_reports = $(BUILD)/$(1)$(ECO_SUFFIX)/reports/clock_trunks.rpt \
 	$(BUILD)/$(1)$(ECO_SUFFIX)/reports/current_density_vectorless.rpt $(BUILD)/$(1)$(ECO_SUFFIX)/reports/current_density_workload.rpt \
-	$(BUILD)/$(1)$(ECO_SUFFIX)/reports/current_density_selftest.rpt $(BUILD)/$(1)$(ECO_SUFFIX)/reports/spares.txt
+	$(BUILD)/$(1)$(ECO_SUFFIX)/reports/current_density_selftest.rpt $(BUILD)/$(1)$(ECO_SUFFIX)/reports/spares.txt \
+	$(if $(ECO),$(BUILD)/$(1)$(ECO_SUFFIX)/reports/eco_spares_used.txt $(BUILD)/$(1)$(ECO_SUFFIX)/reports/eco_freed_cells.txt)
 level_made = $(filter-out %/synth.v,$(call level_files,$(1)) $(call level_reports,$(1)))
 package_files = README.rst setup/derive.py setup/CHANGES.rst \
 	$(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(notdir $(call level_files,$(level)))) \

@@ -162,5 +162,6 @@ proc eco_route {layers drc_report} {
   set_net_routing -layers $layers [get_nets [lmap net $routed {string map {\\ {}} [$net getName]}]]
   global_route -end_incremental
   detailed_route -bridge_antennas -output_drc $drc_report -verbose 1
+  set ::eco_routed $nets
   return [llength $nets]
 }

@@ -63,6 +63,9 @@ close $channel
 set channel [open $results_dir/reports/eco_freed_cells.txt w]
 puts $channel [join $freed \n]
 close $channel
+set channel [open $results_dir/reports/eco_nets.txt w]
+puts $channel [join [lmap net $::eco_routed {$net getName}] \n]
+close $channel
 set channel [open $report a]
 puts $channel "eco1: [llength $::eco_cells] spares used ([join $::eco_cells { }])"
 puts $channel "eco1: [llength $freed] cells freed ([join $freed { }])"
