@@ -137,29 +137,51 @@ proc eco_freed_cells {} {
   return $freed
 }
 
-# The changed nets lose their wire and are routed again, on the layers below the trunks. A tie
-# net keeps its wire, which the router cuts back where a spare input left it, because a long tie
-# net can run on the strap layers. Every other net keeps its wire: the router loads it as it
-# stands and may only move it to make way, which the frozen check and the net count of the
-# report then show.
-proc eco_route {layers drc_report} {
+# Layers of the held set on which a net has wire or vias
+proc eco_wire_layers {net held} {
+  set found {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set layer [expr {$via eq "NULL" ? "" : [[$via getTopLayer] getName]}]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer in $held && $layer ni $found} {
+      lappend found $layer
+    }
+  }
+  return $found
+}
+
+# Only the nets whose pins changed are routed. A net of the base keeps its wire, which the router
+# extends to a pin that joined it and cuts back from a pin that left it. New nets, and nets of the
+# base with no wire on the held layers, are kept to the given layers below them, so that no wire
+# is added there. A net with wire on the held layers keeps its own range, so that its run there
+# stays as it was: net778 at the top lost a Metal5 via when it was routed anew, and so did a long
+# tie net of the partition when it was held to the lower layers. Every
+# other net keeps its wire too: the router loads it as it stands and may only move it to make
+# way, which the frozen check and the net count of the report then show.
+proc eco_route {layers held drc_report} {
   set nets {}
-  set routed {}
+  set kept {}
   foreach net $::eco_nets {
     if {[$net isSpecial]} {
       continue
     }
     lappend nets $net
-    if {[tie_value $net] ne ""} {
-      continue
-    }
-    lappend routed $net
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {[llength [eco_wire_layers $net $held]] == 0} {
+      lappend kept $net
     }
   }
-  set_net_routing -layers $layers [get_nets [lmap net $routed {string map {\\ {}} [$net getName]}]]
+  set_net_routing -layers $layers [get_nets [lmap net $kept {string map {\\ {}} [$net getName]}]]
   global_route -end_incremental
   detailed_route -bridge_antennas -output_drc $drc_report -verbose 1
   set ::eco_routed $nets
