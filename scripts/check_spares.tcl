@@ -3,8 +3,9 @@
 # and the farthest point of the standard-cell area from a cluster centre (DESIGN_NAME,
 # CHECK_SETTINGS, CHECK_DIR or CHECK_DEF, CHECK_CHAINS). After a metal-only ECO, CHECK_USED and
 # CHECK_FREED name files that list the spares that the ECO used and the cells that it left
-# without a load: each used spare must drive a net and have no tied input, and each freed cell
-# must keep its place with its output open.
+# without a load: each used spare must drive a net, have no open input and at least one input off
+# the tie nets (a tied input is a constant of its function), and each freed cell must keep its
+# place with its output open.
 
 source $::env(CHECK_SETTINGS)
 source scripts/load_layout.tcl
@@ -100,17 +101,24 @@ foreach inst [$block getInsts] {
     [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   if {$name in $used} {
     incr used_found
+    set wired 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[$iterm getSigType] in {POWER GROUND}} {
         continue
-      } elseif {[$iterm getIoType] eq "INPUT" && ($net eq "NULL" || [tied $net])} {
-        puts "spares: used $name/[[$iterm getMTerm] getName] is open or tied"
+      } elseif {[$iterm getIoType] eq "INPUT" && $net eq "NULL"} {
+        puts "spares: used $name/[[$iterm getMTerm] getName] is open"
         incr used_bad
+      } elseif {[$iterm getIoType] eq "INPUT" && ![tied $net]} {
+        incr wired
       } elseif {[$iterm getIoType] eq "OUTPUT" && ($net eq "NULL" || [llength [$net getITerms]] < 2)} {
         puts "spares: used $name/[[$iterm getMTerm] getName] drives nothing"
         incr used_bad
       }
+    }
+    if {$wired == 0} {
+      puts "spares: used $name has every input tied"
+      incr used_bad
     }
     continue
   }

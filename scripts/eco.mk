@@ -64,3 +64,13 @@ test-eco: $(PART_VIEWS)
 	@mkdir -p $(VERIFY)/cases
 	@python3 tests/cases/clock_view_shift.py $(PART) $(VERIFY)/cases/clock_view_shift
 	$(call expect_fail,clock_view_shift,clock views: .*limit,python3 scripts/check_clock_views.py $(BASE_PART) $(VERIFY)/cases/clock_view_shift)
+
+# The spare check on the ECO's partition with the used spares left out of its list must fail: a
+# wired spare then counts as an untied spare with a loaded output.
+test-eco: eco-spares-unlisted
+.PHONY: eco-spares-unlisted
+eco-spares-unlisted: $(PART)/final.odb
+	@mkdir -p $(VERIFY)/cases
+	@: > $(VERIFY)/cases/no_spares_used.txt
+	$(call expect_fail,eco_spares_unlisted,spares: rsd_part,CHECK_USED=$(VERIFY)/cases/no_spares_used.txt \
+	  CHECK_FREED=$(PART)/reports/eco_freed_cells.txt $(call layout_check,rsd_part,check_spares.tcl))
