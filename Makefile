@@ -217,7 +217,7 @@ checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 # top. The strict copy, made from the installed deck at build time, counts a diode only at the
 # layers where it is joined. It runs on the top's merged GDS (about 16 minutes at 4 threads) and
 # is not part of make all or CI. The bad case is.
-ANTENNA := $(BUILD)/antenna
+ANTENNA := $(BUILD)/antenna$(ECO_SUFFIX)
 KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 strict_antenna = klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) -rd report=$(abspath $(3)) \
 	-rd threads=$(TOOL_THREADS) > $(3:.lyrdb=.log) 2>&1 || { tail -5 $(3:.lyrdb=.log); exit 1; }
@@ -310,6 +310,8 @@ ci-verify: final
 	scripts/run_listed scan_shift $(MAKE) --no-print-directory scan-shift || status=1; \
 	scripts/run_listed reset_xcheck $(MAKE) --no-print-directory reset-xcheck || status=1; \
 	scripts/run_listed flat_timing $(MAKE) --no-print-directory flat-timing || status=1; \
+	$(if $(ECO),scripts/run_listed mbist_ports $(MAKE) --no-print-directory mbist-ports || status=1; \
+	  scripts/run_listed mbist_escape $(MAKE) --no-print-directory mbist-escape || status=1;) \
 	exit $$status
 
 # The hand-off package and its checks, once the checks above have written their reports

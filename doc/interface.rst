@@ -255,7 +255,8 @@ Memory self-test). The fields behave as follows:
   failing read of the test (the lowest memory number where several fail in one cycle), and is
   valid while any fail bit is 1.
 * A start is refused while the partition holds an accepted descriptor, a status entry not yet
-  taken or a fragment not read to its end (until two cycles after its last word is taken).
+  taken or a fragment not read to its end (a start decoded in the cycle in which the last word is
+  taken, or in the cycle after, is refused).
   ``REFUSED`` is then set and nothing else changes. A start while ``BUSY`` is 1 is ignored.
 * A write of ``MBIST_CTRL`` with ``START`` = 0 has no effect. Writes to ``MBIST_STATUS`` and
   ``MBIST_FAIL`` are ignored without error.

@@ -300,7 +300,8 @@ The elements take 10, 4, 10, 8 operations per step at the two backgrounds, the m
 the functional march, 32 in all, so the accesses take 32 x 512 = 16,384 cycles. Two blackout
 cycles around each of the two changes of ``A_BIST_EN`` and four cycles for the last compare to
 drain make 16,392 cycles of ``BUSY``. ``DONE`` reads 1 from the 16,393rd cycle after the cycle in
-which the partition decodes the start (128.1 us at 128 MHz), and the interface's bound of 16,400
+which the partition decodes the start, which is the cycle before it raises ``cfg_ack`` for the
+write (128.1 us at 128 MHz), and the interface's bound of 16,400
 cycles leaves room for that. All four partitions run in parallel when started together.
 
 Compare
@@ -358,7 +359,9 @@ before or after a change of ``A_BIST_EN``. The start is therefore fenced on both
   after the partition's ``cfg_ack``, by when the top sees that partition's ``desc_ready`` low.
 * The partition refuses the start when it holds an accepted descriptor, a status entry not yet
   taken, or a fragment not read to its end. A fragment's space is returned two cycles after its
-  last word is taken, so a start in those two cycles is refused too. ``REFUSED`` is then set and
+  last word is taken, so a start that the partition decodes in the cycle in which that word is
+  taken, or in the cycle after, is refused too, and one decoded in the second cycle after is
+  accepted. ``REFUSED`` is then set and
   nothing else changes. The partition cannot refuse a descriptor that arrives in the cycle of the
   start, and relies on the top's 4-cycle fence for it.
   Otherwise it accepts: ``BUSY`` is set, ``DONE``, ``REFUSED``, the fail bits and ``MBIST_FAIL``

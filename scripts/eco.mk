@@ -74,3 +74,47 @@ eco-spares-unlisted: $(PART)/final.odb
 	@: > $(VERIFY)/cases/no_spares_used.txt
 	$(call expect_fail,eco_spares_unlisted,spares: rsd_part,CHECK_USED=$(VERIFY)/cases/no_spares_used.txt \
 	  CHECK_FREED=$(PART)/reports/eco_freed_cells.txt $(call layout_check,rsd_part,check_spares.tcl))
+
+# Self-test timing at the partition's ports
+# The exact cycle of DONE and the refusal window after a fragment's last word are checked at the
+# partition's cfg and fragment ports, which the sign-off's bench may not reach into. The run is
+# built with RSD_PART_PORTS, on the patched RTL and on the ECO's final netlists.
+ports_options = +define+RSD_PART_PORTS +test=mbist +mbist_case=ports +period_ns=$(workload_period)
+rtl_files = $(bench_models) $(TOP_RTL) $(bench_files)
+
+.PHONY: mbist-ports test-mbist-ports
+mbist-ports: $(ECO_SOURCES)/copied $(PART)/final.v $(TOP)/final.v
+	@status=0; \
+	$(call verify_sim,$(VERIFY)/ports_rtl,rsd_tb,$(rtl_files),$(ports_options),BENCH) || status=1; \
+	$(call verify_sim,$(VERIFY)/ports_final,rsd_tb,$(workload_files),$(ports_options),BENCH) || status=1; \
+	exit $$status
+
+# Escape of release 1.2
+# The address sweep on the release 1.2 RTL, told to expect release 1.2, must find none of the 50
+# stuck functional address bits and show that each changed the accesses of elements 13 and 14.
+escape_files = $(filter-out %/sg13g2_sram/verilog/%,$(KIT_MODELS)) $(ECO_SOURCES)/tb/rsd_sram_models.sv \
+	$(call design_files,design.json) $(bench_files)
+
+.PHONY: mbist-escape
+mbist-escape: $(ECO_SOURCES)/copied
+	$(call verify_sim,$(VERIFY)/escape,rsd_tb,$(escape_files),+test=mbist +mbist_case=address +release=1.2 +period_ns=$(workload_period),BENCH)
+	@grep '^mbist escape shown' $(VERIFY)/escape/sim.log || { echo "mbist escape: no escape line, FAIL"; exit 1; }
+
+# The ports run must fail on a controller whose drain takes one cycle less, so that DONE comes
+# one cycle early.
+test-mbist-ports: $(ECO_SOURCES)/copied
+	@rm -rf $(VERIFY)/cases/ports_rtl
+	@mkdir -p $(VERIFY)/cases/ports_rtl
+	@cd $(ECO_SOURCES) && cp --parents $(patsubst $(ECO_SOURCES)/%,%,$(TOP_RTL)) $(abspath $(VERIFY)/cases/ports_rtl)
+	@patch -s -p1 -d $(VERIFY)/cases/ports_rtl < $(CASES)/mbist_done_early.patch
+	@if $(call verify_sim,$(VERIFY)/cases/ports_sim,rsd_tb,$(bench_models) $(addprefix $(VERIFY)/cases/ports_rtl/,$(patsubst $(ECO_SOURCES)/%,%,$(TOP_RTL))) $(bench_files),$(ports_options),BENCH) > /dev/null; then \
+	  echo "fail: mbist_done_early passed"; exit 1; \
+	elif grep -q 'expected BUSY up to cycle 16,392' $(VERIFY)/cases/ports_sim/sim.log; then \
+	  echo "pass: mbist_done_early fails with: $$(grep 'expected BUSY up to cycle' $(VERIFY)/cases/ports_sim/sim.log | head -1)"; \
+	else \
+	  echo "fail: mbist_done_early failed for another reason"; tail -3 $(VERIFY)/cases/ports_sim/sim.log; exit 1; \
+	fi
+
+test-eco: test-mbist-ports
+
+verify: mbist-ports mbist-escape
