@@ -328,6 +328,73 @@ The bench leaves these weaknesses:
 * Lifting a fault part-way through the test hides whether later reads of the same memory fail
   too, which the sticky fail bit would not show anyway.
 
+Release 1.3: the bench of ECO 1
+-------------------------------
+
+Release 1.3 is verified with the bench of ``eco/eco1/bench.patch``, which make applies with the
+RTL patch to a copy of the sources (``build/eco1/src``). The patch was written from the
+specification by another engineer than the RTL patch. The release 1.2 bench above stays as it
+is for the base levels. The patched bench reads ``ID`` at start-up and fails every run unless it
+reads the release's value: 0x52534402 by default, 0x52534401 with ``+release=1.2``, which also
+selects the release 1.2 elements 13 and 14 in the model. The existing scenarios expect the new
+sequence: after a whole test every word holds the alternating "0", the late stuck bit sits in word
+0, where element 14 now ends, and the functional address fault that release 1.2 could not see
+is found.
+
+=========================================  ====================================================
+run                                        drives and checks
+=========================================  ====================================================
+``+test=mbist +mbist_case=address``        Every functional address bit of ``u_bank0_sram0``,
+(partition)                                ``u_bank1_sram1`` (8 each) and the event buffer (9),
+                                           stuck at 0 and at 1: 50 faults in 5 self-tests of
+                                           12 faults each. Every faulty memory's fail bit must
+                                           be set as the specification's table says, and
+                                           ``MBIST_FAIL`` must be exact for the first fault of
+                                           each partition (20 faults, element 13 at address
+                                           2\ :sup:`k`, event buffer bit 8 included)
+``+test=mbist +mbist_case=all+address``    The scenarios of the ``mbist`` run, then the address
+(top)                                      sweep, in one run, since the sign-off allows 12 runs
+                                           and the top had 12
+``+test=mbist`` (both levels)              Adds a scenario in which each fault is the first of
+                                           its partition: ``A_DIN`` stuck at its "1" value
+                                           (element 14, address 0xFF), two neighbouring
+                                           ``A_DIN`` nets shorted as a wired AND (element 13,
+                                           address 0), ``A_MEN`` stuck at 0 (element 13,
+                                           address 0) and ``A_WEN`` stuck at 1 (element 13,
+                                           address 0 or 1 on the event buffer). ``A_REN`` stuck
+                                           at 0 and ``A_DIN`` stuck at its "0" value join the
+                                           functional nets scenario
+``+test=mbist +mbist_case=ports``          Built with ``RSD_PART_PORTS``: ``BUSY`` read at the
+(make ECO=eco1 mbist-ports)                partition's ``cfg`` port in the last cycle of the
+                                           16,392 and ``DONE`` in the 16,393rd cycle after the
+                                           decode, and a ``START`` decoded in the cycle in which
+                                           a fragment's last word is taken and in the cycle
+                                           after (refused) and in the second cycle after
+                                           (accepted). On the patched RTL and on the ECO's final
+                                           netlists
+``+test=mbist +mbist_case=address          On the release 1.2 RTL: none of the 50 stuck address
++release=1.2`` (make ECO=eco1              bits may set a fail bit, and each must have changed
+mbist-escape)                              some access of elements 13 and 14, which shows the
+                                           escape that ECO 1 closes
+=========================================  ====================================================
+
+The ports run reaches into the design at the partition's boundary ports, which the sign-off's
+bench check refuses (``bench/inside``), so it is a check of the project's own, under the keys
+``mbist_ports`` and ``mbist_escape`` of ``make ci``. Its failing case is a controller that drains
+in three cycles instead of four (``tests/cases/mbist_done_early.patch``), which fails with
+``MBIST_STATUS of partition 0 reads 0002 on cfg_rdata 16392 cycles after the START was decoded,
+expected BUSY up to cycle 16,392`` (``make ECO=eco1 test-eco``). Each new check was also seen to
+fail once by hand: the ID check on the other release's RTL, the address sweep expecting release
+1.3 on the release 1.2 RTL (0 of 50 found), the table check with the expected address set to
+2\ :sup:`k+1`, and the escape check on the release 1.3 RTL told to expect release 1.2.
+
+The bench leaves these weaknesses. The other 30 address faults get their fail bit checked and
+only bounds on when they fail. A stuck ``A_WEN`` on a ring SRAM is expected at address 0 alone,
+since the sample in the pin data register is taken never to equal the pattern. Faults of a ring
+SRAM and of the event buffer are kept at least two steps apart, because their compare pipelines
+may differ in depth. The ports run does not build in Verilator in reasonable time (a 16 MB root
+file), so it runs in the simulator of ``make verify`` alone.
+
 Readings of the specification
 -----------------------------
 
