@@ -65,7 +65,7 @@ eco_gate spare_17_inv_2_b sg13g2_inv_2 {A eco1_up_term} eco1_down _02309_
 
 # Routing of the changed nets
 set freed [eco_freed_cells]
-set routed [eco_route $eco_route_layers $results_dir/reports/eco1_drc.rpt]
+set routed [eco_route $eco_route_layers $eco_held_layers $results_dir/reports/eco1_drc.rpt]
 set violations [route_violations $results_dir/reports/eco1_drc.rpt]
 global_connect
 set cells_after [llength [[ord::get_db_block] getInsts]]

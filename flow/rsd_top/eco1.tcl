@@ -53,7 +53,7 @@ eco_gate spare_20_nand2_1_b sg13g2_nand2_1 {A _05315_ B eco1_not_load_bit1} eco1
 
 # Routing of the changed nets
 set freed [eco_freed_cells]
-set routed [eco_route $eco_route_layers $results_dir/reports/eco1_drc.rpt]
+set routed [eco_route $eco_route_layers $eco_held_layers $results_dir/reports/eco1_drc.rpt]
 set violations [route_violations $results_dir/reports/eco1_drc.rpt]
 global_connect
 set cells_after [llength [[ord::get_db_block] getInsts]]
