@@ -118,3 +118,20 @@ test-mbist-ports: $(ECO_SOURCES)/copied
 test-eco: test-mbist-ports
 
 verify: mbist-ports mbist-escape
+
+# Timing through the changed cones, before and after, for the run record: the paths through the
+# nets that the ECO routed, on the base level and on the ECO level, each with its own parasitics.
+.PHONY: cone-timing
+cone-timing: $(PART)/final.odb $(TOP)/final.odb
+	@for level in rsd_part rsd_top; do \
+	  for side in base eco; do \
+	    folder=$(BUILD)/$${level}$$( [ $$side = eco ] && echo $(ECO_SUFFIX) ); \
+	    part=$$( [ $$side = eco ] && echo $(PART) || echo $(BASE_PART) ); \
+	    DESIGN_NAME=$$level RESULTS_DIR=$$folder PART_RESULTS_DIR=$$part \
+	      CONE_NETS=$(BUILD)/$${level}$(ECO_SUFFIX)/reports/eco_nets.txt \
+	      CONE_REPORT=$(BUILD)/$${level}$(ECO_SUFFIX)/reports/cone_timing_$$side.txt \
+	      $(call pnr,flow/eco/cone_timing.tcl,$(BUILD)/$${level}$(ECO_SUFFIX)/logs/cone_timing_$$side.log) > /dev/null \
+	      || { echo "cone timing: $$level $$side failed"; exit 1; }; \
+	    echo "$$level $$side:"; cat $(BUILD)/$${level}$(ECO_SUFFIX)/reports/cone_timing_$$side.txt; \
+	  done; \
+	done
