@@ -203,6 +203,91 @@ single-cycle control and fail-flag paths and the clock pins (``A_BIST_CLK`` stan
        long-life limit, run 17), with the partition's power at 39.6 mW against 30.5 mW on the
        workload; static drop on that activity in the record of run 17
 
+Release 1.3: ECO 1, address faults in the self-test
+---------------------------------------------------
+
+Release 1.2 lists one test escape, which ECO 1 closes: the self-test finds no stuck functional
+address bit. The ECO's plan was read against the requirements, the release 1.2 design
+(specification, controller RTL, SRAM wrappers), the kit's SRAM model and the router's behaviour
+on a routed database. A stuck address bit of a bank 1 ring SRAM and of the event buffer, stuck data
+and enable pins, the down sweep, the compare pipeline and the element bookkeeping were worked
+through the new sequence, and all failed where they must. Five faults were shown in the metal-only
+build and in what the change moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - Address bit 3 of ``u_bank0_sram0``'s functional port stuck at 0 between its pin register
+       and the macro. Elements 0 to 12 use the BIST port's own address pins, and elements 13 and
+       14 write and read each word in one step, so words 0x00 and 0x08 share a cell and every read
+       matches. Scan cannot observe the pin register through the macro.
+     - high
+     - Elements 13 and 14 become up r0 r0 w1 r1 and down r1 r1 w0 r0 at the alternating
+       background, made as a metal-only ECO on spare cells.
+     - ``+test=mbist +mbist_case=address`` (partition) and ``all+address`` (top): 50 stuck
+       address bits of a ring SRAM in each bank and of the event buffer reported on their
+       memory, on the RTL and both ECO netlists (sign-off bench and gatesim, run 19). The same
+       sweep on the release 1.2 RTL sets no fail bit (``make ECO=eco1 mbist-escape``, run 19)
+   * - 17
+     - The router moves neighbouring wires and the clock trunks of a routed database. A partition
+       clock branch moved by 30 ps shifts the arrivals in its new timing views, the frozen top
+       cannot re-balance, and flat hold (+0.031 ns) and skew fail with no fix left.
+     - medium
+     - Only the nets whose pins change are routed, on Metal2 to Metal4, every other net loaded as
+       it stands and tie nets cut back rather than routed anew. ``[frozen]`` keeps the clock tree
+       and the wiring from Metal5 up.
+     - frozen check at both ECO levels: no cell added, removed, moved or resized, and the wiring
+       on Metal5 and above unchanged (run 19); the partition's clock in its new views 0.0 ps
+       from release 1.2's at three corners (clock view check); flat timing (``make ECO=eco1
+       verify``, run 19)
+   * - 18
+     - Six or so changed decode functions with one XOR2 and one MUX2 a cluster spread the patch
+       over 4 to 6 clusters 200 to 270 um apart, and a ``nor2_1`` or ``xor2_1`` driving such a hop
+       reaches the 0.75 ns transition limit at about 280 um, while the ECO may not resize or add a
+       buffer.
+     - medium
+     - Four operations a step, the sequence chosen for the fewest gates, and the patch written at
+       gate level with named spares and net lengths first. Hops over about 200 um only from
+       ``inv_2``, ``buf_2`` or ``mux2_1``.
+     - the patch tables (Bankura-RSD specification, ECO 1): nine spares of one cluster in the
+       partition, five at the top, no net of a new gate over 158 um; sign-off electrical and
+       slack at both ECO levels (run 19), after the first mapping reached 0.77 ns of slew and
+       was mended with the cluster's ``buf_2``
+   * - 19
+     - 250 um of Metal2 into a ``nand2_1`` input (gate area 0.24 um2) gives an antenna ratio of
+       about 207 against 200, and the flow's repair adds diode cells, which a metal-only change
+       cannot.
+     - medium
+     - An antenna violation is cured by moving the sink's last segment to a higher layer (the
+       router's metal bridges, never its diodes). The router's antenna check and the stricter
+       deck run on the ECO layout.
+     - sign-off antenna at both ECO levels; ``make antenna`` on the ECO top, 0 markers over 31
+       rules; no cell added (run 19)
+   * - 20
+     - A stuck ``A_WEN`` or ``A_MEN`` is first reported in another element or at another address,
+       the memories are left holding another pattern, and the bench's expectations for a second
+       test and the mutant reasons name the old sequence.
+     - low
+     - The step length and test time stay. Every moved figure is listed in the ECO's patch and
+       documents: element table, first-fail table, content after the test, bench expectations.
+     - the patched bench on the patched sources (all runs, run 19); the specification's element
+       and first-fail tables and the integration notes' table of both releases
+   * - 21
+     - ``ID`` reads 0x52534401 on both releases, yet the same defect gives different self-test
+       results, and a test program cannot know which results to expect.
+     - low
+     - The revision byte of ``ID`` becomes 0x02, by a metal-only change at the top with its
+       spare cells.
+     - bench: ``ID`` reads 0x52534402 on the patched RTL and on the top's ECO netlist, and a run
+       of the other release fails (sign-off bench and gatesim of ``rsd_top_eco1``, run 19)
+
 Minor points taken into the plan
 --------------------------------
 

@@ -372,8 +372,8 @@ run                                        drives and checks
                                            after (refused) and in the second cycle after
                                            (accepted). On the patched RTL and on the ECO's final
                                            netlists
-``+test=mbist +mbist_case=address          On the release 1.2 RTL: none of the 50 stuck address
-+release=1.2`` (make ECO=eco1              bits may set a fail bit, and each must have changed
+``+mbist_case=address +release=1.2``       On the release 1.2 RTL: none of the 50 stuck address
+of ``+test=mbist`` (make ECO=eco1          bits may set a fail bit, and each must have changed
 mbist-escape)                              some access of elements 13 and 14, which shows the
                                            escape that ECO 1 closes
 =========================================  ====================================================
