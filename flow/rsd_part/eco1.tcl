@@ -69,15 +69,6 @@ set routed [eco_route $eco_route_layers $eco_held_layers $results_dir/reports/ec
 set violations [route_violations $results_dir/reports/eco1_drc.rpt]
 global_connect
 set cells_after [llength [[ord::get_db_block] getInsts]]
-set channel [open $results_dir/reports/eco_spares_used.txt w]
-puts $channel [join $::eco_cells \n]
-close $channel
-set channel [open $results_dir/reports/eco_freed_cells.txt w]
-puts $channel [join $freed \n]
-close $channel
-set channel [open $results_dir/reports/eco_nets.txt w]
-puts $channel [join [lmap net $::eco_routed {$net getName}] \n]
-close $channel
 set channel [open $report a]
 puts $channel "eco1: [llength $::eco_cells] spares used ([join $::eco_cells { }])"
 puts $channel "eco1: [llength $freed] cells freed ([join $freed { }])"
@@ -88,7 +79,18 @@ if {$cells_after != $cells_before} {
 }
 
 # Final views
+# The lists of the change come after the database, which the hand-off package requires of every
+# file made from it.
 save_stage final
+set channel [open $results_dir/reports/eco_spares_used.txt w]
+puts $channel [join $::eco_cells \n]
+close $channel
+set channel [open $results_dir/reports/eco_freed_cells.txt w]
+puts $channel [join $freed \n]
+close $channel
+set channel [open $results_dir/reports/eco_nets.txt w]
+puts $channel [join [lmap net $::eco_routed {$net getName}] \n]
+close $channel
 write_verilog $results_dir/final.v
 set channel [open $results_dir/gds_inputs.txt w]
 puts $channel "map $platform_dir/sg13g2.map"
