@@ -793,5 +793,10 @@ Known weaknesses and open items
   left free in the capture SDC, its paths had +23.2 ns of setup slack at slow and +0.111 ns of
   hold slack at fast on the earlier layout (flat top, SPEF of each corner, run 13), so a change of
   ``scan_en`` 10 ns after the reference arrival settled well within a 40 ns cycle.
-* The memory self-test does not find retention faults or a stuck functional address bit, and
-  does not test the logic behind the capture registers (see Memory arrays).
+* The memory self-test does not find retention faults, linked or neighbourhood-pattern faults,
+  or ``A_MEN`` and ``A_REN`` of the functional port stuck at 1, and does not test the logic behind
+  the capture registers (see Memory arrays). Release 1.2 also misses every stuck functional
+  address bit, which release 1.3 finds.
+* The router's antenna check and the stricter deck (``make antenna``) found nothing on the ECO 1
+  layout either, so no antenna cure was needed. Had one been, the router's metal bridges would
+  have been the cure, since a diode is an added cell.
