@@ -41,11 +41,20 @@ define eco_stage
 $(BUILD)/$(1)$(ECO_SUFFIX)/final.stamp: $(2)/final.odb $(3) FORCE
 	@$$(STAMP) $$@ $$(FLOW_LIB) $$(wildcard flow/eco/*.tcl) flow/$(1)/setup.tcl flow/$(1)/$(ECO).tcl $(2)/final.odb $(3) $$(setup_view) -- $$(PNR_LINE)
 
-$(BUILD)/$(1)$(ECO_SUFFIX)/final.odb: $(BUILD)/$(1)$(ECO_SUFFIX)/final.stamp
-	@mkdir -p $(BUILD)/$(1)$(ECO_SUFFIX)/logs
-	@cp $(addprefix $(2)/,$(eco_files)) $(BUILD)/$(1)$(ECO_SUFFIX)/
-	$$(call level_env,$(1)) ECO_BASE_DIR=$(2) $$(call pnr,flow/$(1)/$(ECO).tcl,$(BUILD)/$(1)$(ECO_SUFFIX)/logs/$(ECO).log) \
-	  > /dev/null || { tail -5 $(BUILD)/$(1)$(ECO_SUFFIX)/logs/$(ECO).log; exit 1; }
+# The stage writes into a staging folder, and a file that comes out as it was keeps its date, so
+# that the views, parasitics and GDS made from an unchanged database stay current for the package.
+# A marker of its own records that the stage ran.
+$(BUILD)/$(1)$(ECO_SUFFIX)/final.odb: $(BUILD)/$(1)$(ECO_SUFFIX)/final.done ;
+
+$(BUILD)/$(1)$(ECO_SUFFIX)/final.done: $(BUILD)/$(1)$(ECO_SUFFIX)/final.stamp
+	@rm -rf $(BUILD)/$(1)$(ECO_SUFFIX).new
+	@mkdir -p $(BUILD)/$(1)$(ECO_SUFFIX).new/logs
+	@cp $(addprefix $(2)/,$(eco_files)) $(BUILD)/$(1)$(ECO_SUFFIX).new/
+	$$(call level_env,$(1)) RESULTS_DIR=$(BUILD)/$(1)$(ECO_SUFFIX).new ECO_BASE_DIR=$(2) \
+	  $$(call pnr,flow/$(1)/$(ECO).tcl,$(BUILD)/$(1)$(ECO_SUFFIX).new/logs/$(ECO).log) \
+	  > /dev/null || { tail -5 $(BUILD)/$(1)$(ECO_SUFFIX).new/logs/$(ECO).log; exit 1; }
+	@scripts/install_changed $(BUILD)/$(1)$(ECO_SUFFIX).new $(abspath $(BUILD)/$(1)$(ECO_SUFFIX))
+	@touch $$@
 endef
 $(eval $(call eco_stage,rsd_part,$(BASE_PART),$(PART)/synth.v))
 $(eval $(call eco_stage,rsd_top,$(BASE_TOP),$(TOP)/synth.v $(PART_VIEWS)))
