@@ -14,12 +14,15 @@ test the block.
 Every figure names its source. "Run N" is the run of that number in Runs, whose sign-off figures
 are those of the sign-off command. "Build of commit 94c4287" means that we read or measured the
 figure on the build whose layout that commit made, and "build of commit c8d6fd8" the same for the
-layout of release 1.1. No later commit changes the layout. "Flow"
-marks a figure from the flow's own reports and checks on that build. This is the layout of release
-1.2, with the memory self-test and spare cells, on the flow of release 1.1 (shared tie cells, a
-clock tree sized for its load). Run 17 is the work that made it, and run 18 the release 1.2, which
-builds the same layout again from a clean clone and signs it off. Figures still taken from the
-layouts of releases 1.0 to 1.1 (runs 11 to 16) say so.
+layout of release 1.1. "Flow" marks a figure from the flow's own reports and checks on that
+build. This is the layout of release 1.3: the release 1.2 layout, with the memory self-test and
+spare cells on the flow of release 1.1 (shared tie cells, a clock tree sized for its load), and
+ECO 1 on it, a metal-only change of 14 spare cells and 39 nets (Bankura-RSD specification, ECO 1).
+Run 17 made the release 1.2 layout, run 18 built it again from a clean clone and signed it off,
+and run 19 did the same for release 1.3. ECO 1 moved no cell, pin or wire on Metal5 and above,
+so a figure of the build of commit 94c4287 on placement, pins, the grid or the trunks holds for
+release 1.3 too. Figures still taken from the layouts of releases 1.0 to 1.1 (runs 11 to 16) say
+so.
 
 Outline and layers
 ------------------
@@ -242,7 +245,7 @@ is at double width and spacing on Metal5 and TopMetal1 over its whole length (fl
 registers of the APB side. The pin drives the root buffer of that tree and the clock gate of the
 bridge's access registers (address, write data and direction).
 
-We measured the clock arrivals on the hand-off package of the build of commit 94c4287 (run 18), by static
+We measured the clock arrivals on the release 1.3 hand-off package (build of commit cedfce0, run 19), by static
 timing of the top flat with the four partitions as their final netlists, one corner per session
 (``make clock-figures``). Each corner reads the package's SPEF of that corner, maximum capacitance
 at slow, nominal at typical and minimum at fast, as the sign-off does, and the package's
@@ -251,7 +254,7 @@ the clock ports. Min is the earliest early arrival and max the latest late arriv
 clock pin of the block. A partition clock pin is read at the input of the partition's root
 buffer, which stands at the pin.
 
-.. list-table:: Insertion delay of ``clk`` in ns, min to max (package of the build of commit 94c4287, SPEF of each corner)
+.. list-table:: Insertion delay of ``clk`` in ns, min to max (release 1.3 package, run 19, SPEF of each corner)
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
@@ -285,9 +288,9 @@ corner                ``clk``, mean of    ``clk`` reference   ``pclk``, 83      
                       all registers,      pin, early to late  registers, min to   reference pin,
                       late (midway)                           max                 early to late
 ====================  ==================  ==================  ==================  ==================
-slow (max SPEF)       2.980 (2.728)       2.475 to 2.980      0.570 to 0.789      0.582 to 0.699
-typical (nominal)     1.817 (1.660)       1.502 to 1.816      0.343 to 0.481      0.351 to 0.424
-fast (min SPEF)       1.155 (1.054)       0.953 to 1.155      0.217 to 0.303      0.222 to 0.270
+slow (max SPEF)       2.980 (2.728)       2.475 to 2.980      0.570 to 0.791      0.582 to 0.699
+typical (nominal)     1.817 (1.660)       1.502 to 1.816      0.343 to 0.482      0.351 to 0.424
+fast (min SPEF)       1.155 (1.054)       0.953 to 1.155      0.218 to 0.303      0.222 to 0.270
 ====================  ==================  ==================  ==================  ==================
 
 Both tables are in ns. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
@@ -296,11 +299,14 @@ SDC counts the port budgets from (see Port timing): the clock pin of
 ``u_part0/u_extract.g_lane[6].u_lane.difference[0]$_DFF_P_`` for ``clk`` and of
 ``u_apb_bridge.pready$_DFFE_PP0P_`` for ``pclk``. Midway between its early and late arrival, the
 ``clk`` reference lies within 2 ps of the midway mean of all registers at every corner. The
-``clk`` pin sees 19.1, 20.1 and 21.5 fF at slow, typical and fast, and the ``pclk`` pin 45.0, 41.8
-and 38.6 fF, wire included. For comparison, the flow's clock check at the slow corner with the nominal SPEF
+``clk`` pin sees 19.1, 20.1 and 21.5 fF at slow, typical and fast, and the ``pclk`` pin 45.0, 41.9
+and 38.6 fF, wire included. Every ``clk`` figure equals release 1.2's. ECO 1 left the clock nets'
+wiring as it was, but its new wires in the APB bridge add coupling to the ``pclk`` tree there, so
+the latest ``pclk`` register arrives 2 ps later at slow and 1 ps at typical, and the earliest 1 ps
+later at fast. For comparison, the flow's clock check at the slow corner with the nominal SPEF
 gives an insertion delay of 3.062 ns over the top's registers and the partitions behind their
 pins, and 2.464 ns within the partition, against a limit of 5.1 ns. Its skew is 0.465 ns at the
-top and 0.613 ns in the partition, against a limit of 0.7 ns (flow, build of commit 94c4287).
+top and 0.613 ns in the partition, against a limit of 0.7 ns (flow, run 19, as in release 1.2).
 
 The chip's clock tree should treat the ``clk`` pin as a sink with the block's insertion delay
 behind it, so that the chip's registers which exchange data with the block are clocked about as

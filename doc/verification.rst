@@ -517,6 +517,10 @@ rsd_part    98.6%       98.4%          29 of 30 (96.7%)   19 of 20 (95.0%)
 rsd_top     98.6%       98.5%          28 of 30 (93.3%)   17 of 20 (85.0%)
 ==========  ==========  =============  =================  ====================
 
+The ECO 1 levels (``rsd_part_eco1``, ``rsd_top_eco1``), with the patched bench on the patched
+sources, give the same figures and the same survivors (run 19). There the late fault sits in event
+buffer word 0, since element 14 now ends there.
+
 Before the bench switched on a fault in the last read of the test, a mutant that lets ``BUSY``
 fall three cycles early (``operation == 2'd3`` inverted in the controller) survived at the
 partition. It drops the last compare, and the fault in event buffer word 511 now catches it. The
@@ -597,9 +601,11 @@ when it holds                                       dispatcher in two of every t
                                                     ports do not show the dispatch cycle, and no
                                                     rate of dispatch is specified.
 a functional address bit of a ring SRAM inverted    The ring reads and writes through the same
-                                                    permutation, and the self-test's functional
-                                                    pass writes and reads each word at once, after
-                                                    BIST elements that leave every word alike.
+                                                    permutation, and so does every functional
+                                                    element of the self-test. An inverted bit maps
+                                                    the words one to one, so a march reads back
+                                                    what it wrote; only a stuck bit, which joins
+                                                    two words, shows (ECO 1).
 ==================================================  ===============================================
 
 Known misses
