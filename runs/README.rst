@@ -6,8 +6,10 @@ worst of slow and fast (hold), in ns, from the flow's own timing report unless t
 sign-off. Overflow is the share of global-route cells over capacity, DRC the router's count, and
 area the standard-cell area without fill. The record of each run is in ``records/``.
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``). Release 1.2's
-comes from the whole runs of both levels on the clean-clone build of run 18 (``make signoff
-RECORD=1``), and that build's release run compared its figures with it.
+rows come from the whole runs of both levels on the clean-clone build of run 18 (``make signoff
+RECORD=1``), and the rows of the ECO 1 levels (``rsd_part_eco1``, ``rsd_top_eco1``) from their
+whole runs on the clean-clone build of run 19 (``make ECO=eco1 signoff RECORD=1``). Each build's
+release run compared its figures with them.
 
 .. list-table::
    :header-rows: 1
@@ -397,3 +399,25 @@ RECORD=1``), and that build's release run compared its figures with it.
      - 0
      - 399,163
      - `release 1.2 <records/18_release_1_2.rst>`_
+   * - 19
+     - 2cf2b55
+     - rsd_part_eco1
+     - release 1.3: ECO 1 on the release 1.2 layout, from a clean clone; whole run with the extra DRC rules (recorded) and release run, both PASS
+     - 0.179 (sign-off)
+     - 0
+     - 0.067 (sign-off)
+     - none (24 nets routed on a routed database)
+     - 0
+     - 613,552
+     - `release 1.3 <records/19_release_1_3.rst>`_
+   * - 19
+     - 2cf2b55
+     - rsd_top_eco1
+     - release 1.3: ECO 1 on the release 1.2 layout, from a clean clone; whole run with the extra DRC rules (recorded) and release run, both PASS
+     - 1.113 (sign-off)
+     - 0
+     - 0.046 (sign-off)
+     - none (15 nets routed on a routed database)
+     - 0
+     - 399,163
+     - `release 1.3 <records/19_release_1_3.rst>`_
