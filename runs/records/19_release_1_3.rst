@@ -249,7 +249,9 @@ CI
 ``.ci/run`` ran from clean clones with an empty HOME, each beside the release build. At
 ae3aa12 it failed after 1,709 s, in the package step, on the partition's list of used spares,
 which the ECO wrote before its database; 5eaa48f mends that. At 2cf2b55 it passed in 1,531 s (25
-min 31 s), and at cedfce0 in 1,816 s (30 min 16 s), against 1,675 s at release 1.2. CI now runs the
+min 31 s), and at cedfce0 in 1,816 s (30 min 16 s), against 1,675 s at release 1.2. At b997054,
+which adds this record, it passed alone in 1,912 s (31 min 52 s); run times here vary by some
+minutes from run to run. CI now runs the
 sign-off's ``lock`` and ``design`` checks at the base levels and the full function checks
 (``bench``, ``mutants``, ``coverage``) at the ECO levels, whose sources are the ones that change;
 it builds the base layout, runs its early, floorplan and failing-case checks, and then the ECO
