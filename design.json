@@ -73,7 +73,7 @@
       "+test=stagger",
       "+test=xprop",
       "+test=saturate",
-      "+test=mbist"
+      "+test=mbist +mbist_case=all+address"
     ]
   },
   "spec": "doc/spec.rst",

@@ -59,7 +59,8 @@
       "+test=overrun",
       "+test=stagger",
       "+test=xprop",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mbist +mbist_case=address"
     ]
   },
   "spec": "doc/spec.rst",

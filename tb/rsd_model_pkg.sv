@@ -21,7 +21,16 @@ package rsd_model_pkg;
   localparam logic [15:0] ADDR_CLASS = 16'h0120;
   localparam logic [15:0] ADDR_TRIM = 16'h1000;
 
-  localparam logic [31:0] ID_VALUE = 32'h5253_4401;
+  // ID revision of the release under test, which the bench sets from +release: release 1.3
+  // (ECO 1) changed the self-test's functional elements
+  localparam logic [7:0] REVISION_1_2 = 8'h01;
+  localparam logic [7:0] REVISION_1_3 = 8'h02;
+  logic [7:0] revision = REVISION_1_3;
+
+  function automatic logic [31:0] id_value();
+    return {24'h52_5344, revision};
+  endfunction
+
   localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
   localparam logic [31:0] CTRL_MASK = 32'h0000_0003;
   localparam logic [31:0] CLASS_RESET = 32'h0020_0007;
@@ -271,8 +280,13 @@ package rsd_model_pkg;
     endcase
   endfunction
 
-  function automatic bit mbist_down(int element);
-    return element == 3 || element == 4 || element == 10 || element == 11;
+  function automatic bit mbist_down(int element, logic [7:0] release_revision);
+    return element == 3 || element == 4 || element == 10 || element == 11 || (element == 14 && release_revision != REVISION_1_2);
+  endfunction
+
+  // Every word after a whole test: the alternating "0", or the "1" of release 1.2's last element
+  function automatic logic [63:0] mbist_fill();
+    return (revision == REVISION_1_2) ? ~ALTERNATING_ZERO : ALTERNATING_ZERO;
   endfunction
 
   // Cycles of accesses before the first operation of an element
@@ -286,11 +300,11 @@ package rsd_model_pkg;
   endfunction
 
   // Operation index of an element: a write of data through mask, or a read that expects data
-  function automatic void mbist_operation(int element, int index, output bit write, output logic [63:0] data,
+  function automatic void mbist_operation(int element, int index, logic [7:0] release_revision, output bit write, output logic [63:0] data,
                                           output logic [63:0] mask);
     logic [63:0] zero;
 
-    zero = ((element >= 7 && element <= 12) || element == 14) ? ALTERNATING_ZERO : SOLID_ZERO;
+    zero = (element >= 7 && (element != 13 || release_revision != REVISION_1_2)) ? ALTERNATING_ZERO : SOLID_ZERO;
     mask = '1;
     write = 0;
     data = zero;
@@ -312,8 +326,13 @@ package rsd_model_pkg;
         if (index == 2) mask = ~MASK_M;
       end
       default: begin
-        write = index == 0 || index == 2;
-        data = (index < 2) ? zero : ~zero;
+        if (release_revision == REVISION_1_2) begin
+          write = index == 0 || index == 2;
+          data = (index < 2) ? zero : ~zero;
+        end else begin
+          write = index == 2;
+          data = ((index < 2) == (element == 13)) ? zero : ~zero;
+        end
       end
     endcase
   endfunction
@@ -327,9 +346,12 @@ package rsd_model_pkg;
 
   // The whole test on one memory that holds fill in every word, with the fault as the SRAM
   // model applies it from access cycle active_from on. Returns whether a read fails, and the
-  // element, address and access cycle of the first one.
-  function automatic bit mbist_first_fail(int memory, sram_fault_t fault_now, logic [63:0] fill, output int element,
-                                          output int address, output int cycle, input int active_from = 0);
+  // element, address and access cycle of the first one. During a functional read the pin data
+  // register holds a word that only A_WEN stuck at 1 brings to the array: a sample on a ring
+  // SRAM, and on the event buffer the last word loaded, which starts as held.
+  function automatic bit mbist_first_fail(logic [7:0] release_revision, int memory, sram_fault_t fault_now, logic [63:0] fill,
+                                          output int element, output int address, output int cycle,
+                                          input int active_from = 0, input logic [63:0] held = 'x);
     /* verilator no_inline_task */
     logic [63:0] content[512];
     logic [63:0] read_data;
@@ -354,21 +376,29 @@ package rsd_model_pkg;
     for (int e = 0; e < MBIST_ELEMENTS; e++) begin
       base = mbist_element_start(e);
       for (int n = 0; n < MBIST_STEPS; n++) begin
-        step = mbist_down(e) ? MBIST_STEPS - 1 - n : n;
+        step = mbist_down(e, release_revision) ? MBIST_STEPS - 1 - n : n;
         at = mbist_memory_address(memory, step);
         if (at < 0) continue;
         for (int i = 0; i < mbist_operations(e); i++) begin
-          mbist_operation(e, i, write, data, mask);
+          mbist_operation(e, i, release_revision, write, data, mask);
           acting = (base + n * mbist_operations(e) + i >= active_from) ? fault_now : '{FAULT_NONE, 0, 0, 0, 1'b0};
           expected = data;
           enable = 1;
           wants_write = write;
           wants_read = !write;
+          if (e >= MBIST_FIRST_FUNCTIONAL) begin
+            if (write) held = data;
+            else data = (memory == EVENT_BUFFER) ? held : 'x;
+          end
 
           // Pin faults act on the functional port only
           if (e >= MBIST_FIRST_FUNCTIONAL && acting.kind == FAULT_PIN) begin
             case (acting.pin)
               PIN_DIN: data[acting.bit_index] = acting.value;
+              PIN_DIN_SHORT: begin
+                data[acting.bit_index] = data[acting.bit_index] & data[acting.bit_index + 1];
+                data[acting.bit_index + 1] = data[acting.bit_index];
+              end
               PIN_BM: mask[acting.bit_index] = acting.value;
               PIN_ADDR: at[acting.bit_index] = acting.value;
               PIN_MEN: enable = acting.value;
@@ -413,11 +443,16 @@ package rsd_model_pkg;
     logic [31:0] fail_word = '0;
 
     // Expected outcome of the test now running: the first failing read of each memory and of
-    // the partition, in access cycles from the start
+    // the partition, in access cycles from the start. A fault whose outcome depends on the word
+    // that the pin data register holds has an early and a late outcome, and either is right.
     int          fail_cycle[MBIST_MEMORIES];
+    int          fail_late[MBIST_MEMORIES];
     int          first_cycle = -1;
+    int          first_late = -1;
     bit [6:0]    will_fail = '0;
     logic [31:0] will_fail_word = '0;
+    logic [31:0] late_fail_word = '0;
+    int          unsure_memories = 0;
 
     // The START write's setup and pready edges, and the cycles that the end lies between
     bit          testing = 0;
@@ -446,16 +481,14 @@ package rsd_model_pkg;
     // memories hold and their content
     function void accept(sram_fault_t memory_faults[MBIST_MEMORIES], logic [63:0] fill[MBIST_MEMORIES], int start_setup,
                          int start_ready);
-      int element;
-      int address;
-      int cycle;
-
       busy = 1;
       done = 0;
       refused = 0;
       fails = '0;
       fail_word = '0;
       will_fail = '0;
+      will_fail_word = '0;
+      late_fail_word = '0;
       first_cycle = -1;
       testing = 1;
       setup = start_setup;
@@ -463,32 +496,43 @@ package rsd_model_pkg;
       end_lo = start_setup;
       end_hi = 1 << 30;
       seen_done = 0;
+      first_late = -1;
+      unsure_memories = 0;
       for (int m = 0; m < MBIST_MEMORIES; m++) begin
         fail_cycle[m] = -1;
+        fail_late[m] = -1;
         if (memory_faults[m].kind == FAULT_NONE) continue;
-        if (!mbist_first_fail(m, memory_faults[m], fill[m], element, address, cycle)) continue;
-        will_fail[m] = 1;
-        fail_cycle[m] = cycle;
-        // Memories are visited in rising order, so the lowest wins a tie
-        if (first_cycle < 0 || cycle < first_cycle) begin
-          first_cycle = cycle;
-          will_fail_word = mbist_fail_word(m, element, address);
-        end
+        add_fault(m, memory_faults[m], fill[m], 0);
       end
     endfunction
 
-    // A fault that the bench switches on during the test, no earlier than access cycle from
+    // A fault that the bench switches on during the test, no earlier than access cycle from. The
+    // pin data register holds either an unknown word or the "0" of element 14 at the start.
     function void add_fault(int memory, sram_fault_t late, logic [63:0] fill, int from);
-      int element;
-      int address;
-      int cycle;
+      int element[2];
+      int address[2];
+      int cycle[2];
+      bit found[2];
 
-      if (!mbist_first_fail(memory, late, fill, element, address, cycle, from)) return;
+      found[0] = mbist_first_fail(revision, memory, late, fill, element[0], address[0], cycle[0], from);
+      found[1] = mbist_first_fail(revision, memory, late, fill, element[1], address[1], cycle[1], from, ALTERNATING_ZERO);
+      if (found[0] != found[1]) begin
+        unsure_memories++;
+        return;
+      end
+      if (!found[0]) return;
       will_fail[memory] = 1;
-      if (fail_cycle[memory] < 0 || cycle < fail_cycle[memory]) fail_cycle[memory] = cycle;
-      if (first_cycle < 0 || cycle < first_cycle) begin
-        first_cycle = cycle;
-        will_fail_word = mbist_fail_word(memory, element, address);
+
+      // Memories are visited in rising order, so the lowest wins a tie
+      if (fail_cycle[memory] < 0 || cycle[0] < fail_cycle[memory]) fail_cycle[memory] = cycle[0];
+      if (fail_late[memory] < 0 || cycle[1] < fail_late[memory]) fail_late[memory] = cycle[1];
+      if (first_cycle < 0 || cycle[0] < first_cycle) begin
+        first_cycle = cycle[0];
+        will_fail_word = mbist_fail_word(memory, element[0], address[0]);
+      end
+      if (first_late < 0 || cycle[1] < first_late) begin
+        first_late = cycle[1];
+        late_fail_word = mbist_fail_word(memory, element[1], address[1]);
       end
     endfunction
 
@@ -496,11 +540,12 @@ package rsd_model_pkg;
       if (!busy) refused = 1;
     endfunction
 
-    function void finish();
+    // After the test, MBIST_FAIL holds one of the two outcomes, and a read decides which
+    function void finish(logic [31:0] seen_fail_word);
       busy = 0;
       done = 1;
       fails = will_fail;
-      fail_word = will_fail_word;
+      fail_word = (seen_fail_word === late_fail_word) ? late_fail_word : will_fail_word;
       testing = 0;
     endfunction
 
@@ -524,11 +569,13 @@ package rsd_model_pkg;
       early = read_setup - ready;
       late = read_ready - setup;
       if (index == 2) begin
-        must = will_fail != 0 && (early > first_cycle + slack || seen_done);
+        must = will_fail != 0 && (early > first_late + slack || seen_done);
         may = will_fail != 0 && late >= first_cycle;
-        if (!(must ? data === will_fail_word : may ? (data === will_fail_word || data === 32'h0) : data === 32'h0)) begin
-          return $sformatf("reads %h in access cycles %0d to %0d of the test, expected %h from cycle %0d on and 0 before", data,
-                           early, late, will_fail_word, first_cycle);
+        if (!(must ? (data === will_fail_word || data === late_fail_word)
+                   : may ? (data === will_fail_word || data === late_fail_word || data === 32'h0) : data === 32'h0)) begin
+          return $sformatf("reads %h in access cycles %0d to %0d of the test, expected %h from cycle %0d on and 0 before%s", data,
+                           early, late, will_fail_word, first_cycle,
+                           late_fail_word === will_fail_word ? "" : $sformatf(", or %h from cycle %0d", late_fail_word, first_late));
         end
         return "";
       end
@@ -546,7 +593,7 @@ package rsd_model_pkg;
       if (seen_done && data[0] === 1'b1) return $sformatf("reads %h, BUSY after DONE", data);
       if (data[2] !== 1'b0) return $sformatf("reads %h, REFUSED during an accepted test", data);
       for (int m = 0; m < MBIST_MEMORIES; m++) begin
-        must = will_fail[m] && (early > fail_cycle[m] + slack || data[1] === 1'b1);
+        must = will_fail[m] && (early > fail_late[m] + slack || data[1] === 1'b1);
         may = will_fail[m] && late >= fail_cycle[m];
         if (must && data[3 + m] !== 1'b1) begin
           return $sformatf("reads %h in access cycles %0d to %0d: no fail bit for memory %0d, whose first failing read is in cycle %0d",

@@ -19,9 +19,11 @@ package rsd_sram_fault_pkg;
   localparam int PIN_MEN = 3;
   localparam int PIN_WEN = 4;
   localparam int PIN_REN = 5;
+  localparam int PIN_DIN_SHORT = 6;
 
   // A stuck, no-fall or mask fault acts on one bit of one word (word -1: every word); a pin
-  // fault holds bit bit_index of the net, or the net itself for an enable, at value
+  // fault holds bit bit_index of the net, or the net itself for an enable, at value. A short
+  // joins A_DIN bits bit_index and bit_index + 1 as a wired AND.
   typedef struct {
     int kind;
     int pin;
@@ -41,9 +43,19 @@ package rsd_sram_fault_pkg;
   int unplaced = 0;
   int idle_violations = 0;
 
+  // Accesses of each memory in which a pin fault changed what the macro saw, since the bench
+  // last cleared them
+  int pin_effects[FAULT_PARTITIONS][FAULT_MEMORIES] = '{default: '{default: 0}};
+
   function automatic void clear_faults();
     for (int p = 0; p < FAULT_PARTITIONS; p++) begin
       for (int m = 0; m < FAULT_MEMORIES; m++) faults[p][m] = '{FAULT_NONE, 0, 0, 0, 1'b0};
+    end
+  endfunction
+
+  function automatic void clear_pin_effects();
+    for (int p = 0; p < FAULT_PARTITIONS; p++) begin
+      for (int m = 0; m < FAULT_MEMORIES; m++) pin_effects[p][m] = 0;
     end
   endfunction
 

@@ -77,12 +77,20 @@ module rsd_sram_fault_model #(
       if (active.kind == FAULT_PIN) begin
         case (active.pin)
           PIN_DIN: data[active.bit_index] = active.value;
+          PIN_DIN_SHORT: begin
+            data[active.bit_index] = A_DIN[active.bit_index] & A_DIN[active.bit_index + 1];
+            data[active.bit_index + 1] = data[active.bit_index];
+          end
           PIN_BM: mask[active.bit_index] = active.value;
           PIN_ADDR: address[active.bit_index] = active.value;
           PIN_MEN: enable = active.value;
           PIN_WEN: write = active.value;
           default: read = active.value;
         endcase
+        if (part >= 0 && (A_MEN === 1'b1 || enable === 1'b1)
+            && (enable !== A_MEN || write !== A_WEN || read !== A_REN || address !== A_ADDR || data !== A_DIN || mask !== A_BM)) begin
+          pin_effects[part][number]++;
+        end
       end
     end
 
