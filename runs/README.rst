@@ -421,3 +421,14 @@ release run compared its figures with them.
      - 0
      - 399,163
      - `release 1.3 <records/19_release_1_3.rst>`_
+   * - 20
+     - d916b93
+     - rsd_part, rsd_top
+     - revision B: the merged RTL (revision 0x02) proven equal to the release 1.2 RTL with ECO 1's patch and to run 19's ECO netlists; release 1.2's netlists fail the same check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `revision B equivalence <records/20_revision_b_equivalence.rst>`_
