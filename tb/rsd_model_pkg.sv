@@ -22,10 +22,12 @@ package rsd_model_pkg;
   localparam logic [15:0] ADDR_TRIM = 16'h1000;
 
   // ID revision of the release under test, which the bench sets from +release: release 1.3
-  // (ECO 1) changed the self-test's functional elements
+  // (ECO 1) changed the self-test's functional elements, and revision B (release 1.4) has
+  // release 1.3's function laid out again
   localparam logic [7:0] REVISION_1_2 = 8'h01;
   localparam logic [7:0] REVISION_1_3 = 8'h02;
-  logic [7:0] revision = REVISION_1_3;
+  localparam logic [7:0] REVISION_B = 8'h03;
+  logic [7:0] revision = REVISION_B;
 
   function automatic logic [31:0] id_value();
     return {24'h52_5344, revision};

@@ -2735,7 +2735,8 @@ module rsd_tb;
     reset_guard = 1'b1;
     if ($value$plusargs("release=%s", release_name)) begin
       if (release_name == "1.2") revision = REVISION_1_2;
-      else if (release_name != "1.3") fail($sformatf("unknown release %s", release_name));
+      else if (release_name == "1.3") revision = REVISION_1_3;
+      else if (release_name != "1.4") fail($sformatf("unknown release %s", release_name));
     end
     clear_faults();
     for (int p = 0; p < PARTITIONS; p++) mbist_state[p] = new();

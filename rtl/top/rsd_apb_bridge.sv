@@ -27,7 +27,7 @@ module rsd_apb_bridge (
   input  logic        access_error
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h52534402;
+  localparam logic [31:0] ID_VALUE = 32'h52534403;
 
   typedef enum logic [1:0] {
     APB_IDLE,
