@@ -1,10 +1,14 @@
 // Memory self-test controller. We run March C- at a solid and an alternating background, a
 // bit-mask element and a short march through the functional port over all seven SRAMs at once,
-// one operation per cycle. One 9-bit step counter serves every memory: the event buffer takes
-// every step and a ring bank only the steps whose low bit is its number. Each SRAM's compare
-// returns a fail flag four cycles after the read was issued, so the element and step of every
-// issued operation are kept for those four cycles.
-module rsd_mbist (
+// one operation per cycle. One step counter of RING_ADDR_BITS + 1 bits serves every memory: a
+// ring bank takes the steps whose low bit is its number, at the upper bits. The event buffer
+// (512 words) takes every step of a 9-bit counter, and with the deep ring's 10-bit counter only
+// the steps whose low bit is 0, at the upper 9 bits, so that every memory sees one sweep per
+// element. Each SRAM's compare returns a fail flag four cycles after the read was issued, so the
+// element and step of every issued operation are kept for those four cycles.
+module rsd_mbist #(
+  parameter int RING_ADDR_BITS = 8
+) (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        start,
@@ -20,7 +24,7 @@ module rsd_mbist (
   output logic [2:0]  func_access,
   output logic        access_write,
   output logic        access_read,
-  output logic [8:0]  access_addr,
+  output logic [RING_ADDR_BITS:0] access_addr,
   output logic [1:0]  access_data,
   output logic [1:0]  access_mask,
   output logic        data_load,
@@ -37,10 +41,14 @@ module rsd_mbist (
     DRAIN
   } phase_t;
 
+  // Step counter width, and the low step bits that the event buffer's 9-bit address skips
+  localparam int STEP_BITS  = RING_ADDR_BITS + 1;
+  localparam int EVENT_SKIP = STEP_BITS - 9;
+
   phase_t     phase;
   logic [3:0] element;
   logic [1:0] operation;
-  logic [8:0] index;
+  logic [STEP_BITS-1:0] index;
   logic       busy;
   logic       done;
   logic       refused;
@@ -117,21 +125,22 @@ module rsd_mbist (
     end
   end
 
-  // Accesses; a ring bank takes the steps whose low bit is its number
+  // Accesses; a ring bank takes the steps whose low bit is its number, and the event buffer
+  // every step, or with the deep ring the steps whose low bit is 0
   logic [2:0] step_access;
   logic       step_end;
   logic       element_end;
 
-  assign access_addr  = index ^ {9{down}};
+  assign access_addr  = index ^ {STEP_BITS{down}};
   assign access_write = write;
   assign access_read  = !write;
-  assign step_access  = {1'b1, access_addr[0], !access_addr[0]};
+  assign step_access  = {EVENT_SKIP == 0 || !access_addr[0], access_addr[0], !access_addr[0]};
   assign bist_access  = phase == MARCH ? step_access : '0;
   assign func_access  = phase == PASS ? step_access : '0;
   assign check        = (bist_access | func_access) & {3{!write}};
   assign data_load    = phase == PASS && write;
   assign step_end     = operation == last_operation;
-  assign element_end  = step_end && index == 9'd511;
+  assign element_end  = step_end && index == '1;
 
   // A_BIST_EN of the next cycle, with one idle cycle of both ports on each side of its changes
   assign bist_select = (phase == ENTER && operation == 2'd1) || phase == MARCH || (phase == SWITCH && operation == 2'd0);
@@ -196,7 +205,7 @@ module rsd_mbist (
 
   // Element and step of the reads whose fail flags arrive in this cycle
   logic [3:0][3:0] issued_element;
-  logic [3:0][8:0] issued_addr;
+  logic [3:0][STEP_BITS-1:0] issued_addr;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -243,7 +252,8 @@ module rsd_mbist (
       if (failed == '0 && fail_flag != '0) begin
         fail_memory  <= lowest;
         fail_element <= issued_element[3];
-        fail_addr    <= lowest == 3'd6 ? issued_addr[3] : {1'b0, issued_addr[3][8:1]};
+        // The address at the failing memory's pins
+        fail_addr    <= lowest == 3'd6 ? issued_addr[3][STEP_BITS-1:EVENT_SKIP] : 9'(issued_addr[3][STEP_BITS-1:1]);
       end
       if (phase == DRAIN && operation == 2'd3) begin
         busy <= 1'b0;

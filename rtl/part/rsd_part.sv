@@ -1,6 +1,19 @@
 // Hardened partition: ring, extraction and event buffer of two ADC channels
+//
+// RING_ADDR_BITS sets the ring depth: 8 for 256-word ring SRAMs (4,096 samples a channel), 9 for
+// the deep ring's 512-word SRAMs (8,192 samples), which the derivative's wrapper rsd_part_deep
+// sets. The SRAM module is picked by the define RSD_DEEP instead, because a parameter can pick a
+// module only through a generate block, which would rename the main design's instances.
+`ifdef RSD_DEEP
+`define RSD_RING_SRAM rsd_sram_512x64
+`define RSD_RING_ADDR_BITS 9
+`else
+`define RSD_RING_SRAM rsd_sram_256x64
+`define RSD_RING_ADDR_BITS 8
+`endif
 module rsd_part #(
-  parameter int LANES = 8
+  parameter int LANES          = 8,
+  parameter int RING_ADDR_BITS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,6 +52,14 @@ module rsd_part #(
   output logic [3:0]  scan_out
 );
 
+  // The define and the parameter must give the same depth
+  if (RING_ADDR_BITS != `RSD_RING_ADDR_BITS) begin : g_depth_mismatch
+    $fatal(1, "rsd_part: RING_ADDR_BITS = %0d, but RSD_DEEP selects %0d-bit ring SRAMs", RING_ADDR_BITS, `RSD_RING_ADDR_BITS);
+  end
+
+  // Self-test step counter: a ring bank's address is its upper RING_ADDR_BITS bits
+  localparam int STEP_BITS = RING_ADDR_BITS + 1;
+
   // Reset register; test mode holds the internal reset inactive during shift
   logic reset_edge;
   logic reset_n;
@@ -68,7 +89,10 @@ module rsd_part #(
   logic [2:0]  mbist_func_access;
   logic        mbist_write;
   logic        mbist_read;
-  logic [8:0]  mbist_addr;
+  // With the deep ring no memory takes the step's low bit as an address bit
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [STEP_BITS-1:0] mbist_addr;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  mbist_data;
   logic [1:0]  mbist_mask;
   logic        mbist_load;
@@ -77,7 +101,9 @@ module rsd_part #(
   logic [5:0]  ring_fail;
   logic        event_fail;
 
-  rsd_mbist u_mbist (
+  rsd_mbist #(
+    .RING_ADDR_BITS(RING_ADDR_BITS)
+  ) u_mbist (
     .clk         (clk),
     .reset_n     (reset_n),
     .start       (mbist_start),
@@ -107,10 +133,12 @@ module rsd_part #(
   // Ring writer
   logic [20:0]           cycle;
   logic                  write_next;
-  logic [7:0]            write_addr;
+  logic [RING_ADDR_BITS-1:0] write_addr;
   logic [1:0][2:0][63:0] pin_wdata;
 
-  rsd_ring_writer u_ring_writer (
+  rsd_ring_writer #(
+    .RING_ADDR_BITS(RING_ADDR_BITS)
+  ) u_ring_writer (
     .clk       (clk),
     .reset_n   (reset_n),
     .test_mode (test_mode),
@@ -133,10 +161,12 @@ module rsd_part #(
   logic [1:0][2:0]      pin_enable;
   logic [1:0][2:0]      pin_write;
   logic [1:0][2:0]      pin_read;
-  logic [1:0][2:0][7:0] pin_addr;
+  logic [1:0][2:0][RING_ADDR_BITS-1:0] pin_addr;
   logic [1:0]           capture_enable;
 
-  rsd_bank_arbiter u_bank_arbiter (
+  rsd_bank_arbiter #(
+    .RING_ADDR_BITS(RING_ADDR_BITS)
+  ) u_bank_arbiter (
     .clk           (clk),
     .reset_n       (reset_n),
     .cycle         (cycle),
@@ -149,7 +179,7 @@ module rsd_part #(
     .mbist_access  (mbist_func_access[1:0]),
     .mbist_write   (mbist_write),
     .mbist_read    (mbist_read),
-    .mbist_addr    (mbist_addr[8:1]),
+    .mbist_addr    (mbist_addr[STEP_BITS-1:1]),
     .read_grant    (read_grant),
     .read_overrun  (read_overrun),
     .pin_enable    (pin_enable),
@@ -162,7 +192,7 @@ module rsd_part #(
   // Ring SRAMs: bank 0 holds even-cycle writes, bank 1 odd-cycle writes
   logic [1:0][2:0][63:0] ring_rdata;
 
-  rsd_sram_256x64 u_bank0_sram0 (
+  `RSD_RING_SRAM u_bank0_sram0 (
     .clk         (clk),
     .reset_n     (reset_n),
     .test_mode   (test_mode),
@@ -177,12 +207,12 @@ module rsd_part #(
     .mbist_enable(mbist_bist_access[0]),
     .mbist_write (mbist_write),
     .mbist_read  (mbist_read),
-    .mbist_addr  (mbist_addr[8:1]),
+    .mbist_addr  (mbist_addr[STEP_BITS-1:1]),
     .mbist_data  (mbist_data),
     .mbist_mask  (mbist_mask)
   );
 
-  rsd_sram_256x64 u_bank0_sram1 (
+  `RSD_RING_SRAM u_bank0_sram1 (
     .clk         (clk),
     .reset_n     (reset_n),
     .test_mode   (test_mode),
@@ -197,12 +227,12 @@ module rsd_part #(
     .mbist_enable(mbist_bist_access[0]),
     .mbist_write (mbist_write),
     .mbist_read  (mbist_read),
-    .mbist_addr  (mbist_addr[8:1]),
+    .mbist_addr  (mbist_addr[STEP_BITS-1:1]),
     .mbist_data  (mbist_data),
     .mbist_mask  (mbist_mask)
   );
 
-  rsd_sram_256x64 u_bank0_sram2 (
+  `RSD_RING_SRAM u_bank0_sram2 (
     .clk         (clk),
     .reset_n     (reset_n),
     .test_mode   (test_mode),
@@ -217,12 +247,12 @@ module rsd_part #(
     .mbist_enable(mbist_bist_access[0]),
     .mbist_write (mbist_write),
     .mbist_read  (mbist_read),
-    .mbist_addr  (mbist_addr[8:1]),
+    .mbist_addr  (mbist_addr[STEP_BITS-1:1]),
     .mbist_data  (mbist_data),
     .mbist_mask  (mbist_mask)
   );
 
-  rsd_sram_256x64 u_bank1_sram0 (
+  `RSD_RING_SRAM u_bank1_sram0 (
     .clk         (clk),
     .reset_n     (reset_n),
     .test_mode   (test_mode),
@@ -237,12 +267,12 @@ module rsd_part #(
     .mbist_enable(mbist_bist_access[1]),
     .mbist_write (mbist_write),
     .mbist_read  (mbist_read),
-    .mbist_addr  (mbist_addr[8:1]),
+    .mbist_addr  (mbist_addr[STEP_BITS-1:1]),
     .mbist_data  (mbist_data),
     .mbist_mask  (mbist_mask)
   );
 
-  rsd_sram_256x64 u_bank1_sram1 (
+  `RSD_RING_SRAM u_bank1_sram1 (
     .clk         (clk),
     .reset_n     (reset_n),
     .test_mode   (test_mode),
@@ -257,12 +287,12 @@ module rsd_part #(
     .mbist_enable(mbist_bist_access[1]),
     .mbist_write (mbist_write),
     .mbist_read  (mbist_read),
-    .mbist_addr  (mbist_addr[8:1]),
+    .mbist_addr  (mbist_addr[STEP_BITS-1:1]),
     .mbist_data  (mbist_data),
     .mbist_mask  (mbist_mask)
   );
 
-  rsd_sram_256x64 u_bank1_sram2 (
+  `RSD_RING_SRAM u_bank1_sram2 (
     .clk         (clk),
     .reset_n     (reset_n),
     .test_mode   (test_mode),
@@ -277,7 +307,7 @@ module rsd_part #(
     .mbist_enable(mbist_bist_access[1]),
     .mbist_write (mbist_write),
     .mbist_read  (mbist_read),
-    .mbist_addr  (mbist_addr[8:1]),
+    .mbist_addr  (mbist_addr[STEP_BITS-1:1]),
     .mbist_data  (mbist_data),
     .mbist_mask  (mbist_mask)
   );
@@ -398,7 +428,7 @@ module rsd_part #(
     .mbist_func_access(mbist_func_access[2]),
     .mbist_write      (mbist_write),
     .mbist_read       (mbist_read),
-    .mbist_addr       (mbist_addr),
+    .mbist_addr       (mbist_addr[STEP_BITS-1 -: 9]),
     .mbist_data       (mbist_data),
     .mbist_mask       (mbist_mask),
     .mbist_load       (mbist_load),
@@ -408,3 +438,6 @@ module rsd_part #(
   );
 
 endmodule
+
+`undef RSD_RING_SRAM
+`undef RSD_RING_ADDR_BITS

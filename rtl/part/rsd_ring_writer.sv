@@ -4,7 +4,10 @@
 // ahead, straight from the ADC register and the first half, and bank 1 takes
 // it from both buffers, so the data sit in the pin registers before the write.
 // The self-test's functional pass loads its pattern into the same pin registers.
-module rsd_ring_writer (
+// RING_ADDR_BITS is the SRAM address width: 8 (256 words) or 9 (512 words, the deep ring).
+module rsd_ring_writer #(
+  parameter int RING_ADDR_BITS = 8
+) (
   input  logic                  clk,
   input  logic                  reset_n,
   input  logic                  test_mode,
@@ -14,7 +17,7 @@ module rsd_ring_writer (
   input  logic [1:0]            mbist_data,
   output logic [20:0]           cycle,
   output logic                  write_next,
-  output logic [7:0]            write_addr,
+  output logic [RING_ADDR_BITS-1:0] write_addr,
   output logic [1:0][2:0][63:0] pin_wdata
 );
 
@@ -22,7 +25,7 @@ module rsd_ring_writer (
   logic [1:0][95:0]  first_half;
   logic [1:0][95:0]  second_half;
   logic              ring_live;
-  logic [8:0]        slot;
+  logic [RING_ADDR_BITS:0] slot;
   logic              bank0_channel;
   logic              bank1_channel;
   logic [1:0][191:0] bank_word;
@@ -48,8 +51,8 @@ module rsd_ring_writer (
 
   // Write of the next cycle: word 0 of channel 0 goes to bank 0 in cycle 4
   assign write_next = ring_live || cycle == 21'd3;
-  assign slot       = cycle[8:0] - 9'd3;
-  assign write_addr = {slot[0] ^ slot[1], slot[8:2]};
+  assign slot       = cycle[RING_ADDR_BITS:0] - (RING_ADDR_BITS + 1)'(3);
+  assign write_addr = {slot[0] ^ slot[1], slot[RING_ADDR_BITS:2]};
 
   // Half-word buffers
   for (genvar channel = 0; channel < 2; channel++) begin : g_channel

@@ -4,7 +4,12 @@
 // raises a request level that is synchronized into clk, where the access runs, and the core side
 // answers with an acknowledge level that is synchronized back. Address, data and answer are held
 // while the levels are up, so they cross without synchronizers of their own.
-module rsd_apb_bridge (
+//
+// RING_ADDR_BITS is the partitions' ring SRAM address width. ID names the product: 0x525344 with
+// revision 0x03 for the main design (8), 0x525345 with revision 0x01 for the deep ring (9).
+module rsd_apb_bridge #(
+  parameter int RING_ADDR_BITS = 8
+) (
   input  logic        pclk,
   input  logic        apb_rst_n,
   input  logic        test_mode,
@@ -27,7 +32,7 @@ module rsd_apb_bridge (
   input  logic        access_error
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h52534403;
+  localparam logic [31:0] ID_VALUE = RING_ADDR_BITS == 9 ? 32'h52534501 : 32'h52534403;
 
   typedef enum logic [1:0] {
     APB_IDLE,

@@ -6,7 +6,13 @@
 // and the one after either sends the descriptor to all partitions, with its header data pushed
 // into the header FIFO, or drops the trigger as stale. A self-test start holds the pops, and is
 // forwarded once no descriptor has been sent for 4 cycles and none is on its way.
-module rsd_dispatch (
+//
+// RING_ADDR_BITS is the partitions' ring SRAM address width, 8 or 9 (the deep ring). The ring
+// keeps 2^(RING_ADDR_BITS + 1) cycles of samples (512 or 1,024), and a lookback or an age in
+// cycles has RING_ADDR_BITS + 1 bits.
+module rsd_dispatch #(
+  parameter int RING_ADDR_BITS = 8
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -15,7 +21,7 @@ module rsd_dispatch (
   input  logic        queue_empty,
   output logic        queue_pop,
   input  logic [15:0] class_len,
-  input  logic [35:0] class_lookback,
+  input  logic [4*(RING_ADDR_BITS+1)-1:0] class_lookback,
   input  logic        zs_enable,
   input  logic        drop_full,
   output logic        drop_stale,
@@ -38,27 +44,32 @@ module rsd_dispatch (
 
   // A descriptor reaches desc_ready through our output register, the partition's input register,
   // its own update and our input register, so the next pop waits this many cycles.
-  localparam logic [2:0] READY_WAIT     = 3'd6;
-  localparam logic [8:0] LOOKBACK_LIMIT = 9'd448;
-  localparam logic [8:0] STALE_AGE      = 9'd480;
+  localparam logic [2:0] READY_WAIT = 3'd6;
+
+  // Lookback limit and stale age, 64 and 32 cycles short of the ring: 448 and 480 cycles
+  // (3,584 and 3,840 samples), or 960 and 992 with the deep ring (7,680 and 7,936 samples)
+  localparam int                    AGE_BITS       = RING_ADDR_BITS + 1;
+  localparam int                    RING_CYCLES    = 2 ** AGE_BITS;
+  localparam logic [AGE_BITS-1:0]   LOOKBACK_LIMIT = AGE_BITS'(RING_CYCLES - 64);
+  localparam logic [AGE_BITS-1:0]   STALE_AGE      = AGE_BITS'(RING_CYCLES - 32);
 
   logic [3:0]  ready_port;
   logic [2:0]  hold_count;
   logic [1:0]  head_class;
-  logic [8:0]  head_lookback;
+  logic [AGE_BITS-1:0] head_lookback;
   logic        stage_clk;
   logic        stage_valid;
   logic [47:0] stage_time;
   logic [15:0] stage_tag;
   logic [1:0]  stage_class;
   logic [3:0]  stage_len;
-  logic [8:0]  stage_lookback;
+  logic [AGE_BITS-1:0] stage_lookback;
   logic [47:0] age;
   logic        window_clk;
   logic        window_valid;
   logic        window_old;
-  logic [8:0]  window_age;
-  logic [8:0]  window_limit;
+  logic [AGE_BITS-1:0] window_age;
+  logic [AGE_BITS-1:0] window_limit;
   logic [48:0] window_start;
   logic [15:0] window_tag;
   logic [1:0]  window_class;
@@ -80,7 +91,7 @@ module rsd_dispatch (
 
   // Class of the head
   assign head_class    = queue_head[1:0];
-  assign head_lookback = class_lookback[9*head_class +: 9] > LOOKBACK_LIMIT ? LOOKBACK_LIMIT : class_lookback[9*head_class +: 9];
+  assign head_lookback = class_lookback[AGE_BITS*head_class +: AGE_BITS] > LOOKBACK_LIMIT ? LOOKBACK_LIMIT : class_lookback[AGE_BITS*head_class +: AGE_BITS];
 
   // Popped trigger
   rsd_clock_gate u_stage_gate (
@@ -108,7 +119,7 @@ module rsd_dispatch (
 
   // Window start and age. The counter is one past the pop cycle here, which adding ~stage_time
   // instead of subtracting stage_time makes up for. The stale rule 8c - S > 3840 becomes
-  // age > 480 - lookback in cycles.
+  // age > 480 - lookback in cycles (8c - S > 7936 and 992 with the deep ring).
   assign age = cycle_count + ~stage_time;
 
   rsd_clock_gate u_window_gate (
@@ -119,10 +130,10 @@ module rsd_dispatch (
   );
 
   always_ff @(posedge window_clk) begin
-    window_old   <= |age[47:9];
-    window_age   <= age[8:0];
+    window_old   <= |age[47:AGE_BITS];
+    window_age   <= age[AGE_BITS-1:0];
     window_limit <= STALE_AGE - stage_lookback;
-    window_start <= {1'b0, stage_time} - {40'd0, stage_lookback};
+    window_start <= {1'b0, stage_time} - 49'(stage_lookback);
     window_tag   <= stage_tag;
     window_class <= stage_class;
     window_len   <= stage_len;

@@ -5,7 +5,12 @@
 // the cfg_* port of its partition, and the access ends when that partition's acknowledge comes
 // back. A write of START holds the dispatcher, goes out once the dispatcher is quiet, and the
 // hold ends 4 cycles after the acknowledge, when the partition's desc_ready is seen low.
-module rsd_regs (
+//
+// RING_ADDR_BITS is the partitions' ring SRAM address width, 8 or 9 (the deep ring). A class's
+// LOOKBACK field has RING_ADDR_BITS + 1 bits: [24:16], or [25:16] with the deep ring.
+module rsd_regs #(
+  parameter int RING_ADDR_BITS = 8
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -19,7 +24,7 @@ module rsd_regs (
   output logic        trig_enable,
   output logic        zs_enable,
   output logic [15:0] class_len,
-  output logic [35:0] class_lookback,
+  output logic [4*(RING_ADDR_BITS+1)-1:0] class_lookback,
   input  logic [4:0]  queue_count,
   input  logic [4:0]  in_flight,
   input  logic        drop_full,
@@ -35,6 +40,8 @@ module rsd_regs (
   input  logic [63:0] cfg_rdata,
   input  logic [3:0]  cfg_ack
 );
+
+  localparam int LOOKBACK_BITS = RING_ADDR_BITS + 1;
 
   logic        core_space;
   logic        trim_space;
@@ -107,7 +114,7 @@ module rsd_regs (
   for (genvar c = 0; c < 4; c++) begin : g_class
     logic       class_clk;
     logic [3:0] length;
-    logic [8:0] lookback;
+    logic [LOOKBACK_BITS-1:0] lookback;
 
     // The gate is held open in reset so that the reset also reaches these registers in a
     // simulation that starts with rst_n already low.
@@ -121,15 +128,15 @@ module rsd_regs (
     always_ff @(posedge class_clk or negedge rst_n) begin
       if (!rst_n) begin
         length   <= 4'd7;
-        lookback <= 9'd32;
+        lookback <= LOOKBACK_BITS'(32);
       end else begin
         length   <= access_wdata[3:0];
-        lookback <= access_wdata[24:16];
+        lookback <= access_wdata[16 +: LOOKBACK_BITS];
       end
     end
 
     assign class_len[4*c +: 4]      = length;
-    assign class_lookback[9*c +: 9] = lookback;
+    assign class_lookback[LOOKBACK_BITS*c +: LOOKBACK_BITS] = lookback;
   end
 
   // Counters, where a clear by write wins over an increment
@@ -191,7 +198,7 @@ module rsd_regs (
     for (int c = 0; c < 4; c++) begin
       if (select_class[c]) begin
         core_rdata[3:0]   = class_len[4*c +: 4];
-        core_rdata[24:16] = class_lookback[9*c +: 9];
+        core_rdata[16 +: LOOKBACK_BITS] = class_lookback[LOOKBACK_BITS*c +: LOOKBACK_BITS];
       end
     end
   end

@@ -1,5 +1,19 @@
 // Bankura-RSD top level: shared trigger, dispatch, event and register logic around four partitions
-module rsd_top (
+//
+// RING_ADDR_BITS is the partitions' ring SRAM address width: 8, or 9 for the deep ring, which the
+// derivative's wrapper rsd_top_deep sets. The partitions' module is picked by the define RSD_DEEP
+// instead (rsd_part_deep, which sets the depth itself), because a parameter can pick a module only
+// through a generate block, which would rename the main design's instances.
+`ifdef RSD_DEEP
+`define RSD_PART rsd_part_deep
+`define RSD_PART_RING_ADDR_BITS 9
+`else
+`define RSD_PART rsd_part
+`define RSD_PART_RING_ADDR_BITS 8
+`endif
+module rsd_top #(
+  parameter int RING_ADDR_BITS = 8
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [95:0] adc0_data,
@@ -33,6 +47,11 @@ module rsd_top (
   output logic [18:0] scan_out
 );
 
+  // The define and the parameter must give the same depth
+  if (RING_ADDR_BITS != `RSD_PART_RING_ADDR_BITS) begin : g_depth_mismatch
+    $fatal(1, "rsd_top: RING_ADDR_BITS = %0d, but RSD_DEEP selects partitions of %0d", RING_ADDR_BITS, `RSD_PART_RING_ADDR_BITS);
+  end
+
   logic         core_rst_n;
   logic [3:0]   part_rst_n;
   logic         apb_rst_n;
@@ -40,7 +59,7 @@ module rsd_top (
   logic         trig_enable;
   logic         zs_enable;
   logic [15:0]  class_len;
-  logic [35:0]  class_lookback;
+  logic [4*(RING_ADDR_BITS+1)-1:0] class_lookback;
   logic [47:0]  cycle_count;
   logic [65:0]  queue_head;
   logic         queue_empty;
@@ -119,7 +138,9 @@ module rsd_top (
     .drop_full  (drop_full)
   );
 
-  rsd_dispatch u_dispatch (
+  rsd_dispatch #(
+    .RING_ADDR_BITS(RING_ADDR_BITS)
+  ) u_dispatch (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
@@ -178,7 +199,9 @@ module rsd_top (
   );
 
   // Registers
-  rsd_apb_bridge u_apb_bridge (
+  rsd_apb_bridge #(
+    .RING_ADDR_BITS(RING_ADDR_BITS)
+  ) u_apb_bridge (
     .pclk        (pclk),
     .apb_rst_n   (apb_rst_n),
     .test_mode   (test_mode),
@@ -201,7 +224,9 @@ module rsd_top (
     .access_error(access_error)
   );
 
-  rsd_regs u_regs (
+  rsd_regs #(
+    .RING_ADDR_BITS(RING_ADDR_BITS)
+  ) u_regs (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
@@ -233,7 +258,7 @@ module rsd_top (
   );
 
   // Partitions
-  rsd_part u_part0 (
+  `RSD_PART u_part0 (
     .clk         (clk),
     .rst_n       (part_rst_n[0]),
     .adc0_data   (adc0_data),
@@ -266,7 +291,7 @@ module rsd_top (
     .scan_out    (scan_out[3:0])
   );
 
-  rsd_part u_part1 (
+  `RSD_PART u_part1 (
     .clk         (clk),
     .rst_n       (part_rst_n[1]),
     .adc0_data   (adc2_data),
@@ -299,7 +324,7 @@ module rsd_top (
     .scan_out    (scan_out[7:4])
   );
 
-  rsd_part u_part2 (
+  `RSD_PART u_part2 (
     .clk         (clk),
     .rst_n       (part_rst_n[2]),
     .adc0_data   (adc4_data),
@@ -332,7 +357,7 @@ module rsd_top (
     .scan_out    (scan_out[11:8])
   );
 
-  rsd_part u_part3 (
+  `RSD_PART u_part3 (
     .clk         (clk),
     .rst_n       (part_rst_n[3]),
     .adc0_data   (adc6_data),
@@ -369,3 +394,6 @@ module rsd_top (
   assign scan_out[18:16] = 3'b000;
 
 endmodule
+
+`undef RSD_PART
+`undef RSD_PART_RING_ADDR_BITS
