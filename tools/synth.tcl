@@ -2,8 +2,8 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set level [lindex $argv 0]
-if {$level ni {rsd_part rsd_top}} {
-  error "usage: gatesyn tools/synth.tcl rsd_part|rsd_top \[out=DIR\] \[setup=DIR\] \[design=JSON\] \[source_root=DIR\] \[sdc=FILE\] \[threads=N\] \[parameter=NAME=VALUE\] \[part_lib=FILE\]"
+if {$level ni {rsd_part rsd_top rsd_part_deep rsd_top_deep}} {
+  error "usage: gatesyn tools/synth.tcl rsd_part|rsd_top|rsd_part_deep|rsd_top_deep \[out=DIR\] \[setup=DIR\] \[design=JSON\] \[source_root=DIR\] \[sdc=FILE\] \[threads=N\] \[parameter=NAME=VALUE\] \[part_lib=FILE\]"
 }
 
 # Options
@@ -11,7 +11,7 @@ set options [dict create \
   out $root/build/$level \
   setup $root/build/setup \
   design [expr {$level eq "rsd_top" ? "$root/design.json" : "$root/designs/$level.json"}] \
-  sdc $root/constraints/$level.func.sdc \
+  sdc $root/constraints/[string map {_deep {}} $level].func.sdc \
   source_root $root \
   threads 4]
 set parameters {}
@@ -86,12 +86,20 @@ if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $design_text -> file_list]} {
 set sources [lmap path [regexp -all -inline {"[^"]+"} $file_list] {
   file join [dict get $options source_root] [string trim $path {"}]
 }]
-set boxes {}
-if {$level eq "rsd_top"} {
-  set boxes {-blackbox rsd_part}
+# The design's own defines, not the bench's
+set defines {}
+if {[regexp {"defines"\s*:\s*\[([^\]]*)\]} [regsub {"bench"\s*:\s*\{[^{}]*\}} $design_text {}] -> define_list]} {
+  foreach name [regexp -all -inline {"[^"]+"} $define_list] {
+    lappend defines -define [string trim $name {"}]
+  }
 }
-read_rtl -top $level {*}$parameters {*}$boxes $sources
-set_reset_inputs [expr {$level eq "rsd_top" ? {rst_n presetn} : {rst_n}}]
+set top_level [expr {$level in {rsd_top rsd_top_deep}}]
+set boxes {}
+if {$top_level} {
+  set boxes [list -blackbox [expr {$level eq "rsd_top" ? "rsd_part" : "rsd_part_deep"}]]
+}
+read_rtl -top $level {*}$parameters {*}$defines {*}$boxes $sources
+set_reset_inputs [expr {$top_level ? {rst_n presetn} : {rst_n}}]
 
 # Constraints
 read_sdc -read_dir /opt/signoff [dict get $options sdc]

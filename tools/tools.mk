@@ -20,3 +20,6 @@ sim = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(TOOL_THREADS) $(3)
 
 # Value-change dump of every signal of a simulation, as options of sim: $(call sim_dump,FILE)
 sim_dump = -vcd $(1)
+
+# A macro defined for a simulation, as options of sim: $(call sim_define,NAME)
+sim_define = +define+$(1)
