@@ -34,7 +34,7 @@ Findings
      - high
      - The copy evaluates the threshold and rolls back a dropped channel. The scan runs only at
        an idle engine, reads channel 1 alone and overlaps the copy of channel 0 (see R3).
-     - ``zero_suppression``: burst at full lookback, single 128-sample window at full lookback
+     - ``zs``: burst at full lookback, single 128-sample window at full lookback
    * - 3
      - A 64-sample window starting at sample offset 5 spans 5 words per channel, so the scan
        needs 10 reads plus parity, not 9.
@@ -48,7 +48,7 @@ Findings
      - medium
      - A per-channel output offset is added after the gain, then the result is clamped to 0 to
        4,095.
-     - reference model and ``zero_suppression``: baseline below pedestal, full-scale pulses
+     - reference model and ``zs``: baseline below pedestal, full-scale pulses
    * - 5
      - A trigger 100 cycles after a core reset with 3,584 samples of lookback starts 348 cycles
        before the reset, yet its age against the restarted write counter looks valid, so stale
@@ -133,7 +133,7 @@ Findings
      - A scan runs only when the engine is idle with no descriptor waiting as the descriptor
        arrives. It reads channel 1 alone (at most 9 words), and the copy of channel 0 starts
        right after it, so a burst is delayed by at most 10 cycles, once.
-     - ``zero_suppression``: bright burst at full lookback
+     - ``zs``: bright burst at full lookback
 
 Release 1.2: memory self-test and spare cells
 ---------------------------------------------
@@ -287,6 +287,99 @@ build and in what the change moves.
        spare cells.
      - bench: ``ID`` reads 0x52534402 on the patched RTL and on the top's ECO netlist, and a run
        of the other release fails (sign-off bench and gatesim of ``rsd_top_eco1``, run 19)
+
+Release 1.4: revision B and the deep-ring derivative
+----------------------------------------------------
+
+Release 1.4 merges ECO 1 into the RTL and adds a product whose ring is twice as deep, so its plan
+was read in the same way, against the requirements, the release 1.3 specification and interface,
+and the kit's SRAM Liberty and LEF files. The macro sizes, the SRAM area and outlines, the 512x64
+access time and the equal hold tables of both macros were recomputed and held. Six faults were
+shown. Apart from the proof of row 25, the runs that cover these rows had not been made when the
+rows were written, so each entry names its covering run and gives no result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - A partition takes a word older than its count of words written since reset as never
+       written. With the count still saturating at 256 words a channel, a window at the
+       derivative's full lookback of 7,680 samples starts about 480 words back, so in steady state
+       every event with a lookback above about 4,000 samples carries the overrun flag and no data,
+       and a burst at full lookback loses all 8 events.
+     - medium
+     - The count saturates at one ring, 512 words a channel in the derivative and 256 in the main
+       design, and is listed among what the depth parameter changes (Bankura-RSD specification,
+       Reads).
+     - covering runs, not yet made: the derivative's bench in ``signoff/rsd_part_deep.toml`` and
+       ``signoff/rsd_top_deep.toml``, with a burst at 7,680 samples of lookback long after reset
+       (``workload``) and a full-lookback trigger after a self-test (``mbist``), every event's
+       data checked against the model
+   * - 23
+     - The ring needs a 10-bit step counter, with the bank on the low bit and the address on the
+       upper 9. If the event buffer takes the low 9 bits on every step, element 1 (up r0 w1)
+       writes 1 over the whole memory in steps 0 to 511 and reads it back at address 0 in step
+       512, so a good chip reports memory 6, element 1, address 0.
+     - medium
+     - The event buffer takes only the steps whose low bit is 0, at the upper 9 bits, so every
+       memory sees one sweep per element. ``DONE`` then comes in the 32,777th cycle, and the
+       interface gives the derivative's bound of 32,784 cycles.
+     - covering runs, not yet made: the derivative's ``+test=mbist`` (a fault-free test passes
+       with ``DONE`` at its exact cycle, and planted faults in every memory are reported there)
+       and ``+mbist_case=address`` (partition) and ``all+address`` (top), which sweep 9 stuck
+       address bits of a ring SRAM in each bank and of the event buffer
+   * - 24
+     - About 2.78 mm2 a partition is 23% over the main design's outline goal of 2,253,000 um2 and
+       over its floorplan check's 2,230,000 um2, and the top's 13.0 mm2 is 21% over 10,734,000
+       um2. Limits that repeat the main design's, as ECO 1's did, fail both levels.
+     - medium
+     - The derivative's locked limits carry outline goals of their own, 2,853,000 and 13,350,000
+       um2, derived from 62% utilization (Bankura-RSD specification, Size). The outline is the one
+       target that differs from the main design's, and the project's floorplan check takes the
+       derivative's own outline limit.
+     - covering checks, not yet run: the sign-off's outline goals at ``rsd_part_deep`` and
+       ``rsd_top_deep``, and the floorplan check on the derivative's layouts
+   * - 25
+     - Revision B's RTL returns ``ID`` 0x52534403 where release 1.3's ECO netlists return
+       0x52534402, so an ``ID`` read differs, and those netlists are built only by the retired
+       ECO levels, so the check cannot run from a clean checkout.
+     - low
+     - With the revision byte still at 0x02, the merged RTL is proven equal to the release 1.2 RTL
+       with ECO 1's patch applied and to release 1.3's ECO netlists, the proof is kept as a run
+       record, and the byte then becomes 0x03.
+     - run 20, "Revision B's merged RTL against release 1.3": the merged RTL's synthesis equal to
+       the patched release 1.2 RTL (2,621 and 1,315 compare points) and run 19's ECO netlists of
+       both levels equal to the merged RTL, while release 1.2's own netlists fail the same check,
+       all with scan held off. Revision B's layouts are covered by the sign-off's equivalence at
+       ``rsd_part`` and ``rsd_top``, not yet run on them
+   * - 26
+     - The retired ECO levels rerouted 24 and 15 nets on finished databases. The derivative adds
+       two full flows through detailed routing on outlines about a quarter larger, and a second
+       bench whose self-test runs take twice as long, so the CI time roughly doubles against its
+       aim of 30 minutes.
+     - medium
+     - Both products' flows run side by side at fixed thread counts. The derivative's mutants and
+       coverage may move to ``make`` and ``make signoff``, as the base levels' did in release 1.3,
+       since both products share the RTL. The CI time is measured and recorded.
+     - the CI time of the release commit, to be measured and kept in the release's run record
+   * - 27
+     - With the module names ``rsd_part`` and ``rsd_top`` kept, one hand-off package holds two LEF
+       macros ``rsd_part`` of different size (786.24 x 2,793.42 um and about 891 x 3,120 um), two
+       Liberty cells and two GDS structures of one name, and a chip that loads both sets keeps
+       one of each without warning, or stops.
+     - low
+     - The derivative's levels are elaborated under their own module names, ``rsd_part_deep`` and
+       ``rsd_top_deep``, thin wrappers that set the depth parameter, and the derivative's top
+       instantiates the derivative's partition (Bankura-RSD specification, Ring depth).
+     - covering check, not yet run on a release 1.4 package: ``make check-handoff``, which must
+       find every LEF macro, Liberty cell, GDS structure and netlist module name unique across
+       both products
 
 Minor points taken into the plan
 --------------------------------

@@ -1,9 +1,23 @@
 Bankura-RSD interface
 =====================
 
-This page gives what is seen at the ports and registers of both levels, ``rsd_top`` and the
-hardened partition ``rsd_part``. The testbench and the reference model are written from it.
-Behaviour inside the block (ring schedule, extraction passes, budgets) is in the specification.
+This page gives what is seen at the ports and registers of both levels, the top and the hardened
+partition, of both products of release 1.4. The testbench and the reference model are written from
+it. Behaviour inside the block (ring schedule, extraction passes, budgets) is in the specification.
+
+==========================  ==================  ===================  ============================
+product                     top                 partition            ring of each channel
+==========================  ==================  ===================  ============================
+main design (revision B)    ``rsd_top``         ``rsd_part``         4,096 samples, 512 cycles
+                                                                     (4.0 us)
+deep-ring derivative        ``rsd_top_deep``    ``rsd_part_deep``    8,192 samples, 1,024 cycles
+                                                                     (8.0 us)
+==========================  ==================  ===================  ============================
+
+Both products have the same ports, clocks, modes, event format, register addresses and reset
+rules. They differ in the ring's depth and in what follows from it: the width and limit of
+``LOOKBACK``, the stale rule, ``ID``, and the self-test's duration and addresses. Where this page
+gives one figure, it holds for both.
 
 Conventions
 -----------
@@ -93,7 +107,7 @@ events are in flight (dispatched, with their CRC word not yet sent). Its window 
 the class registers as they stand when it leaves the queue:
 
 * length *L* = 8 x (``LEN`` + 1) samples, 8 to 128,
-* lookback *B* = 8 x ``LOOKBACK`` samples, 0 to 3,584,
+* lookback *B* = 8 x ``LOOKBACK`` samples, up to the limit of the table below,
 * first sample *S* = 8 *n* - *B*, where *n* is the trigger time.
 
 The window holds samples *S* to *S* + *L* - 1 of every channel. When *B* < *L* the window reaches
@@ -102,7 +116,15 @@ past the trigger, and the partitions wait for those samples.
 A trigger whose window has aged out of the ring by the time it reaches the head of the queue is
 dropped instead of dispatched, counted in ``DROP_STALE``, and flagged in the next header. The rule
 is exact: with *c* the cycle in which the trigger leaves the queue, the trigger is stale when
-8 *c* - *S* > 3,840.
+8 *c* - *S* exceeds the stale limit of the table. The limit is the ring less 256 samples in both
+products.
+
+==========================  ============================  ============================
+                            main design                   derivative
+==========================  ============================  ============================
+*B*                         0 to 3,584 samples (3.5 us)   0 to 7,680 samples (7.5 us)
+stale when 8 *c* - *S* is   above 3,840                   above 7,936
+==========================  ============================  ============================
 
 The loss flag of a header covers every drop up to the cycle in which the header's first word is
 formed. A drop after that is flagged in the following header.
@@ -195,8 +217,8 @@ Core-domain registers are reset by ``rst_n``; ``ID`` and ``BRIDGE`` by ``presetn
 ============  ============  ====  =====================================================  ==========
 address       name          acc   fields                                                 reset
 ============  ============  ====  =====================================================  ==========
-0x0000        ID            RO    [31:8] 0x525344 ("RSD"), [7:0] revision: 0x02 on       0x52534402
-                                  release 1.3, 0x01 on release 1.2 and earlier
+0x0000        ID            RO    [31:16] 0x5253 ("RS"), [15:8] product, [7:0]           see below
+                                  revision
 0x0004        BRIDGE        RO    [0] CORE_READY: the core domain is out of reset         0
 0x0100        CTRL          RW    [0] TRIG_EN, [1] ZS_EN                                 0x1
 0x0104        STATUS        RO    [4:0] queued triggers (0 to 16), [12:8] events in      0
@@ -205,17 +227,34 @@ address       name          acc   fields                                        
 0x010C        DROP_STALE    RC    [15:0] triggers dropped as stale, saturating           0
 0x0110        EVENTS        RC    [31:0] event headers sent, wrapping                    0
 0x0114        OVERRUNS      RC    [15:0] events sent with the overrun flag, saturating   0
-0x0120 + 4c   CLASSc        RW    [3:0] LEN (L = 8 (LEN + 1)), [24:16] LOOKBACK          0x00200007
-                                  (B = 8 LOOKBACK, at most 448)
+0x0120 + 4c   CLASSc        RW    [3:0] LEN (L = 8 (LEN + 1)), [24:16] LOOKBACK, or      0x00200007
+                                  [25:16] in the derivative (B = 8 LOOKBACK)
 ============  ============  ====  =====================================================  ==========
 
-The revision in ``ID`` changes with every change to the metal layers. Release 1.3 (revision
-0x02) differs from release 1.2 (0x01) only in the self-test's functional elements, so software
-reads ``ID`` to know which first-fail results and memory content to expect after a self-test
-(Bankura-RSD specification, Memory self-test).
+``ID`` reads as follows on every release:
+
+============  ========================  ==========  ==========================================
+release       product                   ``ID``      differs from the one before in
+============  ========================  ==========  ==========================================
+1.2, earlier  main design               0x52534401
+1.3           main design (ECO 1)       0x52534402  the self-test's functional elements only
+1.4           main design, revision B   0x52534403  nothing that software sees (laid out again)
+1.4           deep-ring derivative      0x52534501  its own product (0x45, where the main
+                                                    design has 0x44)
+============  ========================  ==========  ==========================================
+
+The product byte tells the products apart, and the revision byte changes with every new mask set
+of a product. Software reads ``ID`` to know which first-fail results, memory content and test
+duration to expect after a self-test (Bankura-RSD specification, Memory self-test). Release 1.2
+runs the self-test's functional elements differently from the later releases, and the
+derivative's self-test takes twice as long and sweeps 9 address bits on every memory.
 
 RC counters read their value and are cleared by any write. When a clear and an increment meet in
-one cycle, the clear wins. A ``LOOKBACK`` above 448 is stored as written and used as 448.
+one cycle, the clear wins.
+
+``LOOKBACK`` has 9 bits in the main design, where bit 25 of ``CLASSc`` reads 0 and ignores
+writes, and 10 bits in the derivative. A ``LOOKBACK`` above the limit, 448 in the main design
+and 960 in the derivative, is stored as written and used as the limit.
 
 Trim registers, for partition *p* (0 to 3), channel *q* = 0 or 1 of that partition (channel
 *k* = 2 *p* + *q*), at base 0x1000 + 0x100 *p* + 0x80 *q*:
@@ -245,11 +284,21 @@ offset        name          acc   fields                                        
 
 Memory *m* is 0 to 2 for SRAMs 0 to 2 of ring bank 0, 3 to 5 for those of bank 1, and 6 for the
 event buffer. Elements and addresses are those of the specification (Bankura-RSD specification,
-Memory self-test). The fields behave as follows:
+Memory self-test). ``ADDRESS`` is the word address at the failing memory's own pins: 8 bits for a
+ring SRAM of the main design (bit 8 reads 0), and 9 bits for the event buffer and for every
+memory of the derivative. The fields behave as follows:
 
 * ``BUSY`` is 1 from the cycle in which the partition accepts a start until the test ends.
-  ``DONE`` is set as ``BUSY`` falls, at most 16,400 cycles after the start was accepted (16,393
-  in this design).
+  ``DONE`` is set as ``BUSY`` falls. The interface bounds the time from the accepted start to
+  ``DONE``, and each product has an exact figure within it:
+
+  =====================  ===================  ===================
+                         main design          derivative
+  =====================  ===================  ===================
+  bound                  16,400 cycles        32,784 cycles
+  exact figure           16,393 cycles        32,777 cycles
+  =====================  ===================  ===================
+
 * An accepted start clears ``DONE``, ``REFUSED``, ``FAIL`` and ``MBIST_FAIL``. A fail bit is set by
   the first failing read of its memory and stays set. ``MBIST_FAIL`` is written once, by the first
   failing read of the test (the lowest memory number where several fail in one cycle), and is
@@ -336,8 +385,8 @@ After a core reset, a window that reaches back before sample 0 has the overrun f
 In ``shift`` mode (``test_mode`` = 1) both resets are held inactive at their points of use, and
 no SRAM can be switched to its BIST port.
 
-Partition ports (``rsd_part``)
-------------------------------
+Partition ports (``rsd_part``, ``rsd_part_deep``)
+-------------------------------------------------
 
 All inputs are registered at the partition's edge except ``stat_ready`` and ``frag_ready``, which
 reach the load enables of the status and fragment output registers through one gate. All outputs

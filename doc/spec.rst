@@ -1,11 +1,30 @@
 Bankura-RSD specification
 =========================
 
-Bankura-RSD is the ring sampler of an eight-channel Cherenkov camera digitizer. It keeps the last
-4,096 samples of each channel in SRAM rings and, on a trigger, cuts one window out of every ring,
+Bankura-RSD is the ring sampler of an eight-channel Cherenkov camera digitizer. It keeps the most
+recent samples of each channel in SRAM rings and, on a trigger, cuts one window out of every ring,
 trims it and sends it as one CRC-protected event on a 32-bit valid/ready stream. It is built in
 IHP SG13G2 at 128 MHz (7.8125 ns) under the long-life set-up, as four identical hardened
-partitions (``rsd_part``, instances ``u_part0`` to ``u_part3``) and a top (``rsd_top``).
+partitions and a top.
+
+Release 1.4 makes two products from one RTL:
+
+=========================  =================================  ==================================
+product                    levels and modules                 ring per channel
+=========================  =================================  ==================================
+main design, revision B    ``rsd_part``, ``rsd_top``          4,096 samples (4.0 us)
+deep-ring derivative       ``rsd_part_deep``,                 8,192 samples (8.0 us)
+                           ``rsd_top_deep``
+=========================  =================================  ==================================
+
+Revision B is release 1.3's function, with the self-test that ECO 1 gave release 1.3 chips (see
+`ECO 1`_) now written into the RTL, synthesized and laid out again with release 1.2's floorplan,
+clock, grid and spare-cell plans. Its ``ID`` revision byte is 0x03, and nothing else that software
+sees changes. The derivative is for cameras that wait for an array's stereo trigger, which can
+come more than 3.5 us after the sample that caused it. It changes the depth of the ring and what
+follows from it (see `Ring depth`_), and keeps every other figure of the main design: ports,
+clocks, modes, port budgets, event format, throughput and bursts. Where this page gives one
+figure, it holds for both products.
 
 Ports, registers, the event format and the reset rules that are seen from outside are in the
 interface page (Bankura-RSD interface). This page says how the block meets them.
@@ -15,8 +34,8 @@ Structure
 
 Each partition serves two channels and holds four units:
 
-* the ring writer, which puts both channels' 192-bit ring words into two banks of three
-  256x64 SRAMs,
+* the ring writer, which puts both channels' 192-bit ring words into two banks of three SRAMs,
+  256x64 in the main design and 512x64 in the derivative,
 * the bank arbiter, which gives every write its bank and issues extraction reads from the idle
   bank,
 * the extraction engine, which aligns a window, trims every sample in ``2 x LANES`` lanes,
@@ -24,10 +43,42 @@ Each partition serves two channels and holds four units:
 * the event buffer, one 512x64 SRAM holding the fragments until the top reads them.
 
 The top holds the trigger unit (time stamp and a 16-entry queue), the dispatcher, the event
-builder with its 16 x 64-bit read-ahead FIFO and CRC-32, the APB3 bridge and the registers.
+builder with its 16 x 64-bit read-ahead FIFO and CRC-32, the APB3 bridge and the registers. The
+four partitions are instances ``u_part0`` to ``u_part3`` of the top.
 
 ``LANES`` is a parameter of ``rsd_part`` (4 to 8). Its value is set from the first synthesis to
 come nearest 26,000 cells per partition (see `Size`_).
+
+Ring depth
+----------
+
+The depth of the ring is the elaboration parameter ``RING_ADDR_BITS`` of ``rsd_part`` and
+``rsd_top``, the address width of a ring SRAM: 8 in the main design, which is the default, and 9
+in the derivative. Only two thin wrappers set it to 9. ``rsd_part_deep`` is ``rsd_part`` with the
+parameter at 9 (instance ``u_part``), and ``rsd_top_deep`` is ``rsd_top`` with the parameter at 9
+(instance ``u_top``). They are the derivative's level tops, and their module names are its own,
+so every view in the hand-off package (LEF macro, Liberty cell, GDS structure, netlist module)
+has a name that no view of the main design shares, and a chip can load both products.
+
+A parameter can choose a module only through a generate block, which would rename the main
+design's instances. The derivative's design descriptions therefore also define ``RSD_DEEP``,
+which selects module names and nothing else. With it, ``rsd_top`` instantiates ``rsd_part_deep``
+as ``u_part0`` to ``u_part3``, and ``rsd_part`` takes the wrapper ``rsd_sram_512x64`` for its six
+ring SRAMs ``u_bank0_sram0`` to ``u_bank1_sram2``. An elaboration assertion in ``rsd_part`` and in
+``rsd_top`` fails when the parameter and the define disagree. The same define selects the product
+under test in the testbench. In the derivative's netlists every instance name carries the
+wrapper's instance prefix: the top's partitions are ``u_top.u_part0`` to ``u_top.u_part3``, and a
+partition's first ring SRAM is ``u_part.u_bank0_sram0``.
+
+The parameter changes only what follows from the depth:
+
+* the ring SRAMs, the ring address and its wrap (`Ring`_),
+* the count of words written since reset, which saturates at one ring (`Reads`_),
+* the width and limit of ``LOOKBACK``, the stale rule and ``ID`` (interface page, "Register map"
+  and "Trigger input"),
+* the self-test's step counter, and with it the test time and the address faults
+  (`Memory self-test`_),
+* the partition's floorplan and outline (`Floorplan`_, `Size`_).
 
 Time base
 ---------
@@ -45,8 +96,17 @@ samples 16 *k* to 16 *k* + 15. Bits [64 *i* + 63 : 64 *i*] of a word go to SRAM 
 its bank, so a bank is three SRAMs side by side that share one address.
 
 Word *k* of partition channel *q* (0 or 1) is stored in bank (*k* + *q*) mod 2, at address
-{*q*, *k*\ [7:1]}. Each channel therefore owns 128 addresses in each bank, 256 words in all, which
-is 4,096 samples or 512 cycles.
+{*q*, *k*\ [7:1]} in the main design and {*q*, *k*\ [8:1]} in the derivative. The channel bit is
+the address's top bit, so each channel owns half of each bank:
+
+================================  ==========================  ==========================
+                                  main design                 derivative
+================================  ==========================  ==========================
+ring SRAM                         256x64, 8 address bits      512x64, 9 address bits
+addresses of a channel per bank   128                         256
+ring of a channel                 256 words, 4,096 samples    512 words, 8,192 samples
+time in the ring                  512 cycles (4.0 us)         1,024 cycles (8.0 us)
+================================  ==========================  ==========================
 
 Bank 0 is written in even cycles and bank 1 in odd cycles, and every cycle writes exactly one
 word. Word *k* of channel *q* is written in cycle
@@ -85,20 +145,28 @@ word every third cycle, which also keeps the parity once aligned. A copy read th
 parity is issued one cycle early instead, and its word waits one cycle in the capture register,
 so copy steps stay three cycles apart. A scan read that would miss its parity waits one cycle.
 
-Each read is checked against the write schedule. Word *k* of channel *q* read in cycle *R* (the
-cycle in which the SRAM's pin registers hold the read) is good when
+Each read is checked against the write schedule. With *T* the time a word stays in the ring, 512
+cycles in the main design and 1,024 in the derivative, word *k* of channel *q* read in cycle *R*
+(the cycle in which the SRAM's pin registers hold the read) is good when
 
 .. code-block:: text
 
-   W(k, q) < R < W(k, q) + 512      and      k >= 0
+   W(k, q) < R < W(k, q) + T      and      k >= 0
 
 The first condition says that the word has been written, the second that it has not been
-overwritten by word *k* + 256, and the third that it was written after the core reset. The
-partition keeps a 21-bit cycle count, which is the 24-bit sample count that ``desc_start``
-carries, so every comparison is modulo 2^21 cycles (16 ms), far beyond any age that a queued
-descriptor can reach. It also keeps a count of words written since reset that saturates at 256. A read that fails the second or third test
-sets the fragment's overrun flag. A read whose word is not yet written is not issued: the engine
-waits for it, so a window that reaches past its trigger is complete.
+overwritten by word *k* + 256 (*k* + 512 in the derivative), and the third that it was written
+after the core reset. The partition keeps a 21-bit cycle count, which is the 24-bit sample count
+that ``desc_start`` carries, so every comparison is modulo 2^21 cycles (16 ms), far beyond any
+age that a queued descriptor can reach. It also keeps a count of words written since reset (and
+since the end of a self-test), which saturates at one ring: 256 words a channel in the main
+design and 512 in the derivative. A read that fails the second or third test sets the fragment's
+overrun flag. A read whose word is not yet written is not issued: the engine waits for it, so a
+window that reaches past its trigger is complete.
+
+The count must saturate at a whole ring and not earlier, because a word older than the count is
+taken as never written. Had the derivative kept the main design's 256, every window that starts
+more than 256 words back (a lookback above about 4,000 samples) would carry the overrun flag
+however long after reset it came.
 
 Extraction
 ----------
@@ -230,26 +298,42 @@ the select never changes the clock that the array sees. ``A_DOUT`` is shared by 
 
 The memories are numbered as ``MBIST_STATUS`` and ``MBIST_FAIL`` report them:
 
-======  ======================  =========  ========
-memory  instance                size       address
-======  ======================  =========  ========
-0 to 2  ``u_bank0_sram0`` to 2  256 x 64   8 bits
-3 to 5  ``u_bank1_sram0`` to 2  256 x 64   8 bits
-6       event buffer SRAM       512 x 64   9 bits
-======  ======================  =========  ========
+======  ======================  ==========================  ==========================
+memory  instance                main design                 derivative
+======  ======================  ==========================  ==========================
+0 to 2  ``u_bank0_sram0`` to 2  256 x 64, 8 address bits    512 x 64, 9 address bits
+3 to 5  ``u_bank1_sram0`` to 2  256 x 64, 8 address bits    512 x 64, 9 address bits
+6       event buffer SRAM       512 x 64, 9 address bits    512 x 64, 9 address bits
+======  ======================  ==========================  ==========================
 
 Algorithm
 ~~~~~~~~~
 
 The test is March C- at two data backgrounds, an element that writes through the bit mask, and
-two march elements through the functional port. One operation takes one cycle. Each element sweeps a
-9-bit step counter *s* over 512 steps, upwards (0 to 511) or downwards (511 to 0), and performs its
-operations in order at each step. The event buffer is accessed at every step, at address *s*. A
-ring SRAM of bank *b* is accessed only on the steps with *s*\ [0] = *b*, at address *s*\ [8:1], and is
-idle on the others. Every element is then a proper ascending or descending sweep of every memory,
-and each ring SRAM is accessed in half of the cycles, as in normal operation. In an element of two
-or four operations the accesses of a ring SRAM come in runs of two or four cycles, with as many
-idle cycles between them.
+two march elements through the functional port. One operation takes one cycle. Each element
+sweeps a step counter *s* upwards or downwards over all its values, and performs its operations in
+order at each step. A ring SRAM of bank *b* is accessed only on the steps with *s*\ [0] = *b*, at
+the address of the upper bits of *s*, and is idle on the others. The event buffer keeps 512 words
+in both products, so it takes every step in the main design and only the steps with *s*\ [0] = 0
+in the derivative:
+
+=====================  ===================================  ===================================
+                       main design                          derivative
+=====================  ===================================  ===================================
+step counter *s*       9 bits, 512 steps an element         10 bits, 1,024 steps an element
+ring SRAM of bank *b*  steps with *s*\ [0] = *b*,           steps with *s*\ [0] = *b*,
+                       address *s*\ [8:1]                   address *s*\ [9:1]
+event buffer           every step, address *s*              steps with *s*\ [0] = 0, address
+                                                            *s*\ [9:1]
+=====================  ===================================  ===================================
+
+Every element is then one proper ascending or descending sweep of every memory, and each ring SRAM
+is accessed in half of the cycles, as in normal operation. In an element of two or four operations
+the accesses of a ring SRAM come in runs of two or four cycles, with as many idle cycles between
+them, and so do the derivative's event buffer accesses. Note that the derivative's event buffer
+must not take the low 9 bits of *s* on every step. It would then be swept twice in each element,
+and a good chip would fail at step 512 of element 1, whose r0 would find the 1 written at step 0
+(memory 6, element 1, address 0).
 
 A background gives the values written as 0 and 1. The solid background writes all zeros and all
 ones, the alternating one 0x5555_5555_5555_5555 and 0xAAAA_AAAA_AAAA_AAAA (bit *i* of "0" is 1 for
@@ -293,16 +377,28 @@ values, within the two elements. After a whole test every word holds the alterna
 
 Release 1.2 (``ID`` revision 0x01) ran elements 13 and 14 as w0, r0, w1, r1 upwards, element 13 at
 the solid background, which misses a stuck functional address bit and leaves every word at
-0xAAAA_AAAA_AAAA_AAAA. Release 1.3 (revision 0x02) has the sequence of the table, made as the
-metal-only change ECO 1 (see below). Both take the same time.
+0xAAAA_AAAA_AAAA_AAAA. Release 1.3 (revision 0x02) carried the sequence of the table as the
+metal-only change ECO 1 (see `ECO 1`_). Revision B (revision 0x03) and the derivative have the
+same sequence in their RTL. Releases 1.2 and 1.3 and revision B take the same time.
 
 The elements take 10, 4, 10, 8 operations per step at the two backgrounds, the mask element and
-the functional march, 32 in all, so the accesses take 32 x 512 = 16,384 cycles. Two blackout
-cycles around each of the two changes of ``A_BIST_EN`` and four cycles for the last compare to
-drain make 16,392 cycles of ``BUSY``. ``DONE`` reads 1 from the 16,393rd cycle after the cycle in
-which the partition decodes the start, which is the cycle before it raises ``cfg_ack`` for the
-write (128.1 us at 128 MHz), and the interface's bound of 16,400
-cycles leaves room for that. All four partitions run in parallel when started together.
+the functional march, 32 in all. Two blackout cycles around each of the two changes of
+``A_BIST_EN`` and four cycles for the last compare to drain are added to the accesses to give the
+cycles of ``BUSY``, and ``DONE`` reads 1 from the next cycle on. Cycles are counted after the
+cycle in which the partition decodes the start, which is the cycle before it raises ``cfg_ack``
+for the write:
+
+=============================  ===========================  ===========================
+                               main design                  derivative
+=============================  ===========================  ===========================
+access cycles                  32 x 512 = 16,384            32 x 1,024 = 32,768
+``BUSY``                       16,392 cycles                32,776 cycles
+``DONE`` reads 1 from          the 16,393rd cycle           the 32,777th cycle
+                               (128.1 us)                   (256.1 us)
+=============================  ===========================  ===========================
+
+The interface's bounds (16,400 and 32,784 cycles) leave room for that. All four partitions run in
+parallel when started together.
 
 Compare
 ~~~~~~~
@@ -315,16 +411,22 @@ against the expected pattern, which travels with the read through the pin and ca
 and a registered fail flag beside its capture register. Only the seven flags reach the
 controller. The controller keeps a sticky fail bit for each memory, and the memory, element and
 address of the first failing read. Where several memories fail in the same cycle, the lowest
-memory number is recorded. The address is the one at the memory's own pins (*s*\ [8:1] for a ring
-SRAM, *s* for the event buffer).
+memory number is recorded. The address is the one at the memory's own pins, as the table of
+`Algorithm`_ gives it.
 
 For example, a bit of ``u_bank1_sram2`` stuck at 1 at address 0x21 first fails in element 1 at
 step 0x43. ``MBIST_STATUS`` then has fail bit 5 set, and ``MBIST_FAIL`` reads memory 5, element 1,
-address 0x021. Stuck at 0, it fails first in element 2 at the same address.
+address 0x021. Stuck at 0, it fails first in element 2 at the same address. A ring SRAM's address
+*A* is at step 2 *A* + *b* in both products, so these figures hold for the derivative too. The
+event buffer's address *A* is at step *A* in the main design and at step 2 *A* in the
+derivative. A bit of the event buffer stuck at 1 at address 0x21 therefore fails in element 1 at
+step 0x021 in the main design and at step 0x042 in the derivative, and ``MBIST_FAIL`` reads
+memory 6, element 1, address 0x021 in both.
 
 A fault on a functional input net between a pin register and its macro is first reported in
-element 13 or 14, as the next table gives. *A* is the address at the memory's own pins, and the
-highest address is 255 for a ring SRAM and 511 for the event buffer.
+element 13 or 14, as the next table gives. The address is the one at the memory's own pins. The
+highest address is 511 for the event buffer and for a ring SRAM of the derivative, and 255 for a
+ring SRAM of the main design, whose address bits *k* are 0 to 7.
 
 ================================================  ================================================
 fault on the functional port                      first failing read
@@ -345,7 +447,12 @@ two neighbouring ``A_DIN`` nets shorted           element 13, address 0
 In each case the fail bit of that memory is set. For example, address bit 3 of ``u_bank0_sram0``
 stuck at 0 joins address 0x08 to 0x00. Element 13 writes the "1" at 0x00 at step 0x000, and the
 first read at 0x08, at step 0x010, finds it, so ``MBIST_FAIL`` reads memory 0, element 13,
-address 0x008.
+address 0x008. This holds for the derivative too. Only the derivative's ring SRAMs have address
+bit 8. Stuck at 0 on ``u_bank1_sram0`` it joins 0x100 to 0x000. Element 13 writes the "1" at 0x000
+at step 0x001, and the first read at 0x100, at step 0x201, finds it, so ``MBIST_FAIL`` reads memory
+3, element 13, address 0x100. The event buffer's bit 8 is first found at step 0x100 in the main
+design and at step 0x200 in the derivative, with ``MBIST_FAIL`` at memory 6, element 13, address
+0x100 in both.
 
 Start, refusal and the function
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,9 +517,10 @@ functional pin registers, and ``A_BIST_CLK`` is one more sink of the SRAM's earl
 meets the macro's input hold the same way. The functional elements enter their pattern ahead of
 the pin registers, never between a register and its pin.
 
-The ring SRAMs run at their functional duty during the test, and the event buffer is accessed in
-every cycle, about four times its duty on the workload. The grid's current density is therefore
-also checked on the activity of a self-test run.
+The ring SRAMs run at their functional duty during the test. The event buffer is accessed in
+every cycle in the main design, about four times its duty on the workload, and in half of the
+cycles in the derivative, about twice that duty. The grid's current density is therefore also
+checked on the activity of a self-test run of each product.
 
 What the test leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -445,6 +553,12 @@ this budget: a scan starts only at an idle engine, so it delays a burst by at mo
 cycles, and the eighth copy keeps 3 of its 13 cycles. In the partition's unit bench, with each
 descriptor 4 cycles after its trigger, the eighth event of the burst read its oldest word 18
 cycles before it was overwritten with zero suppression off and 12 cycles before with it on.
+
+The derivative keeps this budget at its own full lookback of 7,680 samples. The window then starts
+960 cycles back, and its oldest word is overwritten 1,024 cycles after it was written, again about
+70 cycles after the trigger, so the eighth copy of the burst keeps the same 13 cycles. The
+throughput figures above hold for it unchanged. Its testbench runs the same workload and burst,
+with the burst at 7,680 samples.
 
 Floorplan
 ---------
@@ -490,7 +604,26 @@ around it at the slow corner (0.5 to 0.6 ns at the fast corner), which meets the
 (0.85 to 1.05 ns at the slow corner, 0.34 to 0.41 ns at the fast) without delay cells and gives the
 read paths their margin. The fast corner binds: its lead is about 0.45 of the slow one, and a lead
 of 0.9 ns at the slow corner left the SRAM inputs up to 0.20 ns short at the fast corner. The
-plan's first figure of 0.3 to 0.5 ns did not cover the hold.
+plan's first figure of 0.3 to 0.5 ns did not cover the hold. The lead is a stated figure of the
+clock plan on both products, and the flow checks it at every macro at each corner, because the
+512x64 reads depend on it (see `Timing budgets`_).
+
+The derivative keeps this plan with wider ring columns. A turned 512x64 stands 784.48 um tall and
+191.34 um wide, so each column keeps its height of 2,353.4 um and widens by 72.56 um. The
+partition's outline (see `Size`_) is about 105 um wider and 325 um taller than the main design's,
+so the centre channel between the columns is about 40 um narrower, and the added height lies north
+of the columns. Pins keep their edges and order, ``clk`` enters at the south centre, and the trunks
+to each SRAM column stay on Metal5 and TopMetal1 at double width and spacing. The top keeps the
+row of four partitions, its channels, the north strip and the keep-out at the north-east corner.
+The partition's grid is planned again, because the trunks compete with it over the wider macros.
+
+A 512x64 access takes more energy than a 256x64 access. At the slow corner the kit's Liberty gives
+66.28 pJ on ``A_CLK`` for a write and 55.88 pJ for a read, against 53.29 and 42.14 pJ for the
+256x64 (80.02 against 63.44 pJ for a write at the typical corner). Three ring macros write in
+every cycle, so a partition of the derivative draws about 5.0 mW more on the workload at the slow
+corner (3 x 12.98 pJ x 128 MHz). This is an estimate from the tables alone. Current density and
+static IR drop are checked on the derivative's own activity, of the workload and of a self-test
+run.
 
 Spare cells
 -----------
@@ -515,26 +648,36 @@ cluster centre is at most 165 um in the partition and 175 um at the top. With th
 first layout that had them, the farthest points were 157.1 um and 166.9 um away. The project's
 spare check holds count, mix, ties, open outputs, chains and this distance on the final layout.
 
+Revision B is laid out again from this plan, so its 300 and 240 spares are all free again. Release
+1.3 chips carry ECO 1 on nine spares of the partition and five of the top.
+
 ECO 1
 -----
 
-Release 1.3 is release 1.2 with one metal-only change, ECO 1, made on the signed-off routed
-databases of both levels. It gives the self-test's functional elements the sequence of the element
-table, so that a stuck functional address bit is found, and sets the revision byte of ``ID`` to
-0x02. Every cell of the base layers stays where it is at its size, fill and tie cells included,
-and the new gates are spare cells. The RTL and bench changes are patches of the release 1.2
-sources (``eco/eco1``), and the patched RTL, synthesized, is the reference of equivalence.
+Release 1.3 was release 1.2 with one metal-only change, ECO 1, made on the signed-off routed
+databases of both levels. It gave the self-test's functional elements the sequence of the element
+table, so that a stuck functional address bit is found, and set the revision byte of ``ID`` to
+0x02. Every cell of the base layers stayed where it was at its size, fill and tie cells included,
+and the new gates were spare cells. The RTL and bench changes were patches of the release 1.2
+sources (``eco/eco1``), and the patched RTL, synthesized, was the reference of equivalence. This
+section describes what release 1.3 chips carry.
+
+Release 1.4 merges those patches into the sources. With the revision byte still at 0x02, the
+merged RTL was proven equal to the release 1.2 RTL with the patch applied and to release 1.3's
+routed netlists of both levels, with scan held off (run 20), and the byte then became 0x03.
+Revision B carries the same function in its RTL and is synthesized and laid out again, so the
+spare cells and nets of the tables below exist on release 1.3 chips only.
 
 The operations of elements 13 and 14 were chosen for the fewest gates. In the release 1.2 netlist
-the controller's decode has one root net for each signal that the change moves: the read strobe,
+the controller's decode had one root net for each signal that the change moved: the read strobe,
 the write value, the background select and the sweep direction. Up r0 r0 w1 r1 and down r1 r1 w0
-r0 keep element 13's values as they were and only invert element 14's, and they find every fault
-that the plan's example (up r0 w1 r1 w1, down r1 w0 r0 w0) finds. The plan's example needs an
-OR of both operation bits for the value and a second multiplexer, ten cells over two clusters;
-this sequence needs nine cells of one cluster, 25 um from the decode.
+r0 kept element 13's values as they were and only inverted element 14's, and they find every fault
+that the plan's example (up r0 w1 r1 w1, down r1 w0 r0 w0) finds. The plan's example needed an
+OR of both operation bits for the value and a second multiplexer, ten cells over two clusters.
+This sequence needed nine cells of one cluster, 25 um from the decode.
 
-In the partition each root keeps its driver and hands its loads to a gate of spare cluster 17.
-The gates read element decodes that the netlist already has: element 14 (``_01128_``), not element
+In the partition each root kept its driver and handed its loads to a gate of spare cluster 17.
+The gates read element decodes that the netlist already had: element 14 (``_01128_``), not element
 13 (``_01241_``), elements 7 and 15 (``_02406_``) and the inverted operation bit 0 (``_01237_``).
 
 =======================  =========  ===================================================  =============================  ========
@@ -549,14 +692,14 @@ spare                    cell       function                                    
                                     the old one elsewhere
 ``spare_17_xor2_1_a``    xor2_1     inverted value, inverted once more in element 14     ``net10804``                   57
 ``spare_17_nor2_1_a``    nor2_1     solid background: not (element[3] or element 7)      ``_02407_``                    49
-``spare_17_nor2_1_b``    nor2_1     upward sweep: not (down or element 14)               (new net)                      @NOR@
-``spare_17_buf_2_a``     buf_2      upward sweep to the seven address gates              ``_02311_``                    @BUF@
-``spare_17_inv_2_b``     inv_2      downward sweep                                       ``_02309_``                    @INV@
+``spare_17_nor2_1_b``    nor2_1     upward sweep: not (down or element 14)               (new net)                      --
+``spare_17_buf_2_a``     buf_2      upward sweep to the seven address gates              ``_02311_``                    --
+``spare_17_inv_2_b``     inv_2      downward sweep                                       ``_02309_``                    --
 =======================  =========  ===================================================  =============================  ========
 
-At the top the bridge loads bit 0 of the local read data through an OAI gate whose OR inputs give
-``core_ready`` or not ``paddr[2]`` (``_05304_``), and bit 1 has no local term, since it was 0.
-Spare cluster 20 lies 80 um from the bridge.
+At the top the bridge loaded bit 0 of the local read data through an OAI gate whose OR inputs give
+``core_ready`` or not ``paddr[2]`` (``_05304_``), and bit 1 had no local term, since it was 0.
+Spare cluster 20 lay 80 um from the bridge.
 
 =======================  =========  ===================================================  =============================  ========
 spare                    cell       function                                             takes the loads of             longest
@@ -572,38 +715,57 @@ spare                    cell       function                                    
 =======================  =========  ===================================================  =============================  ========
 
 The longest net of each new gate is the half-perimeter of its pins' box, read from the ECO's
-final DEF. None reaches 200 um, so no weak spare drives a long hop. A ``nor2_1`` first drove the seven address gates of the upward sweep, 121 um of net, and
-reached 0.77 ns of slew at the slow corner, so the cluster's ``buf_2`` drives them. The change frees
-five cells, whose outputs are left open in place: ``_21134_`` (the old background select),
-``_21038_`` (the old upward sweep) and the tie cells ``tie_low_684`` and ``tie_low_685``, whose
-every load was a spare input that the change took, in the partition, and ``_11137_`` (the old
-inverter of ``prdata[1]``) at the top. The partition keeps 291 unused spares and the top 235.
+final DEF. The three nets of the sweep direction were not entered in the table, and the longest
+net of any new gate was 158 um (Bankura-RSD design review, finding 18). None reached 200 um, so no
+weak spare drove a long hop. A ``nor2_1`` first drove the seven address gates of the upward
+sweep, 121 um of net, and reached 0.77 ns of slew at the slow corner, so the cluster's ``buf_2``
+drove them. The change freed five cells, whose outputs were left open in place: ``_21134_`` (the
+old background select), ``_21038_`` (the old upward sweep) and the tie cells ``tie_low_684`` and
+``tie_low_685``, whose every load was a spare input that the change took, in the partition, and
+``_11137_`` (the old inverter of ``prdata[1]``) at the top. The partition kept 291 unused spares
+and the top 235.
 
-Only the nets whose pins change are routed: the new gates' nets, the nets that gain or lose a
-pin, and the tie nets that the spares' inputs leave, 24 in the partition and 15 at the top. They
-are routed on Metal2 to Metal4. A tie net keeps its wire, which the router cuts back at the pins
-that left it, so that a tie net running on Metal5 keeps that run. The clock nets and every other
-net keep their wiring, and the router adds no cell: an antenna violation would be cured with a
-metal bridge, never with a diode (none was needed). The partition's clock arrivals, which the top's
-frozen tree was balanced against, are therefore those of release 1.2.
+Only the nets whose pins changed were routed: the new gates' nets, the nets that gained or lost a
+pin, and the tie nets that the spares' inputs left, 24 in the partition and 15 at the top. They
+were routed on Metal2 to Metal4. A tie net kept its wire, which the router cut back at the pins
+that left it, so that a tie net running on Metal5 kept that run. The clock nets and every other
+net kept their wiring, and the router added no cell. An antenna violation would have been cured
+with a metal bridge, never with a diode (none was needed). The partition's clock arrivals, which
+the top's frozen tree was balanced against, were therefore those of release 1.2.
 
 Timing budgets
 --------------
 
-========================================  =================================================
-path                                      budget at the slow corner
-========================================  =================================================
-256x64 read to capture register           access 5.15 to 5.29 ns, 5.8 to 5.9 ns with 12%
-                                          late derate, leaving about 1.4 ns
-512x64 read to capture register           access 6.42 to 6.56 ns, 7.2 to 7.35 ns derated;
-                                          met with the SRAM's early clock
-ADC pin to capture register               2.8 ns after the mean clock arrival
-partition boundary                        30% of the period on each side, 15% for the top's
-                                          wire, 25% for uncertainty, skew and derate
-========================================  =================================================
+=======================================  ==================================================
+path                                     budget at the slow corner
+=======================================  ==================================================
+256x64 read to capture register (the     access 5.15 to 5.29 ns, 5.8 to 5.9 ns with 12%
+main design's ring)                      late derate, leaving about 1.4 ns
+512x64 read to capture register (the     access 6.42 to 6.56 ns, 7.2 to 7.35 ns derated,
+event buffer, and the derivative's       leaving about 0.06 ns for wire (7.8125 ns less
+ring)                                    7.35 ns, 0.25 ns of uncertainty and about 0.15 ns
+                                         of capture setup) without the SRAM clock lead, to
+                                         which the lead of about 1.3 ns is added
+pin register or BIST register to the     7.8125 ns less the lead, 0.25 ns of uncertainty
+SRAM's inputs                            and the macro's setup (at most about 1.0 ns for
+                                         both macros), about 5.3 ns for the register's
+                                         clock-to-output, wire and derate
+ADC pin to capture register              2.8 ns after the mean clock arrival
+partition boundary                       30% of the period on each side, 15% for the top's
+                                         wire, 25% for uncertainty, skew and derate
+=======================================  ==================================================
 
 The 12% is the 5% on-chip variation of sign-off and the 7% aging derate of the long-life
 set-up.
+
+Every macro's ``A_CLK`` is scheduled about 1.3 ns ahead of the registers around it at the slow
+corner (0.5 to 0.6 ns at the fast corner) for the macros' input hold (see `Floorplan`_). The
+event buffer's read has always lived on that lead, and in the derivative the six ring reads take
+the same path. The kit's hold and setup tables of the 512x64 equal those of the 256x64, so the
+lead stays as it is in both products. The paths that lose the lead, from the pin registers and the
+BIST registers into the macro's inputs, have the budget of the third row. The lead is therefore a
+stated figure of the clock plan, and the flow checks it at every macro at each corner on both
+products. In the derivative the arbiter's issue path and the aligner carry one more address bit.
 
 Size
 ----
@@ -613,8 +775,10 @@ placed, 2.4 mm2 of SRAM and an outline of about 6.6 mm2. These were estimates ma
 kit's macros and cells were measured. The design keeps its function as specified, with
 ``LANES`` at 8, the top of its range, and the planned size is corrected here from measured
 figures. The synthesis figures come from the synthesis reports of the release 1.2 RTL (commit
-64337b6). The layout figures come from the final layout of run 17 (``scripts/size_report.py``);
-release 1.1's are in brackets where they differ.
+64337b6). The layout figures come from the final layout of run 17 (``scripts/size_report.py``),
+which release 1.3 kept; release 1.1's are in brackets where they differ. Revision B is
+synthesized and laid out again from the same plans, and its measured figures will be added after
+its runs.
 
 =====================================  ================  ==========================================
 figure                                 estimate          corrected
@@ -681,4 +845,39 @@ is SRAM (0.44 mm2 more), partitions at 62%, and this strip. The outline limits o
 
 The locked ``cells`` figure of each level is twice the estimate (52,000 and 36,000). It is a
 ceiling on growth of the synthesized counts, not a target, because synthesis settings alone move
-a count by about half.
+a count by about half. The derivative's levels have the same figures.
+
+Derivative
+~~~~~~~~~~
+
+The derivative's logic differs from the main design's only by one address bit in the ring, the
+self-test, the dispatcher and the class registers, so its outline is planned from release 1.3's
+cell area and its own SRAM area (a 512x64 is 150,102 um2). The figures below are plan estimates,
+and the measured figures of its layouts will be added after the runs.
+
+=========================  ===================================  ===================================
+figure                     main design (release 1.3 layout)     derivative (plan)
+=========================  ===================================  ===================================
+SRAM per partition         six 256x64 and one 512x64,           seven 512x64, 1,050,717 um2
+                           709,186 um2
+SRAM of four partitions    2.837 mm2                            4.203 mm2
+partition outline          786.24 x 2,793.42 um, 2.196 mm2      about 891 x 3,120 um, about 2.78
+                                                                mm2
+top outline                3,314.40 x 3,156.30 um, 10.461 mm2   about 3,733 x 3,483 um, about 13.0
+                                                                mm2
+outline goals (locked)     2,253,000 and 10,734,000 um2         2,853,000 and 13,350,000 um2
+=========================  ===================================  ===================================
+
+The partition's core is the SRAM area plus release 1.3's final cell area, over 0.62:
+(1,050,717 + 613,552) / 0.62 = 2,684,305 um2. Release 1.3's partition outline is 1.0347 times its
+core (2,196,299 against 2,122,608 um2), which gives about 2,777,500 um2, or 890.8 x 3,117.9 um at
+3.5:1, about 891 x 3,120 um. The top is four such partitions and three 39.84 um channels wide with
+24.96 um at each side (4 x 891 + 3 x 39.84 + 2 x 24.96 = 3,733.4 um), and the partition plus
+release 1.3's 30.24 um below it and north strip of 332.64 um above tall (3,120 + 30.24 + 332.64 =
+3,482.9 um), with the 300 x 300 um keep-out at the north-east corner. The built outlines will
+differ a little, because the core is laid on whole rows and whole TopMetal1 strap pitches.
+
+The outline is the one target in which the derivative's locked limits differ from the main
+design's. Its goals stand about 2.7% over these estimates, as the main design's stand about 2.6%
+over its layout. The main design's goals would fail the derivative's partition by 23% and its top
+by 21%. The project's floorplan check holds the derivative to its own outline limit.
