@@ -1,21 +1,22 @@
-# Bankura-RSD build: set-up, synthesis and layout of rsd_part and rsd_top
+# Bankura-RSD build: set-up, synthesis and layout of both products' levels
 
 # The set-up lies in the build folder unless it is given a place of its own.
 BUILD ?= build
 SETUP_DIR ?= $(BUILD)/setup
 TOOLS_MK ?= tools/tools.mk
 
-# Levels
-# ECO=eco1 names a metal-only change on the release 1.2 layout (eco/eco1). Its levels lie in
-# folders of their own beside the base levels, which keep their names, and every target below
-# then acts on them: the ECO stage takes the place of the flow's stages.
-ECO ?=
-ECO_SUFFIX := $(if $(ECO),_$(ECO))
-PART := $(BUILD)/rsd_part$(ECO_SUFFIX)
-TOP := $(BUILD)/rsd_top$(ECO_SUFFIX)
-BASE_PART := $(BUILD)/rsd_part
-BASE_TOP := $(BUILD)/rsd_top
-ECO_SOURCES := $(BUILD)/$(ECO)/src
+# Products and levels
+# PRODUCT=deep names the deep-ring derivative, whose levels rsd_part_deep and rsd_top_deep lie in
+# folders of their own beside the main design's rsd_part and rsd_top. Every target below acts on
+# the product that the call names; make, make signoff and the hand-off package take both.
+PRODUCT ?=
+SUFFIX := $(if $(PRODUCT),_$(PRODUCT))
+PART_LEVEL := rsd_part$(SUFFIX)
+TOP_LEVEL := rsd_top$(SUFFIX)
+PART := $(BUILD)/$(PART_LEVEL)
+TOP := $(BUILD)/$(TOP_LEVEL)
+PRODUCTS := main deep
+product_make = $(MAKE) --no-print-directory PRODUCT=$(filter-out main,$(1))
 
 include $(TOOLS_MK)
 .DEFAULT_GOAL := all
@@ -31,27 +32,33 @@ export SETUP_DIR
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl tools/hooks/*.tcl))
 STAMP := scripts/stamp
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-PART_DESIGN := $(if $(ECO),$(ECO_SOURCES)/designs/rsd_part.json,designs/rsd_part.json)
-TOP_DESIGN := $(if $(ECO),$(ECO_SOURCES)/design.json,design.json)
-PART_RTL = $(addprefix $(if $(ECO),$(ECO_SOURCES)/),$(call design_files,$(PART_DESIGN)))
-TOP_RTL = $(addprefix $(if $(ECO),$(ECO_SOURCES)/),$(call design_files,$(TOP_DESIGN)))
+PART_DESIGN := designs/$(PART_LEVEL).json
+TOP_DESIGN := $(if $(PRODUCT),designs/$(TOP_LEVEL).json,design.json)
+PART_RTL = $(call design_files,$(PART_DESIGN))
+TOP_RTL = $(call design_files,$(TOP_DESIGN))
 PNR_LINE := $(call pnr,SCRIPT,LOG)
 # Every layout stage hashes the long-life view as well, so that a new technology LEF, Liberty
 # copy or trunk rule lays the level again.
 setup_view = $(sort $(wildcard $(SETUP)/*.lef $(SETUP)/*.tcl $(SETUP)/*.csv $(SETUP)/lib/*.lib))
-PART_VIEWS := $(PART)/rsd_part.lef $(PART)/models/rsd_part_slow.lib $(PART)/models/rsd_part_typ.lib \
-	$(PART)/models/rsd_part_fast.lib
+PART_VIEWS := $(PART)/$(PART_LEVEL).lef $(foreach corner,slow typ fast,$(PART)/models/$(PART_LEVEL)_$(corner).lib)
 
-.PHONY: all setup synth floorplan place clock route final gds abstract views pictures check checks \
-	test-check ci ci-eco ci-layout ci-function ci-early ci-checks ci-verify ci-handoff clean-layout antenna test-antenna FORCE
+.PHONY: all product-all setup synth floorplan place clock route final gds abstract views pictures check checks \
+	test-check ci ci-product ci-layout ci-function ci-early ci-checks ci-verify ci-handoff clean-layout antenna test-antenna FORCE
 .DELETE_ON_ERROR:
 
-ifeq ($(ECO),)
-all: final gds views pictures check checks
-	$(MAKE) --no-print-directory ECO=eco1 all
+# Both products side by side once the shared set-up is made, each in a make of its own
+ifeq ($(PRODUCT),)
+all: setup
+	@status=0; \
+	$(call product_make,deep) product-all & deep=$$!; \
+	$(MAKE) --no-print-directory product-all || status=1; \
+	wait $$deep || status=1; \
+	exit $$status
 else
-all: final gds views pictures checks
+all: product-all
 endif
+
+product-all: final gds views pictures check checks
 
 # Set-up
 $(SETUP)/setup.stamp: FORCE
@@ -63,28 +70,26 @@ $(SETUP)/derate.tcl: $(SETUP)/setup.stamp
 setup: $(SETUP)/derate.tcl
 
 # Synthesis
-# An ECO's levels are synthesized from the patched sources, as the reference of its equivalence.
-synth_sources = $(if $(ECO),design=$(2) source_root=$(ECO_SOURCES))
-$(PART)/synth.stamp: $(SETUP)/derate.tcl $(if $(ECO),$(ECO_SOURCES)/sources.stamp) FORCE
+$(PART)/synth.stamp: $(SETUP)/derate.tcl FORCE
 	@$(STAMP) $@ $(SETUP)/derate.tcl tools/synth.tcl $(PART_RTL) $(PART_DESIGN) constraints/rsd_part.func.sdc -- \
-	  $(call synth,rsd_part,out=$(PART) $(call synth_sources,rsd_part,$(PART_DESIGN)))
+	  $(call synth,$(PART_LEVEL),out=$(PART))
 
 $(PART)/synth.v $(PART)/synth.counts &: $(PART)/synth.stamp
 	@mkdir -p $(PART)
-	$(call synth,rsd_part,out=$(PART) $(call synth_sources,rsd_part,$(PART_DESIGN))) > $(PART)/synth.log
+	$(call synth,$(PART_LEVEL),out=$(PART)) > $(PART)/synth.log
 
-$(TOP)/synth.stamp: $(SETUP)/derate.tcl $(if $(ECO),$(ECO_SOURCES)/sources.stamp) FORCE
+$(TOP)/synth.stamp: $(SETUP)/derate.tcl FORCE
 	@$(STAMP) $@ $(SETUP)/derate.tcl tools/synth.tcl $(TOP_RTL) $(TOP_DESIGN) constraints/rsd_top.func.sdc -- \
-	  $(call synth,rsd_top,out=$(TOP) $(call synth_sources,rsd_top,$(TOP_DESIGN)))
+	  $(call synth,$(TOP_LEVEL),out=$(TOP))
 
 $(TOP)/synth.v $(TOP)/synth.counts &: $(TOP)/synth.stamp
 	@mkdir -p $(TOP)
-	$(call synth,rsd_top,out=$(TOP) $(call synth_sources,rsd_top,$(TOP_DESIGN))) > $(TOP)/synth.log
+	$(call synth,$(TOP_LEVEL),out=$(TOP)) > $(TOP)/synth.log
 
 synth: $(PART)/synth.v $(TOP)/synth.v
 
 # Layout stages
-level_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1)$(ECO_SUFFIX) PART_RESULTS_DIR=$(PART)
+level_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PART_RESULTS_DIR=$(PART)
 # Each stage has a stamp holding the hash of its inputs, so a stage runs again only when the
 # content of a script, a netlist, a constraint file or the stage before it has changed.
 # $(call stage,LEVEL,STAGE,SCRIPT,INPUTS)
@@ -97,22 +102,18 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	$$(call level_env,$(1)) $$(call pnr,$(3),$(BUILD)/$(1)/logs/$(2).log)
 endef
 
-ifeq ($(ECO),)
-$(eval $(call stage,rsd_part,floorplan,flow/rsd_part/floorplan.tcl,$(PART)/synth.v $(SETUP)/derate.tcl))
-$(eval $(call stage,rsd_part,grid,flow/rsd_part/grid.tcl,$(PART)/floorplan.odb))
-$(eval $(call stage,rsd_part,place,flow/lib/place.tcl,$(PART)/grid.odb constraints/rsd_part.func.sdc))
-$(eval $(call stage,rsd_part,clock,flow/rsd_part/clock.tcl,$(PART)/place.odb flow/lib/clock.tcl))
-$(eval $(call stage,rsd_part,route,flow/lib/route.tcl,$(PART)/clock.odb))
-$(eval $(call stage,rsd_part,final,flow/rsd_part/eco.tcl,$(PART)/route.odb flow/lib/eco.tcl))
-$(eval $(call stage,rsd_top,floorplan,flow/rsd_top/floorplan.tcl,$(TOP)/synth.v $(PART_VIEWS)))
-$(eval $(call stage,rsd_top,grid,flow/rsd_top/grid.tcl,$(TOP)/floorplan.odb))
-$(eval $(call stage,rsd_top,place,flow/lib/place.tcl,$(TOP)/grid.odb constraints/rsd_top.func.sdc))
-$(eval $(call stage,rsd_top,clock,flow/rsd_top/clock.tcl,$(TOP)/place.odb flow/lib/clock.tcl $(PART)/clock_insertion.txt))
-$(eval $(call stage,rsd_top,route,flow/lib/route.tcl,$(TOP)/clock.odb))
-$(eval $(call stage,rsd_top,final,flow/rsd_top/eco.tcl,$(TOP)/route.odb flow/lib/eco.tcl))
-else
-include scripts/eco.mk
-endif
+$(eval $(call stage,$(PART_LEVEL),floorplan,flow/$(PART_LEVEL)/floorplan.tcl,$(PART)/synth.v $(SETUP)/derate.tcl))
+$(eval $(call stage,$(PART_LEVEL),grid,flow/$(PART_LEVEL)/grid.tcl,$(PART)/floorplan.odb))
+$(eval $(call stage,$(PART_LEVEL),place,flow/lib/place.tcl,$(PART)/grid.odb constraints/rsd_part.func.sdc))
+$(eval $(call stage,$(PART_LEVEL),clock,flow/$(PART_LEVEL)/clock.tcl,$(PART)/place.odb flow/lib/clock.tcl))
+$(eval $(call stage,$(PART_LEVEL),route,flow/lib/route.tcl,$(PART)/clock.odb))
+$(eval $(call stage,$(PART_LEVEL),final,flow/$(PART_LEVEL)/eco.tcl,$(PART)/route.odb flow/lib/eco.tcl))
+$(eval $(call stage,$(TOP_LEVEL),floorplan,flow/$(TOP_LEVEL)/floorplan.tcl,$(TOP)/synth.v $(PART_VIEWS)))
+$(eval $(call stage,$(TOP_LEVEL),grid,flow/$(TOP_LEVEL)/grid.tcl,$(TOP)/floorplan.odb))
+$(eval $(call stage,$(TOP_LEVEL),place,flow/lib/place.tcl,$(TOP)/grid.odb constraints/rsd_top.func.sdc))
+$(eval $(call stage,$(TOP_LEVEL),clock,flow/$(TOP_LEVEL)/clock.tcl,$(TOP)/place.odb flow/lib/clock.tcl $(PART)/clock_insertion.txt))
+$(eval $(call stage,$(TOP_LEVEL),route,flow/lib/route.tcl,$(TOP)/clock.odb))
+$(eval $(call stage,$(TOP_LEVEL),final,flow/$(TOP_LEVEL)/eco.tcl,$(TOP)/route.odb flow/lib/eco.tcl))
 
 # Partition views for the top
 # The LEF comes from the final database. The timing views are the hand-off package's models
@@ -122,10 +123,10 @@ endif
 $(PART)/clock_insertion.txt: $(PART)/final.odb ;
 
 $(PART)/abstract.stamp: $(PART)/final.odb FORCE
-	@$(STAMP) $@ $(FLOW_LIB) flow/rsd_part/setup.tcl flow/lib/abstract.tcl $(PART)/final.odb $(setup_view) -- $(PNR_LINE)
+	@$(STAMP) $@ $(FLOW_LIB) flow/$(PART_LEVEL)/setup.tcl flow/lib/abstract.tcl $(PART)/final.odb $(setup_view) -- $(PNR_LINE)
 
-$(PART)/rsd_part.lef: $(PART)/abstract.stamp
-	$(call level_env,rsd_part) $(call pnr,flow/lib/abstract.tcl,$(PART)/logs/abstract.log)
+$(PART)/$(PART_LEVEL).lef: $(PART)/abstract.stamp
+	$(call level_env,$(PART_LEVEL)) $(call pnr,flow/lib/abstract.tcl,$(PART)/logs/abstract.log)
 
 floorplan: $(PART)/floorplan.odb $(TOP)/floorplan.odb
 place: $(PART)/place.odb $(TOP)/place.odb
@@ -135,8 +136,7 @@ final: $(PART)/final.odb $(TOP)/final.odb
 abstract views: $(PART_VIEWS)
 
 # GDS
-# Level of a layout folder, which an ECO's folders name with a suffix
-level_name = $(patsubst %$(ECO_SUFFIX),%,$(notdir $(1)))
+level_name = $(notdir $(1))
 
 # KLayout merges the kit's cell and SRAM layouts, and at the top the partition's own GDS, into
 # the final DEF. The eco stage lists the layouts and LEFs that it used.
@@ -164,30 +164,24 @@ gds: $(PART)/final.gds $(TOP)/final.gds
 	klayout -b -r flow/lib/layout_picture.py -rd def=$*/final.def -rd inputs=$*/gds_inputs.txt \
 	  -rd trunks=$*/clock_trunks.txt -rd out=$@ > $*/logs/layout_picture.log 2>&1 || { tail -5 $*/logs/layout_picture.log; exit 1; }
 
-# An ECO's picture of its spares and the wires that it routed, for the run record
-%/eco_patch.png: %/final.odb flow/eco/patch_picture.py
-	klayout -b -r flow/eco/patch_picture.py -rd def=$*/final.def -rd inputs=$*/gds_inputs.txt -rd reports=$*/reports \
-	  -rd out=$@ > $*/logs/patch_picture.log 2>&1 || { tail -5 $*/logs/patch_picture.log; exit 1; }
-
-pictures: $(if $(ECO),$(PART)/eco_patch.png $(TOP)/eco_patch.png,$(PART)/place.png $(TOP)/place.png) $(PART)/final.png $(TOP)/final.png $(PART)/layout.png $(TOP)/layout.png
+pictures: $(PART)/place.png $(TOP)/place.png $(PART)/final.png $(TOP)/final.png $(PART)/layout.png $(TOP)/layout.png
 
 # Floorplan check
 check_floorplan = $(call level_env,$(1)) CHECK_SETTINGS=$(2) CHECK_DEF=$(3) CHECK_CHAINS=$(4) \
 	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 check: $(PART)/place.odb $(TOP)/place.odb
-	$(call check_floorplan,rsd_part,flow/rsd_part/setup.tcl,$(PART)/place.def,$(PART)/place_chains.txt)
-	$(call check_floorplan,rsd_top,flow/rsd_top/setup.tcl,$(TOP)/place.def,$(TOP)/place_chains.txt)
+	$(call check_floorplan,$(PART_LEVEL),flow/$(PART_LEVEL)/setup.tcl,$(PART)/place.def,$(PART)/place_chains.txt)
+	$(call check_floorplan,$(TOP_LEVEL),flow/$(TOP_LEVEL)/setup.tcl,$(TOP)/place.def,$(TOP)/place_chains.txt)
 
 # Layout checks
 # Each prints one line with its figure and PASS or FAIL, and exits non-zero on FAIL. The clock
 # check reads the router's own parasitics, so the router runs it.
 layout_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl $(OPENROAD) -exit -no_splash scripts/$(2)
 clock_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl $(call pnr,scripts/check_clock.tcl)
-tie_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl CHECK_REPORT=$(BUILD)/$(1)$(ECO_SUFFIX)/reports/ties.rpt \
+tie_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl CHECK_REPORT=$(BUILD)/$(1)/reports/ties.rpt \
 	$(OPENROAD) -exit -no_splash scripts/check_ties.tcl
-spare_check = $(if $(ECO),CHECK_USED=$(BUILD)/$(1)$(ECO_SUFFIX)/reports/eco_spares_used.txt \
-	CHECK_FREED=$(BUILD)/$(1)$(ECO_SUFFIX)/reports/eco_freed_cells.txt) $(call layout_check,$(1),check_spares.tcl)
+spare_check = $(call layout_check,$(1),check_spares.tcl)
 
 # The tool's log of each check goes to a file, and its last line, the verdict, is printed. The
 # verdict's own exit status must not be lost in a pipe.
@@ -195,19 +189,18 @@ run_check = $(1) > $(2) 2>&1 || status=1; tail -1 $(2)
 
 checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 	@status=0; \
-	$(call run_check,$(call layout_check,rsd_part,check_utilization.tcl),$(PART)/logs/check_utilization.log); \
-	python3 scripts/check_channels.py $(TOP)/final.def $(PART)/rsd_part.lef || status=1; \
-	$(call run_check,$(call clock_check,rsd_part),$(PART)/logs/check_clock.log); \
-	$(call run_check,$(call clock_check,rsd_top),$(TOP)/logs/check_clock.log); \
-	$(call run_check,$(call layout_check,rsd_part,check_hold_buffers.tcl),$(PART)/logs/check_hold_buffers.log); \
-	$(call run_check,$(call layout_check,rsd_top,check_hold_buffers.tcl),$(TOP)/logs/check_hold_buffers.log); \
-	$(call run_check,$(call tie_check,rsd_part),$(PART)/logs/check_ties.log); \
-	$(call run_check,$(call tie_check,rsd_top),$(TOP)/logs/check_ties.log); \
-	$(call run_check,$(call spare_check,rsd_part),$(PART)/logs/check_spares.log); \
-	$(call run_check,$(call spare_check,rsd_top),$(TOP)/logs/check_spares.log); \
+	$(call run_check,$(call layout_check,$(PART_LEVEL),check_utilization.tcl),$(PART)/logs/check_utilization.log); \
+	python3 scripts/check_channels.py $(TOP)/final.def $(PART)/$(PART_LEVEL).lef || status=1; \
+	$(call run_check,$(call clock_check,$(PART_LEVEL)),$(PART)/logs/check_clock.log); \
+	$(call run_check,$(call clock_check,$(TOP_LEVEL)),$(TOP)/logs/check_clock.log); \
+	$(call run_check,$(call layout_check,$(PART_LEVEL),check_hold_buffers.tcl),$(PART)/logs/check_hold_buffers.log); \
+	$(call run_check,$(call layout_check,$(TOP_LEVEL),check_hold_buffers.tcl),$(TOP)/logs/check_hold_buffers.log); \
+	$(call run_check,$(call tie_check,$(PART_LEVEL)),$(PART)/logs/check_ties.log); \
+	$(call run_check,$(call tie_check,$(TOP_LEVEL)),$(TOP)/logs/check_ties.log); \
+	$(call run_check,$(call spare_check,$(PART_LEVEL)),$(PART)/logs/check_spares.log); \
+	$(call run_check,$(call spare_check,$(TOP_LEVEL)),$(TOP)/logs/check_spares.log); \
 	python3 scripts/check_trunks.py $(PART)/final.def $(PART)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef || status=1; \
 	python3 scripts/check_trunks.py $(TOP)/final.def $(TOP)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef || status=1; \
-	$(if $(ECO),python3 scripts/check_clock_views.py $(BASE_PART) $(PART) || status=1;) \
 	$(current_checks) \
 	exit $$status
 
@@ -217,7 +210,7 @@ checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 # top. The strict copy, made from the installed deck at build time, counts a diode only at the
 # layers where it is joined. It runs on the top's merged GDS (about 16 minutes at 4 threads) and
 # is not part of make all or CI. The bad case is.
-ANTENNA := $(BUILD)/antenna$(ECO_SUFFIX)
+ANTENNA := $(BUILD)/antenna$(SUFFIX)
 KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 strict_antenna = klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) -rd report=$(abspath $(3)) \
 	-rd threads=$(TOOL_THREADS) > $(3:.lyrdb=.log) 2>&1 || { tail -5 $(3:.lyrdb=.log); exit 1; }
@@ -227,9 +220,9 @@ $(ANTENNA)/strict.drc: scripts/antenna/strict_deck.py $(KIT_ANTENNA_DECK)
 	python3 scripts/antenna/strict_deck.py $(KIT_ANTENNA_DECK) $@
 
 antenna: $(TOP)/final.gds $(ANTENNA)/strict.drc
-	$(call strict_antenna,$(TOP)/final.gds,rsd_top,$(ANTENNA)/rsd_top.lyrdb)
-	python3 scripts/antenna/markers.py $(ANTENNA)/rsd_top.lyrdb rsd_top > $(ANTENNA)/rsd_top.txt; \
-	  status=$$?; tail -1 $(ANTENNA)/rsd_top.txt; exit $$status
+	$(call strict_antenna,$(TOP)/final.gds,$(TOP_LEVEL),$(ANTENNA)/$(TOP_LEVEL).lyrdb)
+	python3 scripts/antenna/markers.py $(ANTENNA)/$(TOP_LEVEL).lyrdb $(TOP_LEVEL) > $(ANTENNA)/$(TOP_LEVEL).txt; \
+	  status=$$?; tail -1 $(ANTENNA)/$(TOP_LEVEL).txt; exit $$status
 
 test-antenna: $(ANTENNA)/strict.drc
 	@mkdir -p $(ANTENNA)/case
@@ -246,7 +239,7 @@ test-antenna: $(ANTENNA)/strict.drc
 # The current density case reads the final partition.
 test-check: $(PART)/final.odb
 	scripts/test_check_floorplan tests/cases
-	$(call level_env,rsd_part) TECH_LEF=$(SETUP)/sg13g2_tech.lef ROUTER_RUN="$(call pnr,)" \
+	$(call level_env,$(PART_LEVEL)) TECH_LEF=$(SETUP)/sg13g2_tech.lef ROUTER_RUN="$(call pnr,)" \
 	  scripts/test_layout_checks tests/cases
 
 # The same checks for CI, each under its key in signoff/pending. Inside the gate a check keeps
@@ -256,19 +249,18 @@ logged = $(1) > $(2) 2>&1; result=$$?; tail -1 $(2); exit $$result
 
 ci-checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 	@status=0; \
-	$(call listed,rsd_part_utilization,$(call logged,$(call layout_check,rsd_part,check_utilization.tcl),$(PART)/logs/check_utilization.log)) || status=1; \
-	$(call listed,rsd_top_channels,python3 scripts/check_channels.py $(TOP)/final.def $(PART)/rsd_part.lef) || status=1; \
-	$(call listed,rsd_part_clock,$(call logged,$(call clock_check,rsd_part),$(PART)/logs/check_clock.log)) || status=1; \
-	$(call listed,rsd_top_clock,$(call logged,$(call clock_check,rsd_top),$(TOP)/logs/check_clock.log)) || status=1; \
-	$(call listed,rsd_part_hold_buffers,$(call logged,$(call layout_check,rsd_part,check_hold_buffers.tcl),$(PART)/logs/check_hold_buffers.log)) || status=1; \
-	$(call listed,rsd_top_hold_buffers,$(call logged,$(call layout_check,rsd_top,check_hold_buffers.tcl),$(TOP)/logs/check_hold_buffers.log)) || status=1; \
-	$(call listed,rsd_part_ties,$(call logged,$(call tie_check,rsd_part),$(PART)/logs/check_ties.log)) || status=1; \
-	$(call listed,rsd_top_ties,$(call logged,$(call tie_check,rsd_top),$(TOP)/logs/check_ties.log)) || status=1; \
-	$(call listed,rsd_part_spares,$(call logged,$(call spare_check,rsd_part),$(PART)/logs/check_spares.log)) || status=1; \
-	$(call listed,rsd_top_spares,$(call logged,$(call spare_check,rsd_top),$(TOP)/logs/check_spares.log)) || status=1; \
-	$(call listed,rsd_part_trunks,python3 scripts/check_trunks.py $(PART)/final.def $(PART)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef) || status=1; \
-	$(call listed,rsd_top_trunks,python3 scripts/check_trunks.py $(TOP)/final.def $(TOP)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef) || status=1; \
-	$(if $(ECO),$(call listed,rsd_part$(ECO_SUFFIX)_clock_views,python3 scripts/check_clock_views.py $(BASE_PART) $(PART)) || status=1;) \
+	$(call listed,$(PART_LEVEL)_utilization,$(call logged,$(call layout_check,$(PART_LEVEL),check_utilization.tcl),$(PART)/logs/check_utilization.log)) || status=1; \
+	$(call listed,$(TOP_LEVEL)_channels,python3 scripts/check_channels.py $(TOP)/final.def $(PART)/$(PART_LEVEL).lef) || status=1; \
+	$(call listed,$(PART_LEVEL)_clock,$(call logged,$(call clock_check,$(PART_LEVEL)),$(PART)/logs/check_clock.log)) || status=1; \
+	$(call listed,$(TOP_LEVEL)_clock,$(call logged,$(call clock_check,$(TOP_LEVEL)),$(TOP)/logs/check_clock.log)) || status=1; \
+	$(call listed,$(PART_LEVEL)_hold_buffers,$(call logged,$(call layout_check,$(PART_LEVEL),check_hold_buffers.tcl),$(PART)/logs/check_hold_buffers.log)) || status=1; \
+	$(call listed,$(TOP_LEVEL)_hold_buffers,$(call logged,$(call layout_check,$(TOP_LEVEL),check_hold_buffers.tcl),$(TOP)/logs/check_hold_buffers.log)) || status=1; \
+	$(call listed,$(PART_LEVEL)_ties,$(call logged,$(call tie_check,$(PART_LEVEL)),$(PART)/logs/check_ties.log)) || status=1; \
+	$(call listed,$(TOP_LEVEL)_ties,$(call logged,$(call tie_check,$(TOP_LEVEL)),$(TOP)/logs/check_ties.log)) || status=1; \
+	$(call listed,$(PART_LEVEL)_spares,$(call logged,$(call spare_check,$(PART_LEVEL)),$(PART)/logs/check_spares.log)) || status=1; \
+	$(call listed,$(TOP_LEVEL)_spares,$(call logged,$(call spare_check,$(TOP_LEVEL)),$(TOP)/logs/check_spares.log)) || status=1; \
+	$(call listed,$(PART_LEVEL)_trunks,python3 scripts/check_trunks.py $(PART)/final.def $(PART)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef) || status=1; \
+	$(call listed,$(TOP_LEVEL)_trunks,python3 scripts/check_trunks.py $(TOP)/final.def $(TOP)/clock_trunks.txt $(SETUP)/sg13g2_tech.lef) || status=1; \
 	$(MAKE) --no-print-directory workload-activity || status=1; \
 	$(MAKE) --no-print-directory selftest-activity || status=1; \
 	$(call current_lanes,ci_current_lane) \
@@ -276,7 +268,7 @@ ci-checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 
 # The current-density checks of one basis under their keys, the partition first
 ci_current_key = $(1)_current_density$(if $(filter vectorless,$(2)),,_$(2))
-ci_current_lane = ( status=0; $(foreach level,rsd_part rsd_top,\
+ci_current_lane = ( status=0; $(foreach level,$(PART_LEVEL) $(TOP_LEVEL),\
 	$(call listed,$(call ci_current_key,$(level),$(1)),$(call logged,$(call current_check,$(level),$(1)),$(call current_log,$(level),$(1)))) || status=1;) \
 	exit $$status )
 
@@ -288,18 +280,17 @@ ci-layout: final
 # Sign-off's function checks and its early check of each level's placed layout
 SIGNOFF ?= signoff
 CI := $(BUILD)/ci
-LEVELS := rsd_part rsd_top
-
-# The base levels' RTL and bench are frozen at release 1.2, and their whole function checks run
-# in make signoff. CI runs the function checks in full on the ECO's patched sources.
-ci_function_checks = $(if $(ECO),lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,lock$(comma)design)
-ci_function_vars = $(if $(ECO),-D eco=$(signoff_build)/$(ECO))
+LEVELS := $(PART_LEVEL) $(TOP_LEVEL)
 comma := ,
 
-ci-function: $(if $(ECO),$(ECO_SOURCES)/copied)
-	$(SIGNOFF) lock
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level)$(ECO_SUFFIX).toml --only $(ci_function_checks) \
-	  $(ci_function_vars) --out $(CI)/$(level)$(ECO_SUFFIX)_function &&) true
+# Both products share the RTL, so the main design's configurations run the bench with mutants and
+# coverage, and the derivative's run design and bench; its mutants and coverage run in make
+# signoff.
+ci_function_checks = lock,design,bench$(if $(PRODUCT),,$(comma)mutants$(comma)coverage)
+
+ci-function:
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only $(ci_function_checks) \
+	  --out $(CI)/$(level)_function &&) true
 
 ci-early: $(PART)/place.odb $(TOP)/place.odb
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $(BUILD)/$(level)/place.def --out $(CI)/$(level)_early &&) true
@@ -307,26 +298,33 @@ ci-early: $(PART)/place.odb $(TOP)/place.odb
 ci-verify: final
 	@status=0; \
 	$(MAKE) --no-print-directory equiv || status=1; \
-	scripts/run_listed scan_shift $(MAKE) --no-print-directory scan-shift || status=1; \
-	scripts/run_listed reset_xcheck $(MAKE) --no-print-directory reset-xcheck || status=1; \
-	scripts/run_listed flat_timing $(MAKE) --no-print-directory flat-timing || status=1; \
-	$(if $(ECO),scripts/run_listed mbist_ports $(MAKE) --no-print-directory mbist-ports || status=1; \
-	  scripts/run_listed mbist_escape $(MAKE) --no-print-directory mbist-escape || status=1;) \
+	scripts/run_listed $(SUFFIX:_%=%_)scan_shift $(MAKE) --no-print-directory scan-shift || status=1; \
+	scripts/run_listed $(SUFFIX:_%=%_)reset_xcheck $(MAKE) --no-print-directory reset-xcheck || status=1; \
+	scripts/run_listed $(SUFFIX:_%=%_)flat_timing $(MAKE) --no-print-directory flat-timing || status=1; \
+	scripts/run_listed $(SUFFIX:_%=%_)mbist_ports $(MAKE) --no-print-directory mbist-ports || status=1; \
 	exit $$status
 
-# The hand-off package and its checks, once the checks above have written their reports
-ci-handoff: final
+# The hand-off package of both products and its checks, once both have written their reports
+ci-handoff:
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory check-handoff
 	$(MAKE) --no-print-directory test-handoff
 
-# The base layout is built and checked as far as the ECO needs it, and its failing cases run; the
-# ECO's levels then get the function checks, the layout, the checks and the package. The base
-# levels' own checks (make checks, make verify) run in make and make verify.
-ci: ci-function ci-layout ci-early check test-check test-verify test-antenna
-	$(MAKE) --no-print-directory ECO=eco1 ci-eco
+# Each product runs its function checks, its layout at full size with the early, floorplan and
+# layout checks, and its netlist checks, in a make of its own beside the other. The failing cases
+# of the project's checks and the package follow once both are done.
+ci-product: ci-function ci-layout ci-early check ci-checks ci-verify
 
-ci-eco: ci-function ci-layout ci-checks ci-verify test-eco ci-handoff
+ifeq ($(PRODUCT),)
+ci: setup
+	@status=0; \
+	$(call product_make,deep) ci-product & deep=$$!; \
+	$(MAKE) --no-print-directory ci-product || status=1; \
+	wait $$deep || status=1; \
+	[ $$status -eq 0 ] || exit 1
+	$(MAKE) --no-print-directory test-check test-verify test-antenna test-mbist-ports
+	$(MAKE) --no-print-directory ci-handoff
+endif
 
 clean-layout:
 	rm -f $(PART)/*.stamp $(TOP)/*.stamp

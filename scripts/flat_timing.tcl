@@ -5,9 +5,12 @@ set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
 set top_dir [expr {[info exists ::env(FLAT_TOP_DIR)] ? $::env(FLAT_TOP_DIR) : "build/rsd_top"}]
 set part_dir [expr {[info exists ::env(FLAT_PART_DIR)] ? $::env(FLAT_PART_DIR) : "build/rsd_part"}]
 set setup_dir [expr {[info exists ::env(SETUP_DIR)] ? $::env(SETUP_DIR) : "build/setup"}]
-set sdc_file [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/$level.$mode.sdc"}]
+# Both products' levels share their constraints
+set is_top [string match rsd_top* $level]
+set part_module [string map {rsd_top rsd_part} $level]
+set constraints [expr {$is_top ? "rsd_top" : "rsd_part"}]
+set sdc_file [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/$constraints.$mode.sdc"}]
 set report_file [expr {[info exists ::env(FLAT_REPORT)] ? $::env(FLAT_REPORT) : ""}]
-set partitions [expr {$level eq "rsd_top" ? {u_part0 u_part1 u_part2 u_part3} : {}}]
 
 # Libraries
 set corners {slow fast}
@@ -31,19 +34,21 @@ foreach corner $corners {
 # Netlists
 # The partition module is read once and linked under all four instances.
 read_verilog $part_dir/final.v
-if {$level eq "rsd_top"} {
+if {$is_top} {
   read_verilog $top_dir/final.v
 }
 link_design $level
-foreach partition $partitions {
-  if {[get_cells -quiet $partition] eq ""} {
-    puts "flat timing: $level $mode, no instance $partition in $top_dir/final.v, FAIL"
+set partitions {}
+if {$is_top} {
+  set partitions [lsort [get_full_name [get_cells -filter "ref_name == $part_module" *]]]
+  if {[llength $partitions] != 4} {
+    puts "flat timing: $level $mode, [llength $partitions] instances of $part_module in $top_dir/final.v, FAIL"
     exit 1
   }
 }
 
 # Parasitics
-read_spef [expr {$level eq "rsd_top" ? "$top_dir/final.spef" : "$part_dir/final.spef"}]
+read_spef [expr {$is_top ? "$top_dir/final.spef" : "$part_dir/final.spef"}]
 foreach partition $partitions {
   read_spef -path $partition $part_dir/final.spef
 }

@@ -1,6 +1,15 @@
 // Four-state reset bench of rsd_part: minimum core reset from an unknown start, then one fragment
 `timescale 1ns / 1ps
 
+// The derivative's partition under its own module name
+`ifdef RSD_DEEP
+`define PART_UNDER_TEST rsd_part_deep
+`define PART_NAME "rsd_part_deep"
+`else
+`define PART_UNDER_TEST rsd_part
+`define PART_NAME "rsd_part"
+`endif
+
 module reset_xcheck_part;
 
   localparam real CLK_PERIOD = 7.8125;
@@ -24,7 +33,7 @@ module reset_xcheck_part;
   logic [15:0] cfg_rdata;
   logic        cfg_ack;
 
-  rsd_part u_part (
+  `PART_UNDER_TEST u_part (
     .clk         (clk),
     .rst_n       (rst_n),
     .adc0_data   (adc_data[0]),
@@ -149,8 +158,8 @@ module reset_xcheck_part;
     if (!$value$plusargs("view=%s", view)) begin
       view = "RTL";
     end
-    $display("reset xcheck: rsd_part %s, %0d clk edges, %0d fragment words, %0d unknown, %s",
-             view, checks, fragment_words, unknowns,
+    $display("reset xcheck: %s %s, %0d clk edges, %0d fragment words, %0d unknown, %s",
+             `PART_NAME, view, checks, fragment_words, unknowns,
              unknowns == 0 && fragment_words > 0 ? "PASS" : "FAIL");
     if (unknowns != 0 || fragment_words == 0) begin
       $error("reset xcheck failed");

@@ -1,6 +1,15 @@
 // Four-state reset bench of rsd_top: minimum resets from an unknown start, then one event
 `timescale 1ns / 1ps
 
+// The derivative's top under its own module name
+`ifdef RSD_DEEP
+`define TOP_UNDER_TEST rsd_top_deep
+`define TOP_NAME "rsd_top_deep"
+`else
+`define TOP_UNDER_TEST rsd_top
+`define TOP_NAME "rsd_top"
+`endif
+
 module reset_xcheck_top;
 
   localparam real CLK_PERIOD = 7.8125;
@@ -25,7 +34,7 @@ module reset_xcheck_top;
   logic        pready;
   logic        pslverr;
 
-  rsd_top u_top (
+  `TOP_UNDER_TEST u_top (
     .clk        (clk),
     .rst_n      (rst_n),
     .adc0_data  (adc_data[0]),
@@ -195,8 +204,8 @@ module reset_xcheck_top;
     if (!$value$plusargs("view=%s", view)) begin
       view = "RTL";
     end
-    $display("reset xcheck: rsd_top %s, %0d clk and %0d pclk edges, %0d event words, %0d unknown, %s",
-             view, clk_checks, pclk_checks, event_words, unknowns,
+    $display("reset xcheck: %s %s, %0d clk and %0d pclk edges, %0d event words, %0d unknown, %s",
+             `TOP_NAME, view, clk_checks, pclk_checks, event_words, unknowns,
              unknowns == 0 && event_words > 0 ? "PASS" : "FAIL");
     if (unknowns != 0 || event_words == 0) begin
       $error("reset xcheck failed");

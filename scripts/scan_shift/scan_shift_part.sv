@@ -1,20 +1,29 @@
 // Shift bench of one partition netlist
 `timescale 1ns / 1ps
 
+// The derivative's partition under its own module name
+`ifdef RSD_DEEP
+`define PART_UNDER_TEST rsd_part_deep
+`define PART_NAME "rsd_part_deep"
+`else
+`define PART_UNDER_TEST rsd_part
+`define PART_NAME "rsd_part"
+`endif
+
 module scan_shift_part;
 
   logic       clk;
   logic [3:0] scan_in;
   logic [3:0] scan_out;
 
-  scan_shift_check #(.NAME("rsd_part"), .WIDTH(4)) u_check (
+  scan_shift_check #(.NAME(`PART_NAME), .WIDTH(4)) u_check (
     .clk     (clk),
     .scan_in (scan_in),
     .scan_out(scan_out)
   );
 
   // The core reset stays asserted, because test mode must hold it inactive at every register
-  rsd_part u_part (
+  `PART_UNDER_TEST u_part (
     .clk        (clk),
     .rst_n      (1'b0),
     .adc0_data  ('0),

@@ -1,13 +1,22 @@
 // Shift bench of the flat top: the top netlist with the partitions' netlists
 `timescale 1ns / 1ps
 
+// The derivative's top under its own module name
+`ifdef RSD_DEEP
+`define TOP_UNDER_TEST rsd_top_deep
+`define TOP_NAME "rsd_top_deep"
+`else
+`define TOP_UNDER_TEST rsd_top
+`define TOP_NAME "rsd_top"
+`endif
+
 module scan_shift_top;
 
   logic        clk;
   logic [18:0] scan_in;
   logic [18:0] scan_out;
 
-  scan_shift_check #(.NAME("rsd_top flat"), .WIDTH(19)) u_check (
+  scan_shift_check #(.NAME({`TOP_NAME, " flat"}), .WIDTH(19)) u_check (
     .clk     (clk),
     .scan_in (scan_in),
     .scan_out(scan_out)
@@ -15,7 +24,7 @@ module scan_shift_top;
 
   // Both clocks shift on the same edges. Both resets stay asserted, because test mode must hold
   // them inactive at every register.
-  rsd_top u_top (
+  `TOP_UNDER_TEST u_top (
     .clk        (clk),
     .rst_n      (1'b0),
     .adc0_data  ('0),

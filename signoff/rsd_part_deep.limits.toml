@@ -24,7 +24,8 @@ ir_drop_pct = 2.0
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
 
-# Outline at RTL freeze: 62% utilization of the measured cell and SRAM area
+# Outline of the deep-ring derivative: 62% utilization of release 1.3's cell area and seven
+# 512x64 macros, with release 1.3's die-to-core ratio and outline margin
 [[goal]]
 figure = "die_area_um2"
-max = 2253000
+max = 2853000

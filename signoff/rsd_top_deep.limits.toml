@@ -76,8 +76,8 @@ max = 200
 figure = "bench_lost_events"
 max = 0
 
-# Outline at RTL freeze: four partitions at 62% utilization in a row with their channels, and the
-# north strip that holds the keep-out
+# Outline of the deep-ring derivative: four derivative partitions in a row with release 1.3's
+# channels and north strip, which holds the keep-out, and release 1.3's outline margin
 [[goal]]
 figure = "die_area_um2"
-max = 10734000
+max = 13350000

@@ -1,26 +1,18 @@
-include = "signoff/rsd_part_eco1.limits.toml"
-design = "$eco/rsd_part.json"
+include = "signoff/rsd_part_deep.limits.toml"
+design = "designs/rsd_part_deep.json"
 
-# ECO 1 on the release 1.2 layout: the ECO's level, the patched sources and the layout it starts
-# from; a frozen copy can be judged with -D
+# Layout folders; a frozen copy can be judged with -D
 [vars]
-layout = "build/rsd_part_eco1"
-base = "build/rsd_part"
-eco = "build/eco1"
+layout = "build/rsd_part_deep"
 
-# The netlist synthesized from the patched RTL is the reference of equivalence.
 [files]
 synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["$eco/src/tb/rsd_sram_models.sv"]
-
-[[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["$eco/src/tb/rsd_sram_models.sv"]
+model = ["tb/rsd_sram_models.sv"]
 
 [[mode]]
 name = "func"
@@ -71,35 +63,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location in the layout"
-
-# Metal-only: every cell of the release 1.2 layout in its place at its size, fill and ties
-# included, and its pins, outline, ports and clock tree, and the wiring on Metal5 and TopMetal1
-# with their vias, where the trunks and the straps run.
-[frozen]
-start = "$base/final.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal5", "TopMetal1", "Via4", "TopVia1"]
-reason = "ECO 1 is a metal-only change on the release 1.2 layout"
-
-# The ECO's own targets. The patch table of the ECO's run record gives 24 nets whose pins
-# change: the 9 outputs of the spares, the 5 root nets that hand their loads over and keep only
-# their driver or the new gate, the 6 nets that feed a new gate, and 4 tie nets of cluster 17.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 24
