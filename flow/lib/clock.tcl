@@ -665,6 +665,12 @@ proc balance_partition_clock {} {
     balance_taps $taps slow $::clock_delay_cell $::tap_tolerance [expr {$::sram_lead - $shortest}]
   }
   schedule_srams $pins slow $::sram_lead_radius $::sram_lead $::sram_lead_tolerance $::clock_delay_cell
+
+  # Delay in front of a tap stands in the tap's row, as at the top: a delay cell that legalization
+  # put 3.4 um off the branch took the trunk's way into it onto Metal4.
+  foreach tap $taps {
+    seat_tap_delay [[$tap getFirstOutput] getInst]
+  }
 }
 
 # Balance of the top: its registers come at the partition pins' arrival plus the partitions' own
