@@ -74,14 +74,16 @@ detailed_route -output_drc $results_dir/reports/eco_drc.rpt -verbose 1
 # Repair on the routed wires
 # The nets that the repair made were sized on estimates, and a long one can come out over the
 # slew limit once routed: a scan output net of 1.5 mm at the top reached 0.76 ns. The design
-# repair runs once more on the extracted wires, with hold repair behind it, and the router
-# routes again what they changed.
+# repair runs once more on the extracted wires, with setup and hold repair behind it, and the
+# router routes again what they changed. Without the setup repair, revision B's partition ended
+# 1 ps short on a status queue counter after the last hold repair.
 read_extracted_parasitics $results_dir/eco_repair.spef
 global_route -start_incremental
 hold_port_nets 1
 unset_case_analysis [get_ports $test_ports]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports $test_ports]
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 hold_port_nets 0
 settle_tie_nets

@@ -170,7 +170,9 @@ set sram_lead_radius 150.0
 # Repair after the tree
 # Hold into the SRAMs needs a margin of 0.1 ns at the slow corner. It is given to the SRAM clock
 # pins alone, as hold uncertainty of 0.05 + 0.1 - 0.03 ns on top of the repair's margin of 0.03 ns.
-set setup_margin 0.0
+# Setup repair keeps 0.05 ns in hand, since the last hold repair on routed wires can take a few
+# picoseconds from a path that ended exactly at zero.
+set setup_margin 0.05
 set hold_margin 0.03
 set sram_hold_uncertainty 0.12
 # On extracted wires, registers that an input port reaches with less than 0.1 ns of setup slack
