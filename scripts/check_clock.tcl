@@ -34,9 +34,10 @@ if {[llength $registers] == 0} {
   exit 1
 }
 set latencies [lmap row $registers {lindex $row 4}]
+# The partitions are the macros of the level's partition master (rsd_part or rsd_part_deep)
 set partitions {}
 foreach row $macros {
-  if {[[[[ord::get_db_block] findInst [lindex $row 0]] getMaster] getName] eq "rsd_part"} {
+  if {[info exists partition_master] && [[[[ord::get_db_block] findInst [lindex $row 0]] getMaster] getName] eq $partition_master} {
     lappend partitions $row
   }
 }

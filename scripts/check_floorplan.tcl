@@ -2,6 +2,12 @@
 
 set level $::env(DESIGN_NAME)
 source $::env(CHECK_SETTINGS)
+# The deep-ring derivative's levels are checked as the main design's. Its ring SRAMs share the
+# event buffer's master, so its settings name the ring master and the event buffer's instance.
+set level_kind [regsub {_deep$} $level {}]
+if {$level_kind eq "rsd_part" && ![info exists ring_sram_master]} {
+  set ring_sram_master $sram_256_master
+}
 source scripts/load_layout.tcl
 load_layout $::env(CHECK_DEF)
 set block [ord::get_db_block]
@@ -48,7 +54,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
-if {$level eq "rsd_part"} {
+if {$level_kind eq "rsd_part"} {
   if {$utilization < 55 || $utilization > 70} {
     fail [format "utilization %.1f%% is outside 55%% to 70%% (target %.0f%%)" $utilization [expr {100 * $target_utilization}]]
   } else {
@@ -67,7 +73,7 @@ if {$die_area > $outline_limit} {
 } else {
   note [format "die %.2f x %.2f um, %.0f um2 (limit %.0f um2)" $die_width $die_height $die_area $outline_limit]
 }
-if {$level eq "rsd_part"} {
+if {$level_kind eq "rsd_part"} {
   set aspect [expr {$die_height / $die_width}]
   set planned $aspect_ratio
 } else {
@@ -106,7 +112,7 @@ foreach net [$block getNets] {
         continue
       }
       set layer_name [[$box getTechLayer] getName]
-      if {$layer_name eq "TopMetal2" && ($level ne "rsd_top" || [$net getSigType] ni {POWER GROUND})} {
+      if {$layer_name eq "TopMetal2" && ($level_kind ne "rsd_top" || [$net getSigType] ni {POWER GROUND})} {
         fail "[plain_name $net] has a TopMetal2 shape in $level"
         break
       }
@@ -148,7 +154,7 @@ proc expected_edge {name} {
   if {[regexp {^(adc[0-9]_data|clk$)} $name]} {
     return bottom
   }
-  if {$::level eq "rsd_top" && [string match trig_* $name]} {
+  if {$::level_kind eq "rsd_top" && [string match trig_* $name]} {
     return left
   }
   return top
@@ -167,10 +173,10 @@ foreach bterm [$block getBTerms] {
   if {$edge ne $expected} {
     fail "pin $name is on the $edge edge, not $expected"
     incr pin_faults
-  } elseif {$level eq "rsd_part" && $edge eq "top" && $x > $north_pin_share * $die_width} {
+  } elseif {$level_kind eq "rsd_part" && $edge eq "top" && $x > $north_pin_share * $die_width} {
     fail [format "pin %s at x %.1f um is past the west %.0f%% of the north edge" $name $x [expr {100 * $north_pin_share}]]
     incr pin_faults
-  } elseif {$level eq "rsd_top" && $edge eq "top" && $x > $die_width - $keep_out_size} {
+  } elseif {$level_kind eq "rsd_top" && $edge eq "top" && $x > $die_width - $keep_out_size} {
     fail "pin $name lies over the keep-out"
     incr pin_faults
   }
@@ -180,7 +186,7 @@ if {$pin_faults == 0} {
 }
 
 # ADC order and clock
-if {$level eq "rsd_part"} {
+if {$level_kind eq "rsd_part"} {
   set previous -1.0
   set ordered 1
   foreach channel {0 1} {
@@ -231,13 +237,18 @@ if {abs($pin_x(clk) - $die_width / 2) > 1.0} {
 
 # Macros
 set macro_faults 0
-if {$level eq "rsd_part"} {
+if {$level_kind eq "rsd_part"} {
   array set slice_y {}
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     set name [plain_name $inst]
     set box [$inst getBBox]
-    if {$master_name eq $sram_256_master} {
+    if {[info exists event_buffer_pattern]} {
+      set event_buffer [expr {[[$inst getMaster] isBlock] && [string match $event_buffer_pattern $name]}]
+    } else {
+      set event_buffer [expr {$master_name eq $sram_512_master}]
+    }
+    if {$master_name eq $ring_sram_master && !$event_buffer} {
       if {![regexp $sram_bank_regexp $name -> bank] || ![regexp $sram_slice_regexp $name -> slice]} {
         fail "no bank and slice in the SRAM name $name"
         incr macro_faults
@@ -253,7 +264,7 @@ if {$level eq "rsd_part"} {
         incr macro_faults
       }
       lappend slice_y($slice) [$box yMin]
-    } elseif {$master_name eq $sram_512_master} {
+    } elseif {$event_buffer} {
       if {[$inst getOrient] ne "R90"} {
         fail "event buffer $name is [$inst getOrient], not R90"
         incr macro_faults

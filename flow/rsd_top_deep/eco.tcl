@@ -1,0 +1,3 @@
+# Final stage of rsd_top_deep on its routed database
+
+source flow/lib/eco.tcl
