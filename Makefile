@@ -90,12 +90,14 @@ synth: $(PART)/synth.v $(TOP)/synth.v
 
 # Layout stages
 level_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PART_RESULTS_DIR=$(PART)
+# A derivative's setup sources the main level's, so both are inputs of its stages.
+level_setup = flow/$(1)/setup.tcl $(if $(filter %_deep,$(1)),flow/$(patsubst %_deep,%,$(1))/setup.tcl)
 # Each stage has a stamp holding the hash of its inputs, so a stage runs again only when the
 # content of a script, a netlist, a constraint file or the stage before it has changed.
 # $(call stage,LEVEL,STAGE,SCRIPT,INPUTS)
 define stage
 $(BUILD)/$(1)/$(2).stamp: $(4) FORCE
-	@$$(STAMP) $$@ $$(FLOW_LIB) flow/$(1)/setup.tcl $(3) $(4) $$(setup_view) -- $$(PNR_LINE)
+	@$$(STAMP) $$@ $$(FLOW_LIB) $$(call level_setup,$(1)) $(3) $(4) $$(setup_view) -- $$(PNR_LINE)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -123,7 +125,7 @@ $(eval $(call stage,$(TOP_LEVEL),final,flow/$(TOP_LEVEL)/eco.tcl,$(TOP)/route.od
 $(PART)/clock_insertion.txt: $(PART)/final.odb ;
 
 $(PART)/abstract.stamp: $(PART)/final.odb FORCE
-	@$(STAMP) $@ $(FLOW_LIB) flow/$(PART_LEVEL)/setup.tcl flow/lib/abstract.tcl $(PART)/final.odb $(setup_view) -- $(PNR_LINE)
+	@$(STAMP) $@ $(FLOW_LIB) $(call level_setup,$(PART_LEVEL)) flow/lib/abstract.tcl $(PART)/final.odb $(setup_view) -- $(PNR_LINE)
 
 $(PART)/$(PART_LEVEL).lef: $(PART)/abstract.stamp
 	$(call level_env,$(PART_LEVEL)) $(call pnr,flow/lib/abstract.tcl,$(PART)/logs/abstract.log)
@@ -179,6 +181,7 @@ check: $(PART)/place.odb $(TOP)/place.odb
 # check reads the router's own parasitics, so the router runs it.
 layout_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl $(OPENROAD) -exit -no_splash scripts/$(2)
 clock_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl $(call pnr,scripts/check_clock.tcl)
+sram_lead_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl $(call pnr,scripts/check_sram_lead.tcl)
 tie_check = $(call level_env,$(1)) CHECK_SETTINGS=flow/$(1)/setup.tcl CHECK_REPORT=$(BUILD)/$(1)/reports/ties.rpt \
 	$(OPENROAD) -exit -no_splash scripts/check_ties.tcl
 spare_check = $(call layout_check,$(1),check_spares.tcl)
@@ -193,6 +196,7 @@ checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 	python3 scripts/check_channels.py $(TOP)/final.def $(PART)/$(PART_LEVEL).lef || status=1; \
 	$(call run_check,$(call clock_check,$(PART_LEVEL)),$(PART)/logs/check_clock.log); \
 	$(call run_check,$(call clock_check,$(TOP_LEVEL)),$(TOP)/logs/check_clock.log); \
+	$(call run_check,$(call sram_lead_check,$(PART_LEVEL)),$(PART)/logs/check_sram_lead.log); \
 	$(call run_check,$(call layout_check,$(PART_LEVEL),check_hold_buffers.tcl),$(PART)/logs/check_hold_buffers.log); \
 	$(call run_check,$(call layout_check,$(TOP_LEVEL),check_hold_buffers.tcl),$(TOP)/logs/check_hold_buffers.log); \
 	$(call run_check,$(call tie_check,$(PART_LEVEL)),$(PART)/logs/check_ties.log); \
@@ -241,6 +245,7 @@ test-check: $(PART)/final.odb
 	scripts/test_check_floorplan tests/cases
 	$(call level_env,$(PART_LEVEL)) TECH_LEF=$(SETUP)/sg13g2_tech.lef ROUTER_RUN="$(call pnr,)" \
 	  scripts/test_layout_checks tests/cases
+	SETUP_DIR=$(SETUP) ROUTER_RUN="$(call pnr,)" scripts/test_sram_lead tests/cases
 
 # The same checks for CI, each under its key in signoff/pending. Inside the gate a check keeps
 # its own exit status while its log goes to a file.
@@ -253,6 +258,7 @@ ci-checks: $(PART)/final.odb $(TOP)/final.odb $(PART_VIEWS)
 	$(call listed,$(TOP_LEVEL)_channels,python3 scripts/check_channels.py $(TOP)/final.def $(PART)/$(PART_LEVEL).lef) || status=1; \
 	$(call listed,$(PART_LEVEL)_clock,$(call logged,$(call clock_check,$(PART_LEVEL)),$(PART)/logs/check_clock.log)) || status=1; \
 	$(call listed,$(TOP_LEVEL)_clock,$(call logged,$(call clock_check,$(TOP_LEVEL)),$(TOP)/logs/check_clock.log)) || status=1; \
+	$(call listed,$(PART_LEVEL)_sram_lead,$(call logged,$(call sram_lead_check,$(PART_LEVEL)),$(PART)/logs/check_sram_lead.log)) || status=1; \
 	$(call listed,$(PART_LEVEL)_hold_buffers,$(call logged,$(call layout_check,$(PART_LEVEL),check_hold_buffers.tcl),$(PART)/logs/check_hold_buffers.log)) || status=1; \
 	$(call listed,$(TOP_LEVEL)_hold_buffers,$(call logged,$(call layout_check,$(TOP_LEVEL),check_hold_buffers.tcl),$(TOP)/logs/check_hold_buffers.log)) || status=1; \
 	$(call listed,$(PART_LEVEL)_ties,$(call logged,$(call tie_check,$(PART_LEVEL)),$(PART)/logs/check_ties.log)) || status=1; \

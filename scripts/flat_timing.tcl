@@ -40,7 +40,7 @@ if {$is_top} {
 link_design $level
 set partitions {}
 if {$is_top} {
-  set partitions [lsort [get_full_name [get_cells -filter "ref_name == $part_module" *]]]
+  set partitions [lsort [lmap cell [get_cells -filter "ref_name == $part_module" *] {get_full_name $cell}]]
   if {[llength $partitions] != 4} {
     puts "flat timing: $level $mode, [llength $partitions] instances of $part_module in $top_dir/final.v, FAIL"
     exit 1
