@@ -33,6 +33,20 @@ QUERIES = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "all_
            "all_outputs", "all_clocks", "all_registers", "current_design"}
 
 
+def partition_of(level):
+    """The partition level that a level reads: a top rsd_topSUFFIX places rsd_partSUFFIX."""
+    return re.sub(r"^rsd_top", "rsd_part", level)
+
+
+def project_sdc(level, mode):
+    """Both products' levels read the main design's SDC of their kind."""
+    return f"constraints/{'rsd_top' if level.startswith('rsd_top') else 'rsd_part'}.{mode}.sdc"
+
+
+def level_folders(package, level):
+    return {"LEVEL": level, "PART_DIR": str(package / partition_of(level)), "TOP_DIR": str(package / level)}
+
+
 def static_faults(path):
     """Lines of the SDC that are not plain SDC commands on named objects."""
     faults = []
@@ -115,7 +129,7 @@ def main():
     parser.add_argument("work", type=Path)
     parser.add_argument("--session", required=True)
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--levels", nargs="+", default=["rsd_part", "rsd_top"])
+    parser.add_argument("--levels", nargs="+", default=["rsd_part", "rsd_top", "rsd_part_deep", "rsd_top_deep"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
     parser.add_argument("--corners", nargs="+", default=CORNERS)
     arguments = parser.parse_args()
@@ -131,10 +145,10 @@ def main():
                 faults.append(f"{level} {mode}: the package has no {sdc.name}")
                 continue
             faults += [f"{level} {mode}: {fault}" for fault in static_faults(sdc)]
-            common = {"LEVEL": level, "PART_DIR": str(package / "rsd_part"), "TOP_DIR": str(package / "rsd_top")}
+            common = level_folders(package, level)
             name = f"{level}.{mode}.own"
             runs.append((name, {**common, "CORNERS": " ".join(CORNERS), "OWN_SDC": "1",
-                                "TIMING_SDC": f"constraints/{level}.{mode}.sdc"}))
+                                "TIMING_SDC": project_sdc(level, mode)}))
             for corner in arguments.corners:
                 runs.append((f"{level}.{mode}.{corner}", {**common, "CORNERS": corner, "OWN_SDC": "0",
                                                           "TIMING_SDC": str(sdc)}))
@@ -186,7 +200,7 @@ def main():
                 if largest > TOLERANCE:
                     faults.append(f"{level} {mode} {corner}: {where} differs by {largest * 1000:.1f} ps")
                 timed = sum(1 for key, value in values.items() if key[1] != "worst" and value != "none")
-                rows.append(f"{level:8} {mode:8} {corner:5} setup {values[(corner, 'worst', '', 'setup')]:>8} "
+                rows.append(f"{level:13} {mode:8} {corner:5} setup {values[(corner, 'worst', '', 'setup')]:>8} "
                             f"hold {values[(corner, 'worst', '', 'hold')]:>8}  port slacks {timed:4}  "
                             f"largest difference {largest * 1000:.1f} ps")
 

@@ -19,7 +19,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from check_package_sdc import session
+from check_package_sdc import level_folders, session
 from handoff_model import wrapper
 
 LIMIT = 0.010
@@ -34,7 +34,7 @@ GROUPS = {
 
 
 def group_of(level, name):
-    for group, pattern in GROUPS[level]:
+    for group, pattern in GROUPS["rsd_top" if level.startswith("rsd_top") else "rsd_part"]:
         if re.match(pattern, name):
             return group
     return "other"
@@ -79,7 +79,7 @@ def main():
     parser.add_argument("work", type=Path)
     parser.add_argument("--session", required=True)
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--levels", nargs="+", default=["rsd_part", "rsd_top"])
+    parser.add_argument("--levels", nargs="+", default=["rsd_part", "rsd_top", "rsd_part_deep", "rsd_top_deep"])
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
     parser.add_argument("--mode", default="func")
     parser.add_argument("--models", type=Path, help="folder of the models, by default the package's level folders")
@@ -89,7 +89,6 @@ def main():
     work = arguments.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
     script = "flow/handoff/port_timing.tcl"
-    common = {"PART_DIR": str(package / "rsd_part"), "TOP_DIR": str(package / "rsd_top")}
 
     # Reference arrivals
     jobs = []
@@ -99,7 +98,7 @@ def main():
                        re.findall(r"-reference_pin \[get_pins (?:\{([^}]+)\}|([^\s\]]+))\]", sdc.read_text())})
         wrapper(level, package / level / "final.v", work / f"{level}_model.v")
         for corner in arguments.corners:
-            jobs.append((level, corner, {**common, "LEVEL": level, "CORNERS": corner, "TIMING_SDC": str(sdc),
+            jobs.append((level, corner, {**level_folders(package, level), "CORNERS": corner, "TIMING_SDC": str(sdc),
                                          "REFERENCE_PINS": " ".join(pins),
                                          "REFERENCE_REPORT": str(work / f"{level}.{corner}.reference.txt"),
                                          "TIMING_REPORT": str(work / f"{level}.{corner}.package.txt")}))
@@ -128,7 +127,7 @@ def main():
             sdc = work / f"{level}.{corner}.numeric.sdc"
             numeric_sdc(package / level / f"{level}.{arguments.mode}.sdc", arrivals, sdc)
             models = arguments.models.resolve() if arguments.models else package / level
-            jobs.append((level, corner, {**common, "LEVEL": level, "CORNERS": corner, "TIMING_SDC": str(sdc),
+            jobs.append((level, corner, {**level_folders(package, level), "CORNERS": corner, "TIMING_SDC": str(sdc),
                                          "TIMING_REPORT": str(work / f"{level}.{corner}.netlist.txt")}))
             jobs.append((level, corner, {"LEVEL": level, "CORNERS": corner, "TIMING_SDC": str(sdc),
                                          "MODEL_LIBRARY": str(models / f"{level}_{corner}.lib"),
@@ -187,10 +186,10 @@ def main():
                 rows.append((level, corner, group, direction, found["ports"], found["timed"], cells[0], cells[1],
                              len(found["untimed"]), len(found["extra"])))
 
-    lines = [f"{'level':8} {'corner':6} {'ports':22} {'count':>5} {'timed':>5} {'setup ps':>14} {'hold ps':>14} "
+    lines = [f"{'level':13} {'corner':6} {'ports':22} {'count':>5} {'timed':>5} {'setup ps':>14} {'hold ps':>14} "
              f"{'untimed':>7} {'extra':>5}"]
     for level, corner, group, direction, ports, timed, setup, hold, untimed, extra in rows:
-        lines.append(f"{level:8} {corner:6} {group + ' ' + direction + 's':22} {ports:5} {timed:5} {setup:>14} "
+        lines.append(f"{level:13} {corner:6} {group + ' ' + direction + 's':22} {ports:5} {timed:5} {setup:>14} "
                      f"{hold:>14} {untimed:7} {extra:5}")
     text = "\n".join(lines)
     if arguments.report:

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Manifest of a hand-off package: files with size and SHA-256, commit, and each level's sign-off.
 
-scripts/handoff_manifest.py [--release TEXT] [--suffix SUFFIX] PACKAGE BUILD SIGNOFF LEVEL.. -- EXPECTED..
+scripts/handoff_manifest.py PACKAGE BUILD SIGNOFF --release TEXT --product NAME LEVEL.. [--product ..] -- EXPECTED..
 
 SIGNOFF is the folder of the sign-off runs, one folder a run. EXPECTED are the package's files
 relative to PACKAGE. The script fails if one of them is missing, or if any file of the package is
-empty. The layout of a level lies in BUILD/LEVEL, or BUILD/LEVEL + SUFFIX for an ECO's levels.
+empty. The layout of a level lies in BUILD/LEVEL.
 """
 
+import argparse
 import datetime
 import hashlib
 import json
@@ -48,19 +49,22 @@ def compare(inputs, suffix, digest, what):
 
 def signoff_lines(runs, level, gds_digest, def_digest):
     """A paragraph on every sign-off report of the level, and the run that judged the layout."""
-    reports = sorted(runs.glob(f"{level}*/report.json"))
-    if not reports:
-        return [f"{level}: not judged (no sign-off report under {runs})"]
-    lines = []
-    whole = []
-    for path in reports:
+    reports = []
+    for path in sorted(runs.glob("*/report.json")):
         run = json.loads(path.read_text())
-        for key in ("verdict", "not_run", "inputs", "release"):
+        for key in ("name", "verdict", "not_run", "inputs", "release"):
             if key not in run:
                 sys.exit(f"handoff manifest: {path} has no '{key}'")
+        if run["name"] == level:
+            reports.append((path, run))
+    if not reports:
+        return [f"{level}: not judged (no sign-off report of {level} under {runs})"]
+    lines = []
+    whole = []
+    for path, run in reports:
         written = datetime.datetime.fromtimestamp(path.stat().st_mtime, datetime.timezone.utc)
         kind = "early" if run.get("early") else "partial" if run["not_run"] else "whole"
-        lines.append(f"{level}: {path.relative_to(runs)}, SIGNOFF {run['verdict']} {run.get('name', '')}, "
+        lines.append(f"{level}: {path.relative_to(runs)}, SIGNOFF {run['verdict']} {run['name']}, "
                      f"{kind} run{' with --release' if run['release'] else ''}, "
                      f"report file dated {written:%Y-%m-%d %H:%M} UTC")
         if run["not_run"]:
@@ -88,17 +92,18 @@ def main():
     if "--" not in sys.argv:
         sys.exit(__doc__.strip())
     split = sys.argv.index("--")
-    head, expected = sys.argv[1:split], sys.argv[split + 1:]
-    release = suffix = ""
-    while head and head[0] in ("--release", "--suffix"):
-        if head[0] == "--release":
-            release = head[1]
-        else:
-            suffix = head[1]
-        head = head[2:]
-    if len(head) < 4 or not expected:
+    expected = sys.argv[split + 1:]
+    parser = argparse.ArgumentParser(usage=__doc__.strip().splitlines()[2])
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--product", nargs="+", action="append", required=True, metavar=("NAME", "LEVEL"))
+    parser.add_argument("package", type=Path)
+    parser.add_argument("build", type=Path)
+    parser.add_argument("runs", type=Path)
+    arguments = parser.parse_args(sys.argv[1:split])
+    if not expected or any(len(product) < 2 for product in arguments.product):
         sys.exit(__doc__.strip())
-    package, build, runs, levels = Path(head[0]), Path(head[1]), Path(head[2]), head[3:]
+    package, build, runs = arguments.package, arguments.build, arguments.runs
+    products = [(product[0], product[1:]) for product in arguments.product]
 
     missing = [name for name in expected if not (package / name).is_file()]
     files = sorted(path for path in package.rglob("*") if path.is_file() and path != package / "MANIFEST.txt")
@@ -115,8 +120,9 @@ def main():
     digests = {path: sha256(path) for path in files}
 
     lines = ["Bankura-RSD hand-off package", ""]
-    if release:
-        lines.append(f"release     {release}")
+    lines.append(f"release     {arguments.release}")
+    for number, (name, levels) in enumerate(products):
+        lines.append(f"{'products' if number == 0 else '':12}{name}: {', '.join(levels)}")
     lines.append(f"commit      {commit}")
     if changes:
         lines.append(f"work tree   not clean, {len(changes)} paths differ from the commit:")
@@ -127,12 +133,14 @@ def main():
     lines.append(f"sign-off    {runs.resolve()}")
     lines.append(f"written     {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC")
     lines += ["", "Sign-off", ""]
-    for level in levels:
+    for level in [level for _, levels in products for level in levels]:
         gds = package / level / "final.gds"
-        definition = build / f"{level}{suffix}" / "final.def"
+        definition = build / level / "final.def"
+        if gds not in digests:
+            sys.exit(f"handoff manifest: the package has no {level}/final.gds")
         if not definition.is_file():
             sys.exit(f"handoff manifest: {definition} is missing")
-        lines += signoff_lines(runs, f"{level}{suffix}", digests[gds], sha256(definition))
+        lines += signoff_lines(runs, level, digests[gds], sha256(definition))
     lines += ["", "Files", ""]
     lines.append(f"{'bytes':>12}  {'sha256':<64}  path")
     for path in files:

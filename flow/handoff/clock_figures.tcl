@@ -1,9 +1,9 @@
-# Clock arrivals of the flat top at one corner (CORNER) with the package's functional SDC and that
-# corner's parasitics, written to CLOCK_FIGURES
+# Clock arrivals of a flat top (LEVEL) at one corner (CORNER) with the package's functional SDC and
+# that corner's parasitics, written to CLOCK_FIGURES
 
 source flow/handoff/session.tcl
 set corner $::env(CORNER)
-load_level rsd_top [list $corner] $::env(PART_DIR) $::env(TOP_DIR)
+load_level $::env(LEVEL) [list $corner] $::env(PART_DIR) $::env(TOP_DIR)
 read_sdc $::env(TIMING_SDC)
 
 # Register and SRAM clock pins by group, clock gates left out
@@ -16,7 +16,13 @@ proc group_of {pin} {
   if {[string match RM_IHPSG13_* $master]} {
     return sram
   }
-  return [expr {[string match u_part*/* [get_full_name $pin]] ? "partition" : "top"}]
+  set name [get_full_name $pin]
+  foreach partition $::partitions {
+    if {[string first $partition/ $name] == 0} {
+      return partition
+    }
+  }
+  return top
 }
 
 set channel [open $::env(CLOCK_FIGURES) w]
@@ -55,8 +61,9 @@ foreach partition $partitions {
 
 # The budgets' reference pins
 set sdc [open $::env(TIMING_SDC)]
-set references [lsort -unique [lmap {option pin} \
-  [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} [read $sdc]] {set pin}]]
+set references [lsort -unique [lmap {option braced bare} \
+  [regexp -all -inline {\-reference_pin \[get_pins (?:\{([^\}]+)\}|([^\s\]]+))\]} [read $sdc]] \
+  {expr {$braced ne "" ? $braced : $bare}}]]
 close $sdc
 foreach pin $references {
   set found [get_pins $pin]

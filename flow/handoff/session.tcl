@@ -19,9 +19,24 @@ set corner_libraries(fast) {
 
 # The sign-off times the slow corner at maximum and the fast corner at minimum capacitance.
 array set corner_parasitics {slow max typ nom fast min}
-set partitions {u_part0 u_part1 u_part2 u_part3}
 
-# rsd_top is read flat, with every partition as its own final netlist and parasitics.
+# A top rsd_topSUFFIX places four copies of the partition rsd_partSUFFIX of its own product.
+set partition_count 4
+proc is_top {level} {
+  return [string match rsd_top* $level]
+}
+proc partition_level {level} {
+  return [regsub {^rsd_top} $level rsd_part]
+}
+
+# Both products' levels read the main design's SDC of their kind.
+proc project_sdc {level mode} {
+  return constraints/[expr {[is_top $level] ? "rsd_top" : "rsd_part"}].$mode.sdc
+}
+
+# A top is read flat, with each partition as its own final netlist and parasitics. The partitions
+# are the top's instances of the partition's module, whatever their names (u_top.u_part0 in the
+# derivative, whose top is a wrapper).
 proc load_level {level corners part_dir top_dir} {
   define_corners {*}$corners
   foreach corner $corners {
@@ -30,24 +45,28 @@ proc load_level {level corners part_dir top_dir} {
     }
   }
 
+  set part_level [partition_level $level]
+  set level_dir $part_dir
   read_verilog $part_dir/final.v
-  if {$level eq "rsd_top"} {
+  if {[is_top $level]} {
+    set level_dir $top_dir
     read_verilog $top_dir/final.v
   }
   link_design $level
 
+  set ::partitions {}
+  if {[is_top $level]} {
+    set ::partitions [lsort [lmap cell [get_cells -quiet -filter "ref_name == $part_level" *] {get_full_name $cell}]]
+    if {[llength $::partitions] != $::partition_count} {
+      error "$top_dir/final.v places [llength $::partitions] instances of $part_level, not $::partition_count"
+    }
+  }
+
   foreach corner $corners {
     set kind $::corner_parasitics($corner)
-    if {$level eq "rsd_part"} {
-      read_spef -corner $corner $part_dir/rsd_part_$kind.spef
-      continue
-    }
-    read_spef -corner $corner $top_dir/rsd_top_$kind.spef
+    read_spef -corner $corner $level_dir/${level}_$kind.spef
     foreach partition $::partitions {
-      if {[get_cells -quiet $partition] eq ""} {
-        error "no instance $partition in $top_dir/final.v"
-      }
-      read_spef -corner $corner -path $partition $part_dir/rsd_part_$kind.spef
+      read_spef -corner $corner -path $partition $part_dir/${part_level}_$kind.spef
     }
   }
 }
