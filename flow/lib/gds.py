@@ -58,6 +58,19 @@ if empty:
 for index in list(layout.each_top_cell()):
     if index != top.cell_index():
         layout.delete_cell_rec(index)
+
+# The kit's 256x64 and 512x64 layouts hold cells of one name and different content, so a merge of
+# both renames the second set ($1), and a chip that loads both products' GDS would find two cells
+# of one name. Every cell below an SRAM takes the SRAM's name in front, in both products alike.
+srams = sorted((cell for cell in layout.each_cell() if cell.name.startswith("RM_IHPSG13_1P_")
+                and cell.name.endswith("_bist")), key=lambda cell: cell.name)
+prefixes = tuple(f"{sram.name}__" for sram in srams)
+for sram in srams:
+    for index in sorted(sram.called_cells(), key=lambda index: layout.cell(index).name):
+        child = layout.cell(index)
+        if not child.name.startswith(prefixes):
+            child.name = f"{sram.name}__{child.name.split('$')[0]}"
+
 # The library and cell records carry no write time, so that one layout gives the same bytes on
 # every build and the package's checksum names the GDS that sign-off read.
 save = db.SaveLayoutOptions()
