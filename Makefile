@@ -319,7 +319,7 @@ ci-handoff:
 # Each product runs its function checks, its layout at full size with the early, floorplan and
 # layout checks, and its netlist checks, in a make of its own beside the other. The failing cases
 # of the project's checks and the package follow once both are done.
-ci-product: ci-function ci-layout ci-early check ci-checks ci-verify
+ci-product: ci-function ci-layout ci-early check ci-checks ci-verify gds
 
 ifeq ($(PRODUCT),)
 ci: setup
