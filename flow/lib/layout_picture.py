@@ -101,7 +101,16 @@ for instance in top.each_inst():
     boxes[name] = box
 
 
+# The derivative's wrapper puts its own instance (u_top or u_part) in front of every name, so the
+# unit is the first part after it.
+WRAPPERS = ("u_top.", "u_part.")
+
+
 def named_unit(name):
+    for wrapper in WRAPPERS:
+        if name.startswith(wrapper) and name.count(".") > 1:
+            name = name[len(wrapper):]
+            break
     return name.split(".")[0] if "." in name and name.startswith("u_") else None
 
 
