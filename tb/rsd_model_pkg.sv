@@ -5,9 +5,55 @@ package rsd_model_pkg;
   localparam int CHANNELS = 8;
   localparam int QUEUE_DEPTH = 16;
   localparam int IN_FLIGHT_LIMIT = 16;
-  localparam int STALE_SAMPLES = 3840;
-  localparam int RING_CYCLES = 512;
+
+  // Figures of the product under test. The bench is built for one product at a time: the main
+  // design, or with RSD_DEEP the deep-ring derivative, whose ring SRAMs have one more address
+  // bit. Every figure that differs between them is set here and nowhere else.
+  //
+  // ADDRESS_PLAN gives the stuck functional address bits of the self-test's address sweep, for
+  // the event buffer, u_bank0_sram0 and u_bank1_sram1 in partition p of test t at 4t + p: 2k + v
+  // for bit k stuck at v, or -1. Each partition's earliest fault is at least two steps ahead of
+  // the next unless both are ring SRAMs, whose compares take the same stages, and the earliest
+  // ones cover every address bit of the event buffer and of the rings.
+`ifdef RSD_DEEP
+  localparam bit DEEP_RING = 1'b1;
+  localparam logic [7:0] PRODUCT = 8'h45;
+  localparam int RING_ADDRESS_BITS = 9;
+  localparam int LOOKBACK_BITS = 10;
+  localparam int LOOKBACK_LIMIT = 960;
+  localparam int STALE_SAMPLES = 7936;
+  localparam int MBIST_STEP_BITS = 10;
+  localparam int MBIST_BUSY_CYCLES = 32776;
+  localparam int MBIST_DONE_LIMIT = 32784;
+  localparam int ADDRESS_TESTS = 5;
+  localparam int ADDRESS_PLAN[3][20] = '{
+    '{9, 6, 16, 1, 14, 7, 0, -1, 2, 8, -1, 4, 13, 12, 3, 15, 11, 10, 17, 5},
+    '{12, 5, -1, 2, 16, 9, 7, -1, 4, 3, 10, 1, 6, 14, 0, 17, 11, 13, 15, 8},
+    '{10, 4, -1, 7, 16, 9, 3, 17, 5, 2, 11, 1, 6, -1, 0, 13, 8, 14, 15, 12}
+  };
+`else
+  localparam bit DEEP_RING = 1'b0;
+  localparam logic [7:0] PRODUCT = 8'h44;
+  localparam int RING_ADDRESS_BITS = 8;
+  localparam int LOOKBACK_BITS = 9;
   localparam int LOOKBACK_LIMIT = 448;
+  localparam int STALE_SAMPLES = 3840;
+  localparam int MBIST_STEP_BITS = 9;
+  localparam int MBIST_BUSY_CYCLES = 16392;
+  localparam int MBIST_DONE_LIMIT = 16400;
+  localparam int ADDRESS_TESTS = 5;
+  localparam int ADDRESS_PLAN[3][20] = '{
+    '{12, 10, 11, 2, -1, 15, 5, 17, 3, 4, 0, 16, 13, -1, 6, 8, 9, 14, 7, 1},
+    '{14, -1, 7, 8, 0, 9, 1, 10, 13, 15, 3, -1, -1, -1, 5, 11, 2, 4, 6, 12},
+    '{6, 5, 0, 4, 10, 11, 1, -1, -1, 15, 3, -1, 12, 14, 2, 13, 7, 9, 8, -1}
+  };
+`endif
+
+  // Ring of one channel: words of 16 samples, written every other cycle
+  localparam int RING_WORDS = 1 << RING_ADDRESS_BITS;
+  localparam int RING_CYCLES = 2 * RING_WORDS;
+  localparam int RING_SAMPLES = 16 * RING_WORDS;
+  localparam string PRODUCT_NAME = DEEP_RING ? "deep-ring derivative" : "main design";
 
   // Register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -21,22 +67,24 @@ package rsd_model_pkg;
   localparam logic [15:0] ADDR_CLASS = 16'h0120;
   localparam logic [15:0] ADDR_TRIM = 16'h1000;
 
-  // ID revision of the release under test, which the bench sets from +release: release 1.3
-  // (ECO 1) changed the self-test's functional elements, and revision B (release 1.4) has
-  // release 1.3's function laid out again
+  // ID revision of the main design's release under test, which the bench sets from +release:
+  // release 1.3 (ECO 1) changed the self-test's functional elements, and revision B (release 1.4)
+  // has release 1.3's function laid out again. The derivative has one revision, with revision
+  // B's self-test.
   localparam logic [7:0] REVISION_1_2 = 8'h01;
   localparam logic [7:0] REVISION_1_3 = 8'h02;
   localparam logic [7:0] REVISION_B = 8'h03;
+  localparam logic [7:0] DERIVATIVE_REVISION = 8'h01;
   logic [7:0] revision = REVISION_B;
 
   function automatic logic [31:0] id_value();
-    return {24'h52_5344, revision};
+    return {16'h5253, PRODUCT, DEEP_RING ? DERIVATIVE_REVISION : revision};
   endfunction
 
   localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
   localparam logic [31:0] CTRL_MASK = 32'h0000_0003;
   localparam logic [31:0] CLASS_RESET = 32'h0020_0007;
-  localparam logic [31:0] CLASS_MASK = 32'h01FF_000F;
+  localparam logic [31:0] CLASS_MASK = (32'((1 << LOOKBACK_BITS) - 1) << 16) | 32'hF;
   localparam logic [31:0] GAIN_RESET = 32'd512;
 
   localparam logic [3:0] MARKER = 4'hA;
@@ -102,7 +150,7 @@ package rsd_model_pkg;
   function automatic int class_lookback(logic [31:0] value);
     int lookback;
 
-    lookback = value[24:16];
+    lookback = int'(value[25:16] & 10'((1 << LOOKBACK_BITS) - 1));
     if (lookback > LOOKBACK_LIMIT) lookback = LOOKBACK_LIMIT;
     return 8 * lookback;
   endfunction
@@ -251,9 +299,9 @@ package rsd_model_pkg;
   localparam int PARTITIONS = 4;
   localparam int MBIST_MEMORIES = 7;
   localparam int MBIST_ELEMENTS = 15;
-  localparam int MBIST_STEPS = 512;
-  localparam int MBIST_ACCESS_CYCLES = 16384;
-  localparam int MBIST_DONE_LIMIT = 16400;
+  localparam int MBIST_STEPS = 1 << MBIST_STEP_BITS;
+  localparam int MBIST_ACCESS_CYCLES = 32 * MBIST_STEPS;
+  localparam int BUFFER_WORDS = 512;
   localparam int MBIST_FIRST_FUNCTIONAL = 13;
 
   localparam logic [31:0] MBIST_BUSY = 32'h1;
@@ -339,11 +387,21 @@ package rsd_model_pkg;
     endcase
   endfunction
 
-  // Address of a memory at a step, or -1 on the steps that leave a ring SRAM idle
+  // Address of a memory at a step, or -1 on the steps that leave it idle. The event buffer has
+  // 512 words, so with the derivative's 1,024 steps it takes only the even ones.
   function automatic int mbist_memory_address(int memory, int step);
-    if (memory == EVENT_BUFFER) return step;
+    if (memory == EVENT_BUFFER) begin
+      if (step % (MBIST_STEPS / BUFFER_WORDS) != 0) return -1;
+      return step / (MBIST_STEPS / BUFFER_WORDS);
+    end
     if ((step & 1) != memory / 3) return -1;
     return step >> 1;
+  endfunction
+
+  // Step at which an upward element reaches an address of a memory
+  function automatic int mbist_step(int memory, int address);
+    if (memory == EVENT_BUFFER) return address * (MBIST_STEPS / BUFFER_WORDS);
+    return 2 * address + memory / 3;
   endfunction
 
   // The whole test on one memory that holds fill in every word, with the fault as the SRAM
@@ -355,7 +413,7 @@ package rsd_model_pkg;
                                           output int element, output int address, output int cycle,
                                           input int active_from = 0, input logic [63:0] held = 'x);
     /* verilator no_inline_task */
-    logic [63:0] content[512];
+    logic [63:0] content[BUFFER_WORDS];
     logic [63:0] read_data;
     logic [63:0] data;
     logic [63:0] expected;
@@ -370,7 +428,7 @@ package rsd_model_pkg;
     int at;
     int base;
 
-    for (int w = 0; w < 512; w++) content[w] = fill;
+    for (int w = 0; w < BUFFER_WORDS; w++) content[w] = fill;
     read_data = fill;
     element = 0;
     address = 0;
@@ -554,7 +612,8 @@ package rsd_model_pkg;
     // Judges a read of MBIST_STATUS (index 1) or MBIST_FAIL (index 2) taken between the edges
     // read_setup and read_ready, and returns what is wrong with it. A running test had then run
     // between early and late access cycles. A read that fails in access cycle c shows in the
-    // registers within slack cycles, the margin that the limit of 16,400 cycles leaves.
+    // registers within slack cycles, the margin that the bound on DONE leaves. BUSY and DONE are
+    // judged against the decode of the start, which lies between its setup and pready edges.
     function string judge(int index, logic [31:0] data, int read_setup, int read_ready, int slack);
       logic [31:0] expected;
       int early;
@@ -584,13 +643,13 @@ package rsd_model_pkg;
 
       if ((data & ~MBIST_STATUS_MASK) != 0 || $isunknown(data)) return $sformatf("reads %h", data);
       if (data[0] === data[1]) return $sformatf("reads %h: BUSY and DONE are both %b", data, data[0]);
-      if (late < MBIST_ACCESS_CYCLES && data[0] !== 1'b1) begin
-        return $sformatf("reads %h at most %0d cycles into the test, which takes %0d cycles of accesses", data, late,
-                         MBIST_ACCESS_CYCLES);
+      if (late <= MBIST_BUSY_CYCLES && data[0] !== 1'b1) begin
+        return $sformatf("reads %h at most %0d cycles after the start was decoded, BUSY lasts %0d cycles", data, late,
+                         MBIST_BUSY_CYCLES);
       end
-      if (early > MBIST_DONE_LIMIT && data[1] !== 1'b1) begin
-        return $sformatf("reads %h at least %0d cycles after the start was accepted, DONE is due by %0d", data, early,
-                         MBIST_DONE_LIMIT);
+      if (early > MBIST_BUSY_CYCLES && data[1] !== 1'b1) begin
+        return $sformatf("reads %h at least %0d cycles after the start was decoded, DONE is due from cycle %0d", data, early,
+                         MBIST_BUSY_CYCLES + 1);
       end
       if (seen_done && data[0] === 1'b1) return $sformatf("reads %h, BUSY after DONE", data);
       if (data[2] !== 1'b0) return $sformatf("reads %h, REFUSED during an accepted test", data);

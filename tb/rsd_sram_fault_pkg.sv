@@ -80,21 +80,20 @@ package rsd_sram_fault_pkg;
   // Partition and memory number of an SRAM model from its hierarchical name. The partition
   // instance and the ring wrapper keep their names in a netlist, where they may be flattened
   // into one escaped name with a prefix (u_u_bank0_sram2.u_macro), so we match on parts of them.
-  function automatic void place(string path, bit event_buffer, output int part, output int memory);
+  // A 512x64 macro is a ring SRAM of the deep ring where its name says so, and the event buffer
+  // otherwise.
+  function automatic void place(string path, bit may_be_buffer, output int part, output int memory);
     int bank;
     int slice;
     int at;
 
     part = digit_at(path, index_after(path, "u_part"));
     memory = -1;
-    if (event_buffer) begin
-      memory = EVENT_BUFFER;
-    end else begin
-      at = index_after(path, "bank");
-      bank = digit_at(path, at);
-      slice = (at < 0) ? -1 : digit_at(path, at + 6);
-      if (bank >= 0 && bank < 2 && slice >= 0 && slice < 3 && path.substr(at + 1, at + 5) == "_sram") memory = 3 * bank + slice;
-    end
+    at = index_after(path, "bank");
+    bank = digit_at(path, at);
+    slice = (at < 0) ? -1 : digit_at(path, at + 6);
+    if (bank >= 0 && bank < 2 && slice >= 0 && slice < 3 && path.substr(at + 1, at + 5) == "_sram") memory = 3 * bank + slice;
+    else if (may_be_buffer) memory = EVENT_BUFFER;
     if (part < 0 || part >= FAULT_PARTITIONS || memory < 0) begin
       part = -1;
       memory = -1;

@@ -6,7 +6,7 @@
 // or on the functional pins as the macro sees them.
 module rsd_sram_fault_model #(
   parameter int ADDR_BITS = 8,
-  parameter bit EVENT_BUFFER = 1'b0
+  parameter bit MAY_BE_BUFFER = 1'b0
 ) (
   input  wire                 A_CLK,
   input  wire                 A_MEN,
@@ -34,7 +34,7 @@ module rsd_sram_fault_model #(
   int part = -1;
   int number = -1;
 
-  initial place($sformatf("%m"), EVENT_BUFFER, part, number);
+  initial place($sformatf("%m"), MAY_BE_BUFFER, part, number);
 
   assign A_DOUT = read_data;
 
@@ -158,7 +158,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   input  wire [63:0] A_BIST_BM
 );
   // A_DLY trims the macro's internal timing and has no function here
-  rsd_sram_fault_model #(.ADDR_BITS(8), .EVENT_BUFFER(1'b0)) u_model (
+  rsd_sram_fault_model #(.ADDR_BITS(8), .MAY_BE_BUFFER(1'b0)) u_model (
     .A_CLK, .A_MEN, .A_WEN, .A_REN, .A_ADDR, .A_DIN, .A_BM, .A_DOUT,
     .A_BIST_CLK, .A_BIST_EN, .A_BIST_MEN, .A_BIST_WEN, .A_BIST_REN, .A_BIST_ADDR, .A_BIST_DIN, .A_BIST_BM
   );
@@ -183,7 +183,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  wire [63:0] A_BIST_DIN,
   input  wire [63:0] A_BIST_BM
 );
-  rsd_sram_fault_model #(.ADDR_BITS(9), .EVENT_BUFFER(1'b1)) u_model (
+  rsd_sram_fault_model #(.ADDR_BITS(9), .MAY_BE_BUFFER(1'b1)) u_model (
     .A_CLK, .A_MEN, .A_WEN, .A_REN, .A_ADDR, .A_DIN, .A_BM, .A_DOUT,
     .A_BIST_CLK, .A_BIST_EN, .A_BIST_MEN, .A_BIST_WEN, .A_BIST_REN, .A_BIST_ADDR, .A_BIST_DIN, .A_BIST_BM
   );

@@ -1,4 +1,4 @@
-// Self-checking testbench of rsd_top
+// Self-checking testbench of rsd_top and of the deep-ring derivative rsd_top_deep
 module rsd_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -73,7 +73,15 @@ module rsd_tb;
   logic        pslverr;
   logic [18:0] scan_out;
 
-  rsd_top dut (
+`ifdef RSD_DEEP
+`define RSD_TB_DUT rsd_top_deep
+`define RSD_TB_PARTS dut.u_top
+`else
+`define RSD_TB_DUT rsd_top
+`define RSD_TB_PARTS dut
+`endif
+
+  `RSD_TB_DUT dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .adc0_data  (adc_data[0]),
@@ -761,23 +769,21 @@ module rsd_tb;
   // register access or gives up a fragment's last word. Only a run built with RSD_PART_PORTS
   // has them, because the sign-off bench must not reach inside the design. We take a register
   // access as decoded in the cycle before its cfg_ack, since cfg_ack comes from a register.
-  localparam int MBIST_BUSY_CYCLES = 16392;
-
-  wire [3:0]  port_ack = {dut.u_part3.cfg_ack, dut.u_part2.cfg_ack, dut.u_part1.cfg_ack, dut.u_part0.cfg_ack};
-  wire [3:0]  port_write = {dut.u_part3.cfg_write, dut.u_part2.cfg_write, dut.u_part1.cfg_write, dut.u_part0.cfg_write};
+  wire [3:0]  port_ack = {`RSD_TB_PARTS.u_part3.cfg_ack, `RSD_TB_PARTS.u_part2.cfg_ack, `RSD_TB_PARTS.u_part1.cfg_ack, `RSD_TB_PARTS.u_part0.cfg_ack};
+  wire [3:0]  port_write = {`RSD_TB_PARTS.u_part3.cfg_write, `RSD_TB_PARTS.u_part2.cfg_write, `RSD_TB_PARTS.u_part1.cfg_write, `RSD_TB_PARTS.u_part0.cfg_write};
 
   function automatic logic [37:0] port_access(int part);
     case (part)
-      0: return {dut.u_part0.cfg_addr, dut.u_part0.cfg_wdata, dut.u_part0.cfg_rdata};
-      1: return {dut.u_part1.cfg_addr, dut.u_part1.cfg_wdata, dut.u_part1.cfg_rdata};
-      2: return {dut.u_part2.cfg_addr, dut.u_part2.cfg_wdata, dut.u_part2.cfg_rdata};
-      default: return {dut.u_part3.cfg_addr, dut.u_part3.cfg_wdata, dut.u_part3.cfg_rdata};
+      0: return {`RSD_TB_PARTS.u_part0.cfg_addr, `RSD_TB_PARTS.u_part0.cfg_wdata, `RSD_TB_PARTS.u_part0.cfg_rdata};
+      1: return {`RSD_TB_PARTS.u_part1.cfg_addr, `RSD_TB_PARTS.u_part1.cfg_wdata, `RSD_TB_PARTS.u_part1.cfg_rdata};
+      2: return {`RSD_TB_PARTS.u_part2.cfg_addr, `RSD_TB_PARTS.u_part2.cfg_wdata, `RSD_TB_PARTS.u_part2.cfg_rdata};
+      default: return {`RSD_TB_PARTS.u_part3.cfg_addr, `RSD_TB_PARTS.u_part3.cfg_wdata, `RSD_TB_PARTS.u_part3.cfg_rdata};
     endcase
   endfunction
-  wire [3:0]  port_last_taken = {dut.u_part3.frag_valid & dut.u_part3.frag_ready & dut.u_part3.frag_last,
-                                 dut.u_part2.frag_valid & dut.u_part2.frag_ready & dut.u_part2.frag_last,
-                                 dut.u_part1.frag_valid & dut.u_part1.frag_ready & dut.u_part1.frag_last,
-                                 dut.u_part0.frag_valid & dut.u_part0.frag_ready & dut.u_part0.frag_last};
+  wire [3:0]  port_last_taken = {`RSD_TB_PARTS.u_part3.frag_valid & `RSD_TB_PARTS.u_part3.frag_ready & `RSD_TB_PARTS.u_part3.frag_last,
+                                 `RSD_TB_PARTS.u_part2.frag_valid & `RSD_TB_PARTS.u_part2.frag_ready & `RSD_TB_PARTS.u_part2.frag_last,
+                                 `RSD_TB_PARTS.u_part1.frag_valid & `RSD_TB_PARTS.u_part1.frag_ready & `RSD_TB_PARTS.u_part1.frag_last,
+                                 `RSD_TB_PARTS.u_part0.frag_valid & `RSD_TB_PARTS.u_part0.frag_ready & `RSD_TB_PARTS.u_part0.frag_last};
 
   // Acknowledge cycles of the last START write and of the accepted test's START (-1: none), and
   // the cycle of the last fragment word taken
@@ -788,8 +794,8 @@ module rsd_tb;
   int busy_edge_reads = 0;
   int done_edge_reads = 0;
 
-  // Every read of MBIST_STATUS must show BUSY up to the 16,392nd cycle after the START was
-  // decoded and DONE from the 16,393rd on
+  // Every read of MBIST_STATUS must show BUSY up to the last cycle of the test after the START
+  // was decoded (16,392 in the main design, 32,776 in the derivative) and DONE from the next on
   function automatic void port_edge();
     logic [37:0] access;
     logic [15:0] status;
@@ -809,7 +815,8 @@ module rsd_tb;
       if (after == MBIST_BUSY_CYCLES + 1) done_edge_reads++;
       if (after <= MBIST_BUSY_CYCLES ? status[1:0] !== 2'b01 : status[1:0] !== 2'b10) begin
         fail($sformatf("MBIST_STATUS of partition %0d reads %h on cfg_rdata %0d cycles after the START was decoded, expected %s",
-                       p, status, after, after <= MBIST_BUSY_CYCLES ? "BUSY up to cycle 16,392" : "DONE from cycle 16,393"));
+                       p, status, after, after <= MBIST_BUSY_CYCLES ? $sformatf("BUSY up to cycle %0d", MBIST_BUSY_CYCLES)
+                                                                  : $sformatf("DONE from cycle %0d", MBIST_BUSY_CYCLES + 1)));
       end
     end
   endfunction
@@ -1069,6 +1076,14 @@ module rsd_tb;
     while (plan_cycle.size() > 0) @(negedge clk);
   endtask
 
+  // Event of the trigger sampled in a cycle since the last core reset, or null
+  function automatic rsd_received event_at(int cycle);
+    foreach (events[e]) begin
+      if (events[e].trigger >= 0 && triggers[events[e].trigger].cycle == cycle) return events[e];
+    end
+    return null;
+  endfunction
+
   // A trigger in each of the next count cycles, all into a full queue on a held stream
   function automatic void strobe_full(int count);
     bulk_tag = next_tag();
@@ -1219,11 +1234,15 @@ module rsd_tb;
 
   // Workload: a backlogged stream, then a burst at full lookback
   task automatic test_workload();
+    localparam int EVENT_CYCLES_LIMIT = 200;
+    rsd_received seen;
     int first;
+    int burst_exact;
+    real event_cycles;
 
     start_up();
     set_class(0, 7, 32);
-    set_class(1, 7, 448);
+    set_class(1, 7, LOOKBACK_LIMIT);
     set_class(3, 7, 0);
     for (int k = 0; k < CHANNELS; k++) set_channel(k, 20 * k + 3, 480 + 9 * k, 40 + 5 * k, 0);
     for (int p = 0; p < 8; p++) set_trim(5, 8 + p, 300 + 90 * p);
@@ -1244,9 +1263,25 @@ module rsd_tb;
     phase = 0;
     settle(3);
 
-    if (spacing_count < 20) fail($sformatf("only %0d backlogged header spacings were measured", spacing_count));
-    else $display("FIGURE event_cycles %0.2f", real'(spacing_sum) / spacing_count);
+    // The burst at full lookback comes long after the ring has filled, so every window is exact
+    burst_exact = 0;
+    for (int j = 0; j < 8; j++) begin
+      seen = event_at(first + 1210 + 20 * j);
+      if (seen != null && !seen.overrun) burst_exact++;
+    end
+    $display("workload burst: %0d of 8 windows at the full lookback of %0d samples exact, from cycle %0d", burst_exact,
+             8 * LOOKBACK_LIMIT, first + 1210);
+    if (burst_exact != 8) fail($sformatf("only %0d of the 8 burst windows at full lookback gave an exact event", burst_exact));
+
+    if (spacing_count < 20) begin
+      fail($sformatf("only %0d backlogged header spacings were measured", spacing_count));
+    end else begin
+      event_cycles = real'(spacing_sum) / spacing_count;
+      $display("FIGURE event_cycles %0.2f", event_cycles);
+      if (event_cycles > EVENT_CYCLES_LIMIT) fail($sformatf("%0.2f cycles an event on the backlogged stream, at most %0d allowed", event_cycles, EVENT_CYCLES_LIMIT));
+    end
     $display("FIGURE lost_events %0d", lost_phase2);
+    if (lost_phase2 != 0) fail($sformatf("%0d events of the workload's second phase were dropped or flagged overrun", lost_phase2));
   endtask
 
   // Zero suppression, trim and clamp
@@ -1256,13 +1291,13 @@ module rsd_tb;
     start_up();
     reg_write(ADDR_CTRL, 32'h3);
     set_class(0, 7, 0);
-    set_class(1, 7, 448);
-    set_class(2, 15, 448);
+    set_class(1, 7, LOOKBACK_LIMIT);
+    set_class(2, 15, LOOKBACK_LIMIT);
     set_class(3, 1, 4);
     for (int k = 0; k < CHANNELS; k++) set_channel(k, 200, 512, 100, 1000);
     set_modes(MODE_NOISE);
     overrun_forbidden = 1;
-    wait_cycle(500);
+    wait_cycle(LOOKBACK_LIMIT + 52);
 
     // Burst at full lookback, every channel kept
     for (int j = 0; j < 8; j++) fire(1, 1 + 20 * j);
@@ -1276,8 +1311,8 @@ module rsd_tb;
     set_trim(2, 17, 3995);
     set_trim(3, 17, 40);
     set_trim(4, 17, 70);
-    set_trim(5, 17, 3994);
-    set_trim(6, 17, 3995);
+    set_trim(5, 17, 3995);
+    set_trim(6, 17, 3994);
     set_trim(7, 17, 1000);
     wait_cycles(600);
     fire(2);
@@ -1313,6 +1348,18 @@ module rsd_tb;
     wait_plan();
     wait_quiet();
 
+    // One sample over the threshold in every 64 of each channel, and 48-sample windows that
+    // move by 24 samples against it from one trigger to the next, so that the sample falls in
+    // each word of a window or outside it. The triggers are far apart, so every window is
+    // scanned first.
+    set_modes(MODE_PULSE);
+    for (int k = 0; k < CHANNELS; k++) set_trim(k, 17, 3000);
+    set_class(0, 5, 8);
+    wait_cycles(600);
+    for (int j = 0; j < 16; j++) fire(0, 1 + 251 * j);
+    wait_plan();
+    wait_quiet();
+
     // The same trims with zero suppression off
     adc_mode = '{MODE_PULSE, MODE_EXAMPLE, MODE_LOW, MODE_NOISE, MODE_PULSE, MODE_EXAMPLE, MODE_LOW, MODE_BRIGHT};
     for (int k = 0; k < CHANNELS; k++) set_channel(k, 200 + 11 * k, 512 + 60 * k, 100 * (k % 3), 0);
@@ -1334,14 +1381,14 @@ module rsd_tb;
     start_up();
     set_class(0, 0, 1);
     set_class(1, 15, 10);
-    set_class(2, 3, 500);
+    set_class(2, 3, LOOKBACK_LIMIT + 52);
     set_class(3, 8, 0);
-    check_read(ADDR_CLASS + 16'h8, 32'h01F4_0003, "CLASS2 with LOOKBACK above 448");
+    check_read(ADDR_CLASS + 16'h8, 32'(LOOKBACK_LIMIT + 52) << 16 | 32'h3, "CLASS2 with LOOKBACK above its limit");
     for (int k = 0; k < CHANNELS; k++) set_channel(k, 5 * k, 512 - 3 * k, 7 * k, 0);
     set_modes(MODE_NOISE);
     overrun_forbidden = 1;
     gap = '{40, 400, 110, 230};
-    wait_cycle(520);
+    wait_cycle(LOOKBACK_LIMIT + 72);
 
     next = cur_cycle + 4;
     for (int round = 0; round < 8; round++) begin
@@ -1360,6 +1407,7 @@ module rsd_tb;
     for (int j = 0; j < 3; j++) fire(3, 20 + j);
     wait_plan();
     wait_quiet();
+    ring_wrap();
 
     // TRIG_EN off: triggers are ignored and counted nowhere
     reg_write(ADDR_CTRL, 32'h0);
@@ -1373,6 +1421,46 @@ module rsd_tb;
     if (triggers_ignored != 3) fail($sformatf("%0d triggers went by with TRIG_EN off, expected 3", triggers_ignored));
   endtask
 
+  // Windows across the end of the ring, where the word index returns to address 0: at full
+  // lookback word-aligned and in mid-word, and at short lookbacks, one reaching past its trigger.
+  // Each starts an offset before a multiple of the ring's samples, long after the ring has filled.
+  task automatic ring_wrap();
+    int classes[5] = '{2, 2, 1, 1, 3};
+    int offsets[5] = '{-16, -8, -64, -120, -40};
+    int cycles[5];
+    int exact;
+    int last;
+    int lookback;
+    int length;
+    longint start;
+    longint boundary;
+    rsd_received seen;
+
+    last = cur_cycle + 20;
+    foreach (classes[i]) begin
+      lookback = class_lookback(model.class_reg[classes[i]]);
+      length = class_length(model.class_reg[classes[i]]);
+      boundary = RING_SAMPLES * ((8 * longint'(last) - lookback - offsets[i]) / RING_SAMPLES + 1);
+      start = boundary + offsets[i];
+      cycles[i] = int'((start + lookback) / 8);
+      if (start >= boundary || start + length <= boundary || cycles[i] < last) fail("bench: a ring wrap window does not cross the end of the ring");
+      if (boundary < 2 * RING_SAMPLES) fail("bench: a ring wrap window comes before the ring has filled");
+      plan_trigger(cycles[i], classes[i]);
+      last = cycles[i] + 60;
+    end
+    wait_plan();
+    wait_quiet();
+
+    exact = 0;
+    foreach (cycles[i]) begin
+      seen = event_at(cycles[i]);
+      if (seen != null && !seen.overrun) exact++;
+    end
+    $display("ring wrap: %0d of %0d windows across a multiple of %0d samples exact, triggers from cycle %0d to %0d", exact,
+             $size(cycles), RING_SAMPLES, cycles[0], cycles[$size(cycles) - 1]);
+    if (exact != $size(cycles)) fail($sformatf("only %0d of the %0d windows across the end of the ring gave an exact event", exact, $size(cycles)));
+  endtask
+
   // Back-pressure, the long stall and the stale rule
   task automatic test_backpressure();
     int first;
@@ -1382,7 +1470,7 @@ module rsd_tb;
 
     start_up();
     set_class(0, 7, 32);
-    set_class(1, 0, 448);
+    set_class(1, 0, LOOKBACK_LIMIT);
     set_class(2, 0, 0);
     set_class(3, 15, 100);
     for (int k = 0; k < CHANNELS; k++) set_channel(k, 3 * k, 512, 0, 0);
@@ -1458,7 +1546,70 @@ module rsd_tb;
         end
       end
     end
+    stale_boundary();
     settle(2);
+  endtask
+
+  // The stale rule to the sample. A full-lookback probe waits behind 16 held events and leaves
+  // the queue in the first cycle with fewer than 16 in flight, the cycle after the CRC word of
+  // the first held event, so 8c - S of each probe is known once that word is seen. Probes one
+  // cycle apart cross the rule, and the two next to it must go opposite ways.
+  task automatic stale_boundary();
+    rsd_received seen;
+    logic [31:0] stale_before;
+    logic [31:0] stale_after;
+    int recover;
+    int probe;
+    int first_event;
+    int leave;
+    longint age;
+    bit shipped;
+    bit just_stale;
+    bit just_fresh;
+
+    just_stale = 0;
+    just_fresh = 0;
+    for (int offset = -2; offset <= 2; offset++) begin
+      reg_read(ADDR_DROP_STALE, stale_before);
+      ready_mode = READY_OFF;
+      for (int j = 0; j < 16; j++) fire(2, 1 + 3 * j);
+      wait_plan();
+      wait_cycles(150);
+      recover = cur_cycle + 40;
+      probe = recover + 28 - (STALE_SAMPLES - 8 * LOOKBACK_LIMIT) / 8 + offset;
+      plan_trigger(probe, 1);
+      plan_trigger(probe + 2, 2);
+      wait_cycle(recover);
+      first_event = events.size();
+      ready_mode = READY_ON;
+      wait_quiet(100);
+      reg_read(ADDR_DROP_STALE, stale_after);
+
+      if (events.size() <= first_event) begin
+        fail("bench: no held event came out at the stale boundary");
+        continue;
+      end
+      leave = events[first_event].crc_cycle + 1;
+      age = 8 * longint'(leave) - (8 * longint'(probe) - 8 * LOOKBACK_LIMIT);
+      seen = event_at(probe);
+      shipped = seen != null;
+      $display("stale boundary: probe of cycle %0d leaves in cycle %0d with 8c - S = %0d, %s", probe, leave, age,
+               shipped ? "shipped" : "dropped");
+      if (shipped == (age > STALE_SAMPLES)) begin
+        fail($sformatf("probe with 8c - S = %0d was %s, the rule is stale above %0d", age, shipped ? "shipped" : "dropped",
+                       STALE_SAMPLES));
+      end
+      if (stale_after != stale_before + (shipped ? 0 : 1)) begin
+        fail($sformatf("DROP_STALE went from %0d to %0d over a probe that was %s", stale_before, stale_after,
+                       shipped ? "shipped" : "dropped"));
+      end
+      if (age == STALE_SAMPLES + 8 && !shipped) just_stale = 1;
+      if (age == STALE_SAMPLES && shipped) just_fresh = 1;
+    end
+    if (!just_stale || !just_fresh) begin
+      fail($sformatf("the stale probes missed the boundary: %s shipped at 8c - S = %0d, %s dropped at %0d", just_fresh ? "one" : "none",
+                     STALE_SAMPLES, just_stale ? "one" : "none", STALE_SAMPLES + 8));
+    end
   endtask
 
   // Register map
@@ -1483,7 +1634,7 @@ module rsd_tb;
     for (int c = 0; c < 4; c++) check_read(ADDR_CLASS + 16'(4 * c), CLASS_RESET, "CLASS");
 
     // Windows before sample 0 after the reset carry the overrun flag
-    set_class(1, 3, 448);
+    set_class(1, 3, LOOKBACK_LIMIT);
     for (int j = 0; j < 4; j++) fire(1, 2 + 60 * j);
     wait_plan();
     wait_quiet();
@@ -1515,9 +1666,9 @@ module rsd_tb;
       check_read(ADDR_CLASS + 16'(4 * c), pattern & CLASS_MASK, "CLASS");
     end
     set_class(0, 7, 32);
-    set_class(1, 3, 448);
+    set_class(1, 3, LOOKBACK_LIMIT);
     set_class(2, 0, 0);
-    set_class(3, 15, 511);
+    set_class(3, 15, LOOKBACK_LIMIT + 63);
 
     // Trim registers of every partition and channel
     for (int k = 0; k < CHANNELS; k++) begin
@@ -1570,15 +1721,18 @@ module rsd_tb;
     bit reset_during;
     realtime offset;
 
-    // Triggers before cycle 0 are ignored, one in cycle 0 is accepted
+    // Triggers before cycle 0 are ignored, one in cycle 0 is accepted, and the windows of cycles
+    // 30 and 31 start 16 and 8 samples before sample 0
     for (int n = -7; n <= 1; n++) plan_trigger(n, 0);
+    plan_trigger(30, 0);
+    plan_trigger(31, 0);
     start_up(1);
-    set_class(1, 7, 448);
+    set_class(1, 7, LOOKBACK_LIMIT);
     set_modes(MODE_NOISE);
     for (int j = 0; j < 3; j++) fire(1, 2 + 40 * j);
     wait_plan();
     wait_quiet();
-    wait_cycle(500);
+    wait_cycle(LOOKBACK_LIMIT + 52);
     for (int j = 0; j < 2; j++) fire(1, 2 + 40 * j);
     wait_plan();
     settle(0);
@@ -1600,17 +1754,19 @@ module rsd_tb;
         rst_n = 1'b0;
         hold_core_reset();
         for (int n = 0; n <= 2; n++) plan_trigger(n, 1);
+        plan_trigger(30, 0);
+        plan_trigger(31, 0);
         rst_n = 1'b1;
       end
     join
     ready_mode = READY_ON;
     if (events_cut == 0) fail("the core reset found no event on the stream");
     wait_core_ready_after_release();
-    set_class(1, 7, 448);
+    set_class(1, 7, LOOKBACK_LIMIT);
     for (int j = 0; j < 3; j++) fire(1, 2 + 100 * j);
     wait_plan();
     wait_quiet();
-    wait_cycle(470);
+    wait_cycle(LOOKBACK_LIMIT + 22);
     for (int j = 0; j < 3; j++) fire(1, 2 + 60 * j);
     wait_plan();
     settle(1);
@@ -1679,7 +1835,7 @@ module rsd_tb;
     end
 
     // Both resets together in mid-traffic
-    set_class(1, 7, 448);
+    set_class(1, 7, LOOKBACK_LIMIT);
     for (int j = 0; j < 4; j++) fire(1, 1 + 50 * j);
     wait_cycles(120);
     @(negedge pclk);
@@ -1714,7 +1870,7 @@ module rsd_tb;
     set_class(0, 7, 20);
     set_class(1, 15, 20);
     set_class(2, 15, 24);
-    set_class(3, 1, 448);
+    set_class(3, 1, LOOKBACK_LIMIT);
     set_modes(MODE_NOISE);
 
     // Five fragments wait in every partition, the third longer than its neighbours
@@ -1725,12 +1881,14 @@ module rsd_tb;
     wait_cycles(400);
     wait_quiet();
 
-    // Twelve empty 128-sample fragments, each returning its reservation at its status
+    // Empty 128-sample fragments, each returning its reservation at its status. Together they
+    // reserve the event buffer more than six times over, so a reservation that comes back short
+    // stops the dispatch before they end.
     reg_write(ADDR_CTRL, 32'h3);
     set_modes(MODE_QUIET);
     for (int k = 0; k < CHANNELS; k++) set_trim(k, 17, 200);
     wait_cycles(50);
-    for (int j = 0; j < 12; j++) fire(1, 1 + 30 * j);
+    for (int j = 0; j < 72; j++) fire(1, 1 + 60 * j);
     wait_plan();
     wait_quiet();
     set_modes(MODE_NOISE);
@@ -1779,10 +1937,10 @@ module rsd_tb;
 
     start_up();
     set_class(0, 0, 0);
-    set_class(2, 15, 448);
+    set_class(2, 15, LOOKBACK_LIMIT);
     for (int k = 0; k < CHANNELS; k++) set_channel(k, 10 * k, 512, 0, 0);
     set_modes(MODE_NOISE);
-    wait_cycle(500);
+    wait_cycle(LOOKBACK_LIMIT + 52);
 
     ready_mode = READY_OFF;
     flagged = overrun_events;
@@ -2151,48 +2309,64 @@ module rsd_tb;
   endtask
 
   // A deep lookback just after a test, the first window clear of it, and full-lookback windows
-  // every 50 cycles from about 200 cycles before the end of the test to 200 after it
+  // every 50 cycles from about 200 cycles before the end of the test to 200 after it. Two more
+  // full-lookback windows start over a ring after the test, where the count of words written
+  // since the test has saturated again.
   task automatic windows_after_test();
+    rsd_received seen;
     int end_hi;
     int sweep;
+    int late;
     int cycles[$];
+    int late_cycles[2];
     int flagged;
     int exact;
     int shipped;
+    int late_exact;
     bit deep_flagged;
 
     end_hi = test_windows[test_windows.size() - 1].end_hi;
     cycles.push_back(cur_cycle + 1);
     plan_trigger(cur_cycle + 1, 1);
     plan_trigger(cur_cycle + 3, 0);
-    sweep = (cur_cycle + 20 > end_hi + 244) ? cur_cycle + 20 : end_hi + 244;
+    sweep = end_hi + LOOKBACK_LIMIT - 204;
+    if (sweep < cur_cycle + 20) sweep = cur_cycle + 20;
     for (int j = 0; j < 9; j++) begin
       cycles.push_back(sweep + 50 * j);
       plan_trigger(sweep + 50 * j, 1);
     end
+    late = end_hi + RING_CYCLES + LOOKBACK_LIMIT + 100;
+    if (late < sweep + 500) late = sweep + 500;
+    late_cycles = '{late, late + 37};
+    foreach (late_cycles[j]) plan_trigger(late_cycles[j], 1);
     wait_plan();
     wait_quiet(100);
 
     flagged = 0;
     exact = 0;
     shipped = 0;
-    deep_flagged = 0;
-    foreach (events[e]) begin
-      if (events[e].trigger < 0) continue;
-      if (triggers[events[e].trigger].cycle == cycles[0]) deep_flagged = events[e].overrun;
-      for (int j = 1; j < cycles.size(); j++) begin
-        if (triggers[events[e].trigger].cycle == cycles[j]) begin
-          shipped++;
-          if (events[e].overrun) flagged++;
-          else exact++;
-        end
-      end
+    seen = event_at(cycles[0]);
+    deep_flagged = seen != null && seen.overrun;
+    for (int j = 1; j < cycles.size(); j++) begin
+      seen = event_at(cycles[j]);
+      if (seen == null) continue;
+      shipped++;
+      if (seen.overrun) flagged++;
+      else exact++;
     end
-    $display("mbist windows after the test: deep lookback at cycle %0d flagged %0d, %0d of %0d later windows flagged", cycles[0],
-             deep_flagged, flagged, shipped);
+    late_exact = 0;
+    foreach (late_cycles[j]) begin
+      seen = event_at(late_cycles[j]);
+      if (seen != null && !seen.overrun) late_exact++;
+    end
+    $display("mbist windows after the test: deep lookback at cycle %0d flagged %0d, %0d of %0d later windows flagged, %0d of 2 full-lookback windows exact from cycle %0d, %0d cycles after the test",
+             cycles[0], deep_flagged, flagged, shipped, late_exact, late_cycles[0], late_cycles[0] - end_hi);
     if (!deep_flagged) fail("the full-lookback trigger just after the test gave no event with the overrun flag");
     if (shipped != cycles.size() - 1) fail($sformatf("only %0d of the %0d windows after the test gave an event", shipped, cycles.size() - 1));
     if (flagged == 0 || exact == 0) fail($sformatf("%0d flagged and %0d exact windows after the test, so the sweep missed its end", flagged, exact));
+    if (late_exact != 2) begin
+      fail($sformatf("%0d of the 2 full-lookback windows that start more than a ring after the test gave an exact event", late_exact));
+    end
   endtask
 
   task automatic mbist_first_access_after_reset();
@@ -2230,7 +2404,7 @@ module rsd_tb;
     clear_faults();
     start_up();
     set_class(0, 7, 8);
-    set_class(1, 7, 448);
+    set_class(1, 7, LOOKBACK_LIMIT);
     set_class(2, 15, 0);
     set_class(3, 0, 0);
     for (int k = 0; k < CHANNELS; k++) set_channel(k, 10 * k + 5, 500 + 4 * k, 30 + 3 * k, 0);
@@ -2264,7 +2438,7 @@ module rsd_tb;
     scenario_end("reset values, read-only registers and START = 0");
 
     // Events before any test
-    wait_cycle(600);
+    wait_cycle(LOOKBACK_LIMIT + 152);
     for (int j = 0; j < 3; j++) fire(j, 1 + 150 * j);
     wait_plan();
     wait_quiet();
@@ -2302,8 +2476,8 @@ module rsd_tb;
     // Triggers during the test: two turn stale, two ship after it with the overrun flag
     plan_trigger(base + 1500, 0);
     plan_trigger(base + 1540, 2);
-    plan_trigger(base + 16100, 0);
-    plan_trigger(base + 16130, 3);
+    plan_trigger(base + MBIST_BUSY_CYCLES - 292, 0);
+    plan_trigger(base + MBIST_BUSY_CYCLES - 262, 3);
     wait_cycle(base + 5000);
     mbist_start_refused(4'b0010);
     wait_cycle(base + 6500);
@@ -2355,7 +2529,7 @@ module rsd_tb;
     for (int j = 0; j < 24; j++) plan_trigger(base + 3000 + j, 0);
     wait_cycle(base + 4000);
     mbist_check(4'hF);
-    wait_cycle(base + 15000);
+    wait_cycle(base + mbist_element_start(14) + MBIST_STEPS + 152);
     mbist_check(4'hF);
     mbist_lift_faults();
 
@@ -2389,7 +2563,7 @@ module rsd_tb;
     base = mbist_state[0].setup;
     wait_cycle(base + MBIST_FUNCTIONAL_START + 100);
     mbist_check(4'hF);
-    wait_cycle(base + MBIST_FUNCTIONAL_START + 2200);
+    wait_cycle(base + MBIST_FUNCTIONAL_START + 4 * MBIST_STEPS + 152);
     mbist_check(4'hF);
     mbist_lift_faults();
     mbist_wait_done(4'hF);
@@ -2413,7 +2587,7 @@ module rsd_tb;
     plan_trigger(0, 1);
     rst_n = 1'b1;
     mbist_first_access_after_reset();
-    wait_cycle(520);
+    wait_cycle(LOOKBACK_LIMIT + 72);
     for (int j = 0; j < 4; j++) fire(j, 1 + 120 * j);
     wait_plan();
     settle(0);
@@ -2456,7 +2630,7 @@ module rsd_tb;
     mbist_wait_done(4'hF);
     $display("mbist DONE to the cycle: %0d reads in the last cycle of BUSY, %0d in the first with DONE", busy_edge_reads, done_edge_reads);
     if (busy_edge_reads == 0 || done_edge_reads == 0) fail("no read came in the last cycle of BUSY or in the first with DONE");
-    scenario_end("BUSY up to 16,392 cycles after the decoded START and DONE from the 16,393rd on");
+    scenario_end($sformatf("BUSY up to %0d cycles after the decoded START and DONE from the next on", MBIST_BUSY_CYCLES));
 
     scenario_begin("START after a fragment's last word");
     reg_write(ADDR_CTRL, 32'h1);
@@ -2526,18 +2700,9 @@ module rsd_tb;
   // earliest fault as element 13 at address 2^k. Release 1.2 must find none of them although
   // they alias the functional accesses, which is the escape that ECO 1 closes.
   task automatic mbist_address_sweep();
-    localparam int TESTS = 5;
+    localparam int TESTS = ADDRESS_TESTS;
     int memories[3] = '{EVENT_BUFFER, 0, 4};
-
-    // Fault of each memory in partition p of test t, at 4t + p: 2k + v for bit k stuck at v, or
-    // -1. Each partition's earliest fault is at least two steps ahead of the next unless both
-    // are ring SRAMs, whose compares take the same stages, and the earliest ones cover bits 0
-    // to 8 of the event buffer and 0 to 7 of the rings.
-    int plan[3][TESTS * PARTITIONS] = '{
-      '{12, 10, 11, 2, -1, 15, 5, 17, 3, 4, 0, 16, 13, -1, 6, 8, 9, 14, 7, 1},
-      '{14, -1, 7, 8, 0, 9, 1, 10, 13, 15, 3, -1, -1, -1, 5, 11, 2, 4, 6, 12},
-      '{6, 5, 0, 4, 10, 11, 1, -1, -1, 15, 3, -1, 12, 14, 2, 13, 7, 9, 8, -1}
-    };
+    int plan[3][TESTS * PARTITIONS] = ADDRESS_PLAN;
     int bit_index[PARTITIONS][3];
     bit stuck_value[PARTITIONS][3];
     logic [31:0] status;
@@ -2548,6 +2713,7 @@ module rsd_tb;
     int code;
     int step;
     int first_step;
+    int first_memory;
     int faults_set;
     int faults_found;
     int faults_first;
@@ -2580,7 +2746,7 @@ module rsd_tb;
 
       // Fail bits as they come up through element 13
       wait_cycle(base + MBIST_FUNCTIONAL_START);
-      while (cur_cycle < base + MBIST_FUNCTIONAL_START + 1100) begin
+      while (cur_cycle < base + MBIST_FUNCTIONAL_START + 4 * (MBIST_STEPS / 2 + 1) + 72) begin
         for (int p = 0; p < PARTITIONS; p++) mbist_read(p, 1, status);
       end
 
@@ -2601,13 +2767,26 @@ module rsd_tb;
         expected_fails = '0;
         expected_first = '0;
         first_step = MBIST_STEPS;
+        first_memory = -1;
         for (int i = 0; i < 3; i++) begin
           if (bit_index[p][i] < 0) continue;
           expected_fails[memories[i]] = 1'b1;
-          step = (memories[i] == EVENT_BUFFER) ? 1 << bit_index[p][i] : (2 << bit_index[p][i]) + memories[i] / 3;
+          step = mbist_step(memories[i], 1 << bit_index[p][i]);
           if (step < first_step) begin
             first_step = step;
+            first_memory = memories[i];
             expected_first = mbist_fail_word(memories[i], 13, 1 << bit_index[p][i]);
+          end
+        end
+
+        // The event buffer's compare does not take the ring's stages, so a plan that puts
+        // another fault within a step of the first one, with the event buffer on either side,
+        // could not tell which MBIST_FAIL shows
+        for (int i = 0; i < 3; i++) begin
+          if (bit_index[p][i] < 0 || memories[i] == first_memory) continue;
+          step = mbist_step(memories[i], 1 << bit_index[p][i]);
+          if ((memories[i] == EVENT_BUFFER || first_memory == EVENT_BUFFER) ? step < first_step + 2 : step <= first_step) begin
+            fail($sformatf("bench: the address plan puts faults of test %0d, partition %0d, at steps %0d and %0d", t, p, first_step, step));
           end
         end
         if (revision == REVISION_1_2) begin
@@ -2704,13 +2883,13 @@ module rsd_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "workload": limit_us = 220;
-      "zs": limit_us = 290;
-      "classes": limit_us = 150;
-      "backpressure": limit_us = 400;
+      "zs": limit_us = 340;
+      "classes": limit_us = 200;
+      "backpressure": limit_us = 470;
       "apb": limit_us = 270;
       "resets": limit_us = 170;
       "overrun": limit_us = 140;
-      "stagger": limit_us = 200;
+      "stagger": limit_us = 240;
       "saturate": limit_us = 860;
       "mbist": begin
         if (!$value$plusargs("mbist_case=%s", watchdog_case)) watchdog_case = "all";
@@ -2722,6 +2901,9 @@ module rsd_tb;
       end
       default: limit_us = 20;
     endcase
+
+    // The derivative's self-test takes twice as long
+    if (DEEP_RING && test_name == "mbist") limit_us *= 2;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: the run did not finish in %0.0f us", limit_us));
     $display("BENCH FAIL watchdog, %0d errors", errors);
@@ -2734,7 +2916,8 @@ module rsd_tb;
 
     reset_guard = 1'b1;
     if ($value$plusargs("release=%s", release_name)) begin
-      if (release_name == "1.2") revision = REVISION_1_2;
+      if (DEEP_RING && release_name != "1.4") fail($sformatf("the derivative has no release %s", release_name));
+      else if (release_name == "1.2") revision = REVISION_1_2;
       else if (release_name == "1.3") revision = REVISION_1_3;
       else if (release_name != "1.4") fail($sformatf("unknown release %s", release_name));
     end
@@ -2744,7 +2927,7 @@ module rsd_tb;
     check_model();
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
-    $display("test %s, ID %h expected", test_name, id_value());
+    $display("test %s on the %s, ID %h expected", test_name, PRODUCT_NAME, id_value());
     case (test_name)
       "workload": test_workload();
       "zs": test_zs();
