@@ -289,10 +289,9 @@ CI := $(BUILD)/ci
 LEVELS := $(PART_LEVEL) $(TOP_LEVEL)
 comma := ,
 
-# Both products share the RTL, so the main design's configurations run the bench with mutants and
-# coverage, and the derivative's run design and bench; its mutants and coverage run in make
-# signoff.
-ci_function_checks = lock,design,bench$(if $(PRODUCT),,$(comma)mutants$(comma)coverage)
+# Every configuration runs its design and bench checks. The mutants and coverage of both products,
+# whose RTL is one, run in make signoff, which would take CI past 45 minutes.
+ci_function_checks = lock,design,bench
 
 ci-function:
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only $(ci_function_checks) \
