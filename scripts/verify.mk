@@ -162,7 +162,7 @@ mbist-ports:
 	$(call need,$(PART)/final.v $(TOP)/final.v)
 	@status=0; \
 	$(call verify_sim,$(VERIFY)/ports_rtl,rsd_tb,$(rtl_files),$(ports_options),BENCH) || status=1; \
-	$(call verify_sim,$(VERIFY)/ports_final,rsd_tb,$(workload_files),$(ports_options),BENCH) || status=1; \
+	$(call verify_sim,$(VERIFY)/ports_final,rsd_tb,$(workload_files),$(call sim_define,RSD_TB_FLAT) $(ports_options),BENCH) || status=1; \
 	exit $$status
 
 # The ports run must fail on a controller whose drain takes one cycle less, so that DONE comes

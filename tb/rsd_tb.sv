@@ -75,10 +75,30 @@ module rsd_tb;
 
 `ifdef RSD_DEEP
 `define RSD_TB_DUT rsd_top_deep
-`define RSD_TB_PARTS dut.u_top
 `else
 `define RSD_TB_DUT rsd_top
-`define RSD_TB_PARTS dut
+`endif
+
+// Partition instances for the ports run. The derivative's RTL has them under its wrapper, and its
+// flat netlist (RSD_TB_FLAT) names them with the wrapper's prefix, as escaped identifiers, so every
+// use leaves a space before the dot that follows.
+`ifdef RSD_DEEP
+`ifdef RSD_TB_FLAT
+`define RSD_TB_PART0 dut.\u_top.u_part0
+`define RSD_TB_PART1 dut.\u_top.u_part1
+`define RSD_TB_PART2 dut.\u_top.u_part2
+`define RSD_TB_PART3 dut.\u_top.u_part3
+`else
+`define RSD_TB_PART0 dut.u_top.u_part0
+`define RSD_TB_PART1 dut.u_top.u_part1
+`define RSD_TB_PART2 dut.u_top.u_part2
+`define RSD_TB_PART3 dut.u_top.u_part3
+`endif
+`else
+`define RSD_TB_PART0 dut.u_part0
+`define RSD_TB_PART1 dut.u_part1
+`define RSD_TB_PART2 dut.u_part2
+`define RSD_TB_PART3 dut.u_part3
 `endif
 
   `RSD_TB_DUT dut (
@@ -769,21 +789,23 @@ module rsd_tb;
   // register access or gives up a fragment's last word. Only a run built with RSD_PART_PORTS
   // has them, because the sign-off bench must not reach inside the design. We take a register
   // access as decoded in the cycle before its cfg_ack, since cfg_ack comes from a register.
-  wire [3:0]  port_ack = {`RSD_TB_PARTS.u_part3.cfg_ack, `RSD_TB_PARTS.u_part2.cfg_ack, `RSD_TB_PARTS.u_part1.cfg_ack, `RSD_TB_PARTS.u_part0.cfg_ack};
-  wire [3:0]  port_write = {`RSD_TB_PARTS.u_part3.cfg_write, `RSD_TB_PARTS.u_part2.cfg_write, `RSD_TB_PARTS.u_part1.cfg_write, `RSD_TB_PARTS.u_part0.cfg_write};
+  wire [3:0]  port_ack = {`RSD_TB_PART3 .cfg_ack, `RSD_TB_PART2 .cfg_ack,
+                          `RSD_TB_PART1 .cfg_ack, `RSD_TB_PART0 .cfg_ack};
+  wire [3:0]  port_write = {`RSD_TB_PART3 .cfg_write, `RSD_TB_PART2 .cfg_write,
+                            `RSD_TB_PART1 .cfg_write, `RSD_TB_PART0 .cfg_write};
 
   function automatic logic [37:0] port_access(int part);
     case (part)
-      0: return {`RSD_TB_PARTS.u_part0.cfg_addr, `RSD_TB_PARTS.u_part0.cfg_wdata, `RSD_TB_PARTS.u_part0.cfg_rdata};
-      1: return {`RSD_TB_PARTS.u_part1.cfg_addr, `RSD_TB_PARTS.u_part1.cfg_wdata, `RSD_TB_PARTS.u_part1.cfg_rdata};
-      2: return {`RSD_TB_PARTS.u_part2.cfg_addr, `RSD_TB_PARTS.u_part2.cfg_wdata, `RSD_TB_PARTS.u_part2.cfg_rdata};
-      default: return {`RSD_TB_PARTS.u_part3.cfg_addr, `RSD_TB_PARTS.u_part3.cfg_wdata, `RSD_TB_PARTS.u_part3.cfg_rdata};
+      0: return {`RSD_TB_PART0 .cfg_addr, `RSD_TB_PART0 .cfg_wdata, `RSD_TB_PART0 .cfg_rdata};
+      1: return {`RSD_TB_PART1 .cfg_addr, `RSD_TB_PART1 .cfg_wdata, `RSD_TB_PART1 .cfg_rdata};
+      2: return {`RSD_TB_PART2 .cfg_addr, `RSD_TB_PART2 .cfg_wdata, `RSD_TB_PART2 .cfg_rdata};
+      default: return {`RSD_TB_PART3 .cfg_addr, `RSD_TB_PART3 .cfg_wdata, `RSD_TB_PART3 .cfg_rdata};
     endcase
   endfunction
-  wire [3:0]  port_last_taken = {`RSD_TB_PARTS.u_part3.frag_valid & `RSD_TB_PARTS.u_part3.frag_ready & `RSD_TB_PARTS.u_part3.frag_last,
-                                 `RSD_TB_PARTS.u_part2.frag_valid & `RSD_TB_PARTS.u_part2.frag_ready & `RSD_TB_PARTS.u_part2.frag_last,
-                                 `RSD_TB_PARTS.u_part1.frag_valid & `RSD_TB_PARTS.u_part1.frag_ready & `RSD_TB_PARTS.u_part1.frag_last,
-                                 `RSD_TB_PARTS.u_part0.frag_valid & `RSD_TB_PARTS.u_part0.frag_ready & `RSD_TB_PARTS.u_part0.frag_last};
+  wire [3:0]  port_last_taken = {`RSD_TB_PART3 .frag_valid & `RSD_TB_PART3 .frag_ready & `RSD_TB_PART3 .frag_last,
+                                 `RSD_TB_PART2 .frag_valid & `RSD_TB_PART2 .frag_ready & `RSD_TB_PART2 .frag_last,
+                                 `RSD_TB_PART1 .frag_valid & `RSD_TB_PART1 .frag_ready & `RSD_TB_PART1 .frag_last,
+                                 `RSD_TB_PART0 .frag_valid & `RSD_TB_PART0 .frag_ready & `RSD_TB_PART0 .frag_last};
 
   // Acknowledge cycles of the last START write and of the accepted test's START (-1: none), and
   // the cycle of the last fragment word taken
@@ -1278,7 +1300,9 @@ module rsd_tb;
     end else begin
       event_cycles = real'(spacing_sum) / spacing_count;
       $display("FIGURE event_cycles %0.2f", event_cycles);
-      if (event_cycles > EVENT_CYCLES_LIMIT) fail($sformatf("%0.2f cycles an event on the backlogged stream, at most %0d allowed", event_cycles, EVENT_CYCLES_LIMIT));
+      if (event_cycles > EVENT_CYCLES_LIMIT) begin
+        fail($sformatf("%0.2f cycles an event on the backlogged stream, at most %0d allowed", event_cycles, EVENT_CYCLES_LIMIT));
+      end
     end
     $display("FIGURE lost_events %0d", lost_phase2);
     if (lost_phase2 != 0) fail($sformatf("%0d events of the workload's second phase were dropped or flagged overrun", lost_phase2));
@@ -2359,8 +2383,10 @@ module rsd_tb;
       seen = event_at(late_cycles[j]);
       if (seen != null && !seen.overrun) late_exact++;
     end
-    $display("mbist windows after the test: deep lookback at cycle %0d flagged %0d, %0d of %0d later windows flagged, %0d of 2 full-lookback windows exact from cycle %0d, %0d cycles after the test",
-             cycles[0], deep_flagged, flagged, shipped, late_exact, late_cycles[0], late_cycles[0] - end_hi);
+    $display("mbist windows after the test: deep lookback at cycle %0d flagged %0d, %0d of %0d later windows flagged", cycles[0],
+             deep_flagged, flagged, shipped);
+    $display("mbist windows after the test: %0d of 2 full-lookback windows exact from cycle %0d, %0d cycles after the test", late_exact,
+             late_cycles[0], late_cycles[0] - end_hi);
     if (!deep_flagged) fail("the full-lookback trigger just after the test gave no event with the overrun flag");
     if (shipped != cycles.size() - 1) fail($sformatf("only %0d of the %0d windows after the test gave an event", shipped, cycles.size() - 1));
     if (flagged == 0 || exact == 0) fail($sformatf("%0d flagged and %0d exact windows after the test, so the sweep missed its end", flagged, exact));
