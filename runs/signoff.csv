@@ -29,16 +29,31 @@ rsd_part_deep,timed_endpoints,26281
 rsd_part_deep,wire_length_um,2.44994e+06
 rsd_top,bench_event_cycles,196.03
 rsd_top,bench_lost_events,0
-rsd_top,cell_area_um2,399163
+rsd_top,cell_area_um2,396788
 rsd_top,core_area_um2,1.03229e+07
 rsd_top,die_area_um2,1.04612e+07
 rsd_top,excepted_endpoints,1072
 rsd_top,exceptions,20
-rsd_top,hold_slack_ns,0.045995
+rsd_top,hold_slack_ns,0.042433
 rsd_top,max_delays_ns,67.8125
 rsd_top,period_ns,7.8125
-rsd_top,power_mw,155.837
-rsd_top,setup_slack_ns,1.1127
-rsd_top,synth_cells,10259
+rsd_top,power_mw,157.331
+rsd_top,setup_slack_ns,1.3422
+rsd_top,synth_cells,10238
 rsd_top,timed_endpoints,20227
-rsd_top,wire_length_um,1.659e+06
+rsd_top,wire_length_um,1.64491e+06
+rsd_top_deep,bench_event_cycles,196.03
+rsd_top_deep,bench_lost_events,0
+rsd_top_deep,cell_area_um2,399770
+rsd_top_deep,core_area_um2,1.27418e+07
+rsd_top_deep,die_area_um2,1.28954e+07
+rsd_top_deep,excepted_endpoints,1088
+rsd_top_deep,exceptions,20
+rsd_top_deep,hold_slack_ns,0.041975
+rsd_top_deep,max_delays_ns,67.8125
+rsd_top_deep,period_ns,7.8125
+rsd_top_deep,power_mw,170.004
+rsd_top_deep,setup_slack_ns,0.818144
+rsd_top_deep,synth_cells,10269
+rsd_top_deep,timed_endpoints,20263
+rsd_top_deep,wire_length_um,1.71794e+06
