@@ -58,8 +58,10 @@ self-test), and the list of spare cells (master, instance name and position in u
 metal-only change.
 
 The derivative's netlists are flat below its wrappers, so the wrapper's instance name stays in
-front of every name as part of it. The partition's instances begin with ``u_part.`` and the top's
-with ``u_top.``, and the dot is a character of the name, not a level of hierarchy: a Verilog
+front of the names that the RTL gives (registers and named instances) as part of them. These
+begin with ``u_part.`` in the partition and with ``u_top.`` at the top, while cells that synthesis
+numbers and cells that the flow adds have no prefix. The dot is a character of the name, not a
+level of hierarchy: a Verilog
 netlist writes ``\u_top.u_part0`` as an escaped identifier, and a SPEF writes ``u_top\.u_part0``.
 A timer finds a partition by its plain name, as in ``get_cells u_top.u_part0``.
 

@@ -1,153 +1,233 @@
 Bankura-RSD integration
 =======================
 
-Bankura-RSD is the ring sampler of an eight-channel Cherenkov camera digitizer. It keeps the last
-4,096 samples of each channel in SRAM rings and, on a trigger, sends one CRC-protected event on a
+Bankura-RSD is the ring sampler of an eight-channel Cherenkov camera digitizer. It keeps the most
+recent samples of each channel in SRAM rings and, on a trigger, sends one CRC-protected event on a
 32-bit valid/ready stream, with APB3 access to its registers. The chip receives it as one hardened
-block, ``rsd_top``, in IHP SG13G2 at 128 MHz. The top holds four identical hardened partitions
-(``rsd_part``, instances ``u_part0`` to ``u_part3``, two channels and seven SRAMs each) in a row
-along its south edge, and its own logic (trigger queue, dispatcher, event builder, APB bridge and
-registers) in a strip north of them. Port functions, registers and the event format are in
-Bankura-RSD interface. This page gives what the chip needs to place, power, clock, constrain and
-test the block.
+block in IHP SG13G2 at 128 MHz. The top holds four identical hardened partitions (``u_part0`` to
+``u_part3`` in the main design, two channels and seven SRAMs each) in a row along its south edge,
+and its own logic (trigger queue, dispatcher, event builder, APB bridge and registers) in a strip
+north of them. Port functions, registers and the event format are in Bankura-RSD interface. This
+page gives what the chip needs to place, power, clock, constrain and test the block.
 
-Every figure names its source. "Run N" is the run of that number in Runs, whose sign-off figures
-are those of the sign-off command. "Build of commit 94c4287" means that we read or measured the
-figure on the build whose layout that commit made, and "build of commit c8d6fd8" the same for the
-layout of release 1.1. "Flow" marks a figure from the flow's own reports and checks on that
-build. This is the layout of release 1.3: the release 1.2 layout, with the memory self-test and
-spare cells on the flow of release 1.1 (shared tie cells, a clock tree sized for its load), and
-ECO 1 on it, a metal-only change of 14 spare cells and 39 nets (Bankura-RSD specification, ECO 1).
-Run 17 made the release 1.2 layout, run 18 built it again from a clean clone and signed it off,
-and run 19 did the same for release 1.3. ECO 1 moved no cell, pin or wire on Metal5 and above,
-so a figure of the build of commit 94c4287 on placement, pins, the grid or the trunks holds for
-release 1.3 too. Figures still taken from the layouts of releases 1.0 to 1.1 (runs 11 to 16) say
-so.
+Release 1.4 makes two products from one RTL. Revision B of the main design is release 1.3's
+function, with the self-test sequence of ECO 1 written into the RTL, laid out again on release
+1.2's floorplan, clock, grid and spare-cell plans. The deep-ring derivative keeps 8,192 samples of
+each channel instead of 4,096, in six 512x64 ring SRAMs a partition, and changes only what follows
+from the depth (Bankura-RSD specification, Ring depth). Both have the same ports, pin order, clocks,
+modes and port budgets, and a chip may hold both.
+
+.. list-table:: The two products of release 1.4 (final DEFs and flow checks, runs 21 and 22)
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - 
+     - main design, revision B
+     - deep-ring derivative
+   * - levels and modules
+     - ``rsd_top``, ``rsd_part``
+     - ``rsd_top_deep``, ``rsd_part_deep``
+   * - partitions in the top
+     - ``u_part0`` to ``u_part3``
+     - ``u_top.u_part0`` to ``u_top.u_part3``
+   * - ``ID``
+     - 0x52534403
+     - 0x52534501
+   * - ring of each channel
+     - 4,096 samples, 512 cycles (4.0 us)
+     - 8,192 samples, 1,024 cycles (8.0 us)
+   * - ``LOOKBACK`` of ``CLASSc``
+     - 9 bits ([24:16]), up to 448 (*B* up to 3,584 samples)
+     - 10 bits ([25:16]), up to 960 (*B* up to 7,680 samples)
+   * - stale limit
+     - 3,840 samples
+     - 7,936 samples
+   * - self-test, ``DONE`` from and bound
+     - 16,393 and 16,400 cycles
+     - 32,777 and 32,784 cycles
+   * - SRAMs of a partition
+     - six 256x64 (ring) and one 512x64 (event buffer)
+     - seven 512x64
+   * - top outline
+     - 3,314.40 x 3,156.30 um (10.461 mm2)
+     - 3,636.96 x 3,545.64 um (12.895 mm2)
+   * - partition outline
+     - 786.24 x 2,793.42 um (2.196 mm2)
+     - 866.88 x 3,182.76 um (2.759 mm2)
+   * - standard cells, top and partition
+     - 17,399 and 33,009 (396,788 and 617,165 um2)
+     - 17,686 and 32,611 (399,770 and 613,318 um2)
+   * - partition utilization
+     - 62.5% of a 2,122,608 um2 core
+     - 62.2% of a 2,675,703 um2 core
+
+The cell counts are the final layout's standard cells without fill, antenna diodes, tie cells and
+spares included, and the areas are those of the flow's hold-buffer check. ``ID``, ``LOOKBACK``,
+the stale limit and the self-test figures are those of Bankura-RSD interface (Trigger input and
+Register map).
+
+Every figure names its source. "Run N" is the run of that number in Runs. Runs 21 and 22 are one
+build of release 1.4 from a clean clone, in which run 21 records revision B and run 22 the
+derivative. "Flow" marks a figure from the flow's own reports and checks on that build. The few
+figures that still come from earlier layouts (runs 13 to 19) say so.
 
 Outline and layers
 ------------------
 
-The block is a rectangle with its origin at the south-west corner. The partitions stand in one
-orientation (R0), 30.24 um above the south edge, with channels of 39.84 um between them. The
-channels carry wires, the supply grid and the clock trunk, and hold no cells. North of the
-partitions lies a strip of 332.64 um for the top's logic, with the keep-out at its north-east
-corner.
+Each top is a rectangle with its origin at the south-west corner. The partitions stand in one
+orientation (R0), 30.24 um above the south edge, with channels of 39.84 um between them and
+24.96 um at the west and east edges. The channels carry wires, the supply grid and the clock trunk,
+and hold no cells. North of the partitions lies a strip of 332.64 um for the top's logic in both
+products, with the keep-out at its north-east corner.
 
-=============  ==================================================  ===============================
-item           size or place (um)                                  source
-=============  ==================================================  ===============================
-``rsd_top``    outline 3,314.40 x 3,156.30 (10.461 mm2)            final DEF, build of commit
-                                                                   94c4287
-``rsd_part``   outline 786.24 x 2,793.42 (2.196 mm2)               partition LEF, build of commit
-                                                                   94c4287
-partitions     lower-left corners of ``u_part0`` to ``u_part3``    final DEF, build of commit
-               at x = 24.96, 851.04, 1,677.12 and 2,503.20,        94c4287
-               y = 30.24
-channels       x = 811.20 to 851.04, 1,637.28 to 1,677.12 and      final DEF, build of commit
-               2,463.36 to 2,503.20, y = 30.24 to 2,823.66,        94c4287
-               placement blockage only
-keep-out       x = 3,014.40 to 3,314.40, y = 2,856.30 to           final DEF, build of commit
-               3,156.30, routing blockage on Metal1 to             94c4287
-               TopMetal2 and placement blockage
-core           10.08 um inside the west and east edges, 11.34 um   top floorplan settings
-               inside the south and north edges
-=============  ==================================================  ===============================
+.. list-table:: Outline and blockages (final DEFs, runs 21 and 22), um
+   :header-rows: 1
+   :widths: 16 42 42
 
-The keep-out is left empty for the chip's own use. In the merged GDS of run 18 it holds no shape
-on any metal or via layer (``scripts/keepout_shapes.py``). The only shapes that reach into it are
-the NWell and pSD shapes of the fill cells along its west edge, which end at most 0.24 um inside
-it.
+   * - item
+     - main design
+     - derivative
+   * - top outline
+     - 3,314.40 x 3,156.30
+     - 3,636.96 x 3,545.64
+   * - partition outline
+     - 786.24 x 2,793.42
+     - 866.88 x 3,182.76
+   * - partitions
+     - lower-left corners at x = 24.96, 851.04, 1,677.12 and 2,503.20, y = 30.24
+     - lower-left corners at x = 24.96, 931.68, 1,838.40 and 2,745.12, y = 30.24
+   * - channels, placement blockage only
+     - x = 811.20 to 851.04, 1,637.28 to 1,677.12 and 2,463.36 to 2,503.20, y = 30.24 to
+       2,823.66
+     - x = 891.84 to 931.68, 1,798.56 to 1,838.40 and 2,705.28 to 2,745.12, y = 30.24 to
+       3,213.00
+   * - keep-out, routing blockage on Metal1 to TopMetal2 and placement blockage
+     - x = 3,014.40 to 3,314.40, y = 2,856.30 to 3,156.30
+     - x = 3,336.96 to 3,636.96, y = 3,245.64 to 3,545.64
+   * - core
+     - 10.08 inside the west and east edges, 11.34 inside the south and north edges
+     - the same
 
-Signals are routed on Metal2 to TopMetal1 at both levels, and Metal1 carries the cell rails. The
-top adds TopMetal2 for its supply straps and uses it for nothing else. The partitions stop at
-TopMetal1, and their supply pins are TopMetal1 straps. The GDS holds no metal fill, so the chip's
-fill step covers the block (no fill datatype in the merged GDS of run 18).
+The keep-out is left empty for the chip's own use. In the merged GDS of both tops it holds no shape
+on any metal or via layer (``scripts/keepout_shapes.py``, on the GDS of runs 21 and 22). The only
+shapes that reach into it are the NWell and pSD shapes of the fill cells along its west edge, which
+end at most 0.24 um inside it.
+
+Signals are routed on Metal2 to TopMetal1 at both levels of both products, and Metal1 carries the
+cell rails. The top adds TopMetal2 for its supply straps and uses it for nothing else. The
+partitions stop at TopMetal1, and their supply pins are TopMetal1 straps. The GDS holds no metal
+fill, so the chip's fill step covers the block (no fill datatype in the merged GDS of runs 21 and
+22).
 
 Pins
 ----
 
-Signal pins are on three edges, and the east edge has none. Pins on the north and south edges are
-Metal2 rectangles 0.30 um wide and 1.00 um deep, and those on the west edge are Metal3
-rectangles 1.00 um deep and 0.30 um wide, each touching the die edge. In the GDS they are on the
-pin datatype of their layer with a text label. Bit 0 of every bus is at the west or south end. The
-table gives the centre of the first and last pin of each bus along its edge.
+The pins are the same in both products in edge, layer, size, order and pitch. Only the positions
+that follow the wider partitions move. Signal pins are on three edges, and the east edge has none.
+Pins on the north and south edges are Metal2 rectangles 0.30 um wide and 1.00 um deep, and those on
+the west edge are Metal3 rectangles 1.00 um deep and 0.30 um wide, each touching the die edge. In
+the GDS they are on the pin datatype of their layer with a text label. Bit 0 of every bus is at the
+west or south end. The table gives the centre of the first and last pin of each bus along its edge.
 
-.. list-table:: Signal pins, read from the PINS section of the final DEF (build of commit 94c4287)
+.. list-table:: Signal pins, read from the PINS section of the final DEFs (runs 21 and 22)
    :header-rows: 1
-   :widths: 10 44 12 10 24
+   :widths: 8 36 9 7 20 20
 
    * - edge
      - ports
      - layer
      - pitch
-     - centres (um)
+     - centres, main design (um)
+     - centres, derivative (um)
    * - south
      - ``adc0_data``, ``adc1_data``
      - Metal2
      - 1.92
      - 228.48 to 410.88, 425.28 to 607.68
+     - 268.80 to 451.20, 465.60 to 648.00
    * - south
      - ``adc2_data``, ``adc3_data``
      - Metal2
      - 1.92
      - 1,054.56 to 1,236.96, 1,251.36 to 1,433.76
+     - 1,175.52 to 1,357.92, 1,372.32 to 1,554.72
    * - south
      - ``clk``
      - Metal2
      -
      - 1,657.44
+     - 1,818.72
    * - south
      - ``adc4_data``, ``adc5_data``
      - Metal2
      - 1.92
      - 1,880.64 to 2,063.04, 2,077.44 to 2,259.84
+     - 2,082.24 to 2,264.64, 2,279.04 to 2,461.44
    * - south
      - ``adc6_data``, ``adc7_data``
      - Metal2
      - 1.92
      - 2,706.72 to 2,889.12, 2,903.52 to 3,085.92
+     - 2,988.96 to 3,171.36, 3,185.76 to 3,368.16
    * - north
      - ``evt_valid``, ``evt_ready``, ``evt_data[31:0]``, ``evt_last``
      - Metal2
      - 1.92
      - 29.28 to 94.56
+     - the same
    * - north
      - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[15:0]``,
        ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``, ``pslverr``
      - Metal2
      - 1.92
      - 113.76 to 278.88 (``pclk`` at 113.76)
+     - the same
    * - north
      - ``rst_n``
      - Metal2
      -
      - 298.08
+     - the same
    * - north
      - ``scan_en``, ``test_mode``, ``scan_in[18:0]``, ``scan_out[18:0]``
      - Metal2
      - 1.92
      - 317.28 to 392.16
+     - the same
    * - west
      - ``trig_strobe``, ``trig_tag[15:0]``, ``trig_class[1:0]``
      - Metal3
      - 1.92
      - 2,973.60 to 3,008.04
+     - 3,362.94 to 3,397.38
 
 Each ADC bus stands directly under the matching pins of its partition (``adc0_data`` and
-``adc1_data`` under ``u_part0``, and so on), so the south pins follow from the partition's own pin
-row. The north groups are 19.2 um apart. The west pins are placed at a pitch of 1.92 um and snapped
-to the 0.42 um Metal3 track grid, which gives steps of 1.68 and 2.10 um. The pin order and pitch
-are set by the top's floorplan script and settings, and the table is read from the final layout.
+``adc1_data`` under the first partition, and so on), so the south pins follow from the partition's
+own pin row, and ``clk`` lies in the centre channel. The north groups are 19.2 um apart and keep
+their distance from the west edge in both products. The west pins are placed at a pitch of 1.92 um
+and snapped to the 0.42 um Metal3 track grid, which gives steps of 1.68 and 2.10 um. Their group
+keeps its distance from the north edge (182.70 to 148.26 um below it), so it moves up with the
+taller top of the derivative. The pin order and pitch are set by the top's floorplan script
+and settings, and the table is read from the final layouts. The main design's pins are where they
+were on the layout of release 1.3.
 
-Of the top's 864 input pins, only ``scan_in[16]`` has an antenna diode on its net (final
-netlist, run 18). Each of the 856 inputs that are connected drives a single gate (a buffer, or a
-hold delay cell at 27 of them, ``scan_in[16]`` among them), except ``pclk``, ``scan_en`` and
-``test_mode``, which drive two, two and three gates. The chip's wire to each pin must therefore meet the antenna rule with those
-gates alone. The 8 inputs left open are ``penable`` and ``pwdata[31:25]``.
+No input pin of either top has an antenna diode on its net (final DEFs, runs 21 and 22). Each
+connected input drives a single gate, a buffer at most pins (``evt_ready`` included) and a hold
+delay cell at 19 of the derivative's, with these exceptions:
 
-``penable`` and ``pwdata[31:25]`` reach no register (the bridge starts an access on ``psel``, and
-no register has write bits 31 to 25), as the top's sign-off configuration allows. They must still
-be connected.
+=============  ==============================  ==============================
+input          main design                     derivative
+=============  ==============================  ==============================
+``pclk``       2 gates                         2 gates
+``scan_en``    5 gates                         4 gates
+``test_mode``  3 gates                         3 gates
+left open      ``penable``, ``pwdata[31:25]``  ``penable``, ``pwdata[31:26]``
+=============  ==============================  ==============================
+
+The chip's wire to each pin must therefore meet the antenna rule with those gates alone. The open
+inputs reach no register, because the bridge starts an access on ``psel`` and no register has the
+write bits above. The derivative uses ``pwdata[25]`` for bit 9 of ``LOOKBACK``. Open inputs must
+still be connected.
 
 Power
 -----
@@ -157,104 +237,135 @@ horizontal TopMetal2 straps, which is where the chip's grid joins it. TopMetal2 
 of the kit, so the chip's straps meet the block's on TopMetal2 itself, in line with them at the
 west and east edges (or laid along the same lines across the block).
 
-=================  ==============================================================
-item               value
-=================  ==============================================================
-layer, direction   TopMetal2, horizontal
-width              6.0 um
-pitch per net      60.0 um, the nets alternating every 30.0 um
-``VDD`` centres    y = 26.34 + 60 k um, k = 0 to 51 (52 straps)
-``VSS`` centres    y = 56.34 + 60 k um, k = 0 to 51 (52 straps)
-extent             x = 0 to 3,314.40 um, except the northern straps (y >= 2,876.34
-                   um, four of ``VDD`` and five of ``VSS``), which end at x =
-                   3,012.40 um, 2 um short of the keep-out
-=================  ==============================================================
-
-The straps are set in the top's grid script and settings (TopMetal2 width 6.0 um, pitch 60.0 um,
-offset 15.0 um from the core edge), and the table is read from the final DEF's supply pins and
-special nets (build of commit 94c4287). All 52 straps of each net reach the west edge, and 48
-of ``VDD`` and 47 of ``VSS`` reach the east edge. The supply pins also hold TopMetal2 pieces that
-join TopMetal1 straps inside the block, such as a ``VSS`` piece 6 um wide just below the keep-out
-(y = 2,834.00 um, x = 2,982.08 to 3,304.32 um). They need no connection from the chip.
-
-Below TopMetal2 the top has 3.20 um TopMetal1 straps at a pitch of 40.32 um (``VSS`` at x = 20.16
-+ 40.32 j um, ``VDD`` 10.08 um east of it), a second set half a pitch over in the north strip,
-and Metal1 rails of 0.44 um along the cell rows. The partitions' TopMetal1 straps are their supply
-pins, and the top joins them from its TopMetal2 straps.
-
-.. list-table:: Grid and power figures
+.. list-table:: TopMetal2 supply straps (final DEFs, runs 21 and 22)
    :header-rows: 1
-   :widths: 30 44 26
+   :widths: 18 41 41
+
+   * - item
+     - main design
+     - derivative
+   * - width and pitch
+     - 6.0 um, 60.0 um per net, the nets alternating every 30.0 um
+     - the same
+   * - ``VDD`` centres
+     - y = 26.34 + 60 *k* um, *k* = 0 to 51 (52 straps)
+     - y = 26.34 + 60 *k* um, *k* = 0 to 58 (59 straps)
+   * - ``VSS`` centres
+     - y = 56.34 + 60 *k* um, *k* = 0 to 51 (52 straps)
+     - y = 56.34 + 60 *k* um, *k* = 0 to 57 (58 straps)
+   * - straps that stop short of the east edge
+     - those at y >= 2,876.34 um (four of ``VDD``, five of ``VSS``) end at x = 3,012.40 um
+     - those at y >= 3,266.34 um (five of ``VDD``, four of ``VSS``) end at x = 3,334.96 um
+   * - straps at the east edge
+     - 48 of ``VDD``, 47 of ``VSS``
+     - 54 of each
+
+Every strap reaches the west edge, and the short ones end 2 um before the keep-out. The straps
+are set in the top's grid script and settings (TopMetal2 width 6.0 um, pitch 60.0 um, offset 15.0
+um from the core edge). The supply pins also hold TopMetal2 pieces that join TopMetal1 straps
+inside the block, which need no connection from the chip: a ``VSS`` piece 3 um wide along the
+south edge (y = 16.23 um) in both products, and a piece 6 um wide just below the keep-out, of
+``VSS`` in the main design (y = 2,834.00 um, x = 2,982.08 to 3,304.32 um) and of ``VDD`` in the
+derivative (y = 3,222.00 um, x = 3,294.56 to 3,620.32 um).
+
+Below TopMetal2 each top has 3.20 um TopMetal1 straps at a pitch of 40.32 um (``VSS`` at x = 20.16
++ 40.32 *j* um, ``VDD`` 10.08 um east of it), a second set half a pitch over in the north strip,
+and Metal1 rails of 0.44 um along the cell rows. The partitions' TopMetal1 straps (3.20 um, pitch
+40.32 um, 19 of each net in the main design and 21 in the derivative) are their supply pins, and
+the top joins them from its TopMetal2 straps. Inside the partitions, horizontal Metal5 straps of
+1.8 um join the TopMetal1 straps to the rails.
+
+.. list-table:: Grid and power figures at the slow corner (flow unless marked, runs 21 and 22)
+   :header-rows: 1
+   :widths: 28 36 36
 
    * - figure
-     - value
-     - source
-   * - static IR drop, top and partition
-     - 0.051% and 0.038% of the supply on the workload
-     - run 18, sign-off
-   * - power, top's sign-off figure
-     - 155.84 mW on the workload, the four partitions' 146.46 mW
-       included
-     - run 18, sign-off
+     - main design
+     - derivative
+   * - partition power: vectorless, workload, self-test
+     - 107.0, 30.7 and 38.8 mW (SRAMs 37.7, 13.2 and 19.3 mW)
+     - 110.0, 33.2 and 41.0 mW (SRAMs 41.6, 15.9 and 21.4 mW)
+   * - top's own power on the workload, and with its four partitions
+     - 8.07 mW, 130.9 mW
+     - 8.42 mW, 141.2 mW
+   * - grid current density, partition: vectorless, workload, self-test
+     - 26.8%, 20.0% and 20.0% of the long-life limit
+     - 25.4%, 21.6% and 21.6% of the long-life limit
    * - grid current density, top
-     - 32.2% of the long-life limit on all three bases (worst, VDD Metal1 beside the ``clk`` root
-       buffer, at x = 1,643.0 um, y = 15.1 um)
-     - flow, run 18
-   * - grid current density, partition
-     - 29.6% of the long-life limit vectorless, 21.7% on the workload, 21.5% on the self-test
-       (worst on all three, VDD Metal1)
-     - flow, run 18
-   * - self-test, partition
-     - 39.6 mW at the slow corner (SRAMs 19.9 mW), against 30.5 mW (13.2 mW) on the workload;
-       static drop 0.12% on VDD and 0.19% on VSS, as on the workload
-     - flow, run 17 and run 18
+     - 35.0% on all three bases, ``VDD`` Metal1 beside the ``clk`` root buffer (x = 1,642.6 um,
+       y = 15.1 um)
+     - 34.8% on all three bases, ``VDD`` Metal1 beside the ``clk`` root buffer (x = 1,803.8 um,
+       y = 15.1 um)
+   * - static drop, partition (``VDD`` and ``VSS``): vectorless, workload, self-test
+     - 0.34% and 0.19%, 0.11% and 0.19%, 0.10% and 0.19%
+     - 0.46% and 0.20%, 0.27% and 0.20%, 0.27% and 0.20%
+   * - static drop, top with its partitions (``VDD`` and ``VSS``)
+     - 0.22% and 0.23% on all three bases
+     - 0.22% and 0.22% on all three bases
+   * - partition power and worst static drop, sign-off
+     - 36.96 mW (SRAMs 15.78 mW), 0.037%
+     - 40.02 mW (SRAMs 19.12 mW), 0.040%
 
 The long-life limit is half the kit's DC current density at 125 C (Long-life set-up, Changes).
-The flow checks each level's grid at the slow corner on two bases. The vectorless one propagates
-activity from the inputs and caps every pin at one transition a cycle, and the workload one reads
-the activity of the testbench's workload run on both final netlists. At the top each partition
-draws the total power of its own check on the same basis. On either basis every clock pin toggles
-at its clock's rate, so clock gating is not counted, and the top's worst segment, the Metal1 rail
-beside the ``clk`` root buffer, carries the same current on both. The reports of both bases are
-in the hand-off package.
+The flow checks each level's grid on three bases. The vectorless one propagates activity from the
+inputs and caps every pin at one transition a cycle. The workload and self-test ones read the
+activity of the testbench's workload run and of its self-test run on both final netlists of the
+product. At the top each partition draws the total power of its own check on the same basis. On
+every basis each clock pin toggles at its clock's rate, so clock gating is not counted, and the
+top's worst segment, the Metal1 rail beside the ``clk`` root buffer, carries the same current on
+all three. The partition's worst segment on the workload and the self-test is also at its root
+buffer (``VSS`` Metal1 at y = 11.3 um), so the self-test draws more power without a higher peak
+density. The reports of all three bases are in the hand-off package. The sign-off measures power
+on the activity of its own bench run, without cell delays, and the static drop with ideal supplies
+at the partition's TopMetal1 supply pins.
+
+On the workload the derivative's partition draws 2.5 mW more than the main design's. Its SRAMs
+draw 2.7 mW more (15.9 against 13.2 mW), against an estimate of about 5.0 mW from the kit's tables
+(Bankura-RSD specification, Floorplan), and the rest of the partition 0.2 mW less.
 
 Clocks
 ------
 
-``clk`` (7.8125 ns) enters at the south edge centre, in the channel between ``u_part1`` and
-``u_part2``. Its pin drives one root buffer (``sg13g2_buf_16``) placed at the pin, so the chip sees
-a load of about 20 fF on the pin (table below). From the root a trunk on Metal5 and TopMetal1 at
-double width and spacing runs along the south margin, about 20 um above the die's edge, to a delay
-buffer (``sg13g2_buf_2``) just below each partition clock pin, and up the centre channel on
-TopMetal1 at x = 1,661 um to the tap of the top's own registers. The tap (``clk_leaf_buf``, a
-``sg13g2_buf_8``) stands at y = 2,827 um, 83 um north of the partitions' top edge, with two delay
-buffers (``sg13g2_buf_2``) in front of it in the same row (final DEF of release 1.3, ECO 1). Each partition balances its registers to one insertion delay, and
-the top clocks the partition pins early by that delay, so that every register of the block sees
-about the same latency.
+``clk`` (7.8125 ns) enters at the south edge centre, in the channel between the second and third
+partitions. Its pin drives one root buffer (``clk_root_buf``, an ``sg13g2_buf_16``) placed at the
+pin, so the chip sees a load of about 20 fF on the pin (table below). From the root a trunk on
+Metal5 at double width and spacing runs along the south margin, about 20 um above the die's edge.
+In the main design it drops straight to each partition clock pin, and in the derivative to three
+delay buffers (``sg13g2_buf_2``) in series just below each pin. The same net runs on TopMetal1 up
+the centre channel (x = 1,661.3 um in the main design, 1,823.2 um in the derivative) to the tap of
+the top's own registers (``clk_leaf_buf``, an ``sg13g2_buf_8``), which stands just north of the
+partitions (y = 2,827.4 um in the main design, 3,213.0 um in the derivative) with delay buffers in
+front of it in the same row, two in the main design and three in the derivative (final DEFs, runs
+21 and 22).
+Each partition balances its registers to one insertion delay, and the top clocks the partition
+pins early by that delay, so that every register of the block sees about the same latency.
 
-Inside each partition the root trunk leaves the root buffer at the clock pin, at the centre of the
-south edge, and runs north on TopMetal1 at x = 403 um to y = 365 um. There it steps east on Metal5
-to x = 567 um and runs on north on TopMetal1, on the lanes at x = 567 and 583 um either side of the
-``VSS`` strap at x = 574.56 um, with a jog to x = 546 um between y = 619 and 1,440 um, past the
-four branch buffers (``sg13g2_buf_16``) at y = 442, 1,229, 2,007 and 2,363 um, up to y = 2,364 um
-(final DEF of release 1.3, ECO 1). ECO 1 held every wire on Metal5 and TopMetal1, so release 1.2
-has the same route. The partition's other clock nets stay below TopMetal1. Every trunk of both levels
-is at double width and spacing on Metal5 and TopMetal1 over its whole length (flow, trunk check).
+Inside each partition the root buffer stands at the clock pin at the centre of the south edge. From
+it the trunk runs east on Metal5 along the south edge and then north on TopMetal1 in the centre
+channel, past the four branch buffers (``sg13g2_buf_16``). The first three each feed one SRAM of
+each column and the fourth the event buffer, each with its share of the registers. In the main
+design the trunk turns north at x = 567 um and steps between lanes at x = 505, 526 and 583 um on its
+way up, with the branch buffers at y = 435, 1,229, 2,011 and 2,359 um. In the derivative it runs at
+x = 603 um, with a jog to x = 587 um between y = 1,260 and 1,978 um, and the branch buffers at y =
+442, 1,229, 2,011 and 2,752 um (final DEFs, runs 21 and 22). The partition's other clock nets stay
+below TopMetal1. Every trunk of all four levels is at double width and spacing on Metal5 and
+TopMetal1 over its whole length (flow, trunk check).
 
-``pclk`` (20 ns) enters on the north edge at x = 113.76 um and has its own small tree for the 83
-registers of the APB side. The pin drives the root buffer of that tree and the clock gate of the
-bridge's access registers (address, write data and direction).
+``pclk`` (20 ns) enters on the north edge at x = 113.76 um and has its own small tree for the
+registers of the APB side (83 in the main design, 84 in the derivative). The pin drives the root
+buffer of that tree and the clock gate of the bridge's access registers (address, write data and
+direction).
 
-We measured the clock arrivals on the release 1.3 hand-off package (build of commit cedfce0, run 19), by static
-timing of the top flat with the four partitions as their final netlists, one corner per session
-(``make clock-figures``). Each corner reads the package's SPEF of that corner, maximum capacitance
-at slow, nominal at typical and minimum at fast, as the sign-off does, and the package's
-functional SDC with every clock propagated, the long-life derates and the SDC's driving cell on
-the clock ports. Min is the earliest early arrival and max the latest late arrival, each from the
-clock pin of the block. A partition clock pin is read at the input of the partition's root
-buffer, which stands at the pin.
+We measured the clock arrivals on the final netlists of runs 21 and 22 by static timing of each
+top flat, with its four partitions as their final netlists, one corner per session, with the
+script of ``make clock-figures``. Each corner reads the SPEF of that corner made as the package
+makes it (one extraction at nominal RC, maximum capacitance at slow, nominal at typical and minimum
+at fast), as the sign-off does, and the functional SDC written as the package writes it, with every
+clock propagated, the long-life derates and the SDC's driving cell on the clock ports. Min is the
+earliest early arrival and max the latest late arrival, each from the clock pin of the block. A
+partition clock pin is read at the input of the partition's root buffer, which stands at the pin.
 
-.. list-table:: Insertion delay of ``clk`` in ns, min to max (release 1.3 package, run 19, SPEF of each corner)
+.. list-table:: Insertion delay of ``clk`` in ns, min to max, main design (run 21, SPEF of each corner)
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
@@ -264,49 +375,143 @@ buffer, which stands at the pin.
      - partitions' 22,552 registers
      - partition clock pins
      - SRAM clock pins (28)
-   * - slow (max SPEF)
-     - 2.235 to 3.348
-     - 2.247 to 3.200
-     - 2.235 to 3.348
-     - 0.646 to 0.792
-     - 1.265 to 1.866
-   * - typical (nominal SPEF)
-     - 1.358 to 2.041
-     - 1.365 to 1.943
-     - 1.358 to 2.041
-     - 0.390 to 0.484
-     - 0.768 to 1.140
-   * - fast (min SPEF)
-     - 0.853 to 1.290
-     - 0.853 to 1.216
-     - 0.865 to 1.290
-     - 0.246 to 0.309
-     - 0.487 to 0.734
+   * - slow
+     - 2.100 to 3.159
+     - 2.100 to 2.963
+     - 2.146 to 3.159
+     - 0.337 to 0.422
+     - 1.153 to 1.717
+   * - typical
+     - 1.274 to 1.919
+     - 1.274 to 1.798
+     - 1.308 to 1.919
+     - 0.206 to 0.263
+     - 0.698 to 1.046
+   * - fast
+     - 0.813 to 1.210
+     - 0.813 to 1.135
+     - 0.838 to 1.210
+     - 0.130 to 0.170
+     - 0.442 to 0.673
 
-====================  ==================  ==================  ==================  ==================
-corner                ``clk``, mean of    ``clk`` reference   ``pclk``, 83        ``pclk``
-                      all registers,      pin, early to late  registers, min to   reference pin,
-                      late (midway)                           max                 early to late
-====================  ==================  ==================  ==================  ==================
-slow (max SPEF)       2.980 (2.728)       2.475 to 2.980      0.570 to 0.791      0.582 to 0.699
-typical (nominal)     1.817 (1.660)       1.502 to 1.816      0.343 to 0.482      0.351 to 0.424
-fast (min SPEF)       1.155 (1.054)       0.953 to 1.155      0.218 to 0.303      0.222 to 0.270
-====================  ==================  ==================  ==================  ==================
+.. list-table:: Insertion delay of ``clk`` in ns, min to max, derivative (run 22, SPEF of each corner)
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
 
-Both tables are in ns. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C for the cells, -55 C for the SRAMs). The reference pins are those that the package's
-SDC counts the port budgets from (see Port timing): the clock pin of
-``u_part0/u_extract.g_lane[6].u_lane.difference[0]$_DFF_P_`` for ``clk`` and of
-``u_apb_bridge.pready$_DFFE_PP0P_`` for ``pclk``. Midway between its early and late arrival, the
-``clk`` reference lies within 2 ps of the midway mean of all registers at every corner. The
-``clk`` pin sees 19.1, 20.1 and 21.5 fF at slow, typical and fast, and the ``pclk`` pin 45.0, 41.9
-and 38.6 fF, wire included. Every ``clk`` figure equals release 1.2's. ECO 1 left the clock nets'
-wiring as it was, but its new wires in the APB bridge add coupling to the ``pclk`` tree there, so
-the latest ``pclk`` register arrives 2 ps later at slow and 1 ps at typical, and the earliest 1 ps
-later at fast. For comparison, the flow's clock check at the slow corner with the nominal SPEF
-gives an insertion delay of 3.062 ns over the top's registers and the partitions behind their
-pins, and 2.464 ns within the partition, against a limit of 5.1 ns. Its skew is 0.465 ns at the
-top and 0.613 ns in the partition, against a limit of 0.7 ns (flow, run 19, as in release 1.2).
+   * - corner
+     - all 26,902 registers
+     - top's 4,290 registers
+     - partitions' 22,612 registers
+     - partition clock pins
+     - SRAM clock pins (28)
+   * - slow
+     - 2.460 to 3.365
+     - 2.534 to 3.365
+     - 2.460 to 3.365
+     - 0.770 to 0.943
+     - 1.396 to 1.954
+   * - typical
+     - 1.500 to 2.046
+     - 1.536 to 2.040
+     - 1.500 to 2.046
+     - 0.465 to 0.574
+     - 0.844 to 1.191
+   * - fast
+     - 0.953 to 1.291
+     - 0.978 to 1.289
+     - 0.953 to 1.291
+     - 0.295 to 0.369
+     - 0.534 to 0.764
+
+.. list-table:: Mean arrivals, reference pins and ``pclk`` in ns (runs 21 and 22, SPEF of each corner)
+   :header-rows: 1
+   :widths: 12 10 20 20 19 19
+
+   * - product
+     - corner
+     - ``clk``, mean of all registers, late (midway)
+     - ``clk`` reference pin, early to late
+     - ``pclk`` registers, min to max
+     - ``pclk`` reference pin, early to late
+   * - main design
+     - slow
+     - 2.829 (2.592)
+     - 2.354 to 2.830
+     - 0.541 to 0.684
+     - 0.549 to 0.666
+   * - main design
+     - typical
+     - 1.724 (1.577)
+     - 1.429 to 1.726
+     - 0.324 to 0.415
+     - 0.337 to 0.411
+   * - main design
+     - fast
+     - 1.099 (1.004)
+     - 0.906 to 1.098
+     - 0.203 to 0.268
+     - 0.216 to 0.265
+   * - derivative
+     - slow
+     - 3.186 (2.918)
+     - 2.642 to 3.190
+     - 0.521 to 0.723
+     - 0.535 to 0.646
+   * - derivative
+     - typical
+     - 1.942 (1.775)
+     - 1.603 to 1.947
+     - 0.316 to 0.444
+     - 0.325 to 0.394
+   * - derivative
+     - fast
+     - 1.237 (1.130)
+     - 1.019 to 1.241
+     - 0.202 to 0.282
+     - 0.208 to 0.254
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the
+cells, -55 C for the SRAMs). The reference pins are those that the package's SDC counts the port
+budgets from (see Port timing):
+
+=========  =====================================================================================
+clock      reference pin
+=========  =====================================================================================
+``clk``    main design: ``u_part1/u_trim_regs.g_channel[1].g_phase[4].ped_value[6]$_DFF_PP0_/CLK``
+
+           derivative:
+           ``u_top.u_part2/u_part.u_event_buffer.u_status_queue.g_entry[10].data[8]$_DFF_P_/CLK``
+``pclk``   main design: ``u_apb_bridge.access_addr[15]$_DFF_P_/CLK``
+
+           derivative: ``u_top.u_apb_bridge.prdata[19]$_DFFE_PP0P_/CLK``
+=========  =====================================================================================
+
+Midway between its early and late arrival, the ``clk`` reference lies within 2 ps of the midway
+mean of all registers at every corner of both products. The ``clk`` pin sees 19.1, 20.1 and
+21.5 fF at slow, typical and fast in both products, and the ``pclk`` pin 34.5, 32.5 and 30.4 fF in
+the main design and 27.9, 26.6 and 25.2 fF in the derivative, wire included. On the layout of
+release 1.3 (run 19) the ``pclk`` pin saw 45.0, 41.9 and 38.6 fF. Against release 1.3 the main
+design's registers arrive up to 0.19 ns earlier at the slow corner (latest 3.159 against 3.348 ns)
+and its partition clock pins about 0.3 ns earlier (0.337 to 0.422 against 0.646 to 0.792 ns).
+The derivative's registers arrive about 0.33 ns later than the main design's (midway means of
+2.918 against 2.592 ns at slow).
+
+The flow's clock check at the slow corner with the nominal SPEF gives these figures against a
+limit of 5.1 ns for the insertion delay and 0.7 ns for the skew (flow, runs 21 and 22):
+
+=================================  ==========================  ==========================
+check                              main design                 derivative
+=================================  ==========================  ==========================
+top, insertion and skew            2.836 and 0.413 ns          3.221 and 0.308 ns
+partition, insertion and skew      2.527 and 0.515 ns          2.322 and 0.354 ns
+SRAM clock lead, slow corner       1.168 to 1.290 ns           1.211 to 1.351 ns
+SRAM clock lead, fast corner       0.485 to 0.540 ns           0.502 to 0.576 ns
+=================================  ==========================  ==========================
+
+The lead is that of each of the 14 SRAM clock pins of a partition (``A_CLK`` and ``A_BIST_CLK``)
+ahead of the registers around it, extracted, and the flow holds it to 1.30 +- 0.20 ns at slow and
+0.55 +- 0.08 ns at fast on both products, since the derivative's 512x64 reads depend on it
+(Bankura-RSD specification, Floorplan).
 
 The chip's clock tree should treat the ``clk`` pin as a sink with the block's insertion delay
 behind it, so that the chip's registers which exchange data with the block are clocked about as
@@ -317,22 +522,24 @@ Port timing
 -----------
 
 The budgets of the top's ports are fixed by the specification's limits and count from a
-reference arrival. The package's SDC gives it as a reference pin (``-reference_pin``), the clock
-pin of the register nearest the mean clock arrival of all the block's registers, midway between
-early and late, with the three corners taken together. The tables under Clocks give both pins and
-their arrivals. An input delay of 2.8 ns therefore means that the chip's data reaches the port at
-most 2.8 ns after the late arrival at the reference pin, and a minimum delay of 0 that it does not
-change before the early arrival. Every input is assumed driven by ``sg13g2_buf_4`` and every
-output loaded with 10 fF, so the chip should put a driver close to each input and a receiver
-close to each output, or time the block again with its own drivers and loads.
+reference arrival. They are the same in both products. The package's SDC gives the reference as a
+pin (``-reference_pin``), the clock pin of the register nearest the mean clock arrival of all the
+block's registers, midway between early and late, with the three corners taken together. The
+tables under Clocks give both pins and their arrivals. An input delay of 2.8 ns therefore means
+that the chip's data reaches the port at most 2.8 ns after the late arrival at the reference pin,
+and a minimum delay of 0 that it does not change before the early arrival. Every input is assumed
+driven by ``sg13g2_buf_4`` and every output loaded with 10 fF, so the chip should put a driver
+close to each input and a receiver close to each output, or time the block again with its own
+drivers and loads.
 
-The sign-off times the top with each partition as its timing view, so its helper can only see the
-top's own 4,283 registers and takes the one nearest their mean at each corner. That reference is
-earlier than the package's, by 0.04 ns at slow (midway 2.689 against 2.728 ns, make
-clock-figures, run 18), so the package's budgets leave the block 0.04 ns less for its inputs and
-the chip 0.04 ns more, and the other way round for the outputs. The package check times the flat netlists with the
-package's SDC at every corner and mode and passes (make check-handoff, see Bankura-RSD hand-off
-package). The sign-off times the top on its own reference (run 18).
+The sign-off times the top with each partition as its timing view, so it can only see the top's
+own registers and takes the one nearest their mean at each corner. At the slow corner the
+midway mean of the top's own registers lies 0.03 ns later than that of all registers in the
+derivative (2.944 against 2.918 ns), so there the package's budgets leave the block about that
+much more for its inputs and the chip that much less, and the other way round for the outputs.
+In the main design it lies 0.07 ns earlier (2.523 against 2.592 ns), so the package's budgets
+leave the block about 0.07 ns less for its inputs than the sign-off timed, and about 0.07 ns more
+for its outputs.
 
 ==============================================================  ======  =========  ==========
 ports                                                           clock   func       shift and
@@ -366,14 +573,15 @@ derates                cells 0.95 early, 1.12  the same                the same
                        1.05 late
 =====================  ======================  ======================  ======================
 
-The tables are read from the top's SDCs (Constraints, Top budgets). Each entry of the port table
-is the maximum and minimum delay in ns. The input delays are input arrivals, and the output delays
-the time that the chip keeps for itself. With the reference arrivals above, an ADC word at the
-slow corner must reach its pin within 2.980 + 2.8 = 5.78 ns of the ``clk`` edge at the block's
-clock pin and may change no earlier than 2.48 ns after it. At the fast corner the same window is
-0.95 to 3.96 ns. An event stream output is valid 7.8125 - 3.1 = 4.71 ns after the reference pin's
-early arrival and holds until the late arrival of the next edge. ``penable`` and ``pwdata[31:25]``
-drive nothing inside the block, so they have no timing.
+The tables are read from the top's SDCs (Constraints, Top budgets), which both products share.
+Each entry of the port table is the maximum and minimum delay in ns. The input delays are input
+arrivals, and the output delays the time that the chip keeps for itself. With the reference
+arrivals above, an ADC word of the main design at the slow corner must reach its pin within
+2.830 + 2.8 = 5.63 ns of the ``clk`` edge at the block's clock pin and may change no earlier than
+2.35 ns after it. At the fast corner the same window is 0.91 to 3.90 ns. In the derivative the
+windows are 2.64 to 5.99 ns at slow and 1.02 to 4.04 ns at fast, because its clock arrives later. An
+event stream output is valid 7.8125 - 3.1 = 4.71 ns after the reference pin's early arrival and
+holds until the late arrival of the next edge. The inputs left open (see Pins) have no timing.
 
 Both resets enter asynchronously. Each is bounded from its pin to its reset synchronizer by one
 period of that synchronizer's clock (``set_max_delay -ignore_clock_latency``), and removal is not
@@ -391,16 +599,28 @@ exception, since they cross the top with no register. They are due at the partit
 1.172 = 3.972 ns after the mean arrival. In shift mode the rule gives 28 ns at every partition
 pin. The chip sees none of this directly.
 
-In the flow's final timing of the functional mode the top meets every budget, with a worst setup
-slack of +0.960 ns at the slow corner and a worst hold slack of +0.031 ns at the fast corner
-(flow, run 18). The flow times both corners in one session. Timed flat one corner a session, with
-the SPEF of that corner and the package's budgets, the tightest ports are ``evt_ready`` at
-+0.881 ns (setup, slow) and ``pwdata[16]`` at +0.032 ns (hold, fast). Timed the same way, the
-worst slacks of the whole block are +0.153 ns (setup, slow, func) and +0.031 ns (hold, fast, every
-mode), and those of the partition alone +0.023 ns (setup, slow) and +0.029 ns (hold, fast) (make
-check-handoff, run 18). At sign-off the top's worst slack is +1.113 ns (setup, slow) and
-+0.046 ns (hold, fast) in both modes, and flat timing across both levels gives a worst slack of
-+0.031 ns in func and shift and +0.029 ns in capture (run 18).
+The flow's final timing of the functional mode meets every budget at all four levels (flow, runs
+21 and 22). The flow times both corners in one session with the nominal SPEF. Flat timing of the
+final netlists, a top with its four partitions, reads the same SPEF with the project's SDC.
+
+=====================================  ==================  ==================
+worst slack, func (ns)                 main design         derivative
+=====================================  ==================  ==================
+top, flow, setup at slow               +1.125              +0.637
+top, flow, hold at fast                +0.032              +0.031
+partition, flow, setup at slow         +0.018              +0.064
+partition, flow, hold at fast          +0.032              +0.032
+top flat, setup at slow                +0.574              +0.547
+top flat, hold at fast                 +0.032              +0.024
+partition, sign-off, setup at slow     +0.110              +0.152
+partition, sign-off, hold at fast      +0.061              +0.048
+=====================================  ==================  ==================
+
+The flat figures come from the project's flat timing on the final netlists of runs 21 and 22. The
+sign-off times each corner with the SPEF of that corner, and its worst hold slack is the same in
+the shift mode. The worst flat setup path lies inside a partition in both products (the
+extractor's gain and offset registers into a lane), and the worst flat hold path starts at a port,
+``pwdata[24]`` in the main design and ``adc0_data[11]`` in the derivative.
 
 Resets
 ------
@@ -428,7 +648,7 @@ reset          minimum assertion                     release
 
 The lengths are those of Bankura-RSD interface (Resets), and Bankura-RSD specification (Resets and
 clocks) derives them from what each reset must clear. The release stages are read from the reset
-controller's RTL.
+controller's RTL, which both products share.
 
 No order is required between the two. Either can be asserted and released alone while the other
 domain keeps running, and after both the block comes up whichever is released first. While
@@ -449,35 +669,40 @@ The block has full scan with 19 chains, all controlled from the north edge. ``sc
 shift, and ``test_mode`` opens every clock gate and holds both resets inactive. In functional
 operation both must be 0. Chains 0 to 15 run through the partitions, chain 4 *p* + *i* being chain
 *i* of partition *p*, chains 16 and 17 hold the top's ``clk`` registers and chain 18 its ``pclk``
-registers. The shift mode times both clocks at 40 ns (25 MHz) with every port at 10 ns. The shift
-check of the flat netlists drives ``clk`` and ``pclk`` from one clock on the same edges, with both
-resets held low.
+registers. The shift mode times both clocks at 40 ns (25 MHz) with every port at 10 ns.
 
-===============================  ========  ==========  =========================================
-chains                           clock     flops each  ports
-===============================  ========  ==========  =========================================
-4 *p* + 0, 1, 2 (*p* = 0 to 3)   ``clk``   1,409       ``scan_in[4p+i]``, ``scan_out[4p+i]``
-4 *p* + 3 (*p* = 0 to 3)         ``clk``   1,410       ``scan_in[4p+3]``, ``scan_out[4p+3]``
-16                               ``clk``   2,135       ``scan_in[16]``, ``scan_out[16]``
-17                               ``clk``   2,136       ``scan_in[17]``, ``scan_out[17]``
-18                               ``pclk``  81          ``scan_in[18]``, ``scan_out[18]``
-===============================  ========  ==========  =========================================
+===============================  ========  =============  =============  ==============================
+chains                           clock     flops, main    flops,         ports
+                                           design         derivative
+===============================  ========  =============  =============  ==============================
+4 *p* + 0, 1, 2 (*p* = 0 to 3)   ``clk``   1,409          1,413          ``scan_in[4p+i]``,
+                                                                         ``scan_out[4p+i]``
+4 *p* + 3 (*p* = 0 to 3)         ``clk``   1,410          1,413          ``scan_in[4p+3]``,
+                                                                         ``scan_out[4p+3]``
+16                               ``clk``   2,135          2,139          ``scan_in[16]``,
+                                                                         ``scan_out[16]``
+17                               ``clk``   2,136          2,139          ``scan_in[17]``,
+                                                                         ``scan_out[17]``
+18                               ``pclk``  81             82             ``scan_in[18]``,
+                                                                         ``scan_out[18]``
+===============================  ========  =============  =============  ==============================
 
-The lengths are read from the chain lists of the top and the partition (run 18), 26,900 scan
-flops in all. The longest chain takes 2,136 shift cycles, 85.4 us at 40 ns. All 19 chains shifted
-a walking one and a random sequence through the flat netlists in simulation (make verify, run 18).
-The self-test's registers are on the chains like the rest; the spare flip-flops are not.
+The lengths are read from the flow's floorplan check of each level (runs 21 and 22), 26,900 scan
+flops in all in the main design and 26,968 in the derivative. The longest chain takes 2,136 shift
+cycles in the main design and 2,139 in the derivative, 85.4 and 85.6 us at 40 ns. The self-test's
+registers are on the chains like the rest, and the spare flip-flops are not.
 
 Scan does not reach the following:
 
 * The 28 SRAM arrays and their input and output paths. The registers at each SRAM's pins are on
   the chains, but their outputs go only into the macro, and the macro's read data goes straight
-  to its capture registers, so these wires are observed only through the memory (see below).
+  to its capture registers, so these wires are observed only through the memory (see Memory
+  arrays).
 * The 18 registers of the reset pipelines (14 in the top, one in each partition), which are kept
   off the chains, and the asynchronous reset pins of all other registers, which ``test_mode``
   holds inactive.
-* The enable logic of the clock gates (69 in the top, 182 in each partition, synthesized and final
-  netlists of run 18), which ``test_mode`` bypasses.
+* The enable logic of the clock gates (69 in the top, 182 in each partition, in both products,
+  synthesized and final netlists of runs 21 and 22), which ``test_mode`` bypasses.
 
 No test patterns have been generated for the block, so the fault coverage of the chains is not
 known.
@@ -485,50 +710,79 @@ known.
 The capture between two shifts has a constraint mode of its own, ``capture``: ``scan_en`` at 0 and
 ``test_mode`` at 1 at the shift period, with the shift mode's port budgets, so every register takes
 its functional input while the clock gates stay open and the resets are bypassed. It is timed by
-the project's own timing of the final netlists at both levels and is part of the package's SDC,
-but not of the sign-off, whose configuration names the specification's two modes. On the layout of
-release 1.2 the worst capture slacks are (make verify, run 18):
+the project's own flat timing of the final netlists at both levels and is part of the package's
+SDC, but not of the sign-off, whose configuration names the specification's two modes. The worst
+capture slacks of release 1.4 are (flat timing of the final netlists of runs 21 and 22, nominal
+SPEF at both corners):
 
-==========================  ==========  ============================================================
-level and check             slack (ns)  path
-==========================  ==========  ============================================================
-``rsd_top`` flat, hold      +0.029      from a gain trim register to the extractor's gain register in
-fast                                    ``u_part2`` (``u_trim_regs.g_channel[0].g_phase[2]``
-                                        ``.gain_value[0]`` to ``u_extract.gain_now[20]``), with
-                                        every clock gate held open; in func the worst is
-                                        ``paddr[7]`` at +0.031
-``rsd_top`` flat, setup     +26.278     ``evt_ready`` into the dispatcher's header FIFO count
-slow                                    (``u_dispatch.u_header_fifo.count[4]``)
-``rsd_part``, hold fast     +0.029      the same trim-to-gain path
-``rsd_part``, setup slow    +9.741      ``stat_ready`` into the event buffer's status length register
-                                        (``u_event_buffer.stat_dlen[0]``), against the 28 ns budget
-==========================  ==========  ============================================================
+.. list-table:: Worst slacks in the capture mode
+   :header-rows: 1
+   :widths: 20 10 35 35
 
-These runs read the nominal SPEF at both corners. The capture mode keeps the bounds between
-``clk`` and ``pclk``, because the tester must pulse the two clocks in separate capture cycles
-wherever paths cross. Pulsed together, the words held for the ``clk`` side of the APB bridge
-would miss hold, since the ``pclk`` tree is shorter than the ``clk`` tree (Constraints,
-Asynchronous inputs and crossings). The size of the miss, up to 1.49 ns, is a figure of the
-earlier layout (run 13). On this layout the top's ``pclk`` registers are clocked 2.44 ns ahead of
-its ``clk`` registers at slow (mean late arrivals, make clock-figures). A pattern generator must
-therefore be told that ``clk`` and ``pclk`` are never pulsed in the same capture cycle.
+   * - level and check
+     - slack, main design and derivative (ns)
+     - path, main design
+     - path, derivative
+   * - top flat, hold at fast
+     - +0.032 and +0.024
+     - ``pwdata[24]`` into the bridge's write data register (``u_apb_bridge.access_wdata[24]``),
+       the worst func hold path too
+     - ``adc0_data[11]`` into the ring writer's input register of the first partition
+       (``u_top.u_part0/u_part.u_ring_writer.adc_in[11]``), the worst func hold path too
+   * - top flat, setup at slow
+     - +26.452 and +26.096
+     - ``evt_ready`` into the dispatcher's in-flight count (``u_dispatch.in_flight[4]``)
+     - ``paddr[8]`` into the bridge's read data (``u_top.u_apb_bridge.prdata[10]``)
+   * - partition, hold at fast
+     - +0.032 and +0.032
+     - the event buffer's ``frag_valid`` register to its output port
+     - between two of the extractor's tag registers (``u_part.u_extract.tag_high_valid[7]`` to
+       ``[8]``)
+   * - partition, setup at slow
+     - +9.674 and +9.720
+     - ``stat_ready`` into the event buffer's status queue count
+       (``u_event_buffer.u_status_queue.count[4]``), against the 28 ns budget
+     - the same path (``u_part.u_event_buffer.u_status_queue.count[4]``)
+
+The capture mode keeps the bounds between ``clk`` and ``pclk``, because the tester must pulse the
+two clocks in separate capture cycles wherever paths cross. Pulsed together, the words held for
+the ``clk`` side of the APB bridge would miss hold, since the ``pclk`` tree is shorter than the
+``clk`` tree (Constraints, Asynchronous inputs and crossings). The size of the miss, up to
+1.49 ns, is a figure of an earlier layout (run 13). On the layouts of release 1.4 the top's ``pclk``
+registers are clocked 2.09 ns (derivative 2.53 ns) ahead of its ``clk`` registers at slow, by the
+mean late arrivals of the clock figures above. A pattern generator must therefore be told that
+``clk`` and ``pclk`` are never pulsed in the same capture cycle.
 
 Memory arrays
 -------------
 
-Each partition holds six 256x64 ring SRAMs (two banks of three) and one 512x64 event buffer, 28
-macros in all. Each partition has a memory self-test that tests its seven macros in parallel
-through their BIST ports and ends with a short march through the functional port (Bankura-RSD
-specification, Memory self-test). It is started and read over APB, with the registers of the
-interface page (``MBIST_CTRL``, ``MBIST_STATUS`` and ``MBIST_FAIL`` at 0x1048, 0x104C and 0x1050 +
-0x100 *p*). A test takes at most 16,400 ``clk`` cycles (128.1 us at 128 MHz), and the four
-partitions run together when started together.
+Each partition holds six ring SRAMs (two banks of three) and one 512x64 event buffer, 28 macros in
+a top. The ring SRAMs are 256x64 in the main design and 512x64 in the derivative. Each partition
+has a memory self-test that tests its seven macros in parallel through their BIST ports and ends
+with a short march through the functional port (Bankura-RSD specification, Memory self-test). It
+is started and read over APB, with the registers of the interface page (``MBIST_CTRL``,
+``MBIST_STATUS`` and ``MBIST_FAIL`` at 0x1048, 0x104C and 0x1050 + 0x100 *p*), which are the same
+in both products. The four partitions run together when started together.
+
+=====================================  ===========================  ===========================
+                                       main design                  derivative
+=====================================  ===========================  ===========================
+``DONE`` reads 1 from                  the 16,393rd cycle           the 32,777th cycle
+                                       (128.1 us)                   (256.1 us)
+bound of the interface                 16,400 cycles (128.1 us)     32,784 cycles (256.1 us)
+steps of an element                    512                          1,024
+ring SRAM address bits                 8                            9
+=====================================  ===========================  ===========================
+
+Cycles are counted from the cycle after the one in which the partition decodes the start. A test
+program that does not poll waits at least the bound of its product before it reads the result.
 
 Procedure
 ~~~~~~~~~
 
-A production test program and the start-up firmware use the same sequence:
+A production test program and the start-up firmware use the same sequence on both products:
 
+#. Read ``ID`` and pick the product's figures (see Telling the releases apart).
 #. Write ``CTRL`` with ``TRIG_EN`` = 0, so that no trigger is queued, and read ``STATUS`` until it
    shows no queued trigger and no event in flight. With ``evt_ready`` held low by the link, events
    in flight stay in flight, so the link must be draining.
@@ -537,10 +791,10 @@ A production test program and the start-up firmware use the same sequence:
    cycles longer than a trim write.
 #. Poll ``MBIST_STATUS`` of each partition until ``BUSY`` is 0. One read every 10 us is enough.
    A partition whose ``REFUSED`` is 1 had a descriptor or fragment left, and its test did not
-   start: repeat step 1 and start it again.
-#. Read the result. ``DONE`` = 1 with ``FAIL`` = 0 is a pass. Otherwise bit 3 + *m* names each
-   failing memory *m*, and ``MBIST_FAIL`` gives the memory, element and address of the first
-   failing read.
+   start. Repeat step 2 and start it again.
+#. Read the result. ``BUSY`` = 0, ``DONE`` = 1, ``REFUSED`` = 0 and ``FAIL`` = 0 is a pass, and
+   ``MBIST_FAIL`` then reads 0. Otherwise bit 3 + *m* names each failing memory *m*, and
+   ``MBIST_FAIL`` gives the memory, element and address of the first failing read.
 #. Write ``CTRL`` with ``TRIG_EN`` = 1 again. The first events may carry the overrun flag, because
    the ring holds no samples from before the end of the test (see below).
 
@@ -560,52 +814,93 @@ field           meaning
 ``ELEMENT``     its element: 0 to 5 March C- at the solid background, 6 the bit-mask element, 7
                 to 12 March C- at the alternating background, 13 and 14 the march through the
                 functional port, up and down at the alternating background
-``ADDRESS``     the word address at the macro's pins, 8 bits for a ring SRAM, 9 for the event
-                buffer
+``ADDRESS``     the word address at the macro's pins: 8 bits for a ring SRAM of the main design
+                (bit 8 reads 0), 9 bits for the event buffer and for every memory of the
+                derivative
 ==============  ===============================================================================
 
 A failure in elements 0 to 12 only is an array fault. A failure in element 13 or 14 only, with
 the BIST elements clean, points at the functional pins: the pin registers, the nets between them
 and the macro, or the macro's functional input stage. Software that maps faults needs ``MEMORY``
-and the partition: memory 0 of partition 2 is ``u_part2/u_bank0_sram0``, and memory 6 is that
-partition's event buffer. A stuck functional address bit *k* is first reported in element 13 at
-address 2\ :sup:`k`, a stuck data bit in element 13 at address 0 or in element 14 at the highest
-address, and a stuck enable in element 13 at address 0 (Bankura-RSD specification, Algorithm).
+and the partition. Memory 0 of partition 2 is ``u_part2/u_bank0_sram0`` in the main design and
+``u_top.u_part2/u_part.u_bank0_sram0`` in the derivative, and memory 6 is that partition's event
+buffer. A stuck functional address bit *k* is first reported in element 13 at address
+2\ :sup:`k` (*k* up to 7 on a ring SRAM of the main design, up to 8 otherwise), a stuck data bit in
+element 13 at address 0 or in element 14 at the highest address, and a stuck enable in element 13
+at address 0 (Bankura-RSD specification, Compare).
 
 Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Bits 7:0 of ``ID`` (0x0000) give the revision: 0x02 on release 1.3 and 0x01 on release 1.2 and
-earlier. A test program or firmware reads ``ID`` before it judges a self-test, because the two
-releases run elements 13 and 14 differently:
+``ID`` (0x0000) reads 0x5253 in bits 31:16, the product in bits 15:8 (0x44 for the main design,
+0x45 for the derivative) and the revision in bits 7:0. A test program or firmware reads ``ID``
+before it judges a self-test, because release 1.2 runs elements 13 and 14 differently and the
+derivative takes twice as long:
 
-====================================  ===========================  ===========================
-                                      release 1.2 (``ID`` ...01)   release 1.3 (``ID`` ...02)
-====================================  ===========================  ===========================
-element 13                            solid, up, w0 r0 w1 r1       alternating, up, r0 r0 w1 r1
-element 14                            alternating, up, w0 r0 w1    alternating, down, r1 r1 w0
-                                      r1                           r0
-stuck functional address bit          not found                    element 13, address
-                                                                   2\ :sup:`k`
-``A_DIN`` bit stuck                   element 13, address 0        element 13, address 0, or
-                                                                   element 14 at the highest
-                                                                   address where stuck at its
-                                                                   "1" value
-``A_WEN``, ``A_MEN`` stuck at 0       element 13, address 0        element 13, address 0
-content after a whole test            0xAAAA_AAAA_AAAA_AAAA        0x5555_5555_5555_5555
-test time                             16,393 cycles                16,393 cycles
-====================================  ===========================  ===========================
+.. list-table:: What a self-test shows on each release
+   :header-rows: 1
+   :widths: 20 20 20 20 20
 
-Registers, fail bits, the refusal rule and what the test does to the function are the same in
-both.
+   * - 
+     - release 1.2 and earlier (0x52534401)
+     - release 1.3, ECO 1 (0x52534402)
+     - release 1.4, revision B (0x52534403)
+     - release 1.4, derivative (0x52534501)
+   * - element 13
+     - solid, up, w0 r0 w1 r1
+     - alternating, up, r0 r0 w1 r1
+     - as release 1.3
+     - as release 1.3, 1,024 steps
+   * - element 14
+     - alternating, up, w0 r0 w1 r1
+     - alternating, down, r1 r1 w0 r0
+     - as release 1.3
+     - as release 1.3, 1,024 steps
+   * - stuck functional address bit
+     - not found
+     - element 13, address 2\ :sup:`k`
+     - element 13, address 2\ :sup:`k`
+     - element 13, address 2\ :sup:`k`, *k* up to 8 on every memory
+   * - ``A_DIN`` bit stuck
+     - element 13, address 0
+     - element 13, address 0, or element 14 at the highest address where stuck at its "1" value
+     - as release 1.3
+     - as release 1.3, highest address 511 on every memory
+   * - ``A_WEN``, ``A_MEN`` stuck at 0
+     - element 13, address 0
+     - element 13, address 0
+     - element 13, address 0
+     - element 13, address 0
+   * - content after a whole test
+     - 0xAAAA_AAAA_AAAA_AAAA
+     - 0x5555_5555_5555_5555
+     - 0x5555_5555_5555_5555
+     - 0x5555_5555_5555_5555
+   * - ``DONE`` from, and bound
+     - 16,393 cycles, 16,400
+     - 16,393 cycles, 16,400
+     - 16,393 cycles, 16,400
+     - 32,777 cycles, 32,784
+   * - status after a pass
+     - ``DONE`` only, ``MBIST_FAIL`` 0
+     - the same
+     - the same
+     - the same
+
+Revision B and release 1.3 chips run the same test and give the same results. The revision byte
+only tells the mask sets apart. Registers, fail bits, the refusal rule and what the test does to
+the function are the same on every release and in both products.
 
 What happens around a test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * While any partition is under test, no event is dispatched to any partition. Triggers are still
   sampled when ``TRIG_EN`` is 1, queue, and are dropped as stale (``DROP_STALE``) or at a full
-  queue (``DROP_FULL``) by the usual rules. A test lasts 32 ring laps, so a trigger queued in its
-  first 15,900 cycles is dropped as stale.
+  queue (``DROP_FULL``) by the usual rules. A trigger queued during a test waits at least until
+  the test ends, and the stale limit (3,840 samples in the main design, 7,936 in the derivative)
+  is 480 and 992 cycles at a lookback of 0, less with a longer lookback. A test lasts 32 ring laps
+  in both products, so a trigger queued in about the first 15,900 cycles of a test (31,780 in the
+  derivative) is dropped as stale.
 * The ring writer keeps its time base but writes nothing during the test. After it, a window that
   reaches back to a sample from before the end of the test carries the overrun flag, exactly as
   after a core reset. The event buffer is empty after a test.
@@ -621,8 +916,7 @@ What the test does not cover
 * Retention faults (the test has no pause), linked and neighbourhood-pattern faults, and ``A_DLY``
   (tied high, as the datasheet asks).
 * ``A_MEN`` or ``A_REN`` of the functional port stuck at 1, which a read cannot see, and an open
-  rather than stuck address net. Release 1.2 also missed every stuck functional address bit,
-  which release 1.3 finds.
+  rather than stuck address net. Release 1.2 chips also miss every stuck functional address bit.
 * The logic behind the capture registers (aligner, lanes, packer, event buffer read path and
   read-ahead FIFO), which scan covers.
 
@@ -634,70 +928,110 @@ specification, Ring and Event buffer).
 Spare cells
 -----------
 
-Both levels carry spare cells for a metal-only change, in clusters of ten: two ``sg13g2_inv_2``,
-one ``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_xor2_1``, one
-``sg13g2_mux2_1`` and one ``sg13g2_dfrbpq_1`` (Bankura-RSD specification, Spare cells). The
-partition has 30 clusters, 300 cells in each of the four copies, and the top 24 clusters, 240
-cells. Every input is tied low through a shared tie cell and every output is open. The flip-flops
-have ``CLK``, ``D`` and ``RESET_B`` tied low and are on no clock tree and no scan chain. An
-instance is named ``spare_NN_MASTER_L``, with NN its cluster and L a letter for each cell of one
-master in it (``spare_07_nand2_1_b``), under ``u_partP/`` in a partition. The hand-off package lists
-every spare with its master, name and position (``reports/LEVEL_spares.txt``). A metal-only change
-takes a spare's inputs off their tie net and wires the spare in.
+Every level of both products carries spare cells for a metal-only change, in clusters of ten: two
+``sg13g2_inv_2``, one ``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one
+``sg13g2_xor2_1``, one ``sg13g2_mux2_1`` and one ``sg13g2_dfrbpq_1`` (Bankura-RSD specification,
+Spare cells).
 
-ECO 1 (release 1.3) used nine spares of cluster 17 in each partition (``spare_17_inv_2_a`` and
-``_b``, ``spare_17_nand2_1_a`` and ``_b``, ``spare_17_nor2_1_a`` and ``_b``, ``spare_17_xor2_1_a``,
-``spare_17_mux2_1_a`` and ``spare_17_buf_2_a``) and five of cluster 20 at the top
-(``spare_20_mux2_1_a``, ``spare_20_nand2_1_a`` and ``_b``, ``spare_20_nor2_1_a`` and
-``spare_20_inv_2_a``). Cluster 17 of the partition keeps only its flip-flop, and cluster 20 of the
-top its second inverter, its buffer, its second NOR, its XOR and its flip-flop. The ECO left five
-cells in place with open outputs, which a later change may use: ``_21134_`` (``o21ai_1``),
-``_21038_`` (``and2_1``), ``tie_low_684`` and ``tie_low_685`` (``tielo``) in each partition, and
-``_11137_`` (``inv_1``) at the top. The package's spare lists are those of release 1.3, and its
-``reports/LEVEL_eco_spares_used.txt`` and ``LEVEL_eco_freed_cells.txt`` name the used and freed
-cells (Bankura-RSD specification, ECO 1).
+==========================  ===================================  ===================================
+level                       clusters and cells                   farthest point from a cluster
+                                                                 centre (limit)
+==========================  ===================================  ===================================
+``rsd_part``                30, 300 in each of the four copies   161.1 um (165 um)
+``rsd_top``                 24, 240                              166.5 um (175 um)
+``rsd_part_deep``           36, 360 in each of the four copies   153.5 um (165 um)
+``rsd_top_deep``            28, 280                              158.5 um (175 um)
+==========================  ===================================  ===================================
 
-The cluster centres, as the mean position of their cells (final DEF, build of commit 94c4287),
-partition coordinates first:
+Every spare is free in release 1.4, because both products were laid out afresh. Release 1.3's ECO
+1 used nine spares of each partition and five of the top, and those chips keep them in use, but
+the lists of used and freed cells belong to that layout only and have no meaning on revision B.
 
-=======  ===================  =======  ===================  =======  ===================
-cluster  centre x, y (um)     cluster  centre x, y (um)     cluster  centre x, y (um)
-=======  ===================  =======  ===================  =======  ===================
-01       224, 125             11       516, 1,015           21       188, 2,085
-02       537, 133             12       257, 1,175           22       597, 2,166
-03       388, 155             13       518, 1,233           23       229, 2,347
-04       498, 374             14       277, 1,374           24       537, 2,404
-05       256, 385             15       517, 1,464           25       97, 2,514
-06       507, 597             16       235, 1,570           26       677, 2,514
-07       278, 604             17       394, 1,665           27       254, 2,624
-08       495, 804             18       577, 1,705           28       539, 2,665
-09       258, 816             19       248, 1,826           29       687, 2,695
-10       290, 1,015           20       498, 1,924           30       117, 2,714
-=======  ===================  =======  ===================  =======  ===================
+Every input is tied low through a shared tie cell and every output is open. The flip-flops have
+``CLK``, ``D`` and ``RESET_B`` tied low and are on no clock tree and no scan chain (flow, spare
+check, runs 21 and 22). An instance is named ``spare_NN_MASTER_L``, with NN its cluster and L a
+letter for each cell of one master in it (``spare_07_nand2_1_b``). In a partition it stands under
+the partition's instance, ``u_part2/spare_07_nand2_1_b`` in the main design and
+``u_top.u_part2/spare_07_nand2_1_b`` in the derivative. Note that the spares carry no ``u_top.`` or
+``u_part.`` prefix of their own in the derivative, although its registers do. The hand-off
+package lists every spare with its master, name and position in um (``reports/LEVEL_spares.txt``).
+A metal-only change takes a spare's inputs off their tie net and wires the spare in.
 
-At the top:
+The cluster centres, as the mean position of their cells (spare lists of runs 21 and 22), are
+given in partition coordinates for the partitions. The main design's partition:
 
 =======  ===================  =======  ===================  =======  ===================
 cluster  centre x, y (um)     cluster  centre x, y (um)     cluster  centre x, y (um)
 =======  ===================  =======  ===================  =======  ===================
-01       3,167, 2,844         09       305, 2,934           17       2,887, 3,084
-02       1,267, 2,865         10       97, 2,945            18       2,347, 3,095
-03       1,727, 2,885         11       527, 2,954           19       2,627, 3,096
-04       2,927, 2,895         12       987, 2,956           20       147, 3,104
-05       747, 2,904           13       1,956, 2,956         21       748, 3,103
-06       2,197, 2,914         14       1,518, 2,983         22       436, 3,115
-07       2,457, 2,914         15       1,056, 3,083         23       2,057, 3,118
-08       2,697, 2,926         16       1,337, 3,085         24       1,744, 3,138
+01       226, 125             11       517, 1,016           21       185, 2,084
+02       538, 135             12       257, 1,174           22       597, 2,167
+03       387, 155             13       518, 1,235           23       226, 2,347
+04       497, 376             14       278, 1,377           24       537, 2,404
+05       257, 385             15       517, 1,464           25       97, 2,514
+06       507, 596             16       238, 1,576           26       677, 2,514
+07       275, 605             17       398, 1,664           27       254, 2,624
+08       499, 804             18       577, 1,705           28       535, 2,664
+09       258, 815             19       245, 1,823           29       687, 2,693
+10       286, 1,014           20       496, 1,924           30       117, 2,715
 =======  ===================  =======  ===================  =======  ===================
 
-Every point of the standard-cell area is at most 161.4 um from a cluster centre in the partition
-and 168.2 um at the top (flow, the spare check).
+The main design's top:
+
+=======  ===================  =======  ===================  =======  ===================
+cluster  centre x, y (um)     cluster  centre x, y (um)     cluster  centre x, y (um)
+=======  ===================  =======  ===================  =======  ===================
+01       3,167, 2,844         09       307, 2,934           17       2,887, 3,084
+02       1,267, 2,865         10       97, 2,945            18       2,347, 3,092
+03       1,726, 2,886         11       527, 2,955           19       2,627, 3,096
+04       2,927, 2,895         12       987, 2,955           20       147, 3,104
+05       746, 2,907           13       1,956, 2,955         21       747, 3,103
+06       2,196, 2,912         14       1,516, 2,987         22       437, 3,114
+07       2,457, 2,914         15       1,056, 3,087         23       2,057, 3,115
+08       2,697, 2,926         16       1,336, 3,084         24       1,745, 3,131
+=======  ===================  =======  ===================  =======  ===================
+
+The derivative's partition:
+
+=======  ===================  =======  ===================  =======  ===================
+cluster  centre x, y (um)     cluster  centre x, y (um)     cluster  centre x, y (um)
+=======  ===================  =======  ===================  =======  ===================
+01       327, 105             13       337, 1,363           25       767, 2,514
+02       537, 115             14       557, 1,547           26       277, 2,566
+03       337, 295             15       298, 1,565           27       77, 2,646
+04       546, 344             16       447, 1,675           28       747, 2,695
+05       317, 485             17       538, 1,804           29       576, 2,787
+06       537, 575             18       302, 1,816           30       236, 2,817
+07       317, 704             19       517, 2,026           31       77, 2,865
+08       548, 815             20       317, 2,053           32       767, 2,895
+09       317, 926             21       537, 2,245           33       597, 3,044
+10       536, 1,053           22       317, 2,284           34       238, 3,054
+11       318, 1,154           23       127, 2,454           35       86, 3,066
+12       547, 1,294           24       597, 2,515           36       757, 3,084
+=======  ===================  =======  ===================  =======  ===================
+
+The derivative's top:
+
+=======  ===================  =======  ===================  =======  ===================
+cluster  centre x, y (um)     cluster  centre x, y (um)     cluster  centre x, y (um)
+=======  ===================  =======  ===================  =======  ===================
+01       3,487, 3,235         11       847, 3,283           21       707, 3,455
+02       1,405, 3,255         12       2,747, 3,285         22       1,237, 3,455
+03       1,927, 3,255         13       2,997, 3,285         23       2,338, 3,454
+04       587, 3,264           14       1,667, 3,354         24       2,587, 3,455
+05       1,117, 3,265         15       3,057, 3,436         25       966, 3,463
+06       2,217, 3,265         16       3,237, 3,436         26       2,837, 3,466
+07       3,237, 3,266         17       87, 3,444            27       1,517, 3,494
+08       336, 3,274           18       278, 3,447           28       1,827, 3,504
+09       2,488, 3,273         19       2,087, 3,444
+10       107, 3,284           20       477, 3,455
+=======  ===================  =======  ===================  =======  ===================
 
 Views and corners
 -----------------
 
-``make handoff`` collects the views of both levels into ``build/handoff/rsd_top/`` and
-``build/handoff/rsd_part/``, with the set-up, the reports and a manifest that gives each file's
+``make handoff`` collects the views of all four levels into ``build/handoff/``, one folder a level
+(``rsd_part/``, ``rsd_top/``, ``rsd_part_deep/``, ``rsd_top_deep/``), with the set-up, the reports
+and a manifest that names the release and both products with their levels, and gives each file's
 size and checksum, the commit and the sign-off verdict of each level. The package, its file names
 and its timing models are described in Bankura-RSD hand-off package. Each level is delivered with
 the following views:
@@ -705,7 +1039,7 @@ the following views:
 ================================  ==============================================================
 view, per level                   content
 ================================  ==============================================================
-GDS                               merged layout of the cells, the SRAMs and, at the top, the
+GDS                               merged layout of the cells, the SRAMs and, at a top, its
                                   partitions
 LEF                               abstract with pins, blockages and obstructions
 Liberty, slow, typical, fast      timing model of the final layout in the functional mode, each
@@ -721,19 +1055,48 @@ set-up script and change list     the long-life set-up and its record (Long-life
 clock trunk report                length of each trunk net by layer, and the share at double
                                   width and spacing on Metal5 and TopMetal1
 current-density reports           grid current against the long-life limit per supply net and
-                                  layer, on vectorless and on workload activity
+                                  layer, on vectorless, workload and self-test activity
+spare list                        master, name and position of every spare cell
 ================================  ==============================================================
+
+A chip may load both products at once, so every view carries its level's own name. Each product
+has its own LEF macros, Liberty libraries and cells, netlist modules and GDS top structures:
+
+=====================  ===============================  ======================================
+view                   main design                      derivative
+=====================  ===============================  ======================================
+LEF macro              ``rsd_part``, ``rsd_top``        ``rsd_part_deep``, ``rsd_top_deep``
+Liberty cell           ``rsd_part``, ``rsd_top``        ``rsd_part_deep``, ``rsd_top_deep``
+Liberty library        ``rsd_part_slow`` and so on      ``rsd_part_deep_slow`` and so on
+netlist module         ``rsd_part``, ``rsd_top``        ``rsd_part_deep``, ``rsd_top_deep``
+GDS top structure      ``rsd_part``, ``rsd_top``        ``rsd_part_deep``, ``rsd_top_deep``
+=====================  ===============================  ======================================
+
+The GDS structures below the tops (the kit's cells, its SRAMs with their own sub-cells, and the
+routing vias) may appear in both products, but only with the same content, and ``make
+check-handoff`` fails on a name that both products define differently. Note that the kit's 256x64
+and 512x64 SRAM layouts each define sub-cells of the same names with different content, so a chip
+that merges both products must keep each SRAM's sub-cells apart (Bankura-RSD hand-off package,
+Names).
+
+The derivative's netlists are flat below its wrappers, and the wrapper's instance name stays in
+front of a name as part of it, the dot being a character of the name: ``u_top.`` at the top and
+``u_part.`` in the partition, as in ``u_top.u_part2`` or ``u_part.u_bank0_sram0``. This holds for
+the registers and the named instances of the RTL. The cells that synthesis names by number
+(``_06390_``) and those that the flow adds (spares, tie cells, clock and repair buffers, antenna
+diodes and fill) carry no prefix, so a script that finds the derivative's cells by ``u_top.`` or
+``u_part.`` misses them. The partitions themselves are found by their plain names, as in
+``get_cells u_top.u_part0``.
 
 The layout is extracted once, with the kit's reference rule set at nominal RC, which is the set
 that the flow and the timing models use. The nominal SPEF is that extraction. The max and min
 SPEFs are the same file with every capacitance scaled by 1.12 and 0.88, the factors at which the
 sign-off times the slow and fast corners, and all three keep the nominal resistances. Bankura-RSD
-hand-off package describes how the SDC and the timing models are made and checked, and gives the
-comparison of each model with the netlist by port group. In short, no model of the build of
-release 1.2 reads more than 3 ps optimistic at any port against the netlist with its SPEF, and
-every port that the netlist times has an arc (make check-handoff, run 18). A model's setup check
-at an input can read up to 18 ps pessimistic, because the model gives the input net's whole capacitance
-to the driver as one load.
+hand-off package describes how the SDC and the timing models are made and checked. Its check
+fails on a model that reads more than 10 ps optimistic at any port against the netlist with its
+SPEF, and on a port that the netlist times and the model does not. A model's setup check at an
+input can read a few tens of ps pessimistic, because the model gives the input net's whole
+capacitance to the driver as one load.
 
 =========  ========================  ==================================  ===========================
 corner     standard cells            SRAMs                               used for
@@ -746,12 +1109,11 @@ fast       1.32 V, -40 C             1.32 V, -55 C                       layout 
 The corners are those of the long-life set-up (Long-life set-up, Outputs), which makes every
 Liberty copy with its capacitance limits scaled by 0.7 and the technology LEF with half the kit's
 current densities. The SDCs carry the long-life derates (5% on-chip variation and 7% aging on late
-cell delays).
+cell delays). Both products' levels share the main design's SDCs of their kind, because their
+ports and budgets are the same.
 
-The top's flow and its sign-off read the partition through the package's own partition models,
-so the top is laid out and signed off on the partition models that the package delivers. A slow
-model written from the nominal SPEF instead fails the comparison, with 12 faults in 13 port groups
-(make test-handoff).
+Each top's flow and its sign-off read its partition through the package's own partition models,
+so the top is laid out and signed off on the partition models that the package delivers.
 
 The scan chain lists (chain, position and register of every scan flop) are not part of the
 package. Each level's flow writes one beside its final layout.
@@ -761,48 +1123,37 @@ Known weaknesses and open items
 
 * The top's current-density figure comes from a grid fed at every node of its TopMetal2 straps,
   so it does not show the current that runs along TopMetal2 from the edges where the chip joins
-  the block. With the four partitions' current included, the top's TopVia2 cuts reach 11.2% of
-  their long-life limit on the vectorless basis (flow, run 18; 9.5% on the layout of release
-  1.1).
-* The router's final antenna check finds no violation at either level (flow). The stricter copy of
-  the kit's antenna deck, in which a diode protects a gate only at the layers where it is joined
-  to it, gave no marker over its 31 rules on the top's merged GDS (``make antenna``, run 18). It
-  is a target of its own, outside the default build and the sign-off.
-* The block's own input pins carry no antenna diode at the top, but for ``scan_in[16]``. Most drive a single gate, so the
+  the block. With the four partitions' current included, the top's TopVia2 cuts reach 11.6% of
+  their long-life limit in the main design and 14.0% in the derivative on the vectorless basis
+  (flow, runs 21 and 22).
+* The router's final antenna check finds no violation at any of the four levels (flow, runs 21
+  and 22). The stricter copy of the kit's antenna deck, in which a diode protects a gate only at
+  the layers where it is joined to it, gave no marker over its 31 rules on either top's merged GDS
+  (``make antenna``). It is a target of its own, outside the default build and the sign-off.
+* The block's input pins carry no antenna diode at either top. Most drive a single gate, so the
   chip's wire to each pin must meet the antenna rule with those gates alone.
-* The testbench leaves six kinds of mutant alive because no legal input shows them at the ports
-  within the time budget of the sign-off's runs (Bankura-RSD verification, Mutants out of reach):
-  the sign test and saturation of the bank arbiter's word count, bit 1 of the bank 0 write count,
-  a trim register gate clocked on the falling edge, an acknowledge on the level of ``cfg_req``, a
-  read-queue write while full, and two registers without reset that settle within the 16 cycles
-  of a core reset. Two of these kinds can be caught, though not within the sign-off's rules for
-  the bench. A run that waits 2^20 cycles for words with bit 19 set caught both word count
-  mutants, but took all runs together to 41 to 42 s of CPU time against a budget of 40 s. A check
-  of ``cfg_req`` and ``cfg_ack`` at each partition caught the acknowledge, but it reaches inside
-  the design, which the sign-off refuses in the bench. Both were tried in a copy of the bench
-  only.
+* In the derivative only the registers and the named instances of the RTL carry the wrappers'
+  ``u_top.`` and ``u_part.`` prefixes (see Views and corners). Scripts and ECO lists must not rely
+  on the prefix to find a cell.
+* The partition of the main design keeps +0.018 ns of setup slack at the slow corner in the
+  flow's final timing, the least of the four levels (the derivative's keeps +0.064 ns). At
+  sign-off the two keep +0.110 and +0.152 ns.
+* The testbench leaves a few kinds of mutant alive because no legal input shows them at the
+  ports within the time budget of the sign-off's runs, among them the sign test and saturation of
+  the bank arbiter's word count and an acknowledge on the level of ``cfg_req`` (Bankura-RSD
+  verification, Mutants out of reach).
 * The bench checks that a clear beats an increment in the same cycle for ``DROP_FULL`` and
   ``EVENTS`` only, and only to a bound, because the cycle in which a write clears a counter is not
-  given at the ports (Bankura-RSD verification, Readings of the specification). A counter that
-  keeps its old count is caught, but one that clears and then counts the meeting increment is not.
-  The same rule for ``OVERRUNS`` and ``DROP_STALE`` is not checked. The 16-bit saturation is
-  checked for ``DROP_FULL``, in a run of its own that drops a trigger in every cycle. For
-  ``DROP_STALE`` and ``OVERRUNS`` it is not. A run that drove ``DROP_STALE`` past its limit
-  passed on the RTL and failed on a copy in which the counter wraps, but it needed 2.48 ms of
-  simulated time and 20.6 s of CPU time, which brought all runs of the top to 33.1 s against the
-  budget of 40 s. Run times here varied by up to 1.3 times under load, which would have taken
-  the total over the budget, so it was not kept (Bankura-RSD verification, Readings of the
-  specification). ``OVERRUNS`` needs at least 2.0 ms, and no run was written for it.
+  given at the ports. The same rule for ``OVERRUNS`` and ``DROP_STALE`` is not checked, and the
+  16-bit saturation is checked for ``DROP_FULL`` only (Bankura-RSD verification, Readings of the
+  specification).
 * Scan has no test patterns and no fault coverage figure. The capture mode assumes that ``clk``
   and ``pclk`` are never pulsed in the same capture cycle. ``scan_en`` is held constant in all
   three modes, so its own tree from the pin to every scan flop is timed in none of them. With it
   left free in the capture SDC, its paths had +23.2 ns of setup slack at slow and +0.111 ns of
-  hold slack at fast on the earlier layout (flat top, SPEF of each corner, run 13), so a change of
-  ``scan_en`` 10 ns after the reference arrival settled well within a 40 ns cycle.
+  hold slack at fast on an earlier layout (flat top, SPEF of each corner, run 13), so a change of
+  ``scan_en`` 10 ns after the reference arrival settled well within a 40 ns cycle. It has not
+  been timed again on the layouts of release 1.4.
 * The memory self-test does not find retention faults, linked or neighbourhood-pattern faults,
   or ``A_MEN`` and ``A_REN`` of the functional port stuck at 1, and does not test the logic behind
-  the capture registers (see Memory arrays). Release 1.2 also misses every stuck functional
-  address bit, which release 1.3 finds.
-* The router's antenna check and the stricter deck (``make antenna``) found nothing on the ECO 1
-  layout either, so no antenna cure was needed. Had one been, the router's metal bridges would
-  have been the cure, since a diode is an added cell.
+  the capture registers (see Memory arrays).

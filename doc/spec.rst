@@ -66,9 +66,11 @@ which selects module names and nothing else. With it, ``rsd_top`` instantiates `
 as ``u_part0`` to ``u_part3``, and ``rsd_part`` takes the wrapper ``rsd_sram_512x64`` for its six
 ring SRAMs ``u_bank0_sram0`` to ``u_bank1_sram2``. An elaboration assertion in ``rsd_part`` and in
 ``rsd_top`` fails when the parameter and the define disagree. The same define selects the product
-under test in the testbench. In the derivative's netlists every instance name carries the
-wrapper's instance prefix: the top's partitions are ``u_top.u_part0`` to ``u_top.u_part3``, and a
-partition's first ring SRAM is ``u_part.u_bank0_sram0``.
+under test in the testbench. In the derivative's netlists the registers and the instances that
+the RTL names carry the wrapper's instance prefix: the top's partitions are ``u_top.u_part0`` to
+``u_top.u_part3``, and a partition's first ring SRAM is ``u_part.u_bank0_sram0``. Cells that
+synthesis numbers (``_06390_``) and cells that the flow adds (spares, tie cells, clock and repair
+buffers) have no prefix.
 
 The parameter changes only what follows from the depth:
 
