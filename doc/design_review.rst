@@ -295,8 +295,7 @@ Release 1.4 merges ECO 1 into the RTL and adds a product whose ring is twice as 
 was read in the same way, against the requirements, the release 1.3 specification and interface,
 and the kit's SRAM Liberty and LEF files. The macro sizes, the SRAM area and outlines, the 512x64
 access time and the equal hold tables of both macros were recomputed and held. Six faults were
-shown. Apart from the proof of row 25, the runs that cover these rows had not been made when the
-rows were written, so each entry names its covering run and gives no result.
+shown. Each row names the test or run of release 1.4 that covers it and what it gave.
 
 .. list-table::
    :header-rows: 1
@@ -317,10 +316,10 @@ rows were written, so each entry names its covering run and gives no result.
      - The count saturates at one ring, 512 words a channel in the derivative and 256 in the main
        design, and is listed among what the depth parameter changes (Bankura-RSD specification,
        Reads).
-     - covering runs, not yet made: the derivative's bench in ``signoff/rsd_part_deep.toml`` and
-       ``signoff/rsd_top_deep.toml``, with a burst at 7,680 samples of lookback long after reset
-       (``workload``) and a full-lookback trigger after a self-test (``mbist``), every event's
-       data checked against the model
+     - the derivative's bench (``signoff/rsd_part_deep.toml``, ``signoff/rsd_top_deep.toml``):
+       ``workload`` sends the burst of 8 at 7,680 samples of lookback long after reset, exact and
+       with none lost, and ``mbist`` reads full-lookback windows after a self-test, every sample
+       checked; passing on RTL and in gatesim on both netlists (run 22)
    * - 23
      - The ring needs a 10-bit step counter, with the bank on the low bit and the address on the
        upper 9. If the event buffer takes the low 9 bits on every step, element 1 (up r0 w1)
@@ -330,10 +329,11 @@ rows were written, so each entry names its covering run and gives no result.
      - The event buffer takes only the steps whose low bit is 0, at the upper 9 bits, so every
        memory sees one sweep per element. ``DONE`` then comes in the 32,777th cycle, and the
        interface gives the derivative's bound of 32,784 cycles.
-     - covering runs, not yet made: the derivative's ``+test=mbist`` (a fault-free test passes
-       with ``DONE`` at its exact cycle, and planted faults in every memory are reported there)
-       and ``+mbist_case=address`` (partition) and ``all+address`` (top), which sweep 9 stuck
-       address bits of a ring SRAM in each bank and of the event buffer
+     - the derivative's ``+test=mbist`` (a fault-free test passes, planted faults in every memory
+       are reported where the specification says) and ``+mbist_case=address`` and
+       ``all+address``, which find all 54 stuck address bits of a ring SRAM in each bank and of
+       the event buffer, on RTL and both netlists (run 22); ``DONE`` in the 32,777th cycle, to
+       the cycle, in the ports run (``make PRODUCT=deep mbist-ports``, run 22 and CI)
    * - 24
      - About 2.78 mm2 a partition is 23% over the main design's outline goal of 2,253,000 um2 and
        over its floorplan check's 2,230,000 um2, and the top's 13.0 mm2 is 21% over 10,734,000
@@ -343,8 +343,9 @@ rows were written, so each entry names its covering run and gives no result.
        um2, derived from 62% utilization (Bankura-RSD specification, Size). The outline is the one
        target that differs from the main design's, and the project's floorplan check takes the
        derivative's own outline limit.
-     - covering checks, not yet run: the sign-off's outline goals at ``rsd_part_deep`` and
-       ``rsd_top_deep``, and the floorplan check on the derivative's layouts
+     - the sign-off's ``goals`` at ``rsd_part_deep`` (2,759,071 um2) and ``rsd_top_deep``
+       (12,895,351 um2), and the floorplan check against its own limits of 2,820,000 and
+       13,150,000 um2, all passing (run 22)
    * - 25
      - Revision B's RTL returns ``ID`` 0x52534403 where release 1.3's ECO netlists return
        0x52534402, so an ``ID`` read differs, and those netlists are built only by the retired
@@ -356,8 +357,8 @@ rows were written, so each entry names its covering run and gives no result.
      - run 20, "Revision B's merged RTL against release 1.3": the merged RTL's synthesis equal to
        the patched release 1.2 RTL (2,621 and 1,315 compare points) and run 19's ECO netlists of
        both levels equal to the merged RTL, while release 1.2's own netlists fail the same check,
-       all with scan held off. Revision B's layouts are covered by the sign-off's equivalence at
-       ``rsd_part`` and ``rsd_top``, not yet run on them
+       all with scan held off. Revision B's layouts pass the sign-off's equivalence at
+       ``rsd_part`` and ``rsd_top`` (run 21)
    * - 26
      - The retired ECO levels rerouted 24 and 15 nets on finished databases. The derivative adds
        two full flows through detailed routing on outlines about a quarter larger, and a second
@@ -367,7 +368,8 @@ rows were written, so each entry names its covering run and gives no result.
      - Both products' flows run side by side at fixed thread counts. The derivative's mutants and
        coverage may move to ``make`` and ``make signoff``, as the base levels' did in release 1.3,
        since both products share the RTL. The CI time is measured and recorded.
-     - the CI time of the release commit, to be measured and kept in the release's run record
+     - the CI time, measured: 1,981 s (33 min) on 15923ba and 1,778 s (29 min 38 s) on the
+       release commit f67d55e, with the mutants and coverage of both products moved to ``make signoff`` (run 22)
    * - 27
      - With the module names ``rsd_part`` and ``rsd_top`` kept, one hand-off package holds two LEF
        macros ``rsd_part`` of different size (786.24 x 2,793.42 um and about 891 x 3,120 um), two
@@ -377,9 +379,9 @@ rows were written, so each entry names its covering run and gives no result.
      - The derivative's levels are elaborated under their own module names, ``rsd_part_deep`` and
        ``rsd_top_deep``, thin wrappers that set the depth parameter, and the derivative's top
        instantiates the derivative's partition (Bankura-RSD specification, Ring depth).
-     - covering check, not yet run on a release 1.4 package: ``make check-handoff``, which must
-       find every LEF macro, Liberty cell, GDS structure and netlist module name unique across
-       both products
+     - ``make check-handoff`` on the release 1.4 package: every LEF macro, Liberty cell, GDS
+       structure and netlist module name unique across both products, 0 faults (run 22); the
+       check fails on a derivative that kept the main design's names (``make test-handoff``)
 
 Minor points taken into the plan
 --------------------------------

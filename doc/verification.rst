@@ -593,7 +593,8 @@ Coverage and mutants
 The sign-off measures line and branch coverage of the RTL over all runs of a level, and draws 30
 mutants and 20 control mutants that the bench must catch. In the bench development runs of
 release 1.4, coverage passed at all four levels and the mutant checks gave these figures. The
-release build's figures will be added after its runs.
+release build's runs (runs 21 and 22, the whole runs and ``make signoff RELEASE=1``) gave the same
+counts at every level, with coverage passing at all four.
 
 =================  ==================  ==================
 level              mutants caught      control mutants

@@ -432,3 +432,47 @@ release run compared its figures with them.
      - 
      - 
      - `revision B equivalence <records/20_revision_b_equivalence.rst>`_
+   * - 21
+     - f67d55e
+     - rsd_part
+     - release 1.4, revision B, from a clean clone: whole run with the extra DRC rules (recorded) and release run, both PASS
+     - 0.110 (sign-off)
+     - 0
+     - 0.061 (sign-off)
+     - see record
+     - 0
+     - 617,165
+     - `release 1.4, revision B <records/21_release_1_4_revision_b.rst>`_
+   * - 21
+     - f67d55e
+     - rsd_top
+     - release 1.4, revision B, from a clean clone: whole run with the extra DRC rules (recorded) and release run, both PASS
+     - 1.342 (sign-off)
+     - 0
+     - 0.042 (sign-off)
+     - see record
+     - 0
+     - 396,788
+     - `release 1.4, revision B <records/21_release_1_4_revision_b.rst>`_
+   * - 22
+     - f67d55e
+     - rsd_part_deep
+     - release 1.4, deep-ring derivative, same clean clone: whole run with the extra DRC rules (recorded) and release run, both PASS
+     - 0.152 (sign-off)
+     - 0
+     - 0.048 (sign-off)
+     - see record
+     - 0
+     - 613,318
+     - `release 1.4, derivative <records/22_release_1_4_derivative.rst>`_
+   * - 22
+     - f67d55e
+     - rsd_top_deep
+     - release 1.4, deep-ring derivative, same clean clone: whole run with the extra DRC rules (recorded) and release run, both PASS
+     - 0.818 (sign-off)
+     - 0
+     - 0.042 (sign-off)
+     - see record
+     - 0
+     - 399,770
+     - `release 1.4, derivative <records/22_release_1_4_derivative.rst>`_
