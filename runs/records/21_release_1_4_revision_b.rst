@@ -49,6 +49,9 @@ and ``--record`` (de6732b)                          and 26 min 29   recorded
                                                                     15923ba
 ==================================================  ==============  ============================================
 
+The main top's stricter antenna run was repeated on its final layout, after the port fix, on
+f67d55e: 0 markers over 31 rules in 13 min 9 s. The derivative's top did not change after its run.
+
 The first whole runs of the partitions and tops stopped when the build machine's disk filled
 (``OSError 28`` in the mutant runs, a DRC report left unreadable and the top's run ending in a
 traceback). The folders of earlier builds were removed and the runs started again from the start.
