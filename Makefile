@@ -290,7 +290,8 @@ LEVELS := $(PART_LEVEL) $(TOP_LEVEL)
 comma := ,
 
 # Every configuration runs its design and bench checks. The mutants and coverage of both products,
-# whose RTL is one, run in make signoff, which would take CI past 45 minutes.
+# whose RTL is one, run in make signoff: the main design's mutant runs alone took 6 and 13 minutes
+# in the bench development runs of release 1.4, on a CI of about 30 minutes.
 ci_function_checks = lock,design,bench
 
 ci-function:

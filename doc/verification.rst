@@ -730,8 +730,9 @@ CI runs each product in a make of its own, beside the other. For each product it
 
 Once both products are done, CI runs the failing cases of the project's checks on the main
 design's build, and then the hand-off package with its checks. The coverage and mutant checks of
-both products are left out of CI, because they would take it past 45 minutes, and so is the
-gate-level check. All three run in ``make signoff``, which runs the release's whole sign-off.
+both products are left out of CI, because the main design's mutant runs alone took 6 and 13
+minutes in the bench development runs, on a CI of about 30 minutes, and so is the gate-level
+check. All three run in ``make signoff``, which runs the release's whole sign-off.
 
 Known misses
 ------------
