@@ -164,17 +164,20 @@ module rsd_extract #(
   assign copy_read  = in_copy && !(flush_step && position == 5'(word_count));
   assign step_emit  = in_copy && !(mid_start && position == 5'd0);
 
-  // Emitting steps keep three cycles apart for the packer's writes. When the
-  // bank parity is wrong in that cycle, the read is issued one cycle early and
-  // the step enters the tag pipeline a cycle after its read, so the capture
-  // register holds its data one cycle longer. The word that opens a mid-word
-  // channel emits nothing and may be read in any cycle after the last step.
+  // Every step that loads the lanes keeps three cycles behind the last emitting
+  // step, whose result the packer reads in each of its three writes. Scan steps
+  // load the lanes too, so the first scan read waits like a copy step and the
+  // rest follow it one a cycle. When the bank parity is wrong in the due cycle,
+  // a copy read is issued one cycle early and the step enters the tag pipeline
+  // a cycle after its read, so the capture register holds its data one cycle
+  // longer. The word that opens a mid-word channel loads no lane and may be read
+  // in any cycle after the last step.
   assign emit_due   = !held_valid && since_emit >= 3'(emit_gap);
   assign emit_early = !held_valid && since_emit == 3'(emit_gap) - 3'd1;
 
   always_comb begin
     if (in_scan) begin
-      read_req = 1'b1;
+      read_req = emit_due;
     end else if (copy_read && step_emit) begin
       read_req = emit_due || emit_early;
     end else begin
