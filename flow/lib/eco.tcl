@@ -55,7 +55,7 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 remove_fillers
 global_route -start_incremental
 hold_port_nets 1
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $routed_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 
@@ -63,7 +63,7 @@ repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 # The functional SDC holds the test ports constant, so the nets that they drive get no slew
 # repair from it, while sign-off checks their slew in both modes.
 unset_case_analysis [get_ports $test_ports]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $routed_cap_margin
 set_case_analysis 0 [get_ports $test_ports]
 hold_port_nets 0
 settle_tie_nets
@@ -81,7 +81,7 @@ read_extracted_parasitics $results_dir/eco_repair.spef
 global_route -start_incremental
 hold_port_nets 1
 unset_case_analysis [get_ports $test_ports]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $routed_cap_margin
 set_case_analysis 0 [get_ports $test_ports]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args

@@ -175,6 +175,10 @@ set sram_lead_radius 150.0
 set setup_margin 0.05
 set hold_margin 0.03
 set sram_hold_uncertainty 0.12
+# Repair on extracted wires reads the nominal extraction, and the sign-off's slow corner sees
+# about 1.12 times its capacitance. A capacitance margin of 20% keeps every net within 90% of the
+# 70% limit there.
+set routed_cap_margin 20
 # On extracted wires, registers that an input port reaches with less than 0.1 ns of setup slack
 # are clocked later by up to 0.3 ns, in two passes (see skew_port_captures).
 set extracted_balance skew_port_captures

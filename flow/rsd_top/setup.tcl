@@ -158,6 +158,10 @@ set sram_lead_radius $partition_lead_radius
 set setup_margin 0.0
 set hold_margin 0.03
 set sram_hold_uncertainty 0.12
+# Repair on extracted wires reads the nominal extraction, and the sign-off's slow corner sees
+# about 1.12 times its capacitance. A capacitance margin of 20% keeps every net within 90% of the
+# 70% limit there.
+set routed_cap_margin 20
 # The top's tree is laid again on extracted wires at the ECO stage, where the estimates of the
 # earlier stages leave its registers about 0.4 ns early against the partitions' registers.
 set extracted_balance rebalance_top_clock
