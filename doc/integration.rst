@@ -641,9 +641,15 @@ reset          minimum assertion                     release
 ``rst_n``      16 ``clk`` cycles with ``clk``        two ``clk`` stages, then the pipeline.
                running                               ``BRIDGE.CORE_READY`` reads 1 at most 8
                                                      ``pclk`` cycles after cycle 0
-``presetn``    4 ``pclk`` cycles with ``clk``        two ``pclk`` stages. An access in the
-               running                               first ``pclk`` cycle after release gets
-                                                     exactly 2 wait states
+``presetn``    4 ``pclk`` cycles with ``clk``        two ``pclk`` stages. A read of ``ID`` or
+               running                               ``BRIDGE`` gets 2 wait states when its
+                                                     setup phase falls in the first ``pclk``
+                                                     cycle after release, 1 in the second, and
+                                                     none later. ``BRIDGE.CORE_READY`` reads 0,
+                                                     and a core register access gets
+                                                     ``pslverr`` with no effect, while the
+                                                     setup phase falls in the first 4 ``pclk``
+                                                     cycles
 =============  ====================================  =========================================
 
 The lengths are those of Bankura-RSD interface (Resets), and Bankura-RSD specification (Resets and
@@ -653,10 +659,11 @@ controller's RTL, which both products share.
 No order is required between the two. Either can be asserted and released alone while the other
 domain keeps running, and after both the block comes up whichever is released first. While
 ``rst_n`` is low, ``evt_valid`` is low and core register accesses end with ``pslverr``, and an
-event in flight on the stream is cut off without its CRC word. While ``presetn`` is low,
-``pready`` is low. Software should wait for ``BRIDGE.CORE_READY`` before its first core register
-access. ``test_mode`` holds both resets inactive at their points of use, so the resets may stay
-asserted while the chains shift.
+event in flight on the stream is cut off without its CRC word. An access that the core domain
+had completed before ``rst_n`` fell may still end normally (Bankura-RSD interface, APB bridge).
+While ``presetn`` is low, ``pready`` is low. Software should wait for ``BRIDGE.CORE_READY``
+before its first core register access after either reset. ``test_mode`` holds both resets
+inactive at their points of use, so the resets may stay asserted while the chains shift.
 
 A release of ``rst_n`` close to a ``clk`` edge can land on either side of it, so the time base is
 then known to one cycle only. Where a test needs it exactly, ``rst_n`` is released clear of the
@@ -796,7 +803,7 @@ A production test program and the start-up firmware use the same sequence on bot
    ``MBIST_FAIL`` then reads 0. Otherwise bit 3 + *m* names each failing memory *m*, and
    ``MBIST_FAIL`` gives the memory, element and address of the first failing read.
 #. Write ``CTRL`` with ``TRIG_EN`` = 1 again. The first events may carry the overrun flag, because
-   the ring holds no samples from before the end of the test (see below).
+   the ring is written again only from the end of the test (see below).
 
 The result bits mean:
 
@@ -901,9 +908,10 @@ What happens around a test
   is 480 and 992 cycles at a lookback of 0, less with a longer lookback. A test lasts 32 ring laps
   in both products, so a trigger queued in about the first 15,900 cycles of a test (31,780 in the
   derivative) is dropped as stale.
-* The ring writer keeps its time base but writes nothing during the test. After it, a window that
-  reaches back to a sample from before the end of the test carries the overrun flag, exactly as
-  after a core reset. The event buffer is empty after a test.
+* The ring writer keeps its time base but writes nothing during the test. It writes again from the
+  third cycle before ``DONE`` first reads 1, and a window whose first ring word was written before
+  that carries the overrun flag, as after a core reset (Bankura-RSD interface, Register map). The
+  event buffer is empty after a test.
 * Register accesses other than ``START`` are served normally during a test. A second ``START``
   while ``BUSY`` is 1 is ignored.
 * A core reset aborts the test and clears its results. An APB reset alone lets the test run on.

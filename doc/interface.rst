@@ -98,13 +98,15 @@ Trigger input
 A trigger is sampled in every cycle in which ``trig_strobe`` is high, together with ``trig_tag``
 and ``trig_class``. Two strobes in consecutive cycles are two triggers. A trigger is accepted when
 ``CTRL.TRIG_EN`` is 1, the core domain is out of reset, and the trigger queue holds fewer than 16
-entries at the start of the cycle (a trigger leaving the queue in the same cycle does not make
-room). A trigger that finds the queue full is dropped, counted in ``DROP_FULL``, and flagged in the
-next event header.
+entries (an entry leaving the queue in the trigger's own cycle makes room for it). A trigger that
+finds the queue full is dropped, counted in ``DROP_FULL``, and flagged in the next event header.
+A trigger sampled while ``TRIG_EN`` is 0 is ignored. It is not queued, counted or flagged.
 
 A queued trigger leaves the queue when the partitions have room for an event and fewer than 16
-events are in flight (dispatched, with their CRC word not yet sent). Its window is computed from
-the class registers as they stand when it leaves the queue:
+events are in flight. An event is in flight from its dispatch, and it counts as in flight up to
+and including the cycle in which its CRC word moves. Behind 16 events in flight, the head of the
+queue therefore leaves at the earliest in the cycle after the CRC word of the oldest one moves.
+Its window is computed from the class registers as they stand when it leaves the queue:
 
 * length *L* = 8 x (``LEN`` + 1) samples, 8 to 128,
 * lookback *B* = 8 x ``LOOKBACK`` samples, up to the limit of the table below,
@@ -197,14 +199,19 @@ APB bridge
 ----------
 
 The bridge is an APB3 slave. Registers of the ``pclk`` domain (``ID``, ``BRIDGE``) answer in the
-access phase with no wait state. Every other register sits in the core domain: the bridge crosses
-the access to ``clk`` with a four-phase handshake and holds ``pready`` low until the answer
-returns (about 6 ``pclk`` cycles).
+access phase with no wait state, except just after an APB reset (see `Resets`_). Every other
+register sits in the core domain: the bridge crosses the access to ``clk`` with a four-phase
+handshake and holds ``pready`` low until the answer returns (about 6 ``pclk`` cycles).
 
 * An address with ``paddr[1:0]`` not 0, or one that the register map does not name, gives
   ``pslverr`` = 1 and read data 0, and a write to it has no effect.
-* While the core domain is in reset, an access to a core register gives ``pslverr`` = 1 with no
-  effect. This holds for an access already waiting when the core reset is asserted.
+* While the core domain is in reset, and after either reset until ``BRIDGE.CORE_READY`` reads 1
+  (see `Resets`_), an access to a core register gives ``pslverr`` = 1 and read data 0 with no
+  effect.
+* An access already waiting when the core reset is asserted gives ``pslverr`` with no effect if the
+  core domain had not yet run it. An access that the core domain had completed before ``rst_n``
+  fell may still end normally. A read then returns the value from before the reset, and the reset
+  clears a write's effect.
 * While ``presetn`` is low, ``pready`` is low. An APB reset aborts an access in flight. A write
   that had reached the core domain before the reset may or may not take effect.
 * Writes to read-only registers other than counters are ignored without error.
@@ -212,7 +219,8 @@ returns (about 6 ``pclk`` cycles).
 Register map
 ------------
 
-Core-domain registers are reset by ``rst_n``; ``ID`` and ``BRIDGE`` by ``presetn``.
+Core-domain registers are reset by ``rst_n``; ``ID`` and ``BRIDGE`` by ``presetn``. Bits that the
+map does not name read 0, and writes to them are ignored.
 
 ============  ============  ====  =====================================================  ==========
 address       name          acc   fields                                                 reset
@@ -252,9 +260,9 @@ derivative's self-test takes twice as long and sweeps 9 address bits on every me
 RC counters read their value and are cleared by any write. When a clear and an increment meet in
 one cycle, the clear wins.
 
-``LOOKBACK`` has 9 bits in the main design, where bit 25 of ``CLASSc`` reads 0 and ignores
-writes, and 10 bits in the derivative. A ``LOOKBACK`` above the limit, 448 in the main design
-and 960 in the derivative, is stored as written and used as the limit.
+``LOOKBACK`` has 9 bits in the main design, which leaves bit 25 of ``CLASSc`` unnamed, and 10 bits
+in the derivative. A ``LOOKBACK`` above the limit, 448 in the main design and 960 in the
+derivative, is stored as written and used as the limit.
 
 Trim registers, for partition *p* (0 to 3), channel *q* = 0 or 1 of that partition (channel
 *k* = 2 *p* + *q*), at base 0x1000 + 0x100 *p* + 0x80 *q*:
@@ -311,9 +319,10 @@ memory of the derivative. The fields behave as follows:
   ``MBIST_FAIL`` are ignored without error.
 
 During a test the partition's ``desc_ready`` is low, so no event is dispatched to any partition.
-Triggers still queue and are dropped as stale or at a full queue by the rules above. After the
-test, a window that reaches back to a sample that arrived before the test ended carries the
-overrun flag, as after a core reset.
+Triggers still queue and are dropped as stale or at a full queue by the rules above. At the end of
+the test the ring restarts with the ring write of the third cycle before ``DONE`` first reads 1
+(Bankura-RSD specification, Start, refusal and the function). A window whose first ring word was
+written before that write carries the overrun flag, as after a core reset.
 
 Other offsets within a partition's 0x100 bytes give ``pslverr``. A trim register written while
 events are being extracted may apply to part of an event: the order of the write against the
@@ -329,11 +338,14 @@ resource                      outcome
 SRAM bank (ring)              the ring write of the cycle always takes its bank; reads use only
                               the other bank, so they never meet a write
 event buffer port             a write from the copy pass wins; the top's read waits
-trigger queue                 a trigger at a full queue is dropped, even if an entry leaves in
-                              that cycle; a trigger and a dispatch in one cycle on a non-full
-                              queue both happen
+trigger queue                 a trigger in the cycle in which an entry leaves a full queue takes
+                              the freed place, and a trigger and a dispatch in one cycle on a
+                              non-full queue both happen
 counter register              a clear by APB and an increment in the same cycle: the clear wins
-APB during core reset         ``pslverr`` with no effect, including a waiting access
+APB during core reset         ``pslverr`` with no effect, also for a waiting access that the core
+                              domain had not yet run, while one that it had completed before
+                              ``rst_n`` fell may still end normally (a read with the value from
+                              before the reset, a write with its effect cleared by the reset)
 APB during APB reset          ``pready`` low; the access in flight is abandoned
 class register and dispatch   the dispatch uses the value before the write if both fall in one
                               cycle
@@ -352,7 +364,8 @@ register access during a      served normally (trims, counters, class and contro
 test                          the test is unaffected
 trigger during a test         queued; dropped as stale or at a full queue as usual; dispatched
                               after the test if its window is still in the ring, with the
-                              overrun flag if it reaches back into the test
+                              overrun flag if its first ring word was written before the ring
+                              restarted (see above)
 ============================  =================================================================
 
 Resets
@@ -375,12 +388,18 @@ alone             ``clk`` running                 in flight; the core domain kee
 both              the longer of the two           as both
 ================  ==============================  ==============================================
 
-The first access after a reset ends is served normally. The bridge leaves an APB reset through a
-two-stage synchronizer, so an access whose setup phase falls in the first ``pclk`` cycle after
-``presetn`` rises is answered with exactly 2 wait states (``pready`` high in the third access-phase
-cycle); an access that starts later gets none. A core register is served once
-``BRIDGE.CORE_READY`` reads 1 (at most 8 ``pclk`` cycles after cycle 0 of the time base). A trigger in cycle 0 is accepted.
-After a core reset, a window that reaches back before sample 0 has the overrun flag.
+The bridge leaves an APB reset through a two-stage synchronizer. A read of ``ID`` or ``BRIDGE``,
+or an access refused with ``pslverr``, gets 2 wait states when the setup phase falls in the first
+``pclk`` cycle after ``presetn`` rises (``pready`` high in the third access-phase cycle), 1 in the
+second, and none later. ``BRIDGE.CORE_READY`` is reset by ``presetn`` as well, and its
+synchronizer restarts with the APB side. After ``presetn`` rises, ``BRIDGE.CORE_READY`` reads 0,
+and a core register access gets ``pslverr`` with no effect, while the setup phase falls in the
+first 4 ``pclk`` cycles. After a core reset, ``CORE_READY`` reads 1 at most 8 ``pclk`` cycles after
+cycle 0 of the time base. Software waits for ``CORE_READY`` before its first core register access
+after either reset.
+
+A trigger in cycle 0 is accepted. After a core reset, a window that reaches back before sample 0
+has the overrun flag.
 
 In ``shift`` mode (``test_mode`` = 1) both resets are held inactive at their points of use, and
 no SRAM can be switched to its BIST port.
@@ -429,10 +448,16 @@ port               dir   width   function
 
 The top sends a descriptor only when ``desc_ready`` is high at every partition, and drives
 ``desc_valid`` for one cycle. ``desc_ready`` accounts for a descriptor within 4 cycles of its
-``desc_valid``, so the top sends no further descriptor in those 4 cycles. A partition takes its status entries and fragments in descriptor
-order. After ``stat_valid`` and ``stat_ready``, the top reads exactly ceil(``stat_len`` / 2)
-fragment words (none for a length of 0), the last with ``frag_last``. When ``stat_len`` is odd,
-bits [63:32] of the last word are 0.
+``desc_valid``, so the top sends no further descriptor in those 4 cycles. ``desc_ready`` accounts
+for the descriptor queue and the event buffer's space, but not for the status queue or the queue
+of fragments waiting to be read, which hold 16 entries each. The top keeps at most 16 descriptors
+unfinished at a partition, each until its status is taken and its fragment read to its last
+word. It keeps this limit through its own limit of 16 events in flight.
+
+A partition gives its status entries and fragments in descriptor order. Status entries and
+fragment words may be taken in either order. The fragment of a status entry has exactly
+ceil(``stat_len`` / 2) words (none for a length of 0), the last with ``frag_last``. When
+``stat_len`` is odd, bits [63:32] of the last word are 0.
 
 Register index within a channel: 0 to 7 ``PED``, 8 to 15 ``GAIN``, 16 ``OFFSET``, 17 ``THRESH``,
 and in channel 0 only, 18 ``MBIST_CTRL``, 19 ``MBIST_STATUS`` and 20 ``MBIST_FAIL`` (``cfg_addr``
@@ -441,8 +466,9 @@ top. ``desc_ready`` is low from the cycle of the ``cfg_ack`` of an accepted star
 ends. The top sends no descriptor in the 4 cycles before it raises ``cfg_req`` for a ``START``
 write, because the partition cannot refuse a descriptor that arrives with the start.
 ``cfg_ack`` comes 1 to 4 cycles after ``cfg_req`` rises, once for each rising edge of
-``cfg_req``. The top drops ``cfg_req`` within 2 cycles of ``cfg_ack`` and keeps it low for at least
-one cycle before the next request.
+``cfg_req``, and ``cfg_rdata`` gives the register's value in the cycle before ``cfg_ack``. The top
+drops ``cfg_req`` within 2 cycles of ``cfg_ack`` and keeps it low for at least one cycle before
+the next request.
 
 ``stat_*`` and ``frag_*`` follow the ready/valid rule of the conventions: a word moves in every
 cycle in which valid and ready are both high, so the top can read a fragment word in every cycle.
@@ -452,3 +478,8 @@ partition samples its ``rst_n`` input high. The cycle that ends with edge *q* + 
 partition's cycle *n*, and the ADC words it samples at its ports in that cycle are samples 8 *n*
 to 8 *n* + 7. The top raises each partition's ``rst_n`` so that *q* = *r* + 6, and the two time
 bases are then one.
+
+The partition's ``rst_n`` is asserted asynchronously and released synchronously, and its minimum
+length is 16 ``clk`` cycles with ``clk`` running. It clears the partition at once and is released
+at the partition's edge register. The top's reset pipeline clears it together with the top's own
+``rst_n`` and releases it later, so it is held low for longer than the top's ``rst_n``.

@@ -244,9 +244,9 @@ than 16 events are in flight. The class registers give *L* and *B*, and the wind
 counted instead. The dispatcher pushes the event's header data (class, tag, *S* and the
 zero-suppression bit) into a 16-entry header FIFO. The loss flag is kept apart and taken by the
 builder when it forms a header's first word. The limit of 16 events in
-flight bounds every queue on the way: the partitions' descriptor and status FIFOs and the header
-FIFO each hold 16, so none of them can overflow, and status entries can never pair with the
-wrong header. The event number, kept modulo 16, checks this at run time.
+flight bounds every queue on the way: the partitions' descriptor, status and fragment read
+queues and the header FIFO each hold 16, so none of them can overflow, and status entries can
+never pair with the wrong header. The event number, kept modulo 16, checks this at run time.
 
 Event builder. The builder waits for the status entries of all four partitions, sends the three
 header words, streams the fragments in partition order through the read-ahead FIFO, and ends with
@@ -260,9 +260,13 @@ every other register it raises a request level that a two-stage synchronizer car
 domain, where the register access runs (for a trim register, over the partition's ``cfg_*``
 port). The core answers with an acknowledge level, synchronized back, and the request and
 acknowledge return to 0 before the next access (a four-phase handshake). Both halves come back
-to idle from a reset of either side alone: a core reset forces the acknowledge low and clears
-``CORE_READY``, which aborts a waiting access with ``pslverr``, and an APB reset drops the
-request.
+to idle from a reset of either side alone. A core reset forces the acknowledge low and clears
+``CORE_READY``, which aborts a waiting access with ``pslverr`` if the core domain has not yet run
+it. An access that the core domain had completed before ``rst_n`` fell may still end normally,
+because its acknowledge can reach the APB side before ``CORE_READY`` falls there. A read then
+returns the value from before the reset, and the reset clears a write's effect. An APB reset drops
+the request and also restarts the synchronizer of ``CORE_READY`` (Bankura-RSD interface,
+Resets).
 
 Resets and clocks
 -----------------
@@ -486,14 +490,18 @@ before or after a change of ``A_BIST_EN``. The start is therefore fenced on both
   the cycle after each change of ``A_BIST_EN``: with ``A_BIST_EN`` changing between cycles *c* - 1
   and *c*, ``A_MEN`` and ``A_BIST_MEN`` are low in cycles *c* - 1 and *c*, and the first access of
   the new port comes in cycle *c* + 1 at the earliest.
-* After the test, the partition restarts its count of words written at the first ring write after
-  the blackout, as after a core reset. A read of a word whose write cycle lies before that write
-  sets the overrun flag, so a window that reaches back into the test is flagged, and the first
-  window that starts after it is exact. The event buffer and the status FIFO are empty.
+* After the test, the partition restarts its count of words written, as after a core reset, at
+  the ring write of the third cycle before ``DONE`` first reads 1 (the 16,390th cycle after the
+  decode, the 32,774th in the derivative). The controller hands the pin registers back after
+  the last access of element 14, so this ring write stands at the pins in the cycle after that
+  access, the second of the four drain cycles. A read of a word whose write cycle lies before
+  that write sets the overrun flag, so a window whose first ring word was written before it is
+  flagged, and a window that starts at that word or later is exact. The event buffer and the
+  status FIFO are empty.
 * Triggers keep arriving during the test. They queue, and are dropped as stale or at a full queue
   by the usual rules and counted. Triggers that reach the head of the queue after the test, with
-  their window still in the ring, are dispatched, and their events carry the overrun flag if the
-  window reaches back into the test.
+  their window still in the ring, are dispatched, and their events carry the overrun flag by the
+  rule above.
 
 Register accesses other than ``START`` are served normally during a test, trim registers
 included. Trims are not read while no event is extracted.

@@ -211,10 +211,12 @@ run                             drives and checks
                                 stream held for 3,000 cycles (empty events, 16 in flight), then
                                 bright channels. Six probes at full lookback placed around the
                                 cycle where they turn stale behind 16 held events. Then five
-                                more, one cycle apart, whose 8 *c* - *S* is known to the sample
-                                (see Readings of the specification). The probe at the stale
-                                limit must ship, the one 8 samples above it must be dropped,
-                                and ``DROP_STALE`` must count each drop.
+                                more, one cycle apart, whose 8 *c* - *S* is known to the sample,
+                                because each leaves the queue in the cycle after the CRC word of
+                                the oldest held event moves (Bankura-RSD interface, Trigger
+                                input). The probe at the stale limit must ship, the one 8
+                                samples above it must be dropped, and ``DROP_STALE`` must count
+                                each drop.
 ``+test=apb``                   Reset values of all registers, writes to read-only registers,
                                 read-write masks of ``CTRL`` and the classes (``LOOKBACK`` 9
                                 bits wide, 10 in the derivative), a class whose ``LOOKBACK``
@@ -226,15 +228,19 @@ run                             drives and checks
                                 counters.
 ``+test=resets``                Both resets at their minimum length from the start state, an ID
                                 read in the first ``pclk`` cycle after ``presetn`` rises (2 wait
-                                states, and none for any later ``pclk`` register read),
-                                triggers before cycle 0 (ignored), in cycle 0 (accepted, with the
-                                overrun flag) and in cycles 30 and 31, whose windows start 16
-                                and 8 samples before sample 0. ``CORE_READY`` within 8 ``pclk``
-                                cycles of cycle 0 and a core access right after. A core reset
-                                with an event on the stream and an APB access waiting
+                                states), and no wait state on any other ``ID`` or ``BRIDGE``
+                                read, each of which falls in the third ``pclk`` cycle after
+                                ``presetn`` rises or later. Triggers before cycle 0 (ignored), in
+                                cycle 0 (accepted, with the overrun flag) and in cycles 30 and
+                                31, whose windows start 16 and 8 samples before sample 0.
+                                ``CORE_READY`` within 8 ``pclk`` cycles of cycle 0 and a core
+                                access right after. A core reset with an event on the stream and
+                                an APB access waiting that the core domain has not yet run
                                 (``pslverr``), accesses during a core reset, an APB reset in
                                 mid-access with traffic running, a core reset at 28 points of a
-                                transfer (6.1 ns apart), and both resets together.
+                                transfer (6.1 ns apart), where a read that ends without
+                                ``pslverr`` must return the value from before the reset, and
+                                both resets together.
 ``+test=overrun``               10 back-to-back 128-sample triggers at full lookback on a held
                                 stream. The later copies find their windows overwritten, and at
                                 least one event must carry the overrun flag. 40 triggers back to
@@ -531,9 +537,6 @@ allows the slack given.
 * Staleness is judged in the cycle in which the trigger leaves the queue, and a trigger leaves only
   when the partitions have room and fewer than 16 events are in flight. A stale trigger is
   therefore not dropped while the head waits.
-* For the exact stale check, a trigger queued behind 16 held events is taken to leave the queue in
-  the cycle after the CRC word of the first held event. The interface page does not state this.
-  Both products agree with it.
 * With the overrun flag and zero suppression off, the payload keeps all channels.
 * How many triggers a back-to-back burst leaves queued depends on the dispatch rate, so only the
   in-flight count of ``STATUS`` is exact there.
@@ -740,6 +743,11 @@ Known misses
 Checks that fail because the RTL disagrees with the specification stay in the bench and are listed
 in ``signoff/pending``, one row per failing run (``LEVEL:bench:run/test=NAME``). In release 1.4
 the list is empty.
+
+One stated figure is not exercised: an ``ID`` or ``BRIDGE`` read whose setup phase falls in the
+second ``pclk`` cycle after ``presetn`` rises gets 1 wait state (Bankura-RSD interface, Resets),
+but no run places a read in that cycle. The ``resets`` run checks the first cycle and the third
+and later.
 
 Release 1.3
 -----------
