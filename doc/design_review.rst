@@ -382,6 +382,30 @@ shown. Each row names the test or run of release 1.4 that covers it and what it 
      - ``make check-handoff`` on the release 1.4 package: every LEF macro, Liberty cell, GDS
        structure and netlist module name unique across both products, 0 faults (run 22); the
        check fails on a derivative that kept the main design's names (``make test-handoff``)
+   * - 28
+     - With zero suppression on, a copy step whose read misses its bank parity is read a cycle
+       early and enters the lanes a cycle late. When the engine then finds the next descriptor at
+       once and scans it, the scan's first read entered the lanes two cycles behind that step, and
+       the packer's third write of it took the scan word's samples: the last buffer word of the
+       earlier window's second channel was wrong, with a valid CRC and no overrun flag (about one
+       event in 700 under random traffic).
+     - high
+     - Every step that loads the lanes keeps three cycles behind the last emitting step, scan
+       steps included (Bankura-RSD specification, Reads). A scan's later reads still follow one a
+       cycle, so the scan's bound of 10 cycles and the burst budget stand.
+     - ``zs``, scan pairs: 328 pairs at every spacing from 5 to 45 cycles and every phase, every
+       payload word compared, on both products' RTL and netlists (run 23); the same pairs fail
+       at four points on the RTL before the fix (Bankura-RSD verification, Scan pairs seen to
+       fail)
+   * - 29
+     - The long-life set-up caps capacitance at 70% of the kit's limit, but a sign-off that reads
+       the kit's Liberty holds every net to 100%, and the flow's last repair, on nominal
+       extraction, aims at 90% of the derived limit, about 100% of it at the slow corner's RC.
+     - medium
+     - Every sign-off corner of all four levels reads the set-up's Liberty copies, for the cells
+       and both SRAMs, and the repairs on extracted wires keep a capacitance margin of 20%.
+     - the sign-off's ``electrical`` at all four levels and every corner, 0 pins over the 70%
+       limit (run 23)
 
 Minor points taken into the plan
 --------------------------------

@@ -146,6 +146,10 @@ the idle bank in every cycle once the first read has the right parity. A one-cha
 word every third cycle, which also keeps the parity once aligned. A copy read that would miss its
 parity is issued one cycle early instead, and its word waits one cycle in the capture register,
 so copy steps stay three cycles apart. A scan read that would miss its parity waits one cycle.
+Every step that loads the lanes, scan steps included, enters them at least three cycles after the
+last copy step, because the packer takes that step's lane results in each of its three writes
+(four cycles after a fragment that may end on half a word). Once a scan has started, its reads
+follow one a cycle.
 
 Each read is checked against the write schedule. With *T* the time a word stays in the ring, 512
 cycles in the main design and 1,024 in the derivative, word *k* of channel *q* read in cycle *R*

@@ -91,7 +91,7 @@ one fresh tag that no waiting trigger has, so an event from any of them fails th
 a sure drop at a full queue, and the stretch stands in the list of drops as one drop that may fall
 in any of its cycles.
 
-A watchdog ends each run after a set time for its test (20 to 860 us of simulated time, doubled
+A watchdog ends each run after a set time for its test (20 to 2,200 us of simulated time, doubled
 for the derivative's self-test run), so that a hung design cannot use up the time budget of the
 sign-off.
 
@@ -190,8 +190,20 @@ run                             drives and checks
                                 windows of 48 samples that move 24 samples against it from one
                                 trigger to the next, so the sample falls in each word of a
                                 window or outside it. The triggers are far apart, so each
-                                window is scanned first. Last, the same trims with zero
-                                suppression off. No overrun is allowed.
+                                window is scanned first. Then the same trims with zero
+                                suppression off. Last, 328 pairs of windows on all channels
+                                at identity trims and ``THRESH`` 0: a 32-sample window at
+                                lookback 220 followed by a 120-sample one at lookback 25, and
+                                a 64-sample window at lookback 241 followed by a 24-sample one
+                                at lookback 100, the first trigger at each phase of the cycle
+                                count and the second 5 to 45 cycles later. Each pair starts
+                                once the stream has sent the CRC word of the pair before, so
+                                its first window finds the engine idle and is scanned, and the
+                                second may arrive while a copy step is still in the lanes. The
+                                run fails if an event of a pair is missing, comes from another
+                                trigger or carries the overrun flag, or if the events and
+                                payload words checked differ from what the pairs sent. No
+                                overrun is allowed.
 ``+test=classes``               Four classes (8 samples at lookback 8, 128 at 80, 32 at full
                                 lookback stored 52 above the limit, and 72 at 0), each
                                 triggered at all eight phases of the cycle count, then
@@ -524,6 +536,28 @@ full lookback after a self-test       mbist             address bit 7 stuck at 0
 
 The ring-wrap and event-buffer-stride failures were shown only through wrong bench expectations,
 not through a planted RTL fault.
+
+Scan pairs seen to fail
+-----------------------
+
+The scan pairs of the ``zs`` run fail on the RTL of release 1.4 (19cefa2), in which a scan's first
+read could enter the lanes two cycles behind a copy step that had been read a cycle early. Both
+products fail at the same four points, each with 8 payload words wrong in the first event (words 10
+and 11 of channels 1, 3, 5 and 7), and pass everywhere else:
+
+=====================================  ====================  ==================================
+pair                                   phase of the first    spacing
+                                       trigger (cycle mod 4)
+=====================================  ====================  ==================================
+32 samples at 220, then 120 at 25      1                     15
+32 samples at 220, then 120 at 25      2                     14
+64 samples at 241, then 24 at 100      0                     29
+64 samples at 241, then 24 at 100      1                     28
+=====================================  ====================  ==================================
+
+The pairs' own checks were each seen to fail in a copy of the bench that left out one second
+trigger of a group and moved another by one cycle: the missing event, the event from another
+trigger and the count of events checked.
 
 Readings of the specification
 -----------------------------

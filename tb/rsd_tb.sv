@@ -1393,6 +1393,116 @@ module rsd_tb;
     fire(1, 400);
     wait_plan();
     settle(0);
+
+    // Scan pairs at identity trims and THRESH 0, every channel kept
+    reg_write(ADDR_CTRL, 32'h3);
+    for (int k = 0; k < CHANNELS; k++) set_channel(k, 0, 512, 0, 0);
+    set_modes(MODE_NOISE);
+    wait_cycles(600);
+    scan_pairs();
+    settle(0);
+  endtask
+
+  // Pairs of windows 5 to 45 cycles apart, the first at every phase of the cycle count. The
+  // first is scanned at an idle engine, and the second arrives during its copy or just after it,
+  // where it may be scanned in turn. Each pair waits for the CRC word of the pair before, so it
+  // finds the engine idle and every queue empty.
+  task automatic scan_pairs();
+    localparam int SPACING_FIRST = 5;
+    localparam int SPACING_LAST = 45;
+    localparam int PAIR_TIMEOUT = 2000;
+    int lengths[2][2] = '{'{3, 14}, '{7, 2}};
+    int lookbacks[2][2] = '{'{220, 25}, '{241, 100}};
+    int cycles[2];
+    int pair_start;
+    int pair_errors;
+    int waited;
+    int span;
+    int span_min;
+    int span_max;
+    int stream_words;
+    int pair_words;
+    int exact;
+    int pairs_sent;
+    int words_sent;
+    int checked_before;
+    int words_before;
+    int group_first;
+    string failed;
+    rsd_received seen;
+
+    checked_before = events_checked;
+    words_before = payload_words_checked;
+    pairs_sent = 0;
+    words_sent = 0;
+
+    for (int c = 0; c < 2; c++) begin
+      set_class(0, lengths[c][0], lookbacks[c][0]);
+      set_class(1, lengths[c][1], lookbacks[c][1]);
+      pair_words = 3 * (class_length(model.class_reg[0]) + class_length(model.class_reg[1]));
+      stream_words = pair_words + 8;
+      for (int remainder = 0; remainder < 4; remainder++) begin
+        exact = 0;
+        span_min = 1 << 30;
+        span_max = 0;
+        failed = "";
+        group_first = -1;
+        for (int spacing = SPACING_FIRST; spacing <= SPACING_LAST; spacing++) begin
+          cycles[0] = cur_cycle + 2;
+          while (cycles[0] % 4 != remainder) cycles[0]++;
+          cycles[1] = cycles[0] + spacing;
+          if (group_first < 0) group_first = cycles[0];
+          pair_start = events.size();
+          pair_errors = errors;
+          plan_trigger(cycles[0], 0);
+          plan_trigger(cycles[1], 1);
+          waited = 0;
+          while (events.size() < pair_start + 2 && waited < PAIR_TIMEOUT) begin
+            @(negedge clk);
+            waited++;
+          end
+          pairs_sent++;
+          words_sent += pair_words;
+
+          // Both events, each paired with its own trigger and without the overrun flag
+          if (events.size() != pair_start + 2) begin
+            fail($sformatf("scan pair of cycles %0d and %0d gave %0d events in %0d cycles, expected 2", cycles[0], cycles[1],
+                           events.size() - pair_start, waited));
+            wait_quiet(100);
+          end
+          for (int i = 0; i < 2 && pair_start + i < events.size(); i++) begin
+            seen = events[pair_start + i];
+            if (seen.trigger < 0 || triggers[seen.trigger].cycle != cycles[i] || seen.overrun) begin
+              fail($sformatf("scan pair event %0d (header %h %h) came from the trigger of cycle %0d with overrun %b, expected %0d and 0",
+                             i, seen.words[0], seen.words[1], seen.trigger < 0 ? -1 : triggers[seen.trigger].cycle, seen.overrun,
+                             cycles[i]));
+            end
+          end
+          if (events.size() >= pair_start + 2) begin
+            span = events[pair_start + 1].crc_cycle - cycles[0];
+            if (span < span_min) span_min = span;
+            if (span > span_max) span_max = span;
+          end
+          if (errors == pair_errors) begin
+            exact++;
+          end else begin
+            failed = $sformatf("%s %0d", failed, spacing);
+            $display("scan pair failed: LEN %0d then %0d, triggers in cycles %0d and %0d (4m + %0d, spacing %0d), %0d errors",
+                     lengths[c][0], lengths[c][1], cycles[0], cycles[1], remainder, spacing, errors - pair_errors);
+          end
+        end
+        $write("scan pairs: LEN %0d LOOKBACK %0d then LEN %0d LOOKBACK %0d, first triggers in cycles 4m + %0d from %0d to %0d, ",
+               lengths[c][0], lookbacks[c][0], lengths[c][1], lookbacks[c][1], remainder, group_first, cycles[0]);
+        $display("spacings %0d to %0d: %0d of %0d exact, %0d to %0d cycles to the last CRC word for %0d stream words%s",
+                 SPACING_FIRST, SPACING_LAST, exact, SPACING_LAST - SPACING_FIRST + 1, span_min, span_max, stream_words,
+                 failed == "" ? "" : {", failed at spacings", failed});
+      end
+    end
+
+    if (events_checked - checked_before != 2 * pairs_sent || payload_words_checked - words_before != words_sent) begin
+      fail($sformatf("scan pairs: %0d events with %0d payload words checked, %0d pairs sent with %0d words", events_checked - checked_before,
+                     payload_words_checked - words_before, pairs_sent, words_sent));
+    end
   endtask
 
   // Every class at every trigger phase
@@ -2909,7 +3019,7 @@ module rsd_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "workload": limit_us = 220;
-      "zs": limit_us = 340;
+      "zs": limit_us = 2150;
       "classes": limit_us = 200;
       "backpressure": limit_us = 470;
       "apb": limit_us = 270;
