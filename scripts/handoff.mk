@@ -10,7 +10,7 @@
 # reports that the flow does not write are made here, each from the level's final database.
 BUILD ?= build
 HANDOFF = $(BUILD)/handoff
-PACKAGE_RELEASE := 1.4, revision B of the main design and the deep-ring derivative
+PACKAGE_RELEASE := 1.5, revision B of the main design and the deep-ring derivative
 VIEW_CORNERS := slow typ fast
 
 # Products and levels
