@@ -382,13 +382,31 @@ shown. Each row names the test or run of release 1.4 that covers it and what it 
      - ``make check-handoff`` on the release 1.4 package: every LEF macro, Liberty cell, GDS
        structure and netlist module name unique across both products, 0 faults (run 22); the
        check fails on a derivative that kept the main design's names (``make test-handoff``)
+
+
+Release 1.5: faults of release 1.4
+----------------------------------
+
+Two faults of release 1.4 were shown after its release, one in the extraction engine by
+simulation of the RTL with a scanned window behind a copy, and one in the sign-off configuration.
+Release 1.5 mends both and lays out both products again. Each row names the test or run of
+release 1.5 that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
    * - 28
      - With zero suppression on, a copy step whose read misses its bank parity is read a cycle
        early and enters the lanes a cycle late. When the engine then finds the next descriptor at
        once and scans it, the scan's first read entered the lanes two cycles behind that step, and
        the packer's third write of it took the scan word's samples: the last buffer word of the
-       earlier window's second channel was wrong, with a valid CRC and no overrun flag (about one
-       event in 700 under random traffic).
+       earlier window's second channel was wrong, with a valid CRC and no overrun flag.
      - high
      - Every step that loads the lanes keeps three cycles behind the last emitting step, scan
        steps included (Bankura-RSD specification, Reads). A scan's later reads still follow one a

@@ -2,7 +2,7 @@ Bankura-RSD hand-off package
 ============================
 
 Bankura-RSD is the ring sampler of the camera digitizer, built in IHP SG13G2 at 128 MHz as four
-copies of a hardened partition inside a top. Release 1.4 has two products made from one RTL, and
+copies of a hardened partition inside a top. Release 1.5 has two products made from one RTL, and
 this package holds what the chip needs of both:
 
 =======================  =================  ================  ====================  =============
@@ -112,7 +112,7 @@ again with its variables resolved. Each budget then names its reference as ``-re
 [get_pins {...}]``, the register clock pin that the helper chose, and the file ends with
 ``set_propagated_clock [all_clocks]``. Comments stay in place. In the derivative the reference of
 ``clk`` is, for example, the clock pin of
-``u_top.u_part2/u_part.u_event_buffer.u_status_queue.g_entry[10].data[8]$_DFF_P_``. The SDC is
+``u_top.u_part3/u_part.u_extract.g_lane[2].u_lane.difference[9]$_DFF_P_``. The SDC is
 for timing a level on its own from its netlist and parasitics. The reference pins do not exist in
 a timing model, which carries the level's checks and arcs at its pins, so a chip that places the
 model times it with its own constraints.
@@ -157,7 +157,7 @@ model in two steps, each toward the netlist's timing:
   the netlist, both behind the SDC's driver. The comparison below therefore shows them equal by
   construction at that driver, and at other input transitions they follow the writer's tables.
 * The model gives each input's net to the driver as one load, the net's whole capacitance, so the
-  SDC's driver reads slower into the model than into the extracted net, by up to 22 ps. A
+  SDC's driver reads slower into the model than into the extracted net, by up to 14 ps. A
   late arrival at the model's pin would hide a hold miss, so the hold checks of each input are
   raised by that difference, measured with the SDC's ``sg13g2_buf_4`` on the netlist and on the
   raw model. The setup checks keep the slower driver and read pessimistic by the same amount.
@@ -176,8 +176,8 @@ early for the other two, so both sessions have the package's budgets. A positive
 model slack above the netlist's, which is optimistic. The check fails on an optimistic difference
 over 10 ps and on a port that the netlist times and the model does not.
 
-The table gives the differences in ps over the three corners, on the release 1.4 build of the
-main design (commit 4f6737d) and the derivative's first complete layout.
+The table gives the differences in ps over the three corners, on the release 1.5 build of both
+products (run 23).
 
 .. list-table:: Model slack less netlist slack, ps, all three corners
    :header-rows: 1
@@ -189,30 +189,30 @@ main design (commit 4f6737d) and the derivative's first complete layout.
      - setup, ``rsd_part_deep``
      - hold, ``rsd_part_deep``
    * - ADC inputs (192)
-     - -3 to +1
-     - -1 to +1
-     - -8 to +1
      - -2 to +1
+     - -1 to +0
+     - -11 to +1
+     - -2 to +3
    * - descriptor, status, fragment and register inputs
-     - -17 to +1
-     - -2 to +2
-     - -20 to +0
-     - -2 to +7
+     - -23 to +1
+     - -2 to +6
+     - -20 to +1
+     - -3 to +5
    * - ``rst_n``
-     - -3 to -2
-     - +1 to +2
-     - +0
+     - -2 to -1
+     - +0 to +1
+     - +0 to +1
      - -1
    * - ``scan_in``
-     - -21 to -1
-     - +0 to +4
-     - -15 to -3
+     - -19 to +0
+     - -1 to +2
+     - -16 to -1
      - +0 to +4
    * - all outputs (103)
-     - -13 to -4
+     - -10 to -3
+     - -4 to +2
+     - -12 to -4
      - -2 to +1
-     - -13 to -2
-     - -3 to +1
 
 .. list-table:: Model slack less netlist slack, ps, all three corners
    :header-rows: 1
@@ -229,9 +229,9 @@ main design (commit 4f6737d) and the derivative's first complete layout.
      - +0 to +1
      - -1 to +0
    * - trigger, ``evt_ready`` and APB inputs
-     - -4 to +3
+     - -1 to +2
      - -3 to +0
-     - -4 to +2
+     - -6 to +2
      - -3 to +1
    * - ``rst_n``, ``presetn``
      - +0
@@ -239,19 +239,19 @@ main design (commit 4f6737d) and the derivative's first complete layout.
      - +0
      - (none)
    * - ``scan_in``
-     - -30 to +0
-     - -1 to +4
-     - -14 to -1
+     - -22 to -1
+     - -1 to +8
+     - -10 to -1
      - -1 to +2
    * - all outputs (87)
-     - -19 to -2
-     - -3 to +3
-     - -22 to -2
-     - -4 to +2
+     - -20 to -2
+     - -3 to +2
+     - -21 to -2
+     - -3 to +2
 
-The largest optimistic difference is +7 ps, on the hold of the derivative partition's register
-inputs. The largest pessimistic ones are the setup of inputs with long nets inside the block (the
-lumped load above) and the setup of outputs, up to -30 ps. A boundary miss that a model shows by
+The largest optimistic difference is +8 ps, on the hold of a ``scan_in`` input of ``rsd_top``. The
+largest pessimistic ones are the setup of inputs with long nets inside the block (the lumped load
+above) and the setup of outputs, up to -23 ps. A boundary miss that a model shows by
 less than that may therefore not be real, and the package's netlists and SPEF settle it. The
 clock inputs and the inputs that drive nothing have no arc and no path. Until release 1.1 the
 partition's timing views were written from the nominal SPEF at every corner and read up to 235 ps

@@ -10,14 +10,14 @@ and its own logic (trigger queue, dispatcher, event builder, APB bridge and regi
 north of them. Port functions, registers and the event format are in Bankura-RSD interface. This
 page gives what the chip needs to place, power, clock, constrain and test the block.
 
-Release 1.4 makes two products from one RTL. Revision B of the main design is release 1.3's
+Release 1.5 makes two products from one RTL. Revision B of the main design is release 1.3's
 function, with the self-test sequence of ECO 1 written into the RTL, laid out again on release
 1.2's floorplan, clock, grid and spare-cell plans. The deep-ring derivative keeps 8,192 samples of
 each channel instead of 4,096, in six 512x64 ring SRAMs a partition, and changes only what follows
 from the depth (Bankura-RSD specification, Ring depth). Both have the same ports, pin order, clocks,
 modes and port budgets, and a chip may hold both.
 
-.. list-table:: The two products of release 1.4 (final DEFs and flow checks, runs 21 and 22)
+.. list-table:: The two products of release 1.5 (final DEFs and flow checks, run 23)
    :header-rows: 1
    :widths: 24 38 38
 
@@ -55,10 +55,10 @@ modes and port budgets, and a chip may hold both.
      - 786.24 x 2,793.42 um (2.196 mm2)
      - 866.88 x 3,182.76 um (2.759 mm2)
    * - standard cells, top and partition
-     - 17,399 and 33,009 (396,788 and 617,165 um2)
-     - 17,686 and 32,611 (399,770 and 613,318 um2)
+     - 17,400 and 33,034 (396,991 and 615,704 um2)
+     - 17,759 and 32,653 (400,469 and 613,626 um2)
    * - partition utilization
-     - 62.5% of a 2,122,608 um2 core
+     - 62.4% of a 2,122,608 um2 core
      - 62.2% of a 2,675,703 um2 core
 
 The cell counts are the final layout's standard cells without fill, antenna diodes, tie cells and
@@ -66,10 +66,10 @@ spares included, and the areas are those of the flow's hold-buffer check. ``ID``
 the stale limit and the self-test figures are those of Bankura-RSD interface (Trigger input and
 Register map).
 
-Every figure names its source. "Run N" is the run of that number in Runs. Runs 21 and 22 are one
-build of release 1.4 from a clean clone, in which run 21 records revision B and run 22 the
-derivative. "Flow" marks a figure from the flow's own reports and checks on that build. The few
-figures that still come from earlier layouts (runs 13 to 19) say so.
+Every figure names its source. "Run N" is the run of that number in Runs. Run 23 is one build of
+release 1.5 that holds both revision B and the derivative. "Flow" marks a figure from the flow's
+own reports and checks on that build. The few figures that still come from earlier layouts (runs
+13 to 19) say so.
 
 Outline and layers
 ------------------
@@ -80,7 +80,7 @@ orientation (R0), 30.24 um above the south edge, with channels of 39.84 um betwe
 and hold no cells. North of the partitions lies a strip of 332.64 um for the top's logic in both
 products, with the keep-out at its north-east corner.
 
-.. list-table:: Outline and blockages (final DEFs, runs 21 and 22), um
+.. list-table:: Outline and blockages (final DEFs, run 23), um
    :header-rows: 1
    :widths: 16 42 42
 
@@ -109,15 +109,14 @@ products, with the keep-out at its north-east corner.
      - the same
 
 The keep-out is left empty for the chip's own use. In the merged GDS of both tops it holds no shape
-on any metal or via layer (``scripts/keepout_shapes.py``, on the GDS of runs 21 and 22). The only
+on any metal or via layer (``scripts/keepout_shapes.py``, on the GDS of run 23). The only
 shapes that reach into it are the NWell and pSD shapes of the fill cells along its west edge, which
 end at most 0.24 um inside it.
 
 Signals are routed on Metal2 to TopMetal1 at both levels of both products, and Metal1 carries the
 cell rails. The top adds TopMetal2 for its supply straps and uses it for nothing else. The
 partitions stop at TopMetal1, and their supply pins are TopMetal1 straps. The GDS holds no metal
-fill, so the chip's fill step covers the block (no fill datatype in the merged GDS of runs 21 and
-22).
+fill, so the chip's fill step covers the block (no fill datatype in the merged GDS of run 23).
 
 Pins
 ----
@@ -129,7 +128,7 @@ the west edge are Metal3 rectangles 1.00 um deep and 0.30 um wide, each touching
 the GDS they are on the pin datatype of their layer with a text label. Bit 0 of every bus is at the
 west or south end. The table gives the centre of the first and last pin of each bus along its edge.
 
-.. list-table:: Signal pins, read from the PINS section of the final DEFs (runs 21 and 22)
+.. list-table:: Signal pins, read from the PINS section of the final DEFs (run 23)
    :header-rows: 1
    :widths: 8 36 9 7 20 20
 
@@ -211,15 +210,15 @@ taller top of the derivative. The pin order and pitch are set by the top's floor
 and settings, and the table is read from the final layouts. The main design's pins are where they
 were on the layout of release 1.3.
 
-No input pin of either top has an antenna diode on its net (final DEFs, runs 21 and 22). Each
-connected input drives a single gate, a buffer at most pins (``evt_ready`` included) and a hold
-delay cell at 19 of the derivative's, with these exceptions:
+No input pin of either top has an antenna diode on its net (final DEFs, run 23). Each connected
+input drives a single gate, a buffer at most pins (``evt_ready`` included) and a hold delay cell
+at 6 of the main design's and 7 of the derivative's, with these exceptions:
 
 =============  ==============================  ==============================
 input          main design                     derivative
 =============  ==============================  ==============================
 ``pclk``       2 gates                         2 gates
-``scan_en``    5 gates                         4 gates
+``scan_en``    4 gates                         1 gate
 ``test_mode``  3 gates                         3 gates
 left open      ``penable``, ``pwdata[31:25]``  ``penable``, ``pwdata[31:26]``
 =============  ==============================  ==============================
@@ -237,7 +236,7 @@ horizontal TopMetal2 straps, which is where the chip's grid joins it. TopMetal2 
 of the kit, so the chip's straps meet the block's on TopMetal2 itself, in line with them at the
 west and east edges (or laid along the same lines across the block).
 
-.. list-table:: TopMetal2 supply straps (final DEFs, runs 21 and 22)
+.. list-table:: TopMetal2 supply straps (final DEFs, run 23)
    :header-rows: 1
    :widths: 18 41 41
 
@@ -275,7 +274,7 @@ and Metal1 rails of 0.44 um along the cell rows. The partitions' TopMetal1 strap
 the top joins them from its TopMetal2 straps. Inside the partitions, horizontal Metal5 straps of
 1.8 um join the TopMetal1 straps to the rails.
 
-.. list-table:: Grid and power figures at the slow corner (flow unless marked, runs 21 and 22)
+.. list-table:: Grid and power figures at the slow corner (flow unless marked, run 23)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -283,28 +282,28 @@ the top joins them from its TopMetal2 straps. Inside the partitions, horizontal 
      - main design
      - derivative
    * - partition power: vectorless, workload, self-test
-     - 107.0, 30.7 and 38.8 mW (SRAMs 37.7, 13.2 and 19.3 mW)
-     - 110.0, 33.2 and 41.0 mW (SRAMs 41.6, 15.9 and 21.4 mW)
+     - 102.0, 30.6 and 38.6 mW (SRAMs 32.9, 13.2 and 19.3 mW)
+     - 104.0, 33.3 and 41.1 mW (SRAMs 36.1, 15.9 and 21.4 mW)
    * - top's own power on the workload, and with its four partitions
-     - 8.07 mW, 130.9 mW
-     - 8.42 mW, 141.2 mW
+     - 8.11 mW, 130.5 mW
+     - 8.28 mW, 141.5 mW
    * - grid current density, partition: vectorless, workload, self-test
-     - 26.8%, 20.0% and 20.0% of the long-life limit
-     - 25.4%, 21.6% and 21.6% of the long-life limit
+     - 25.1%, 19.8% and 19.8% of the long-life limit
+     - 25.3%, 21.7% and 21.7% of the long-life limit
    * - grid current density, top
-     - 35.0% on all three bases, ``VDD`` Metal1 beside the ``clk`` root buffer (x = 1,642.6 um,
+     - 32.2% on all three bases, ``VDD`` Metal1 beside the ``clk`` root buffer (x = 1,643.0 um,
        y = 15.1 um)
-     - 34.8% on all three bases, ``VDD`` Metal1 beside the ``clk`` root buffer (x = 1,803.8 um,
-       y = 15.1 um)
+     - 34.6% on all three bases, ``VSS`` Metal1 beside the ``clk`` root buffer (x = 1,824.4 um,
+       y = 11.3 um)
    * - static drop, partition (``VDD`` and ``VSS``): vectorless, workload, self-test
-     - 0.34% and 0.19%, 0.11% and 0.19%, 0.10% and 0.19%
-     - 0.46% and 0.20%, 0.27% and 0.20%, 0.27% and 0.20%
+     - 0.54% and 0.19%, 0.14% and 0.19%, 0.15% and 0.19%
+     - 0.36% and 0.23%, 0.14% and 0.20%, 0.14% and 0.20%
    * - static drop, top with its partitions (``VDD`` and ``VSS``)
-     - 0.22% and 0.23% on all three bases
-     - 0.22% and 0.22% on all three bases
-   * - partition power and worst static drop, sign-off
-     - 36.96 mW (SRAMs 15.78 mW), 0.037%
-     - 40.02 mW (SRAMs 19.12 mW), 0.040%
+     - 0.19% and 0.20% on all three bases
+     - 0.24% and 0.23% on all three bases
+   * - partition power (typical corner) and worst static drop, sign-off
+     - 36.93 mW (SRAMs 15.78 mW), 0.038%
+     - 40.36 mW (SRAMs 19.12 mW), 0.041%
 
 The long-life limit is half the kit's DC current density at 125 C (Long-life set-up, Changes).
 The flow checks each level's grid on three bases. The vectorless one propagates activity from the
@@ -319,9 +318,9 @@ density. The reports of all three bases are in the hand-off package. The sign-of
 on the activity of its own bench run, without cell delays, and the static drop with ideal supplies
 at the partition's TopMetal1 supply pins.
 
-On the workload the derivative's partition draws 2.5 mW more than the main design's. Its SRAMs
-draw 2.7 mW more (15.9 against 13.2 mW), against an estimate of about 5.0 mW from the kit's tables
-(Bankura-RSD specification, Floorplan), and the rest of the partition 0.2 mW less.
+On the workload the derivative's partition draws 2.7 mW more than the main design's. Its SRAMs
+draw all of it (15.9 against 13.2 mW), against an estimate of about 5.0 mW from the kit's tables
+(Bankura-RSD specification, Floorplan), and the rest of the partition draws 17.4 mW in both.
 
 Clocks
 ------
@@ -330,13 +329,12 @@ Clocks
 partitions. Its pin drives one root buffer (``clk_root_buf``, an ``sg13g2_buf_16``) placed at the
 pin, so the chip sees a load of about 20 fF on the pin (table below). From the root a trunk on
 Metal5 at double width and spacing runs along the south margin, about 20 um above the die's edge.
-In the main design it drops straight to each partition clock pin, and in the derivative to three
-delay buffers (``sg13g2_buf_2``) in series just below each pin. The same net runs on TopMetal1 up
-the centre channel (x = 1,661.3 um in the main design, 1,823.2 um in the derivative) to the tap of
-the top's own registers (``clk_leaf_buf``, an ``sg13g2_buf_8``), which stands just north of the
-partitions (y = 2,827.4 um in the main design, 3,213.0 um in the derivative) with delay buffers in
-front of it in the same row, two in the main design and three in the derivative (final DEFs, runs
-21 and 22).
+In both products it drops to one delay buffer (``sg13g2_buf_2``) just below each partition clock
+pin. The same net runs on TopMetal1 up the centre channel (x = 1,661.3 um in the main design,
+1,823.2 um in the derivative) to the tap of the top's own registers (``clk_leaf_buf``, an
+``sg13g2_buf_8``), which stands just north of the partitions (y = 2,827.4 um in the main design,
+3,213.0 um in the derivative) with three delay buffers in front of it in the same row in both
+products (final DEFs, run 23).
 Each partition balances its registers to one insertion delay, and the top clocks the partition
 pins early by that delay, so that every register of the block sees about the same latency.
 
@@ -344,19 +342,19 @@ Inside each partition the root buffer stands at the clock pin at the centre of t
 it the trunk runs east on Metal5 along the south edge and then north on TopMetal1 in the centre
 channel, past the four branch buffers (``sg13g2_buf_16``). The first three each feed one SRAM of
 each column and the fourth the event buffer, each with its share of the registers. In the main
-design the trunk turns north at x = 567 um and steps between lanes at x = 505, 526 and 583 um on its
-way up, with the branch buffers at y = 435, 1,229, 2,011 and 2,359 um. In the derivative it runs at
-x = 603 um, with a jog to x = 587 um between y = 1,260 and 1,978 um, and the branch buffers at y =
-442, 1,229, 2,011 and 2,752 um (final DEFs, runs 21 and 22). The partition's other clock nets stay
-below TopMetal1. Every trunk of all four levels is at double width and spacing on Metal5 and
-TopMetal1 over its whole length (flow, trunk check).
+design the trunk turns north at x = 567 um and steps between lanes at x = 546 and 562 um on its way
+up, with the branch buffers at y = 438, 1,229, 2,015 and 2,363 um. In the derivative it runs at
+x = 603 um, with three jogs to x = 587 um (y = 921 to 1,223, 1,245 to 1,373 and 1,721 to
+2,002 um), and the branch buffers at y = 442, 1,229, 2,011 and 2,752 um (final DEFs, run 23). The
+partition's other clock nets stay below TopMetal1. Every trunk of all four levels is at double
+width and spacing on Metal5 and TopMetal1 over its whole length (flow, trunk check).
 
 ``pclk`` (20 ns) enters on the north edge at x = 113.76 um and has its own small tree for the
 registers of the APB side (83 in the main design, 84 in the derivative). The pin drives the root
 buffer of that tree and the clock gate of the bridge's access registers (address, write data and
 direction).
 
-We measured the clock arrivals on the final netlists of runs 21 and 22 by static timing of each
+We measured the clock arrivals on the final netlists of run 23 by static timing of each
 top flat, with its four partitions as their final netlists, one corner per session, with the
 script of ``make clock-figures``. Each corner reads the SPEF of that corner made as the package
 makes it (one extraction at nominal RC, maximum capacitance at slow, nominal at typical and minimum
@@ -365,7 +363,7 @@ clock propagated, the long-life derates and the SDC's driving cell on the clock 
 earliest early arrival and max the latest late arrival, each from the clock pin of the block. A
 partition clock pin is read at the input of the partition's root buffer, which stands at the pin.
 
-.. list-table:: Insertion delay of ``clk`` in ns, min to max, main design (run 21, SPEF of each corner)
+.. list-table:: Insertion delay of ``clk`` in ns, min to max, main design (run 23, SPEF of each corner)
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
@@ -376,25 +374,25 @@ partition clock pin is read at the input of the partition's root buffer, which s
      - partition clock pins
      - SRAM clock pins (28)
    * - slow
-     - 2.100 to 3.159
-     - 2.100 to 2.963
-     - 2.146 to 3.159
-     - 0.337 to 0.422
-     - 1.153 to 1.717
+     - 2.314 to 3.353
+     - 2.314 to 3.165
+     - 2.330 to 3.353
+     - 0.551 to 0.679
+     - 1.367 to 1.974
    * - typical
-     - 1.274 to 1.919
-     - 1.274 to 1.798
-     - 1.308 to 1.919
-     - 0.206 to 0.263
-     - 0.698 to 1.046
+     - 1.407 to 2.049
+     - 1.407 to 1.939
+     - 1.411 to 2.049
+     - 0.332 to 0.414
+     - 0.830 to 1.206
    * - fast
-     - 0.813 to 1.210
-     - 0.813 to 1.135
-     - 0.838 to 1.210
-     - 0.130 to 0.170
-     - 0.442 to 0.673
+     - 0.892 to 1.309
+     - 0.898 to 1.237
+     - 0.892 to 1.309
+     - 0.207 to 0.262
+     - 0.527 to 0.778
 
-.. list-table:: Insertion delay of ``clk`` in ns, min to max, derivative (run 22, SPEF of each corner)
+.. list-table:: Insertion delay of ``clk`` in ns, min to max, derivative (run 23, SPEF of each corner)
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
@@ -405,25 +403,25 @@ partition clock pin is read at the input of the partition's root buffer, which s
      - partition clock pins
      - SRAM clock pins (28)
    * - slow
-     - 2.460 to 3.365
-     - 2.534 to 3.365
-     - 2.460 to 3.365
-     - 0.770 to 0.943
-     - 1.396 to 1.954
+     - 2.421 to 3.264
+     - 2.440 to 3.220
+     - 2.421 to 3.264
+     - 0.582 to 0.718
+     - 1.392 to 1.835
    * - typical
-     - 1.500 to 2.046
-     - 1.536 to 2.040
-     - 1.500 to 2.046
-     - 0.465 to 0.574
-     - 0.844 to 1.191
+     - 1.478 to 1.982
+     - 1.482 to 1.956
+     - 1.478 to 1.982
+     - 0.349 to 0.435
+     - 0.845 to 1.116
    * - fast
-     - 0.953 to 1.291
-     - 0.978 to 1.289
-     - 0.953 to 1.291
-     - 0.295 to 0.369
-     - 0.534 to 0.764
+     - 0.940 to 1.259
+     - 0.940 to 1.248
+     - 0.941 to 1.259
+     - 0.217 to 0.275
+     - 0.536 to 0.715
 
-.. list-table:: Mean arrivals, reference pins and ``pclk`` in ns (runs 21 and 22, SPEF of each corner)
+.. list-table:: Mean arrivals, reference pins and ``pclk`` in ns (run 23, SPEF of each corner)
    :header-rows: 1
    :widths: 12 10 20 20 19 19
 
@@ -435,40 +433,40 @@ partition clock pin is read at the input of the partition's root buffer, which s
      - ``pclk`` reference pin, early to late
    * - main design
      - slow
-     - 2.829 (2.592)
-     - 2.354 to 2.830
-     - 0.541 to 0.684
-     - 0.549 to 0.666
+     - 3.024 (2.768)
+     - 2.510 to 3.026
+     - 0.496 to 0.668
+     - 0.507 to 0.613
    * - main design
      - typical
-     - 1.724 (1.577)
-     - 1.429 to 1.726
-     - 0.324 to 0.415
-     - 0.337 to 0.411
+     - 1.844 (1.685)
+     - 1.523 to 1.845
+     - 0.302 to 0.412
+     - 0.309 to 0.376
    * - main design
      - fast
-     - 1.099 (1.004)
-     - 0.906 to 1.098
-     - 0.203 to 0.268
-     - 0.216 to 0.265
+     - 1.174 (1.071)
+     - 0.966 to 1.173
+     - 0.195 to 0.266
+     - 0.200 to 0.244
    * - derivative
      - slow
-     - 3.186 (2.918)
-     - 2.642 to 3.190
-     - 0.521 to 0.723
-     - 0.535 to 0.646
+     - 3.099 (2.837)
+     - 2.574 to 3.096
+     - 0.529 to 0.730
+     - 0.540 to 0.652
    * - derivative
      - typical
-     - 1.942 (1.775)
-     - 1.603 to 1.947
-     - 0.316 to 0.444
-     - 0.325 to 0.394
+     - 1.888 (1.726)
+     - 1.562 to 1.886
+     - 0.320 to 0.449
+     - 0.327 to 0.397
    * - derivative
      - fast
-     - 1.237 (1.130)
-     - 1.019 to 1.241
-     - 0.202 to 0.282
-     - 0.208 to 0.254
+     - 1.202 (1.097)
+     - 0.993 to 1.202
+     - 0.204 to 0.286
+     - 0.209 to 0.256
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the
 cells, -55 C for the SRAMs). The reference pins are those that the package's SDC counts the port
@@ -477,35 +475,35 @@ budgets from (see Port timing):
 =========  =====================================================================================
 clock      reference pin
 =========  =====================================================================================
-``clk``    main design: ``u_part1/u_trim_regs.g_channel[1].g_phase[4].ped_value[6]$_DFF_PP0_/CLK``
+``clk``    main design: ``u_part3/u_extract.g_lane[5].u_lane.rounded[2]$_DFF_P_/CLK``
 
            derivative:
-           ``u_top.u_part2/u_part.u_event_buffer.u_status_queue.g_entry[10].data[8]$_DFF_P_/CLK``
-``pclk``   main design: ``u_apb_bridge.access_addr[15]$_DFF_P_/CLK``
+           ``u_top.u_part3/u_part.u_extract.g_lane[2].u_lane.difference[9]$_DFF_P_/CLK``
+``pclk``   main design: ``u_apb_bridge.prdata[15]$_DFFE_PP0P_/CLK``
 
-           derivative: ``u_top.u_apb_bridge.prdata[19]$_DFFE_PP0P_/CLK``
+           derivative: ``u_top.u_apb_bridge.prdata[29]$_DFFE_PP0P_/CLK``
 =========  =====================================================================================
 
 Midway between its early and late arrival, the ``clk`` reference lies within 2 ps of the midway
 mean of all registers at every corner of both products. The ``clk`` pin sees 19.1, 20.1 and
-21.5 fF at slow, typical and fast in both products, and the ``pclk`` pin 34.5, 32.5 and 30.4 fF in
-the main design and 27.9, 26.6 and 25.2 fF in the derivative, wire included. On the layout of
+21.5 fF at slow, typical and fast in both products, and the ``pclk`` pin 29.2, 27.7 and 26.2 fF in
+the main design and 29.9, 28.4 and 26.7 fF in the derivative, wire included. On the layout of
 release 1.3 (run 19) the ``pclk`` pin saw 45.0, 41.9 and 38.6 fF. Against release 1.3 the main
-design's registers arrive up to 0.19 ns earlier at the slow corner (latest 3.159 against 3.348 ns)
-and its partition clock pins about 0.3 ns earlier (0.337 to 0.422 against 0.646 to 0.792 ns).
-The derivative's registers arrive about 0.33 ns later than the main design's (midway means of
-2.918 against 2.592 ns at slow).
+design's latest register arrives at about the same time at the slow corner (3.353 against
+3.348 ns), and its partition clock pins about 0.1 ns earlier (0.551 to 0.679 against 0.646 to
+0.792 ns). The derivative's registers arrive about 0.07 ns later than the main design's (midway
+means of 2.837 against 2.768 ns at slow).
 
 The flow's clock check at the slow corner with the nominal SPEF gives these figures against a
-limit of 5.1 ns for the insertion delay and 0.7 ns for the skew (flow, runs 21 and 22):
+limit of 5.1 ns for the insertion delay and 0.7 ns for the skew (flow, run 23):
 
 =================================  ==========================  ==========================
 check                              main design                 derivative
 =================================  ==========================  ==========================
-top, insertion and skew            2.836 and 0.413 ns          3.221 and 0.308 ns
-partition, insertion and skew      2.527 and 0.515 ns          2.322 and 0.354 ns
-SRAM clock lead, slow corner       1.168 to 1.290 ns           1.211 to 1.351 ns
-SRAM clock lead, fast corner       0.485 to 0.540 ns           0.502 to 0.576 ns
+top, insertion and skew            3.043 and 0.375 ns          3.103 and 0.297 ns
+partition, insertion and skew      2.591 and 0.531 ns          2.444 and 0.299 ns
+SRAM clock lead, slow corner       1.115 to 1.234 ns           1.216 to 1.341 ns
+SRAM clock lead, fast corner       0.466 to 0.517 ns           0.510 to 0.562 ns
 =================================  ==========================  ==========================
 
 The lead is that of each of the 14 SRAM clock pins of a partition (``A_CLK`` and ``A_BIST_CLK``)
@@ -534,12 +532,10 @@ drivers and loads.
 
 The sign-off times the top with each partition as its timing view, so it can only see the top's
 own registers and takes the one nearest their mean at each corner. At the slow corner the
-midway mean of the top's own registers lies 0.03 ns later than that of all registers in the
-derivative (2.944 against 2.918 ns), so there the package's budgets leave the block about that
-much more for its inputs and the chip that much less, and the other way round for the outputs.
-In the main design it lies 0.07 ns earlier (2.523 against 2.592 ns), so the package's budgets
-leave the block about 0.07 ns less for its inputs than the sign-off timed, and about 0.07 ns more
-for its outputs.
+midway mean of the top's own registers lies 0.03 ns earlier than that of all registers in the
+main design (2.741 against 2.768 ns) and 0.02 ns earlier in the derivative (2.818 against
+2.837 ns), so the package's budgets leave the block about that much less for its inputs than the
+sign-off timed, and about that much more for its outputs.
 
 ==============================================================  ======  =========  ==========
 ports                                                           clock   func       shift and
@@ -577,9 +573,9 @@ The tables are read from the top's SDCs (Constraints, Top budgets), which both p
 Each entry of the port table is the maximum and minimum delay in ns. The input delays are input
 arrivals, and the output delays the time that the chip keeps for itself. With the reference
 arrivals above, an ADC word of the main design at the slow corner must reach its pin within
-2.830 + 2.8 = 5.63 ns of the ``clk`` edge at the block's clock pin and may change no earlier than
-2.35 ns after it. At the fast corner the same window is 0.91 to 3.90 ns. In the derivative the
-windows are 2.64 to 5.99 ns at slow and 1.02 to 4.04 ns at fast, because its clock arrives later. An
+3.026 + 2.8 = 5.83 ns of the ``clk`` edge at the block's clock pin and may change no earlier than
+2.51 ns after it. At the fast corner the same window is 0.97 to 3.97 ns. In the derivative the
+windows are 2.57 to 5.90 ns at slow and 0.99 to 4.00 ns at fast, because its clock arrives later. An
 event stream output is valid 7.8125 - 3.1 = 4.71 ns after the reference pin's early arrival and
 holds until the late arrival of the next edge. The inputs left open (see Pins) have no timing.
 
@@ -599,28 +595,29 @@ exception, since they cross the top with no register. They are due at the partit
 1.172 = 3.972 ns after the mean arrival. In shift mode the rule gives 28 ns at every partition
 pin. The chip sees none of this directly.
 
-The flow's final timing of the functional mode meets every budget at all four levels (flow, runs
-21 and 22). The flow times both corners in one session with the nominal SPEF. Flat timing of the
+The flow's final timing of the functional mode meets every budget at all four levels (flow, run
+23). The flow times both corners in one session with the nominal SPEF. Flat timing of the
 final netlists, a top with its four partitions, reads the same SPEF with the project's SDC.
 
 =====================================  ==================  ==================
 worst slack, func (ns)                 main design         derivative
 =====================================  ==================  ==================
-top, flow, setup at slow               +1.125              +0.637
-top, flow, hold at fast                +0.032              +0.031
-partition, flow, setup at slow         +0.018              +0.064
-partition, flow, hold at fast          +0.032              +0.032
-top flat, setup at slow                +0.574              +0.547
-top flat, hold at fast                 +0.032              +0.024
-partition, sign-off, setup at slow     +0.110              +0.152
-partition, sign-off, hold at fast      +0.061              +0.048
+top, flow, setup at slow               +1.165              +0.844
+top, flow, hold at fast                +0.030              +0.031
+partition, flow, setup at slow         +0.006              +0.130
+partition, flow, hold at fast          +0.031              +0.035
+top flat, setup at slow                +0.272              +0.544
+top flat, hold at fast                 +0.030              +0.031
+partition, sign-off, setup at slow     +0.011              +0.131
+partition, sign-off, hold at fast      +0.021              +0.031
 =====================================  ==================  ==================
 
-The flat figures come from the project's flat timing on the final netlists of runs 21 and 22. The
-sign-off times each corner with the SPEF of that corner, and its worst hold slack is the same in
-the shift mode. The worst flat setup path lies inside a partition in both products (the
-extractor's gain and offset registers into a lane), and the worst flat hold path starts at a port,
-``pwdata[24]`` in the main design and ``adc0_data[11]`` in the derivative.
+The flat figures come from the project's flat timing on the final netlists of run 23. The sign-off
+times each corner with the SPEF of that corner, and its worst hold slack is the same in the shift
+mode. The worst flat setup path lies inside a partition in both products and ends in a lane of the
+extractor. In the main design it starts at the extractor's offset register, and in the derivative
+at another register of the same lane. The worst flat hold path starts at a port, ``paddr[6]`` in
+the main design and ``paddr[9]`` in the derivative.
 
 Resets
 ------
@@ -694,7 +691,7 @@ chains                           clock     flops, main    flops,         ports
                                                                          ``scan_out[18]``
 ===============================  ========  =============  =============  ==============================
 
-The lengths are read from the flow's floorplan check of each level (runs 21 and 22), 26,900 scan
+The lengths are read from the flow's floorplan check of each level (run 23), 26,900 scan
 flops in all in the main design and 26,968 in the derivative. The longest chain takes 2,136 shift
 cycles in the main design and 2,139 in the derivative, 85.4 and 85.6 us at 40 ns. The self-test's
 registers are on the chains like the rest, and the spare flip-flops are not.
@@ -709,7 +706,7 @@ Scan does not reach the following:
   off the chains, and the asynchronous reset pins of all other registers, which ``test_mode``
   holds inactive.
 * The enable logic of the clock gates (69 in the top, 182 in each partition, in both products,
-  synthesized and final netlists of runs 21 and 22), which ``test_mode`` bypasses.
+  synthesized and final netlists of run 23), which ``test_mode`` bypasses.
 
 No test patterns have been generated for the block, so the fault coverage of the chains is not
 known.
@@ -719,8 +716,8 @@ The capture between two shifts has a constraint mode of its own, ``capture``: ``
 its functional input while the clock gates stay open and the resets are bypassed. It is timed by
 the project's own flat timing of the final netlists at both levels and is part of the package's
 SDC, but not of the sign-off, whose configuration names the specification's two modes. The worst
-capture slacks of release 1.4 are (flat timing of the final netlists of runs 21 and 22, nominal
-SPEF at both corners):
+capture slacks of release 1.5 are (flat timing of the final netlists of run 23, nominal SPEF at
+both corners):
 
 .. list-table:: Worst slacks in the capture mode
    :header-rows: 1
@@ -731,32 +728,32 @@ SPEF at both corners):
      - path, main design
      - path, derivative
    * - top flat, hold at fast
-     - +0.032 and +0.024
-     - ``pwdata[24]`` into the bridge's write data register (``u_apb_bridge.access_wdata[24]``),
+     - +0.030 and +0.031
+     - ``paddr[6]`` into the bridge's address register (``u_apb_bridge.access_addr[6]``), the
+       worst func hold path too
+     - ``paddr[9]`` into the bridge's address register (``u_top.u_apb_bridge.access_addr[9]``),
        the worst func hold path too
-     - ``adc0_data[11]`` into the ring writer's input register of the first partition
-       (``u_top.u_part0/u_part.u_ring_writer.adc_in[11]``), the worst func hold path too
    * - top flat, setup at slow
-     - +26.452 and +26.096
-     - ``evt_ready`` into the dispatcher's in-flight count (``u_dispatch.in_flight[4]``)
-     - ``paddr[8]`` into the bridge's read data (``u_top.u_apb_bridge.prdata[10]``)
+     - +26.397 and +25.748
+     - ``scan_in[8]`` into the first flop of its chain in the third partition
+       (``u_part2/u_event_buffer.u_skid.g_entry[1].data[52]``)
+     - ``paddr[9]`` into the bridge's read data (``u_top.u_apb_bridge.prdata[12]``)
    * - partition, hold at fast
-     - +0.032 and +0.032
-     - the event buffer's ``frag_valid`` register to its output port
-     - between two of the extractor's tag registers (``u_part.u_extract.tag_high_valid[7]`` to
-       ``[8]``)
+     - +0.031 and +0.035
+     - the event buffer's ``frag_last`` register to its output port
+     - ``adc0_data[93]`` into the ring writer's input register (``u_part.u_ring_writer.adc_in[93]``)
    * - partition, setup at slow
-     - +9.674 and +9.720
+     - +9.662 and +9.787
      - ``stat_ready`` into the event buffer's status queue count
-       (``u_event_buffer.u_status_queue.count[4]``), against the 28 ns budget
-     - the same path (``u_part.u_event_buffer.u_status_queue.count[4]``)
+       (``u_event_buffer.u_status_queue.count[2]``), against the 28 ns budget
+     - the same kind of path (``u_part.u_event_buffer.u_status_queue.count[1]``)
 
 The capture mode keeps the bounds between ``clk`` and ``pclk``, because the tester must pulse the
 two clocks in separate capture cycles wherever paths cross. Pulsed together, the words held for
 the ``clk`` side of the APB bridge would miss hold, since the ``pclk`` tree is shorter than the
 ``clk`` tree (Constraints, Asynchronous inputs and crossings). The size of the miss, up to
-1.49 ns, is a figure of an earlier layout (run 13). On the layouts of release 1.4 the top's ``pclk``
-registers are clocked 2.09 ns (derivative 2.53 ns) ahead of its ``clk`` registers at slow, by the
+1.49 ns, is a figure of an earlier layout (run 13). On the layouts of release 1.5 the top's ``pclk``
+registers are clocked 2.36 ns (derivative 2.40 ns) ahead of its ``clk`` registers at slow, by the
 mean late arrivals of the clock figures above. A pattern generator must therefore be told that
 ``clk`` and ``pclk`` are never pulsed in the same capture cycle.
 
@@ -851,8 +848,8 @@ derivative takes twice as long:
    * - 
      - release 1.2 and earlier (0x52534401)
      - release 1.3, ECO 1 (0x52534402)
-     - release 1.4, revision B (0x52534403)
-     - release 1.4, derivative (0x52534501)
+     - release 1.5, revision B (0x52534403)
+     - release 1.5, derivative (0x52534501)
    * - element 13
      - solid, up, w0 r0 w1 r1
      - alternating, up, r0 r0 w1 r1
@@ -945,19 +942,19 @@ Spare cells).
 level                       clusters and cells                   farthest point from a cluster
                                                                  centre (limit)
 ==========================  ===================================  ===================================
-``rsd_part``                30, 300 in each of the four copies   161.1 um (165 um)
-``rsd_top``                 24, 240                              166.5 um (175 um)
-``rsd_part_deep``           36, 360 in each of the four copies   153.5 um (165 um)
-``rsd_top_deep``            28, 280                              158.5 um (175 um)
+``rsd_part``                30, 300 in each of the four copies   161.3 um (165 um)
+``rsd_top``                 24, 240                              166.1 um (175 um)
+``rsd_part_deep``           36, 360 in each of the four copies   153.6 um (165 um)
+``rsd_top_deep``            28, 280                              158.6 um (175 um)
 ==========================  ===================================  ===================================
 
-Every spare is free in release 1.4, because both products were laid out afresh. Release 1.3's ECO
+Every spare is free in release 1.5, because both products were laid out afresh. Release 1.3's ECO
 1 used nine spares of each partition and five of the top, and those chips keep them in use, but
 the lists of used and freed cells belong to that layout only and have no meaning on revision B.
 
 Every input is tied low through a shared tie cell and every output is open. The flip-flops have
 ``CLK``, ``D`` and ``RESET_B`` tied low and are on no clock tree and no scan chain (flow, spare
-check, runs 21 and 22). An instance is named ``spare_NN_MASTER_L``, with NN its cluster and L a
+check, run 23). An instance is named ``spare_NN_MASTER_L``, with NN its cluster and L a
 letter for each cell of one master in it (``spare_07_nand2_1_b``). In a partition it stands under
 the partition's instance, ``u_part2/spare_07_nand2_1_b`` in the main design and
 ``u_top.u_part2/spare_07_nand2_1_b`` in the derivative. Note that the spares carry no ``u_top.`` or
@@ -965,22 +962,22 @@ the partition's instance, ``u_part2/spare_07_nand2_1_b`` in the main design and
 package lists every spare with its master, name and position in um (``reports/LEVEL_spares.txt``).
 A metal-only change takes a spare's inputs off their tie net and wires the spare in.
 
-The cluster centres, as the mean position of their cells (spare lists of runs 21 and 22), are
-given in partition coordinates for the partitions. The main design's partition:
+The cluster centres, as the mean position of their cells (spare lists of run 23), are given in
+partition coordinates for the partitions. The main design's partition:
 
 =======  ===================  =======  ===================  =======  ===================
 cluster  centre x, y (um)     cluster  centre x, y (um)     cluster  centre x, y (um)
 =======  ===================  =======  ===================  =======  ===================
-01       226, 125             11       517, 1,016           21       185, 2,084
-02       538, 135             12       257, 1,174           22       597, 2,167
-03       387, 155             13       518, 1,235           23       226, 2,347
-04       497, 376             14       278, 1,377           24       537, 2,404
-05       257, 385             15       517, 1,464           25       97, 2,514
-06       507, 596             16       238, 1,576           26       677, 2,514
-07       275, 605             17       398, 1,664           27       254, 2,624
-08       499, 804             18       577, 1,705           28       535, 2,664
-09       258, 815             19       245, 1,823           29       687, 2,693
-10       286, 1,014           20       496, 1,924           30       117, 2,715
+01       227, 125             11       517, 1,016           21       185, 2,086
+02       537, 134             12       257, 1,174           22       597, 2,166
+03       387, 156             13       517, 1,235           23       226, 2,344
+04       496, 374             14       278, 1,376           24       537, 2,404
+05       257, 386             15       517, 1,464           25       97, 2,514
+06       508, 595             16       236, 1,576           26       677, 2,514
+07       276, 606             17       398, 1,665           27       254, 2,624
+08       497, 806             18       577, 1,705           28       537, 2,664
+09       257, 813             19       246, 1,823           29       686, 2,692
+10       288, 1,015           20       498, 1,922           30       115, 2,714
 =======  ===================  =======  ===================  =======  ===================
 
 The main design's top:
@@ -988,14 +985,14 @@ The main design's top:
 =======  ===================  =======  ===================  =======  ===================
 cluster  centre x, y (um)     cluster  centre x, y (um)     cluster  centre x, y (um)
 =======  ===================  =======  ===================  =======  ===================
-01       3,167, 2,844         09       307, 2,934           17       2,887, 3,084
-02       1,267, 2,865         10       97, 2,945            18       2,347, 3,092
-03       1,726, 2,886         11       527, 2,955           19       2,627, 3,096
-04       2,927, 2,895         12       987, 2,955           20       147, 3,104
-05       746, 2,907           13       1,956, 2,955         21       747, 3,103
-06       2,196, 2,912         14       1,516, 2,987         22       437, 3,114
-07       2,457, 2,914         15       1,056, 3,087         23       2,057, 3,115
-08       2,697, 2,926         16       1,336, 3,084         24       1,745, 3,131
+01       3,167, 2,844         09       308, 2,938           17       2,887, 3,084
+02       1,267, 2,865         10       97, 2,945            18       2,346, 3,094
+03       1,727, 2,886         11       527, 2,956           19       2,627, 3,096
+04       2,927, 2,895         12       987, 2,956           20       147, 3,104
+05       748, 2,902           13       1,958, 2,955         21       747, 3,105
+06       2,197, 2,914         14       1,517, 2,987         22       437, 3,114
+07       2,457, 2,914         15       1,057, 3,085         23       2,056, 3,117
+08       2,697, 2,926         16       1,336, 3,084         24       1,746, 3,137
 =======  ===================  =======  ===================  =======  ===================
 
 The derivative's partition:
@@ -1003,18 +1000,18 @@ The derivative's partition:
 =======  ===================  =======  ===================  =======  ===================
 cluster  centre x, y (um)     cluster  centre x, y (um)     cluster  centre x, y (um)
 =======  ===================  =======  ===================  =======  ===================
-01       327, 105             13       337, 1,363           25       767, 2,514
-02       537, 115             14       557, 1,547           26       277, 2,566
-03       337, 295             15       298, 1,565           27       77, 2,646
-04       546, 344             16       447, 1,675           28       747, 2,695
-05       317, 485             17       538, 1,804           29       576, 2,787
-06       537, 575             18       302, 1,816           30       236, 2,817
-07       317, 704             19       517, 2,026           31       77, 2,865
-08       548, 815             20       317, 2,053           32       767, 2,895
-09       317, 926             21       537, 2,245           33       597, 3,044
-10       536, 1,053           22       317, 2,284           34       238, 3,054
-11       318, 1,154           23       127, 2,454           35       86, 3,066
-12       547, 1,294           24       597, 2,515           36       757, 3,084
+01       327, 104             13       338, 1,364           25       767, 2,514
+02       536, 116             14       557, 1,544           26       278, 2,562
+03       337, 295             15       295, 1,566           27       77, 2,646
+04       547, 344             16       447, 1,675           28       747, 2,695
+05       317, 485             17       538, 1,805           29       578, 2,783
+06       537, 575             18       304, 1,816           30       237, 2,813
+07       316, 705             19       515, 2,025           31       77, 2,865
+08       547, 813             20       317, 2,055           32       767, 2,895
+09       318, 924             21       537, 2,245           33       597, 3,046
+10       536, 1,052           22       316, 2,283           34       237, 3,059
+11       315, 1,154           23       127, 2,454           35       86, 3,064
+12       547, 1,294           24       597, 2,514           36       757, 3,084
 =======  ===================  =======  ===================  =======  ===================
 
 The derivative's top:
@@ -1022,15 +1019,15 @@ The derivative's top:
 =======  ===================  =======  ===================  =======  ===================
 cluster  centre x, y (um)     cluster  centre x, y (um)     cluster  centre x, y (um)
 =======  ===================  =======  ===================  =======  ===================
-01       3,487, 3,235         11       847, 3,283           21       707, 3,455
-02       1,405, 3,255         12       2,747, 3,285         22       1,237, 3,455
-03       1,927, 3,255         13       2,997, 3,285         23       2,338, 3,454
+01       3,487, 3,235         11       848, 3,282           21       707, 3,456
+02       1,406, 3,255         12       2,747, 3,285         22       1,237, 3,455
+03       1,926, 3,255         13       2,997, 3,285         23       2,337, 3,455
 04       587, 3,264           14       1,667, 3,354         24       2,587, 3,455
-05       1,117, 3,265         15       3,057, 3,436         25       966, 3,463
+05       1,117, 3,268         15       3,057, 3,436         25       967, 3,467
 06       2,217, 3,265         16       3,237, 3,436         26       2,837, 3,466
-07       3,237, 3,266         17       87, 3,444            27       1,517, 3,494
-08       336, 3,274           18       278, 3,447           28       1,827, 3,504
-09       2,488, 3,273         19       2,087, 3,444
+07       3,237, 3,266         17       87, 3,444            27       1,516, 3,495
+08       337, 3,274           18       278, 3,444           28       1,827, 3,504
+09       2,488, 3,274         19       2,087, 3,445
 10       107, 3,284           20       477, 3,455
 =======  ===================  =======  ===================  =======  ===================
 
@@ -1131,21 +1128,22 @@ Known weaknesses and open items
 
 * The top's current-density figure comes from a grid fed at every node of its TopMetal2 straps,
   so it does not show the current that runs along TopMetal2 from the edges where the chip joins
-  the block. With the four partitions' current included, the top's TopVia2 cuts reach 11.6% of
-  their long-life limit in the main design and 14.0% in the derivative on the vectorless basis
-  (flow, runs 21 and 22).
-* The router's final antenna check finds no violation at any of the four levels (flow, runs 21
-  and 22). The stricter copy of the kit's antenna deck, in which a diode protects a gate only at
+  the block. With the four partitions' current included, the top's TopVia2 cuts reach 11.1% of
+  their long-life limit in the main design and 13.2% in the derivative on the vectorless basis
+  (flow, run 23).
+* The router's final antenna check finds no violation at any of the four levels (flow, run 23).
+  The stricter copy of the kit's antenna deck, in which a diode protects a gate only at
   the layers where it is joined to it, gave no marker over its 31 rules on either top's merged GDS
-  (``make antenna``). It is a target of its own, outside the default build and the sign-off.
+  (``make antenna``, run 23). It is a target of its own, outside the default build and the
+  sign-off.
 * The block's input pins carry no antenna diode at either top. Most drive a single gate, so the
   chip's wire to each pin must meet the antenna rule with those gates alone.
 * In the derivative only the registers and the named instances of the RTL carry the wrappers'
   ``u_top.`` and ``u_part.`` prefixes (see Views and corners). Scripts and ECO lists must not rely
   on the prefix to find a cell.
-* The partition of the main design keeps +0.018 ns of setup slack at the slow corner in the
-  flow's final timing, the least of the four levels (the derivative's keeps +0.064 ns). At
-  sign-off the two keep +0.110 and +0.152 ns.
+* The partition of the main design keeps +0.006 ns of setup slack at the slow corner in the
+  flow's final timing, the least of the four levels (the derivative's keeps +0.130 ns). At
+  sign-off the two keep +0.011 and +0.131 ns.
 * The testbench leaves a few kinds of mutant alive because no legal input shows them at the
   ports within the time budget of the sign-off's runs, among them the sign test and saturation of
   the bank arbiter's word count and an acknowledge on the level of ``cfg_req`` (Bankura-RSD
@@ -1161,7 +1159,7 @@ Known weaknesses and open items
   left free in the capture SDC, its paths had +23.2 ns of setup slack at slow and +0.111 ns of
   hold slack at fast on an earlier layout (flat top, SPEF of each corner, run 13), so a change of
   ``scan_en`` 10 ns after the reference arrival settled well within a 40 ns cycle. It has not
-  been timed again on the layouts of release 1.4.
+  been timed again on the layouts of release 1.5.
 * The memory self-test does not find retention faults, linked or neighbourhood-pattern faults,
   or ``A_MEN`` and ``A_REN`` of the functional port stuck at 1, and does not test the logic behind
   the capture registers (see Memory arrays).

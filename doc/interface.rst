@@ -2,7 +2,7 @@ Bankura-RSD interface
 =====================
 
 This page gives what is seen at the ports and registers of both levels, the top and the hardened
-partition, of both products of release 1.4. The testbench and the reference model are written from
+partition, of both products of release 1.5. The testbench and the reference model are written from
 it. Behaviour inside the block (ring schedule, extraction passes, budgets) is in the specification.
 
 ==========================  ==================  ===================  ============================

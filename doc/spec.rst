@@ -7,7 +7,7 @@ trims it and sends it as one CRC-protected event on a 32-bit valid/ready stream.
 IHP SG13G2 at 128 MHz (7.8125 ns) under the long-life set-up, as four identical hardened
 partitions and a top.
 
-Release 1.4 makes two products from one RTL:
+Release 1.5 makes two products from one RTL:
 
 =========================  =================================  ==================================
 product                    levels and modules                 ring per channel

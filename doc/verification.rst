@@ -1,7 +1,7 @@
 Bankura-RSD verification
 ========================
 
-Bankura-RSD is verified through its ports, on both products of release 1.4. The testbench
+Bankura-RSD is verified through its ports, on both products of release 1.5. The testbench
 ``rsd_tb`` (``tb/rsd_tb.sv``) drives one top and checks every event on the stream against the
 reference model in ``tb/rsd_model_pkg.sv``. Both are written from the interface page and the
 specification, not from the RTL. The bench is built for one product at a time: the main design's
@@ -298,23 +298,24 @@ run                             drives and checks
                                 a sign-off run.
 ==============================  ===============================================================
 
-In the bench development runs of release 1.4 (the sign-off's design and bench checks alone, 4
-jobs) all runs passed at all four levels, both tops printed ``FIGURE event_cycles 196.03`` and
-``FIGURE lost_events 0``, and the runs took:
+In the release build's whole runs (run 23) all runs passed at all four levels, and both tops
+printed ``FIGURE event_cycles 196.03`` and ``FIGURE lost_events 0``. The sign-off measured the
+runs of each level together, on a machine loaded with other runs:
 
-=================  =================  ==========================================
-level              all runs           self-test runs
-=================  =================  ==========================================
-``rsd_top``        16.4 s             ``mbist`` all+address 6.9 s
-``rsd_part``       13.1 s             ``mbist`` 3.1 s, ``mbist`` address 3.2 s
-``rsd_top_deep``   20.8 s             ``mbist`` all+address 10.7 s
-``rsd_part_deep``  18.8 s             ``mbist`` 5.7 s, ``mbist`` address 6.0 s
-=================  =================  ==========================================
+=================  =================
+level              all runs
+=================  =================
+``rsd_part``       28.7 s
+``rsd_top``        36.5 s
+``rsd_part_deep``  36.2 s
+``rsd_top_deep``   43.8 s
+=================  =================
 
-The sign-off allows the runs of a level 40 s together, because its gate-level and mutant checks
-repeat them many times. On a loaded machine the same runs took up to 25 s. The derivative's
-self-test takes twice as long as the main design's, which is most of the difference between the
-products.
+Run one after another from their command files on RTL, the twelve runs took 31.1 s for the main
+design and 34.6 s for the derivative, of which the ``zs`` run took 7.2 and 6.8 s and the
+derivative's self-test run 13 to 15 s. The sign-off advises 40 s for the runs of a level together,
+because its gate-level and mutant checks repeat them many times. Over that it prints a note and
+does not fail, as it did for ``rsd_top_deep`` in run 23.
 
 The burst's margin of 13 cycles (Bankura-RSD specification, Throughput and burst budget) is not
 visible at the ports. The workload run only checks that no event of the burst is lost or flagged.
@@ -628,10 +629,9 @@ Coverage and mutants
 --------------------
 
 The sign-off measures line and branch coverage of the RTL over all runs of a level, and draws 30
-mutants and 20 control mutants that the bench must catch. In the bench development runs of
-release 1.4, coverage passed at all four levels and the mutant checks gave these figures. The
-release build's runs (runs 21 and 22, the whole runs and ``make signoff RELEASE=1``) gave the same
-counts at every level, with coverage passing at all four.
+mutants and 20 control mutants that the bench must catch. In the release build's whole runs (run
+23), coverage passed at all four levels (98.4 to 98.6% of lines and branches) and the mutant
+checks gave these figures.
 
 =================  ==================  ==================
 level              mutants caught      control mutants
@@ -639,21 +639,22 @@ level              mutants caught      control mutants
 ``rsd_part``       29 of 30 (96.7%)    19 of 20 (95.0%)
 ``rsd_top``        27 of 30 (90.0%)    18 of 20 (90.0%)
 ``rsd_top_deep``   27 of 30 (90.0%)    16 of 20 (80.0%)
-``rsd_part_deep``  26 of 30 (86.7%)    16 of 20 (80.0%)
+``rsd_part_deep``  27 of 30 (90.0%)    16 of 20 (80.0%)
 sign-off bar       26 of 30            14 of 20
 =================  ==================  ==================
 
-``rsd_part_deep`` first caught 24 of 30. Two cases that the specification grounds were added, and
-both are now in the runs above. The 72 empty 128-sample events of the stagger run caught a
-reservation that came back short. The walking 48-sample windows of the zs run, with thresholds at
-the clamp on both channels of a partition, caught a mutant of a threshold bit of channel 1. The
-level now sits on the bar, so another draw could fail it. Its survivors were:
+``rsd_part_deep`` first caught 24 of 30. Two cases that the specification grounds were added: the
+72 empty 128-sample events of the stagger run caught a reservation that came back short, and the
+walking 48-sample windows of the zs run, with thresholds at the clamp on both channels of a
+partition, caught a mutant of a threshold bit of channel 1. The scan pairs of the zs run then
+caught one more. Its survivors are:
 
-* the overrun accumulation of ``rsd_extract`` (line 245, ``overrun || read_overrun``), which no
-  run catches,
-* four mutants of the zero-suppression scan logic,
+* the overrun accumulation of ``rsd_extract`` (``overrun || read_overrun``), which no run catches,
+* three mutants of ``scanned`` and one of ``copy_second`` in the zero-suppression scan logic,
 * ``capture_enable`` of ``rsd_bank_arbiter`` left without reset,
-* mutants of ``held_valid`` and ``copy_second`` in ``rsd_extract``.
+* ``held_valid`` stuck at 0 in ``emit_due``. This one changes no output: ``held_valid`` is 1 only
+  in the cycle after an early step, which has set ``since_emit`` to 0, so ``emit_due`` is 0 then
+  with or without it. The sign-off's proof did not settle it within its time.
 
 These are not yet entered in the table of the next section.
 
@@ -775,7 +776,7 @@ Known misses
 ------------
 
 Checks that fail because the RTL disagrees with the specification stay in the bench and are listed
-in ``signoff/pending``, one row per failing run (``LEVEL:bench:run/test=NAME``). In release 1.4
+in ``signoff/pending``, one row per failing run (``LEVEL:bench:run/test=NAME``). In release 1.5
 the list is empty.
 
 One stated figure is not exercised: an ``ID`` or ``BRIDGE`` read whose setup phase falls in the
