@@ -66,8 +66,9 @@ spares included, and the areas are those of the flow's hold-buffer check. ``ID``
 the stale limit and the self-test figures are those of Bankura-RSD interface (Trigger input and
 Register map).
 
-Every figure names its source. "Run N" is the run of that number in Runs. Run 23 is one build of
-release 1.5 that holds both revision B and the derivative. "Flow" marks a figure from the flow's
+Every figure names its source. "Run N" is the run of that number in Runs. Run 23 is the build of
+release 1.5, both products, whose final DEFs and GDS a clean clone of the release commit gave
+again byte for byte. "Flow" marks a figure from the flow's
 own reports and checks on that build. The few figures that still come from earlier layouts (runs
 13 to 19) say so.
 
