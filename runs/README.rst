@@ -476,3 +476,47 @@ release run compared its figures with them.
      - 0
      - 399,770
      - `release 1.4, derivative <records/22_release_1_4_derivative.rst>`_
+   * - 23
+     - 871c790
+     - rsd_part
+     - release 1.5, extraction fix and capacitance at 70%: whole run with the extra DRC rules (recorded), and release run from a clean clone
+     - 0.011 (sign-off)
+     - 0
+     - 0.021 (sign-off)
+     - see record
+     - 0
+     - 615,704
+     - `release 1.5 <records/23_release_1_5.rst>`_
+   * - 23
+     - 871c790
+     - rsd_top
+     - release 1.5, extraction fix and capacitance at 70%: whole run with the extra DRC rules (recorded), and release run from a clean clone
+     - 1.122 (sign-off)
+     - 0
+     - 0.028 (sign-off)
+     - see record
+     - 0
+     - 396,991
+     - `release 1.5 <records/23_release_1_5.rst>`_
+   * - 23
+     - 871c790
+     - rsd_part_deep
+     - release 1.5, extraction fix and capacitance at 70%: whole run with the extra DRC rules (recorded), and release run from a clean clone
+     - 0.131 (sign-off)
+     - 0
+     - 0.031 (sign-off)
+     - see record
+     - 0
+     - 613,626
+     - `release 1.5 <records/23_release_1_5.rst>`_
+   * - 23
+     - 871c790
+     - rsd_top_deep
+     - release 1.5, extraction fix and capacitance at 70%: whole run with the extra DRC rules (recorded), and release run from a clean clone
+     - 0.648 (sign-off)
+     - 0
+     - 0.031 (sign-off)
+     - see record
+     - 0
+     - 400,469
+     - `release 1.5 <records/23_release_1_5.rst>`_
