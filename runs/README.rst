@@ -5,11 +5,9 @@ Each row is a run that decided something. Slack figures are at the slow corner (
 worst of slow and fast (hold), in ns, from the flow's own timing report unless the row says
 sign-off. Overflow is the share of global-route cells over capacity, DRC the router's count, and
 area the standard-cell area without fill. The record of each run is in ``records/``.
-``signoff.csv`` is written by the sign-off command (``signoff run ... --record``). Release 1.2's
-rows come from the whole runs of both levels on the clean-clone build of run 18 (``make signoff
-RECORD=1``), and the rows of the ECO 1 levels (``rsd_part_eco1``, ``rsd_top_eco1``) from their
-whole runs on the clean-clone build of run 19 (``make ECO=eco1 signoff RECORD=1``). Each build's
-release run compared its figures with them.
+``signoff.csv`` is written by the sign-off command (``signoff run ... --record``). Its rows come
+from the whole runs of all four levels on the build of run 23 (``make signoff RECORD=1``), and
+the release run of the clean-clone build compared its figures with them.
 
 .. list-table::
    :header-rows: 1
