@@ -640,14 +640,15 @@ reset          minimum assertion                     release
                running                               ``BRIDGE.CORE_READY`` reads 1 at most 8
                                                      ``pclk`` cycles after cycle 0
 ``presetn``    4 ``pclk`` cycles with ``clk``        two ``pclk`` stages. A read of ``ID`` or
-               running                               ``BRIDGE`` gets 2 wait states when its
-                                                     setup phase falls in the first ``pclk``
-                                                     cycle after release, 1 in the second, and
-                                                     none later. ``BRIDGE.CORE_READY`` reads 0,
-                                                     and a core register access gets
-                                                     ``pslverr`` with no effect, while the
-                                                     setup phase falls in the first 4 ``pclk``
-                                                     cycles
+               running                               ``BRIDGE``, or an access that the bridge
+                                                     refuses at once, gets 2 wait states when
+                                                     its setup phase falls in the first
+                                                     ``pclk`` cycle after release, 1 in the
+                                                     second, and none later.
+                                                     ``BRIDGE.CORE_READY`` reads 0, and a core
+                                                     register access gets ``pslverr`` with no
+                                                     effect, while the setup phase falls in
+                                                     the first 4 ``pclk`` cycles
 =============  ====================================  =========================================
 
 The lengths are those of Bankura-RSD interface (Resets), and Bankura-RSD specification (Resets and

@@ -204,7 +204,8 @@ register sits in the core domain: the bridge crosses the access to ``clk`` with 
 handshake and holds ``pready`` low until the answer returns (about 6 ``pclk`` cycles).
 
 * An address with ``paddr[1:0]`` not 0, or one that the register map does not name, gives
-  ``pslverr`` = 1 and read data 0, and a write to it has no effect.
+  ``pslverr`` = 1 and read data 0, and a write to it has no effect. An unnamed aligned address
+  from 0x0100 up is answered by the core domain, after the handshake of a core register.
 * While the core domain is in reset, and after either reset until ``BRIDGE.CORE_READY`` reads 1
   (see `Resets`_), an access to a core register gives ``pslverr`` = 1 and read data 0 with no
   effect.
@@ -388,15 +389,16 @@ alone             ``clk`` running                 in flight; the core domain kee
 both              the longer of the two           as both
 ================  ==============================  ==============================================
 
-The bridge leaves an APB reset through a two-stage synchronizer. A read of ``ID`` or ``BRIDGE``,
-or an access refused with ``pslverr``, gets 2 wait states when the setup phase falls in the first
-``pclk`` cycle after ``presetn`` rises (``pready`` high in the third access-phase cycle), 1 in the
-second, and none later. ``BRIDGE.CORE_READY`` is reset by ``presetn`` as well, and its
-synchronizer restarts with the APB side. After ``presetn`` rises, ``BRIDGE.CORE_READY`` reads 0,
-and a core register access gets ``pslverr`` with no effect, while the setup phase falls in the
-first 4 ``pclk`` cycles. After a core reset, ``CORE_READY`` reads 1 at most 8 ``pclk`` cycles after
-cycle 0 of the time base. Software waits for ``CORE_READY`` before its first core register access
-after either reset.
+The bridge leaves an APB reset through a two-stage synchronizer. A read of ``ID`` or ``BRIDGE``, or
+an access that the bridge refuses at once (a misaligned address, an unnamed address below 0x0100, or
+an address from 0x0100 up while ``BRIDGE.CORE_READY`` reads 0), gets 2 wait states when the setup
+phase falls in the first ``pclk`` cycle after ``presetn`` rises (``pready`` high in the third
+access-phase cycle), 1 in the second, and none later. ``BRIDGE.CORE_READY`` is reset by ``presetn``
+as well, and its synchronizer restarts with the APB side. After ``presetn`` rises,
+``BRIDGE.CORE_READY`` reads 0, and a core register access gets ``pslverr`` with no effect, while the
+setup phase falls in the first 4 ``pclk`` cycles. After a core reset, ``CORE_READY`` reads 1 at most
+8 ``pclk`` cycles after cycle 0 of the time base. Software waits for ``CORE_READY`` before its first
+core register access after either reset.
 
 A trigger in cycle 0 is accepted. After a core reset, a window that reaches back before sample 0
 has the overrun flag.

@@ -259,10 +259,12 @@ boundaries, so the stream runs without idle cycles when the partitions keep up. 
 (32 stream cycles), which covers the 24 cycles of a copy burst during which a partition cannot be
 read.
 
-APB bridge. The bridge decodes ``paddr``. ``ID`` and ``BRIDGE`` live in the ``pclk`` domain. For
-every other register it raises a request level that a two-stage synchronizer carries to the core
-domain, where the register access runs (for a trim register, over the partition's ``cfg_*``
-port). The core answers with an acknowledge level, synchronized back, and the request and
+APB bridge. The bridge decodes ``paddr``. ``ID`` and ``BRIDGE`` live in the ``pclk`` domain, and
+the bridge answers there, with ``pslverr``, an access that it refuses at once (Bankura-RSD
+interface, Resets). For every other address it raises a request level that a two-stage
+synchronizer carries to the core domain, where the register access runs (for a trim register, over
+the partition's ``cfg_*`` port) and an address that the register map does not name ends with an
+error. The core answers with an acknowledge level, synchronized back, and the request and
 acknowledge return to 0 before the next access (a four-phase handshake). Both halves come back
 to idle from a reset of either side alone. A core reset forces the acknowledge low and clears
 ``CORE_READY``, which aborts a waiting access with ``pslverr`` if the core domain has not yet run

@@ -784,6 +784,11 @@ second ``pclk`` cycle after ``presetn`` rises gets 1 wait state (Bankura-RSD int
 but no run places a read in that cycle. The ``resets`` run checks the first cycle and the third
 and later.
 
+The bench counts wait states only on ``ID`` and ``BRIDGE`` reads. The wait states of an access that
+the bridge refuses at once, and of an unnamed aligned address from 0x0100 up, which the core domain
+answers (Bankura-RSD interface, APB bridge and Resets), are not checked. The ``apb`` run checks
+their ``pslverr``, read data 0 and lack of effect.
+
 Release 1.3
 -----------
 

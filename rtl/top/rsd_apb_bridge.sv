@@ -1,9 +1,11 @@
 // APB3 slave and the crossing of register accesses into the core domain
 //
-// ID and BRIDGE are answered from the pclk domain in the access phase. Any other aligned address
-// raises a request level that is synchronized into clk, where the access runs, and the core side
-// answers with an acknowledge level that is synchronized back. Address, data and answer are held
-// while the levels are up, so they cross without synchronizers of their own.
+// ID and BRIDGE are answered from the pclk domain in the access phase, and so is an access that is
+// refused at once: a misaligned address, an unnamed one below 0x0100, or any address from 0x0100
+// up while CORE_READY is 0. Any other address raises a request level that is synchronized into
+// clk, where the access runs (an address that the map does not name ends there with an error),
+// and the core side answers with an acknowledge level that is synchronized back. Address, data
+// and answer are held while the levels are up, so they cross without synchronizers of their own.
 //
 // RING_ADDR_BITS is the partitions' ring SRAM address width. ID names the product: 0x525344 with
 // revision 0x03 for the main design (8), 0x525345 with revision 0x01 for the deep ring (9).
