@@ -546,15 +546,15 @@ read could enter the lanes two cycles behind a copy step that had been read a cy
 products fail at the same four points, each with 8 payload words wrong in the first event (words 10
 and 11 of channels 1, 3, 5 and 7), and pass everywhere else:
 
-=====================================  ====================  ==================================
-pair                                   phase of the first    spacing
+=====================================  ======================  ==================================
+pair                                   phase of the first      spacing
                                        trigger (cycle mod 4)
-=====================================  ====================  ==================================
-32 samples at 220, then 120 at 25      1                     15
-32 samples at 220, then 120 at 25      2                     14
-64 samples at 241, then 24 at 100      0                     29
-64 samples at 241, then 24 at 100      1                     28
-=====================================  ====================  ==================================
+=====================================  ======================  ==================================
+32 samples at 220, then 120 at 25      1                       15
+32 samples at 220, then 120 at 25      2                       14
+64 samples at 241, then 24 at 100      0                       29
+64 samples at 241, then 24 at 100      1                       28
+=====================================  ======================  ==================================
 
 The pairs' own checks were each seen to fail in a copy of the bench that left out one second
 trigger of a group and moved another by one cycle: the missing event, the event from another

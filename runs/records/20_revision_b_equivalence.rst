@@ -18,16 +18,16 @@ no difference. The proofs then ran through the project's equivalence wrapper
 removes ``scan_out`` from both sides and holds ``scan_en`` and ``test_mode`` at 0. The merged RTL
 was taken from a snapshot of the working tree at d916b93.
 
-========  ==============================================  =====================================  ======================================  =======
-case      netlist                                         reference RTL                          result                                  time
-========  ==============================================  =====================================  ======================================  =======
-a, part   synthesis of the merged RTL (``synth.v``)       release 1.2 RTL with ECO 1's patch     equal, 2,621 compare points, PASS       8 s
-a, top    synthesis of the merged RTL (``synth.v``)       release 1.2 RTL with ECO 1's patch     equal, 1,315 compare points, PASS       3 s
-b, part   run 19's ``rsd_part_eco1/final.v``               merged RTL                             equal, 2,621 compare points, PASS       12 s
-b, top    run 19's ``rsd_top_eco1/final.v``                merged RTL                             equal, 1,315 compare points, PASS       6 s
-c, part   run 19's ``rsd_part/final.v`` (release 1.2)     merged RTL                             no relation found (exit 2), FAIL        43 s
-c, top    run 19's ``rsd_top/final.v`` (release 1.2)      merged RTL                             differs at ``prdata[0]`` (exit 1), FAIL  26 s
-========  ==============================================  =====================================  ======================================  =======
+=======  ===========================================  ==================================  =======================================  ====
+case     netlist                                      reference RTL                       result                                   time
+=======  ===========================================  ==================================  =======================================  ====
+a, part  synthesis of the merged RTL (``synth.v``)    release 1.2 RTL with ECO 1's patch  equal, 2,621 compare points, PASS        8 s
+a, top   synthesis of the merged RTL (``synth.v``)    release 1.2 RTL with ECO 1's patch  equal, 1,315 compare points, PASS        3 s
+b, part  run 19's ``rsd_part_eco1/final.v``           merged RTL                          equal, 2,621 compare points, PASS        12 s
+b, top   run 19's ``rsd_top_eco1/final.v``            merged RTL                          equal, 1,315 compare points, PASS        6 s
+c, part  run 19's ``rsd_part/final.v`` (release 1.2)  merged RTL                          no relation found (exit 2), FAIL         43 s
+c, top   run 19's ``rsd_top/final.v`` (release 1.2)   merged RTL                          differs at ``prdata[0]`` (exit 1), FAIL  26 s
+=======  ===========================================  ==================================  =======================================  ====
 
 Cases c are the bad input of the same check: release 1.2's layouts, which lack ECO 1, must not
 prove equal to the merged RTL, and they do not. The top differs first at ``prdata[0]``, the bit
