@@ -518,3 +518,14 @@ the release run of the clean-clone build compared its figures with them.
      - 0
      - 400,469
      - `release 1.5 <records/23_release_1_5.rst>`_
+   * - 24
+     - 807c06c
+     - all four levels
+     - documents and a bridge comment: tops synthesized again, netlists byte-identical, no layout stage redone; sign-off of run 23's layouts
+     - 0.011, 1.122, 0.131, 0.648 (sign-off)
+     - 0
+     - 0.021, 0.028, 0.031, 0.031 (sign-off)
+     - see run 23
+     - 0
+     - as run 23
+     - `bridge documents <records/24_bridge_documents.rst>`_
