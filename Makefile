@@ -42,23 +42,32 @@ PNR_LINE := $(call pnr,SCRIPT,LOG)
 setup_view = $(sort $(wildcard $(SETUP)/*.lef $(SETUP)/*.tcl $(SETUP)/*.csv $(SETUP)/lib/*.lib))
 PART_VIEWS := $(PART)/$(PART_LEVEL).lef $(foreach corner,slow typ fast,$(PART)/models/$(PART_LEVEL)_$(corner).lib)
 
-.PHONY: all product-all setup synth floorplan place clock route final gds abstract views pictures check checks \
+.PHONY: all product-all signoff-inputs product-signoff-inputs setup synth floorplan place clock route final gds abstract views pictures check checks \
 	test-check ci ci-product ci-layout ci-function ci-early ci-checks ci-verify ci-handoff clean-layout antenna test-antenna FORCE
 .DELETE_ON_ERROR:
 
 # Both products side by side once the shared set-up is made, each in a make of its own
-ifeq ($(PRODUCT),)
-all: setup
-	@status=0; \
-	$(call product_make,deep) product-all & deep=$$!; \
-	$(MAKE) --no-print-directory product-all || status=1; \
+# $(call both_products,TARGET)
+both_products = status=0; \
+	$(call product_make,deep) $(1) & deep=$$!; \
+	$(MAKE) --no-print-directory $(1) || status=1; \
 	wait $$deep || status=1; \
 	exit $$status
+
+ifeq ($(PRODUCT),)
+all: setup
+	@$(call both_products,product-all)
+
+# What sign-off reads of both products, which make signoff builds first: the set-up's Liberty
+# copies, each level's netlist, final DEF and GDS, and the partition's LEF and timing views
+signoff-inputs: setup
+	@$(call both_products,product-signoff-inputs)
 else
 all: product-all
 endif
 
 product-all: final gds views pictures check checks
+product-signoff-inputs: synth final gds views
 
 # Set-up
 $(SETUP)/setup.stamp: FORCE

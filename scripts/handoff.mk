@@ -285,22 +285,26 @@ test-handoff:
 	  --models $(VERIFY)/cases/model_nominal)
 
 # Sign-off
-# Each product's partition is signed off and then its top, whose levels check reads the
-# partition's run beside it, and the two products run side by side. The sign-off command keeps
-# checksums only of files inside the project's root, so the layout folders are given to it
-# relative to that root, even where BUILD lies outside it.
+# The layouts that sign-off reads are built first, both products side by side, as make does but
+# without the pictures and the project's checks. Each product's partition is then signed off and
+# then its top, whose levels check reads the partition's run beside it, and the two products run
+# side by side. The sign-off command keeps checksums only of files inside the project's root, so
+# the layout and set-up folders are given to it relative to that root, even where BUILD or
+# SETUP_DIR lies outside it.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_JOBS ?= $(TOOL_THREADS)
-signoff_build = $(shell realpath -s -m --relative-to=$(CURDIR) $(BUILD))
+signoff_path = $(shell realpath -s -m --relative-to=$(CURDIR) $(1))
+signoff_build = $(call signoff_path,$(BUILD))
 # RECORD=1 writes the run's figures to runs/signoff.csv, for a build whose figures have moved.
-signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) -D layout=$(signoff_build)/$(1) $(2) \
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) -D setup=$(call signoff_path,$(SETUP)) \
+	-D layout=$(signoff_build)/$(1) $(2) \
 	--out $(SIGNOFF_OUT)/$(1) $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 # Each run's lines go to its log and, marked with the level, to the terminal.
 signoff_logged = $(call signoff_run,$(1),$(2)) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log | sed 's/^/$(1): /'
 signoff_product = { $(call signoff_logged,$(firstword $(1))); \
 	$(call signoff_logged,$(lastword $(1)),-D part=$(signoff_build)/$(firstword $(1))); }
 
-signoff:
+signoff: signoff-inputs
 	@mkdir -p $(SIGNOFF_OUT)
 	$(foreach product,$(PRODUCTS),$(call signoff_product,$(call product_levels,$(product))) &) wait
 	@status=0; \
