@@ -656,6 +656,10 @@ caught one more. Its survivors are:
   in the cycle after an early step, which has set ``since_emit`` to 0, so ``emit_due`` is 0 then
   with or without it. The sign-off's proof did not settle it within its time.
 
+The sign-off of run 25 caught 26 of 30 at this level. Its survivors were the overrun
+accumulation, ``scanned`` inverted, ``capture_enable`` without reset, and ``position ==
+scan_last`` inverted in the logic of ``channel``, which the list above does not name.
+
 These are not yet entered in the table of the next section.
 
 The fault in the last read of the test (event buffer word 0, from element 14 on) is there for a

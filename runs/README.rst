@@ -529,3 +529,14 @@ the release run of the clean-clone build compared its figures with them.
      - 0
      - as run 23
      - `bridge documents <records/24_bridge_documents.rst>`_
+   * - 25
+     - 2412464
+     - all four levels
+     - make signoff builds what it reads; from a clean clone with an empty build folder, build and whole sign-off
+     - 0.011, 1.122, 0.131, 0.648 (sign-off)
+     - 0
+     - 0.021, 0.028, 0.031, 0.031 (sign-off)
+     - see run 23
+     - 0
+     - as run 23
+     - `sign-off builds its inputs <records/25_signoff_builds_its_inputs.rst>`_
