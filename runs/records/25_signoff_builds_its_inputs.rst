@@ -36,6 +36,7 @@ sign-off, both products side by side            77 min 31 s     SIGNOFF PASS at 
    SIGNOFF PASS rsd_part_deep: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS rsd_top_deep: 31 passed; not applicable: frozen, rebuilt, faults
 
+``make signoff-inputs`` run again on that clone's built tree ran no command and took 2.0 s.
 ``record`` and ``lock`` passed at every level. The timing and power figures equal run 23's:
 
 ==============  ===========  ==========  ==========  ==============  ===============
