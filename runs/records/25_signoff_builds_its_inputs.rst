@@ -14,9 +14,10 @@ levels, each check on a missing file, for example:
 The target now depends on ``signoff-inputs`` (2412464). That target makes the set-up. Then, for
 both products side by side, it makes each level's netlist, final layout and GDS, and the
 partition's LEF and timing views. It leaves out the pictures and the project's checks, which
-``make`` runs. Stages are content-stamped, so on a built tree it redoes nothing. Each sign-off run
-is also given the set-up folder with ``-D setup``, like the layout folders, so a ``SETUP_DIR`` or
-``BUILD`` outside ``build/`` is read where the flow wrote it.
+``make`` runs. Stages are content-stamped, so on a built tree it redoes nothing: on the built
+tree of the clone below, ``make signoff-inputs`` ran no command and took 2.0 s. Each sign-off
+run is also given the set-up folder with ``-D setup``, like the layout folders, so a
+``SETUP_DIR`` or ``BUILD`` outside ``build/`` is read where the flow wrote it.
 
 ``make signoff`` in a clean clone of 2412464 with an empty build folder, at 4 threads a tool run
 and ``-j 4`` a sign-off run, exited 0 in 79 min 57 s:
@@ -36,7 +37,6 @@ sign-off, both products side by side            77 min 31 s     SIGNOFF PASS at 
    SIGNOFF PASS rsd_part_deep: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS rsd_top_deep: 31 passed; not applicable: frozen, rebuilt, faults
 
-``make signoff-inputs`` run again on that clone's built tree ran no command and took 2.0 s.
 ``record`` and ``lock`` passed at every level. The timing and power figures equal run 23's:
 
 ==============  ===========  ==========  ==========  ==============  ===============
