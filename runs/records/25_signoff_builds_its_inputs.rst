@@ -3,7 +3,8 @@ Run 25: ``make signoff`` builds what it reads, sign-off from a clean clone
 
 ``make signoff`` ran the sign-off command at once, on whatever the build folder held. From a clean
 clone of 0d730ff with an empty build folder it ended in 2.6 s with SIGNOFF FAIL at all four
-levels, each check on a missing file, for example:
+levels. Only ``lock`` passed; the other checks failed on missing files, and ``goals`` and
+``record`` on figures that no check had measured, for example:
 
 .. code-block:: text
 
